@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Each finding below is fixed in the plan and the
+specification, and each has the bench case, model check or run that shows it. Findings 14 to
+19 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 40
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - 32x32 blocks need about 3.8 new tiles per window, so four lanes at 64 cycles a window
+       keep 36 or more misses in flight; 32 L2 entries give 72 cycles a window, and a
+       16-entry lane table caps a lane at 6.5 new tiles per 64 cycles.
+     - serious
+     - 64 L2 entries with a 6-bit ARID, 32 per lane, look-ahead of at least four windows
+       across jobs; Little's law in the plan.
+     - top bench ``test=workload`` (AXI latency 100 to 200 cycles, ``cycles_per_window``)
+   * - 2
+     - A hit on Y in way 1 reads its tags while the R beat for X in the same set picks way 1
+       as victim and writes it; the hit then sends X's data as Y.
+     - serious
+     - Victim chosen and marked pending when the miss is allocated; a pending way never
+       hits; the R beat writes the pending way; a set with four pending ways gives an
+       uncached fill.
+     - L2 pipeline model; top bench collision run (hits on the victim's set around the R beat)
+   * - 3
+     - Lane 3's request for X matches entry 7 in the cycle in which entry 7 retires with
+       waiters {lane 0}; lane 3 never gets X, or a second entry puts X in two ways.
+     - serious
+     - Merge compare up to and including the retiring cycle, lane mask read after every
+       earlier merge; in the lane, fills pass the bank pipeline in order with lookups.
+     - message and pipeline models; top bench collision run; lane bench ``test=collide``
+   * - 4
+     - A 2048-wide frame has a stride of 256 tiles, so a window column shares one L1 line and
+       a 64x64 footprint column one L2 set.
+     - moderate
+     - Hashed set index at both levels.
+     - top bench ``test=workload`` on 2048-wide references; lane bench ``test=stride``
+   * - 5
+     - A 64x64 block at x0 = 5 mod 8, y0 = 1 mod 4 holds 30 lines of one row for the next; a
+       buffer under 36 slots cannot start the next window.
+     - moderate
+     - Look-ahead fills only the L1; a window buffer holds one window's tiles and no line is
+       ever held for a later window.
+     - lane bench ``test=collide`` (that block)
+   * - 6
+     - Tile T returns SLVERR and is installed in both caches; a later job hits it with no flag.
+     - serious
+     - An error beat is written into no cache, reaches the waiting windows with ERROR and is
+       kept in ERR_ADDR.
+     - top bench ``test=errors``; lane bench ``test=errors``
+   * - 7
+     - Behind a synchronous reset, ``job_ready`` and ``m_axi_arvalid`` stay high for two or
+       three edges after ``rst_n`` falls.
+     - serious
+     - Reset synchronizers assert at once; their outputs force the port valids and readies low.
+     - top bench ``test=reset_core`` (reset in each cycle of a transfer, no handshake while low)
+   * - 8
+     - A core reset clears the APB acknowledge within three core cycles, under one ``pclk``
+       period, so the same access ends two ways.
+     - serious
+     - The core half never drops an acknowledge while the request is high; an access open at
+       or during a core reset completes with PSLVERR and no effect.
+     - top bench ``test=reset_core`` (both outcomes checked)
+   * - 9
+     - Software writes invalidate while the job source keeps the queue full; the unit never
+       idles, or next-frame jobs hit stale lines.
+     - moderate
+     - The command closes ``job_ready``, the unit drains, clears and reopens, with DRAINING.
+     - top bench ``test=invalidate``
+   * - 10
+     - After reset a reference's size reads 0, and Clip3(0, -1, x) fetches outside the buffer.
+     - moderate
+     - Reference 7 and zero width or height give the invalid header.
+     - top bench ``test=directed``
+   * - 11
+     - 65,000 cells and the macros fill 405 x 95 um exactly; scan and 11,000 SRAM hold
+       buffers take it to 68%.
+     - serious
+     - Utilization defined on the final routed lane; outline from the trial synthesis and the
+       growth of the first full pass; first estimate 405 x 106 um.
+     - utilization check on the routed lane
+   * - 12
+     - The east L2 macro column ended at the lanes' edge, leaving 742 usable M6 tracks for
+       about 850 pins.
+     - serious
+     - A 15 um pin channel between the L2 and the lanes, lane pins on M4 and M6.
+     - top global route with no overflow at the lane pins
+   * - 13
+     - One source point per bump read 2.7% of drop at 1.6 W/mm2 against a 2.0% share.
+     - moderate
+     - Bumps modelled as strap points under a 16 um pad; 0.5% lane and 2.5% top.
+     - sign-off IR check at both levels
+   * - 14
+     - Lane 0 keeps tile T valid after the invalidate because the lanes have no invalidate
+       input; a memory that is a fixed function of the address hides it.
+     - serious
+     - ``invalidate`` and ``idle`` lane ports; the memory model's samples depend on a
+       generation number that changes before each invalidate.
+     - top bench ``test=invalidate``; lane bench ``test=invalidate``
+   * - 15
+     - A 5-bit AXI ID gives entries 3 and 35 the same ARID once more than 32 reads are open.
+     - serious
+     - 6-bit ``m_axi_arid`` and ``m_axi_rid``.
+     - top bench ``test=workload`` (more than 32 reads open, out-of-order returns)
+   * - 16
+     - A queued job is projected with reference registers written after it was accepted.
+     - moderate
+     - Parameters and geometry captured at acceptance.
+     - top bench ``test=directed`` (register writes under back-pressure)
+   * - 17
+     - ``presetn`` asserts just before the edge that captures an APB write, resetting some
+       address bits but not the request, so the core writes a wrong register.
+     - serious
+     - Two more ``pclk`` flops after the synchronizer before any bridge reset; address and
+       data registers without reset.
+     - top bench ``test=reset_apb``
+   * - 18
+     - Chroma planes have no geometry and no subsampled projection.
+     - serious
+     - PLANE field, per-plane base and stride, SUBX and SUBY, and AV1's subX/subY in the
+       projection.
+     - top bench ``test=directed``; lane bench ``test=planes``
+   * - 19
+     - XORing the low eight tile-address bits with the next eight maps a 3x5 window in a
+       2048-wide frame onto seven indexes.
+     - moderate
+     - The higher bits are reversed before the XOR at both levels.
+     - reference model self-test (spread over the sets at each stride); lane bench
+       ``test=stride``

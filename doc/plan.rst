@@ -1,0 +1,215 @@
+Sapajou-RFS implementation plan
+===============================
+
+Sapajou-RFS is the AV1 warped-motion reference fetch unit of a transcoder's decode core. It
+takes a job per prediction block, checks the block's affine model, projects each 8x8 subblock
+into its reference plane, and streams a 15x15 window of 10-bit samples per subblock to one of
+four warp-filter lanes. It is built in ASAP7 for a 952 ps clock (1.05 GHz) at SS, 0.63 V,
+100 C, as four instances ``u_lane0`` to ``u_lane3`` of one hardened partition ``rfs_lane``
+under a top level ``sapajou_rfs`` that holds the warp setup, the registers, a shared 64 KB L2
+and the AXI4 read master. The ports, formats and registers are specified in
+:doc:`interface`; the unit notes (:doc:`lane_geometry`, :doc:`lane_memory`,
+:doc:`top_control`, :doc:`l2`) give each unit's pipeline, and :doc:`model_check` the protocol
+proofs.
+
+Data flow
+---------
+
+#. A job enters at the west edge. The job input register captures it together with the
+   reference's parameters and geometry, so later register writes cannot reach it.
+#. The warp setup runs the AV1 shear check and derives alpha, beta, gamma and delta, then
+   the job waits in a four-entry queue as a 320-bit lane job.
+#. The dispatcher sends the queue head to a lane with a free job slot, round-robin.
+#. In the lane, the footprint projects each subblock and makes a window descriptor: the
+   clamped tile rectangle (1 to 3 tile columns, 1 to 5 tile rows), the first tile's address
+   and the output geometry that replicates edge samples.
+#. A prefetch walker runs ahead of the window being assembled, across job boundaries, and
+   looks up each descriptor's tiles in the L1 tags. The coalescer drops the tiles that the
+   previous subblock of the same job already covered. A prefetch miss requests the tile from
+   the L2 and fills the L1; it holds no line-buffer slot.
+#. Demand lookups copy each window's tiles from the L1 into one of three window buffers, one
+   lookup per cycle. A miss waits in the lane's 32-entry miss table for the fill.
+#. The L2 arbitrates the four lanes' miss ports, looks up its four-way tags and returns hits
+   on the fill bus seven cycles after the lane's miss register. A miss takes one of 64 miss
+   entries, marks its victim way pending and issues one 64-byte AXI read.
+#. The window output streams a complete window as a header and 15 rows, one beat per cycle.
+
+Partition and top
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Macros
+     - Planned cells
+   * - ``rfs_lane``
+     - footprint, descriptor queue, prefetch and coalescer, L1 banks, miss table, window
+       buffers and output
+     - 8 fakeram7_64x256 (L1 data), 4 fakeram7_64x28 (L1 tags)
+     - 65,000
+   * - ``sapajou_rfs``
+     - reset synchronizers, APB bridge, registers, job input, warp setup, job queue,
+       dispatcher, invalidate control, L2, AXI master, fill bus
+     - 8 fakeram7_256x256 (L2 data), 4 fakeram7_256x32 (L2 tags)
+     - 30,000 of its own
+
+The macros' Liberty is typical only and sign-off derates it by 10%. Every figure that rests
+on it is an estimate.
+
+``L1_BANKS`` is 4 as planned. The choice against 2 is made on the first synthesis of both
+(see Size below).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Enters
+   * - ``clk``
+     - 952 ps
+     - 10 ns
+     - south-west corner
+   * - ``pclk``
+     - 5 ns
+     - 10 ns
+     - west edge, beside the APB pins
+
+The clocks are asynchronous. The only crossing is the APB bridge, a four-phase request and
+acknowledge through two-flop synchronizers with the address, write data and read data held
+while the handshake is open. Each crossing path has a ``set_max_delay`` of one core period
+with ``-ignore_clock_latency`` and a ``set_false_path -hold``. The lanes have one clock and
+no crossing, because the top delivers the core reset to each through a register.
+
+The clock tree is planned as a trunk from the south-west corner up the top column and along
+channels A and C to the four lane clock pins, on M6 and M7 at double width and spacing, with
+the SRAM clock pins on the register tree. The insertion delay budget is 300 ps to a lane pin
+and 300 ps inside a lane, 600 ps against the 650 ps cap, and skew is planned at 80 ps against
+120 ps.
+
+Floorplan
+---------
+
+The first estimate, to be fixed at RTL freeze from the first full pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Lane outline
+     - 405 x 106 um
+     - 65,000 cells at 0.16 um2, plus 12% scan, 15% tree and repair, 0.37 um2 of hold
+       buffers on each of the 2,256 SRAM inputs and 12,800 um2 of macros give 42,900 um2,
+       which is 63% of 405 x 106 um = 42,930 um2 / 0.63 rounded to whole rows
+   * - Channels A, B, C
+     - 12 um each
+     - clock trunk and a few control nets
+   * - Top column
+     - 187 um wide
+     - two L2 macro columns of 33.25 um, a 105 um strip between them, and the 15 um pin
+       channel in front of the lanes
+   * - Port strip
+     - 6 um
+     - window output buffers along the east edge
+   * - Die
+     - 598 x 460 um, 1.30:1
+     - 187 + 405 + 6 wide, 4 x 106 + 3 x 12 high
+
+The lanes stand in one column along the east edge, so each window output leaves its own
+lane's east edge and crosses no channel. Lanes 0 and 2 are R0 and lanes 1 and 3 MX, so lanes
+0 and 1 face each other across channel A with their north edges, as do lanes 2 and 3 across
+channel C. The L2 data macros form two columns of four facing the strip (west column MY with
+pins east, east column R0 with pins west), way w in row w. The tag macros sit in the middle of
+the strip with the L2 pipeline, the miss entries and the fill register. The south end of the
+top column holds the clock entry, APB, registers, job input, setup and dispatch, and the north
+end the AXI interface.
+
+Inside a lane the L1 macros form one row along the north edge, each bank's two data macros
+facing a bank strip with its tag macro. The footprint, coalescer and miss table sit at the
+west end next to the job and fill pins, the window buffers under the banks, and the window
+output at the east end. Lane pins are on M4 and M6 on the west edge (job, miss, fill, reset,
+scan), on the east edge (window), and ``clk`` at the middle of the north edge.
+
+Lanes route on M1 to M6 and bring their supply pins out on M6. The top routes to M7 and uses
+M8 and M9 for power only. The top grid is fed at bump sites on M9, one VDD and one VSS bump
+every 50 um, each modelled as the strap points under a 16 um pad.
+
+L2 hit path
+-----------
+
+The requirement is at most 9 cycles from the lane's miss output register to its fill input
+register without contention. We plan 7 and keep 2 for stations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Where
+     - Contents
+   * - R0
+     - lane, west edge
+     - miss output register
+   * - R1
+     - strip middle
+     - L2 request register, drives the tag macros
+   * - R2
+     - tag macros
+     - set captured
+   * - R3
+     - strip
+     - hit and way register, drives the data macros
+   * - R4
+     - data macros
+     - set and way captured
+   * - R5
+     - strip
+     - way read register
+   * - R6
+     - strip middle
+     - fill register
+   * - R7
+     - lane, west edge
+     - fill input register
+
+The longest wires, about 250 um between the strip and lanes 0 and 3, are in the R0 to R1 and
+R6 to R7 stages.
+
+Misses in flight
+----------------
+
+By Little's law, entries in flight = miss rate x time held. Blocks of 32x32 need about 3.8 new
+tiles per window, so four lanes at one window per 64 cycles make about 0.24 L2 misses per
+cycle. At 200 cycles of AXI latency plus about 20 of pipeline each is held 220 cycles, so
+about 52 entries are open against 64. A lane at that rate holds about 13 tiles in flight
+against its prefetch cap of 24 of its 32 entries, leaving 8 for demand misses. The workload
+run measures the tiles per window and ``cycles_per_window`` to check these figures.
+
+Power and IR drop
+-----------------
+
+The 3% static IR-drop limit per rail is shared between the levels, because their drops add:
+0.5% inside a lane and 2.5% at the top. SRAM power for IR analysis is taken at full-rate
+reads: 3 mW for each 64x256, 0.6 mW for each 64x28, 6 mW for each 256x256 and 1.5 mW for each
+256x32 macro.
+
+Vt and timing
+-------------
+
+Cells are LVT by default, with SLVT on critical paths up to 35% of the cells and RVT free.
+Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps setup uncertainty, must be
+within 5% of the period (WNS of -48 ps or better) before routing. Sign-off must meet setup and
+hold at SS and FF at both levels and flat.
+
+Size
+----
+
+The first synthesis of each level sets ``L1_BANKS`` (4 or 2) to come nearest the planned
+65,000 lane cells, and its area sets the lane outline. The figures and the runs that made
+them are in the run table.
