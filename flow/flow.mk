@@ -1,0 +1,69 @@
+# Layout flow of the partition and the top. The tools' recipes are in tools/tools.mk.
+
+BUILD ?= build
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+# Runs use eight threads, pinned to eight cores.
+THREADS ?= 8
+CPUS ?= 7-14
+PIN ?= taskset -c $(CPUS)
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+
+# PARTITION
+LANE_BUILD ?= $(BUILD)/rfs_lane
+rfs_lane_RTL ?= rtl/common/rfs_pkg.sv rtl/common/rfs_sram_64x256.sv rtl/common/rfs_sram_64x28.sv \
+  rtl/common/rfs_clock_gate.sv rtl/common/rfs_sync.sv $(sort $(wildcard rtl/lane/*.sv))
+rfs_lane_PARAMS ?= L1_BANKS=4
+rfs_lane_MACROS := fakeram7_64x256 fakeram7_64x28
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-early lane-check lane-image
+lane-synth: $(LANE_BUILD)/synth.v
+lane-floorplan: $(LANE_BUILD)/floorplan.odb
+lane-pdn: $(LANE_BUILD)/pdn.odb
+lane-place: $(LANE_BUILD)/place.odb
+
+lane-early: $(LANE_BUILD)/place.odb
+	$(PIN) signoff run signoff/rfs_lane.toml --early $(LANE_BUILD)/place.def
+
+lane-check: $(LANE_BUILD)/place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LANE_BUILD)/place.def CHECK_BLOCK=rfs_lane \
+	  $(PIN) openroad -exit -no_init flow/check_floorplan.tcl
+
+lane-image: $(LANE_BUILD)/place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/place.def IMAGE_PNG=$(LANE_BUILD)/place.png \
+	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/image.tcl
+
+# CONTENT STAMPS
+# A stage depends on the hash of its inputs, so it runs again only when one of them changes in
+# content. The stamp file is rewritten only then, and make goes by its date.
+stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
+  { if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
+stage_inputs = flow/$(notdir $*)/setup.tcl flow/$(notdir $*)/$(1).tcl constraints/$(notdir $*).func.sdc \
+  $(FLOW_LIB) $(HOOKS)
+
+$(BUILD)/%/synth.sum: FORCE
+	@$(call stamp,$($(notdir $*)_RTL) tools/synth.tcl constraints/$(notdir $*).func.sdc,$($(notdir $*)_PARAMS))
+
+$(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v FORCE
+	@$(call stamp,$< $(call stage_inputs,floorplan))
+
+$(BUILD)/%/pdn.sum: $(BUILD)/%/floorplan.odb FORCE
+	@$(call stamp,$< $(call stage_inputs,pdn))
+
+$(BUILD)/%/place.sum: $(BUILD)/%/pdn.odb FORCE
+	@$(call stamp,$< $(call stage_inputs,place))
+
+$(BUILD)/%/cts.sum: $(BUILD)/%/place.odb FORCE
+	@$(call stamp,$< $(call stage_inputs,cts))
+
+$(BUILD)/%/route.sum: $(BUILD)/%/cts.odb FORCE
+	@$(call stamp,$< $(call stage_inputs,route))
+
+$(BUILD)/%/eco.sum: $(BUILD)/%/route.odb FORCE
+	@$(call stamp,$< $(call stage_inputs,eco))
+
+.SECONDARY:
+.PHONY: FORCE
+FORCE:

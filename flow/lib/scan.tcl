@@ -1,0 +1,96 @@
+# SCAN REPLACEMENT
+# Each rising-edge DFFHQN becomes the SDFH of its size and flavour under the same name, with SE
+# on the enable port's net and SI left for stitching. The masters differ in pins, so the cell is
+# made anew. DFFASRHQN (the reset synchronizers) has no scan twin and stays off the chains.
+proc scan_replace {enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> size flavour]} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
+    foreach {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable
+    incr count
+  }
+  return $count
+}
+
+# Scan flops, by master.
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# SCAN STITCHING
+# The flops are cut into one horizontal band per chain, equal in count. A chain runs east
+# through the upper half of its band and back west through the lower half, so it starts and
+# ends at the west edge, where its ports are. SDFH has only QN, so each link inverts.
+proc scan_stitch {flops scan_in_ports scan_out_ports} {
+  set block [ord::get_db_block]
+  set chains [llength $scan_in_ports]
+  set placed [lmap inst $flops {
+    lassign [$inst getLocation] x y
+    list $inst $x $y
+  }]
+  set placed [lsort -integer -index 2 $placed]
+  set total [llength $placed]
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $placed [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set east [lsort -integer -index 1 [lrange $band $half end]]
+    set west [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set order [lmap entry [concat $east $west] {lindex $entry 0}]
+
+    set previous [[$block findBTerm [lindex $scan_in_ports $chain]] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      }
+      set previous [$output getNet]
+    }
+    scan_drive_port [lindex $scan_out_ports $chain] $previous
+    lappend lengths [llength $order]
+  }
+  return $lengths
+}
+
+# The port leaves the tie cell that held it low and joins the chain's last net.
+proc scan_drive_port {port net} {
+  set term [[ord::get_db_block] findBTerm $port]
+  set old [$term getNet]
+  $term connect $net
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+}

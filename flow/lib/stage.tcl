@@ -1,0 +1,52 @@
+# STAGE HOOKS
+# A hook is a file NAME.tcl in the folder named by HOOK_DIR; a stage without one runs as written.
+proc run_hook {name} {
+  if {![info exists ::env(HOOK_DIR)]} return
+  set file [file join $::env(HOOK_DIR) $name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# STAGE RESULTS
+proc save_stage {build name} {
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+# Slack, area and utilization of the stage, into reports/NAME.txt.
+proc report_stage {build name} {
+  file mkdir $build/reports
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set out [open $build/reports/$name.txt w]
+  puts $out "stage $name"
+  puts $out [format "cells %d" $cells]
+  puts $out [format "cell_area_um2 %.1f" $cell_area]
+  puts $out [format "macro_area_um2 %.1f" $macro_area]
+  puts $out [format "core_area_um2 %.1f" $core_area]
+  puts $out [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  if {[llength [all_clocks]]} {
+    puts $out [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+    puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  }
+  close $out
+  set in [open $build/reports/$name.txt]
+  puts [read $in]
+  close $in
+}

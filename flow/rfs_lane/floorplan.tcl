@@ -1,0 +1,110 @@
+set input synth.v
+source [file join [file dirname [info script]] setup.tcl]
+
+# OUTLINE
+# The partition's outline, the same for all four copies. The core keeps four rows free at the
+# south edge and 20 sites at the sides; its north edge is the first row edge over the data macros.
+set width 405.0
+set height 106.0
+set margin 1.08
+
+# Macro origins on a 2.16 um grid put their M4 pins on tracks (0.048 um) and their edges on rows.
+set macro_grid 2.16
+set data_height 46.8
+set data_width 33.25
+set tag_width 14.63
+set tag_height 6.0
+set row 0.27
+set data_y [expr {floor(($height - 0.6 - $row - $data_height) / $macro_grid) * $macro_grid}]
+set core_top [expr {$margin + ceil(($data_y + $data_height - $margin) / $row - 1e-6) * $row}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] $core_top]
+make_kit_tracks
+set_block_layers
+
+# L1 MACROS
+# One row along the north edge. Each tag macro takes the two data macros nearest to it in the
+# hierarchy. The pair faces the bank strip between them (MY pins east, R0 pins west), and the
+# tag macro stands in the strip at the north edge.
+set block [ord::get_db_block]
+set data {}
+set tags {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_64x256 { lappend data [$inst getName] }
+    fakeram7_64x28  { lappend tags [$inst getName] }
+  }
+}
+set data [lsort -dictionary $data]
+set tags [lsort -dictionary $tags]
+if {[llength $data] != 2 * [llength $tags]} {
+  error "floorplan: [llength $data] data macros for [llength $tags] tag macros"
+}
+
+proc common_prefix {a b} {
+  set length 0
+  while {$length < [string length $a] && [string index $a $length] eq [string index $b $length]} {
+    incr length
+  }
+  return $length
+}
+
+set groups {}
+foreach tag $tags {
+  set ranked [lsort -integer -decreasing -index 1 [lmap name $data {list $name [common_prefix $tag $name]}]]
+  set pair [lmap entry [lrange $ranked 0 1] {lindex $entry 0}]
+  set data [lsearch -all -inline -not -exact $data [lindex $pair 0]]
+  set data [lsearch -all -inline -not -exact $data [lindex $pair 1]]
+  lappend groups [list $tag {*}[lsort -dictionary $pair]]
+}
+
+# West end for footprint, coalescer and miss table; east end for the window output.
+set west_zone 40.0
+set strip 19.0
+set tag_y [expr {$data_y + $data_height - $tag_height}]
+
+proc sites_up {x} { expr {ceil($x / 0.054 - 1e-6) * 0.054} }
+proc sites_down {x} { expr {floor($x / 0.054 + 1e-6) * 0.054} }
+set bank_pitch [sites_up [expr {2 * $data_width + $strip}]]
+
+set index 0
+foreach group $groups {
+  lassign $group tag left right
+  set x [expr {[sites_up $west_zone] + $index * $bank_pitch}]
+  set x_right [sites_down [expr {$x + $bank_pitch - $data_width}]]
+  set x_tag [sites_down [expr {($x + $data_width + $x_right - $tag_width) / 2}]]
+  place_macro -macro_name $left -location [list $x $data_y] -orientation MY -exact
+  place_macro -macro_name $tag -location [list $x_tag $tag_y] -orientation R0 -exact
+  place_macro -macro_name $right -location [list $x_right $data_y] -orientation R0 -exact
+  puts "bank strip $index: $left MY, $tag R0, $right R0"
+  incr index
+}
+
+# ROWS AND TAPS
+# Rows stop 2.16 um from a macro's side, which leaves its pin face clear, and 1.08 um from its
+# south edge. Taps every 20 um keep each cell within the kit's 30 um of one.
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2.16 -halo_width_y 1.08
+
+# PINS
+# Clock at the middle of the north edge, on M5 over the macro row. West edge from south to
+# north by interface; east edge for the window output. M4 and M6 take turns.
+place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+
+set west_ports [concat \
+  scan_en [port_bits scan_in] [port_bits scan_out] rst_n invalidate idle \
+  job_valid job_ready [port_bits job_data] \
+  miss_valid miss_ready [port_bits miss_addr] \
+  fill_valid fill_error [port_bits fill_addr] [port_bits fill_data]]
+place_edge_pins $west_ports left {M4 M6} 1.5 [expr {$height - 1.5}]
+
+set east_ports [concat win_valid win_ready [port_bits win_data]]
+place_edge_pins $east_ports right {M4 M6} 5.0 [expr {$height - 5.0}]
+
+# SCAN FLOPS
+puts "scan flops: [scan_replace scan_en]"
+
+save_stage $build floorplan
+report_stage $build floorplan

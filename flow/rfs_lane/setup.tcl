@@ -1,0 +1,46 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BLOCK_BUILD)
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+foreach file [lsort [glob $root/flow/lib/*.tcl]] {
+  source $file
+}
+set_thread_count $::env(THREADS)
+
+# VIEWS
+# Slow corner only until the clock tree, where hold needs the fast one.
+set macros {fakeram7_64x256 fakeram7_64x28}
+read_kit $platform SS {L SL R} $macros
+
+# DESIGN
+# The stage names its input: the netlist for the floorplan, else the last stage's database.
+if {[file extension $input] eq ".v"} {
+  read_verilog $build/$input
+  link_design rfs_lane
+} else {
+  read_db $build/$input
+}
+source $platform/setRC.tcl
+
+# CELLS FOR REPAIR
+# LVT and SLVT as in synthesis. Scan flops may change size, never kind.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG* DFFASRHQN* *_R}
+
+# ROUTING LAYERS
+# M1 to M6, with M1 left to the cells; they need tracks, which the floorplan makes.
+proc set_block_layers {} {
+  set_routing_layers -signal M2-M6 -clock M2-M6
+}
+if {[file extension $input] ne ".v"} {
+  set_block_layers
+}
+
+# CONSTRAINTS
+# The flow times scan_en as data, so that it gets a buffer tree and the shift paths get hold
+# repair. The sign-off modes hold it constant by case analysis.
+read_sdc $root/constraints/rfs_lane.func.sdc
+unset_case_analysis [get_ports scan_en]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+run_hook setup
