@@ -1,0 +1,814 @@
+package rfs_ref_pkg;
+
+  import rfs_pkg::lane_job_t;
+
+  // AV1 CONSTANTS
+  localparam int WarpedModelPrecisionBits = 16;
+  localparam int WarpParamReduceBits      = 6;
+  localparam int DivLutBits               = 8;
+  localparam int DivLutPrecisionBits      = 14;
+  localparam int DivLutEntries            = 257;
+
+  // APB REGISTER MAP
+  localparam logic [11:0] RegisterId         = 12'h000;
+  localparam logic [11:0] RegisterControl    = 12'h004;
+  localparam logic [11:0] RegisterStatus     = 12'h008;
+  localparam logic [11:0] RegisterErrorLow   = 12'h00C;
+  localparam logic [11:0] RegisterErrorHigh  = 12'h010;
+  localparam logic [11:0] RegisterReference  = 12'h100;
+  localparam int          ReferenceSpacing   = 'h40;
+  localparam int          OffsetSize         = 'h18;
+  localparam int          OffsetFormat       = 'h1C;
+  localparam int          OffsetBase         = 'h20;
+  localparam int          OffsetStride       = 'h38;
+  localparam int          ReferenceRegisters = 15;
+  localparam logic [31:0] IdValue            = 32'h52465301;
+  localparam int          StatusDraining     = 0;
+  localparam int          StatusAxiError     = 1;
+  localparam int          StatusIdle         = 2;
+
+  // TOP JOB
+  typedef struct packed {
+    logic [255:64] parameters;  // WM5 in [255:224] down to WM0 in [95:64]
+    logic [17:0]   reserved;
+    logic [2:0]    h8m1;
+    logic [2:0]    w8m1;
+    logic [12:0]   y;
+    logic [12:0]   x;
+    logic          local_model;
+    logic [1:0]    plane;
+    logic [2:0]    ref_index;
+    logic [7:0]    tag;
+  } top_job_t;
+
+  // REFERENCE REGISTERS
+  typedef struct packed {
+    logic [5:0][31:0] wm;              // global parameters, WM0 in wm[0]
+    logic [12:0]      width;
+    logic [12:0]      height;
+    logic             subx;
+    logic             suby;
+    logic [2:0][33:0] base;            // tile address of Y, U, V
+    logic [11:0]      luma_stride;
+    logic [11:0]      chroma_stride;
+  } reference_t;
+
+  typedef struct packed {
+    logic        subx;
+    logic        suby;
+    logic [12:0] lastx;
+    logic [12:0] lasty;
+    logic [33:0] base;
+    logic [11:0] stride;
+  } plane_geometry_t;
+
+  typedef struct packed {
+    int  shift;
+    longint factor;
+  } divisor_t;
+
+  typedef struct packed {
+    logic signed [15:0] alpha;
+    logic signed [15:0] beta;
+    logic signed [15:0] gamma;
+    logic signed [15:0] delta;
+    logic               valid;
+  } shear_t;
+
+  typedef struct packed {
+    int ix4;
+    int iy4;
+    logic [15:0] sx4;
+    logic [15:0] sy4;
+  } projection_t;
+
+  typedef struct packed {
+    int tx0;
+    int tx1;
+    int ty0;
+    int ty1;
+  } tile_rectangle_t;
+
+  typedef struct packed {
+    int               count;
+    logic [14:0][33:0] tile;
+  } tile_list_t;
+
+  typedef struct packed {
+    logic [33:0] tile;
+    int x;
+    int y;
+  } sample_position_t;
+
+  typedef logic [15:0][159:0] window_t;
+
+  // INTEGER HELPERS
+  function automatic longint clip3(longint low, longint high, longint value);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic longint absolute(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic longint round2(longint value, int bits);
+    if (bits == 0) return value;
+    return (value + (longint'(1) <<< (bits - 1))) >>> bits;
+  endfunction
+
+  function automatic longint round2_signed(longint value, int bits);
+    return value >= 0 ? round2(value, bits) : -round2(-value, bits);
+  endfunction
+
+  function automatic int floor_log2(longint value);
+    int result;
+    result = -1;
+    while (value > 0) begin
+      value = value >>> 1;
+      result++;
+    end
+    return result;
+  endfunction
+
+  // DIVISOR LOOKUP
+  // The table is round(2^22 / (256 + i)); the self-test holds it to published entries.
+  function automatic int div_lut(int index);
+    longint numerator;
+    numerator = longint'(1) <<< 23;
+    return int'((numerator / (256 + index) + 1) / 2);
+  endfunction
+
+  function automatic divisor_t resolve_divisor(longint d);
+    divisor_t result;
+    int n;
+    longint e;
+    longint f;
+    n = floor_log2(absolute(d));
+    e = absolute(d) - (longint'(1) <<< n);
+    if (n > DivLutBits) f = round2(e, n - DivLutBits);
+    else f = e <<< (DivLutBits - n);
+    result.shift = n + DivLutPrecisionBits;
+    result.factor = d < 0 ? -longint'(div_lut(int'(f))) : longint'(div_lut(int'(f)));
+    return result;
+  endfunction
+
+  // SETUP SHEAR PROCESS
+  function automatic shear_t setup_shear(logic [5:0][31:0] mat);
+    shear_t result;
+    longint mat2;
+    longint mat3;
+    longint mat4;
+    longint mat5;
+    longint alpha0;
+    longint beta0;
+    longint gamma0;
+    longint delta0;
+    longint alpha;
+    longint beta;
+    longint gamma;
+    longint delta;
+    divisor_t divisor;
+    mat2 = longint'($signed(mat[2]));
+    mat3 = longint'($signed(mat[3]));
+    mat4 = longint'($signed(mat[4]));
+    mat5 = longint'($signed(mat[5]));
+
+    alpha0 = clip3(-32768, 32767, mat2 - (longint'(1) <<< WarpedModelPrecisionBits));
+    beta0  = clip3(-32768, 32767, mat3);
+    divisor = resolve_divisor(mat2);
+    gamma0 = clip3(-32768, 32767,
+                   round2_signed((mat4 <<< WarpedModelPrecisionBits) * divisor.factor, divisor.shift));
+    delta0 = clip3(-32768, 32767,
+                   mat5 - round2_signed(mat3 * mat4 * divisor.factor, divisor.shift)
+                   - (longint'(1) <<< WarpedModelPrecisionBits));
+
+    alpha = round2_signed(alpha0, WarpParamReduceBits) <<< WarpParamReduceBits;
+    beta  = round2_signed(beta0, WarpParamReduceBits) <<< WarpParamReduceBits;
+    gamma = round2_signed(gamma0, WarpParamReduceBits) <<< WarpParamReduceBits;
+    delta = round2_signed(delta0, WarpParamReduceBits) <<< WarpParamReduceBits;
+
+    result.alpha = 16'(alpha);
+    result.beta  = 16'(beta);
+    result.gamma = 16'(gamma);
+    result.delta = 16'(delta);
+    result.valid = (4 * absolute(alpha) + 7 * absolute(beta) < (longint'(1) <<< WarpedModelPrecisionBits))
+                && (4 * absolute(gamma) + 4 * absolute(delta) < (longint'(1) <<< WarpedModelPrecisionBits));
+    return result;
+  endfunction
+
+  // JOB PARAMETERS AND CHECKS
+  function automatic logic [5:0][31:0] job_parameters(top_job_t job, reference_t reference);
+    if (job.local_model) return job.parameters;
+    return reference.wm;
+  endfunction
+
+  // Empty string for a valid job, else the first rule that rejects it.
+  function automatic string invalid_reason(top_job_t job, reference_t reference);
+    logic [5:0][31:0] mat;
+    shear_t shear;
+    longint limit;
+    if (job.ref_index == 3'd7) return "reference 7";
+    if (job.plane == 2'd3) return "plane 3";
+    if (reference.width == 0 || reference.height == 0) return "unprogrammed reference";
+    mat = job_parameters(job, reference);
+    limit = longint'(1) <<< 17;
+    for (int index = 2; index < 6; index++) begin
+      if (longint'($signed(mat[index])) < -limit || longint'($signed(mat[index])) > limit - 1)
+        return "parameter range";
+    end
+    if ($signed(mat[2]) <= 0) return "WM2 not positive";
+    shear = setup_shear(mat);
+    if (!shear.valid) return "shear limits";
+    return "";
+  endfunction
+
+  function automatic bit job_invalid(top_job_t job, reference_t reference);
+    return invalid_reason(job, reference) != "";
+  endfunction
+
+  // PLANE GEOMETRY
+  function automatic plane_geometry_t plane_geometry(reference_t reference, int plane);
+    plane_geometry_t geometry;
+    int subx;
+    int suby;
+    subx = plane == 0 ? 0 : int'(reference.subx);
+    suby = plane == 0 ? 0 : int'(reference.suby);
+    geometry.subx = 1'(subx);
+    geometry.suby = 1'(suby);
+    geometry.lastx = 13'(((int'(reference.width) + subx) >> subx) - 1);
+    geometry.lasty = 13'(((int'(reference.height) + suby) >> suby) - 1);
+    geometry.base = reference.base[plane > 2 ? 0 : plane];
+    geometry.stride = plane == 0 ? reference.luma_stride : reference.chroma_stride;
+    return geometry;
+  endfunction
+
+  // JOB TO LANE JOB
+  // An invalid job keeps only tag, reference, plane and the flag; the rest is zero.
+  function automatic lane_job_t to_lane_job(top_job_t job, reference_t reference);
+    lane_job_t lane_job;
+    logic [5:0][31:0] mat;
+    shear_t shear;
+    plane_geometry_t geometry;
+    lane_job = '0;
+    lane_job.tag = job.tag;
+    lane_job.ref_index = job.ref_index;
+    lane_job.plane = job.plane;
+    if (job_invalid(job, reference)) begin
+      lane_job.invalid = 1'b1;
+      return lane_job;
+    end
+
+    mat = job_parameters(job, reference);
+    shear = setup_shear(mat);
+    geometry = plane_geometry(reference, int'(job.plane));
+    lane_job.subx = geometry.subx;
+    lane_job.suby = geometry.suby;
+    lane_job.x = job.x;
+    lane_job.y = job.y;
+    lane_job.w8m1 = job.w8m1;
+    lane_job.h8m1 = job.h8m1;
+    lane_job.mat0 = mat[0];
+    lane_job.mat1 = mat[1];
+    lane_job.mat2 = 18'(mat[2]);
+    lane_job.mat3 = 18'(mat[3]);
+    lane_job.mat4 = 18'(mat[4]);
+    lane_job.mat5 = 18'(mat[5]);
+    lane_job.alpha = shear.alpha;
+    lane_job.beta = shear.beta;
+    lane_job.gamma = shear.gamma;
+    lane_job.delta = shear.delta;
+    lane_job.base = geometry.base;
+    lane_job.stride = geometry.stride;
+    lane_job.lastx = geometry.lastx;
+    lane_job.lasty = geometry.lasty;
+    return lane_job;
+  endfunction
+
+  // SUBBLOCKS
+  function automatic int window_count(lane_job_t job);
+    if (job.invalid) return 1;
+    return (int'(job.w8m1) + 1) * (int'(job.h8m1) + 1);
+  endfunction
+
+  function automatic int window_beats(lane_job_t job);
+    return job.invalid ? 1 : 16;
+  endfunction
+
+  function automatic int subblock_row(lane_job_t job, int index);
+    return index / (int'(job.w8m1) + 1);
+  endfunction
+
+  function automatic int subblock_column(lane_job_t job, int index);
+    return index % (int'(job.w8m1) + 1);
+  endfunction
+
+  // BLOCK WARP PROJECTION
+  function automatic projection_t project(lane_job_t job, int row, int column);
+    projection_t result;
+    longint source_x;
+    longint source_y;
+    longint destination_x;
+    longint destination_y;
+    longint x4;
+    longint y4;
+    source_x = longint'((int'(job.x) + 8 * column + 4) << int'(job.subx));
+    source_y = longint'((int'(job.y) + 8 * row + 4) << int'(job.suby));
+    destination_x = longint'(job.mat2) * source_x + longint'(job.mat3) * source_y + longint'(job.mat0);
+    destination_y = longint'(job.mat4) * source_x + longint'(job.mat5) * source_y + longint'(job.mat1);
+    x4 = destination_x >>> int'(job.subx);
+    y4 = destination_y >>> int'(job.suby);
+    result.ix4 = int'(x4 >>> WarpedModelPrecisionBits);
+    result.iy4 = int'(y4 >>> WarpedModelPrecisionBits);
+    result.sx4 = x4[15:0];
+    result.sy4 = y4[15:0];
+    return result;
+  endfunction
+
+  // TILES
+  function automatic tile_rectangle_t tile_rectangle(lane_job_t job, int row, int column);
+    tile_rectangle_t rectangle;
+    projection_t projection;
+    projection = project(job, row, column);
+    rectangle.tx0 = int'(clip3(0, longint'(job.lastx), projection.ix4 - 7)) >> 3;
+    rectangle.tx1 = int'(clip3(0, longint'(job.lastx), projection.ix4 + 7)) >> 3;
+    rectangle.ty0 = int'(clip3(0, longint'(job.lasty), projection.iy4 - 7)) >> 2;
+    rectangle.ty1 = int'(clip3(0, longint'(job.lasty), projection.iy4 + 7)) >> 2;
+    return rectangle;
+  endfunction
+
+  function automatic logic [33:0] tile_address(lane_job_t job, int tile_x, int tile_y);
+    logic [33:0] offset;
+    offset = 34'(longint'(tile_y) * longint'(job.stride) + longint'(tile_x));
+    return job.base + offset;
+  endfunction
+
+  // Tiles of one window, rows top to bottom and columns left to right.
+  function automatic tile_list_t window_tiles(lane_job_t job, int row, int column);
+    tile_list_t list;
+    tile_rectangle_t rectangle;
+    list = '0;
+    rectangle = tile_rectangle(job, row, column);
+    for (int tile_y = rectangle.ty0; tile_y <= rectangle.ty1; tile_y++) begin
+      for (int tile_x = rectangle.tx0; tile_x <= rectangle.tx1; tile_x++) begin
+        list.tile[list.count] = tile_address(job, tile_x, tile_y);
+        list.count++;
+      end
+    end
+    return list;
+  endfunction
+
+  function automatic sample_position_t sample_position(lane_job_t job, int row, int column,
+                                                        int window_row, int window_column);
+    sample_position_t position;
+    projection_t projection;
+    int sample_x;
+    int sample_y;
+    projection = project(job, row, column);
+    sample_x = int'(clip3(0, longint'(job.lastx), projection.ix4 - 7 + window_column));
+    sample_y = int'(clip3(0, longint'(job.lasty), projection.iy4 - 7 + window_row));
+    position.tile = tile_address(job, sample_x >> 3, sample_y >> 2);
+    position.x = sample_x & 7;
+    position.y = sample_y & 3;
+    return position;
+  endfunction
+
+  // SAMPLE MEMORY
+  // Every 16-bit field of a tile is a hash of generation, tile address and position; the
+  // six upper bits carry hash bits too, so a unit that keeps them is caught.
+  function automatic logic [15:0] field_value(int generation, logic [33:0] tile, int x, int y);
+    logic [63:0] hash;
+    hash = 64'(tile) * 64'h9E3779B97F4A7C15;
+    hash = hash ^ ((64'(generation) + 64'h5851F42D) * 64'hC2B2AE3D27D4EB4F);
+    hash = hash ^ (64'(8 * y + x + 1) * 64'h165667B19E3779F9);
+    hash = hash ^ (hash >> 29);
+    hash = hash * 64'hBF58476D1CE4E5B9;
+    hash = hash ^ (hash >> 32);
+    return hash[15:0];
+  endfunction
+
+  function automatic logic [9:0] sample_value(int generation, logic [33:0] tile, int x, int y);
+    logic [15:0] field;
+    field = field_value(generation, tile, x, y);
+    return field[9:0];
+  endfunction
+
+  function automatic logic [511:0] tile_line(int generation, logic [33:0] tile);
+    logic [511:0] line;
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 8; x++) begin
+        line[16 * (8 * y + x) +: 16] = field_value(generation, tile, x, y);
+      end
+    end
+    return line;
+  endfunction
+
+  // EXPECTED WINDOW
+  function automatic logic [159:0] window_header(lane_job_t job, int row, int column);
+    logic [159:0] header;
+    projection_t projection;
+    header = '0;
+    header[7:0] = job.tag;
+    header[18:17] = job.plane;
+    header[21:19] = job.ref_index;
+    if (job.invalid) begin
+      header[14] = 1'b1;
+      header[16] = 1'b1;
+      return header;
+    end
+    projection = project(job, row, column);
+    header[10:8] = 3'(column);
+    header[13:11] = 3'(row);
+    header[16] = row == int'(job.h8m1) && column == int'(job.w8m1);
+    header[47:32] = job.alpha;
+    header[63:48] = job.beta;
+    header[79:64] = job.gamma;
+    header[95:80] = job.delta;
+    header[111:96] = projection.sx4;
+    header[127:112] = projection.sy4;
+    return header;
+  endfunction
+
+  function automatic logic [159:0] window_row_beat(lane_job_t job, int row, int column,
+                                                   int window_row, int generation);
+    logic [159:0] beat;
+    sample_position_t position;
+    beat = '0;
+    for (int k = 0; k < 15; k++) begin
+      position = sample_position(job, row, column, window_row, k);
+      beat[10 * k +: 10] = sample_value(generation, position.tile, position.x, position.y);
+    end
+    return beat;
+  endfunction
+
+  // Beat 0 is the header, beats 1 to 15 the rows; an invalid job has its header alone.
+  function automatic window_t expected_window(lane_job_t job, int row, int column, int generation);
+    window_t window;
+    window = '0;
+    window[0] = window_header(job, row, column);
+    if (job.invalid) return window;
+    for (int window_row = 0; window_row < 15; window_row++) begin
+      window[window_row + 1] = window_row_beat(job, row, column, window_row, generation);
+    end
+    return window;
+  endfunction
+
+  // SET INDEX
+  function automatic logic [7:0] set_hash(logic [33:0] tile);
+    logic [7:0] reversed;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      reversed[bit_index] = tile[15 - bit_index];
+    end
+    return tile[7:0] ^ reversed;
+  endfunction
+
+  // L1 line index, bank in the low bits, 0 to 255 for either bank count
+  function automatic int l1_line(logic [33:0] tile);
+    return int'(set_hash(tile));
+  endfunction
+
+  function automatic int l2_set(logic [33:0] tile);
+    return int'(set_hash(tile));
+  endfunction
+
+  // SELF-TEST
+  function automatic int check_value(string name, longint actual, longint expected);
+    if (actual != expected) begin
+      $display("MODEL FAIL %s: %0d, expected %0d", name, actual, expected);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic reference_t test_reference(int width, int height, int luma_stride);
+    reference_t reference;
+    reference = '0;
+    reference.width = 13'(width);
+    reference.height = 13'(height);
+    reference.luma_stride = 12'(luma_stride);
+    reference.chroma_stride = 12'(luma_stride / 2);
+    reference.base[0] = 34'h0_0010_0000;
+    reference.base[1] = 34'h0_0020_0000;
+    reference.base[2] = 34'h0_0030_0000;
+    return reference;
+  endfunction
+
+  function automatic top_job_t test_job(int plane, int x, int y, int w8m1, int h8m1,
+                                        longint mat0, longint mat1, longint mat2,
+                                        longint mat3, longint mat4, longint mat5);
+    top_job_t job;
+    job = '0;
+    job.tag = 8'h5A;
+    job.ref_index = 3'd2;
+    job.plane = 2'(plane);
+    job.local_model = 1'b1;
+    job.x = 13'(x);
+    job.y = 13'(y);
+    job.w8m1 = 3'(w8m1);
+    job.h8m1 = 3'(h8m1);
+    job.parameters[95:64] = 32'(mat0);
+    job.parameters[127:96] = 32'(mat1);
+    job.parameters[159:128] = 32'(mat2);
+    job.parameters[191:160] = 32'(mat3);
+    job.parameters[223:192] = 32'(mat4);
+    job.parameters[255:224] = 32'(mat5);
+    return job;
+  endfunction
+
+  // Compares the window against samples fetched straight from the clamped coordinates.
+  function automatic int check_window_samples(string name, lane_job_t job, int row, int column,
+                                              int expected_x0, int expected_y0);
+    window_t window;
+    int errors;
+    int sample_x;
+    int sample_y;
+    logic [33:0] tile;
+    errors = 0;
+    window = expected_window(job, row, column, 3);
+    for (int r = 0; r < 15; r++) begin
+      for (int k = 0; k < 15; k++) begin
+        sample_x = int'(clip3(0, longint'(job.lastx), expected_x0 + k));
+        sample_y = int'(clip3(0, longint'(job.lasty), expected_y0 + r));
+        tile = job.base + 34'((sample_y >> 2) * int'(job.stride) + (sample_x >> 3));
+        if (window[r + 1][10 * k +: 10] != sample_value(3, tile, sample_x & 7, sample_y & 3)) begin
+          errors++;
+        end
+      end
+    end
+    if (window[15][159:150] != 0) errors++;
+    if (errors != 0) $display("MODEL FAIL %s: %0d samples differ", name, errors);
+    return errors == 0 ? 0 : 1;
+  endfunction
+
+  // Spread of one window's tiles over L1 lines, and of one 64x64 footprint over L2 sets.
+  // Power-of-two luma strides must spread; other strides are reported as figures.
+  function automatic int spread_test();
+    int errors;
+    int strides[6] = '{256, 512, 128, 240, 120, 480};
+    reference_t reference;
+    top_job_t job;
+    lane_job_t lane_job;
+    tile_list_t list;
+    tile_rectangle_t rectangle;
+    int count[int];
+    int footprint[longint];
+    int per_set[int];
+    int most;
+    int worst_line;
+    int worst_set;
+    int conflicted;
+    int windows;
+    errors = 0;
+    foreach (strides[stride_index]) begin
+      int stride;
+      stride = strides[stride_index];
+      reference = test_reference(stride * 8, 1080, stride);
+      worst_line = 0;
+      conflicted = 0;
+      windows = 0;
+      for (int y = 0; y < 1080; y += 31) begin
+        for (int x = 0; x < stride * 8; x += 23) begin
+          job = test_job(0, 0, 0, 0, 0, longint'(x - 4) <<< 16, longint'(y - 4) <<< 16,
+                         65536, 0, 0, 65536);
+          lane_job = to_lane_job(job, reference);
+          list = window_tiles(lane_job, 0, 0);
+          count.delete();
+          most = 0;
+          for (int index = 0; index < list.count; index++) begin
+            count[l1_line(list.tile[index])]++;
+            if (count[l1_line(list.tile[index])] > most) most = count[l1_line(list.tile[index])];
+          end
+          if (most > worst_line) worst_line = most;
+          if (most > 1) conflicted++;
+          windows++;
+        end
+      end
+
+      worst_set = 0;
+      for (int y = 0; y < 1000; y += 199) begin
+        for (int x = 0; x < stride * 8 - 64; x += 263) begin
+          job = test_job(0, x, y, 7, 7, 0, 0, 65536, 0, 0, 65536);
+          lane_job = to_lane_job(job, reference);
+          footprint.delete();
+          per_set.delete();
+          for (int row = 0; row < 8; row++) begin
+            for (int column = 0; column < 8; column++) begin
+              rectangle = tile_rectangle(lane_job, row, column);
+              for (int ty = rectangle.ty0; ty <= rectangle.ty1; ty++) begin
+                for (int tx = rectangle.tx0; tx <= rectangle.tx1; tx++) begin
+                  footprint[longint'(tile_address(lane_job, tx, ty))] = 1;
+                end
+              end
+            end
+          end
+          foreach (footprint[tile]) per_set[l2_set(34'(tile))]++;
+          foreach (per_set[set]) if (per_set[set] > worst_set) worst_set = per_set[set];
+        end
+      end
+
+      $display("MODEL stride %0d: %0d of %0d windows put two tiles in one L1 line (at most %0d), a 64x64 footprint puts at most %0d tiles in one L2 set",
+               stride, conflicted, windows, worst_line, worst_set);
+      if (stride == 256 || stride == 512) begin
+        if (worst_line > 2 || conflicted * 100 > windows || worst_set > 4) begin
+          errors++;
+          $display("MODEL FAIL set spread at stride %0d", stride);
+        end
+      end
+    end
+    return errors;
+  endfunction
+
+  function automatic int self_test();
+    int errors;
+    divisor_t divisor;
+    shear_t shear;
+    logic [5:0][31:0] mat;
+    reference_t reference;
+    top_job_t job;
+    lane_job_t lane_job;
+    projection_t projection;
+    tile_rectangle_t rectangle;
+    tile_list_t list;
+    window_t window;
+    errors = 0;
+
+    // Published Div_Lut entries
+    errors += check_value("Div_Lut[0]", div_lut(0), 16384);
+    errors += check_value("Div_Lut[1]", div_lut(1), 16320);
+    errors += check_value("Div_Lut[2]", div_lut(2), 16257);
+    errors += check_value("Div_Lut[3]", div_lut(3), 16194);
+    errors += check_value("Div_Lut[4]", div_lut(4), 16132);
+    errors += check_value("Div_Lut[15]", div_lut(15), 15477);
+    errors += check_value("Div_Lut[31]", div_lut(31), 14614);
+    errors += check_value("Div_Lut[63]", div_lut(63), 13148);
+    errors += check_value("Div_Lut[64]", div_lut(64), 13107);
+    errors += check_value("Div_Lut[79]", div_lut(79), 12520);
+    errors += check_value("Div_Lut[256]", div_lut(256), 8192);
+
+    // resolve_divisor
+    divisor = resolve_divisor(65536);
+    errors += check_value("divShift(65536)", divisor.shift, 30);
+    errors += check_value("divFactor(65536)", divisor.factor, 16384);
+    divisor = resolve_divisor(66536);
+    errors += check_value("divFactor(66536)", divisor.factor, 16132);
+    divisor = resolve_divisor(3);
+    errors += check_value("divShift(3)", divisor.shift, 15);
+    errors += check_value("divFactor(3)", divisor.factor, div_lut(128));
+    divisor = resolve_divisor(131071);
+    errors += check_value("divFactor(131071)", divisor.factor, 8192);
+    divisor = resolve_divisor(-65537);
+    errors += check_value("divFactor(-65537)", divisor.factor, -16384);
+
+    // Shear terms worked by hand
+    mat = '0;
+    mat[2] = 32'd65536;
+    mat[5] = 32'd65536;
+    shear = setup_shear(mat);
+    errors += check_value("identity alpha", shear.alpha, 0);
+    errors += check_value("identity delta", shear.delta, 0);
+    errors += check_value("identity valid", shear.valid, 1);
+    mat[2] = 32'(65536 + 1000);
+    mat[3] = 32'd500;
+    mat[4] = -32'sd300;
+    mat[5] = 32'(65536 - 200);
+    shear = setup_shear(mat);
+    errors += check_value("alpha", shear.alpha, 1024);
+    errors += check_value("beta", shear.beta, 512);
+    errors += check_value("gamma", shear.gamma, -320);
+    errors += check_value("delta", shear.delta, -192);
+    errors += check_value("valid", shear.valid, 1);
+    mat[2] = 32'(65536 + 20000);
+    shear = setup_shear(mat);
+    errors += check_value("wide alpha", shear.alpha, 20032);
+    errors += check_value("wide alpha valid", shear.valid, 0);
+
+    // Invalid-job rules
+    reference = test_reference(1920, 1080, 240);
+    job = test_job(0, 64, 32, 1, 1, 0, 0, 65536, 0, 0, 65536);
+    errors += check_value("valid job", job_invalid(job, reference), 0);
+    job.ref_index = 3'd7;
+    errors += check_value("reference 7", job_invalid(job, reference), 1);
+    job.ref_index = 3'd2;
+    job.plane = 2'd3;
+    errors += check_value("plane 3", job_invalid(job, reference), 1);
+    job.plane = 2'd0;
+    errors += check_value("unprogrammed", job_invalid(job, test_reference(0, 1080, 240)), 1);
+    job.parameters[159:128] = 32'd0;
+    errors += check_value("WM2 zero", job_invalid(job, reference), 1);
+    job.parameters[159:128] = 32'd131072;
+    errors += check_value("WM2 range", job_invalid(job, reference), 1);
+    job.parameters[159:128] = 32'(65536 + 20000);
+    errors += check_value("shear failure", job_invalid(job, reference), 1);
+    job.local_model = 1'b0;
+    reference.wm[2] = 32'd65536;
+    reference.wm[5] = 32'd65536;
+    errors += check_value("global model", job_invalid(job, reference), 0);
+
+    // Projections worked by hand: translation by (5.5, -3) from block (64, 32)
+    reference = test_reference(1920, 1080, 240);
+    job = test_job(0, 64, 32, 1, 1, (5 <<< 16) + 32768, -(3 <<< 16), 65536, 0, 0, 65536);
+    lane_job = to_lane_job(job, reference);
+    projection = project(lane_job, 0, 0);
+    errors += check_value("ix4", projection.ix4, 73);
+    errors += check_value("sx4", projection.sx4, 32768);
+    errors += check_value("iy4", projection.iy4, 33);
+    errors += check_value("sy4", projection.sy4, 0);
+    projection = project(lane_job, 1, 1);
+    errors += check_value("ix4 (1,1)", projection.ix4, 81);
+    errors += check_value("iy4 (1,1)", projection.iy4, 41);
+    errors += check_value("lastx", lane_job.lastx, 1919);
+    errors += check_value("base", lane_job.base, 34'h0_0010_0000);
+    window = expected_window(lane_job, 1, 1, 3);
+    errors += check_value("header tag", window[0][7:0], 8'h5A);
+    errors += check_value("header col", window[0][10:8], 1);
+    errors += check_value("header row", window[0][13:11], 1);
+    errors += check_value("header last", window[0][16], 1);
+    errors += check_value("header ref", window[0][21:19], 2);
+    errors += check_window_samples("interior window", lane_job, 1, 1, 74, 34);
+    rectangle = tile_rectangle(lane_job, 0, 0);
+    errors += check_value("tx0", rectangle.tx0, 8);
+    errors += check_value("tx1", rectangle.tx1, 10);
+    errors += check_value("ty0", rectangle.ty0, 6);
+    errors += check_value("ty1", rectangle.ty1, 10);
+    list = window_tiles(lane_job, 0, 0);
+    errors += check_value("tile count", list.count, 15);
+    errors += check_value("first tile", list.tile[0], 34'h0_0010_0000 + 6 * 240 + 8);
+
+    // Chroma 4:2:0: the centre is doubled, projected and halved
+    reference.subx = 1'b1;
+    reference.suby = 1'b1;
+    job = test_job(1, 32, 16, 0, 0, 2 <<< 16, 1 <<< 16, 65536 + 4096, 0, 0, 65536);
+    lane_job = to_lane_job(job, reference);
+    projection = project(lane_job, 0, 0);
+    // srcX = 72, dstX = 72 * 69632 + 131072 = 5144576, x4 = 2572288 = 39.25 * 65536
+    errors += check_value("chroma ix4", projection.ix4, 39);
+    errors += check_value("chroma sx4", projection.sx4, 16384);
+    errors += check_value("chroma iy4", projection.iy4, 20);
+    errors += check_value("chroma lastx", lane_job.lastx, 959);
+    errors += check_value("chroma lasty", lane_job.lasty, 539);
+    errors += check_value("chroma base", lane_job.base, 34'h0_0020_0000);
+    errors += check_value("chroma stride", lane_job.stride, 120);
+    job.plane = 2'd2;
+    lane_job = to_lane_job(job, reference);
+    errors += check_value("V base", lane_job.base, 34'h0_0030_0000);
+    reference.subx = 1'b0;
+    reference.suby = 1'b0;
+    lane_job = to_lane_job(job, reference);
+    errors += check_value("4:4:4 lastx", lane_job.lastx, 1919);
+    projection = project(lane_job, 0, 0);
+    // srcX = 36, dstX = 36 * 69632 + 131072 = 40.25 * 65536
+    errors += check_value("4:4:4 ix4", projection.ix4, 40);
+
+    // Frame edges and windows far outside
+    reference = test_reference(1917, 1078, 240);
+    job = test_job(0, 0, 0, 0, 0, -(1000 <<< 16), -(1000 <<< 16), 65536, 0, 0, 65536);
+    lane_job = to_lane_job(job, reference);
+    list = window_tiles(lane_job, 0, 0);
+    errors += check_value("far top left tiles", list.count, 1);
+    errors += check_window_samples("far top left", lane_job, 0, 0, -1000 + 4 - 7, -1000 + 4 - 7);
+    job = test_job(0, 0, 0, 0, 0, 5000 <<< 16, 5000 <<< 16, 65536, 0, 0, 65536);
+    lane_job = to_lane_job(job, reference);
+    list = window_tiles(lane_job, 0, 0);
+    errors += check_value("far bottom right tiles", list.count, 1);
+    errors += check_value("far bottom right tile", list.tile[0],
+                          34'h0_0010_0000 + (1077 >> 2) * 240 + (1916 >> 3));
+    errors += check_window_samples("far bottom right", lane_job, 0, 0, 5004 - 7, 5004 - 7);
+    job = test_job(0, 0, 0, 0, 0, -(4 <<< 16), 0, 65536, 0, 0, 65536);
+    lane_job = to_lane_job(job, reference);
+    errors += check_window_samples("left edge", lane_job, 0, 0, -7, -3);
+    job = test_job(0, 1912, 0, 0, 0, 0, -(4 <<< 16), 65536, 0, 0, 65536);
+    lane_job = to_lane_job(job, reference);
+    rectangle = tile_rectangle(lane_job, 0, 0);
+    errors += check_value("right edge tx1", rectangle.tx1, 239);
+    errors += check_value("top edge ty0", rectangle.ty0, 0);
+    errors += check_window_samples("right and top edges", lane_job, 0, 0, 1909, -7);
+    job = test_job(0, 0, 1072, 0, 0, 0, 2 <<< 16, 65536, 0, 0, 65536);
+    lane_job = to_lane_job(job, reference);
+    rectangle = tile_rectangle(lane_job, 0, 0);
+    errors += check_value("bottom edge ty1", rectangle.ty1, 269);
+    errors += check_window_samples("bottom edge", lane_job, 0, 0, -3, 1071);
+
+    // Invalid job answer
+    job.ref_index = 3'd7;
+    lane_job = to_lane_job(job, reference);
+    window = expected_window(lane_job, 0, 0, 3);
+    errors += check_value("invalid header", longint'(window[0][63:0]), 64'h1_4000 | (64'd7 << 19) | 64'h5A);
+    errors += check_value("invalid header upper", longint'(window[0][159:64] != 0), 0);
+    errors += check_value("invalid windows", window_count(lane_job), 1);
+
+    // Shared hash against the specification's
+    for (int sample = 0; sample < 4096; sample++) begin
+      logic [33:0] tile;
+      tile = 34'(longint'(sample) * 64'd2654435761);
+      if (rfs_pkg::set_hash(tile) != set_hash(tile)) begin
+        errors++;
+        $display("MODEL FAIL set hash of %h", tile);
+        break;
+      end
+    end
+
+    return errors;
+  endfunction
+
+endpackage
