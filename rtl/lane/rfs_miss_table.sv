@@ -1,0 +1,249 @@
+// Lane miss table: one entry per tile in flight to the L2, with the window slots waiting for it.
+module rfs_miss_table (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_enable,
+
+  // R STAGE COMPARE
+  input  logic            compare_valid,
+  input  logic [33:0]     compare_tile,
+
+  // W STAGE OPERATION
+  input  logic            op_valid,
+  input  logic            op_fill,
+  input  logic            op_demand,
+  input  logic            op_hit,
+  input  logic [1:0]      op_buffer,
+  input  logic [3:0]      op_slot,
+  input  logic [33:0]     op_tile,
+  output logic            replay,
+  output logic [2:0]      fill_enable,
+  output logic [2:0][3:0] fill_slot,
+
+  // L2 REQUEST
+  output logic            miss_valid,
+  input  logic            miss_ready,
+  output logic [33:0]     miss_addr,
+
+  output logic            empty
+);
+
+  localparam int Entries = 32;
+  localparam int PrefetchLimit = 24;
+
+  logic [Entries-1:0]           valid;
+  logic [Entries-1:0]           sent;
+  logic [Entries-1:0][33:0]     tile;
+  logic [Entries-1:0][2:0]      waiting;
+  logic [Entries-1:0][2:0][3:0] slot;
+  logic [5:0]                   used;
+
+  // FIRST FREE ENTRY
+  logic [Entries-1:0] free_pick;
+  logic               any_free;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int entry = 0; entry < Entries; entry++) begin
+      free_pick[entry] = !valid[entry] && !seen;
+      seen = seen || !valid[entry];
+    end
+    any_free = seen;
+  end
+
+  // WAITERS OF THE MATCHED ENTRY
+  // The match vector was formed in R; an entry freed since then drops out here.
+  logic [Entries-1:0] match;
+  logic [Entries-1:0] live_match;
+  logic [2:0]         match_waiting;
+
+  assign live_match = match & valid;
+
+  always_comb begin
+    match_waiting = '0;
+    fill_slot     = '0;
+    for (int entry = 0; entry < Entries; entry++) begin
+      match_waiting = match_waiting | (waiting[entry] & {3{live_match[entry]}});
+      for (int buffer = 0; buffer < 3; buffer++) begin
+        fill_slot[buffer] = fill_slot[buffer] | (slot[entry][buffer] & {4{live_match[entry]}});
+      end
+    end
+  end
+
+  // W STAGE DECISION
+  // A window already waiting on the entry asks again only when the stride is narrower than
+  // its rectangle. That second miss is replayed rather than overwriting the first slot.
+  logic [2:0] op_waiting;
+  logic       found;
+  logic       waiter_taken;
+  logic       lookup_miss;
+  logic       allocate;
+  logic       merge;
+  logic       release_entry;
+
+  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_op_waiting
+    assign op_waiting[buffer] = op_demand && op_buffer == 2'(buffer);
+  end
+
+  assign found         = |live_match;
+  assign waiter_taken  = |(match_waiting & op_waiting);
+  assign lookup_miss   = op_valid && !op_fill && !op_hit;
+  assign allocate      = lookup_miss && !found && any_free && (op_demand || used < 6'(PrefetchLimit));
+  assign merge         = lookup_miss && found && op_demand && !waiter_taken;
+  assign replay        = lookup_miss && op_demand && (found ? waiter_taken : !any_free);
+  assign release_entry = op_valid && op_fill;
+  assign fill_enable   = match_waiting & {3{release_entry}};
+
+  // R STAGE COMPARE
+  // A tile allocated by the operation in W this cycle is matched by bypass, so a second miss
+  // on it one cycle behind merges instead of allocating twice.
+  logic bypass;
+
+  assign bypass = allocate && (op_tile == compare_tile);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < Entries; entry++) begin
+      match[entry] <= compare_valid && ((valid[entry] && tile[entry] == compare_tile) || (bypass && free_pick[entry]));
+    end
+  end
+
+  // REQUEST CHOICE
+  // Round robin from the entry after the last one sent.
+  logic [Entries-1:0] unsent;
+  logic [Entries-1:0] above_last;
+  logic [Entries-1:0] request_pick;
+  logic [Entries-1:0] request_after;
+  logic               request_load;
+
+  assign unsent       = valid & ~sent;
+  assign request_load = |unsent && (!miss_valid || miss_ready);
+
+  always_comb begin
+    logic [Entries-1:0] preferred;
+    logic               seen;
+    preferred = unsent & above_last;
+    if (preferred == '0) begin
+      preferred = unsent;
+    end
+    seen = 1'b0;
+    for (int entry = 0; entry < Entries; entry++) begin
+      request_pick[entry] = preferred[entry] && !seen;
+      seen = seen || preferred[entry];
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int entry = 0; entry < Entries; entry++) begin
+      request_after[entry] = seen;
+      seen = seen || request_pick[entry];
+    end
+  end
+
+  // REQUEST REGISTER
+  logic [33:0] request_tile;
+
+  always_comb begin
+    request_tile = '0;
+    for (int entry = 0; entry < Entries; entry++) begin
+      request_tile = request_tile | (tile[entry] & {34{request_pick[entry]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      above_last <= '0;
+    end else if (request_load) begin
+      miss_valid <= 1'b1;
+      above_last <= request_after;
+    end else if (miss_ready) begin
+      miss_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      miss_addr <= request_tile;
+    end
+  end
+
+  // ENTRY STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      sent  <= '0;
+      used  <= '0;
+    end else begin
+      for (int entry = 0; entry < Entries; entry++) begin
+        if (allocate && free_pick[entry]) begin
+          valid[entry] <= 1'b1;
+          sent[entry]  <= 1'b0;
+        end else begin
+          if (release_entry && live_match[entry]) begin
+            valid[entry] <= 1'b0;
+          end
+          if (request_load && request_pick[entry]) begin
+            sent[entry] <= 1'b1;
+          end
+        end
+      end
+      if (allocate) begin
+        used <= used + 6'd1;
+      end else if (release_entry && found) begin
+        used <= used - 6'd1;
+      end
+    end
+  end
+
+  // Tiles and waiters hold for the life of an entry, so each sits behind a clock gate. A
+  // waiter is written whole at allocation and when a demand miss merges into its buffer.
+  for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
+    logic        tile_clock;
+    logic [33:0] entry_tile;
+
+    rfs_clock_gate u_tile_gate (
+      .clk         (clk),
+      .enable      (allocate && free_pick[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (tile_clock)
+    );
+
+    always_ff @(posedge tile_clock) begin
+      entry_tile <= op_tile;
+    end
+
+    assign tile[entry] = entry_tile;
+
+    for (genvar buffer = 0; buffer < 3; buffer++) begin : g_waiter
+      logic       waiter_clock;
+      logic       waiter_flag;
+      logic [3:0] waiter_slot;
+
+      rfs_clock_gate u_waiter_gate (
+        .clk         (clk),
+        .enable      ((allocate && free_pick[entry]) || (merge && live_match[entry] && op_waiting[buffer])),
+        .test_enable (test_enable),
+        .gated_clk   (waiter_clock)
+      );
+
+      always_ff @(posedge waiter_clock) begin
+        waiter_flag <= op_waiting[buffer];
+        waiter_slot <= op_slot;
+      end
+
+      assign waiting[entry][buffer] = waiter_flag;
+      assign slot[entry][buffer]    = waiter_slot;
+    end
+  end
+
+  assign empty = used == 6'd0;
+
+  // PROTOCOL CHECK
+  // The L2 answers only requests, so every fill finds its entry, already sent.
+  fill_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    release_entry |-> |(live_match & sent));
+
+endmodule
