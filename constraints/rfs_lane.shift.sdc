@@ -29,7 +29,7 @@ set outside [at_mean_arrival clk]
 # early side of every budget is zero, since the top's registers may stand at the pins.
 
 # reset and invalidate
-set_input_delay {*}$outside -max 250 [get_ports rst_n]
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 400 [get_ports invalidate]
 set_input_delay {*}$outside -min 0 [get_ports invalidate]
@@ -37,9 +37,9 @@ set_output_delay {*}$outside -max 400 [get_ports idle]
 set_output_delay {*}$outside -min 0 [get_ports idle]
 
 # job input
-set_input_delay {*}$outside -max 400 [get_ports {job_valid job_data[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {job_valid job_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {job_valid job_data[*]}]
-set_output_delay {*}$outside -max 400 [get_ports job_ready]
+set_output_delay {*}$outside -max 450 [get_ports job_ready]
 set_output_delay {*}$outside -min 0 [get_ports job_ready]
 
 # miss port
@@ -49,13 +49,13 @@ set_input_delay {*}$outside -max 450 [get_ports miss_ready]
 set_input_delay {*}$outside -min 0 [get_ports miss_ready]
 
 # fill bus
-set_input_delay {*}$outside -max 320 [get_ports {fill_valid fill_addr[*] fill_data[*] fill_error}]
+set_input_delay {*}$outside -max 400 [get_ports {fill_valid fill_addr[*] fill_data[*] fill_error}]
 set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_addr[*] fill_data[*] fill_error}]
 
 # window output
-set_output_delay {*}$outside -max 420 [get_ports {win_valid win_data[*]}]
+set_output_delay {*}$outside -max 440 [get_ports {win_valid win_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {win_valid win_data[*]}]
-set_input_delay {*}$outside -max 420 [get_ports win_ready]
+set_input_delay {*}$outside -max 440 [get_ports win_ready]
 set_input_delay {*}$outside -min 0 [get_ports win_ready]
 
 # scan ports

@@ -35,6 +35,16 @@ lane-image: $(LANE_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/place.def IMAGE_PNG=$(LANE_BUILD)/place.png \
 	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/image.tcl
 
+# TOP
+TOP_BUILD ?= $(BUILD)/sapajou_rfs
+sapajou_rfs_RTL ?= rtl/common/rfs_pkg.sv $(filter-out rtl/common/rfs_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+sapajou_rfs_MACROS := fakeram7_256x256 fakeram7_256x32
+sapajou_rfs_BLOCKS := rfs_lane
+
+.PHONY: top-synth
+top-synth: $(TOP_BUILD)/synth.v
+
 # CONTENT STAMPS
 # A stage depends on the hash of its inputs, so it runs again only when one of them changes in
 # content. The stamp file is rewritten only then, and make goes by its date.

@@ -14,7 +14,8 @@ proc save_stage {build name} {
   write_def $build/$name.def
 }
 
-# Slack, area and utilization of the stage, into reports/NAME.txt.
+# Area and utilization of the stage, into reports/NAME.txt, with setup slack once the cells are
+# placed (on wires estimated from the placement).
 proc report_stage {build name} {
   file mkdir $build/reports
   set block [ord::get_db_block]
@@ -41,9 +42,12 @@ proc report_stage {build name} {
   puts $out [format "macro_area_um2 %.1f" $macro_area]
   puts $out [format "core_area_um2 %.1f" $core_area]
   puts $out [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-  if {[llength [all_clocks]]} {
+  set placed [expr {[llength [$block getInsts]] && [[lindex [$block getInsts] end] isPlaced]}]
+  if {$placed && [llength [all_clocks]]} {
+    estimate_parasitics -placement
     puts $out [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
     puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+    puts $out [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
   }
   close $out
   set in [open $build/reports/$name.txt]

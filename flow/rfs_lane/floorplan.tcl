@@ -106,5 +106,5 @@ place_edge_pins $east_ports right {M4 M6} 5.0 [expr {$height - 5.0}]
 # SCAN FLOPS
 puts "scan flops: [scan_replace scan_en]"
 
-save_stage $build floorplan
 report_stage $build floorplan
+save_stage $build floorplan

@@ -27,5 +27,5 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-save_stage $build pdn
 report_stage $build pdn
+save_stage $build pdn

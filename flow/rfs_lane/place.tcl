@@ -28,5 +28,5 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 > $build/reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_drv.txt
 
-save_stage $build place
 report_stage $build place
+save_stage $build place
