@@ -36,7 +36,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}[concat {*}[lmap p $::env(SYNTH_PARAMS) {list -parameter $p}]] {*}$::env(SYNTH_FILES)
+# Hardened partitions stay instances; their own synthesis and layout build them.
+set options [concat {*}[lmap p $::env(SYNTH_PARAMS) {list -parameter $p}]]
+foreach block $::env(SYNTH_BLOCKS) {
+  lappend options -blackbox $block
+}
+read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$options {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also those whose enable is constant.

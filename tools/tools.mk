@@ -20,13 +20,14 @@ define timed
 endef
 
 # SYNTHESIS
-# A block's sources, parameters and macros come from flow/flow.mk as BLOCK_RTL, BLOCK_PARAMS
-# and BLOCK_MACROS, with the block's name in front.
+# A block's sources, parameters, macros and hardened partitions come from flow/flow.mk as
+# BLOCK_RTL, BLOCK_PARAMS, BLOCK_MACROS and BLOCK_BLOCKS, with the block's name in front.
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	@mkdir -p $(@D)/stages
 	@$(call timed, \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(notdir $*) SYNTH_OUT=$@ SYNTH_THREADS=$(THREADS) \
 	  SYNTH_MACROS='$($(notdir $*)_MACROS)' SYNTH_INCLUDE=rtl/common SYNTH_PARAMS='$($(notdir $*)_PARAMS)' \
+	  SYNTH_BLOCKS='$($(notdir $*)_BLOCKS)' \
 	  SYNTH_FILES='$($(notdir $*)_RTL)' SYNTH_SDC=constraints/$(notdir $*).func.sdc \
 	  SYNTH_STAGES=$(@D)/stages $(SYNTHESIS) tools/synth.tcl, $(@D)/synth.log)
 	@grep -E '^(cells|registers|area|worst|total|elapsed)' $(@D)/synth.log
