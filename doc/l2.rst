@@ -120,7 +120,9 @@ R0 to R7 is 7 cycles against the limit of 9, and no station is used beyond the e
 ``fill_valid`` is high 6 cycles after the cycle in which the lane first presents the
 request. A request that cannot enter R1 in its cycle (a beat has R1, another port won, or
 admission holds it) waits in a hold register of its port, which is not a station of the hit
-path.
+path. While a port's hold register is full its ``miss_ready`` is low, so a port that keeps
+losing the arbitration sends one request every two cycles, and the four ports together still
+give R1 a lookup in every cycle. Hits therefore sustain one fill per cycle.
 
 The compare in R2's cycle and the updates at the end of R3's cycle are split so that the CAM
 (64 compares of 34 bits) and the tag compare only form the decision, and the first free entry,
