@@ -59,8 +59,6 @@ package rfs_pkg;
     logic        [7:0]  tag;
   } desc_t;
 
-  localparam int DescBits = $bits(desc_t);
-
   // WINDOW HEADER
   function automatic logic [159:0] window_header(desc_t desc, logic error);
     logic [159:0] header;
