@@ -1,0 +1,55 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at SS in ps, from
+the stage's own timing (ideal clocks before the clock tree, wires estimated from the
+placement). Area is the standard cells' (taps and buffers included) over the macros'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`001-port-wires`
+     - wire test
+     - timing only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`002-lane-synthesis`
+     - ``rfs_lane``
+     - synthesis
+     - +5 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,705 / 12,440
+   * - :doc:`003-lane-place`
+     - ``rfs_lane``
+     - placement
+     - +42.4
+     - 0
+     - +12.9
+     - not routed
+     - not routed
+     - 12,224 / 12,800
+   * - :doc:`004-floorplan-check`
+     - ``rfs_lane``
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
