@@ -34,12 +34,12 @@ module rfs_job_queue
   output logic signed [17:0] shear_mat5,
   input  logic               ab_valid,
   input  logic [1:0]         ab_entry,
-  input  logic signed [15:0] ab_alpha,
-  input  logic signed [15:0] ab_beta,
+  input  logic [9:0]         ab_alpha,      // bits [15:6], the rest are 0
+  input  logic [9:0]         ab_beta,
   input  logic               result_valid,
   input  logic [1:0]         result_entry,
-  input  logic signed [15:0] result_gamma,
-  input  logic signed [15:0] result_delta,
+  input  logic [9:0]         result_gamma,
+  input  logic [9:0]         result_delta,
   input  logic               result_invalid,
 
   // DISPATCH
@@ -149,10 +149,38 @@ module rfs_job_queue
                        || (out_of_range != 4'b0) || param[2][31] || (param[2] == 32'd0);
 
   // QUEUE
-  lane_job_t  entry [4];
-  logic [3:0] done;
-  logic [1:0] allocate;
-  logic [1:0] head;
+  // Every lane job field but the shear terms and the verdict is known at lookup.
+  typedef struct packed {
+    logic [12:0] lasty;
+    logic [12:0] lastx;
+    logic [11:0] stride;
+    logic [33:0] base;
+    logic [17:0] mat5;
+    logic [17:0] mat4;
+    logic [17:0] mat3;
+    logic [17:0] mat2;
+    logic [31:0] mat1;
+    logic [31:0] mat0;
+    logic [2:0]  h8m1;
+    logic [2:0]  w8m1;
+    logic [12:0] y;
+    logic [12:0] x;
+    logic        suby;
+    logic        subx;
+    logic [1:0]  plane;
+    logic [2:0]  ref_index;
+    logic [7:0]  tag;
+  } lookup_fields_t;
+
+  lookup_fields_t fields  [4];
+  logic [9:0]     alpha   [4];
+  logic [9:0]     beta    [4];
+  logic [9:0]     gamma   [4];
+  logic [9:0]     delta   [4];
+  logic           invalid [4];
+  logic [3:0]     done;
+  logic [1:0]     allocate;
+  logic [1:0]     head;
 
   assign shear_valid   = input_valid;
   assign shear_entry   = allocate;
@@ -184,43 +212,74 @@ module rfs_job_queue
     end
   end
 
-  // entry fields, written at lookup, at stage 4 and at stage 8 of the setup
+  // entry fields, written at lookup, at stage 4 and at stage 9 of the setup
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (input_valid && (allocate == 2'(e))) begin
-        entry[e].tag       <= input_tag;
-        entry[e].ref_index <= input_ref;
-        entry[e].plane     <= input_plane;
-        entry[e].subx      <= plane_subx;
-        entry[e].suby      <= plane_suby;
-        entry[e].x         <= input_x;
-        entry[e].y         <= input_y;
-        entry[e].w8m1      <= input_w8m1;
-        entry[e].h8m1      <= input_h8m1;
-        entry[e].mat0      <= param[0];
-        entry[e].mat1      <= param[1];
-        entry[e].mat2      <= param[2][17:0];
-        entry[e].mat3      <= param[3][17:0];
-        entry[e].mat4      <= param[4][17:0];
-        entry[e].mat5      <= param[5][17:0];
-        entry[e].base      <= plane_base;
-        entry[e].stride    <= plane_stride;
-        entry[e].lastx     <= last_x;
-        entry[e].lasty     <= last_y;
+        fields[e].tag       <= input_tag;
+        fields[e].ref_index <= input_ref;
+        fields[e].plane     <= input_plane;
+        fields[e].subx      <= plane_subx;
+        fields[e].suby      <= plane_suby;
+        fields[e].x         <= input_x;
+        fields[e].y         <= input_y;
+        fields[e].w8m1      <= input_w8m1;
+        fields[e].h8m1      <= input_h8m1;
+        fields[e].mat0      <= param[0];
+        fields[e].mat1      <= param[1];
+        fields[e].mat2      <= param[2][17:0];
+        fields[e].mat3      <= param[3][17:0];
+        fields[e].mat4      <= param[4][17:0];
+        fields[e].mat5      <= param[5][17:0];
+        fields[e].base      <= plane_base;
+        fields[e].stride    <= plane_stride;
+        fields[e].lastx     <= last_x;
+        fields[e].lasty     <= last_y;
       end
       if (ab_valid && (ab_entry == 2'(e))) begin
-        entry[e].alpha <= ab_alpha;
-        entry[e].beta  <= ab_beta;
+        alpha[e] <= ab_alpha;
+        beta[e]  <= ab_beta;
       end
       if (result_valid && (result_entry == 2'(e))) begin
-        entry[e].gamma   <= result_gamma;
-        entry[e].delta   <= result_delta;
-        entry[e].invalid <= result_invalid;
+        gamma[e]   <= result_gamma;
+        delta[e]   <= result_delta;
+        invalid[e] <= result_invalid;
       end
     end
   end
 
-  assign head_job   = entry[head];
+  // HEAD
+  lookup_fields_t head_fields;
+
+  assign head_fields = fields[head];
+
+  always_comb begin
+    head_job.tag       = head_fields.tag;
+    head_job.ref_index = head_fields.ref_index;
+    head_job.plane     = head_fields.plane;
+    head_job.invalid   = invalid[head];
+    head_job.subx      = head_fields.subx;
+    head_job.suby      = head_fields.suby;
+    head_job.x         = head_fields.x;
+    head_job.y         = head_fields.y;
+    head_job.w8m1      = head_fields.w8m1;
+    head_job.h8m1      = head_fields.h8m1;
+    head_job.mat0      = head_fields.mat0;
+    head_job.mat1      = head_fields.mat1;
+    head_job.mat2      = head_fields.mat2;
+    head_job.mat3      = head_fields.mat3;
+    head_job.mat4      = head_fields.mat4;
+    head_job.mat5      = head_fields.mat5;
+    head_job.alpha     = {alpha[head], 6'b0};
+    head_job.beta      = {beta[head], 6'b0};
+    head_job.gamma     = {gamma[head], 6'b0};
+    head_job.delta     = {delta[head], 6'b0};
+    head_job.base      = head_fields.base;
+    head_job.stride    = head_fields.stride;
+    head_job.lastx     = head_fields.lastx;
+    head_job.lasty     = head_fields.lasty;
+  end
+
   assign head_ready = done[head];
 
 endmodule

@@ -188,12 +188,12 @@ module sapajou_rfs
   logic signed [17:0] shear_mat5;
   logic               ab_valid;
   logic [1:0]         ab_entry;
-  logic signed [15:0] ab_alpha;
-  logic signed [15:0] ab_beta;
+  logic [9:0]         ab_alpha;
+  logic [9:0]         ab_beta;
   logic               result_valid;
   logic [1:0]         result_entry;
-  logic signed [15:0] result_gamma;
-  logic signed [15:0] result_delta;
+  logic [9:0]         result_gamma;
+  logic [9:0]         result_delta;
   logic               result_invalid;
   lane_job_t          head_job;
   logic               head_ready;
