@@ -85,7 +85,12 @@ module rfs_regs (
         chroma_stride[r] <= '0;
       end else if (selected) begin
         case (word)
-          4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: param[r][word[2:0]] <= write_data;
+          4'd0:  param[r][0] <= write_data;
+          4'd1:  param[r][1] <= write_data;
+          4'd2:  param[r][2] <= write_data;
+          4'd3:  param[r][3] <= write_data;
+          4'd4:  param[r][4] <= write_data;
+          4'd5:  param[r][5] <= write_data;
           4'd6: begin
             width[r]  <= write_data[12:0];
             height[r] <= write_data[28:16];
@@ -141,7 +146,12 @@ module rfs_regs (
   always_comb begin
     for (int r = 0; r < Refs; r++) begin
       case (word)
-        4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: ref_word[r] = param[r][word[2:0]];
+        4'd0:    ref_word[r] = param[r][0];
+        4'd1:    ref_word[r] = param[r][1];
+        4'd2:    ref_word[r] = param[r][2];
+        4'd3:    ref_word[r] = param[r][3];
+        4'd4:    ref_word[r] = param[r][4];
+        4'd5:    ref_word[r] = param[r][5];
         4'd6:    ref_word[r] = {3'b0, height[r], 3'b0, width[r]};
         4'd7:    ref_word[r] = {30'b0, suby[r], subx[r]};
         4'd8:    ref_word[r] = {ybase[r][25:0], 6'b0};
