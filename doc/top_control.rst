@@ -143,7 +143,7 @@ in the access phase, and a byte address inside a word selects that word.
    * - C3
      - address, data and direction copied into the core half, ``request_seen`` rises
    * - C4
-     - the access is performed: a write takes effect, read data and PSLVERR enter the response
+     - the access is performed, so a write takes effect, read data and PSLVERR enter the response
        registers, ``acknowledge`` rises
    * - P1, P2
      - ``acknowledge`` through the ``pclk`` synchronizer
