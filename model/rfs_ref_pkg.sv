@@ -376,7 +376,8 @@ package rfs_ref_pkg;
 
   // SAMPLE MEMORY
   // Every 16-bit field of a tile is a hash of generation, tile address and position; the
-  // six upper bits carry hash bits too, so a unit that keeps them is caught.
+  // six upper bits carry hash bits too, so a unit that keeps them is caught. A sample is
+  // never 0, so the zeros of a tile read with an AXI error are told apart.
   function automatic logic [15:0] field_value(int generation, logic [33:0] tile, int x, int y);
     logic [63:0] hash;
     hash = 64'(tile) * 64'h9E3779B97F4A7C15;
@@ -385,6 +386,7 @@ package rfs_ref_pkg;
     hash = hash ^ (hash >> 29);
     hash = hash * 64'hBF58476D1CE4E5B9;
     hash = hash ^ (hash >> 32);
+    if (hash[9:0] == 10'd0) hash[9:0] = 10'h155;
     return hash[15:0];
   endfunction
 
