@@ -109,64 +109,103 @@ module rfs_miss_table (
   end
 
   // REQUEST CHOICE
-  // Round robin from the entry after the last one sent.
+  // Round robin from the entry after the last one chosen. The choice is registered and moves
+  // on only while the skid register is empty, so miss_ready reaches the two output registers
+  // alone and never the 32-way pick.
   logic [Entries-1:0] unsent;
   logic [Entries-1:0] above_last;
   logic [Entries-1:0] request_pick;
   logic [Entries-1:0] request_after;
-  logic               request_load;
+  logic [Entries-1:0] chosen;
+  logic               chosen_valid;
+  logic               chosen_moves;
+  logic               choose;
+  logic               skid_valid;
 
   assign unsent       = valid & ~sent;
-  assign request_load = |unsent && (!miss_valid || miss_ready);
+  assign chosen_moves = chosen_valid && !skid_valid;
+  assign choose       = |unsent && (!chosen_valid || chosen_moves);
 
+  // Both priority picks run side by side, and the wrap only selects between them. The bits
+  // above a pick are those with a candidate below them, which each chain has already formed.
   always_comb begin
-    logic [Entries-1:0] preferred;
-    logic               seen;
-    preferred = unsent & above_last;
-    if (preferred == '0) begin
-      preferred = unsent;
-    end
-    seen = 1'b0;
+    logic [Entries-1:0] upper;
+    logic [Entries-1:0] upper_pick;
+    logic [Entries-1:0] lower_pick;
+    logic [Entries-1:0] upper_after;
+    logic [Entries-1:0] lower_after;
+    logic               upper_seen;
+    logic               lower_seen;
+    upper      = unsent & above_last;
+    upper_seen = 1'b0;
+    lower_seen = 1'b0;
     for (int entry = 0; entry < Entries; entry++) begin
-      request_pick[entry] = preferred[entry] && !seen;
-      seen = seen || preferred[entry];
+      upper_pick[entry]  = upper[entry] && !upper_seen;
+      lower_pick[entry]  = unsent[entry] && !lower_seen;
+      upper_after[entry] = upper_seen;
+      lower_after[entry] = lower_seen;
+      upper_seen = upper_seen || upper[entry];
+      lower_seen = lower_seen || unsent[entry];
     end
-  end
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int entry = 0; entry < Entries; entry++) begin
-      request_after[entry] = seen;
-      seen = seen || request_pick[entry];
-    end
-  end
-
-  // REQUEST REGISTER
-  logic [33:0] request_tile;
-
-  always_comb begin
-    request_tile = '0;
-    for (int entry = 0; entry < Entries; entry++) begin
-      request_tile = request_tile | (tile[entry] & {34{request_pick[entry]}});
-    end
+    request_pick  = upper_seen ? upper_pick : lower_pick;
+    request_after = upper_seen ? upper_after : lower_after;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_valid <= 1'b0;
-      above_last <= '0;
-    end else if (request_load) begin
-      miss_valid <= 1'b1;
-      above_last <= request_after;
-    end else if (miss_ready) begin
-      miss_valid <= 1'b0;
+      chosen_valid <= 1'b0;
+      above_last   <= '0;
+    end else if (choose) begin
+      chosen_valid <= 1'b1;
+      above_last   <= request_after;
+    end else if (chosen_moves) begin
+      chosen_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      miss_addr <= request_tile;
+    if (choose) begin
+      chosen <= request_pick;
+    end
+  end
+
+  // REQUEST AND SKID REGISTERS
+  // A choice that moves while the request register is held waits in the skid register.
+  logic [33:0] chosen_tile;
+  logic [33:0] skid_tile;
+  logic        output_free;
+
+  always_comb begin
+    chosen_tile = '0;
+    for (int entry = 0; entry < Entries; entry++) begin
+      chosen_tile = chosen_tile | (tile[entry] & {34{chosen[entry]}});
+    end
+  end
+
+  assign output_free = !miss_valid || miss_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_free) begin
+        miss_valid <= skid_valid || chosen_moves;
+      end
+      if (output_free) begin
+        skid_valid <= 1'b0;
+      end else if (chosen_moves) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      miss_addr <= skid_valid ? skid_tile : chosen_tile;
+    end
+    if (!skid_valid) begin
+      skid_tile <= chosen_tile;
     end
   end
 
@@ -185,7 +224,7 @@ module rfs_miss_table (
           if (release_entry && live_match[entry]) begin
             valid[entry] <= 1'b0;
           end
-          if (request_load && request_pick[entry]) begin
+          if (choose && request_pick[entry]) begin
             sent[entry] <= 1'b1;
           end
         end
