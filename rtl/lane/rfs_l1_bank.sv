@@ -1,4 +1,4 @@
-// One direct-mapped L1 bank: tag and data macros, valid bits and the Q and R stages.
+// One direct-mapped L1 bank: tag and data macros, valid bits and its Q and R stage control.
 module rfs_l1_bank #(
   parameter int SET_BITS = 6  // 6 for one macro row, 7 for two
 ) (
@@ -11,12 +11,13 @@ module rfs_l1_bank #(
   input  logic                issue_write,      // fill: write tag, data and valid
   input  logic                issue_data_read,  // demand lookup: read the line too
   input  logic [SET_BITS-1:0] issue_set,
-  input  logic [25:0]         issue_tag,
 
-  // FILL LINE, HELD IN Q
-  input  logic [319:0]        fill_samples,
+  // Q STAGE, FROM THE LANE'S SHARED REGISTERS
+  input  logic [25:0]         q_tag,
+  input  logic [319:0]        q_samples,        // fill line
 
-  // R STAGE RESULT
+  // R STAGE
+  input  logic [25:0]         r_tag,
   output logic                hit,
   output logic [319:0]        read_samples
 );
@@ -25,11 +26,11 @@ module rfs_l1_bank #(
   localparam int Sets = 1 << SET_BITS;
 
   // Q STAGE
+  // The set register is the bank's own, since it drives the macro addresses and the valid bit select.
   logic                q_valid;
   logic                q_write;
   logic                q_data_read;
   logic [SET_BITS-1:0] q_set;
-  logic [25:0]         q_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,7 +44,6 @@ module rfs_l1_bank #(
     q_write     <= issue_write;
     q_data_read <= issue_data_read;
     q_set       <= issue_set;
-    q_tag       <= issue_tag;
   end
 
   // VALID BITS
@@ -64,7 +64,7 @@ module rfs_l1_bank #(
   always_comb begin
     fill_line = '0;
     for (int sample = 0; sample < 32; sample++) begin
-      fill_line[16*sample +: 10] = fill_samples[10*sample +: 10];
+      fill_line[16*sample +: 10] = q_samples[10*sample +: 10];
     end
   end
 
@@ -111,7 +111,6 @@ module rfs_l1_bank #(
   // R STAGE
   logic            r_lookup;
   logic            r_valid_bit;
-  logic [25:0]     r_tag;
   logic [Rows-1:0] r_row;
 
   always_ff @(posedge clk) begin
@@ -124,7 +123,6 @@ module rfs_l1_bank #(
 
   always_ff @(posedge clk) begin
     r_valid_bit <= valid_bits[q_set];
-    r_tag       <= q_tag;
     r_row       <= q_row;
   end
 
