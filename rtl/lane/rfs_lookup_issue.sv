@@ -1,7 +1,5 @@
 // Lookup issue: demand before prefetch, one lookup a cycle, and the tile address stage.
-module rfs_lookup_issue
-  import rfs_pkg::*;
-(
+module rfs_lookup_issue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -9,17 +7,23 @@ module rfs_lookup_issue
   // A fill enters Q this cycle, so nothing moves into Q behind it.
   input  logic        stall,
 
-  input  desc_t       entries [8],
-
   // CANDIDATES
   input  logic        demand_valid,
   input  logic [1:0]  demand_buffer,
   input  logic [3:0]  demand_slot,
-  input  logic [2:0]  demand_entry,
+  input  logic [4:1]  demand_row,
+  input  logic [1:0]  demand_column,
+  input  logic [33:0] demand_tile0,
+  input  logic [11:0] demand_stride,
+  input  logic [13:0] demand_stride3,
   output logic        demand_take,
   input  logic        prefetch_valid,
   input  logic [3:0]  prefetch_slot,
-  input  logic [2:0]  prefetch_entry,
+  input  logic [4:1]  prefetch_row,
+  input  logic [1:0]  prefetch_column,
+  input  logic [33:0] prefetch_tile0,
+  input  logic [11:0] prefetch_stride,
+  input  logic [13:0] prefetch_stride3,
   output logic        prefetch_take,
 
   // LOOKUP ENTERING Q
@@ -33,25 +37,23 @@ module rfs_lookup_issue
 );
 
   // SELECT
-  logic       advance;
-  logic [2:0] chosen_entry;
-  logic [3:0] chosen_slot;
+  logic advance;
 
   assign advance       = !stall;
   assign demand_take   = advance && demand_valid;
   assign prefetch_take = advance && !demand_valid && prefetch_valid;
-  assign chosen_entry  = demand_valid ? demand_entry : prefetch_entry;
-  assign chosen_slot   = demand_valid ? demand_slot : prefetch_slot;
 
   // ADDRESS STAGE REGISTERS
+  // The address stage only selects a row offset, with no multiply.
   logic        address_valid;
   logic        address_demand;
   logic [1:0]  address_buffer;
   logic [3:0]  address_slot;
-  logic [2:0]  address_row;
+  logic [4:1]  address_row;
   logic [1:0]  address_column;
   logic [33:0] address_tile0;
   logic [11:0] address_stride;
+  logic [13:0] address_stride3;
   logic        address_clock;
 
   always_ff @(posedge clk) begin
@@ -69,21 +71,26 @@ module rfs_lookup_issue
     .gated_clk   (address_clock)
   );
 
-  // Slot 3m + k is tile row m and tile column k.
   always_ff @(posedge address_clock) begin
-    address_demand <= demand_valid;
-    address_buffer <= demand_buffer;
-    address_slot   <= chosen_slot;
-    address_row    <= 3'(chosen_slot / 4'd3);
-    address_column <= 2'(chosen_slot % 4'd3);
-    address_tile0  <= entries[chosen_entry].tile0;
-    address_stride <= entries[chosen_entry].stride;
+    address_demand  <= demand_valid;
+    address_buffer  <= demand_buffer;
+    address_slot    <= demand_valid ? demand_slot : prefetch_slot;
+    address_row     <= demand_valid ? demand_row : prefetch_row;
+    address_column  <= demand_valid ? demand_column : prefetch_column;
+    address_tile0   <= demand_valid ? demand_tile0 : prefetch_tile0;
+    address_stride  <= demand_valid ? demand_stride : prefetch_stride;
+    address_stride3 <= demand_valid ? demand_stride3 : prefetch_stride3;
   end
 
   // TILE ADDRESS
+  // tile0 + m * stride + k for the one-hot tile row m
   logic [14:0] row_offset;
 
-  assign row_offset    = 15'(address_row) * 15'(address_stride);
+  assign row_offset = (15'(address_stride) & {15{address_row[1]}})
+                    | (15'({address_stride, 1'b0}) & {15{address_row[2]}})
+                    | (15'(address_stride3) & {15{address_row[3]}})
+                    | (15'({address_stride, 2'b00}) & {15{address_row[4]}});
+
   assign lookup_tile   = address_tile0 + 34'(row_offset) + 34'(address_column);
   assign lookup_valid  = address_valid && advance;
   assign lookup_demand = address_demand;
