@@ -44,6 +44,7 @@ module rfs_lane
   rfs_footprint u_footprint (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .job_valid  (job_valid),
     .job_ready  (job_ready),
     .job_data   (lane_job_t'(job_data)),
@@ -74,11 +75,14 @@ module rfs_lane
 
   // WINDOW BOOKKEEPING
   logic [3:0]      demand_pointer;
-  logic            demand_start;
   logic            demand_valid;
   logic [1:0]      demand_buffer;
   logic [3:0]      demand_slot;
-  logic [2:0]      demand_entry;
+  logic [4:1]      demand_row;
+  logic [1:0]      demand_column;
+  logic [33:0]     demand_tile0;
+  logic [11:0]     demand_stride;
+  logic [13:0]     demand_stride3;
   logic            demand_take;
   logic            replay;
   logic [2:0]      wr_enable;
@@ -106,15 +110,19 @@ module rfs_lane
   rfs_window_track u_windows (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .entries        (entries),
     .head           (head),
     .tail           (tail),
     .demand_pointer (demand_pointer),
-    .demand_start   (demand_start),
     .demand_valid   (demand_valid),
     .demand_buffer  (demand_buffer),
     .demand_slot    (demand_slot),
-    .demand_entry   (demand_entry),
+    .demand_row     (demand_row),
+    .demand_column  (demand_column),
+    .demand_tile0   (demand_tile0),
+    .demand_stride  (demand_stride),
+    .demand_stride3 (demand_stride3),
     .demand_take    (demand_take),
     .replay         (replay),
     .replay_buffer  (w_buffer),
@@ -135,20 +143,27 @@ module rfs_lane
   // PREFETCH
   logic       prefetch_valid;
   logic [3:0] prefetch_slot;
-  logic [2:0] prefetch_entry;
+  logic [4:1]  prefetch_row;
+  logic [1:0]  prefetch_column;
+  logic [33:0] prefetch_tile0;
+  logic [11:0] prefetch_stride;
+  logic [13:0] prefetch_stride3;
   logic       prefetch_take;
 
   rfs_prefetch u_prefetch (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .entries        (entries),
-    .tail           (tail),
-    .demand_pointer (demand_pointer),
-    .demand_start   (demand_start),
-    .prefetch_valid (prefetch_valid),
-    .prefetch_slot  (prefetch_slot),
-    .prefetch_entry (prefetch_entry),
-    .prefetch_take  (prefetch_take)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .entries          (entries),
+    .tail             (tail),
+    .demand_pointer   (demand_pointer),
+    .prefetch_valid   (prefetch_valid),
+    .prefetch_slot    (prefetch_slot),
+    .prefetch_row     (prefetch_row),
+    .prefetch_column  (prefetch_column),
+    .prefetch_tile0   (prefetch_tile0),
+    .prefetch_stride  (prefetch_stride),
+    .prefetch_stride3 (prefetch_stride3),
+    .prefetch_take    (prefetch_take)
   );
 
   // FILL INPUT REGISTER
@@ -189,26 +204,33 @@ module rfs_lane
   logic        issue_busy;
 
   rfs_lookup_issue u_issue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_enable    (scan_en),
-    .stall          (incoming_valid),
-    .entries        (entries),
-    .demand_valid   (demand_valid),
-    .demand_buffer  (demand_buffer),
-    .demand_slot    (demand_slot),
-    .demand_entry   (demand_entry),
-    .demand_take    (demand_take),
-    .prefetch_valid (prefetch_valid),
-    .prefetch_slot  (prefetch_slot),
-    .prefetch_entry (prefetch_entry),
-    .prefetch_take  (prefetch_take),
-    .lookup_valid   (lookup_valid),
-    .lookup_demand  (lookup_demand),
-    .lookup_buffer  (lookup_buffer),
-    .lookup_slot    (lookup_slot),
-    .lookup_tile    (lookup_tile),
-    .busy           (issue_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (scan_en),
+    .stall            (incoming_valid),
+    .demand_valid     (demand_valid),
+    .demand_buffer    (demand_buffer),
+    .demand_slot      (demand_slot),
+    .demand_row       (demand_row),
+    .demand_column    (demand_column),
+    .demand_tile0     (demand_tile0),
+    .demand_stride    (demand_stride),
+    .demand_stride3   (demand_stride3),
+    .demand_take      (demand_take),
+    .prefetch_valid   (prefetch_valid),
+    .prefetch_slot    (prefetch_slot),
+    .prefetch_row     (prefetch_row),
+    .prefetch_column  (prefetch_column),
+    .prefetch_tile0   (prefetch_tile0),
+    .prefetch_stride  (prefetch_stride),
+    .prefetch_stride3 (prefetch_stride3),
+    .prefetch_take    (prefetch_take),
+    .lookup_valid     (lookup_valid),
+    .lookup_demand    (lookup_demand),
+    .lookup_buffer    (lookup_buffer),
+    .lookup_slot      (lookup_slot),
+    .lookup_tile      (lookup_tile),
+    .busy             (issue_busy)
   );
 
   // ENTRY INTO Q
@@ -266,6 +288,8 @@ module rfs_lane
   end
 
   // L1 BANKS
+  // Every bank reads its tag from the shared Q and R tile registers.
+  logic [33:0]                r_tile;
   logic [L1_BANKS-1:0]        bank_hit;
   logic [L1_BANKS-1:0][319:0] bank_samples;
 
@@ -280,8 +304,9 @@ module rfs_lane
       .issue_write     (incoming_valid),
       .issue_data_read (!incoming_valid && lookup_demand),
       .issue_set       (enter_hash[7:BankBits]),
-      .issue_tag       (enter_tile[33:8]),
-      .fill_samples    (q_samples),
+      .q_tag           (q_tile[33:8]),
+      .q_samples       (q_samples),
+      .r_tag           (r_tile[33:8]),
       .hit             (bank_hit[bank]),
       .read_samples    (bank_samples[bank])
     );
@@ -294,7 +319,6 @@ module rfs_lane
   logic         r_error;
   logic [1:0]   r_buffer;
   logic [3:0]   r_slot;
-  logic [33:0]  r_tile;
   logic [1:0]   r_bank;
   logic [319:0] r_samples;
   logic         r_clock;
@@ -435,18 +459,31 @@ module rfs_lane
   );
 
   // IDLE
-  assign idle = footprint_idle
-             && output_idle
-             && !win_valid
-             && head == tail
-             && buffers_idle
-             && table_empty
-             && !miss_valid
-             && !issue_busy
-             && !incoming_valid
-             && !q_valid
-             && !r_valid
-             && !w_valid;
+  // Registered for the port budget. With nothing held, only a job can make the lane busy
+  // (an empty miss table draws no fill), so the register is exact or one cycle late in
+  // reporting idle, and never reports it early.
+  logic idle_now;
+
+  assign idle_now = footprint_idle
+                 && output_idle
+                 && !win_valid
+                 && head == tail
+                 && buffers_idle
+                 && table_empty
+                 && !miss_valid
+                 && !issue_busy
+                 && !incoming_valid
+                 && !q_valid
+                 && !r_valid
+                 && !w_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= idle_now && !job_valid;
+    end
+  end
 
   // SCAN
   // Chains are stitched after placement.
