@@ -275,9 +275,11 @@ tile reads it again. RREADY may be low while the L2 has no room for a beat.
 APB registers
 -------------
 
-Addresses are byte offsets on ``apb_paddr[11:0]`` and every register is 32 bits. Every
-register resets to 0 with ``rst_n``. An unmapped address reads 0 and completes with PSLVERR,
-and a write to it has no effect. Writes to read-only fields are ignored.
+Addresses are byte offsets on ``apb_paddr[11:0]``, bits [1:0] are ignored, and every
+register is 32 bits. Every register resets to 0 with ``rst_n``. An unmapped address reads 0
+and completes with PSLVERR, and a write to it has no effect. Writes to read-only fields are
+ignored. An access that completes with PSLVERR because of a core reset reads 0. An access
+takes three or four ``pclk`` wait states.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +338,10 @@ and a write to it has no effect. Writes to read-only fields are ignored.
      - [11:0] luma stride in tiles, [27:16] chroma stride in tiles (U and V)
 
 AXI_ERROR is set by an error beat and stays set until written with 1. ERR_ADDR holds the
-first failing address since AXI_ERROR was last clear. IDLE reads 1 when no job is held
-anywhere in the unit and the L2 has no read open.
+first failing address since AXI_ERROR was last clear. An error beat in the cycle of the
+clearing write is kept, so AXI_ERROR reads 1 afterwards with that beat's address. IDLE reads 1
+when no job is held anywhere in the unit and the L2 has no read open; it follows the unit one
+cycle late.
 
 Invalidate
 ----------
