@@ -45,10 +45,12 @@ until its synchronizer releases, ``job_ready``, every ``winN_valid``, ``m_axi_ar
        every lane (jobs, windows, L1 valid bits, miss tables), the L2 (valid bits, miss
        entries, pipeline) and the AXI master. Jobs and windows in flight are dropped and open
        AXI reads are forgotten, so the AXI slave must be reset with it.
-     - An APB access that the core has not acknowledged when ``rst_n`` asserts, or that
-       arrives during the reset, completes with PSLVERR and no effect. An access acknowledged
-       before the assertion completes normally (a written value is then cleared by the
-       reset). PREADY is never held for the length of the reset.
+     - An APB access whose acknowledge rises while the core is in reset completes with
+       PSLVERR and no effect. This covers every access open when ``rst_n`` asserts and not yet
+       acknowledged, and every access arriving during the reset except one whose request
+       reaches the core in the reset's last core cycle, which may complete either way. An
+       access acknowledged before the assertion completes normally (a written value is then
+       cleared by the reset). PREADY is never held for the length of the reset.
      - 8 ``clk`` cycles
    * - ``presetn`` alone
      - The APB half of the bridge: PREADY, PSLVERR and the captured read data.
