@@ -195,7 +195,9 @@ Reference planes
 A plane is stored as tiles in raster order. A tile holds 8x4 samples in 16-bit fields, 64
 bytes, and sample (x, y) of the tile is in bits [16(8y + x) + 9 : 16(8y + x)]. The upper six
 bits of each field are ignored. Tile (tx, ty) of a plane lies at tile address
-base + ty * stride + tx, modulo 2^34, with the stride in tiles.
+base + ty * stride + tx, modulo 2^34, with the stride in tiles. The stride of a plane should be at least its width in tiles. A
+narrower stride is legal, but tiles of one window can then share an address, and the lane
+fetches such tiles one after the other, so the window takes longer.
 
 Plane Y uses subX = subY = 0. Planes U and V use the reference's SUBX and SUBY. The last
 sample column and row of a plane are lastX = ((WIDTH + subX) >> subX) - 1 and
