@@ -4,7 +4,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach lef [glob $platform/lef/fakeram7_*.lef] {
+foreach lef [concat [glob $platform/lef/fakeram7_*.lef] [expr {[info exists ::env(IMAGE_LEFS)] ? $::env(IMAGE_LEFS) : ""}]] {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)

@@ -23,15 +23,17 @@ proc read_kit {platform corner flavours macros} {
 }
 
 # ROUTING TRACKS
-# The kit's pitches and offsets. M2 has seven tracks in each 0.27 um row, set by the
-# cells' pin grid, so it is laid out as seven grids of row pitch.
+# The kit's pitches. M2 has seven tracks in each 0.27 um row, set by the cells' pin grid, so
+# it is laid out as seven grids of row pitch. The horizontal pin layers M4 and M6 start half
+# a pitch from the edge, so that a partition mirrored about its width (MX) keeps its edge pins
+# on the tracks of the level above when its height is a whole number of 0.192 um.
 proc make_kit_tracks {} {
   foreach {layer x_offset x_pitch y_offset y_pitch} {
     M1 0.009 0.036 0.009 0.036
     M3 0.009 0.036 0.009 0.036
-    M4 0.009 0.036 0.012 0.048
+    M4 0.009 0.036 0.024 0.048
     M5 0.012 0.048 0.012 0.048
-    M6 0.012 0.048 0.016 0.064
+    M6 0.012 0.048 0.032 0.064
     M7 0.016 0.064 0.016 0.064
   } {
     make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch

@@ -45,7 +45,10 @@ proc scan_flops {} {
 # The flops are cut into one horizontal band per chain, equal in count. A chain runs east
 # through the upper half of its band and back west through the lower half, so it starts and
 # ends at the west edge, where its ports are. SDFH has only QN, so each link inverts.
-proc scan_stitch {flops scan_in_ports scan_out_ports} {
+#
+# No chain may end on a flop whose name matches one of the patterns in last_not (the first
+# stage of a synchronizer); such a flop trades places with the one before it.
+proc scan_stitch {flops scan_in_ports scan_out_ports {last_not {}}} {
   set block [ord::get_db_block]
   set chains [llength $scan_in_ports]
   set placed [lmap inst $flops {
@@ -61,6 +64,11 @@ proc scan_stitch {flops scan_in_ports scan_out_ports} {
     set east [lsort -integer -index 1 [lrange $band $half end]]
     set west [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set order [lmap entry [concat $east $west] {lindex $entry 0}]
+    foreach pattern $last_not {
+      if {[llength $order] > 1 && [string match $pattern [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+      }
+    }
 
     set previous [[$block findBTerm [lindex $scan_in_ports $chain]] getNet]
     foreach inst $order {
@@ -93,4 +101,28 @@ proc scan_drive_port {port net} {
       odb::dbNet_destroy $old
     }
   }
+}
+
+# CLOCK DOMAINS
+# The port whose clock reaches the flop, traced back through buffers, inverters and clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
 }

@@ -2,21 +2,29 @@ set input synth.v
 source [file join [file dirname [info script]] setup.tcl]
 
 # OUTLINE
-# The partition's outline, the same for all four copies. The core keeps four rows free at the
-# south edge and 20 sites at the sides; its north edge is the first row edge over the data macros.
+# The partition's outline, the same for all four copies. Its height is 552 x 0.192 um, so
+# that the mirrored copies keep their M4 and M6 pins on the top's tracks. The core keeps four
+# rows free at the south edge and 20 sites at the sides; its north edge is the first row edge
+# over the data macros.
 set width 405.0
-set height 106.0
+set height 105.984
 set margin 1.08
+set row 0.27
 
-# Macro origins on a 2.16 um grid put their M4 pins on tracks (0.048 um) and their edges on rows.
+# Macro origins 0.012 um above a 2.16 um grid put their M4 pins on tracks (0.048 um) and
+# their edges just over a row edge.
 set macro_grid 2.16
 set data_height 46.8
 set data_width 33.25
 set tag_width 14.63
 set tag_height 6.0
-set row 0.27
-set data_y [expr {floor(($height - 0.6 - $row - $data_height) / $macro_grid) * $macro_grid}]
-set core_top [expr {$margin + ceil(($data_y + $data_height - $margin) / $row - 1e-6) * $row}]
+set steps [expr {int(($height - $data_height) / $macro_grid)}]
+while {1} {
+  set data_y [expr {$steps * $macro_grid + 0.012}]
+  set core_top [expr {$margin + ceil(($data_y + $data_height - $margin) / $row - 1e-6) * $row}]
+  if {$core_top <= $height - 0.5} break
+  incr steps -1
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

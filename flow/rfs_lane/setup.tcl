@@ -36,11 +36,17 @@ if {[file extension $input] ne ".v"} {
 
 # CONSTRAINTS
 # The flow times scan_en as data, so that it gets a buffer tree and the shift paths get hold
-# repair. The sign-off modes hold it constant by case analysis.
-read_sdc $root/constraints/rfs_lane.func.sdc
+# repair; the sign-off modes hold it constant by case analysis. It changes only between shift
+# and capture, so its paths take eight clock periods.
+if {![info exists constraints]} {
+  set constraints $root/constraints/rfs_lane.func.sdc
+}
+read_sdc $constraints
 unset_case_analysis [get_ports scan_en]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_multicycle_path 8 -setup -from [get_ports scan_en]
+set_multicycle_path 7 -hold -from [get_ports scan_en]
 
 run_hook setup
