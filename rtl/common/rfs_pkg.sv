@@ -59,6 +59,18 @@ package rfs_pkg;
     logic        [7:0]  tag;
   } desc_t;
 
+  // RECTANGLE SLOTS
+  // Slot 3m + k of a window buffer holds tile row m and tile column k of the rectangle.
+  function automatic logic [14:0] rectangle_slots(logic [1:0] columns_m1, logic [2:0] rows_m1);
+    logic [14:0] slots;
+    for (int row = 0; row < 5; row++) begin
+      for (int column = 0; column < 3; column++) begin
+        slots[3*row + column] = (3'(row) <= rows_m1) && (2'(column) <= columns_m1);
+      end
+    end
+    return slots;
+  endfunction
+
   // WINDOW HEADER
   function automatic logic [159:0] window_header(desc_t desc, logic error);
     logic [159:0] header;

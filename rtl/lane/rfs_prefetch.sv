@@ -32,16 +32,6 @@ module rfs_prefetch
   logic [10:0] previous_ty0;
   logic [11:0] previous_ty1;
 
-  function automatic logic [14:0] rectangle_slots(logic [1:0] columns_m1, logic [2:0] rows_m1);
-    logic [14:0] slots;
-    for (int row = 0; row < 5; row++) begin
-      for (int column = 0; column < 3; column++) begin
-        slots[3*row + column] = (3'(row) <= rows_m1) && (2'(column) <= columns_m1);
-      end
-    end
-    return slots;
-  endfunction
-
   // DESCRIPTOR FETCH
   // The walked descriptor's rectangle is registered before the compare against the previous
   // one, which keeps the queue read and the compare in separate cycles.

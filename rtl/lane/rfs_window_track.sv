@@ -54,17 +54,6 @@ module rfs_window_track
   logic [2:0][2:0]  older;         // older[a][b]: buffer a was allocated before buffer b
   logic [7:0][1:0]  entry_buffer;
 
-  // Slot 3m + k holds tile row m and tile column k of the rectangle.
-  function automatic logic [14:0] rectangle_slots(logic [1:0] columns_m1, logic [2:0] rows_m1);
-    logic [14:0] slots;
-    for (int row = 0; row < 5; row++) begin
-      for (int column = 0; column < 3; column++) begin
-        slots[3*row + column] = (3'(row) <= rows_m1) && (2'(column) <= columns_m1);
-      end
-    end
-    return slots;
-  endfunction
-
   // DEMAND START
   // A descriptor takes the lowest free buffer; an invalid one passes without a buffer.
   logic             next_invalid;
