@@ -18,12 +18,11 @@ rfs_lane_RTL ?= rtl/common/rfs_pkg.sv rtl/common/rfs_sram_64x256.sv rtl/common/r
 rfs_lane_PARAMS ?= L1_BANKS=4
 rfs_lane_MACROS := fakeram7_64x256 fakeram7_64x28
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-abstract lane-early lane-check lane-image
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-early lane-check lane-image
 lane-synth: $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-pdn: $(LANE_BUILD)/pdn.odb
 lane-place: $(LANE_BUILD)/place.odb
-lane-abstract: $(LANE_BUILD)/abstract.lef
 
 lane-early: $(LANE_BUILD)/place.odb
 	$(PIN) signoff run signoff/rfs_lane.toml --early $(LANE_BUILD)/place.def
@@ -43,22 +42,7 @@ sapajou_rfs_RTL ?= rtl/common/rfs_pkg.sv $(filter-out rtl/common/rfs_pkg.sv,$(so
 sapajou_rfs_MACROS := fakeram7_256x256 fakeram7_256x32
 sapajou_rfs_BLOCKS := rfs_lane
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-early top-check top-image
-top-synth: $(TOP_BUILD)/synth.v
-top-floorplan: $(TOP_BUILD)/floorplan.odb
-top-pdn: $(TOP_BUILD)/pdn.odb
-top-place: $(TOP_BUILD)/place.odb
-
-top-early: $(TOP_BUILD)/place.odb
-	$(PIN) signoff run signoff/sapajou_rfs.toml --early $(TOP_BUILD)/place.def
-
-top-image: $(TOP_BUILD)/place.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$(TOP_BUILD)/place.png \
-	  IMAGE_LEFS=$(LANE_BUILD)/abstract.lef QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/image.tcl
-
-# Every top stage reads the lane's abstract and timing model.
-sapajou_rfs_VIEWS = $(LANE_BUILD)/abstract.lef $(LANE_BUILD)/abstract_ss.lib
-$(TOP_BUILD)/floorplan.sum: $(LANE_BUILD)/abstract.lef
+# The top's stages, its lane views and pictures are in flow/top.mk.
 
 # CONTENT STAMPS
 # A stage depends on the hash of its inputs, so it runs again only when one of them changes in
@@ -66,7 +50,7 @@ $(TOP_BUILD)/floorplan.sum: $(LANE_BUILD)/abstract.lef
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && \
   { if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
 stage_inputs = flow/$(notdir $*)/setup.tcl flow/$(notdir $*)/$(1).tcl constraints/$(notdir $*).func.sdc \
-  $(FLOW_LIB) $(HOOKS) $($(notdir $*)_VIEWS)
+  $(FLOW_LIB) $(HOOKS)
 
 $(BUILD)/%/synth.sum: FORCE
 	@$(call stamp,$($(notdir $*)_RTL) tools/synth.tcl constraints/$(notdir $*).func.sdc,$($(notdir $*)_PARAMS))
@@ -79,10 +63,6 @@ $(BUILD)/%/pdn.sum: $(BUILD)/%/floorplan.odb FORCE
 
 $(BUILD)/%/place.sum: $(BUILD)/%/pdn.odb FORCE
 	@$(call stamp,$< $(call stage_inputs,place))
-
-# The lane's views for the top, from its latest database.
-$(BUILD)/%/abstract.sum: $(BUILD)/%/place.odb FORCE
-	@$(call stamp,$< $(call stage_inputs,abstract))
 
 $(BUILD)/%/cts.sum: $(BUILD)/%/place.odb FORCE
 	@$(call stamp,$< $(call stage_inputs,cts))
