@@ -50,9 +50,6 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.sum
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	$(call layout_stage,place)
 
-$(BUILD)/%/abstract.lef: $(BUILD)/%/abstract.sum
-	$(call layout_stage,abstract)
-
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	$(call layout_stage,cts)
 
