@@ -53,3 +53,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - n/a
      - n/a
      - n/a
+   * - :doc:`005-lane-strip-blockage`
+     - ``rfs_lane``
+     - global route (trial)
+     - +46.5
+     - 0
+     - +12.0 (placement)
+     - 0
+     - not routed
+     - 12,155 / 12,800
