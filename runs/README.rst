@@ -62,3 +62,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - not routed
      - 12,155 / 12,800
+   * - :doc:`006-lane-two-banks`
+     - ``rfs_lane`` (``L1_BANKS`` = 2)
+     - placement
+     - +58.9
+     - 0
+     - +12.0
+     - not routed
+     - not routed
+     - 12,232 / 12,800
