@@ -38,38 +38,44 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "job_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "miss_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "fill_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "win_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.440]
 output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = "invalidate"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "idle"
-modes = ["func"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
