@@ -40,13 +40,13 @@ $(SCAN_BUILD)/sapajou_rfs/netlist.v: $(TOP_SCAN_DEF) tests/scan/netlist.tcl
 	$(call scan_netlist,$(TOP_SCAN_DEF),$(LANE_SCAN_VIEW))
 
 # TRACE AND SHIFT
-# $(call scan_run,LEVEL,NETLISTS,STUBS,DEFS): the trace writes the chain lists and the testbench,
+# $(call scan_run,LEVEL,NETLISTS,STUBS,DEFS,OPTIONS): the trace writes the chain lists and the testbench,
 # which the simulator then runs. Both run even when the trace finds a fault, and either fails
 # the target. run.txt keeps the commit, the databases and the outcome.
 define scan_run
 	@out=$(SCAN_BUILD)/$(1); \
 	$(SCAN_PYTHON) $(SCAN_SCRIPT) trace --cells $(SCAN_BUILD)/cells.v $(3) --netlist $(2) --top $(1) \
-	  --out $$out > $$out/trace.log 2>&1; trace=$$?; \
+	  --out $$out $(5) > $$out/trace.log 2>&1; trace=$$?; \
 	grep -E '^(problem|SCAN)' $$out/trace.log; \
 	printf '%s\n' $(SCAN_BUILD)/cells.v $(3) $(2) $$out/scan_tb.sv > $$out/files.f; \
 	start=$$(date +%s%N); \
@@ -69,7 +69,8 @@ lane-scan: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rfs_lane/netlist.v
 # The lanes' chains are shifted through the lanes' own netlists inside the top.
 top-scan: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rfs_lane/netlist.v $(SCAN_BUILD)/sapajou_rfs/netlist.v
 	$(call scan_run,sapajou_rfs,$(SCAN_BUILD)/rfs_lane/netlist.v $(SCAN_BUILD)/sapajou_rfs/netlist.v,\
-	  $(SCAN_BUILD)/sapajou_rfs/stubs.v $(SCAN_BUILD)/rfs_lane/stubs.v,$(LANE_SCAN_DEF) $(TOP_SCAN_DEF))
+	  $(SCAN_BUILD)/sapajou_rfs/stubs.v $(SCAN_BUILD)/rfs_lane/stubs.v,$(LANE_SCAN_DEF) $(TOP_SCAN_DEF),\
+	  --blocks u_lane0 u_lane1 u_lane2 u_lane3)
 
 # FAULTS
 # Copies of the lane's netlist that the check must reject, each run against the bench of the

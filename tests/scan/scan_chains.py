@@ -303,6 +303,7 @@ class Chain:
         self.inverters = 0
         self.buffers = 0
         self.end = None
+        self.passes = []         # hardened blocks passed, as INSTANCE/IN->OUT
         self.problems = []
 
 
@@ -368,8 +369,10 @@ class Checker:
             chain.inverters += inner.inverters
             chain.buffers += inner.buffers
             chain.problems += inner.problems
+            chain.passes += inner.passes
             if inner.end is None:
                 return chain
+            chain.passes.append(f"{prefix}{display(target.name)}/{pin}->{inner.end}")
             net = target.pins.get(inner.end)
             if net is None:
                 chain.problems.append(f"{inner_prefix}{inner.end} is open")
@@ -623,6 +626,15 @@ def check(arguments):
             for pattern in arguments.last_not:
                 if fnmatch.fnmatchcase(last, pattern):
                     chain.problems.append(f"chain {index} ends on {last}, a synchronizer's first stage")
+        # Chain 4n + m of the level is chain m of block n, where blocks are named.
+        expected = []
+        width = arguments.block_chains
+        if index < width * len(arguments.blocks):
+            block = arguments.blocks[index // width]
+            expected = [f"{block}/scan_in[{index % width}]->scan_out[{index % width}]"]
+        if chain.passes != expected:
+            chain.problems.append(f"chain {index} passes {' '.join(chain.passes) or 'no block'}, "
+                                  f"not {' '.join(expected) or 'no block'}")
         problems += chain.problems
         chains.append(chain)
 
@@ -646,14 +658,14 @@ def check(arguments):
     out.mkdir(parents=True, exist_ok=True)
     summary = [f"level {arguments.top}", f"scan flops {len(flops)}",
                f"flops off the chains {len(off_chain)}: " + " ".join(n for n, _ in off_chain)]
-    summary.append("chain length inverters_between inversions parity clock first last")
+    summary.append("chain length inverters_between inversions parity clock first last blocks")
     for index, chain in enumerate(chains):
         clocks = "+".join(sorted({c for _, _, c in chain.flops})) or "-"
         first = chain.flops[0][0] if chain.flops else "-"
         last = chain.flops[-1][0] if chain.flops else "-"
         total = chain.inverters
         summary.append(f"{index} {len(chain.flops)} {total - len(chain.flops)} {total} {total % 2} "
-                       f"{clocks} {first} {last}")
+                       f"{clocks} {first} {last} {' '.join(chain.passes)}".rstrip())
     summary += [f"problem: {p}" for p in problems]
     (out / "chains.txt").write_text("\n".join(summary) + "\n")
     with open(out / "chain_order.txt", "w") as order:
@@ -688,6 +700,9 @@ def main():
     trace.add_argument("--margin", type=int, default=16)
     trace.add_argument("--seed", type=int, default=2463534242)
     trace.add_argument("--last-not", nargs="*", default=["*sync.stage1*"])
+    trace.add_argument("--blocks", nargs="*", default=[], metavar="INSTANCE",
+                       help="hardened blocks whose chains the level passes, in port order")
+    trace.add_argument("--block-chains", type=int, default=4, help="chains of each block")
     fault = commands.add_parser("fault")
     fault.add_argument("--netlist", required=True)
     fault.add_argument("--out", required=True)
