@@ -147,10 +147,12 @@ Results
      - 17 or 18 (lane chains), 2,253 or 2,254 (16 to 19), 5,617 (20)
      - pass
      - 6.1 to 10.6 s
-Both levels shift for 5,699 cycles of 10 ns, the longest lane chain and 16 more. Each target takes about 10 s (lane) and 20 s (top) with the netlist and the trace, on four
-cores. The simulation time varied with the load on the machine over eight runs of the lane and
-five of the top. Neither level
-has a routed database yet, so the check has run on placed databases only.
+
+Both levels shift for 5,699 cycles of 10 ns, the longest lane chain and 16 more. Each target
+takes about 10 s (lane) and 20 s (top) with the netlist and the trace, on four cores. The
+simulation time varied with the load on the machine over eight runs of the lane and five of
+the top. Neither level has a routed database yet, so the check has run on placed databases
+only.
 
 How the check was seen to fail
 ------------------------------
