@@ -5,7 +5,6 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LANE_BUILD ?= $(BUILD)/rfs_lane
 TOP_BUILD ?= $(BUILD)/sapajou_rfs
 SCAN_BUILD ?= $(BUILD)/scan
-SCAN_CPUS ?= 0-3
 SCAN_PYTHON ?= python3
 SCAN_SCRIPT := tests/scan/scan_chains.py
 SCAN_OPENROAD ?= taskset -c $(SCAN_CPUS) openroad -exit -no_init
