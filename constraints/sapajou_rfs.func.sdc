@@ -84,3 +84,9 @@ set_input_delay {*}$apb -max 2000 [get_ports {scan_in[20]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$apb -max 2000 [get_ports {scan_out[20]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[20]}]
+
+# In functional mode scan_en holds every SE low: no flop takes its scan input, and a scan
+# output only repeats the last flop of its chain, which nothing outside reads. The chains are
+# timed in shift.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

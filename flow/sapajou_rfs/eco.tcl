@@ -1,0 +1,3 @@
+# This stage is not written yet. It stops with an error, so nothing downstream takes its place.
+puts stderr "eco: not yet run for sapajou_rfs"
+exit 1

@@ -1,0 +1,50 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BLOCK_BUILD)
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+foreach file [lsort [glob $root/flow/lib/*.tcl]] {
+  source $file
+}
+set_thread_count $::env(THREADS)
+
+# VIEWS
+# Slow corner only until the clock tree. The lane is a hardened block whose abstract and
+# timing model are written from its latest database (flow/sapajou_rfs/lane_views.tcl).
+set macros {fakeram7_256x256 fakeram7_256x32}
+read_kit $platform SS {L SL R} $macros
+read_lef $build/lane/rfs_lane.lef
+read_liberty $build/lane/rfs_lane_ss.lib
+
+# DESIGN
+# The stage names its input: the netlist for the floorplan, else the last stage's database.
+if {[file extension $input] eq ".v"} {
+  read_verilog $build/$input
+  link_design sapajou_rfs
+} else {
+  read_db $build/$input
+}
+source $platform/setRC.tcl
+
+# CELLS FOR REPAIR
+# LVT and SLVT as in synthesis. Scan flops may change size, never kind.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG* DFFASRHQN* *_R}
+
+# ROUTING LAYERS
+# Signals and the clock on M2 to M7; M8 and M9 carry only the grid.
+proc set_top_layers {} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+if {[file extension $input] ne ".v"} {
+  set_top_layers
+}
+
+# CONSTRAINTS
+# The flow times scan_en as data, so that it gets a buffer tree and the shift paths get hold
+# repair; the sign-off modes hold it constant by case analysis. It changes only around the
+# shift clock's edges, so its tree across the die may take the whole core period.
+read_sdc $root/constraints/sapajou_rfs.func.sdc
+unset_case_analysis [get_ports scan_en]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+run_hook setup

@@ -1,0 +1,70 @@
+# Layout flow of the top level. It uses the tools' pattern rules of tools/tools.mk and the
+# stamps of flow/flow.mk, so include it after both.
+
+# The top's runs take seven threads on cores 0 to 6, apart from the partition's cores.
+TOP_CPUS ?= 0-6
+TOP_THREADS ?= 7
+TOP_PIN := taskset -c $(TOP_CPUS)
+
+$(TOP_BUILD)/%: THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/%: SYNTHESIS := $(subst $(PIN),$(TOP_PIN),$(SYNTHESIS))
+$(TOP_BUILD)/%: LAYOUT := $(subst $(PIN),$(TOP_PIN),$(LAYOUT))
+
+# LANE VIEWS
+# The lane's abstract and its timing model at SS come from the lane's database of the stage
+# named here, placed until the lane is routed. Only the database's content is stamped, so the
+# top never rebuilds the lane.
+TOP_LANE_STAGE ?= place
+TOP_LANE_DB = $(wildcard $(LANE_BUILD)/$(TOP_LANE_STAGE).odb)
+TOP_LANE_VIEWS := $(TOP_BUILD)/lane/rfs_lane.lef $(TOP_BUILD)/lane/rfs_lane_ss.lib
+
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-early top-image
+top-abstract: $(TOP_LANE_VIEWS)
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+
+# While the lane's flow rebuilds its database, the views of the last one stay.
+$(TOP_BUILD)/lane/views.sum: FORCE
+	@if [ -z "$(TOP_LANE_DB)" ]; then \
+	  test -f $@ || { echo "no lane database under $(LANE_BUILD)"; exit 1; }; \
+	  echo "no lane database under $(LANE_BUILD) now: the lane views stay as they are"; \
+	else \
+	  $(call stamp,$(TOP_LANE_DB) flow/sapajou_rfs/lane_views.tcl constraints/rfs_lane.func.sdc $(FLOW_LIB),$(TOP_LANE_DB)); \
+	fi
+
+$(TOP_LANE_VIEWS) &: $(TOP_BUILD)/lane/views.sum
+	@$(call timed, \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) LANE_DB=$(TOP_LANE_DB) \
+	  LANE_CORNER=SS $(LAYOUT) flow/sapajou_rfs/lane_views.tcl, $(TOP_BUILD)/lane/views.log)
+	@tail -1 $(TOP_BUILD)/lane/views.log
+
+# SYNTHESIS
+# The lanes stay instances, timed by their model, so the top's own logic is built against
+# the lanes' pin times.
+$(TOP_BUILD)/top_synth.sum: FORCE
+	@$(call stamp,$(sapajou_rfs_RTL) tools/top_synth.tcl constraints/sapajou_rfs.func.sdc $(TOP_LANE_VIEWS))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/top_synth.sum $(TOP_LANE_VIEWS)
+	@mkdir -p $(@D)/stages
+	@$(call timed, \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=sapajou_rfs SYNTH_OUT=$@ SYNTH_THREADS=$(TOP_THREADS) \
+	  SYNTH_MACROS='$(sapajou_rfs_MACROS)' SYNTH_INCLUDE=rtl/common SYNTH_BLOCKS='$(sapajou_rfs_BLOCKS)' \
+	  SYNTH_BLOCK_VIEWS='$(TOP_LANE_VIEWS)' SYNTH_FILES='$(sapajou_rfs_RTL)' \
+	  SYNTH_SDC=constraints/sapajou_rfs.func.sdc SYNTH_STAGES=$(@D)/stages \
+	  $(SYNTHESIS) tools/top_synth.tcl, $(@D)/synth.log)
+	@grep -E '^(cells|registers|area|worst|total|elapsed)' $(@D)/synth.log
+
+# LAYOUT
+# The stages run by the pattern rules; the floorplan also follows the lane's abstract.
+$(TOP_BUILD)/floorplan.odb: $(TOP_LANE_VIEWS)
+
+# CHECKS AND PICTURES
+top-early: $(TOP_BUILD)/place.odb
+	$(TOP_PIN) signoff run signoff/sapajou_rfs.toml --early $(TOP_BUILD)/place.def
+
+top-image: $(TOP_BUILD)/place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$(TOP_BUILD)/place.png \
+	  IMAGE_LEF=$(TOP_BUILD)/lane/rfs_lane.lef QT_QPA_PLATFORM=offscreen \
+	  $(TOP_PIN) openroad -exit -no_init flow/sapajou_rfs/image.tcl
