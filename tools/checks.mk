@@ -1,0 +1,14 @@
+# OWN CHECKS ON THE SIMULATOR
+# Poppy runs the L2 hit latency bench on the top's RTL, with the kit's sequential cells (clock
+# gates and reset synchronizers) and the SRAM models, on four pinned cores.
+L2_LATENCY_RTL = $(shell echo 'package require json; puts [dict get [json::json2dict [read [open designs/sapajou_rfs.json]]] files]' | tclsh)
+L2_LATENCY_FILES = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(sort $(wildcard models/*.sv)) \
+  $(L2_LATENCY_RTL) tests/l2_latency/l2_latency_tb.sv
+
+.PHONY: l2-latency
+l2-latency:
+	@mkdir -p $(BUILD)/checks/l2_latency
+	@taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 -nospecify --timescale 1ns/1ps $(L2_LATENCY_FILES) \
+	  --top l2_latency_tb --seed 1 > $(BUILD)/checks/l2_latency/run.log 2>&1; status=$$?; \
+	  grep -E 'FIGURE|requests|L2 LATENCY' $(BUILD)/checks/l2_latency/run.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/checks/l2_latency/run.log; exit 1; fi

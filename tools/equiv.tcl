@@ -1,0 +1,164 @@
+# eqcheck of one level's latest netlist against its RTL: tclsh tools/equiv.tcl LEVEL, from the
+# repository's root, with PLATFORM_DIR and BUILD set. EQUIV_NETLIST names another netlist (.v
+# or .def), EQUIV_CPUS the cores, EQUIV_WALL the wall budget in seconds. Exits 0 on a proof only.
+package require json
+
+set level [lindex $argv 0]
+set design [json::json2dict [read [open designs/$level.json]]]
+set top [dict get $design top]
+set platform $::env(PLATFORM_DIR)
+set cpus [expr {[info exists ::env(EQUIV_CPUS)] ? $::env(EQUIV_CPUS) : "0-3"}]
+set wall [expr {[info exists ::env(EQUIV_WALL)] ? $::env(EQUIV_WALL) : 1800}]
+set threads 4
+
+# eqcheck refuses a path through a symbolic link, and build/ is one.
+set build [exec realpath $::env(BUILD)]
+set level_build $build/$level
+set work $build/equiv/$level
+file delete -force $work
+file mkdir $work/in
+
+proc fail {message} {
+  puts "EQUIV FAIL $message"
+  exit 1
+}
+
+proc run {args} {
+  if {[catch {exec {*}$args 2>@1} output options]} {
+    puts $output
+    set code [lindex [dict get $options -errorcode] 0]
+    if {$code eq "CHILDSTATUS"} {
+      return [lindex [dict get $options -errorcode] 2]
+    }
+    return 5
+  }
+  return 0
+}
+
+# NETLIST
+# The last stage's DEF, if the floorplan was made from the current synthesized netlist (its
+# stamp holds that netlist's hash) and the stage is not older than the floorplan.
+set netlist ""
+if {[info exists ::env(EQUIV_NETLIST)]} {
+  set netlist [file normalize $::env(EQUIV_NETLIST)]
+} else {
+  set synth $level_build/synth.v
+  set current 0
+  if {[file exists $synth] && [file exists $level_build/floorplan.sum] && [file exists $level_build/floorplan.def]} {
+    set hash [lindex [exec sha256sum $synth] 0]
+    set current [expr {[lindex [split [exec cat $level_build/floorplan.sum] "\n"] 0 0] eq $hash}]
+  }
+  foreach stage {eco route cts place floorplan} {
+    set def $level_build/$stage.def
+    if {![file exists $def]} continue
+    if {!$current || [file mtime $def] < [file mtime $level_build/floorplan.def]} {
+      puts "skipped $stage.def: not made from the current synthesized netlist"
+      continue
+    }
+    set netlist $def
+    break
+  }
+  if {$netlist eq "" && [file exists $synth]} {
+    set netlist $synth
+  }
+}
+if {$netlist eq "" || ![file exists $netlist]} {
+  fail "$level: no netlist"
+}
+puts "netlist $netlist"
+
+# Scan is stitched in layout, so a stage's DEF has chains: scan_en is held at 0 and the scan
+# outputs leave both designs.
+set scan 0
+if {[file extension $netlist] eq ".def"} {
+  set lefs {}
+  if {$level eq "sapajou_rfs"} {
+    set lane_lef $level_build/lane/rfs_lane.lef
+    if {![file exists $lane_lef]} {
+      set lane_lef $build/rfs_lane/abstract.lef
+    }
+    lappend lefs $lane_lef
+  }
+  set env(NETLIST_DEF) $netlist
+  set env(NETLIST_OUT) $work/in/net.v
+  set env(NETLIST_LEFS) $lefs
+  set env(NETLIST_REMOVE) scan_out
+  if {[run taskset -c $cpus openroad -exit -no_init -threads $threads flow/checks/def_netlist.tcl >@ stdout]} {
+    fail "$level: the DEF could not be written as Verilog"
+  }
+  set scan 1
+} else {
+  if {![catch {exec grep -q -m1 SDFH $netlist}]} {
+    fail "$level: a Verilog netlist with scan flops; give the stage's DEF, whose scan outputs are removed"
+  }
+  file copy $netlist $work/in/net.v
+}
+
+# REFERENCE
+set libs {}
+foreach vt {LVT SLVT RVT} {
+  lappend libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]
+}
+set boxes {}
+foreach macro [dict get $design macros] {
+  set lib $platform/lib/NLDM/$macro.lib
+  if {[file exists $lib]} {
+    lappend libs $lib
+  } else {
+    lappend boxes --blackbox $macro
+  }
+}
+set ref_options [concat {*}[lmap lib $libs {list --lib $lib}]]
+lappend ref_options {*}$boxes
+if {$scan} {
+  lappend ref_options --remove-port scan_out
+}
+set status [run taskset -c $cpus gatesyn ref --top $top {*}$ref_options --threads $threads \
+  --findings $work/in/ref.findings -o $work/in/ref.v {*}[dict get $design files] >@ stdout]
+if {$status} {
+  fail "$level: gatesyn ref exit $status"
+}
+
+# JOB
+set clocks [lmap clock [dict get $design clocks] {dict get $clock port}]
+set job [open $work/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
+puts $job "liberty_files: \[[join [lmap lib $libs {format '%s' $lib}] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \[[join [lmap clock $clocks {format '%s' $clock}] {, }]\]"
+if {[llength $clocks] > 1} {
+  puts $job "control_rule: off"
+}
+if {$scan} {
+  puts $job "constants: {scan_en: 0}"
+}
+if {[file isdirectory $level_build/stages]} {
+  puts $job "hints: \['$level_build/stages'\]"
+}
+puts $job "threads: $threads"
+puts $job "budget_wall_s: $wall"
+puts $job "report_json: 'report.json'"
+puts $job "log_file: 'eqcheck.log'"
+close $job
+
+# PROOF
+cd $work
+set start [clock seconds]
+set status [run timeout [expr {$wall + 300}] taskset -c $cpus eqcheck --config job.yaml > $work/eqcheck.out]
+set elapsed [expr {[clock seconds] - $start}]
+set verdict "no verdict"
+if {![catch {exec grep -h Verdict: $work/eqcheck.out} lines]} {
+  set verdict [lindex [split $lines "\n"] end]
+  regsub {^.*Verdict: } $verdict {} verdict
+}
+puts $verdict
+if {$status} {
+  fail "$level: eqcheck exit $status after $elapsed s ($work/eqcheck.out)"
+}
+puts "EQUIV PASS $level: [file tail $netlist] equals the RTL, $elapsed s"
