@@ -90,16 +90,29 @@ proc scan_drive_port {port net} {
   set term [[ord::get_db_block] findBTerm $port]
   set old [$term getNet]
   $term connect $net
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
+  if {$old eq "NULL"} {
+    return
+  }
+  set ties {}
+  set loads 0
+  foreach iterm [$old getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    } else {
+      incr loads
     }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
+  }
+  if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+    foreach inst $ties {
+      odb::dbInst_destroy $inst
     }
+    odb::dbNet_destroy $old
+  } else {
+    # Synthesis may share the port's tie cell with other constant pins: those keep it, and
+    # the net gives up the port's name, or a netlist written from the database gives the
+    # port two drivers.
+    $old rename "[string map {[ _ ] _} $port]_tie"
   }
 }
 
