@@ -1,0 +1,39 @@
+# Sapajou-RFS build: benches, flow stages, own checks and sign-off.
+
+SHELL := /bin/bash
+LEVELS := rfs_lane sapajou_rfs
+BUILD ?= build
+
+.PHONY: all test bench model check signoff clean
+
+all: check
+
+# TOOLS, FLOW AND OWN CHECKS
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tools/equiv.mk
+include tools/checks.mk
+include tests/scan/scan.mk
+
+# BENCHES
+# Each level's bench runs through the sign-off command's design and bench checks.
+bench:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	done
+
+test: bench
+
+# PROTOCOL MODELS
+# Outside continuous integration: each model runs a few minutes.
+model:
+	$(MAKE) -C model/murphi
+
+# CONTINUOUS INTEGRATION
+# The flow at full size as far as it goes at every level, the early sign-off on each placed
+# level, the floorplan and scan rules, and equivalence of the last netlists with the RTL.
+check: bench lane-place top-place lane-early top-early lane-check lane-scan top-scan lane-equiv top-equiv
+
+clean:
+	rm -rf $(BUILD)/*
