@@ -1,0 +1,48 @@
+# OWN TARGET CHECKS
+# The targets that the sign-off command does not measure. Each check prints its FIGURE line
+# and exits 1 on a miss or when it has nothing to read. Four pinned cores.
+CHECK_CPUS ?= 0-3
+CHECK_PIN ?= taskset -c $(CHECK_CPUS)
+CHECK_BUILD ?= $(BUILD)/checks
+latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,eco.def route.def cts.def place.def synth.v)))
+
+.PHONY: vt-share lane-utilization clock-tree
+
+# SLVT share of the top and its four lanes, from each level's latest DEF or netlist.
+vt-share:
+	tclsh flow/checks/vt_share.tcl $(or $(call latest_layout,sapajou_rfs),$(BUILD)/sapajou_rfs/synth.v) \
+	  $(or $(call latest_layout,rfs_lane),$(BUILD)/rfs_lane/synth.v):4
+
+# Utilization of the routed lane; UTIL_DEF may name another stage's DEF.
+UTIL_DEF ?= $(firstword $(wildcard $(BUILD)/rfs_lane/eco.def $(BUILD)/rfs_lane/route.def))
+lane-utilization:
+	@if [ -z "$(UTIL_DEF)" ]; then echo "UTILIZATION FAIL: no routed lane DEF"; exit 1; fi
+	PLATFORM_DIR=$(PLATFORM_DIR) UTIL_DEF=$(UTIL_DEF) $(CHECK_PIN) openroad -exit -no_init -threads 4 \
+	  flow/checks/utilization.tcl
+
+# Flat insertion delay and skew from the sign-off's final netlists and slow parasitics of both
+# levels. A level without a final netlist is written from its latest DEF, and without
+# parasitics the check fails.
+TREE_LANE_NETLIST ?= $(BUILD)/signoff/rfs_lane/layout/final.v
+TREE_TOP_NETLIST ?= $(BUILD)/signoff/sapajou_rfs/layout/final.v
+TREE_LANE_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/rfs_lane/parasitics/slow*.spef))
+TREE_TOP_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/sapajou_rfs/parasitics/slow*.spef))
+tree_netlist = $(if $(wildcard $(1)),$(1),$(CHECK_BUILD)/clock_tree/$(2).v)
+tree_lefs.sapajou_rfs = $(firstword $(wildcard $(BUILD)/sapajou_rfs/lane/rfs_lane.lef $(BUILD)/rfs_lane/abstract.lef))
+clock-tree:
+	@mkdir -p $(CHECK_BUILD)/clock_tree
+	@for level in rfs_lane sapajou_rfs; do \
+	  netlist=$$( [ $$level = rfs_lane ] && echo $(TREE_LANE_NETLIST) || echo $(TREE_TOP_NETLIST) ); \
+	  [ -f $$netlist ] && continue; \
+	  def=$$(ls $(addprefix $(BUILD)/$$level/,eco.def route.def cts.def place.def) 2>/dev/null | head -1); \
+	  if [ -z "$$def" ]; then echo "CLOCK TREE FAIL: no netlist or DEF of $$level"; exit 1; fi; \
+	  echo "$$level: netlist written from $$def"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DEF=$$def NETLIST_OUT=$(CHECK_BUILD)/clock_tree/$$level.v \
+	    NETLIST_LEFS="$$( [ $$level = sapajou_rfs ] && echo $(tree_lefs.sapajou_rfs) )" NETLIST_REMOVE= \
+	    $(CHECK_PIN) openroad -exit -no_init -threads 4 flow/checks/def_netlist.tcl > $(CHECK_BUILD)/clock_tree/$$level.log 2>&1 || exit 1; \
+	done
+	PLATFORM_DIR=$(PLATFORM_DIR) TREE_TOP=sapajou_rfs TREE_SDC=constraints/sapajou_rfs.func.sdc \
+	  TREE_NETLISTS="$(call tree_netlist,$(TREE_LANE_NETLIST),rfs_lane) $(call tree_netlist,$(TREE_TOP_NETLIST),sapajou_rfs)" \
+	  TREE_SPEFS="$(if $(TREE_TOP_SPEF),- $(TREE_TOP_SPEF)) $(if $(TREE_LANE_SPEF),$(foreach lane,0 1 2 3,u_lane$(lane) $(TREE_LANE_SPEF)))" \
+	  $(CHECK_PIN) openroad -exit -no_init -threads 4 flow/checks/clock_tree.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1212\]'; \
+	  exit $${PIPESTATUS[0]}
