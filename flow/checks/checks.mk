@@ -17,8 +17,8 @@ vt-share:
 UTIL_DEF ?= $(firstword $(wildcard $(BUILD)/rfs_lane/eco.def $(BUILD)/rfs_lane/route.def))
 lane-utilization:
 	@if [ -z "$(UTIL_DEF)" ]; then echo "UTILIZATION FAIL: no routed lane DEF"; exit 1; fi
-	PLATFORM_DIR=$(PLATFORM_DIR) UTIL_DEF=$(UTIL_DEF) $(CHECK_PIN) openroad -exit -no_init -threads 4 \
-	  flow/checks/utilization.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) UTIL_DEF=$(UTIL_DEF) $(CHECK_PIN) openroad -exit -no_init -threads 4 \
+	  flow/checks/utilization.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
 # Flat insertion delay and skew from the sign-off's final netlists and slow parasitics of both
 # levels. A level without a final netlist is written from its latest DEF, and without
