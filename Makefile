@@ -15,6 +15,7 @@ include flow/top.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tests/scan/scan.mk
+include flow/checks/checks.mk
 
 # BENCHES
 # Each level's bench runs through the sign-off command's design and bench checks.
