@@ -1,0 +1,213 @@
+`timescale 1ns / 1ps
+module rfs_lane_l2 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         miss_valid,
+  output logic         miss_ready,
+  input  logic [33:0]  miss_addr,
+  output logic         fill_valid,
+  output logic [33:0]  fill_addr,
+  output logic [511:0] fill_data,
+  output logic         fill_error
+);
+
+  import rfs_pkg::*;
+  import rfs_lane_tb_pkg::*;
+
+  // MEMORY AND SETTINGS
+  // Latencies count from the request's cycle on the miss port to the cycle in which the
+  // lane's fill input register holds the fill, so 7 is an L2 hit; the fill is on the port
+  // one cycle earlier.
+  int    generation = 0;
+  tile_t error_tiles [$];
+  int    latency_min = 7;
+  int    latency_max = 7;
+  int    latency_floor = 6;          // an L2 entry that retires as the request merges
+  int    ready_percent = 100;
+  bit    shuffle = 1'b1;             // due fills leave in random order
+  bit    hold_fills = 1'b0;          // new requests wait for release_held
+  bit    needed [tile_t];            // tiles of the jobs accepted since the caches were cleared
+
+  // SHADOW L1
+  // Both bank counts make the L1 one direct-mapped array of 256 lines indexed by the set hash.
+  tile_t shadow_tile [256];
+  bit    shadow_valid [256];
+
+  // PENDING FILLS
+  typedef struct packed {
+    tile_t  tile;
+    longint request_cycle;
+    longint due;
+    bit     error;
+    bit     held;
+  } pending_t;
+
+  pending_t pending [$];
+
+  longint     cycle = 0;
+  int         requests = 0;
+  int         fills = 0;
+  int         error_fills = 0;
+  tile_t      last_request = '0;
+  tile_t      watch_tile = '0;
+  int         watch_requests = 0;
+  bit         request_stalled = 1'b0;
+  tile_t      stalled_tile = '0;
+  logic [63:0] random_state = 64'h5DEECE66D1234567;
+  logic [63:0] noise_state = 64'h0123456789ABCDEF;
+
+  initial begin
+    miss_ready = 1'b0;
+    fill_valid = 1'b0;
+    fill_addr  = '0;
+    fill_data  = '0;
+    fill_error = 1'b0;
+    foreach (shadow_valid[line]) begin
+      shadow_valid[line] = 1'b0;
+      shadow_tile[line] = '0;
+    end
+  end
+
+  // CONTROL FROM THE BENCH
+  task automatic seed(int value);
+    random_state = 64'h5DEECE66D1234567 ^ (64'(value) * 64'h9E3779B97F4A7C15);
+    noise_state = 64'h0123456789ABCDEF ^ (64'(value) * 64'hC2B2AE3D27D4EB4F);
+    void'(next_random(random_state));
+  endtask
+
+  task automatic set_latency(int low, int high);
+    latency_min = low;
+    latency_max = high;
+  endtask
+
+  // The memory changes and the lane's L1 is cleared, by an invalidate or a reset.
+  task automatic clear_caches();
+    generation++;
+    foreach (shadow_valid[line]) shadow_valid[line] = 1'b0;
+    needed.delete();
+  endtask
+
+  function automatic bit shadow_holds(tile_t tile);
+    logic [7:0] line;
+    line = l1_line(tile);
+    return shadow_valid[line] && shadow_tile[line] == tile;
+  endfunction
+
+  function automatic int held_count();
+    int count;
+    count = 0;
+    foreach (pending[index]) begin
+      if (pending[index].held) count++;
+    end
+    return count;
+  endfunction
+
+  // Held fills leave from cycle start on, one every spacing cycles, in request order or
+  // grouped by bank (set hash bits [1:0]), never before the latency floor.
+  task automatic release_held(longint start, int spacing, bit by_bank);
+    longint slot;
+    longint earliest;
+    logic [7:0] line;
+    slot = start;
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (pending[index]) begin
+        line = l1_line(pending[index].tile);
+        if (pending[index].held && (!by_bank || line[1:0] == bank[1:0])) begin
+          earliest = pending[index].request_cycle + latency_floor - 1;
+          pending[index].due = slot < earliest ? earliest : slot;
+          pending[index].held = 1'b0;
+          slot += spacing;
+        end
+      end
+    end
+  endtask
+
+  // REQUESTS AND FILLS
+  always @(posedge clk) begin
+    int choice;
+    int candidates;
+    logic [7:0] line;
+    logic [511:0] data;
+    if (!rst_n) begin
+      request_stalled = 1'b0;
+      pending.delete();
+      foreach (shadow_valid[index]) shadow_valid[index] = 1'b0;
+      needed.delete();
+      miss_ready <= next_random(random_state) % 2 == 0;
+      fill_valid <= 1'b0;
+      fill_addr  <= 34'(next_random(random_state));
+      fill_error <= 1'b0;
+    end else begin
+      // A request stays offered, unchanged, until it is taken.
+      if (request_stalled && (miss_valid !== 1'b1 || miss_addr !== stalled_tile))
+        bench_fail($sformatf("request for tile %h withdrawn or changed before miss_ready", stalled_tile));
+      request_stalled = miss_valid === 1'b1 && !miss_ready;
+      stalled_tile = miss_addr;
+      if ($isunknown(miss_valid)) bench_fail($sformatf("miss_valid is unknown in cycle %0d", cycle));
+
+      if (miss_valid && miss_ready) begin
+        if ($isunknown(miss_addr)) bench_fail($sformatf("miss_addr is unknown in cycle %0d", cycle));
+        if (!needed.exists(miss_addr))
+          bench_fail($sformatf("request for tile %h, which no accepted window covers", miss_addr));
+        foreach (pending[index]) begin
+          if (pending[index].tile == miss_addr)
+            bench_fail($sformatf("second request for tile %h while its first is open", miss_addr));
+        end
+        if (fill_valid && fill_addr == miss_addr)
+          bench_fail($sformatf("request for tile %h in the cycle of its fill", miss_addr));
+        if (shadow_holds(miss_addr))
+          bench_fail($sformatf("request for tile %h, which the L1 holds since its fill", miss_addr));
+        pending.push_back('{tile: miss_addr, request_cycle: cycle,
+                            due: cycle + longint'(random_range(random_state, latency_min, latency_max)) - 1,
+                            error: tile_listed(miss_addr, error_tiles), held: hold_fills});
+        needed[miss_addr] = 1'b1;
+        requests++;
+        last_request = miss_addr;
+        if (miss_addr == watch_tile) watch_requests++;
+      end
+
+      choice = -1;
+      candidates = 0;
+      foreach (pending[index]) begin
+        if (!pending[index].held && pending[index].due <= cycle + 1) begin
+          candidates++;
+          if (choice < 0 || (shuffle ? next_random(random_state) % candidates == 0
+                                     : pending[index].due < pending[choice].due))
+            choice = index;
+        end
+      end
+
+      if (choice >= 0) begin
+        data = rfs_ref_pkg::tile_line(generation, pending[choice].tile);
+        if (pending[choice].error) begin
+          for (int word = 0; word < 16; word++) data[32 * word +: 32] = next_random(noise_state);
+          error_fills++;
+        end else begin
+          line = l1_line(pending[choice].tile);
+          shadow_valid[line] = 1'b1;
+          shadow_tile[line] = pending[choice].tile;
+        end
+        fill_valid <= 1'b1;
+        fill_addr  <= pending[choice].tile;
+        fill_data  <= data;
+        fill_error <= pending[choice].error;
+        fills++;
+        pending.delete(choice);
+      end else begin
+        // Another lane's fill passes on the shared bus, sometimes for a tile this lane awaits.
+        fill_valid <= 1'b0;
+        if (pending.size() > 0 && next_random(random_state) % 4 == 0)
+          fill_addr <= pending[next_random(random_state) % pending.size()].tile;
+        else
+          fill_addr <= 34'(next_random(random_state));
+        for (int word = 0; word < 16; word++) data[32 * word +: 32] = next_random(noise_state);
+        fill_data  <= data;
+        fill_error <= next_random(random_state) % 2 == 0;
+      end
+
+      miss_ready <= int'(next_random(random_state) % 100) < ready_percent;
+    end
+    cycle++;
+  end
+
+endmodule

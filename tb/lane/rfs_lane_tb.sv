@@ -1,0 +1,1067 @@
+`timescale 1ns / 1ps
+module rfs_lane_tb;
+
+  import rfs_pkg::*;
+  import rfs_lane_tb_pkg::*;
+
+  // CLOCK
+  real  period_ns = 0.952;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // LANE PORTS
+  logic         rst_n = 1'b0;
+  logic         job_valid = 1'b0;
+  logic         job_ready;
+  logic [319:0] job_data = '0;
+  logic         miss_valid;
+  logic         miss_ready;
+  logic [33:0]  miss_addr;
+  logic         fill_valid;
+  logic [33:0]  fill_addr;
+  logic [511:0] fill_data;
+  logic         fill_error;
+  logic         invalidate = 1'b0;
+  logic         idle;
+  logic         win_valid;
+  logic         win_ready = 1'b0;
+  logic [159:0] win_data;
+  logic         scan_en = 1'b0;
+  logic [3:0]   scan_in = '0;
+  logic [3:0]   scan_out;
+
+  rfs_lane dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .job_valid  (job_valid),
+    .job_ready  (job_ready),
+    .job_data   (job_data),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_addr  (miss_addr),
+    .fill_valid (fill_valid),
+    .fill_addr  (fill_addr),
+    .fill_data  (fill_data),
+    .fill_error (fill_error),
+    .invalidate (invalidate),
+    .idle       (idle),
+    .win_valid  (win_valid),
+    .win_ready  (win_ready),
+    .win_data   (win_data),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  rfs_lane_l2 u_l2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_addr  (miss_addr),
+    .fill_valid (fill_valid),
+    .fill_addr  (fill_addr),
+    .fill_data  (fill_data),
+    .fill_error (fill_error)
+  );
+
+  // BENCH STATE
+  localparam int ResetCycles = 8;        // the specification's minimum for rst_n
+  localparam int StallLimit = 20000;     // cycles without a window beat while one is owed
+  localparam longint CycleLimit = 4000000;
+
+  typedef struct packed {
+    logic [159:0] data;
+    logic [31:0]  job_number;
+    logic [7:0]   tag;
+    logic [2:0]   row;
+    logic [2:0]   col;
+    logic [4:0]   beat;
+  } expect_t;
+
+  string       test_name = "random";
+  bit          verbose = 1'b0;
+  int          seed = 1;
+  logic [63:0] random_state = 64'h243F6A8885A308D3;
+  longint      cycle = 0;
+
+  lane_job_t   job_queue [$];
+  lane_job_t   offered_job = '0;
+  bit          offering = 1'b0;
+  int          job_gap_percent = 0;
+  int          window_ready_percent = 100;
+  int          reset_request = 0;
+  int          reset_left = 0;
+  bit          invalidate_request = 1'b0;
+  bit          invalidate_cycle = 1'b0;
+  bit          reset_seen = 1'b0;
+  bit          previous_rst_n = 1'b1;     // no reset edge has passed before the first cycle
+
+  expect_t     expected [$];
+  longint      outstanding_accept [$];
+  int          outstanding_beats [$];
+  bit          window_stalled = 1'b0;
+  logic [159:0] stalled_data = '0;
+  longint      last_progress = 0;
+
+  int          jobs_accepted = 0;
+  int          windows_received = 0;
+  int          beats_received = 0;
+  int          error_windows = 0;
+  int          invalid_windows = 0;
+  int          resets_done = 0;
+  int          invalidates_done = 0;
+  int          tag_counter = 0;
+
+  bit          measuring = 1'b0;
+  longint      measure_first = -1;
+  longint      measure_last = -1;
+  int          measure_windows = 0;
+
+  // JOB ACCEPTANCE
+  function automatic void accept_job(lane_job_t job);
+    logic [159:0] beats [16];
+    tile_t tiles [$];
+    int total;
+    total = 0;
+    for (int row = 0; row <= (job.invalid ? 0 : int'(job.h8m1)); row++) begin
+      for (int col = 0; col <= (job.invalid ? 0 : int'(job.w8m1)); col++) begin
+        window_beats(job, row, col, u_l2.generation, u_l2.error_tiles, beats);
+        for (int beat = 0; beat < (job.invalid ? 1 : 16); beat++) begin
+          expected.push_back('{data: beats[beat], job_number: 32'(jobs_accepted), tag: job.tag,
+                               row: row[2:0], col: col[2:0], beat: beat[4:0]});
+          total++;
+        end
+      end
+    end
+    job_tiles(job, tiles);
+    foreach (tiles[index]) u_l2.needed[tiles[index]] = 1'b1;
+    if (verbose)
+      $display("cycle %0d: job %0d tag %0d accepted, %0d beats, %0d tiles, invalid %0d", cycle,
+               jobs_accepted, job.tag, total, tiles.size(), job.invalid);
+    outstanding_accept.push_back(cycle);
+    outstanding_beats.push_back(total);
+    jobs_accepted++;
+  endfunction
+
+  // WINDOW CHECK
+  function automatic string header_text(logic [159:0] header);
+    return $sformatf("tag %0d col %0d row %0d invalid %0d error %0d last %0d plane %0d ref %0d alpha %0d beta %0d gamma %0d delta %0d sx4 %0d sy4 %0d rest %h/%h",
+                     header[7:0], header[10:8], header[13:11], header[14], header[15], header[16],
+                     header[18:17], header[21:19], $signed(header[47:32]), $signed(header[63:48]),
+                     $signed(header[79:64]), $signed(header[95:80]), header[111:96], header[127:112],
+                     header[31:22], header[159:128]);
+  endfunction
+
+  function automatic void check_beat(logic [159:0] data);
+    expect_t want;
+    string text;
+    int shown;
+    if (expected.size() == 0)
+      bench_fail($sformatf("window beat %h in cycle %0d with no window owed", data, cycle));
+    want = expected.pop_front();
+    if (data !== want.data) begin
+      text = $sformatf("job %0d (tag %0d) window row %0d col %0d beat %0d differs in cycle %0d",
+                       want.job_number, want.tag, want.row, want.col, want.beat, cycle);
+      if (want.beat == 0) begin
+        text = {text, "\n  expected ", header_text(want.data), "\n  received ", header_text(data)};
+      end else begin
+        shown = 0;
+        for (int k = 0; k < 16; k++) begin
+          if (data[10 * k +: 10] !== want.data[10 * k +: 10] && shown < 6) begin
+            text = {text, $sformatf("\n  sample %0d expected %0d received %0d", k,
+                                    want.data[10 * k +: 10], data[10 * k +: 10])};
+            shown++;
+          end
+        end
+      end
+      bench_fail(text);
+    end
+    beats_received++;
+    if (want.beat == 0) begin
+      windows_received++;
+      if (data[15]) error_windows++;
+      if (data[14]) invalid_windows++;
+      if (measuring) begin
+        if (measure_first < 0) measure_first = cycle;
+        measure_windows++;
+      end
+    end
+    if (measuring) measure_last = cycle;
+    outstanding_beats[0]--;
+    if (outstanding_beats[0] == 0) begin
+      void'(outstanding_beats.pop_front());
+      void'(outstanding_accept.pop_front());
+    end
+    last_progress = cycle;
+  endfunction
+
+  function automatic void flush_expected();
+    expected.delete();
+    outstanding_accept.delete();
+    outstanding_beats.delete();
+    offering = 1'b0;
+  endfunction
+
+  function automatic logic [319:0] noise_job();
+    logic [319:0] data;
+    for (int word = 0; word < 10; word++) data[32 * word +: 32] = next_random(random_state);
+    return data;
+  endfunction
+
+  // BENCH CYCLE
+  // Samples the ports of the cycle that ends at this edge and drives the next one.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (reset_seen && $isunknown({job_ready, win_valid, idle}))
+        bench_fail($sformatf("job_ready, win_valid or idle unknown in cycle %0d", cycle));
+
+      if (job_valid && job_ready) begin
+        accept_job(offered_job);
+        offering = 1'b0;
+      end
+
+      if (window_stalled && (win_valid !== 1'b1 || win_data !== stalled_data))
+        bench_fail($sformatf("win_valid or win_data changed while win_ready was low, cycle %0d", cycle));
+      if (win_valid && win_ready) check_beat(win_data);
+      window_stalled = win_valid === 1'b1 && !win_ready;
+      stalled_data = win_data;
+
+      if (idle === 1'b1 && previous_rst_n) begin
+        if (outstanding_accept.size() > 0 && outstanding_accept[0] <= cycle - 2)
+          bench_fail($sformatf("idle high in cycle %0d with %0d beats of job %0d owed", cycle,
+                               outstanding_beats[0], jobs_accepted - outstanding_beats.size()));
+        if (u_l2.pending.size() > 0)
+          bench_fail($sformatf("idle high in cycle %0d with %0d requests unanswered", cycle,
+                               u_l2.pending.size()));
+      end
+      if (invalidate_cycle && idle !== 1'b1)
+        bench_fail($sformatf("idle fell in the cycle of the invalidate pulse, cycle %0d", cycle));
+
+      if (outstanding_beats.size() == 0) last_progress = cycle;
+      if (cycle - last_progress > StallLimit)
+        bench_fail($sformatf("no window beat for %0d cycles with %0d beats owed (cycle %0d)",
+                             StallLimit, expected.size(), cycle));
+    end else begin
+      window_stalled = 1'b0;
+      last_progress = cycle;
+      if (!previous_rst_n && (job_ready !== 1'b0 || win_valid !== 1'b0 || miss_valid !== 1'b0))
+        bench_fail($sformatf("job_ready %b win_valid %b miss_valid %b in reset, cycle %0d",
+                             job_ready, win_valid, miss_valid, cycle));
+    end
+    if (cycle > CycleLimit) bench_fail($sformatf("watchdog at cycle %0d", cycle));
+    previous_rst_n = rst_n;
+    invalidate_cycle = 1'b0;
+
+    // Reset
+    if (reset_left == 0 && reset_request > 0) begin
+      reset_left = reset_request;
+      reset_request = 0;
+      flush_expected();
+      // The responder clears its own state once it sees rst_n low, after this cycle's request.
+      u_l2.generation++;
+      resets_done++;
+      if (verbose) $display("cycle %0d: reset for %0d cycles", cycle, reset_left);
+    end
+    if (reset_left > 0) begin
+      rst_n <= 1'b0;
+      reset_left--;
+      reset_seen = 1'b1;
+      job_valid <= next_random(random_state) % 2 == 0;
+      job_data <= noise_job();
+      win_ready <= next_random(random_state) % 2 == 0;
+      invalidate <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+
+      // Invalidate pulse, only while the lane is idle and owes nothing
+      invalidate <= 1'b0;
+      if (invalidate_request && rst_n && previous_rst_n && !offering && idle === 1'b1 &&
+          outstanding_beats.size() == 0 && u_l2.pending.size() == 0) begin
+        invalidate <= 1'b1;
+        invalidate_request = 1'b0;
+        invalidate_cycle = 1'b1;
+        u_l2.clear_caches();
+        invalidates_done++;
+        if (verbose) $display("cycle %0d: invalidate", cycle);
+      end
+
+      // Job offer
+      if (!offering && !invalidate_request && !invalidate_cycle && job_queue.size() > 0 &&
+          (!rst_n || invalidate === 1'b1 || int'(next_random(random_state) % 100) >= job_gap_percent)) begin
+        offered_job = job_queue.pop_front();
+        offering = 1'b1;
+      end
+      job_valid <= offering;
+      job_data <= offering ? offered_job : noise_job();
+
+      win_ready <= int'(next_random(random_state) % 100) < window_ready_percent;
+    end
+    cycle++;
+  end
+
+  // SEQUENCE HELPERS
+  task automatic tick(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic void send(lane_job_t job);
+    job_queue.push_back(job);
+  endfunction
+
+  function automatic int next_tag();
+    tag_counter++;
+    return tag_counter % 256;
+  endfunction
+
+  task automatic drain(string what);
+    longint start;
+    start = cycle;
+    while (!(job_queue.size() == 0 && !offering && outstanding_beats.size() == 0 &&
+             u_l2.pending.size() == 0 && idle === 1'b1 && rst_n && reset_left == 0 &&
+             reset_request == 0)) begin
+      @(negedge clk);
+      if (cycle - start > 400000)
+        bench_fail($sformatf("%s did not finish: %0d jobs queued, %0d beats owed, %0d requests open, idle %b",
+                             what, job_queue.size(), expected.size(), u_l2.pending.size(), idle));
+    end
+  endtask
+
+  task automatic invalidate_caches();
+    drain("work before the invalidate");
+    invalidate_request = 1'b1;
+    while (invalidate_request) @(negedge clk);
+  endtask
+
+  task automatic reset_lane(int cycles);
+    reset_request = cycles;
+    while (reset_request != 0 || reset_left != 0) @(negedge clk);
+  endtask
+
+  // REFERENCES
+  function automatic reference_t make_reference(int width, int height, bit subx, bit suby,
+                                                tile_t base, int extra_stride);
+    reference_t reference;
+    int chroma_width, chroma_height;
+    reference = '0;
+    reference.width = width[12:0];
+    reference.height = height[12:0];
+    reference.subx = subx;
+    reference.suby = suby;
+    chroma_width = (width + subx) >> subx;
+    chroma_height = (height + suby) >> suby;
+    reference.luma_stride = 12'(((width + 7) >> 3) + extra_stride);
+    reference.chroma_stride = 12'(((chroma_width + 7) >> 3) + extra_stride);
+    reference.base[0] = base;
+    reference.base[1] = base + 34'(longint'(reference.luma_stride) * ((height + 3) >> 2) + 77);
+    reference.base[2] = reference.base[1] + 34'(longint'(reference.chroma_stride) * ((chroma_height + 3) >> 2) + 5);
+    return reference;
+  endfunction
+
+  function automatic tile_t random_tile();
+    tile_t tile;
+    tile[31:0] = next_random(random_state);
+    tile[33:32] = 2'(next_random(random_state));
+    return tile;
+  endfunction
+
+  function automatic reference_t random_reference();
+    int width, height, kind;
+    bit subx, suby;
+    tile_t base;
+    kind = random_range(random_state, 0, 9);
+    case (kind)
+      0, 1, 2: begin width = 1920; height = 1080; end
+      3, 4: begin width = 2048; height = 1152; end
+      5: begin width = random_range(random_state, 1, 40); height = random_range(random_state, 1, 40); end
+      6: begin width = 8191; height = random_range(random_state, 1, 8191); end
+      default: begin width = random_range(random_state, 16, 4096); height = random_range(random_state, 16, 2304); end
+    endcase
+    subx = random_range(random_state, 0, 3) != 0;
+    suby = subx && random_range(random_state, 0, 2) != 0;
+    base = random_tile();
+    return make_reference(width, height, subx, suby, base,
+                          random_range(random_state, 0, 3) == 0 ? random_range(random_state, 0, 40) : 0);
+  endfunction
+
+  // RANDOM JOBS
+  // A valid job on the reference, its block inside the plane or up to margin samples past it,
+  // moved by up to displacement samples and sheared by up to shear / 65536.
+  function automatic lane_job_t random_job(reference_t reference, int max_size8, int margin,
+                                           int displacement, int shear);
+    lane_job_t job;
+    warp_t warp;
+    int plane, plane_width, plane_height, w8m1, h8m1, x, y;
+    bit subx, suby;
+    plane = random_range(random_state, 0, 3);
+    if (plane == 3) plane = 0;
+    subx = plane != 0 && reference.subx;
+    suby = plane != 0 && reference.suby;
+    plane_width = (int'(reference.width) + subx) >> subx;
+    plane_height = (int'(reference.height) + suby) >> suby;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      w8m1 = random_range(random_state, 0, max_size8 - 1);
+      h8m1 = random_range(random_state, 0, max_size8 - 1);
+      x = random_range(random_state, 0, plane_width + margin);
+      y = random_range(random_state, 0, plane_height + margin);
+      x = x > 8191 ? 8191 : x;
+      y = y > 8191 ? 8191 : y;
+      warp = shift_warp(x, y, w8m1, h8m1, subx, suby,
+                        random_range(random_state, -displacement, displacement),
+                        random_range(random_state, -displacement, displacement),
+                        random_range(random_state, -shear, shear), random_range(random_state, -shear, shear),
+                        random_range(random_state, -shear, shear), random_range(random_state, -shear, shear));
+      job = make_job(reference, random_range(random_state, 0, 6), plane, next_tag(), x, y, w8m1, h8m1, warp);
+      if (!job.invalid) return job;
+    end
+    bench_fail("no valid random job found");
+    return job;
+  endfunction
+
+  // An invalid job: only TAG, REF, PLANE and INVALID mean anything, the rest is noise.
+  function automatic lane_job_t invalid_job();
+    lane_job_t job;
+    job = lane_job_t'(noise_job());
+    job.tag = 8'(next_tag());
+    job.invalid = 1'b1;
+    return job;
+  endfunction
+
+  function automatic lane_job_t place_job(reference_t reference, int plane, int x, int y,
+                                          int w8m1, int h8m1, int dx, int dy);
+    bit subx, suby;
+    subx = plane != 0 && reference.subx;
+    suby = plane != 0 && reference.suby;
+    return make_job(reference, plane + 1, plane, next_tag(), x, y, w8m1, h8m1,
+                    shift_warp(x, y, w8m1, h8m1, subx, suby, dx, dy, 0, 0, 0, 0));
+  endfunction
+
+  function automatic lane_job_t retag(lane_job_t job);
+    job.tag = 8'(next_tag());
+    return job;
+  endfunction
+
+  // True when no two of the tiles share an L1 line.
+  function automatic bit fits_l1(tile_t tiles [$]);
+    bit used [256];
+    foreach (used[line]) used[line] = 1'b0;
+    foreach (tiles[index]) begin
+      if (used[l1_line(tiles[index])]) return 1'b0;
+      used[l1_line(tiles[index])] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void add_tiles(lane_job_t job, inout tile_t tiles [$]);
+    job_tiles(job, tiles);
+  endfunction
+
+  // HIT THROUGHPUT
+  // A 128x64 plane with a stride of 16 tiles lies on 256 consecutive tile addresses, so the
+  // whole plane fits the L1 and every job of the second pass hits.
+  task automatic test_hit();
+    reference_t reference;
+    lane_job_t jobs [$];
+    lane_job_t job;
+    tile_t tiles [$];
+    int sizes [8][2] = '{'{0, 0}, '{1, 1}, '{3, 3}, '{7, 1}, '{1, 3}, '{3, 1}, '{0, 1}, '{2, 2}};
+    int w8m1, h8m1, x, y, requests_before, windows;
+    real figure;
+    reference = make_reference(128, 64, 1'b0, 1'b0, 34'h1_2345_6700, 0);
+    windows = 0;
+    for (int index = 0; index < 24; index++) begin
+      w8m1 = sizes[index % 8][0];
+      h8m1 = sizes[index % 8][1];
+      do begin
+        x = random_range(random_state, 0, 128 - 8 * (w8m1 + 1));
+        y = random_range(random_state, 0, 64 - 8 * (h8m1 + 1));
+        job = make_job(reference, index % 7, 0, next_tag(), x, y, w8m1, h8m1,
+                       shift_warp(x, y, w8m1, h8m1, 1'b0, 1'b0,
+                                  random_range(random_state, -4, 4), random_range(random_state, -4, 4),
+                                  random_range(random_state, -400, 400), random_range(random_state, -400, 400),
+                                  random_range(random_state, -400, 400), random_range(random_state, -400, 400)));
+      end while (job.invalid);
+      jobs.push_back(job);
+      add_tiles(job, tiles);
+      windows += window_count(job);
+    end
+    if (!fits_l1(tiles)) bench_fail("the hit workload does not fit the L1");
+    $display("hit workload: %0d jobs, %0d windows, %0d tiles", jobs.size(), windows, tiles.size());
+
+    u_l2.set_latency(7, 7);
+    window_ready_percent = 100;
+    job_gap_percent = 0;
+    foreach (jobs[index]) send(jobs[index]);
+    drain("the first pass");
+
+    requests_before = u_l2.requests;
+    measuring = 1'b1;
+    foreach (jobs[index]) send(retag(jobs[index]));
+    drain("the measured pass");
+    measuring = 1'b0;
+    if (u_l2.requests != requests_before)
+      bench_fail($sformatf("%0d requests in the pass that should hit", u_l2.requests - requests_before));
+    figure = real'(measure_last - measure_first + 1) / real'(measure_windows);
+    $display("measured pass: %0d windows in %0d cycles", measure_windows, measure_last - measure_first + 1);
+    $display("FIGURE hit_cycles_per_window %0.2f", figure);
+    if (figure > 16.0) bench_fail("more than 16 cycles per window on L1 hits");
+
+    window_ready_percent = 60;
+    job_gap_percent = 30;
+    foreach (jobs[index]) send(retag(jobs[index]));
+    drain("the pass under back-pressure");
+    if (u_l2.requests != requests_before) bench_fail("requests in the pass under back-pressure");
+  endtask
+
+  // MISSES TO MEMORY
+  task automatic test_miss();
+    reference_t references [3];
+    references[0] = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_1000_0000, 0);
+    references[1] = make_reference(2048, 1152, 1'b1, 1'b1, 34'h2_3450_0000, 0);
+    references[2] = random_reference();
+    u_l2.set_latency(100, 200);
+    u_l2.ready_percent = 80;
+    window_ready_percent = 85;
+    job_gap_percent = 20;
+    for (int index = 0; index < 36; index++)
+      send(random_job(references[index % 3], index % 9 == 8 ? 8 : 4, 16, 48, 2000));
+    drain("the miss jobs");
+    $display("miss run: %0d windows in %0d cycles", windows_received, cycle);
+  endtask
+
+  // FILL MEETS LOOKUP
+  // The first lookup of each tile misses and later windows look the same tiles up. Each trial
+  // moves every fill one cycle later against those lookups, so across the sweep a fill meets a
+  // later lookup of its tile in every cycle from well before to well after it.
+  task automatic test_collide();
+    reference_t reference;
+    lane_job_t trial [$];
+    tile_t tiles [$];
+    int x, y, requests_before;
+    reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_4000_1234, 0);
+    // A place where every window covers 3x5 tiles and all trials' tiles have lines of their own
+    x = 8 * 29 + 5;
+    y = 4 * 20 + 1;
+    do begin
+      x += 8;
+      tiles.delete();
+      add_tiles(place_job(reference, 0, x, y, 1, 1, 0, 0), tiles);
+      add_tiles(place_job(reference, 0, x + 8, y + 8, 0, 0, 0, 0), tiles);
+    end while (!fits_l1(tiles) && x < 1800);
+    if (!fits_l1(tiles)) bench_fail("no place for the collision trials");
+    u_l2.ready_percent = 100;
+    u_l2.shuffle = 1'b0;
+    window_ready_percent = 100;
+    job_gap_percent = 0;
+    for (int latency = 6; latency <= 62; latency++) begin
+      invalidate_caches();
+      u_l2.set_latency(latency, latency);
+      trial.delete();
+      tiles.delete();
+      case (latency % 3)
+        0: begin
+          for (int copy = 0; copy < 5; copy++) trial.push_back(place_job(reference, 0, x, y, 0, 0, 0, 0));
+        end
+        1: begin
+          trial.push_back(place_job(reference, 0, x, y, 1, 1, 0, 0));
+          trial.push_back(place_job(reference, 0, x, y, 0, 0, 0, 0));
+          trial.push_back(place_job(reference, 0, x + 8, y + 8, 0, 0, 0, 0));
+        end
+        default: begin
+          trial.push_back(place_job(reference, 0, x, y, 0, 0, 0, 0));
+          trial.push_back(place_job(reference, 0, x + 8, y, 0, 0, 0, 0));
+          trial.push_back(place_job(reference, 0, x, y, 0, 0, 0, 0));
+          trial.push_back(place_job(reference, 0, x, y + 8, 0, 0, 0, 0));
+          trial.push_back(place_job(reference, 0, x, y, 0, 0, 0, 0));
+        end
+      endcase
+      foreach (trial[index]) add_tiles(trial[index], tiles);
+      if (!fits_l1(tiles)) bench_fail("collision trial tiles share L1 lines");
+      requests_before = u_l2.requests;
+      foreach (trial[index]) send(trial[index]);
+      drain("a collision trial");
+      if (u_l2.requests - requests_before != tiles.size())
+        bench_fail($sformatf("latency %0d: %0d requests for %0d tiles", latency,
+                             u_l2.requests - requests_before, tiles.size()));
+    end
+
+    // Fills held and then sent back to back, one bank at a time, while later windows look up.
+    invalidate_caches();
+    u_l2.hold_fills = 1'b1;
+    u_l2.ready_percent = 90;
+    window_ready_percent = 90;
+    for (int index = 0; index < 40; index++) begin
+      send(place_job(reference, index % 3, x + 8 * random_range(random_state, 0, 12),
+                     y + 4 * random_range(random_state, 0, 10),
+                     random_range(random_state, 0, 3), random_range(random_state, 0, 1),
+                     random_range(random_state, -3, 3), random_range(random_state, -3, 3)));
+    end
+    while (job_queue.size() > 0 || offering || outstanding_beats.size() > 0 || u_l2.pending.size() > 0) begin
+      tick(random_range(random_state, 3, 40));
+      u_l2.release_held(u_l2.cycle + 1, 1, 1'b1);
+    end
+    u_l2.hold_fills = 1'b0;
+    drain("the fill bursts");
+  endtask
+
+  // 64x64 BLOCK AT X0 = 5 MOD 8, Y0 = 1 MOD 4
+  // Every window covers 3x5 tiles, the most a window can.
+  task automatic test_block64();
+    reference_t reference;
+    lane_job_t job;
+    int tx0, tx1, ty0, ty1;
+    reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h1_0000_0040, 0);
+    job = place_job(reference, 0, 8 * 40 + 5, 4 * 30 + 1, 7, 7, 0, 0);
+    window_rectangle(job, 0, 0, tx0, tx1, ty0, ty1);
+    if (tx1 - tx0 != 2 || ty1 - ty0 != 4) bench_fail("the 64x64 block's windows are not 3x5 tiles");
+
+    u_l2.set_latency(100, 200);
+    window_ready_percent = 100;
+    send(job);
+    drain("the 64x64 block at memory latency");
+
+    u_l2.set_latency(7, 7);
+    window_ready_percent = 40;
+    send(retag(job));
+    drain("the 64x64 block again under back-pressure");
+
+    invalidate_caches();
+    u_l2.set_latency(100, 200);
+    u_l2.ready_percent = 85;
+    window_ready_percent = 90;
+    for (int block = 0; block < 4; block++)
+      send(place_job(reference, 0, 8 * 40 + 5 + 64 * block, 4 * 30 + 1, 7, 7, 0, 0));
+    drain("four 64x64 blocks side by side");
+
+    u_l2.set_latency(7, 30);
+    window_ready_percent = 100;
+    send(make_job(reference, 2, 1, next_tag(), 8 * 20 + 5, 4 * 15 + 1, 7, 7,
+                  shift_warp(8 * 20 + 5, 4 * 15 + 1, 7, 7, 1'b1, 1'b1, 2, -1, 3000, 500, -500, 3000)));
+    drain("a zoomed 64x64 chroma block");
+  endtask
+
+  // STRIDE OF 256 TILES
+  task automatic test_stride();
+    reference_t reference;
+    lane_job_t job;
+    tile_t tiles [$];
+    bit low_bits [256];
+    int sets_without_hash, requests_before, x;
+    reference = make_reference(2048, 1152, 1'b1, 1'b1, 34'h0_8000_0000, 0);
+    if (reference.luma_stride != 256) bench_fail("the 2048-wide plane does not have a stride of 256 tiles");
+
+    x = 1000;
+    do begin
+      x += 8;
+      job = place_job(reference, 0, x, 500, 1, 7, 0, 0);
+      tiles.delete();
+      add_tiles(job, tiles);
+    end while (!fits_l1(tiles) && x < 1800);
+    if (!fits_l1(tiles)) bench_fail("no 16x64 block on the 2048-wide plane fits the L1");
+    foreach (low_bits[line]) low_bits[line] = 1'b0;
+    foreach (tiles[index]) low_bits[tiles[index][7:0]] = 1'b1;
+    sets_without_hash = 0;
+    foreach (low_bits[line]) sets_without_hash += low_bits[line];
+    $display("16x64 block at x %0d: %0d tiles on %0d L1 lines, %0d lines without the set hash",
+             x, tiles.size(), tiles.size(), sets_without_hash);
+
+    u_l2.set_latency(7, 7);
+    window_ready_percent = 100;
+    send(job);
+    drain("the first pass on the 2048-wide plane");
+    requests_before = u_l2.requests;
+    send(retag(job));
+    drain("the second pass on the 2048-wide plane");
+    if (u_l2.requests != requests_before)
+      bench_fail($sformatf("%0d misses in the second pass of a block that fits the L1",
+                           u_l2.requests - requests_before));
+
+    u_l2.set_latency(100, 200);
+    window_ready_percent = 90;
+    send(place_job(reference, 0, 640, 320, 7, 7, 3, -2));
+    send(place_job(reference, 1, 320, 160, 7, 7, -1, 2));
+    send(place_job(reference, 0, 704, 320, 7, 7, 3, -2));
+    drain("64x64 blocks on the 2048-wide plane");
+
+    // Tile addresses that wrap at 2^34
+    reference = make_reference(2048, 1152, 1'b1, 1'b1, 34'h3_FFFF_8000, 0);
+    u_l2.set_latency(7, 40);
+    send(place_job(reference, 0, 1000, 1100, 3, 3, 0, 0));
+    send(place_job(reference, 2, 500, 540, 3, 3, 0, 0));
+    drain("blocks whose tile addresses wrap");
+  endtask
+
+  // AXI ERRORS
+  task automatic test_error();
+    reference_t reference;
+    lane_job_t job, other, neighbour;
+    tile_t tiles [$];
+    tile_t bad, twin;
+    int requests_before, errors_before, tx, ty, found;
+    reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_2200_0000, 0);
+    job = place_job(reference, 0, 400, 200, 1, 1, 0, 0);
+    other = place_job(reference, 0, 400, 200, 0, 0, 0, 0);
+    add_tiles(job, tiles);
+    if (!fits_l1(tiles)) bench_fail("the error job's tiles share L1 lines");
+    tiles.delete();
+    add_tiles(other, tiles);
+    bad = tiles[tiles.size() / 2];
+    u_l2.watch_tile = bad;
+
+    // Error on one tile, then a good retry
+    invalidate_caches();
+    u_l2.set_latency(7, 30);
+    window_ready_percent = 80;
+    u_l2.error_tiles.push_back(bad);
+    errors_before = error_windows;
+    send(job);
+    drain("the job with an error tile");
+    if (error_windows == errors_before) bench_fail("no window flagged ERROR");
+    u_l2.error_tiles.delete();
+    requests_before = u_l2.requests;
+    u_l2.watch_requests = 0;
+    errors_before = error_windows;
+    send(retag(job));
+    drain("the retry of the error tile");
+    if (u_l2.watch_requests != 1 || u_l2.requests - requests_before != 1)
+      bench_fail($sformatf("retry made %0d requests, %0d for the error tile",
+                           u_l2.requests - requests_before, u_l2.watch_requests));
+    if (error_windows != errors_before) bench_fail("a window of the retry was flagged ERROR");
+
+    // An error fill leaves the line it would have replaced
+    found = 0;
+    for (ty = 40; ty < 260 && !found; ty++) begin
+      for (tx = 10; tx < 230 && !found; tx++) begin
+        twin = reference.base[0] + 34'(ty * int'(reference.luma_stride) + tx);
+        if (twin != bad && l1_line(twin) == l1_line(bad) && (ty < 45 || ty > 60)) found = 1;
+      end
+    end
+    if (!found) bench_fail("no tile shares the error tile's L1 line");
+    ty--;
+    tx--;
+    neighbour = place_job(reference, 0, 8 * tx + 3, 4 * ty + 3, 0, 0, 0, 0);
+    invalidate_caches();
+    send(neighbour);
+    drain("the job that caches the twin tile");
+    if (!u_l2.shadow_holds(twin)) bench_fail("the twin tile is not cached");
+    u_l2.error_tiles.push_back(bad);
+    send(job);
+    drain("the error on the twin's line");
+    if (!u_l2.shadow_holds(twin)) bench_fail("the twin tile was replaced by a tile of the error job");
+    u_l2.error_tiles.delete();
+    send(retag(neighbour));
+    drain("the twin tile after the error");
+
+    // One error tile with many waiters
+    invalidate_caches();
+    u_l2.error_tiles.push_back(bad);
+    u_l2.set_latency(40, 40);
+    for (int copy = 0; copy < 6; copy++) send(retag(other));
+    drain("six windows on one error tile");
+    u_l2.error_tiles.delete();
+
+    // Errors among memory misses, out of order
+    invalidate_caches();
+    u_l2.set_latency(100, 200);
+    u_l2.ready_percent = 85;
+    window_ready_percent = 85;
+    tiles.delete();
+    for (int index = 0; index < 10; index++) begin
+      job = random_job(reference, 4, 0, 32, 1500);
+      send(job);
+      add_tiles(job, tiles);
+    end
+    for (int index = 0; index < 12; index++) u_l2.error_tiles.push_back(tiles[random_range(random_state, 0, tiles.size() - 1)]);
+    errors_before = error_windows;
+    drain("random jobs with error tiles");
+    if (error_windows == errors_before) bench_fail("no window flagged ERROR among the random jobs");
+    u_l2.error_tiles.delete();
+  endtask
+
+  // INVALID JOBS
+  task automatic test_invalid();
+    reference_t reference;
+    lane_job_t job;
+    int kind;
+    reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_0300_0000, 0);
+    u_l2.set_latency(7, 12);
+    window_ready_percent = 70;
+    job_gap_percent = 10;
+    for (int index = 0; index < 70; index++) begin
+      kind = random_range(random_state, 0, 9);
+      if (index >= 20 && index < 28) kind = 0;
+      case (kind)
+        0, 1, 2: send(invalid_job());
+        3: begin
+          job = invalid_job();
+          job.ref_index = 3'd7;
+          send(job);
+        end
+        4: begin
+          job = invalid_job();
+          job.plane = 2'd3;
+          send(job);
+        end
+        5: begin
+          // Rejected by the shear check, so the dispatcher marks it invalid with its fields intact
+          job = make_job(reference, 1, 0, next_tag(), 200, 100, 1, 1,
+                         shift_warp(200, 100, 1, 1, 1'b0, 1'b0, 0, 0, 0, 12000, 0, 0));
+          if (!job.invalid) bench_fail("the sheared job passed the shear check");
+          send(job);
+        end
+        default: send(random_job(reference, 4, 8, 16, 1000));
+      endcase
+    end
+    drain("the mixed invalid and valid jobs");
+  endtask
+
+  // EDGES, CORNERS AND SMALL PLANES
+  task automatic test_edges();
+    reference_t reference;
+    lane_job_t job;
+    warp_t warp;
+    int targets_x [8], targets_y [8];
+    int last_x, last_y, x, y, plane;
+    int widths [9] = '{1, 2, 7, 8, 9, 14, 15, 17, 23};
+    int heights [6] = '{1, 3, 4, 5, 14, 16};
+    u_l2.set_latency(7, 12);
+    window_ready_percent = 80;
+    job_gap_percent = 0;
+
+    // Windows at every edge and corner of the plane, and past them
+    reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_0500_0000, 2);
+    for (plane = 0; plane < 2; plane++) begin
+      last_x = plane == 0 ? 1919 : 959;
+      last_y = plane == 0 ? 1079 : 539;
+      targets_x = '{-40, -7, -2, 3, last_x - 9, last_x - 3, last_x + 6, last_x + 40};
+      targets_y = '{-40, -7, -2, 3, last_y - 9, last_y - 3, last_y + 6, last_y + 40};
+      for (int i = 0; i < 8; i++) begin
+        for (int k = 0; k < 8; k++) begin
+          x = targets_x[k] - 4;
+          y = targets_y[i] - 4;
+          x = x < 0 ? 0 : x > 8183 ? 8183 : x;
+          y = y < 0 ? 0 : y > 8183 ? 8183 : y;
+          send(place_job(reference, plane, x, y, 0, 0, targets_x[k] - 4 - x, targets_y[i] - 4 - y));
+        end
+      end
+    end
+
+    // Projections far outside, up to the limits of mat[0] and mat[1]
+    for (int corner = 0; corner < 4; corner++) begin
+      warp = shift_warp(100, 100, 1, 1, 1'b0, 1'b0, 0, 0, 0, 0, 0, 0);
+      warp.mat0 = corner[0] ? 32'sh7FFF_FFFF : 32'sh8000_0000;
+      warp.mat1 = corner[1] ? 32'sh7FFF_FFFF : 32'sh8000_0000;
+      send(make_job(reference, 0, 0, next_tag(), 100, 100, 1, 1, warp));
+      send(make_job(reference, 0, 2, next_tag(), 8191 - 15, 8191 - 15, 1, 1, warp));
+    end
+    drain("the edge and corner windows");
+
+    // Planes narrower or lower than a window, with chroma subsampling
+    for (int index = 0; index < 18; index++) begin
+      reference = make_reference(widths[index % 9], heights[index % 6], index % 3 != 0, index % 3 == 1,
+                                 random_tile(), index % 2);
+      for (plane = 0; plane < 3; plane++) begin
+        send(place_job(reference, plane, 0, 0, 1, 1, random_range(random_state, -6, 6),
+                       random_range(random_state, -6, 6)));
+        send(place_job(reference, plane, random_range(random_state, 0, 40), random_range(random_state, 0, 40),
+                       0, 0, random_range(random_state, -60, 10), random_range(random_state, -60, 10)));
+      end
+    end
+    drain("the small planes");
+
+    // The largest plane, near its far corner
+    reference = make_reference(8191, 8191, 1'b1, 1'b1, 34'h2_0000_0000, 0);
+    send(place_job(reference, 0, 8191 - 40, 8191 - 40, 3, 3, 0, 0));
+    send(place_job(reference, 1, 4095 - 20, 4095 - 20, 3, 3, 0, 0));
+    send(place_job(reference, 2, 8000, 100, 1, 1, 0, 0));
+    send(place_job(reference, 0, 0, 8191 - 8, 1, 0, -3, 5));
+
+    // Sheared chroma jobs on 4:2:2 and 4:2:0 planes
+    reference = make_reference(1280, 720, 1'b1, 1'b0, 34'h0_0900_0000, 0);
+    for (int index = 0; index < 6; index++) send(random_job(reference, 4, 32, 40, 3000));
+    reference = make_reference(1280, 720, 1'b1, 1'b1, 34'h0_0A00_0000, 5);
+    for (int index = 0; index < 6; index++) send(random_job(reference, 4, 32, 40, 3000));
+    drain("the large and chroma planes");
+  endtask
+
+  // INVALIDATE
+  // The memory changes before every pulse, so a line that survived it would return old samples.
+  task automatic test_invalidate();
+    reference_t reference;
+    lane_job_t jobs [$];
+    tile_t tiles [$];
+    int requests_before;
+    reference = make_reference(128, 64, 1'b0, 1'b0, 34'h0_7777_7700, 0);
+    for (int index = 0; index < 6; index++) begin
+      jobs.push_back(make_job(reference, index, 0, next_tag(), 8 * index + 8, 4 * index, index % 3, 1,
+                              shift_warp(8 * index + 8, 4 * index, index % 3, 1, 1'b0, 1'b0, 2, 1,
+                                         200, -100, 100, 300)));
+      add_tiles(jobs[index], tiles);
+    end
+    if (!fits_l1(tiles)) bench_fail("the invalidate jobs do not fit the L1");
+    for (int round = 0; round < 8; round++) begin
+      u_l2.set_latency(round % 2 == 0 ? 7 : 100, round % 2 == 0 ? 7 : 200);
+      window_ready_percent = round < 4 ? 100 : 70;
+      invalidate_caches();
+      foreach (jobs[index]) send(retag(jobs[index]));
+      drain("the first pass after an invalidate");
+      requests_before = u_l2.requests;
+      foreach (jobs[index]) send(retag(jobs[index]));
+      drain("the second pass after an invalidate");
+      if (u_l2.requests != requests_before) bench_fail("misses in a pass that should hit");
+    end
+
+    // Pulses with nothing cached in between, and after a single invalid job
+    invalidate_caches();
+    invalidate_caches();
+    send(invalid_job());
+    invalidate_caches();
+    send(retag(jobs[0]));
+    drain("the job after repeated invalidates");
+  endtask
+
+  // RESET
+  // Each round resets the lane at a different point of its traffic, for the minimum length or
+  // longer, with a job waiting for the first cycle after the reset.
+  task automatic test_reset();
+    reference_t references [3];
+    int wait_cycles, length;
+    references[0] = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_0B00_0000, 0);
+    references[1] = random_reference();
+    references[2] = make_reference(128, 64, 1'b0, 1'b0, 34'h0_0C00_0000, 0);
+    for (int round = 0; round < 15; round++) begin
+      case (round % 3)
+        0: u_l2.set_latency(7, 7);
+        1: u_l2.set_latency(7, 40);
+        default: u_l2.set_latency(100, 200);
+      endcase
+      u_l2.ready_percent = random_range(random_state, 60, 100);
+      window_ready_percent = random_range(random_state, 50, 100);
+      job_gap_percent = random_range(random_state, 0, 30);
+      for (int index = 0; index < 6; index++) begin
+        if (random_range(random_state, 0, 5) == 0) send(invalid_job());
+        else send(random_job(references[random_range(random_state, 0, 2)], 4, 16, 24, 1500));
+      end
+
+      wait_cycles = 0;
+      case (round % 5)
+        0: tick(random_range(random_state, 2, 600));
+        1: while (wait_cycles < 5000 && !(outstanding_beats.size() > 0 && beats_received % 16 == 7)) begin
+             tick(1);
+             wait_cycles++;
+           end
+        2: while (wait_cycles < 5000 && !(offering && job_ready === 1'b0)) begin
+             tick(1);
+             wait_cycles++;
+           end
+        3: while (wait_cycles < 5000 && u_l2.pending.size() < 4) begin
+             tick(1);
+             wait_cycles++;
+           end
+        default: while (wait_cycles < 5000 && fill_valid !== 1'b1) begin
+             tick(1);
+             wait_cycles++;
+           end
+      endcase
+
+      length = round % 4 == 0 ? ResetCycles + random_range(random_state, 1, 20) : ResetCycles;
+      if (job_queue.size() == 0) send(random_job(references[0], 2, 0, 8, 500));
+      reset_lane(length);
+      tick(random_range(random_state, 0, 300));
+    end
+    drain("the jobs after the last reset");
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    reference_t references [4];
+    lane_job_t jobs [$];
+    tile_t tiles [$];
+    tile_t candidate;
+    references[0] = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_1100_0000, 0);
+    references[1] = make_reference(2048, 1152, 1'b1, 1'b1, 34'h1_1100_0000, 0);
+    references[2] = random_reference();
+    references[3] = random_reference();
+    for (int phase = 0; phase < 12; phase++) begin
+      case (random_range(random_state, 0, 3))
+        0: u_l2.set_latency(7, 7);
+        1: u_l2.set_latency(6, 20);
+        2: u_l2.set_latency(100, 200);
+        default: u_l2.set_latency(7, 200);
+      endcase
+      u_l2.shuffle = random_range(random_state, 0, 3) != 0;
+      u_l2.ready_percent = random_range(random_state, 30, 100);
+      window_ready_percent = random_range(random_state, 30, 100);
+      job_gap_percent = random_range(random_state, 0, 60);
+
+      jobs.delete();
+      tiles.delete();
+      for (int index = 0; index < 8; index++) begin
+        if (random_range(random_state, 0, 7) == 0) jobs.push_back(invalid_job());
+        else jobs.push_back(random_job(references[random_range(random_state, 0, 3)],
+                                       random_range(random_state, 1, 8), 24, 64, 4000));
+        add_tiles(jobs[index], tiles);
+      end
+
+      drain("the previous phase");
+      if (random_range(random_state, 0, 2) == 0) invalidate_caches();
+      if (random_range(random_state, 0, 2) == 0 && tiles.size() > 0) begin
+        for (int index = 0; index < 4; index++) begin
+          candidate = tiles[random_range(random_state, 0, tiles.size() - 1)];
+          if (!u_l2.shadow_holds(candidate)) u_l2.error_tiles.push_back(candidate);
+        end
+      end
+      foreach (jobs[index]) send(jobs[index]);
+      if (phase == 7) begin
+        tick(random_range(random_state, 50, 1500));
+        reset_lane(ResetCycles);
+      end
+      drain("a random phase");
+      u_l2.error_tiles.delete();
+    end
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    random_state = random_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    void'(next_random(random_state));
+    u_l2.seed(seed);
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    reset_request = ResetCycles + random_range(random_state, 0, 3);
+    tick(2);
+    while (reset_left != 0 || reset_request != 0) tick(1);
+
+    case (test_name)
+      "hit":        test_hit();
+      "miss":       test_miss();
+      "collide":    test_collide();
+      "block64":    test_block64();
+      "stride":     test_stride();
+      "error":      test_error();
+      "invalid":    test_invalid();
+      "edges":      test_edges();
+      "invalidate": test_invalidate();
+      "reset":      test_reset();
+      "random":     test_random();
+      default:      bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain("the last jobs");
+    tick(20);
+    if (expected.size() != 0) bench_fail("windows still owed at the end");
+    $display("jobs %0d windows %0d (error %0d, invalid %0d) beats %0d requests %0d fills %0d (error %0d) resets %0d invalidates %0d cycles %0d",
+             jobs_accepted, windows_received, error_windows, invalid_windows, beats_received,
+             u_l2.requests, u_l2.fills, u_l2.error_fills, resets_done, invalidates_done, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
