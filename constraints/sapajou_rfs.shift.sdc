@@ -53,6 +53,16 @@ set_output_delay {*}$core -max 475 [get_ports job_ready]
 set_output_delay {*}$core -min 0 [get_ports job_ready]
 
 # window outputs
+# Every beat leaves bits 159 to 150 at 0 (the header's top bits, and the field past a row's
+# fifteenth sample), and the lanes' timing models give those pins no arcs, so the ports are
+# declared constant.
+set constant_ports {}
+foreach lane {0 1 2 3} {
+  for {set bit 150} {$bit < 160} {incr bit} {
+    lappend constant_ports "win${lane}_data\[$bit\]"
+  }
+}
+set_case_analysis 0 [get_ports $constant_ports]
 set_output_delay {*}$core -max 380 [get_ports {win?_valid win?_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {win?_valid win?_data[*]}]
 set_input_delay {*}$core -max 380 [get_ports win?_ready]

@@ -11,12 +11,14 @@ $(TOP_BUILD)/%: SYNTHESIS := $(subst $(PIN),$(TOP_PIN),$(SYNTHESIS))
 $(TOP_BUILD)/%: LAYOUT := $(subst $(PIN),$(TOP_PIN),$(LAYOUT))
 
 # LANE VIEWS
-# The lane's abstract and its timing model at SS come from the lane's database of the stage
-# named here, placed until the lane is routed. Only the database's content is stamped, so the
-# top never rebuilds the lane.
+# The lane's abstract and its timing models at SS, TT and FF come from the lane's database of
+# the stage named here, placed until the lane is routed. Each model is written in a session of
+# its own corner. Only the database's content is stamped, so the top never rebuilds the lane.
 TOP_LANE_STAGE ?= place
 TOP_LANE_DB = $(wildcard $(LANE_BUILD)/$(TOP_LANE_STAGE).odb)
-TOP_LANE_VIEWS := $(TOP_BUILD)/lane/rfs_lane.lef $(TOP_BUILD)/lane/rfs_lane_ss.lib
+TOP_LANE_CORNERS := SS TT FF
+TOP_LANE_SLOW := $(TOP_BUILD)/lane/rfs_lane.lef $(TOP_BUILD)/lane/rfs_lane_ss.lib
+TOP_LANE_VIEWS := $(TOP_LANE_SLOW) $(TOP_BUILD)/lane/rfs_lane_tt.lib $(TOP_BUILD)/lane/rfs_lane_ff.lib
 
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-early top-image
 top-abstract: $(TOP_LANE_VIEWS)
@@ -35,30 +37,32 @@ $(TOP_BUILD)/lane/views.sum: FORCE
 	fi
 
 $(TOP_LANE_VIEWS) &: $(TOP_BUILD)/lane/views.sum
-	@$(call timed, \
-	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) LANE_DB=$(TOP_LANE_DB) \
-	  LANE_CORNER=SS $(LAYOUT) flow/sapajou_rfs/lane_views.tcl, $(TOP_BUILD)/lane/views.log)
-	@tail -1 $(TOP_BUILD)/lane/views.log
+	@for corner in $(TOP_LANE_CORNERS); do \
+	  $(call timed, \
+	    PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) LANE_DB=$(TOP_LANE_DB) \
+	    LANE_CORNER=$$corner $(LAYOUT) flow/sapajou_rfs/lane_views.tcl, $(TOP_BUILD)/lane/views_$$corner.log); \
+	  grep "^lane views" $(TOP_BUILD)/lane/views_$$corner.log; \
+	done
 
 # SYNTHESIS
 # The lanes stay instances, timed by their model, so the top's own logic is built against
 # the lanes' pin times.
 $(TOP_BUILD)/top_synth.sum: FORCE
-	@$(call stamp,$(sapajou_rfs_RTL) tools/top_synth.tcl constraints/sapajou_rfs.func.sdc $(TOP_LANE_VIEWS))
+	@$(call stamp,$(sapajou_rfs_RTL) tools/top_synth.tcl constraints/sapajou_rfs.func.sdc $(TOP_LANE_SLOW))
 
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/top_synth.sum $(TOP_LANE_VIEWS)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/top_synth.sum $(TOP_LANE_SLOW)
 	@mkdir -p $(@D)/stages
 	@$(call timed, \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=sapajou_rfs SYNTH_OUT=$@ SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_MACROS='$(sapajou_rfs_MACROS)' SYNTH_INCLUDE=rtl/common SYNTH_BLOCKS='$(sapajou_rfs_BLOCKS)' \
-	  SYNTH_BLOCK_VIEWS='$(TOP_LANE_VIEWS)' SYNTH_FILES='$(sapajou_rfs_RTL)' \
+	  SYNTH_BLOCK_VIEWS='$(TOP_LANE_SLOW)' SYNTH_FILES='$(sapajou_rfs_RTL)' \
 	  SYNTH_SDC=constraints/sapajou_rfs.func.sdc SYNTH_STAGES=$(@D)/stages \
 	  $(SYNTHESIS) tools/top_synth.tcl, $(@D)/synth.log)
 	@grep -E '^(cells|registers|area|worst|total|elapsed)' $(@D)/synth.log
 
 # LAYOUT
 # The stages run by the pattern rules; the floorplan also follows the lane's abstract.
-$(TOP_BUILD)/floorplan.odb: $(TOP_LANE_VIEWS)
+$(TOP_BUILD)/floorplan.odb: $(TOP_LANE_SLOW)
 
 # CHECKS AND PICTURES
 top-early: $(TOP_BUILD)/place.odb

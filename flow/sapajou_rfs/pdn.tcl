@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on M7, M8 and M9 over the whole die. The bumps sit on M9, one VDD and one VSS every 50 um
 # on each axis, VSS half a pitch from VDD on both. M9 straps come in pairs every 10 um, VSS
 # on 0 um and VDD on 5 um modulo 10, so a strap of its own net runs under each bump. The M8
-# pairs start 2.5 um in, so the last pair ends inside the die.
+# pairs start 2.5 um in, so the last pair ends inside the die. Offsets count to a strap's
+# centre.
 set bump_pitch 50.0
 set mesh_pitch 10.0
 set mesh_width 1.6
@@ -25,7 +26,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 7.56 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
-  -offset [expr {$mesh_pitch - $mesh_width / 2}] -starts_with GROUND
+  -offset $mesh_pitch -starts_with GROUND
 
 # The cut pitches keep the stacked vias at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
