@@ -71,3 +71,21 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - not routed
      - not routed
      - 12,232 / 12,800
+   * - :doc:`007-top-place`
+     - ``sapajou_rfs``
+     - placement
+     - +36.5
+     - 0
+     - +10.6
+     - not routed
+     - not routed
+     - 9,573 / 195,443 (lanes and SRAMs)
+   * - :doc:`008-top-lane-pins`
+     - ``sapajou_rfs``
+     - global route (trial)
+     - +36.5 (placement)
+     - 0
+     - +10.6 (placement)
+     - 1 gcell, at the lane pins
+     - not routed
+     - 9,573 / 195,443 (lanes and SRAMs)
