@@ -18,11 +18,14 @@ rfs_lane_RTL ?= rtl/common/rfs_pkg.sv rtl/common/rfs_sram_64x256.sv rtl/common/r
 rfs_lane_PARAMS ?= L1_BANKS=4
 rfs_lane_MACROS := fakeram7_64x256 fakeram7_64x28
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-early lane-check lane-image
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-gds lane-views
+.PHONY: lane-early lane-check lane-image
 lane-synth: $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-pdn: $(LANE_BUILD)/pdn.odb
 lane-place: $(LANE_BUILD)/place.odb
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-route: $(LANE_BUILD)/route.odb
 
 lane-early: $(LANE_BUILD)/place.odb
 	$(PIN) signoff run signoff/rfs_lane.toml --early $(LANE_BUILD)/place.def

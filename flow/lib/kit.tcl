@@ -1,7 +1,8 @@
 # KIT VIEWS
-# Technology, the cell flavours named and the macros' abstracts. Liberty is read for
-# one corner (SS, TT or FF) at the kit's voltage and temperature for it.
-proc read_kit {platform corner flavours macros} {
+# Technology, the cell flavours named and the macros' abstracts. Liberty is read for each
+# corner named (SS, TT or FF) at the kit's voltage and temperature for it; with several, each
+# becomes a timing corner of its own.
+proc read_kit {platform corners flavours macros} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour $flavours {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -10,15 +11,22 @@ proc read_kit {platform corner flavours macros} {
     read_lef $platform/lef/$macro.lef
   }
 
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   set lib $platform/lib/NLDM
   set vt [dict create L LVT SL SLVT R RVT]
-  foreach flavour $flavours {
-    foreach file [lsort [glob $lib/asap7sc7p5t_*_[dict get $vt $flavour]_${corner}_nldm_2*.lib*]] {
-      read_liberty $file
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour $flavours {
+      foreach file [lsort [glob $lib/asap7sc7p5t_*_[dict get $vt $flavour]_${corner}_nldm_2*.lib*]] {
+        read_liberty {*}$scene $file
+      }
     }
-  }
-  foreach macro $macros {
-    read_liberty $lib/$macro.lib
+    # The macros have a typical view only, which serves every corner.
+    foreach macro $macros {
+      read_liberty {*}$scene $lib/$macro.lib
+    }
   }
 }
 

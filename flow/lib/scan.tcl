@@ -139,3 +139,137 @@ proc clock_port {inst} {
   }
   return ""
 }
+
+# SCAN REORDER
+# After the clock tree, each chain keeps its flops and its ends but is stitched again leaf by
+# leaf of the tree: the flops of one leaf buffer follow each other, so nearly every link joins
+# two flops with the same clock and needs no hold buffer. Leaves are visited as the placement
+# stitching went, east through the upper half of the chain's band and back west through the
+# lower half.
+proc scan_reorder {scan_in_ports} {
+  set lengths {}
+  foreach port $scan_in_ports {
+    lassign [scan_trace $port] head order tail
+    set flops {}
+    foreach inst $order {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y [[$inst findITerm CLK] getNet]]
+    }
+    set ys [lsort -integer [lmap entry $flops {lindex $entry 2}]]
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+
+    set groups [dict create]
+    foreach entry $flops {
+      dict lappend groups [lindex $entry 3] $entry
+    }
+    set upper {}
+    set lower {}
+    dict for {net members} $groups {
+      set count [llength $members]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / $count}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / $count}]
+      if {$y >= $middle} {
+        lappend upper [list $x [lsort -integer -index 1 $members]]
+      } else {
+        lappend lower [list $x [lsort -integer -decreasing -index 1 $members]]
+      }
+    }
+    set visits [concat [lsort -integer -index 0 $upper] [lsort -integer -decreasing -index 0 $lower]]
+
+    set previous $head
+    foreach visit $visits {
+      foreach entry [lindex $visit 1] {
+        set inst [lindex $entry 0]
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+          $output connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+        }
+        set previous [$output getNet]
+      }
+    }
+    scan_attach_tail $tail $previous
+    lappend lengths [llength $order]
+  }
+  scan_remove_idle_repeaters
+  return $lengths
+}
+
+# A chain from its scan_in port: the net at the first SI, the flops in order, and the pin or
+# port that takes the last flop's output. Links may pass buffers and inverters.
+proc scan_trace {port} {
+  set block [ord::get_db_block]
+  lassign [scan_next [[$block findBTerm $port] getNet]] kind head input
+  set order {}
+  while {$kind eq "flop"} {
+    set inst [$input getInst]
+    lappend order $inst
+    lassign [scan_next [[$inst findITerm QN] getNet]] kind net input
+  }
+  if {$kind ne "end"} {
+    error "scan chain from $port ends nowhere after [llength $order] flops"
+  }
+  return [list $head $order $input]
+}
+
+# The next link below a net: {flop NET SI-pin}, {end NET pin-or-port}, or {none}. A scan
+# port's own buffer counts as the end.
+proc scan_next {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        return [list end $net $term]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $net $iterm]
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [$inst findITerm Y]
+        set below [$output getNet]
+        if {$below eq "NULL"} continue
+        foreach term [$below getBTerms] {
+          if {[$term getIoType] eq "OUTPUT" && [string match BUF* $master]} {
+            return [list end $net $iterm]
+          }
+        }
+        lappend queue $below
+      }
+    }
+  }
+  return none
+}
+
+proc scan_attach_tail {tail net} {
+  if {[$tail getNet] ne $net} {
+    $tail disconnect
+    $tail connect $net
+  }
+}
+
+# Buffers and inverters that the old links left without a load.
+proc scan_remove_idle_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}

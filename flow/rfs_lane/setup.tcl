@@ -7,9 +7,13 @@ foreach file [lsort [glob $root/flow/lib/*.tcl]] {
 set_thread_count $::env(THREADS)
 
 # VIEWS
-# Slow corner only until the clock tree, where hold needs the fast one.
+# Slow corner only until the clock tree; from there on a stage names both, since hold needs
+# the fast one.
+if {![info exists corners]} {
+  set corners SS
+}
 set macros {fakeram7_64x256 fakeram7_64x28}
-read_kit $platform SS {L SL R} $macros
+read_kit $platform $corners {L SL R} $macros
 
 # DESIGN
 # The stage names its input: the netlist for the floorplan, else the last stage's database.
@@ -37,16 +41,21 @@ if {[file extension $input] ne ".v"} {
 # CONSTRAINTS
 # The flow times scan_en as data, so that it gets a buffer tree and the shift paths get hold
 # repair; the sign-off modes hold it constant by case analysis. It changes only between shift
-# and capture, so its paths take eight clock periods.
+# and capture, so its paths take eight clock periods. Once the tree stands (a stage sets
+# clock_tree_built), the port budgets count from the registers' mean clock arrival, so the
+# clock stage reads the constraints again after building it.
 if {![info exists constraints]} {
   set constraints $root/constraints/rfs_lane.func.sdc
 }
-read_sdc $constraints
-unset_case_analysis [get_ports scan_en]
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 400 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_multicycle_path 8 -setup -from [get_ports scan_en]
-set_multicycle_path 7 -hold -from [get_ports scan_en]
+proc read_constraints {} {
+  read_sdc $::constraints
+  unset_case_analysis [get_ports scan_en]
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_multicycle_path 8 -setup -from [get_ports scan_en]
+  set_multicycle_path 7 -hold -from [get_ports scan_en]
+}
+read_constraints
 
 run_hook setup
