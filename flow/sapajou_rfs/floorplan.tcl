@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # Four lane outlines in one column along the east edge with three channels between them, the
 # top column west of them and the port strip east of them. Lane origins lie on a 0.192 um
 # grid, the common pitch of M4 and M6, so that every copy, mirrored or not, keeps its edge
-# pins on the tracks; the channels come to 11.904 um. The die is a whole number of rows high.
+# pins on the tracks; the channels come to 11.904 um. The core is a whole number of rows high,
+# and the die one row more, so that no supply rail lies on the north edge.
 set db [ord::get_db]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set lane_master [$db findMaster rfs_lane]
@@ -18,13 +19,14 @@ set column 187.008
 set strip 5.992
 set row 0.27
 set width [expr {$column + $lane_width + $strip}]
-set height [expr {ceil((3 * $lane_pitch + $lane_height) / $row - 1e-6) * $row}]
+set core_height [expr {ceil((3 * $lane_pitch + $lane_height) / $row - 1e-6) * $row}]
+set height [expr {$core_height + $row}]
 puts [format "die %.3f x %.3f um, lanes %.3f x %.3f um at a pitch of %.3f um" \
   $width $height $lane_width $lane_height $lane_pitch]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -core_area [list 0 0 $width $core_height]
 make_kit_tracks
 set_top_layers
 

@@ -8,12 +8,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 and straps on M5 and M6 as in the lanes, where rows and SRAMs are; a mesh
-# on M7, M8 and M9 over the whole die. The bumps sit on M9, one VDD and one VSS every 50 um
-# on each axis, VSS half a pitch from VDD on both. M9 straps come in pairs every 10 um, VSS
-# on 0 um and VDD on 5 um modulo 10, so a strap of its own net runs under each bump. The M8
-# pairs start 2.5 um in, so the last pair ends inside the die. Offsets count to a strap's
-# centre.
+# Rails on M1 and M2 and straps on M5 and M6 where rows and SRAMs are, out to the die edge so
+# that the edge rows' rails reach them; a mesh on M7, M8 and M9 over the whole die. The M5
+# and M6 straps stand twice as dense as in the lanes: the L2 logic at the strip's south end
+# draws the most current per area, and its drop comes mostly from these layers and the rails.
+#
+# The bumps sit on M9, one VDD and one VSS every 50 um on each axis, VSS half a pitch from VDD
+# on both. M9 straps come in pairs every 10 um, VSS on 0 um and VDD on 5 um modulo 10, so a
+# strap of its own net runs under each bump. The M8 pairs start 2.5 um in, so the last pair
+# ends inside the die. Offsets count to a strap's centre.
 set bump_pitch 50.0
 set mesh_pitch 10.0
 set mesh_width 1.6
@@ -21,8 +24,8 @@ set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.56 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 7.56 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.78 -offset 1.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 3.78 -offset 1.2 -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
