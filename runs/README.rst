@@ -89,3 +89,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 1 gcell, at the lane pins
      - not routed
      - 9,573 / 195,443 (lanes and SRAMs)
+   * - :doc:`009-top-grid`
+     - ``sapajou_rfs``
+     - global route (trial)
+     - +16.0 (placement)
+     - 0
+     - +6.8 (placement)
+     - 2 gcells, at the lane pins
+     - not routed
+     - 9,550 / 195,443 (lanes and SRAMs)
