@@ -95,7 +95,9 @@ and 300 ps inside a lane, 600 ps against the 650 ps cap, and skew is planned at 
 Floorplan
 ---------
 
-The first estimate, to be fixed at RTL freeze from the first full pass:
+The floorplan as placed at both levels (runs 003 and 009), to be fixed at RTL freeze from
+the first full pass. The lane's placed utilization is 59.4%; the clock tree, hold buffers and
+routing repair are expected to bring it to about 63% (run 002 gives the estimate).
 
 .. list-table::
    :header-rows: 1
@@ -104,12 +106,13 @@ The first estimate, to be fixed at RTL freeze from the first full pass:
      - Size
      - Derivation
    * - Lane outline
-     - 405 x 106 um
+     - 405 x 105.984 um
      - 65,000 cells at 0.16 um2, plus 12% scan, 15% tree and repair, 0.37 um2 of hold
        buffers on each of the 2,256 SRAM inputs and 12,800 um2 of macros give 42,900 um2,
-       which is 63% of 405 x 106 um = 42,930 um2 / 0.63 rounded to whole rows
+       which is 63% of the outline rounded to whole rows; the height is 552 rows of
+       0.192 um, so the mirrored lanes' M4 and M6 pins stay on the top's tracks
    * - Channels A, B, C
-     - 12 um each
+     - 11.904 um each
      - clock trunk and a few control nets
    * - Top column
      - 187 um wide
@@ -119,8 +122,9 @@ The first estimate, to be fixed at RTL freeze from the first full pass:
      - 6 um
      - window output buffers along the east edge
    * - Die
-     - 598 x 460 um, 1.30:1
-     - 187 + 405 + 6 wide, 4 x 106 + 3 x 12 high
+     - 598 x 460.08 um, 1.30:1
+     - 187.008 + 405 + 5.992 wide, 4 x 105.984 + 3 x 11.904 high, and one row at the
+       north edge kept free of rails
 
 The lanes stand in one column along the east edge, so each window output leaves its own
 lane's east edge and crosses no channel. Lanes 0 and 2 are R0 and lanes 1 and 3 MX, so lanes
