@@ -24,6 +24,9 @@ module rfs_lane_l2 (
   int    latency_max = 7;
   int    latency_floor = 6;          // an L2 entry that retires as the request merges
   int    ready_percent = 100;
+  int    stall_permille = 0;         // chance per cycle that a long stall of miss_ready starts
+  int    stall_left = 0;
+  int    most_pending = 0;
   bit    shuffle = 1'b1;             // due fills leave in random order
   bit    hold_fills = 1'b0;          // new requests wait for release_held
   bit    needed [tile_t];            // tiles of the jobs accepted since the caches were cleared
@@ -160,7 +163,9 @@ module rfs_lane_l2 (
         pending.push_back('{tile: miss_addr, request_cycle: cycle,
                             due: cycle + longint'(random_range(random_state, latency_min, latency_max)) - 1,
                             error: tile_listed(miss_addr, error_tiles), held: hold_fills});
-        needed[miss_addr] = 1'b1;
+        if (pending.size() > 32)
+          bench_fail($sformatf("%0d requests open, more than the miss table's 32 entries", pending.size()));
+        if (pending.size() > most_pending) most_pending = pending.size();
         requests++;
         last_request = miss_addr;
         if (miss_addr == watch_tile) watch_requests++;
@@ -205,7 +210,14 @@ module rfs_lane_l2 (
         fill_error <= next_random(random_state) % 2 == 0;
       end
 
-      miss_ready <= int'(next_random(random_state) % 100) < ready_percent;
+      if (stall_left == 0 && int'(next_random(random_state) % 1000) < stall_permille)
+        stall_left = random_range(random_state, 20, 300);
+      if (stall_left > 0) begin
+        miss_ready <= 1'b0;
+        stall_left--;
+      end else begin
+        miss_ready <= int'(next_random(random_state) % 100) < ready_percent;
+      end
     end
     cycle++;
   end

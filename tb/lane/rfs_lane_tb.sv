@@ -94,6 +94,8 @@ module rfs_lane_tb;
   bit          offering = 1'b0;
   int          job_gap_percent = 0;
   int          window_ready_percent = 100;
+  int          window_stall_permille = 0;  // chance per cycle that a long stall of win_ready starts
+  int          window_stall_left = 0;
   int          reset_request = 0;
   int          reset_left = 0;
   bit          invalidate_request = 1'b0;
@@ -299,7 +301,14 @@ module rfs_lane_tb;
       job_valid <= offering;
       job_data <= offering ? offered_job : noise_job();
 
-      win_ready <= int'(next_random(random_state) % 100) < window_ready_percent;
+      if (window_stall_left == 0 && int'(next_random(random_state) % 1000) < window_stall_permille)
+        window_stall_left = random_range(random_state, 20, 300);
+      if (window_stall_left > 0) begin
+        win_ready <= 1'b0;
+        window_stall_left--;
+      end else begin
+        win_ready <= int'(next_random(random_state) % 100) < window_ready_percent;
+      end
     end
     cycle++;
   end
@@ -520,17 +529,39 @@ module rfs_lane_tb;
   // MISSES TO MEMORY
   task automatic test_miss();
     reference_t references [3];
+    reference_t tiny;
+    int first_requests;
+
+    // Look-ahead: six one-window jobs on planes of a single tile, with every fill held, must
+    // have the streaming window and at least four more asked for.
+    u_l2.hold_fills = 1'b1;
+    u_l2.set_latency(100, 100);
+    for (int index = 0; index < 6; index++) begin
+      tiny = make_reference(8, 4, 1'b0, 1'b0, 34'h0_0D00_0000 + 34'(977 * index), 0);
+      send(place_job(tiny, 0, 0, 0, 0, 0, 0, 0));
+    end
+    tick(300);
+    first_requests = u_l2.held_count();
+    $display("look-ahead: %0d of 6 one-tile windows asked for with no fill back", first_requests);
+    if (first_requests < 5) bench_fail("the lane looks ahead fewer than four windows");
+    u_l2.hold_fills = 1'b0;
+    u_l2.release_held(u_l2.cycle + 1, 3, 1'b0);
+    drain("the look-ahead jobs");
+
     references[0] = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_1000_0000, 0);
     references[1] = make_reference(2048, 1152, 1'b1, 1'b1, 34'h2_3450_0000, 0);
     references[2] = random_reference();
     u_l2.set_latency(100, 200);
     u_l2.ready_percent = 80;
+    u_l2.stall_permille = 3;
     window_ready_percent = 85;
+    window_stall_permille = 2;
     job_gap_percent = 20;
     for (int index = 0; index < 36; index++)
       send(random_job(references[index % 3], index % 9 == 8 ? 8 : 4, 16, 48, 2000));
     drain("the miss jobs");
-    $display("miss run: %0d windows in %0d cycles", windows_received, cycle);
+    $display("miss run: %0d windows in %0d cycles, at most %0d requests open", windows_received, cycle,
+             u_l2.most_pending);
   endtask
 
   // FILL MEETS LOOKUP
@@ -873,6 +904,17 @@ module rfs_lane_tb;
     end
     drain("the small planes");
 
+    // Strides narrower than the plane, so rows of tiles overlap and one tile fills several slots
+    for (int stride = 0; stride < 3; stride++) begin
+      reference = make_reference(64, 48, 1'b1, 1'b1, 34'h0_0600_0000 + 34'(stride * 4096), 0);
+      reference.luma_stride = 12'(stride);
+      reference.chroma_stride = 12'(stride);
+      send(place_job(reference, 0, 8, 8, 1, 1, 1, -2));
+      send(place_job(reference, 1, 4, 4, 0, 1, 0, 0));
+      send(place_job(reference, 0, 8, 8, 1, 1, 1, -2));
+    end
+    drain("the overlapping strides");
+
     // The largest plane, near its far corner
     reference = make_reference(8191, 8191, 1'b1, 1'b1, 34'h2_0000_0000, 0);
     send(place_job(reference, 0, 8191 - 40, 8191 - 40, 3, 3, 0, 0));
@@ -986,7 +1028,7 @@ module rfs_lane_tb;
     references[1] = make_reference(2048, 1152, 1'b1, 1'b1, 34'h1_1100_0000, 0);
     references[2] = random_reference();
     references[3] = random_reference();
-    for (int phase = 0; phase < 12; phase++) begin
+    for (int phase = 0; phase < 24; phase++) begin
       case (random_range(random_state, 0, 3))
         0: u_l2.set_latency(7, 7);
         1: u_l2.set_latency(6, 20);
@@ -995,7 +1037,9 @@ module rfs_lane_tb;
       endcase
       u_l2.shuffle = random_range(random_state, 0, 3) != 0;
       u_l2.ready_percent = random_range(random_state, 30, 100);
+      u_l2.stall_permille = random_range(random_state, 0, 2) == 0 ? random_range(random_state, 1, 8) : 0;
       window_ready_percent = random_range(random_state, 30, 100);
+      window_stall_permille = random_range(random_state, 0, 2) == 0 ? random_range(random_state, 1, 8) : 0;
       job_gap_percent = random_range(random_state, 0, 60);
 
       jobs.delete();
@@ -1016,7 +1060,7 @@ module rfs_lane_tb;
         end
       end
       foreach (jobs[index]) send(jobs[index]);
-      if (phase == 7) begin
+      if (phase % 8 == 7) begin
         tick(random_range(random_state, 50, 1500));
         reset_lane(ResetCycles);
       end
