@@ -1,0 +1,870 @@
+-- SIZES
+-- Both tiles map to one L2 set. Lane 0 is modeled whole, with tile 0 in
+-- bank 0 and tile 1 in bank 1. Lane 1 is reduced to its miss table and miss
+-- register, so its requests reach the L2 at any time and its fills are taken
+-- on arrival. Each lane asks for tiles a bounded number of times in a run,
+-- which keeps the pipeline states within the run time.
+const
+  LANES: 2;
+  PEER: 1;
+  TILES: 2;
+  WAYS: 2;
+  ENTRIES: 2;
+  BANKS: 2;
+  LANE_ENTRIES: 2;
+  PREFETCH_LIMIT: 1;
+  BAD: TILES;  -- data of an error beat
+  LANE_REQUEST_BUDGET: 2;  -- window needs and look-ahead wants of lane 0
+  PEER_REQUEST_BUDGET: 2;  -- misses of lane 1
+
+type
+  lane_t: 0..LANES-1;
+  entry_t: scalarset(ENTRIES);
+  tile_t: 0..TILES-1;
+  data_t: 0..TILES;
+  way_t: 0..WAYS-1;
+  bank_t: 0..BANKS-1;
+  stage_t: 1..6;
+  count_t: 0..15;
+  lane_mask_t: array[lane_t] of boolean;
+
+  op_t: enum { OP_NONE, OP_LOOKUP, OP_FILL };
+  lane_op_kind_t: enum { LANE_NONE, LANE_DEMAND, LANE_PREFETCH, LANE_FILL };
+  phase_t: enum { ENTRY_FREE, ENTRY_ALLOC, ENTRY_READ, ENTRY_BEAT };
+  slot_t: enum { SLOT_IDLE, SLOT_NEED, SLOT_ISSUED, SLOT_WAIT };
+
+  -- one L2 pipeline register, R1 to R6
+  l2_op_t: record
+    kind: op_t;
+    lane: lane_t;  -- lookup
+    tile: tile_t;  -- lookup, fill
+    way: way_t;  -- lookup from R3, fill
+    entry: entry_t;  -- fill, R1 to R3
+    has_way: boolean;  -- fill
+    okay: boolean;  -- fill
+    data: data_t;  -- fill beat data, lookup from R4
+    mask: lane_mask_t;  -- fill from R4
+  end;
+
+  entry_state_t: record
+    phase: phase_t;
+    tile: tile_t;
+    mask: lane_mask_t;
+    has_way: boolean;
+    way: way_t;
+  end;
+
+  beat_t: record
+    valid: boolean;
+    entry: entry_t;
+    okay: boolean;
+    data: data_t;
+  end;
+
+  l2_state_t: record
+    tag: array[way_t] of tile_t;  -- tag macros
+    data: array[way_t] of data_t;  -- data macros, one pair per way
+    valid: array[way_t] of boolean;
+    pending: array[way_t] of boolean;
+    entry: array[entry_t] of entry_state_t;
+    beat: beat_t;  -- R register
+    stage: array[stage_t] of l2_op_t;
+  end;
+
+  -- one lane bank pipeline register, Q, R or W
+  lane_op_t: record
+    kind: lane_op_kind_t;
+    tile: tile_t;
+    hit: boolean;  -- lookups from R
+    data: data_t;  -- demand hit from R, fill always
+    failed: boolean;  -- fill
+  end;
+
+  line_t: record
+    valid: boolean;
+    tile: tile_t;
+    data: data_t;
+  end;
+
+  fill_in_t: record
+    valid: boolean;
+    tile: tile_t;
+    data: data_t;
+    failed: boolean;
+  end;
+
+  lane_entry_t: record
+    valid: boolean;
+    sent: boolean;
+  end;
+
+  request_t: record
+    valid: boolean;
+    tile: tile_t;
+  end;
+
+  lane_state_t: record
+    slot: array[tile_t] of slot_t;  -- window slot for the tile
+    prefetch: array[tile_t] of boolean;  -- look-ahead wants the tile
+    fill_in: fill_in_t;  -- R7, lane fill input register
+    q: array[bank_t] of lane_op_t;
+    r: array[bank_t] of lane_op_t;
+    w: array[bank_t] of lane_op_t;
+    line: array[bank_t] of line_t;  -- one L1 line per bank
+    table: array[tile_t] of lane_entry_t;  -- miss table, searched by tile
+    request: request_t;  -- R0, lane miss output register
+  end;
+
+  peer_state_t: record
+    table: array[tile_t] of lane_entry_t;
+    request: request_t;
+  end;
+
+var
+  lane_requests: 0..LANE_REQUEST_BUDGET;
+  peer_requests: 0..PEER_REQUEST_BUDGET;
+  l2: l2_state_t;
+  lane: lane_state_t;  -- lane 0
+  peer: peer_state_t;  -- lane 1
+
+-- MAPPING
+function bank_of(t: tile_t): bank_t;
+begin
+  return t;
+end;
+
+-- CLEARING
+procedure clear_l2_op(var op: l2_op_t);
+begin
+  op.kind := OP_NONE;
+  undefine op.lane;
+  undefine op.tile;
+  undefine op.way;
+  undefine op.entry;
+  undefine op.has_way;
+  undefine op.okay;
+  undefine op.data;
+  undefine op.mask;
+end;
+
+procedure clear_lane_op(var op: lane_op_t);
+begin
+  op.kind := LANE_NONE;
+  undefine op.tile;
+  undefine op.hit;
+  undefine op.data;
+  undefine op.failed;
+end;
+
+procedure clear_entry(var e: entry_state_t);
+begin
+  e.phase := ENTRY_FREE;
+  undefine e.tile;
+  undefine e.mask;
+  undefine e.has_way;
+  undefine e.way;
+end;
+
+-- L2 QUERIES ON THE STATE BEFORE THE EDGE
+function l2_hit_way_exists(t: tile_t): boolean;
+begin
+  return exists w: way_t do l2.valid[w] & !l2.pending[w] & l2.tag[w] = t end;
+end;
+
+function l2_live(t: tile_t): boolean;
+begin
+  return exists e: entry_t do l2.entry[e].phase != ENTRY_FREE & l2.entry[e].tile = t end;
+end;
+
+function request_valid(l: lane_t): boolean;
+begin
+  return l = PEER ? peer.request.valid : lane.request.valid;
+end;
+
+function request_tile(l: lane_t): tile_t;
+begin
+  return l = PEER ? peer.request.tile : lane.request.tile;
+end;
+
+function l2_way_free(): boolean;
+begin
+  return exists w: way_t do !l2.pending[w] end;
+end;
+
+function free_entries(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if l2.entry[e].phase = ENTRY_FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- the lookup at R2 misses and has no live entry to merge into
+function r2_allocates(): boolean;
+begin
+  return l2.stage[2].kind = OP_LOOKUP
+    & !l2_hit_way_exists(l2.stage[2].tile)
+    & !l2_live(l2.stage[2].tile);
+end;
+
+-- Admission counts the lookups in R1 and R2, since each can still allocate
+function lane_may_enter(): boolean;
+var n: count_t;
+begin
+  n := 0;
+  if l2.stage[1].kind = OP_LOOKUP then
+    n := n + 1;
+  end;
+  if l2.stage[2].kind = OP_LOOKUP then
+    n := n + 1;
+  end;
+  return !l2.beat.valid & free_entries() > n;
+end;
+
+function lane_entries_used(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for t: tile_t do
+    if lane.table[t].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- RESET
+startstate "reset"
+begin
+  lane_requests := 0;
+  peer_requests := 0;
+  for w: way_t do
+    undefine l2.tag[w];
+    undefine l2.data[w];
+    l2.valid[w] := false;
+    l2.pending[w] := false;
+  end;
+  for e: entry_t do
+    clear_entry(l2.entry[e]);
+  end;
+  l2.beat.valid := false;
+  undefine l2.beat.entry;
+  undefine l2.beat.okay;
+  undefine l2.beat.data;
+  for i: stage_t do
+    clear_l2_op(l2.stage[i]);
+  end;
+
+  for t: tile_t do
+    lane.slot[t] := SLOT_IDLE;
+    lane.prefetch[t] := false;
+    lane.table[t].valid := false;
+    undefine lane.table[t].sent;
+    peer.table[t].valid := false;
+    undefine peer.table[t].sent;
+  end;
+  lane.fill_in.valid := false;
+  undefine lane.fill_in.tile;
+  undefine lane.fill_in.data;
+  undefine lane.fill_in.failed;
+  for b: bank_t do
+    clear_lane_op(lane.q[b]);
+    clear_lane_op(lane.r[b]);
+    clear_lane_op(lane.w[b]);
+    lane.line[b].valid := false;
+    undefine lane.line[b].tile;
+    undefine lane.line[b].data;
+  end;
+  lane.request.valid := false;
+  undefine lane.request.tile;
+  peer.request.valid := false;
+  undefine peer.request.tile;
+end;
+
+-- WINDOWS, LOOK-AHEAD AND LANE 1
+-- Each asks for a tile at any time between clock edges
+ruleset t: tile_t do
+  rule "window needs tile"
+    lane.slot[t] = SLOT_IDLE & lane_requests < LANE_REQUEST_BUDGET
+  ==>
+  begin
+    lane_requests := lane_requests + 1;
+    lane.slot[t] := SLOT_NEED;
+  end;
+
+  rule "look-ahead wants tile"
+    !lane.prefetch[t] & !lane.table[t].valid & lane_requests < LANE_REQUEST_BUDGET
+  ==>
+  begin
+    lane_requests := lane_requests + 1;
+    lane.prefetch[t] := true;
+  end;
+
+  rule "lane 1 misses tile"
+    !peer.table[t].valid & peer_requests < PEER_REQUEST_BUDGET
+  ==>
+  begin
+    peer_requests := peer_requests + 1;
+    peer.table[t].valid := true;
+    peer.table[t].sent := false;
+  end;
+end;
+
+-- CLOCK
+-- One rule is one clock edge of the whole unit. Its parameters are the inputs
+-- of the cycle: the lane the arbiter grants, the R beat the slave offers
+-- (entry, OKAY or error), and the victim way of an allocation.
+ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolean;
+        victim: way_t do
+  rule "clock"
+    (lane_may_enter() & (lane.request.valid | peer.request.valid) -> request_valid(g))
+    & (!lane_may_enter() -> g = 0)
+    & (beat_offered -> l2.entry[beat_entry].phase = ENTRY_READ)
+    & (!beat_offered -> beat_okay)
+    & (r2_allocates() & l2_way_free() ? !l2.pending[victim] : victim = 0)
+  ==>
+  var old: l2_state_t;
+      old_lane: lane_state_t;
+      old_peer: peer_state_t;
+      may_enter: boolean;
+      op: l2_op_t;
+      next: l2_op_t;
+      lop: lane_op_t;
+      t: tile_t;
+      b: bank_t;
+      e: entry_t;
+      found: boolean;
+      used: count_t;
+      taken: array[bank_t] of boolean;
+      data_port: count_t;
+      write_bus: count_t;
+      late_merge: boolean;
+      late_lane: lane_t;
+      late_entry: entry_t;
+  begin
+    may_enter := lane_may_enter();
+    old := l2;
+    old_lane := lane;
+    old_peer := peer;
+    data_port := 0;
+
+    -- LANE BANK PIPELINES
+    write_bus := 0;
+    used := lane_entries_used();
+
+    -- W: a fill answers every waiting slot and frees its entry, a demand
+    -- lookup writes its slot, merges, allocates or is replayed
+    for bk: bank_t do
+      lop := old_lane.w[bk];
+      t := lop.kind = LANE_NONE ? 0 : lop.tile;
+      if lop.kind = LANE_FILL then
+        if !(old_lane.table[t].valid & old_lane.table[t].sent) then
+          error "lane fill at W with no miss table entry";
+        end;
+        if old_lane.slot[t] = SLOT_WAIT then
+          if !lop.failed then
+            assert lop.data = t "lane fill writes another tile's data";
+          end;
+          write_bus := write_bus + 1;
+          lane.slot[t] := SLOT_IDLE;
+        end;
+        lane.table[t].valid := false;
+        undefine lane.table[t].sent;
+      elsif lop.kind = LANE_DEMAND then
+        if lop.hit then
+          assert lop.data = t "L1 hit returns another tile's data";
+          write_bus := write_bus + 1;
+          lane.slot[t] := SLOT_IDLE;
+        elsif old_lane.table[t].valid then
+          lane.slot[t] := SLOT_WAIT;
+        elsif used < LANE_ENTRIES then
+          lane.table[t].valid := true;
+          lane.table[t].sent := false;
+          lane.slot[t] := SLOT_WAIT;
+        else
+          lane.slot[t] := SLOT_NEED;
+        end;
+      elsif lop.kind = LANE_PREFETCH then
+        if !lop.hit & !old_lane.table[t].valid & used < PREFETCH_LIMIT then
+          lane.table[t].valid := true;
+          lane.table[t].sent := false;
+        end;
+      end;
+    end;
+    assert write_bus <= 1 "two slot writes in one cycle";
+
+    -- R to W, Q to R; a lookup reads the line at Q
+    for bk: bank_t do
+      lane.w[bk] := old_lane.r[bk];
+      lop := old_lane.q[bk];
+      if lop.kind = LANE_DEMAND | lop.kind = LANE_PREFETCH then
+        lop.hit := old_lane.line[bk].valid & old_lane.line[bk].tile = lop.tile;
+        if lop.hit & lop.kind = LANE_DEMAND then
+          lop.data := old_lane.line[bk].data;
+        end;
+      end;
+      lane.r[bk] := lop;
+      clear_lane_op(lane.q[bk]);
+      taken[bk] := false;
+    end;
+
+    -- Q: a fill writes its line unless it carries an error
+    for bk: bank_t do
+      lop := old_lane.q[bk];
+      if lop.kind = LANE_FILL & !lop.failed then
+        lane.line[bk].valid := true;
+        lane.line[bk].tile := lop.tile;
+        lane.line[bk].data := lop.data;
+      end;
+    end;
+
+    -- Fill input register to Q, ahead of any lookup
+    if old_lane.fill_in.valid then
+      b := bank_of(old_lane.fill_in.tile);
+      taken[b] := true;
+      lane.q[b].kind := LANE_FILL;
+      lane.q[b].tile := old_lane.fill_in.tile;
+      lane.q[b].data := old_lane.fill_in.data;
+      lane.q[b].failed := old_lane.fill_in.failed;
+    else
+      -- One demand lookup a cycle, never while a fill enters Q
+      found := false;
+      for tt: tile_t do
+        if !found & old_lane.slot[tt] = SLOT_NEED then
+          found := true;
+          b := bank_of(tt);
+          taken[b] := true;
+          lane.q[b].kind := LANE_DEMAND;
+          lane.q[b].tile := tt;
+          lane.slot[tt] := SLOT_ISSUED;
+        end;
+      end;
+    end;
+
+    -- Look-ahead takes a bank left free
+    found := false;
+    for tt: tile_t do
+      if !found & old_lane.prefetch[tt] & !taken[bank_of(tt)] then
+        found := true;
+        b := bank_of(tt);
+        taken[b] := true;
+        lane.q[b].kind := LANE_PREFETCH;
+        lane.q[b].tile := tt;
+        lane.prefetch[tt] := false;
+      end;
+    end;
+
+    lane.fill_in.valid := false;
+    undefine lane.fill_in.tile;
+    undefine lane.fill_in.data;
+    undefine lane.fill_in.failed;
+
+    -- R6: FILL BUS, a fill valid for every lane in the mask
+    op := old.stage[6];
+    if op.kind != OP_NONE then
+      if op.kind = OP_LOOKUP | op.okay then
+        assert op.data = op.tile "fill bus carries another tile's data";
+      end;
+      if (op.kind = OP_LOOKUP & op.lane = 0) | (op.kind = OP_FILL & op.mask[0]) then
+        if !(old_lane.table[op.tile].valid & old_lane.table[op.tile].sent) then
+          error "fill for a tile lane 0 has not requested";
+        end;
+        lane.fill_in.valid := true;
+        lane.fill_in.tile := op.tile;
+        lane.fill_in.data := op.data;
+        lane.fill_in.failed := op.kind = OP_FILL & !op.okay;
+      end;
+      if (op.kind = OP_LOOKUP & op.lane = PEER) | (op.kind = OP_FILL & op.mask[PEER]) then
+        if !(old_peer.table[op.tile].valid & old_peer.table[op.tile].sent) then
+          error "fill for a tile lane 1 has not requested";
+        end;
+        peer.table[op.tile].valid := false;
+        undefine peer.table[op.tile].sent;
+      end;
+    end;
+
+    -- R5 to R6, R4 to R5
+    l2.stage[6] := old.stage[5];
+    l2.stage[5] := old.stage[4];
+
+    -- R2: compare tags, valid and pending, and search the miss entries
+    late_merge := false;
+    op := old.stage[2];
+    clear_l2_op(next);
+    if op.kind = OP_LOOKUP then
+      t := op.tile;
+      found := false;
+      for w: way_t do
+        if !found & old.valid[w] & !old.pending[w] & old.tag[w] = t then
+          assert !old.pending[w] "hit on a pending way";
+          found := true;
+          next := op;
+          next.way := w;
+        end;
+      end;
+      if !found then
+        for k: entry_t do
+          if !found & old.entry[k].phase != ENTRY_FREE & old.entry[k].tile = t then
+            found := true;
+            l2.entry[k].mask[op.lane] := true;
+            late_merge := true;
+            late_lane := op.lane;
+            late_entry := k;
+          end;
+        end;
+      end;
+      if !found then
+        for k: entry_t do
+          if !found & old.entry[k].phase = ENTRY_FREE then
+            found := true;
+            l2.entry[k].phase := ENTRY_ALLOC;
+            l2.entry[k].tile := t;
+            for j: lane_t do
+              l2.entry[k].mask[j] := false;
+            end;
+            l2.entry[k].mask[op.lane] := true;
+            l2.entry[k].has_way := exists w: way_t do !old.pending[w] end;
+            if l2.entry[k].has_way then
+              l2.entry[k].way := victim;
+              l2.pending[victim] := true;
+              l2.valid[victim] := false;
+              undefine l2.tag[victim];
+              undefine l2.data[victim];
+            end;
+          end;
+        end;
+        assert found "allocation with no free entry";
+      end;
+    elsif op.kind = OP_FILL then
+      next := op;
+    end;
+
+    -- R3: a hit reads the data macros. The fill reads the lane mask, which
+    -- includes the merge made at R2 in this same cycle, frees the entry, sets
+    -- valid, clears pending and writes the data macros.
+    op := old.stage[3];
+    if op.kind = OP_LOOKUP then
+      data_port := data_port + 1;
+      assert old.data[op.way] = op.tile "hit reads another tile's data";
+      op.data := old.data[op.way];
+    elsif op.kind = OP_FILL then
+      e := op.entry;
+      op.mask := old.entry[e].mask;
+      if late_merge then
+        if late_entry = e then
+          op.mask[late_lane] := true;
+        end;
+      end;
+      if op.has_way then
+        l2.pending[op.way] := false;
+        if op.okay then
+          l2.valid[op.way] := true;
+          l2.data[op.way] := op.data;
+          data_port := data_port + 1;
+        end;
+      end;
+      clear_entry(l2.entry[e]);
+      undefine op.entry;
+    end;
+    l2.stage[4] := op;
+    l2.stage[3] := next;
+
+    -- R1: a fill writes the tag macro of its way
+    op := old.stage[1];
+    if op.kind = OP_FILL then
+      if op.has_way & op.okay then
+        l2.tag[op.way] := op.tile;
+      end;
+    end;
+    l2.stage[2] := op;
+
+    -- R1 ISSUE: the R register first, then one granted request
+    clear_l2_op(next);
+    if old.beat.valid then
+      e := old.beat.entry;
+      next.kind := OP_FILL;
+      next.entry := e;
+      next.tile := old.entry[e].tile;
+      next.has_way := old.entry[e].has_way;
+      if old.entry[e].has_way then
+        next.way := old.entry[e].way;
+      end;
+      next.okay := old.beat.okay;
+      next.data := old.beat.data;
+    elsif may_enter & request_valid(g) then
+      next.kind := OP_LOOKUP;
+      next.lane := g;
+      next.tile := request_tile(g);
+      if g = PEER then
+        peer.request.valid := false;
+        undefine peer.request.tile;
+      else
+        lane.request.valid := false;
+        undefine lane.request.tile;
+      end;
+    end;
+    l2.stage[1] := next;
+
+    -- LANE MISS REGISTERS
+    if !lane.request.valid then
+      found := false;
+      for tt: tile_t do
+        if !found & old_lane.table[tt].valid then
+          if !old_lane.table[tt].sent then
+            found := true;
+            lane.request.valid := true;
+            lane.request.tile := tt;
+            lane.table[tt].sent := true;
+          end;
+        end;
+      end;
+    end;
+    if !peer.request.valid then
+      found := false;
+      for tt: tile_t do
+        if !found & old_peer.table[tt].valid then
+          if !old_peer.table[tt].sent then
+            found := true;
+            peer.request.valid := true;
+            peer.request.tile := tt;
+            peer.table[tt].sent := true;
+          end;
+        end;
+      end;
+    end;
+
+    -- AXI: the read leaves the cycle after allocation, its beat comes later
+    for k: entry_t do
+      if old.entry[k].phase = ENTRY_ALLOC then
+        l2.entry[k].phase := ENTRY_READ;
+      end;
+    end;
+    if beat_offered then
+      l2.beat.valid := true;
+      l2.beat.entry := beat_entry;
+      l2.beat.okay := beat_okay;
+      l2.beat.data := beat_okay ? old.entry[beat_entry].tile : BAD;
+      l2.entry[beat_entry].phase := ENTRY_BEAT;
+    else
+      l2.beat.valid := false;
+      undefine l2.beat.entry;
+      undefine l2.beat.okay;
+      undefine l2.beat.data;
+    end;
+
+    -- Another set's hit can select the way a fill writes, so the data macros
+    -- take at most one operation a cycle whatever the ways
+    assert data_port <= 1 "a data macro read and write in one cycle";
+  end;
+end;
+
+-- CHECK QUERIES
+function single_owner(): boolean;
+var n: array[tile_t] of count_t;
+begin
+  for t: tile_t do
+    n[t] := 0;
+  end;
+  for w: way_t do
+    if l2.valid[w] then
+      n[l2.tag[w]] := n[l2.tag[w]] + 1;
+    end;
+  end;
+  for e: entry_t do
+    if l2.entry[e].phase != ENTRY_FREE then
+      n[l2.entry[e].tile] := n[l2.entry[e].tile] + 1;
+    end;
+  end;
+  for t: tile_t do
+    if n[t] > 1 then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function pending_owned(): boolean;
+var n: array[way_t] of count_t;
+begin
+  for w: way_t do
+    n[w] := 0;
+  end;
+  for e: entry_t do
+    if l2.entry[e].phase != ENTRY_FREE then
+      if l2.entry[e].has_way then
+        n[l2.entry[e].way] := n[l2.entry[e].way] + 1;
+      end;
+    end;
+  end;
+  for w: way_t do
+    if n[w] != (l2.pending[w] ? 1 : 0) then
+      return false;
+    end;
+    if l2.pending[w] & l2.valid[w] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Every request a lane has sent is answered by exactly one thing in flight:
+-- its miss register, a lookup in R1 to R6, a lane bit of a live entry or of a
+-- fill from R4 on, and for lane 0 its fill input register or a fill in a bank
+-- pipeline.
+function answers_match(): boolean;
+var n: array[lane_t] of array[tile_t] of count_t;
+    op: l2_op_t;
+begin
+  for l: lane_t do
+    for t: tile_t do
+      n[l][t] := 0;
+    end;
+  end;
+  if lane.request.valid then
+    n[0][lane.request.tile] := 1;
+  end;
+  if peer.request.valid then
+    n[PEER][peer.request.tile] := 1;
+  end;
+  if lane.fill_in.valid then
+    n[0][lane.fill_in.tile] := n[0][lane.fill_in.tile] + 1;
+  end;
+  for b: bank_t do
+    if lane.q[b].kind = LANE_FILL then
+      n[0][lane.q[b].tile] := n[0][lane.q[b].tile] + 1;
+    end;
+    if lane.r[b].kind = LANE_FILL then
+      n[0][lane.r[b].tile] := n[0][lane.r[b].tile] + 1;
+    end;
+    if lane.w[b].kind = LANE_FILL then
+      n[0][lane.w[b].tile] := n[0][lane.w[b].tile] + 1;
+    end;
+  end;
+  for e: entry_t do
+    if l2.entry[e].phase != ENTRY_FREE then
+      for l: lane_t do
+        if l2.entry[e].mask[l] then
+          n[l][l2.entry[e].tile] := n[l][l2.entry[e].tile] + 1;
+        end;
+      end;
+    end;
+  end;
+  for i: stage_t do
+    op := l2.stage[i];
+    if op.kind = OP_LOOKUP then
+      n[op.lane][op.tile] := n[op.lane][op.tile] + 1;
+    elsif op.kind = OP_FILL & i >= 4 then
+      for l: lane_t do
+        if op.mask[l] then
+          n[l][op.tile] := n[l][op.tile] + 1;
+        end;
+      end;
+    end;
+  end;
+  for t: tile_t do
+    if n[0][t] != (lane.table[t].valid & lane.table[t].sent ? 1 : 0) then
+      return false;
+    end;
+    if n[PEER][t] != (peer.table[t].valid & peer.table[t].sent ? 1 : 0) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function slots_match(): boolean;
+var n: array[tile_t] of count_t;
+begin
+  for t: tile_t do
+    n[t] := 0;
+  end;
+  for b: bank_t do
+    if lane.q[b].kind = LANE_DEMAND then
+      n[lane.q[b].tile] := n[lane.q[b].tile] + 1;
+    end;
+    if lane.r[b].kind = LANE_DEMAND then
+      n[lane.r[b].tile] := n[lane.r[b].tile] + 1;
+    end;
+    if lane.w[b].kind = LANE_DEMAND then
+      n[lane.w[b].tile] := n[lane.w[b].tile] + 1;
+    end;
+  end;
+  for t: tile_t do
+    if n[t] != (lane.slot[t] = SLOT_ISSUED ? 1 : 0) then
+      return false;
+    end;
+    if lane.slot[t] = SLOT_WAIT & !lane.table[t].valid then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- OWNERSHIP
+invariant "a tile has at most one owner, a valid way or a live entry"
+  single_owner();
+
+invariant "a pending way is owned by exactly one live entry and is not valid"
+  pending_owned();
+
+-- DATA
+invariant "no way holds the data of an error beat"
+  forall w: way_t do isundefined(l2.data[w]) | l2.data[w] != BAD end;
+
+invariant "every L1 line holds its tile's data"
+  forall b: bank_t do
+    lane.line[b].valid -> lane.line[b].data = lane.line[b].tile
+  end;
+
+-- ORDER
+invariant "every sent request has exactly one answer in flight"
+  answers_match();
+
+invariant "every issued slot has one lookup in flight and every waiting slot an entry"
+  slots_match();
+
+-- DEADLOCK
+-- Runs end when the budgets are spent, so the check is that every state can
+-- still reach one in which every request has been answered.
+liveness "every request is answered"
+  forall t: tile_t do
+    lane.slot[t] = SLOT_IDLE & !lane.prefetch[t] & !lane.table[t].valid & !peer.table[t].valid
+  end;
+
+-- REACHED
+cover "a lookup compares in the cycle its entry retires"
+  l2.stage[2].kind = OP_LOOKUP & l2.stage[3].kind = OP_FILL & l2.stage[2].tile = l2.stage[3].tile;
+
+cover "a lookup hits two cycles behind the fill of its tile"
+  l2.stage[4].kind = OP_LOOKUP & l2.stage[6].kind = OP_FILL & l2.stage[4].tile = l2.stage[6].tile;
+
+cover "a hit reads one cycle behind a fill"
+  l2.stage[3].kind = OP_LOOKUP & l2.stage[4].kind = OP_FILL & l2.stage[4].okay & l2.stage[4].has_way;
+
+cover "an error fill reaches both lanes"
+  l2.stage[6].kind = OP_FILL & !l2.stage[6].okay & forall l: lane_t do l2.stage[6].mask[l] end
+  & lane.slot[l2.stage[6].tile] = SLOT_WAIT;
+
+cover "admission holds a lane request"
+  !l2.beat.valid & !lane_may_enter() & (lane.request.valid | peer.request.valid);
+
+cover "a lane lookup merges at W while the fill of its tile is at R"
+  exists b: bank_t do
+    lane.w[b].kind = LANE_DEMAND & !lane.w[b].hit
+    & lane.r[b].kind = LANE_FILL & lane.r[b].tile = lane.w[b].tile
+  end;
+
+cover "a lane lookup right behind a fill hits its line"
+  exists b: bank_t do
+    lane.r[b].kind = LANE_DEMAND & lane.r[b].hit
+    & lane.w[b].kind = LANE_FILL & lane.r[b].tile = lane.w[b].tile
+  end;
+
+cover "a look-ahead lookup enters Q beside a fill"
+  exists b: bank_t do
+    lane.q[b].kind = LANE_FILL & lane.q[1 - b].kind = LANE_PREFETCH
+  end;
