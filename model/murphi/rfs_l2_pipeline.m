@@ -403,6 +403,12 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
       lop := old_lane.q[bk];
       if lop.kind = LANE_DEMAND | lop.kind = LANE_PREFETCH then
         lop.hit := old_lane.line[bk].valid & old_lane.line[bk].tile = lop.tile;
+
+        -- A lookup behind a fill without error hits the line it wrote
+        assert lop.hit
+          | !((old_lane.r[bk].kind = LANE_FILL & old_lane.r[bk].tile = lop.tile & !old_lane.r[bk].failed)
+              | (old_lane.w[bk].kind = LANE_FILL & old_lane.w[bk].tile = lop.tile & !old_lane.w[bk].failed))
+          "lane lookup behind the fill of its tile misses";
         if lop.hit & lop.kind = LANE_DEMAND then
           lop.data := old_lane.line[bk].data;
         end;
@@ -498,6 +504,17 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
     if op.kind = OP_LOOKUP then
       t := op.tile;
       found := false;
+
+      -- A lookup behind a cached fill of its tile hits, unless a later miss
+      -- took that way as its victim
+      for i: stage_t do
+        if i >= 4 & old.stage[i].kind = OP_FILL then
+          if old.stage[i].tile = t & old.stage[i].okay & old.stage[i].has_way then
+            assert l2_hit_way_exists(t) | old.pending[old.stage[i].way]
+              "lookup behind the fill of its tile misses";
+          end;
+        end;
+      end;
       for w: way_t do
         if !found & old.valid[w] & !old.pending[w] & old.tag[w] = t then
           assert !old.pending[w] "hit on a pending way";
