@@ -9,6 +9,7 @@ foreach lef [concat [glob $platform/lef/fakeram7_*.lef] [expr {[info exists ::en
 }
 read_def $::env(IMAGE_DEF)
 
-# Supply straps and rails would hide the cells.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Supply straps and rails would hide the cells. IMAGE_RESOLUTION (um a pixel) makes a smaller one.
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_PNG)

@@ -232,7 +232,7 @@ proc scan_next {net} {
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $net $iterm]
       }
-      if {[regexp {^(BUF|INV)} $master]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set output [$inst findITerm Y]
         set below [$output getNet]
         if {$below eq "NULL"} continue
@@ -262,7 +262,7 @@ proc scan_remove_idle_repeaters {} {
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
       odb::dbInst_destroy $inst

@@ -77,11 +77,15 @@ proc sites_up {x} { expr {ceil($x / 0.054 - 1e-6) * 0.054} }
 proc sites_down {x} { expr {floor($x / 0.054 + 1e-6) * 0.054} }
 set bank_pitch [sites_up [expr {2 * $data_width + $strip}]]
 
+# Neighbouring banks stand back to back. Their obstructions, 14 nm apart when packed to the
+# site grid, break the metal spacing rule on M1 to M4, so four sites are left between them.
+set bank_gap 0.216
+
 set index 0
 foreach group $groups {
   lassign $group tag left right
   set x [expr {[sites_up $west_zone] + $index * $bank_pitch}]
-  set x_right [sites_down [expr {$x + $bank_pitch - $data_width}]]
+  set x_right [sites_down [expr {$x + $bank_pitch - $data_width - $bank_gap}]]
   set x_tag [sites_down [expr {($x + $data_width + $x_right - $tag_width) / 2}]]
   place_macro -macro_name $left -location [list $x $data_y] -orientation MY -exact
   place_macro -macro_name $tag -location [list $x_tag $tag_y] -orientation R0 -exact
@@ -106,10 +110,18 @@ set west_ports [concat \
   job_valid job_ready [port_bits job_data] \
   miss_valid miss_ready [port_bits miss_addr] \
   fill_valid fill_error [port_bits fill_addr] [port_bits fill_data]]
-place_edge_pins $west_ports left {M4 M6} 1.5 [expr {$height - 1.5}]
+
+# The power grid's M6 straps (pdn.tcl: pairs 0.288 um wide, 0.096 um apart, every 7.56 um from
+# 1.2 um above the core) run to both side edges. An M6 pin within reach of one has no way in
+# for the router, so M6 pins keep 0.3 um clear of each pair.
+set strap_keepouts {}
+for {set strap [expr {$margin + 1.2}]} {$strap < $height} {set strap [expr {$strap + 7.56}]} {
+  lappend strap_keepouts [list [expr {$strap - 0.144 - 0.3}] [expr {$strap + 0.384 + 0.144 + 0.3}]]
+}
+place_edge_pins $west_ports left {M4 M6} 1.5 [expr {$height - 1.5}] [dict create M6 $strap_keepouts]
 
 set east_ports [concat win_valid win_ready [port_bits win_data]]
-place_edge_pins $east_ports right {M4 M6} 5.0 [expr {$height - 5.0}]
+place_edge_pins $east_ports right {M4 M6} 5.0 [expr {$height - 5.0}] [dict create M6 $strap_keepouts]
 
 # SCAN FLOPS
 puts "scan flops: [scan_replace scan_en]"
