@@ -12,20 +12,26 @@ $(TOP_BUILD)/%: LAYOUT := $(subst $(PIN),$(TOP_PIN),$(LAYOUT))
 
 # LANE VIEWS
 # The lane's abstract and its timing models at SS, TT and FF come from the lane's database of
-# the stage named here, placed until the lane is routed. Each model is written in a session of
-# its own corner. Only the database's content is stamped, so the top never rebuilds the lane.
-TOP_LANE_STAGE ?= place
+# the stage named here, its clock tree until the lane is routed. Each model is written in a
+# session of its own corner, once with the lane's clock insertion (for the top's tree, its later
+# stages and sign-off) and once on an ideal clock (for synthesis and placement, whose clocks are
+# ideal too). Only the database's content is stamped, so the top never rebuilds the lane.
+TOP_LANE_STAGE ?= cts
 TOP_LANE_DB = $(wildcard $(LANE_BUILD)/$(TOP_LANE_STAGE).odb)
 TOP_LANE_CORNERS := SS TT FF
-TOP_LANE_SLOW := $(TOP_BUILD)/lane/rfs_lane.lef $(TOP_BUILD)/lane/rfs_lane_ss.lib
-TOP_LANE_VIEWS := $(TOP_LANE_SLOW) $(TOP_BUILD)/lane/rfs_lane_tt.lib $(TOP_BUILD)/lane/rfs_lane_ff.lib
+TOP_LANE_SLOW := $(TOP_BUILD)/lane/rfs_lane.lef $(TOP_BUILD)/lane/rfs_lane_ss_ideal.lib
+TOP_LANE_VIEWS := $(TOP_LANE_SLOW) \
+  $(foreach corner,ss tt ff,$(TOP_BUILD)/lane/rfs_lane_$(corner).lib) \
+  $(foreach corner,tt ff,$(TOP_BUILD)/lane/rfs_lane_$(corner)_ideal.lib)
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-early top-image
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-early top-image
 top-abstract: $(TOP_LANE_VIEWS)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
 
 # While the lane's flow rebuilds its database, the views of the last one stay.
 $(TOP_BUILD)/lane/views.sum: FORCE
@@ -61,8 +67,12 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/top_synth.sum $(TOP_LANE_SLOW)
 	@grep -E '^(cells|registers|area|worst|total|elapsed)' $(@D)/synth.log
 
 # LAYOUT
-# The stages run by the pattern rules; the floorplan also follows the lane's abstract.
+# The stages run by the pattern rules. The floorplan also follows the lane's abstract, and the
+# clock tree and routing its models with the lane's insertion at SS and FF, and their clock
+# reports.
 $(TOP_BUILD)/floorplan.odb: $(TOP_LANE_SLOW)
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb: $(TOP_BUILD)/lane/rfs_lane_ss.lib $(TOP_BUILD)/lane/rfs_lane_ff.lib \
+  flow/sapajou_rfs/clocks.tcl
 
 # CHECKS AND PICTURES
 top-early: $(TOP_BUILD)/place.odb

@@ -1,3 +1,206 @@
-# This stage is not written yet. It stops with an error, so nothing downstream takes its place.
-puts stderr "cts: not yet run for sapajou_rfs"
-exit 1
+set input place.odb
+set corners {SS FF}
+set lane_clock inserted
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The tree is estimated at M5's resistance, close to that of M4 to M7 where it routes; the
+# platform's clock estimate of 51 ohm/um would build it for wires almost three times slower.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the L2 macros a tree of their own, balanced apart from the
+# registers. Their clock pins leave the clock net for the build and hang on the register tree
+# after it. The lanes stay on the net: their models carry the lanes' own insertion delay,
+# so the builder reaches their clock pins that much earlier than the top's registers.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rfs_lane"} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+set lanes [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rfs_lane"} continue
+  $inst getName
+}]]
+
+# TREE
+# Leaves of at most 24 registers within 30 um, SLVT buffers, a BUFx16f root at the south-west
+# clock entry.
+set clock_buffer BUFx6f_ASAP7_75t_SL
+set tree_options [list \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 30 \
+  -apply_ndr none]
+run_hook cts_tree
+clock_tree_synthesis {*}$tree_options
+
+# TRUNK
+# Nets of the tree that drive no register directly and span more than a leaf are the trunk.
+# They take double width and spacing on M6 and M7, where the die has room above the lanes
+# and the macros.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk {}
+foreach net [clock_tree_nets [[$block findBTerm clk] getNet]] {
+  if {[net_register_sinks $net]} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 60 * $dbu} continue
+  lappend trunk [$net getName]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [get_nets $trunk]
+puts "clock trunk: [llength $trunk] nets on M6 and M7 at double width and spacing"
+
+# SCAN LINKS
+# Only the top's own chains; those through the lanes keep their links. A chain whose link
+# passes a cell that the tracer does not follow (synthesis uses CKINVDC cells as plain
+# inverters) keeps its placement order, and hold repair serves its links.
+foreach chain {16 17 18 19 20} {
+  if {[catch {scan_reorder [list "scan_in\[$chain\]"]} result]} {
+    puts "scan chain $chain keeps its placement order: $result"
+  } else {
+    puts "scan chain $chain stitched leaf by leaf: $result flops"
+  }
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each macro is fed from a net of the register tree near its clock pin, through a chain of
+# buffers laid along the way, so that its arrival comes nearest the registers' mean at SS.
+# The first buffer stands by the net's driver, so the net itself gains little load.
+estimate_parasitics -placement
+set feeds {}
+foreach net [clock_tree_nets [[$block findBTerm clk] getNet]] {
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [net_register_sinks $net] &&
+      [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend feeds [list $net [$driver getInst]]
+  }
+}
+set registers {}
+foreach sink [core_clock_sinks] {
+  if {![lindex $sink 2]} {
+    lappend registers [lindex [clock_arrival [lindex $sink 1] SS] 1]
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+puts [format "registers' mean clock arrival at SS: %.1f ps" $target]
+set chain_master [[ord::get_db] findMaster $clock_buffer]
+
+proc sram_chain {sram feed from length master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set macro [$sram getBBox]
+  set side [expr {[$box xMin] <= [$macro xMin] + $dbu ? -1 : 1}]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2 + $side * 3 * $dbu}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$from getLocation] x0 y0
+  set previous $feed
+  set cells {}
+  for {set step 1} {$step <= $length} {incr step} {
+    set buffer [odb::dbInst_create $block $master "sram_clock_[llength [$block getInsts]]"]
+    set net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set share [expr {$length > 1 ? ($step - 1) / double($length - 1) : 1.0}]
+    $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    set previous $net
+  }
+  $pin connect $previous
+  return $cells
+}
+
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  foreach feed $feeds {
+    lassign $feed net driver
+    lassign [$driver getLocation] feed_x feed_y
+    lappend near [list [expr {abs($feed_x - $x) + abs($feed_y - $y)}] $net $driver]
+  }
+
+  # The six nearest nets, each with the chain length that its arrival asks for and one
+  # either side, at about 35 ps a buffer. A leaf net near the registers' mean takes the pin
+  # with no chain at all.
+  set best {}
+  foreach candidate [lrange [lsort -integer -index 0 $near] 0 5] {
+    lassign $candidate distance feed driver
+    set start [lindex [clock_arrival "[$driver getName]/Y" SS] 1]
+    set guess [expr {max(0, round(($target - $start) / 35.0))}]
+    foreach length [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
+      if {$length < 0} continue
+      set cells [sram_chain $sram $feed $driver $length $chain_master]
+      estimate_parasitics -placement
+      set arrival [lindex [clock_arrival "[$sram getName]/clk" SS] 1]
+      set error [expr {abs($arrival - $target) + 0.02 * $distance / $dbu}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $feed $driver $distance $length $arrival]
+      }
+      $pin disconnect
+      foreach cell $cells {
+        set net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  lassign $best error feed driver distance length arrival
+  sram_chain $sram $feed $driver $length $chain_master
+  puts [format "%s: clock from %s %.1f um away through %d buffers, %.1f ps at SS" [$sram getName] \
+    [$feed getName] [expr {$distance / double($dbu)}] $length $arrival]
+}
+detailed_placement
+
+# REPAIR
+# The port budgets count from the registers' mean clock arrival once the tree stands.
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_top_clock $build cts_tree SS
+foreach lane $lanes {
+  lassign [clock_arrival $lane/clk SS] early late
+  puts [format "%s clock pin at SS: %.1f ps" $lane $late]
+}
+
+repair_design
+repair_timing -setup -setup_margin 10
+run_hook cts_repair
+
+# Hold at both corners. The macros ask 50 ps at their typical view, which the fast corner
+# leaves to buffers on every macro input.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build/reports/cts_paths_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    > $build/reports/cts_hold_$corner.txt
+  puts [format "%s setup %.1f ps (TNS %.1f), hold %.1f ps" $corner [sta::worst_slack -max -scene $corner] \
+    [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  foreach lane $lanes {
+    lassign [clock_arrival $lane/clk $corner] early late
+    puts [format "%s %s clock pin %.1f ps" $corner $lane $late]
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_drv.txt
+report_top_clock $build cts $corners
+
+report_stage $build cts
+save_stage $build cts

@@ -25,6 +25,12 @@ close $source
 set view_sdc [open $views/rfs_lane.sdc w]
 puts $view_sdc [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
 close $view_sdc
+
+# A lane database with a clock tree gives the model its insertion delay: the clock is
+# propagated, so the arcs count from the clock pin and the pin carries the tree's latency,
+# which the top's tree builder balances against.
+set block [ord::get_db_block]
+set clock_tree_built [expr {[llength [clock_tree_nets [[$block findBTerm clk] getNet]]] > 1}]
 read_sdc $views/rfs_lane.sdc
 
 # VIEWS
@@ -40,10 +46,17 @@ if {$placed} {
 }
 set library rfs_lane_[string tolower $corner]
 write_timing_model -library_name $library -cell_name rfs_lane $views/$library.lib
+
+# The top's stages before its own tree time on ideal clocks, where the lanes' insertion would
+# put every lane path 260 to 330 ps out of step with the top's registers. They read a model of
+# the lane on its ideal clock, which stands for a balanced tree.
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name ${library}_ideal -cell_name rfs_lane $views/${library}_ideal.lib
 write_abstract_lef -bloat_occupied_layers $views/rfs_lane.lef
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-puts [format "lane views from %s: outline %.3f x %.3f um, %s" [file tail $lane_db] \
+puts [format "lane views from %s: outline %.3f x %.3f um, %s, %s" [file tail $lane_db] \
   [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
-  [expr {$placed ? "wires estimated from the placement" : "no placement, pin loads only"}]]
+  [expr {$placed ? "wires estimated from the placement" : "no placement, pin loads only"}] \
+  [expr {$clock_tree_built ? [format "clock insertion %.1f ps" [mean_clock_arrival clk]] : "ideal clock"}]]

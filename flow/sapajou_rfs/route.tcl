@@ -1,3 +1,120 @@
-# This stage is not written yet. It stops with an error, so nothing downstream takes its place.
-puts stderr "route: not yet run for sapajou_rfs"
-exit 1
+set input cts.odb
+set corners {SS FF}
+set lane_clock inserted
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# The lanes' west pins are reached through the 15 um channel in front of them, so the gcells
+# over capacity there are counted apart, in every fifth round and at the end.
+set congestion $build/reports/congestion_route
+file delete -force $congestion
+file mkdir $congestion
+global_route -allow_congestion -verbose -congestion_report_file $congestion/route.rpt \
+  -congestion_report_iter_step 5
+
+set column_edge [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rfs_lane"} continue
+  [$inst getBBox] xMin
+}]]
+set pin_zone [list [expr {double($column_edge) / $dbu - 16.0}] [expr {double($column_edge) / $dbu + 1.5}]]
+proc count_congestion {file zone} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set all 0
+  set near 0
+  foreach {match x0} [regexp -all -inline {bbox = \(([0-9.]+), [0-9.]+\)} $text] {
+    incr all
+    if {$x0 >= [lindex $zone 0] && $x0 <= [lindex $zone 1]} {
+      incr near
+    }
+  }
+  list $all $near
+}
+proc report_congestion {directory zone} {
+  set last {0 0}
+  foreach file [lsort -dictionary [glob -nocomplain $directory/*.rpt]] {
+    set last [count_congestion $file $zone]
+    puts [format "congestion %s: %d gcells over capacity, %d of them at the lane pins" [file tail $file] {*}$last]
+  }
+  return $last
+}
+report_congestion $congestion $pin_zone
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts [format "global route, before repair: %s setup %.1f ps (TNS %.1f), hold %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental
+
+# The repaired die is routed again in full for its count of overflow. A route that ends clean
+# stores no markers and leaves the last route's in the report, so those are cleared first.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL" && $category ne ""} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+clear_route_markers
+file delete -force $congestion/final.rpt
+global_route -allow_congestion -congestion_report_file $congestion/final.rpt
+set overflow 0
+set overflow_at_pins 0
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL" && $category ne "" && [file exists $congestion/final.rpt]} {
+  lassign [count_congestion $congestion/final.rpt $pin_zone] overflow overflow_at_pins
+}
+puts [format "overflow after repair: %d gcells, %d of them at the lane pins" $overflow $overflow_at_pins]
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build/reports/grt_paths_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 > $build/reports/grt_hold_$corner.txt
+  puts [format "global route: %s setup %.1f ps (TNS %.1f), hold %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/grt_drv.txt
+report_top_clock $build grt $corners
+set setup [sta::worst_slack -max -scene SS]
+report_stage $build grt
+save_stage $build grt
+
+# DETAILED ROUTE
+# Only a global route without overflow, whose setup is within 20 ps, goes on. Otherwise the
+# stage stops with an error, so that no later stage takes the global route for a routed die.
+if {$overflow > 0 || $setup < -20.0} {
+  puts stderr [format "route: global route left %d gcells over capacity and %.1f ps of setup; no detailed route" \
+    $overflow $setup]
+  exit 1
+}
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build/reports/route_paths_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 > $build/reports/route_hold_$corner.txt
+  puts [format "detailed route: %s setup %.1f ps (TNS %.1f), hold %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_drv.txt
+report_top_clock $build route $corners
+report_stage $build route
+save_stage $build route

@@ -7,12 +7,24 @@ foreach file [lsort [glob $root/flow/lib/*.tcl]] {
 set_thread_count $::env(THREADS)
 
 # VIEWS
-# Slow corner only until the clock tree. The lane is a hardened block whose abstract and
-# timing model are written from its latest database (flow/sapajou_rfs/lane_views.tcl).
+# Slow corner only until the clock tree; from there on a stage names both, since hold needs
+# the fast one. The lane is a hardened block whose abstract and timing models are written from
+# its latest database (flow/sapajou_rfs/lane_views.tcl). Stages on ideal clocks read the lane on
+# its ideal clock; the tree and later stages read it with its own insertion delay.
+if {![info exists corners]} {
+  set corners SS
+}
+if {![info exists lane_clock]} {
+  set lane_clock ideal
+}
 set macros {fakeram7_256x256 fakeram7_256x32}
-read_kit $platform SS {L SL R} $macros
+read_kit $platform $corners {L SL R} $macros
 read_lef $build/lane/rfs_lane.lef
-read_liberty $build/lane/rfs_lane_ss.lib
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set suffix [expr {$lane_clock eq "ideal" ? "_ideal" : ""}]
+  read_liberty {*}$scene $build/lane/rfs_lane_[string tolower $corner]$suffix.lib
+}
 
 # DESIGN
 # The stage names its input: the netlist for the floorplan, else the last stage's database.
@@ -40,11 +52,16 @@ if {[file extension $input] ne ".v"} {
 # CONSTRAINTS
 # The flow times scan_en as data, so that it gets a buffer tree and the shift paths get hold
 # repair; the sign-off modes hold it constant by case analysis. It changes only around the
-# shift clock's edges, so its tree across the die may take the whole core period.
-read_sdc $root/constraints/sapajou_rfs.func.sdc
-unset_case_analysis [get_ports scan_en]
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# shift clock's edges, so its tree across the die may take the whole core period. Once the
+# tree stands (a stage sets clock_tree_built), the port budgets count from the registers' mean
+# clock arrival, so the clock stage reads the constraints again after building it.
+proc read_constraints {} {
+  read_sdc $::root/constraints/sapajou_rfs.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+read_constraints
 
 run_hook setup
