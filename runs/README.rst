@@ -98,3 +98,21 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 2 gcells, at the lane pins
      - not routed
      - 9,550 / 195,443 (lanes and SRAMs)
+   * - :doc:`010-top-cts`
+     - ``sapajou_rfs``
+     - clock tree
+     - +2.0
+     - 0
+     - +20.9 (SS), +10.1 (FF)
+     - not routed
+     - not routed
+     - 10,866 / 195,443 (lanes and SRAMs)
+   * - :doc:`011-top-route`
+     - ``sapajou_rfs``
+     - global route
+     - -43.1
+     - -117.8
+     - +20.2 (SS), +6.4 (FF)
+     - 10 gcells, at the lane pins
+     - not routed
+     - 11,317 / 195,443 (lanes and SRAMs)
