@@ -27,12 +27,23 @@ run met that, so the top has no detailed route yet.
      - -43.1 / -117.8
      - +20.2 / +6.4
      - 10 (10)
+   * - the same, overflow counted on the repaired incremental route (trial)
+     - 2 (2)
+     - -259.4 / -16,564
+     - -44.4 / -71.5
+     - +20.2 / +8.7
+     - 3 (3)
 
 The first run's stage read its setup for the decision after the stage report had estimated
 the wires from the placement again (-44.5 ps there), and it counted overflow from the
 incremental route's report, which keeps the markers of the route before when a route ends
 clean. The stage now reads setup on the global routes and routes the die again in full, with
 the old markers cleared, for the count.
+
+The trial counted the overflow of the incremental route that the repair leaves, with the old
+markers cleared, instead of routing the die again in full. It left 3 gcells over capacity, all
+at the lane pins, and the same setup miss, so either count stops the stage. The stage keeps
+the full route, whose guides are the ones it saves.
 
 Congestion
 ----------
