@@ -59,13 +59,27 @@
   "bench": {
     "top": "sapajou_rfs_tb",
     "files": [
-      "model/rfs_ref_pkg.sv"
+      "model/rfs_ref_pkg.sv",
+      "tb/top/rfs_top_tb_pkg.sv",
+      "tb/top/rfs_axi_memory.sv",
+      "tb/top/rfs_window_sink.sv",
+      "tb/top/sapajou_rfs_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=planes",
+      "+test=collision",
+      "+test=errors",
+      "+test=invalidate",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=stalls",
+      "+test=model"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,1574 @@
+`timescale 1ns / 1ps
+module sapajou_rfs_tb;
+
+  import rfs_pkg::lane_job_t;
+  import rfs_ref_pkg::*;
+  import rfs_top_tb_pkg::*;
+
+  // CLOCKS
+  // The APB clock starts at a phase drawn from the seed and its period is not a multiple
+  // of the core period, so the crossing is met at every relative phase.
+  real  period_ns = 0.952;
+  real  pclk_period_ns = 5.0;
+  real  pclk_phase_ns = 1.3;
+  int   seed = 1;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    pclk_phase_ns = 0.5 + real'((seed * 7919) % 400) / 100.0;
+    #(pclk_phase_ns);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  always @(negedge clk) cycle++;
+
+  // DUT PORTS
+  logic         rst_n = 1'b1;
+  logic         presetn = 1'b1;
+  logic         job_valid = 1'b0;
+  logic         job_ready;
+  logic [255:0] job_data = '0;
+  logic [3:0]   win_valid;
+  logic [3:0]   win_ready;
+  logic [159:0] win_data [4];
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [5:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [511:0] m_axi_rdata;
+  logic [5:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic [20:0]  scan_in = '0;
+  logic [20:0]  scan_out;
+
+  sapajou_rfs dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_data      (job_data),
+    .win0_valid    (win_valid[0]),
+    .win0_ready    (win_ready[0]),
+    .win0_data     (win_data[0]),
+    .win1_valid    (win_valid[1]),
+    .win1_ready    (win_ready[1]),
+    .win1_data     (win_data[1]),
+    .win2_valid    (win_valid[2]),
+    .win2_ready    (win_ready[2]),
+    .win2_data     (win_data[2]),
+    .win3_valid    (win_valid[3]),
+    .win3_ready    (win_ready[3]),
+    .win3_data     (win_data[3]),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  rfs_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arid    (m_axi_arid),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rid     (m_axi_rid),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_sink
+    rfs_window_sink u_sink (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .lane  (2'(lane)),
+      .valid (win_valid[lane]),
+      .ready (win_ready[lane]),
+      .data  (win_data[lane])
+    );
+  end
+
+  // PORTS CLOSED IN RESET
+  // Checked at every core edge and again just after the pin falls, since the synchronizer
+  // must close the ports at once.
+  int handshakes_in_reset = 0;
+
+  task automatic check_closed(string when);
+    if (job_ready) fail($sformatf("job_ready high %s", when));
+    if (m_axi_arvalid) fail($sformatf("m_axi_arvalid high %s", when));
+    if (m_axi_rready) fail($sformatf("m_axi_rready high %s", when));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (win_valid[lane]) fail($sformatf("win%0d_valid high %s", lane, when));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if ((job_valid && job_ready) || (m_axi_arvalid && m_axi_arready)
+          || (m_axi_rvalid && m_axi_rready) || |(win_valid & win_ready)) handshakes_in_reset++;
+      check_closed("at a core edge while rst_n is low");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #0.001;
+    if (!rst_n) check_closed("just after rst_n fell");
+  end
+
+  // JOB DRIVER
+  int     job_gap_percent = 0;
+  bit     job_hold = 1'b0;
+  longint job_handshakes = 0;
+  longint last_job_cycle = 0;
+
+  always @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      if (rst_n) accept_job(top_job_t'(job_data));
+      job_handshakes++;
+      last_job_cycle = cycle;
+      job_valid <= 1'b0;
+    end
+    if ((!job_valid || job_ready) && !job_hold && job_queue.size() != 0 && !chance(job_gap_percent)) begin
+      job_data <= job_queue.pop_front();
+      job_valid <= 1'b1;
+    end
+  end
+
+  // APB MASTER
+  int apb_timeout_cycles = 40;
+
+  // One access; an access cut by presetn ends with completed = 0. Inputs change 10 ps after
+  // the edge, because a simulator may show a task's nonblocking update to clocked logic at
+  // the same edge.
+  task automatic apb_access(input bit write, input int address, input logic [31:0] value,
+                            output logic [31:0] data, output bit slverr, output bit completed);
+    int waited;
+    data = '0;
+    slverr = 1'b0;
+    completed = 1'b0;
+    @(posedge pclk);
+    if (!presetn) return;
+    #0.01;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = 12'(address);
+    apb_pwdata = value;
+    if (write && register_writable(address)) begin
+      write_pending = 1'b1;
+      pending_address = address;
+      pending_value = value;
+    end
+    @(posedge pclk or negedge presetn);
+    if (presetn) begin
+      #0.01;
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk or negedge presetn);
+        if (!presetn) break;
+        if (apb_pready) begin
+          completed = 1'b1;
+          data = apb_prdata;
+          slverr = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > apb_timeout_cycles) begin
+          fail($sformatf("PREADY not within %0d pclk cycles at %h", apb_timeout_cycles, address));
+          break;
+        end
+      end
+    end
+    if (presetn) #0.01;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (completed && write && !slverr && register_writable(address)) begin
+      register_shadow[address] = value & register_mask(address);
+    end
+    write_pending = 1'b0;
+  endtask
+
+  task automatic apb_write(int address, logic [31:0] value);
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    apb_access(1'b1, address, value, data, slverr, completed);
+    if (!completed || slverr) fail($sformatf("APB write %h: completed %0d PSLVERR %0d", address, completed, slverr));
+  endtask
+
+  task automatic apb_read(int address, output logic [31:0] data);
+    bit slverr;
+    bit completed;
+    apb_access(1'b0, address, '0, data, slverr, completed);
+    if (!completed || slverr) fail($sformatf("APB read %h: completed %0d PSLVERR %0d", address, completed, slverr));
+  endtask
+
+  task automatic apb_expect(int address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s at %h reads %h, expected %h", name, address, data, expected));
+  endtask
+
+  // RESETS
+  // Edges fall between clock edges at a random phase, as the asynchronous pins allow.
+  task automatic random_phase(real period);
+    #(period * real'(random_range(5, 95)) / 100.0);
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    drop_jobs();
+    clear_shadow();
+  endtask
+
+  task automatic core_reset(int cycles);
+    assert_core_reset();
+    repeat (cycles) @(posedge clk);
+    random_phase(period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(int cycles);
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    random_phase(pclk_period_ns);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets together for their joint minimum, released in random order.
+  task automatic both_resets();
+    presetn = 1'b0;
+    assert_core_reset();
+    fork
+      begin
+        repeat (CoreResetCycles) @(posedge clk);
+        #(real'(random_range(0, 400)) * period_ns / 100.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (ApbResetCycles) @(posedge pclk);
+        #(real'(random_range(0, 100)) * pclk_period_ns / 100.0);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // Minimum reset lengths of the specification
+  localparam int CoreResetCycles = 8;
+  localparam int ApbResetCycles = 4;
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit jobs_busy();
+    return job_queue.size() != 0 || job_valid || outstanding.num() != 0;
+  endfunction
+
+  task automatic wait_jobs_done(int limit, string what);
+    longint start;
+    start = cycle;
+    while (jobs_busy() && cycle - start < limit) @(posedge clk);
+    if (jobs_busy()) begin
+      fail($sformatf("%s: %0d jobs open and %0d queued after %0d cycles", what, outstanding.num(),
+                     job_queue.size(), limit));
+      foreach (outstanding[tag]) begin
+        $display("  open job %0d: lane %0d, %0d of %0d windows", tag, outstanding[tag].lane,
+                 outstanding[tag].received, window_count(outstanding[tag].expected));
+      end
+    end
+  endtask
+
+  // Waits for the accepted count to reach a value and gives the acceptance cycle.
+  task automatic wait_accepted(int count, output longint accepted_cycle);
+    longint start;
+    start = cycle;
+    while (jobs_accepted < count && cycle - start < 5000) @(posedge clk);
+    if (jobs_accepted < count) fail("job not accepted within 5000 cycles");
+    accepted_cycle = cycle;
+  endtask
+
+  // REFERENCES
+  task automatic program_reference(int index, int width, int height, int subx, int suby,
+                                   logic [33:0] base_y, logic [33:0] base_u, logic [33:0] base_v,
+                                   int luma_stride, int chroma_stride, logic [5:0][31:0] mat);
+    logic [33:0] base[3];
+    base[0] = base_y;
+    base[1] = base_u;
+    base[2] = base_v;
+    for (int parameter_index = 0; parameter_index < 6; parameter_index++) begin
+      apb_write(reference_register(index, 4 * parameter_index), mat[parameter_index]);
+    end
+    apb_write(reference_register(index, OffsetSize), {3'd0, 13'(height), 3'd0, 13'(width)});
+    apb_write(reference_register(index, OffsetFormat), {30'd0, 1'(suby), 1'(subx)});
+    for (int plane = 0; plane < 3; plane++) begin
+      apb_write(reference_register(index, OffsetBase + 8 * plane), {base[plane][25:0], 6'd0});
+      apb_write(reference_register(index, OffsetBase + 8 * plane + 4), {24'd0, base[plane][33:26]});
+    end
+    apb_write(reference_register(index, OffsetStride), {4'd0, 12'(chroma_stride), 4'd0, 12'(luma_stride)});
+  endtask
+
+  function automatic logic [5:0][31:0] identity_model(longint shift_x, longint shift_y);
+    logic [5:0][31:0] mat;
+    mat[0] = 32'(shift_x);
+    mat[1] = 32'(shift_y);
+    mat[2] = 32'd65536;
+    mat[3] = 32'd0;
+    mat[4] = 32'd0;
+    mat[5] = 32'd65536;
+    return mat;
+  endfunction
+
+  // An affine model within the shear limits around (centre_x, centre_y) in the projection's
+  // coordinates, moved by (motion_x, motion_y) samples and a random fraction.
+  function automatic logic [5:0][31:0] affine_model(longint centre_x, longint centre_y, int spread,
+                                                    int motion_x, int motion_y);
+    logic [5:0][31:0] mat;
+    longint mat2;
+    longint mat3;
+    longint mat4;
+    longint mat5;
+    mat2 = 65536 + random_range(-spread, spread);
+    mat3 = random_range(-spread, spread);
+    mat4 = random_range(-spread, spread);
+    mat5 = 65536 + random_range(-spread, spread);
+    mat[0] = 32'(-((mat2 - 65536) * centre_x + mat3 * centre_y) + (longint'(motion_x) <<< 16)
+                 + random_range(0, 65535));
+    mat[1] = 32'(-(mat4 * centre_x + (mat5 - 65536) * centre_y) + (longint'(motion_y) <<< 16)
+                 + random_range(0, 65535));
+    mat[2] = 32'(mat2);
+    mat[3] = 32'(mat3);
+    mat[4] = 32'(mat4);
+    mat[5] = 32'(mat5);
+    return mat;
+  endfunction
+
+  function automatic top_job_t make_job(int reference_index, int plane, int x, int y, int width,
+                                        int height, bit local_model, logic [5:0][31:0] mat);
+    top_job_t job;
+    job = '0;
+    job.ref_index = 3'(reference_index);
+    job.plane = 2'(plane);
+    job.local_model = local_model;
+    job.x = 13'(x);
+    job.y = 13'(y);
+    job.w8m1 = 3'(width / 8 - 1);
+    job.h8m1 = 3'(height / 8 - 1);
+    job.reserved = 18'(random32());
+    for (int index = 0; index < 6; index++) job.parameters[64 + 32 * index +: 32] = mat[index];
+    return job;
+  endfunction
+
+  // A block of a plane with a local model around its own centre, or the global model.
+  function automatic top_job_t block_job(int reference_index, int plane, int x, int y, int width,
+                                         int height, bit local_model, int spread, int motion);
+    reference_t reference;
+    plane_geometry_t geometry;
+    logic [5:0][31:0] mat;
+    longint centre_x;
+    longint centre_y;
+    reference = shadow_reference(reference_index, 1'b0);
+    geometry = plane_geometry(reference, plane);
+    centre_x = longint'(x + width / 2) <<< int'(geometry.subx);
+    centre_y = longint'(y + height / 2) <<< int'(geometry.suby);
+    mat = affine_model(centre_x, centre_y, spread, random_range(-motion, motion),
+                       random_range(-motion, motion));
+    return make_job(reference_index, plane, x, y, width, height, local_model, mat);
+  endfunction
+
+  // The planes of reference r lie two 4 MB regions apart, from region 8r + 2p + 1.
+  function automatic logic [33:0] plane_base(int reference_index, int plane, int offset);
+    return 34'((longint'(8 * reference_index + 2 * plane + 1) <<< 16) + offset);
+  endfunction
+
+  // Seven references: 0 to 3 are 1920x1080, 4 to 6 are 2048x1080; 3 and 6 are 4:4:4.
+  task automatic standard_references();
+    for (int index = 0; index < 7; index++) begin
+      int width;
+      int stride;
+      int chroma_stride;
+      int sub;
+      logic [5:0][31:0] mat;
+      width = index < 4 ? 1920 : 2048;
+      stride = width / 8;
+      sub = (index == 3 || index == 6) ? 0 : 1;
+      chroma_stride = sub ? stride / 2 : stride;
+      mat = affine_model(longint'(width / 2), 540, 600, random_range(-6, 6), random_range(-6, 6));
+      program_reference(index, width, 1080, sub, sub, plane_base(index, 0, 64 * random_range(0, 63)),
+                        plane_base(index, 1, 64 * random_range(0, 63)),
+                        plane_base(index, 2, 64 * random_range(0, 63)), stride, chroma_stride, mat);
+    end
+  endtask
+
+  // Changes the memory behind one reference: every region of its three planes.
+  function automatic void bump_generation(int reference_index);
+    for (int plane = 0; plane < 3; plane++) begin
+      longint region;
+      region = longint'(plane_base(reference_index, plane, 0)) >>> 16;
+      for (longint step = 0; step < 2; step++) begin
+        if (generation_of_region.exists(region + step)) generation_of_region[region + step]++;
+        else generation_of_region[region + step] = 1;
+      end
+    end
+  endfunction
+
+  function automatic int pick_size();
+    int draw;
+    draw = random_range(0, 99);
+    if (draw < 35) return 16;
+    if (draw < 80) return 32;
+    return 64;
+  endfunction
+
+  // A row of neighbouring blocks of one plane, so that round-robin spreads them over lanes.
+  task automatic push_block_row(int reference_index, int plane, int blocks, int width, int height,
+                                int local_percent, int spread, int motion);
+    reference_t reference;
+    plane_geometry_t geometry;
+    int x0;
+    int y;
+    reference = shadow_reference(reference_index, 1'b0);
+    geometry = plane_geometry(reference, plane);
+    x0 = 8 * random_range(0, (int'(geometry.lastx) + 1 - blocks * width) / 8);
+    y = 8 * random_range(0, (int'(geometry.lasty) + 1 - height) / 8);
+    for (int block = 0; block < blocks; block++) begin
+      top_job_t job;
+      int attempts;
+      attempts = 0;
+      do begin
+        job = block_job(reference_index, plane, x0 + block * width, y, width, height,
+                        chance(local_percent), spread, motion);
+        attempts++;
+      end while (job_invalid(job, reference) && attempts < 20);
+      push_job(job);
+    end
+  endtask
+
+  // Keeps the job queue fed with rows of the workload mix until count jobs are pushed.
+  task automatic feed_workload(int count, int local_percent, int spread, int motion);
+    int pushed;
+    pushed = 0;
+    while (pushed < count) begin
+      int blocks;
+      int width;
+      int height;
+      int reference_index;
+      int plane;
+      wait (job_queue.size() < 6);
+      width = pick_size();
+      height = pick_size();
+      blocks = random_range(3, 6);
+      if (blocks > count - pushed) blocks = count - pushed;
+      reference_index = random_range(0, 6);
+      plane = chance(70) ? 0 : random_range(1, 2);
+      push_block_row(reference_index, plane, blocks, width, height, local_percent, spread, motion);
+      pushed += blocks;
+    end
+  endtask
+
+  // THROUGHPUT
+  // Steady state runs from the window at 15% of all windows to the one at 85%.
+  function automatic int worst_cycles_per_window(bit report);
+    longint all_cycles[$];
+    longint first;
+    longint last;
+    int worst;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (window_done_cycle[lane][index]) all_cycles.push_back(window_done_cycle[lane][index]);
+    end
+    all_cycles.sort();
+    if (all_cycles.size() < 40) return 0;
+    first = all_cycles[all_cycles.size() * 15 / 100];
+    last = all_cycles[all_cycles.size() * 85 / 100];
+    worst = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int count;
+      int lane_cycles;
+      count = 0;
+      foreach (window_done_cycle[lane][index]) begin
+        if (window_done_cycle[lane][index] > first && window_done_cycle[lane][index] <= last) count++;
+      end
+      lane_cycles = count == 0 ? 999999 : int'((last - first + count - 1) / count);
+      if (report) $display("lane %0d: %0d windows in cycles %0d to %0d, %0d cycles per window",
+                           lane, count, first, last, lane_cycles);
+      if (lane_cycles > worst) worst = lane_cycles;
+    end
+    return worst;
+  endfunction
+
+  function automatic void clear_window_times();
+    for (int lane = 0; lane < 4; lane++) window_done_cycle[lane].delete();
+  endfunction
+
+  // TESTS
+  // WORKLOAD
+  // Rows of neighbouring blocks (16, 32 or 64 samples a side, 35/45/20 percent each way)
+  // over seven references, Y on 70% of the rows, local models on half the blocks.
+  task automatic test_workload();
+    int jobs;
+    int worst;
+    int distinct;
+    if (!$value$plusargs("jobs=%d", jobs)) jobs = 72;
+    axi_latency_min = 100;
+    axi_latency_max = 200;
+    standard_references();
+    clear_window_times();
+    feed_workload(jobs, 50, 1200, 8);
+    wait_jobs_done(200000, "workload");
+    worst = worst_cycles_per_window(1'b1);
+    distinct = reads_per_tile.num();
+    $display("workload: %0d windows, %0d AXI reads of %0d distinct tiles, %.2f new tiles per window",
+             windows_received, reads_total, distinct, real'(reads_total) / real'(windows_received));
+    $display("FIGURE cycles_per_window %0d", worst);
+
+    // More than 32 reads open, returned out of order, with six-bit IDs
+    if (max_reads_in_flight <= 32) fail($sformatf("at most %0d AXI reads open", max_reads_in_flight));
+    if (highest_id < 32) fail($sformatf("highest ARID %0d", highest_id));
+    if (out_of_order_returns == 0) fail("no R beat returned out of order");
+  endtask
+
+  // REGISTER MAP
+  task automatic expect_slverr(bit write, int address);
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    apb_access(write, address, 32'hA5A5_5A5A, data, slverr, completed);
+    if (!completed || !slverr) fail($sformatf("address %h: completed %0d PSLVERR %0d, expected PSLVERR", address, completed, slverr));
+    if (!write && data != 0) fail($sformatf("unmapped address %h reads %h", address, data));
+  endtask
+
+  task automatic check_reference_registers(int index);
+    for (int register_index = 0; register_index < ReferenceRegisters; register_index++) begin
+      int address;
+      address = reference_register(index, 4 * register_index);
+      apb_expect(address, shadow_value(address), "reference register");
+    end
+  endtask
+
+  task automatic register_checks();
+    int unmapped[7] = '{'h014, 'h0FC, 'h13C, 'h2C0, 'h2FC, 'h800, 'hFFC};
+    apb_expect(RegisterId, IdValue, "ID");
+    apb_expect(RegisterControl, 32'd0, "CTRL");
+    apb_expect(RegisterStatus, 32'd1 << StatusIdle, "STATUS after reset");
+    apb_expect(RegisterErrorLow, 32'd0, "ERR_ADDR_LO");
+    apb_expect(RegisterErrorHigh, 32'd0, "ERR_ADDR_HI");
+    for (int index = 0; index < 7; index++) check_reference_registers(index);
+
+    // Field masks of every reference register, all ones then random
+    for (int register_index = 0; register_index < ReferenceRegisters; register_index++) begin
+      apb_write(reference_register(5, 4 * register_index), 32'hFFFF_FFFF);
+    end
+    check_reference_registers(5);
+    for (int register_index = 0; register_index < ReferenceRegisters; register_index++) begin
+      apb_write(reference_register(5, 4 * register_index), random32());
+    end
+    check_reference_registers(5);
+
+    // Read-only fields ignore writes
+    apb_write(RegisterId, 32'h0);
+    apb_write(RegisterErrorLow, 32'hFFFF_FFC0);
+    apb_write(RegisterErrorHigh, 32'hFF);
+    apb_write(RegisterStatus, 32'h5);
+    apb_expect(RegisterId, IdValue, "ID after a write");
+    apb_expect(RegisterErrorLow, 32'd0, "ERR_ADDR_LO after a write");
+    apb_expect(RegisterErrorHigh, 32'd0, "ERR_ADDR_HI after a write");
+    apb_expect(RegisterStatus, 32'd1 << StatusIdle, "STATUS after a write");
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      expect_slverr(1'b0, unmapped[index]);
+      expect_slverr(1'b1, unmapped[index]);
+    end
+    for (int index = 0; index < 7; index++) check_reference_registers(index);
+  endtask
+
+  // DIRECTED
+  task automatic test_directed();
+    int invalid_before;
+    logic [5:0][31:0] mat;
+    logic [31:0] status;
+    top_job_t job;
+    axi_latency_min = 20;
+    axi_latency_max = 120;
+    window_stall_percent = '{20, 20, 20, 20};
+    job_gap_percent = 20;
+
+    // Jobs on unprogrammed references after reset
+    for (int index = 0; index < 8; index++) push_job(make_job(index, 0, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    push_job(make_job(0, 1, 0, 0, 64, 64, 1'b0, identity_model(0, 0)));
+    wait_jobs_done(3000, "unprogrammed references");
+    if (invalid_headers != 9) fail($sformatf("%0d invalid headers for 9 jobs on unprogrammed references", invalid_headers));
+
+    register_checks();
+    standard_references();
+
+    // Invalid jobs of every kind between valid ones
+    invalid_before = invalid_headers;
+    job = make_job(7, 0, 64, 64, 32, 16, 1'b1, identity_model(0, 0));
+    push_job(job);
+    push_job(block_job(0, 0, 128, 64, 16, 16, 1'b1, 500, 4));
+    job = make_job(1, 3, 64, 64, 16, 16, 1'b1, identity_model(0, 0));
+    push_job(job);
+    mat = identity_model(0, 0);
+    mat[2] = 32'(65536 + 20000);
+    push_job(make_job(2, 0, 64, 64, 16, 16, 1'b1, mat));
+    mat = identity_model(0, 0);
+    mat[2] = 32'd0;
+    push_job(make_job(2, 0, 64, 64, 16, 16, 1'b1, mat));
+    mat[2] = -32'sd65536;
+    push_job(make_job(2, 0, 64, 64, 16, 16, 1'b1, mat));
+    mat = identity_model(0, 0);
+    mat[3] = 32'd131072;
+    push_job(make_job(2, 0, 64, 64, 16, 16, 1'b1, mat));
+    mat = identity_model(0, 0);
+    mat[4] = -32'sd131073;
+    push_job(make_job(2, 1, 64, 64, 16, 16, 1'b1, mat));
+    mat = identity_model(0, 0);
+    mat[4] = 32'd9000;
+    mat[5] = 32'(65536 + 9000);
+    push_job(make_job(2, 2, 64, 64, 16, 16, 1'b1, mat));
+    push_job(block_job(4, 1, 64, 64, 16, 16, 1'b1, 500, 4));
+    wait_jobs_done(5000, "invalid jobs");
+    if (invalid_headers - invalid_before != 8) fail($sformatf("%0d invalid headers for 8 invalid jobs", invalid_headers - invalid_before));
+
+    // Global model failing the shear check, then a valid one on the same reference
+    mat = identity_model(0, 0);
+    mat[3] = 32'd12000;
+    for (int index = 0; index < 6; index++) apb_write(reference_register(2, 4 * index), mat[index]);
+    invalid_before = invalid_headers;
+    push_job(make_job(2, 0, 200, 100, 16, 8, 1'b0, identity_model(0, 0)));
+    wait_jobs_done(3000, "global shear failure");
+    if (invalid_headers - invalid_before != 1) fail("global model beyond the shear limits not rejected");
+    mat = affine_model(960, 540, 800, 3, -2);
+    for (int index = 0; index < 6; index++) apb_write(reference_register(2, 4 * index), mat[index]);
+    push_job(make_job(2, 0, 200, 100, 16, 8, 1'b0, identity_model(0, 0)));
+    wait_jobs_done(3000, "global model");
+
+    // A 64x64 block whose footprint starts at x = 5 mod 8, y = 1 mod 4
+    push_job(make_job(0, 0, 64, 64, 64, 64, 1'b1, identity_model(0, 0)));
+    push_job(make_job(4, 0, 512, 256, 64, 64, 1'b1, identity_model(0, 0)));
+    push_job(make_job(1, 0, 640, 320, 64, 64, 1'b1, identity_model(65536 / 2, 65536 / 4)));
+    wait_jobs_done(20000, "64x64 blocks");
+
+    // STATUS.IDLE while jobs run
+    push_job(block_job(5, 0, 256, 256, 64, 64, 1'b1, 500, 4));
+    wait (outstanding.num() != 0);
+    apb_read(RegisterStatus, status);
+    if (status[StatusIdle]) fail("STATUS.IDLE reads 1 with a job open");
+    wait_jobs_done(20000, "busy job");
+    wait_cycles(40);
+    apb_expect(RegisterStatus, 32'd1 << StatusIdle, "STATUS when idle");
+
+    capture_under_backpressure();
+    window_stall_percent = '{0, 0, 0, 0};
+  endtask
+
+  // Registers written while accepted jobs wait behind blocked window outputs must not
+  // reach them; jobs accepted after each write's PREADY see it.
+  task automatic capture_under_backpressure();
+    logic [5:0][31:0] mat;
+    int first;
+    int accepted_before;
+    int accepted_after;
+    first = jobs_accepted;
+    window_blocked = '{1, 1, 1, 1};
+    // The lanes' job slots, descriptor queues and window buffers hold about five 16x16 jobs
+    // each, and the queue and setup four more, so 48 jobs are needed to close job_ready.
+    for (int block = 0; block < 48; block++) begin
+      push_job(make_job(1, block % 3, 64 + 16 * (block % 24), 96 + 16 * (block / 24), 16, 16, block % 2 == 0,
+                        affine_model(960, 540, 800, 2, 2)));
+    end
+    wait_cycles(400);
+    if (job_ready) fail("job_ready high with every window output blocked");
+    accepted_before = jobs_accepted - first;
+    mat = affine_model(800, 400, 1000, -5, 3);
+    program_reference(1, 1600, 900, 0, 0, plane_base(1, 0, 4096), plane_base(1, 1, 128),
+                      plane_base(1, 2, 8192), 200, 200, mat);
+    accepted_after = jobs_accepted - first;
+    window_blocked = '{0, 0, 0, 0};
+    wait_jobs_done(20000, "jobs under back-pressure");
+    accepted_after = jobs_accepted - first - accepted_after;
+    $display("register writes under back-pressure: %0d jobs accepted before, %0d after", accepted_before, accepted_after);
+    if (accepted_before < 8 || accepted_after < 1) fail("back-pressure case did not hold jobs on both sides of the writes");
+  endtask
+
+  // PLANES, EDGES AND SET SPREAD
+  task automatic test_planes();
+    logic [5:0][31:0] mat;
+    int references[7] = '{4, 0, 1, 2, 3, 5, 6};
+    axi_latency_min = 30;
+    axi_latency_max = 150;
+
+    // Every tile of a 128x64 area of a 2048-wide frame is fetched once, luma and chroma
+    program_reference(4, 2048, 1080, 1, 1, plane_base(4, 0, 0), plane_base(4, 1, 0),
+                      plane_base(4, 2, 0), 256, 128, identity_model(0, 0));
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int by = 0; by < 2; by++) begin
+        for (int bx = 0; bx < 4; bx++) begin
+          push_job(block_job(4, plane, 256 + 32 * bx, 128 + 32 * by, 32, 32, 1'b1, 300, 2));
+        end
+      end
+    end
+    wait_jobs_done(40000, "2048-wide area");
+    foreach (reads_per_tile[tile]) begin
+      if (reads_per_tile[tile] != 1) fail($sformatf("tile %h of a 2048-wide frame read %0d times", tile, reads_per_tile[tile]));
+    end
+    $display("2048-wide area: %0d tiles, each read once", reads_per_tile.num());
+
+    // Chroma formats, odd sizes, per-plane bases and strides
+    window_stall_percent = '{10, 10, 10, 10};
+    program_reference(0, 1920, 1080, 1, 1, plane_base(0, 0, 64), plane_base(0, 1, 3000),
+                      plane_base(0, 2, 7), 240, 120, affine_model(960, 540, 900, 3, -3));
+    program_reference(1, 1920, 1080, 0, 0, plane_base(1, 0, 0), plane_base(1, 1, 5),
+                      plane_base(1, 2, 999), 240, 240, affine_model(960, 540, 900, -2, 4));
+    program_reference(2, 1917, 1077, 1, 1, plane_base(2, 0, 11), plane_base(2, 1, 0),
+                      plane_base(2, 2, 4096), 240, 120, affine_model(958, 538, 900, 1, 1));
+    program_reference(3, 1280, 720, 1, 0, plane_base(3, 0, 0), plane_base(3, 1, 100),
+                      plane_base(3, 2, 200), 160, 80, affine_model(640, 360, 900, 0, 0));
+    program_reference(5, 64, 32, 1, 1, plane_base(5, 0, 0), plane_base(5, 1, 0),
+                      plane_base(5, 2, 1), 8, 4, affine_model(32, 16, 900, 0, 0));
+    program_reference(6, 8191, 64, 1, 1, plane_base(6, 0, 0), plane_base(6, 1, 3),
+                      plane_base(6, 2, 0), 1024, 512, affine_model(4096, 32, 900, 0, 0));
+    foreach (references[index]) begin
+      int reference_index;
+      reference_t reference;
+      reference_index = references[index];
+      reference = shadow_reference(reference_index, 1'b0);
+      for (int plane = 0; plane < 3; plane++) begin
+        plane_geometry_t geometry;
+        int last_x;
+        int last_y;
+        int width;
+        int height;
+        geometry = plane_geometry(reference, plane);
+        last_x = int'(geometry.lastx);
+        last_y = int'(geometry.lasty);
+        width = last_x + 1 >= 32 ? 32 : 16;
+        height = last_y + 1 >= 32 ? 16 : 8;
+        // inside, with the local and the global model
+        push_job(block_job(reference_index, plane, (last_x + 1 - width) / 2 & ~7, (last_y + 1 - height) / 2 & ~7,
+                           width, height, 1'b1, 900, 6));
+        push_job(block_job(reference_index, plane, (last_x + 1 - width) / 3 & ~7, (last_y + 1 - height) / 3 & ~7,
+                           width, height, 1'b0, 900, 6));
+        // each edge and corner, reaching past it
+        push_job(make_job(reference_index, plane, last_x + 1 - width, last_y + 1 - height, width, height,
+                          1'b1, identity_model(5 <<< 16, 3 <<< 16)));
+        push_job(make_job(reference_index, plane, 0, 0, width, height, 1'b1,
+                          identity_model(-(6 <<< 16) + 12345, -(5 <<< 16) + 777)));
+        push_job(make_job(reference_index, plane, last_x + 1 - width, 0, width, 8, 1'b1,
+                          identity_model(2 <<< 16, -(9 <<< 16))));
+        push_job(make_job(reference_index, plane, 0, last_y + 1 - 8, 8, 8, 1'b1,
+                          identity_model(-(3 <<< 16), 7 <<< 16)));
+        // far outside the plane
+        push_job(make_job(reference_index, plane, 0, 0, 8, 16, 1'b1,
+                          identity_model(-(3000 <<< 16), 40000)));
+        push_job(make_job(reference_index, plane, 0, 0, 16, 8, 1'b1,
+                          identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16)));
+      end
+      wait_jobs_done(40000, $sformatf("planes of reference %0d", reference_index));
+    end
+    window_stall_percent = '{0, 0, 0, 0};
+  endtask
+
+  // COLLISIONS
+  // Seven references whose planes share the low 16 tile-address bits, so one position
+  // maps to one L2 set and one L1 line in all of them.
+  function automatic void job_tiles(top_job_t job, ref longint tiles[$]);
+    lane_job_t lane_job;
+    bit seen[longint];
+    lane_job = to_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
+    tiles.delete();
+    if (lane_job.invalid) return;
+    for (int index = 0; index < window_count(lane_job); index++) begin
+      tile_list_t list;
+      list = window_tiles(lane_job, subblock_row(lane_job, index), subblock_column(lane_job, index));
+      for (int tile = 0; tile < list.count; tile++) begin
+        if (!seen.exists(longint'(list.tile[tile]))) begin
+          seen[longint'(list.tile[tile])] = 1'b1;
+          tiles.push_back(longint'(list.tile[tile]));
+        end
+      end
+    end
+  endfunction
+
+  task automatic hold_tiles(longint tiles[$]);
+    foreach (tiles[index]) release_cycle[tiles[index]] = cycle + 1000000;
+  endtask
+
+  task automatic release_tiles(longint tiles[$], longint when);
+    foreach (tiles[index]) release_cycle[tiles[index]] = when;
+  endtask
+
+  task automatic forget_holds(longint tiles[$]);
+    foreach (tiles[index]) release_cycle.delete(tiles[index]);
+  endtask
+
+  task automatic wait_reads(longint tiles[$], int limit);
+    longint start;
+    bit all_seen;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all_seen = 1'b1;
+      foreach (tiles[index]) if (!reads_per_tile.exists(tiles[index])) all_seen = 1'b0;
+    end while (!all_seen && cycle - start < limit);
+  endtask
+
+  function automatic top_job_t collision_job(int reference_index, int trial, int width, int height);
+    return make_job(reference_index, 0, 40 + 40 * (trial % 48), 40 + 48 * (trial / 48), width, height,
+                    1'b1, identity_model(longint'(trial % 7) * 9000, longint'(trial % 5) * 13000));
+  endfunction
+
+  task automatic test_collision();
+    longint tiles[$];
+    longint other[$];
+    longint accepted;
+    int first;
+    int trial;
+    axi_latency_min = 8;
+    axi_latency_max = 24;
+    for (int index = 0; index < 7; index++) begin
+      program_reference(index, 2048, 1080, 1, 1, 34'(longint'(index + 1) <<< 20),
+                        34'((longint'(index + 1) <<< 20) + (longint'(1) <<< 18)),
+                        34'((longint'(index + 1) <<< 20) + (longint'(2) <<< 18)), 256, 128,
+                        identity_model(0, 0));
+    end
+    trial = 0;
+
+    // A request meets the retiring L2 entry of its tile: one AXI read per tile
+    for (int offset = 0; offset < 40; offset++) begin
+      top_job_t job;
+      job = collision_job(0, trial, 8, 8);
+      trial++;
+      job_tiles(job, tiles);
+      hold_tiles(tiles);
+      push_job(job);
+      wait_reads(tiles, 600);
+      first = jobs_accepted;
+      push_job(job);
+      wait_accepted(first + 1, accepted);
+      release_tiles(tiles, accepted + offset);
+      wait_jobs_done(3000, $sformatf("retiring entry, offset %0d", offset));
+      foreach (tiles[index]) begin
+        if (reads_per_tile[tiles[index]] != 1) begin
+          fail($sformatf("offset %0d: tile %h read %0d times by two jobs", offset, tiles[index], reads_per_tile[tiles[index]]));
+        end
+      end
+      forget_holds(tiles);
+    end
+
+    // A lookup of the next window in one lane meets the fill of a shared tile
+    for (int offset = 0; offset < 32; offset++) begin
+      top_job_t job;
+      job = collision_job(1, trial, offset % 2 == 0 ? 8 : 16, offset % 2 == 0 ? 16 : 8);
+      trial++;
+      job_tiles(job, tiles);
+      hold_tiles(tiles);
+      first = jobs_accepted;
+      push_job(job);
+      wait_accepted(first + 1, accepted);
+      release_tiles(tiles, accepted + 6 + offset);
+      wait_jobs_done(3000, $sformatf("lane fill meeting a lookup, offset %0d", offset));
+      forget_holds(tiles);
+    end
+
+    // Hits on the victim's set in the cycles around the R beat that fills it
+    for (int offset = 0; offset < 24; offset++) begin
+      top_job_t job;
+      for (int index = 0; index < 4; index++) push_job(collision_job(index, trial, 8, 8));
+      wait_jobs_done(3000, "filling four ways");
+      job = collision_job(4, trial, 8, 8);
+      job_tiles(job, tiles);
+      hold_tiles(tiles);
+      push_job(job);
+      wait_reads(tiles, 600);
+      first = jobs_accepted;
+      for (int index = 0; index < 4; index++) push_job(collision_job(index, trial, 8, 8));
+      wait_accepted(first + 1, accepted);
+      release_tiles(tiles, accepted + 2 * offset);
+      wait_jobs_done(4000, $sformatf("hits around the R beat, offset %0d", 2 * offset));
+      forget_holds(tiles);
+      trial++;
+    end
+
+    // Five misses on one set: four pending ways and one uncached fill, released out of order
+    for (int round = 0; round < 6; round++) begin
+      tiles.delete();
+      for (int index = 0; index < 5; index++) begin
+        top_job_t job;
+        job = collision_job(index, trial, 8, 8);
+        job_tiles(job, other);
+        foreach (other[tile]) tiles.push_back(other[tile]);
+        push_job(job);
+      end
+      hold_tiles(tiles);
+      wait_reads(tiles, 800);
+      foreach (tiles[index]) release_cycle[tiles[index]] = cycle + random_range(0, 40);
+      wait_jobs_done(4000, "five misses on one set");
+      for (int index = 0; index < 5; index++) push_job(collision_job(index, trial, 8, 8));
+      wait_jobs_done(4000, "five jobs again");
+      forget_holds(tiles);
+      trial++;
+    end
+
+    // Every L2 entry in use: reads held until no more are issued, then returned newest first
+    tiles.delete();
+    for (int index = 0; index < 20; index++) begin
+      top_job_t job;
+      job = collision_job(index % 7, trial, 16, 16);
+      trial++;
+      job_tiles(job, other);
+      foreach (other[tile]) tiles.push_back(other[tile]);
+      hold_tiles(other);
+      push_job(job);
+    end
+    begin
+      int last_total;
+      int quiet;
+      last_total = -1;
+      quiet = 0;
+      while (quiet < 300) begin
+        @(posedge clk);
+        if (reads_total == last_total) quiet++;
+        else quiet = 0;
+        last_total = reads_total;
+      end
+    end
+    $display("entries full: %0d reads open", reads_in_flight);
+    if (reads_in_flight <= 32) fail($sformatf("only %0d reads open with every tile held", reads_in_flight));
+    if (reads_in_flight > 64) fail($sformatf("%0d reads open", reads_in_flight));
+    for (int index = tiles.size() - 1; index >= 0; index--) begin
+      release_cycle[tiles[index]] = cycle + (tiles.size() - 1 - index) / 4;
+    end
+    wait_jobs_done(20000, "held reads");
+    forget_holds(tiles);
+  endtask
+
+  // AXI ERRORS
+  task automatic error_address_expect(longint tile, string what);
+    logic [39:0] address;
+    address = 40'(tile) << 6;
+    apb_expect(RegisterErrorLow, address[31:0], {what, " ERR_ADDR_LO"});
+    apb_expect(RegisterErrorHigh, {24'd0, address[39:32]}, {what, " ERR_ADDR_HI"});
+  endtask
+
+  task automatic clear_axi_error();
+    logic [31:0] status;
+    apb_write(RegisterStatus, 32'd0);
+    apb_read(RegisterStatus, status);
+    if (!status[StatusAxiError]) fail("writing 0 to STATUS cleared AXI_ERROR");
+    apb_write(RegisterStatus, 32'd1 << StatusAxiError);
+    apb_read(RegisterStatus, status);
+    if (status[StatusAxiError]) fail("writing 1 to STATUS.AXI_ERROR did not clear it");
+  endtask
+
+  function automatic void first_window_tiles(top_job_t job, ref longint tiles[$]);
+    lane_job_t lane_job;
+    tile_list_t list;
+    lane_job = to_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
+    list = window_tiles(lane_job, 0, 0);
+    tiles.delete();
+    for (int tile = 0; tile < list.count; tile++) tiles.push_back(longint'(list.tile[tile]));
+  endfunction
+
+  task automatic test_errors();
+    top_job_t job;
+    longint tiles[$];
+    longint error_tile;
+    int flagged;
+    int reads;
+    logic [31:0] status;
+    axi_latency_min = 20;
+    axi_latency_max = 80;
+    window_stall_percent = '{15, 15, 15, 15};
+    standard_references();
+
+    // One error beat on a tile of the first window, held until that window waits for it,
+    // then jobs on the same tile read it again
+    job = block_job(0, 0, 256, 128, 16, 16, 1'b1, 400, 2);
+    first_window_tiles(job, tiles);
+    error_tile = tiles[tiles.size() / 2];
+    error_responses[error_tile] = 1;
+    tiles.delete();
+    tiles.push_back(error_tile);
+    hold_tiles(tiles);
+    flagged = windows_flagged;
+    push_job(job);
+    wait_reads(tiles, 2000);
+    wait_cycles(100);
+    release_tiles(tiles, cycle);
+    wait_jobs_done(5000, "job with an error beat");
+    forget_holds(tiles);
+    if (windows_flagged == flagged) fail("no window flagged ERROR after an error beat");
+    apb_read(RegisterStatus, status);
+    if (!status[StatusAxiError]) fail("STATUS.AXI_ERROR clear after an error beat");
+    error_address_expect(error_tile, "first error");
+    // The error beat was the only read so far; the tile must be read again, by this job's
+    // later windows or by the next jobs.
+    flagged = windows_flagged;
+    for (int copy = 0; copy < 4; copy++) push_job(job);
+    wait_jobs_done(8000, "jobs after the error");
+    if (windows_flagged != flagged) fail("a later job on the failed tile was flagged ERROR");
+    if (reads_per_tile[error_tile] < 2) fail("the failed tile was not read again");
+
+    // W1C, and ERR_ADDR keeps the first failing address until cleared
+    clear_axi_error();
+    begin
+      longint first_tile;
+      longint second_tile;
+      job = block_job(1, 0, 512, 256, 16, 8, 1'b1, 400, 2);
+      job_tiles(job, tiles);
+      first_tile = tiles[0];
+      error_responses[first_tile] = 1;
+      push_job(job);
+      wait_jobs_done(5000, "first of two errors");
+      job = block_job(2, 1, 300, 200, 8, 8, 1'b1, 400, 2);
+      job_tiles(job, tiles);
+      second_tile = tiles[tiles.size() - 1];
+      error_responses[second_tile] = 1;
+      push_job(job);
+      wait_jobs_done(5000, "second of two errors");
+      error_address_expect(first_tile, "two errors");
+      clear_axi_error();
+      job = block_job(3, 2, 100, 100, 8, 8, 1'b1, 400, 2);
+      job_tiles(job, tiles);
+      error_responses[tiles[0]] = 1;
+      push_job(job);
+      wait_jobs_done(5000, "error after clearing");
+      error_address_expect(tiles[0], "error after clearing");
+    end
+
+    // A tile that fails on every read is never cached
+    job = block_job(4, 0, 700, 300, 16, 16, 1'b1, 400, 2);
+    job_tiles(job, tiles);
+    error_tile = tiles[1];
+    error_responses[error_tile] = -1;
+    reads = reads_per_tile.exists(error_tile) ? reads_per_tile[error_tile] : 0;
+    for (int copy = 0; copy < 3; copy++) begin
+      flagged = windows_flagged;
+      push_job(job);
+      wait_jobs_done(5000, "job on a failing tile");
+      if (windows_flagged == flagged) fail("job on a failing tile not flagged");
+    end
+    if (reads_per_tile[error_tile] - reads < 3) fail("a failing tile was read fewer times than jobs used it");
+    error_responses.delete(error_tile);
+
+    // Four lanes waiting for one tile when its error beat comes
+    job = block_job(5, 0, 900, 500, 16, 16, 1'b1, 400, 2);
+    job_tiles(job, tiles);
+    error_responses[tiles[2]] = 1;
+    hold_tiles(tiles);
+    flagged = windows_flagged;
+    for (int copy = 0; copy < 4; copy++) push_job(job);
+    wait_reads(tiles, 2000);
+    wait_cycles(200);
+    release_tiles(tiles, cycle);
+    wait_jobs_done(8000, "four jobs waiting for an error beat");
+    $display("four jobs waiting for an error beat: %0d windows flagged", windows_flagged - flagged);
+    if (windows_flagged == flagged) fail("no window flagged with four jobs waiting for an error beat");
+    forget_holds(tiles);
+
+    // Errors among random traffic with stalls
+    arready_stall_percent = 20;
+    rvalid_stall_percent = 20;
+    for (int round = 0; round < 12; round++) begin
+      job = block_job(random_range(0, 6), random_range(0, 2), 8 * random_range(0, 100), 8 * random_range(0, 60),
+                      16, 16, 1'b1, 800, 4);
+      job_tiles(job, tiles);
+      if (tiles.size() != 0) error_responses[tiles[random_range(0, tiles.size() - 1)]] = 1;
+      push_job(job);
+    end
+    wait_jobs_done(20000, "errors in traffic");
+    window_stall_percent = '{0, 0, 0, 0};
+  endtask
+
+  // INVALIDATE
+  function automatic bit reference_in_flight(int reference_index);
+    foreach (outstanding[tag]) if (int'(outstanding[tag].job.ref_index) == reference_index) return 1'b1;
+    foreach (job_queue[index]) if (int'(job_queue[index].ref_index) == reference_index) return 1'b1;
+    if (job_valid && int'(job_data[10:8]) == reference_index) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  bit stream_running = 1'b0;
+
+  // Keeps the queue full with rows on references 0 to 5 until stream_running falls.
+  task automatic job_stream();
+    while (stream_running) begin
+      if (job_queue.size() < 4) begin
+        push_block_row(random_range(0, 5), chance(70) ? 0 : random_range(1, 2), 4, pick_size(),
+                       pick_size(), 50, 1000, 6);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // CTRL.INVALIDATE; DRAINING reads 1 and no job is taken until the unit reopens.
+  task automatic invalidate(bit expect_draining);
+    longint handshakes;
+    longint start;
+    logic [31:0] status;
+    apb_write(RegisterControl, 32'd1);
+    @(posedge clk);
+    handshakes = job_handshakes;
+    if (expect_draining && job_ready) fail("job_ready open at the PREADY of CTRL.INVALIDATE");
+    apb_read(RegisterStatus, status);
+    if (expect_draining) begin
+      if (!status[StatusDraining]) fail("STATUS.DRAINING reads 0 during a drain");
+      if (job_handshakes != handshakes) fail("a job was accepted during the drain");
+    end
+    start = cycle;
+    while (status[StatusDraining] && cycle - start < 60000) apb_read(RegisterStatus, status);
+    if (status[StatusDraining]) fail("drain not finished");
+    $display("invalidate: drained in %0d cycles", cycle - start);
+  endtask
+
+  task automatic test_invalidate();
+    top_job_t fixed_jobs[2];
+    axi_latency_min = 100;
+    axi_latency_max = 200;
+    standard_references();
+    fixed_jobs[0] = block_job(6, 0, 512, 256, 16, 16, 1'b1, 300, 2);
+    fixed_jobs[1] = block_job(6, 1, 300, 100, 16, 16, 1'b1, 300, 2);
+
+    // Quiet: the lines of reference 6 sit in every L1 and the L2 when its memory changes
+    for (int round = 0; round < 2; round++) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        push_job(fixed_jobs[0]);
+        push_job(fixed_jobs[1]);
+      end
+      wait_jobs_done(20000, "reference 6 jobs");
+      bump_generation(6);
+      invalidate(1'b0);
+    end
+
+    // Under a full job stream on references 0 to 5
+    stream_running = 1'b1;
+    fork
+      job_stream();
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        push_job(fixed_jobs[0]);
+        push_job(fixed_jobs[1]);
+      end
+      wait_cycles(500);
+      while (reference_in_flight(6)) @(posedge clk);
+      bump_generation(6);
+      invalidate(1'b1);
+    end
+    for (int copy = 0; copy < 4; copy++) push_job(fixed_jobs[copy % 2]);
+    stream_running = 1'b0;
+    wait_jobs_done(60000, "stream after invalidates");
+
+    // Twice in a row while idle
+    bump_generation(6);
+    invalidate(1'b0);
+    invalidate(1'b0);
+    for (int copy = 0; copy < 4; copy++) push_job(fixed_jobs[copy % 2]);
+    wait_jobs_done(20000, "after two invalidates");
+  endtask
+
+  // CORE RESET
+  // Two registers are enough for local jobs on reference 0, with its planes at address 0.
+  task automatic quick_reference();
+    apb_write(reference_register(0, OffsetSize), {3'd0, 13'd1080, 3'd0, 13'd1920});
+    apb_write(reference_register(0, OffsetStride), {4'd0, 12'd120, 4'd0, 12'd240});
+  endtask
+
+  task automatic push_quick_jobs(int count);
+    for (int index = 0; index < count; index++) begin
+      push_job(block_job(0, 0, 8 * random_range(0, 200), 8 * random_range(0, 120), 16, 16, 1'b1, 800, 5));
+    end
+  endtask
+
+  int reads_ok = 0;
+  int reads_refused = 0;
+  int writes_ok = 0;
+  int writes_refused = 0;
+
+  // An access in the first pclk cycle after release: refused or carried out, never both.
+  task automatic first_access_after_reset();
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    apb_access(1'b0, RegisterId, '0, data, slverr, completed);
+    if (!completed) fail("first APB access after the reset did not complete");
+    else if (!slverr && data != IdValue) fail($sformatf("first read after the reset gives %h", data));
+  endtask
+
+  task automatic test_reset_core();
+    axi_latency_min = 5;
+    axi_latency_max = 40;
+
+    // The reset in each cycle of job, AXI and window transfers under stalls
+    for (int offset = 0; offset < 12; offset++) begin
+      int received;
+      quick_reference();
+      window_stall_percent = '{50, 50, 50, 50};
+      arready_stall_percent = 50;
+      rvalid_stall_percent = 30;
+      job_gap_percent = 0;
+      push_quick_jobs(8);
+      received = windows_received;
+      while (windows_received < received + 3) @(posedge clk);
+      wait_cycles(offset);
+      random_phase(period_ns);
+      drop_queued_jobs();
+      for (longint region = 0; region < 4; region++) begin
+        if (generation_of_region.exists(region)) generation_of_region[region]++;
+        else generation_of_region[region] = 1;
+      end
+      fork
+        core_reset(CoreResetCycles);
+        begin
+          // A job offered through the reset and an access in the first pclk cycle after it
+          push_quick_jobs(1);
+        end
+      join
+      @(posedge pclk);
+      first_access_after_reset();
+      window_stall_percent = '{0, 0, 0, 0};
+      arready_stall_percent = 0;
+      rvalid_stall_percent = 0;
+      wait_jobs_done(3000, "job after the reset");
+      apb_expect(RegisterStatus, 32'd1 << StatusIdle, "STATUS after a core reset");
+      apb_expect(reference_register(0, OffsetStride), 32'd0, "stride after a core reset");
+      quick_reference();
+      push_quick_jobs(3);
+      wait_jobs_done(5000, "jobs after a core reset");
+    end
+
+    // The reset in each core cycle of an APB read and an APB write
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        logic [31:0] data;
+        logic [31:0] value;
+        bit slverr;
+        bit completed;
+        int address;
+        int hold;
+        address = write ? reference_register(0, 4 * (offset % 6)) : RegisterId;
+        value = random32() | 32'd1;
+        hold = offset % 4 == 3 ? 120 : CoreResetCycles;
+        fork
+          apb_access(1'(write), address, value, data, slverr, completed);
+          begin
+            @(posedge apb_psel);
+            #(period_ns * offset);
+            random_phase(period_ns);
+            core_reset(hold);
+          end
+        join
+        if (!completed) fail("APB access cut by the core reset did not complete");
+        wait_cycles(4);
+        if (write) begin
+          logic [31:0] readback;
+          apb_read(address, readback);
+          if (slverr) begin
+            writes_refused++;
+            if (readback != 0) fail($sformatf("refused write at offset %0d took effect", offset));
+          end
+          else begin
+            writes_ok++;
+            if (readback != 0 && readback != value) fail($sformatf("write at offset %0d reads back %h", offset, readback));
+          end
+          register_shadow[address] = readback;
+        end
+        else begin
+          if (slverr) reads_refused++;
+          else begin
+            reads_ok++;
+            if (data != IdValue) fail($sformatf("read at offset %0d gives %h", offset, data));
+          end
+        end
+      end
+    end
+    $display("APB under core reset: reads %0d refused %0d completed, writes %0d refused %0d completed",
+             reads_refused, reads_ok, writes_refused, writes_ok);
+    if (reads_refused == 0 || reads_ok == 0 || writes_refused == 0 || writes_ok == 0) begin
+      fail("both outcomes of an APB access under a core reset were not both seen");
+    end
+
+    // Traffic after the sweep
+    quick_reference();
+    push_quick_jobs(4);
+    wait_jobs_done(5000, "jobs after the APB sweep");
+  endtask
+
+  // APB RESET
+  task automatic test_reset_apb();
+    int kept = 0;
+    int done = 0;
+    axi_latency_min = 20;
+    axi_latency_max = 100;
+    standard_references();
+    window_stall_percent = '{20, 20, 20, 20};
+    stream_running = 1'b1;
+    fork
+      job_stream();
+    join_none
+
+    // presetn in each pclk cycle of a write, at mid-cycle and just before the edge
+    for (int trial = 0; trial < 20; trial++) begin
+      int address;
+      int other;
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic [31:0] readback;
+      logic [31:0] data;
+      bit slverr;
+      bit completed;
+      address = reference_register(6 - trial % 2, 4 * (trial % 15));
+      other = reference_register(4 - trial % 2, 4 * ((trial + 7) % 15));
+      previous = random32() & register_mask(address);
+      value = random32() & register_mask(address);
+      apb_write(address, previous);
+      fork
+        apb_access(1'b1, address, value, data, slverr, completed);
+        begin
+          @(posedge apb_psel);
+          repeat (trial / 2) @(posedge pclk);
+          if (trial % 2) #(pclk_period_ns - 0.05);
+          else random_phase(pclk_period_ns);
+          presetn = 1'b0;
+        end
+      join
+      repeat (ApbResetCycles) @(posedge pclk);
+      #0.1;
+      if (apb_pready || apb_pslverr) fail("PREADY or PSLVERR set at the end of the APB reset");
+      random_phase(pclk_period_ns);
+      presetn = 1'b1;
+      // Access in the first pclk cycle after the release
+      apb_write(other, random32());
+      apb_read(address, readback);
+      if (readback == value && value != previous) done++;
+      else if (readback == previous) kept++;
+      else fail($sformatf("register %h reads %h after presetn, neither %h nor %h", address, readback, previous, value));
+      register_shadow[address] = readback;
+    end
+    $display("presetn during a write: %0d carried out, %0d not", done, kept);
+
+    // presetn during reads, then a read returns fresh data
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [31:0] data;
+      bit slverr;
+      bit completed;
+      fork
+        apb_access(1'b0, reference_register(5, 0), '0, data, slverr, completed);
+        begin
+          @(posedge apb_psel);
+          repeat (trial) @(posedge pclk);
+          random_phase(pclk_period_ns);
+          apb_reset(ApbResetCycles);
+        end
+      join
+      if (presetn == 1'b0) wait (presetn);
+      apb_expect(RegisterId, IdValue, "ID after presetn");
+    end
+
+    // No register changed but the ones written
+    for (int index = 0; index < 7; index++) check_reference_registers(index);
+    stream_running = 1'b0;
+    wait_jobs_done(40000, "stream through APB resets");
+    if (jobs_dropped != 0) fail("jobs dropped by the APB reset");
+    window_stall_percent = '{0, 0, 0, 0};
+  endtask
+
+  // BOTH RESETS
+  task automatic test_reset_both();
+    axi_latency_min = 5;
+    axi_latency_max = 60;
+    for (int trial = 0; trial < 6; trial++) begin
+      quick_reference();
+      window_stall_percent = '{30, 30, 30, 30};
+      arready_stall_percent = 30;
+      push_quick_jobs(6);
+      wait_cycles(random_range(20, 400));
+      drop_queued_jobs();
+      for (longint region = 0; region < 4; region++) begin
+        if (generation_of_region.exists(region)) generation_of_region[region]++;
+        else generation_of_region[region] = 1;
+      end
+      random_phase(period_ns);
+      both_resets();
+      window_stall_percent = '{0, 0, 0, 0};
+      arready_stall_percent = 0;
+      first_access_after_reset();
+      wait_jobs_done(3000, "after both resets");
+      apb_expect(RegisterStatus, 32'd1 << StatusIdle, "STATUS after both resets");
+      check_reference_registers(0);
+      quick_reference();
+      push_quick_jobs(2);
+      wait_jobs_done(4000, "jobs after both resets");
+    end
+
+    // Both resets in each pclk cycle of a write
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [31:0] data;
+      bit slverr;
+      bit completed;
+      fork
+        apb_access(1'b1, reference_register(1, 0), 32'h1234_5678, data, slverr, completed);
+        begin
+          @(posedge apb_psel);
+          repeat (trial) @(posedge pclk);
+          random_phase(pclk_period_ns);
+          both_resets();
+        end
+      join
+      if (!presetn || !rst_n) wait (presetn && rst_n);
+      wait_cycles(4);
+      apb_expect(reference_register(1, 0), 32'd0, "register after both resets");
+    end
+  endtask
+
+  // STALLS
+  task automatic test_stalls();
+    axi_latency_min = 1;
+    axi_latency_max = 200;
+    window_stall_percent = '{40, 60, 20, 80};
+    arready_stall_percent = 40;
+    rvalid_stall_percent = 40;
+    job_gap_percent = 30;
+    standard_references();
+    for (int index = 0; index < 40; index++) begin
+      int reference_index;
+      int plane;
+      reference_index = random_range(0, 6);
+      plane = random_range(0, 2);
+      if (chance(10)) push_job(make_job(chance(50) ? 7 : reference_index, chance(50) ? 3 : plane,
+                                        8, 8, 16, 8, 1'b1, identity_model(0, 0)));
+      else if (chance(10)) push_job(make_job(reference_index, plane, 8 * random_range(0, 100), 8 * random_range(0, 60),
+                                             8 * random_range(1, 8), 8 * random_range(1, 8), 1'b1,
+                                             identity_model(longint'(random_range(-4000, 4000)) <<< 16,
+                                                            longint'(random_range(-4000, 4000)) <<< 16)));
+      else push_block_row(reference_index, plane, 1, 8 * random_range(1, 8), 8 * random_range(1, 8), 60, 1500, 10);
+    end
+    wait_jobs_done(100000, "stalls");
+  endtask
+
+  // MODEL
+  task automatic test_model();
+    int spread_errors;
+    spread_errors = spread_test();
+    if (spread_errors != 0) fail("set spread of the specification's hash");
+  endtask
+
+  // RUN
+  string  test = "workload";
+  real    watchdog_us = 400.0;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    errors += self_test();
+
+    #0.1;
+    both_resets();
+    wait_cycles(2);
+    $display("test %s seed %0d, clk %.3f ns, pclk %.3f ns from %.3f ns", test, seed, period_ns,
+             pclk_period_ns, pclk_phase_ns);
+
+    case (test)
+      "workload":    test_workload();
+      "directed":    test_directed();
+      "planes":      test_planes();
+      "collision":   test_collision();
+      "errors":      test_errors();
+      "invalidate":  test_invalidate();
+      "reset_core":  test_reset_core();
+      "reset_apb":   test_reset_apb();
+      "reset_both":  test_reset_both();
+      "stalls":      test_stalls();
+      "model":       test_model();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+
+    final_checks();
+    $display("%0d jobs accepted, %0d completed, %0d dropped by reset; %0d windows, %0d flagged ERROR, %0d invalid headers",
+             jobs_accepted, jobs_completed, jobs_dropped, windows_received, windows_flagged,
+             invalid_headers);
+    $display("AXI: %0d reads, at most %0d open, highest ARID %0d, %0d returned out of order",
+             reads_total, max_reads_in_flight, highest_id, out_of_order_returns);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #1;
+    if ($test$plusargs("watchdog_us=")) void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog at %.0f us", watchdog_us));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Every job's windows came back once, in order, on one lane.
+  task automatic final_checks();
+    wait_jobs_done(20000, "end of test");
+    if (handshakes_in_reset != 0) fail($sformatf("%0d handshakes while rst_n was low", handshakes_in_reset));
+    if (jobs_accepted != jobs_completed + jobs_dropped) begin
+      fail($sformatf("%0d jobs accepted but %0d completed and %0d dropped", jobs_accepted,
+                     jobs_completed, jobs_dropped));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_open_tag[lane] >= 0) fail($sformatf("lane %0d ends inside job %0d", lane, lane_open_tag[lane]));
+    end
+  endtask
+
+endmodule
