@@ -33,8 +33,16 @@ model:
 
 # CONTINUOUS INTEGRATION
 # The flow at full size as far as it goes at every level, the early sign-off on each placed
-# level, the floorplan and scan rules, and equivalence of the last netlists with the RTL.
-check: bench lane-place top-place lane-early top-early lane-check lane-scan top-scan lane-equiv top-equiv
+# level, the floorplan and scan rules, and equivalence of the last netlists with the RTL. A
+# level that does not route yet may stop at the router's gate only while signoff/pending lists
+# its routing.
+check: bench lane-gds lane-views top-cts top-route-or-pending lane-early top-early lane-check \
+  lane-scan top-scan lane-equiv top-equiv
+
+.PHONY: top-route-or-pending
+top-route-or-pending: top-cts
+	@$(MAKE) --no-print-directory top-route || { \
+	  grep -q '^sapajou_rfs:routing ' signoff/pending && echo "top routing stopped, listed in signoff/pending"; }
 
 clean:
 	rm -rf $(BUILD)/*

@@ -79,3 +79,14 @@ name = "scan_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["win_data[150]", "win_data[151]", "win_data[152]", "win_data[153]", "win_data[154]", "win_data[155]", "win_data[156]", "win_data[157]", "win_data[158]", "win_data[159]"]
+reason = "a row beat carries 15 samples of 10 bits in [149:0], and the specification fixes [159:150] at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_data"]
+reason = "each 16-bit sample field carries 10 sample bits; the L1 stores those alone and the upper six bits are ignored by the specification"
