@@ -18,10 +18,11 @@ include tests/scan/scan.mk
 include flow/checks/checks.mk
 
 # BENCHES
-# Each level's bench runs through the sign-off command's design and bench checks.
+# Each level's bench runs through the sign-off command's design, bench and mutant checks.
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$$level.bench || exit 1; \
 	done
 
 test: bench

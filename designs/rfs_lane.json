@@ -44,7 +44,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=hit",
-      "+test=miss"
+      "+test=miss",
+      "+test=collide",
+      "+test=block64",
+      "+test=stride",
+      "+test=error",
+      "+test=invalid",
+      "+test=edges",
+      "+test=invalidate",
+      "+test=reset",
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },
