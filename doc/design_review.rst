@@ -31,14 +31,14 @@ specification, and each has the bench case, model check or run that shows it. Fi
      - Victim chosen and marked pending when the miss is allocated; a pending way never
        hits; the R beat writes the pending way; a set with four pending ways gives an
        uncached fill.
-     - L2 pipeline model; top bench collision run (hits on the victim's set around the R beat)
+     - L2 pipeline model; top bench ``test=collision`` (hits on the victim's set around the R beat)
    * - 3
      - Lane 3's request for X matches entry 7 in the cycle in which entry 7 retires with
        waiters {lane 0}; lane 3 never gets X, or a second entry puts X in two ways.
      - serious
      - Merge compare up to and including the retiring cycle, lane mask read after every
        earlier merge; in the lane, fills pass the bank pipeline in order with lookups.
-     - message and pipeline models; top bench collision run; lane bench ``test=collide``
+     - message and pipeline models; top bench ``test=collision``; lane bench ``test=collide``
    * - 4
      - A 2048-wide frame has a stride of 256 tiles, so a window column shares one L1 line and
        a 64x64 footprint column one L2 set.
@@ -51,13 +51,13 @@ specification, and each has the bench case, model check or run that shows it. Fi
      - moderate
      - Look-ahead fills only the L1; a window buffer holds one window's tiles and no line is
        ever held for a later window.
-     - lane bench ``test=collide`` (that block)
+     - lane bench ``test=block64`` (that block)
    * - 6
      - Tile T returns SLVERR and is installed in both caches; a later job hits it with no flag.
      - serious
      - An error beat is written into no cache, reaches the waiting windows with ERROR and is
        kept in ERR_ADDR.
-     - top bench ``test=errors``; lane bench ``test=errors``
+     - top bench ``test=errors``; lane bench ``test=error``
    * - 7
      - Behind a synchronous reset, ``job_ready`` and ``m_axi_arvalid`` stay high for two or
        three edges after ``rst_n`` falls.
@@ -129,7 +129,7 @@ specification, and each has the bench case, model check or run that shows it. Fi
      - serious
      - PLANE field, per-plane base and stride, SUBX and SUBY, and AV1's subX/subY in the
        projection.
-     - top bench ``test=directed``; lane bench ``test=planes``
+     - top bench ``test=planes``; lane bench ``test=edges``
    * - 19
      - XORing the low eight tile-address bits with the next eight maps a 3x5 window in a
        2048-wide frame onto seven indexes.
