@@ -1,0 +1,223 @@
+Lane verification
+=================
+
+The lane testbench ``rfs_lane_tb`` checks one ``rfs_lane`` against the interface
+specification and the reference model ``rfs_ref_pkg``. It was written from the specification
+alone, and the lane's RTL was read only to place a directed case. It instantiates the lane
+with its default ``L1_BANKS``, drives its job port, answers its miss port with an L2
+responder and checks every beat of the window output. It has no DPI, writes no file,
+overrides no parameter and reads no signal inside the lane, so it runs unchanged on
+netlists.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/lane/rfs_lane_tb.sv``
+     - clock, reset and invalidate control, job driver, window checker, port checks and the
+       tests
+   * - ``tb/lane/rfs_lane_l2.sv``
+     - L2 responder: sample memory, fill scheduling, request checks and the shadow L1
+   * - ``tb/lane/rfs_lane_tb_pkg.sv``
+     - job building and expected windows through the reference model, and the bench's
+       random generator
+   * - ``tb/lane/files.f``
+     - the lane's RTL, the kit's sequential cell models, the SRAM models, the model and
+       the bench
+
+Jobs are built as the top builds them. A job with local parameters goes through the model's
+``to_lane_job``, which runs the setup shear process and the plane geometry, so every valid
+lane job passes the shear check and carries the model's shear terms. An invalid job carries
+random bits in every field other than TAG, REF, PLANE and INVALID. When a job is accepted the
+bench computes its windows with the model's ``expected_window`` and queues the beats. Every
+window beat handshake is compared in full, all 160 bits, with the head of the queue, so
+windows must leave in job order and subblock order. The sample memory is the model's
+``tile_line`` of a generation number and the tile address. Its upper six bits of each field
+are nonzero hash bits that the lane must drop.
+
+The responder takes each request on ``miss_valid`` and ``miss_ready`` and returns exactly one
+fill for it. Latency counts from the request's cycle to the cycle in which the lane's fill
+input register holds the fill, so 7 is an L2 hit and the fill is on the port one cycle
+earlier. The shortest latency the bench uses is 6, which the top gives when a request joins a
+retiring L2 entry. Latency is drawn per request from a range, and fills that are due together
+leave in random order. Fills can also be held and released from a chosen cycle, one every N
+cycles, in request order or grouped by bank. A tile on the error list returns with
+``fill_error`` and random data. In cycles without a fill the responder drives another lane's
+traffic on the shared bus with ``fill_valid`` low, often with the address of a tile this lane
+awaits.
+
+Checks
+------
+
+The bench stops with ``BENCH FAIL`` on the first of these:
+
+* a window beat that differs from the model, or that arrives with no window owed;
+* ``win_valid`` or ``win_data`` changing while ``win_ready`` is low;
+* a request for a tile that no window of a job accepted since the last reset or invalidate
+  covers;
+* a second request for a tile whose first is open, or made in the cycle of its fill;
+* a request for a tile that the L1 holds since its fill (see Shadow L1);
+* more than 32 requests open;
+* a request withdrawn or changed while ``miss_ready`` is low;
+* ``idle`` high while a job accepted two or more cycles earlier still owes beats, or while a
+  request is open, and ``idle`` falling in the cycle of the invalidate pulse;
+* ``job_ready``, ``win_valid`` or ``miss_valid`` high from the second cycle of a reset on;
+* an unknown ``job_ready``, ``win_valid``, ``idle`` or ``miss_valid`` after the first reset;
+* no window beat for 20,000 cycles while beats are owed, a drain that does not finish within
+  400,000 cycles, or 4,000,000 cycles in all.
+
+Shadow L1
+~~~~~~~~~
+
+With either bank count the L1 is one direct-mapped array of 256 lines indexed by the set
+hash, since bank and set together are the eight hash bits. Every fill without an error
+overwrites its line, and an error fill writes nothing. The responder therefore knows which
+tile each line holds, in the order in which the fills reach the lane. The specification's
+rule for a miss that meets its fill (it joins the entry or hits the filled line, and no
+second request is sent) means that the lane never requests a tile that its line still holds.
+A lane with a wrong set index, or one that loses a waiter or allocates a second entry around
+a fill, requests such a tile and fails here.
+
+Errors and invalidate
+~~~~~~~~~~~~~~~~~~~~~
+
+Error tiles are listed only while the lane is idle and only when the shadow L1 does not hold
+them, and every fill of a listed tile carries the error, so no window can read them from the
+L1. A window that covers a listed tile is therefore expected with the ERROR flag and that
+tile's samples 0. The model's samples are never 0.
+
+The generation of the sample memory changes before every invalidate pulse and at every reset,
+so a line that survives either returns samples of an old generation and fails the compare.
+The pulse is sent only while ``idle`` is high and nothing is owed, and the next queued job is
+offered in the cycle after it.
+
+Reset
+~~~~~
+
+Resets last 8 cycles, the specification's minimum for ``rst_n``, or 9 to 28. During a reset
+the bench offers random jobs on ``job_valid``, toggles ``win_ready`` at random and keeps
+``fill_valid`` low with random data on the bus. Any job that the lane took would produce
+windows that are not owed. The responder forgets its open requests, the bench forgets the
+owed windows, and a queued job is offered in the first cycle after the reset. The reset run
+also starts every register and memory from random values.
+
+Runs
+----
+
+Each run is named by its plusargs, and ``+period_ns=N`` sets the clock. Every run passed in
+Verilator 5.046 (``--binary --timing``, timescale 1ns/1ps) and in the simulator on
+``tb/lane/files.f`` at ``+period_ns=0.952``, on the lane RTL of commit 92a5be3 with the bench of
+commit c6d557e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Result
+   * - ``+test=hit``
+     - 24 jobs of 8x8 to 64x16 on a 128x64 plane whose 256 tiles have lines of their own. The
+       second pass must make no request and is measured with ``win_ready`` always high. A
+       third pass runs under back-pressure.
+     - pass, 192 windows in 3,072 cycles, ``FIGURE hit_cycles_per_window 16.00``
+   * - ``+test=miss +seed=1``
+     - Look-ahead: six one-window jobs on planes of one tile with every fill held; at least
+       five must be requested. Then 36 random jobs on 1920x1080, 2048x1152 and a random
+       reference at latency 100 to 200, with ready at 80% and 85% and stalls up to 300 cycles.
+     - pass, 6 of 6 asked for, 268 windows in 19,297 cycles, 32 requests open at most
+   * - ``+test=collide``
+     - Design review finding 3 at the lane. 57 trials at fixed latency 6 to 62, each after an
+       invalidate, on identical or overlapping 8x8 and 16x16 jobs whose windows cover 3x5
+       tiles. Each trial must make exactly one request per tile. Then 40 jobs with fills held
+       and released in bursts grouped by bank.
+     - pass
+   * - ``+test=block64``
+     - Finding 5. A 64x64 block at x0 = 5 mod 8, y0 = 1 mod 4 (every window 3x5 tiles) at
+       latency 100 to 200, again under 40% ready, four such blocks side by side, and a zoomed
+       chroma block.
+     - pass
+   * - ``+test=stride``
+     - Finding 4. A 16x64 block on a 2048-wide plane (stride 256 tiles): 72 tiles on 72
+       lines, 4 lines without the hash; the second pass must make no request. Then 64x64
+       blocks on the Y and U planes, and tile addresses that wrap at 2^34.
+     - pass
+   * - ``+test=error``
+     - Finding 6. One error tile, then a retry that must request that tile once and nothing
+       else and return good samples; an error fill on the line of a cached tile, which must
+       stay cached; one error tile with six windows waiting; 12 error tiles among random
+       misses at latency 100 to 200.
+     - pass
+   * - ``+test=invalid``
+     - 70 jobs, about half invalid (random fields, REF 7, PLANE 3, rejected by the shear
+       check), with a run of eight in a row.
+     - pass
+   * - ``+test=edges``
+     - Windows at ix4 and iy4 of -40, -7, -2, 3, last - 9, last - 3, last + 6 and last + 40
+       on the Y and 4:2:0 U planes; projections at the limits of mat[0] and mat[1]; planes
+       of 1 to 23 samples with 4:2:0, 4:2:2 and 4:4:4; strides of 0 to 2 tiles on a wider
+       plane; the 8191x8191 plane near its far corner; sheared chroma jobs.
+     - pass
+   * - ``+test=invalidate``
+     - Eight rounds of an invalidate and two passes over the same jobs at L2 and memory
+       latency, the second pass with no request; repeated pulses with nothing cached.
+     - pass
+   * - ``+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4``
+     - Random start state, then 15 resets: at a random time, in the middle of a window, while
+       a job is offered and not taken, with four or more requests open, and in the cycle of
+       a fill.
+     - pass
+   * - ``+test=random +seed=2``
+     - 24 phases of random references, jobs, latency, ready, stalls, error tiles, invalid
+       jobs and invalidates, with a reset in three phases.
+     - pass, 1,200 windows, 71 flagged ERROR
+   * - ``+test=random +seed=3``
+     - As above with another seed.
+     - pass, 1,461 windows, 86 flagged ERROR
+
+The twelve runs took 4.3 s together in Verilator on the RTL, after a build of about eight
+minutes.
+
+The same twelve runs also passed with ``L1_BANKS`` = 2, on a copy of ``rfs_lane.sv`` whose
+default we changed in the build folder, and with the same figure of 16.00. In the simulator
+the reset run also passed from three random two-state starts of the lane.
+
+Strength of the bench
+---------------------
+
+Line and branch coverage of the lane's RTL over the twelve runs, measured with Verilator's
+line coverage, is 354 of 354 points (statement blocks and the arms of each if and case; the arms of ``?:`` are not counted by it).
+
+To see that the checks find faults of the kind the design review worried about, we ran the
+twelve runs on copies of the miss table with one change each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Runs that failed
+   * - The R-stage bypass that merges a second miss on a tile being allocated removed
+     - hit, collide, invalid, edges, random (both), each with a second request for an open
+       tile
+   * - The W-stage match not masked with the valid bits, so a lookup joins an entry that its
+       fill has just freed
+     - error and ``random +seed=2``, each with no window beat for 20,000 cycles
+
+Before the lane's RTL existed, the bench was brought up on a behavioural lane of its own,
+into which we put a set index without the hash, cached error fills, an ignored invalidate,
+``job_ready`` high in reset and an L1 write one cycle late. Each was caught by at least three
+runs.
+
+Limits
+------
+
+* The lane's lookups are not visible at its ports, so the collide run cannot aim a fill at a
+  given lookup cycle. It moves the fill one cycle per trial across a span of 57 cycles that
+  contains the later lookups of the same tiles.
+* ``scan_out`` is not checked, because it is tied to 0 in the RTL and carries the chains in
+  the netlist.
+* The hit figure runs from the first header of the measured pass to its last beat, so it
+  includes every job boundary but not the latency of the first window.
