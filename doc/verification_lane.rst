@@ -147,8 +147,8 @@ commit c6d557e.
      - pass
    * - ``+test=error``
      - Finding 6. One error tile, then a retry that must request that tile once and nothing
-       else and return good samples; an error fill on the line of a cached tile, which must
-       stay cached; one error tile with six windows waiting; 12 error tiles among random
+       else and return good samples. An error fill on the line of a cached tile, which must
+       stay cached. One error tile with six windows waiting. 12 error tiles among random
        misses at latency 100 to 200.
      - pass
    * - ``+test=invalid``
@@ -157,13 +157,13 @@ commit c6d557e.
      - pass
    * - ``+test=edges``
      - Windows at ix4 and iy4 of -40, -7, -2, 3, last - 9, last - 3, last + 6 and last + 40
-       on the Y and 4:2:0 U planes; projections at the limits of mat[0] and mat[1]; planes
-       of 1 to 23 samples with 4:2:0, 4:2:2 and 4:4:4; strides of 0 to 2 tiles on a wider
-       plane; the 8191x8191 plane near its far corner; sheared chroma jobs.
+       on the Y and 4:2:0 U planes. Projections at the limits of mat[0] and mat[1]. Planes
+       of 1 to 23 samples with 4:2:0, 4:2:2 and 4:4:4. Strides of 0 to 2 tiles on a wider
+       plane. The 8191x8191 plane near its far corner. Sheared chroma jobs.
      - pass
    * - ``+test=invalidate``
      - Eight rounds of an invalidate and two passes over the same jobs at L2 and memory
-       latency, the second pass with no request; repeated pulses with nothing cached.
+       latency, the second pass with no request. Repeated pulses with nothing cached.
      - pass
    * - ``+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4``
      - Random start state, then 15 resets: at a random time, in the middle of a window, while
@@ -188,8 +188,8 @@ the reset run also passed from three random two-state starts of the lane.
 Strength of the bench
 ---------------------
 
-Line and branch coverage of the lane's RTL over the twelve runs, measured with Verilator's
-line coverage, is 354 of 354 points (statement blocks and the arms of each if and case; the arms of ``?:`` are not counted by it).
+Verilator's line coverage of the lane's RTL over the twelve runs is 354 of 354 points. It
+counts statement blocks and both arms of each if and case, but not the arms of ``?:``.
 
 To see that the checks find faults of the kind the design review worried about, we ran the
 twelve runs on copies of the miss table with one change each:
