@@ -55,18 +55,18 @@ Checks
 
 The bench stops with ``BENCH FAIL`` on the first of these:
 
-* a window beat that differs from the model, or that arrives with no window owed;
-* ``win_valid`` or ``win_data`` changing while ``win_ready`` is low;
+* a window beat that differs from the model, or that arrives with no window owed
+* ``win_valid`` or ``win_data`` changing while ``win_ready`` is low
 * a request for a tile that no window of a job accepted since the last reset or invalidate
-  covers;
-* a second request for a tile whose first is open, or made in the cycle of its fill;
-* a request for a tile that the L1 holds since its fill (see Shadow L1);
-* more than 32 requests open;
-* a request withdrawn or changed while ``miss_ready`` is low;
+  covers
+* a second request for a tile whose first is open, or made in the cycle of its fill
+* a request for a tile that the L1 holds since its fill (see Shadow L1)
+* more than 32 requests open
+* a request withdrawn or changed while ``miss_ready`` is low
 * ``idle`` high while a job accepted two or more cycles earlier still owes beats, or while a
-  request is open, and ``idle`` falling in the cycle of the invalidate pulse;
-* ``job_ready``, ``win_valid`` or ``miss_valid`` high from the second cycle of a reset on;
-* an unknown ``job_ready``, ``win_valid``, ``idle`` or ``miss_valid`` after the first reset;
+  request is open, and ``idle`` falling in the cycle of the invalidate pulse
+* ``job_ready``, ``win_valid`` or ``miss_valid`` high from the second cycle of a reset on
+* an unknown ``job_ready``, ``win_valid``, ``idle`` or ``miss_valid`` after the first reset
 * no window beat for 20,000 cycles while beats are owed, a drain that does not finish within
   400,000 cycles, or 4,000,000 cycles in all.
 
@@ -125,7 +125,7 @@ commit c6d557e.
        third pass runs under back-pressure.
      - pass, 192 windows in 3,072 cycles, ``FIGURE hit_cycles_per_window 16.00``
    * - ``+test=miss +seed=1``
-     - Look-ahead: six one-window jobs on planes of one tile with every fill held; at least
+     - Look-ahead: six one-window jobs on planes of one tile with every fill held. At least
        five must be requested. Then 36 random jobs on 1920x1080, 2048x1152 and a random
        reference at latency 100 to 200, with ready at 80% and 85% and stalls up to 300 cycles.
      - pass, 6 of 6 asked for, 268 windows in 19,297 cycles, 32 requests open at most
@@ -142,7 +142,7 @@ commit c6d557e.
      - pass
    * - ``+test=stride``
      - Finding 4. A 16x64 block on a 2048-wide plane (stride 256 tiles): 72 tiles on 72
-       lines, 4 lines without the hash; the second pass must make no request. Then 64x64
+       lines, 4 lines without the hash. The second pass must make no request. Then 64x64
        blocks on the Y and U planes, and tile addresses that wrap at 2^34.
      - pass
    * - ``+test=error``
