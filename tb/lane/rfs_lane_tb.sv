@@ -838,7 +838,7 @@ module rfs_lane_tb;
           send(job);
         end
         5: begin
-          // Rejected by the shear check, so the dispatcher marks it invalid with its fields intact
+          // Rejected by the shear check in the setup
           job = make_job(reference, 1, 0, next_tag(), 200, 100, 1, 1,
                          shift_warp(200, 100, 1, 1, 1'b0, 1'b0, 0, 0, 0, 12000, 0, 0));
           if (!job.invalid) bench_fail("the sheared job passed the shear check");
