@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=hit",
-      "+test=miss",
+      "+test=miss +seed=1",
       "+test=collide",
       "+test=block64",
       "+test=stride",
@@ -52,8 +52,9 @@
       "+test=invalid",
       "+test=edges",
       "+test=invalidate",
-      "+test=reset",
-      "+test=random"
+      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
