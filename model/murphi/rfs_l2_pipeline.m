@@ -1,13 +1,13 @@
 -- SIZES
--- Both tiles map to one L2 set. Lane 0 is modeled whole, with tile 0 in
--- bank 0 and tile 1 in bank 1. Lane 1 is reduced to its miss table and miss
--- register, so its requests reach the L2 at any time and its fills are taken
--- on arrival. Each lane asks for tiles a bounded number of times in a run,
--- which keeps the pipeline states within the run time.
+-- All three tiles map to one L2 set, one more than there are entries. Lane 0
+-- is modeled whole, with tiles 0 and 2 in bank 0 and tile 1 in bank 1. Lane 1
+-- is reduced to its miss table and miss register, so its requests reach the
+-- L2 at any time and its fills are taken on arrival. Each lane asks for tiles
+-- a bounded number of times in a run, which keeps the run time in bounds.
 const
   LANES: 2;
   PEER: 1;
-  TILES: 2;
+  TILES: 3;
   WAYS: 2;
   ENTRIES: 2;
   BANKS: 2;
@@ -15,7 +15,7 @@ const
   PREFETCH_LIMIT: 1;
   BAD: TILES;  -- data of an error beat
   LANE_REQUEST_BUDGET: 2;  -- window needs and look-ahead wants of lane 0
-  PEER_REQUEST_BUDGET: 2;  -- misses of lane 1
+  PEER_REQUEST_BUDGET: 1;  -- misses of lane 1
 
 type
   lane_t: 0..LANES-1;
@@ -130,7 +130,7 @@ var
 -- MAPPING
 function bank_of(t: tile_t): bank_t;
 begin
-  return t;
+  return t = 1 ? 1 : 0;
 end;
 
 -- CLEARING
@@ -866,8 +866,8 @@ cover "an error fill reaches both lanes"
   l2.stage[6].kind = OP_FILL & !l2.stage[6].okay & forall l: lane_t do l2.stage[6].mask[l] end
   & lane.slot[l2.stage[6].tile] = SLOT_WAIT;
 
-cover "admission holds a lane request"
-  !l2.beat.valid & !lane_may_enter() & (lane.request.valid | peer.request.valid);
+cover "admission holds a lane request while an entry is free"
+  !l2.beat.valid & !lane_may_enter() & free_entries() > 0 & (lane.request.valid | peer.request.valid);
 
 cover "a lane lookup merges at W while the fill of its tile is at R"
   exists b: bank_t do
