@@ -238,7 +238,7 @@ begin
 end;
 
 -- RESET
-startstate "reset"
+procedure reset();
 begin
   lane_requests := 0;
   peer_requests := 0;
@@ -283,6 +283,24 @@ begin
   undefine lane.request.tile;
   peer.request.valid := false;
   undefine peer.request.tile;
+end;
+
+startstate "reset"
+begin
+  reset();
+end;
+
+-- Tile 1 was fetched by lane 0 before the run, so a lookup of it can hit
+-- at once in the lane and in the L2
+startstate "tile 1 already fetched"
+begin
+  reset();
+  l2.tag[1] := 1;
+  l2.data[1] := 1;
+  l2.valid[1] := true;
+  lane.line[bank_of(1)].valid := true;
+  lane.line[bank_of(1)].tile := 1;
+  lane.line[bank_of(1)].data := 1;
 end;
 
 -- WINDOWS, LOOK-AHEAD AND LANE 1
@@ -404,11 +422,13 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
       if lop.kind = LANE_DEMAND | lop.kind = LANE_PREFETCH then
         lop.hit := old_lane.line[bk].valid & old_lane.line[bk].tile = lop.tile;
 
-        -- A lookup behind a fill without error hits the line it wrote
-        assert lop.hit
-          | !((old_lane.r[bk].kind = LANE_FILL & old_lane.r[bk].tile = lop.tile & !old_lane.r[bk].failed)
-              | (old_lane.w[bk].kind = LANE_FILL & old_lane.w[bk].tile = lop.tile & !old_lane.w[bk].failed))
-          "lane lookup behind the fill of its tile misses";
+        -- A lookup behind a fill without error hits the line it wrote,
+        -- unless a younger fill has replaced it
+        if old_lane.r[bk].kind = LANE_FILL & !old_lane.r[bk].failed then
+          assert lop.hit | old_lane.r[bk].tile != lop.tile "lane lookup behind the fill of its tile misses";
+        elsif old_lane.w[bk].kind = LANE_FILL & !old_lane.w[bk].failed then
+          assert lop.hit | old_lane.w[bk].tile != lop.tile "lane lookup behind the fill of its tile misses";
+        end;
         if lop.hit & lop.kind = LANE_DEMAND then
           lop.data := old_lane.line[bk].data;
         end;
