@@ -502,10 +502,10 @@ invariant "a waiting slot has a miss table entry"
   end end;
 
 -- DEADLOCK
-ruleset l: lane_t; t: tile_t do
-  liveness "every request is answered"
-    lane[l].slot[t] = SLOT_IDLE & !lane[l].table[t].valid;
-end;
+liveness "every request is answered"
+  forall l: lane_t do forall t: tile_t do
+    lane[l].slot[t] = SLOT_IDLE & !lane[l].table[t].valid
+  end end;
 
 -- REACHED
 cover "an entry finds every way pending"
