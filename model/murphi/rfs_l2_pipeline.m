@@ -29,6 +29,7 @@ type
   lane_mask_t: array[lane_t] of boolean;
 
   op_t: enum { OP_NONE, OP_LOOKUP, OP_FILL };
+  decision_t: enum { DECIDE_HIT, DECIDE_MERGE, DECIDE_ALLOCATE };
   lane_op_kind_t: enum { LANE_NONE, LANE_DEMAND, LANE_PREFETCH, LANE_FILL };
   phase_t: enum { ENTRY_FREE, ENTRY_ALLOC, ENTRY_READ, ENTRY_BEAT };
   slot_t: enum { SLOT_IDLE, SLOT_NEED, SLOT_ISSUED, SLOT_WAIT };
@@ -38,7 +39,8 @@ type
     kind: op_t;
     lane: lane_t;  -- lookup
     tile: tile_t;  -- lookup, fill
-    way: way_t;  -- lookup from R3, fill
+    decision: decision_t;  -- lookup in R3
+    way: way_t;  -- lookup hit from R3, fill
     entry: entry_t;  -- fill, R1 to R3
     has_way: boolean;  -- fill
     okay: boolean;  -- fill
@@ -139,6 +141,7 @@ begin
   op.kind := OP_NONE;
   undefine op.lane;
   undefine op.tile;
+  undefine op.decision;
   undefine op.way;
   undefine op.entry;
   undefine op.has_way;
@@ -203,15 +206,14 @@ begin
   return n;
 end;
 
--- the lookup at R2 misses and has no live entry to merge into
-function r2_allocates(): boolean;
+-- the lookup in R3 allocates an entry and a victim at the end of the cycle
+function r3_allocates(): boolean;
 begin
-  return l2.stage[2].kind = OP_LOOKUP
-    & !l2_hit_way_exists(l2.stage[2].tile)
-    & !l2_live(l2.stage[2].tile);
+  return l2.stage[3].kind = OP_LOOKUP & l2.stage[3].decision = DECIDE_ALLOCATE;
 end;
 
--- Admission counts the lookups in R1 and R2, since each can still allocate
+-- Admission counts the lookups in R1 and R2 and an allocating miss in R3,
+-- since each can still take an entry
 function lane_may_enter(): boolean;
 var n: count_t;
 begin
@@ -220,6 +222,9 @@ begin
     n := n + 1;
   end;
   if l2.stage[2].kind = OP_LOOKUP then
+    n := n + 1;
+  end;
+  if r3_allocates() then
     n := n + 1;
   end;
   return !l2.beat.valid & free_entries() > n;
@@ -343,7 +348,7 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
     & (!lane_may_enter() -> g = 0)
     & (beat_offered -> l2.entry[beat_entry].phase = ENTRY_READ)
     & (!beat_offered -> beat_okay)
-    & (r2_allocates() & l2_way_free() ? !l2.pending[victim] : victim = 0)
+    & (r3_allocates() & l2_way_free() ? !l2.pending[victim] : victim = 0)
   ==>
   var old: l2_state_t;
       old_lane: lane_state_t;
@@ -360,9 +365,7 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
       taken: array[bank_t] of boolean;
       data_port: count_t;
       write_bus: count_t;
-      late_merge: boolean;
-      late_lane: lane_t;
-      late_entry: entry_t;
+      join: boolean;
   begin
     may_enter := lane_may_enter();
     old := l2;
@@ -517,44 +520,33 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
     l2.stage[6] := old.stage[5];
     l2.stage[5] := old.stage[4];
 
-    -- R2: compare tags, valid and pending, and search the miss entries
-    late_merge := false;
-    op := old.stage[2];
-    clear_l2_op(next);
+    -- R3: every write of the table is made here from registered state. A hit
+    -- reads the data macros, a merge adds its lane, a miss allocates the entry
+    -- and its victim. The fill reads the lane mask, joins the lane of the
+    -- lookup of its tile in R2, frees the entry, sets valid, clears pending and
+    -- writes the data macros.
+    join := old.stage[2].kind = OP_LOOKUP & old.stage[3].kind = OP_FILL
+            & old.stage[2].tile = old.stage[3].tile;
+    op := old.stage[3];
     if op.kind = OP_LOOKUP then
       t := op.tile;
-      found := false;
-
-      -- A lookup behind a cached fill of its tile hits, unless a later miss
-      -- took that way as its victim
-      for i: stage_t do
-        if i >= 4 & old.stage[i].kind = OP_FILL then
-          if old.stage[i].tile = t & old.stage[i].okay & old.stage[i].has_way then
-            assert l2_hit_way_exists(t) | old.pending[old.stage[i].way]
-              "lookup behind the fill of its tile misses";
-          end;
-        end;
-      end;
-      for w: way_t do
-        if !found & old.valid[w] & !old.pending[w] & old.tag[w] = t then
-          assert !old.pending[w] "hit on a pending way";
-          found := true;
-          next := op;
-          next.way := w;
-        end;
-      end;
-      if !found then
+      if op.decision = DECIDE_HIT then
+        data_port := data_port + 1;
+        assert old.data[op.way] = t "hit reads another tile's data";
+        op.data := old.data[op.way];
+        undefine op.decision;
+      elsif op.decision = DECIDE_MERGE then
+        found := false;
         for k: entry_t do
           if !found & old.entry[k].phase != ENTRY_FREE & old.entry[k].tile = t then
             found := true;
             l2.entry[k].mask[op.lane] := true;
-            late_merge := true;
-            late_lane := op.lane;
-            late_entry := k;
           end;
         end;
-      end;
-      if !found then
+        assert found "merge with no live entry";
+        clear_l2_op(op);
+      else
+        found := false;
         for k: entry_t do
           if !found & old.entry[k].phase = ENTRY_FREE then
             found := true;
@@ -575,26 +567,13 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
           end;
         end;
         assert found "allocation with no free entry";
+        clear_l2_op(op);
       end;
-    elsif op.kind = OP_FILL then
-      next := op;
-    end;
-
-    -- R3: a hit reads the data macros. The fill reads the lane mask, which
-    -- includes the merge made at R2 in this same cycle, frees the entry, sets
-    -- valid, clears pending and writes the data macros.
-    op := old.stage[3];
-    if op.kind = OP_LOOKUP then
-      data_port := data_port + 1;
-      assert old.data[op.way] = op.tile "hit reads another tile's data";
-      op.data := old.data[op.way];
     elsif op.kind = OP_FILL then
       e := op.entry;
       op.mask := old.entry[e].mask;
-      if late_merge then
-        if late_entry = e then
-          op.mask[late_lane] := true;
-        end;
+      if join then
+        op.mask[old.stage[2].lane] := true;
       end;
       if op.has_way then
         l2.pending[op.way] := false;
@@ -608,6 +587,47 @@ ruleset g: lane_t; beat_offered: boolean; beat_entry: entry_t; beat_okay: boolea
       undefine op.entry;
     end;
     l2.stage[4] := op;
+
+    -- R2: the decision. Valid and pending come with the writes of the R3
+    -- operation of this cycle, the entry search with the miss allocating in R3,
+    -- and a lookup of the tile of the fill in R3 has joined that fill.
+    op := old.stage[2];
+    clear_l2_op(next);
+    if op.kind = OP_LOOKUP & !join then
+      t := op.tile;
+      next := op;
+
+      -- A lookup behind a cached fill of its tile hits, unless a later miss
+      -- took that way as its victim
+      for i: stage_t do
+        if i >= 4 & old.stage[i].kind = OP_FILL then
+          if old.stage[i].tile = t & old.stage[i].okay & old.stage[i].has_way then
+            assert (exists w: way_t do l2.valid[w] & !l2.pending[w] & l2.tag[w] = t end)
+                   | l2.pending[old.stage[i].way]
+              "lookup behind the fill of its tile misses";
+          end;
+        end;
+      end;
+
+      if (exists k: entry_t do old.entry[k].phase != ENTRY_FREE & old.entry[k].tile = t end)
+         | (old.stage[3].kind = OP_LOOKUP & old.stage[3].decision = DECIDE_ALLOCATE
+            & old.stage[3].tile = t) then
+        next.decision := DECIDE_MERGE;
+      else
+        next.decision := DECIDE_ALLOCATE;
+        found := false;
+        for w: way_t do
+          if !found & l2.valid[w] & !l2.pending[w] & l2.tag[w] = t then
+            assert !l2.pending[w] "hit on a pending way";
+            found := true;
+            next.decision := DECIDE_HIT;
+            next.way := w;
+          end;
+        end;
+      end;
+    elsif op.kind = OP_FILL then
+      next := op;
+    end;
     l2.stage[3] := next;
 
     -- R1: a fill writes the tag macro of its way
@@ -873,8 +893,11 @@ liveness "every request is answered"
   end;
 
 -- REACHED
-cover "a lookup compares in the cycle its entry retires"
+cover "a lookup joins the retiring fill of its tile"
   l2.stage[2].kind = OP_LOOKUP & l2.stage[3].kind = OP_FILL & l2.stage[2].tile = l2.stage[3].tile;
+
+cover "a lookup merges into the entry allocated one cycle ahead"
+  l2.stage[2].kind = OP_LOOKUP & r3_allocates() & l2.stage[2].tile = l2.stage[3].tile;
 
 cover "a lookup hits two cycles behind the fill of its tile"
   l2.stage[4].kind = OP_LOOKUP & l2.stage[6].kind = OP_FILL & l2.stage[4].tile = l2.stage[6].tile;
