@@ -120,10 +120,12 @@ Two further results bear on the design without changing it:
 - Admission holds hits and merges as well as misses while no entry is free, because a
   lookup's outcome is known only in R2. A one-entry trial showed every lane request held while
   the entry was live.
-- The rule that a pending way never hits is safe but not needed for correct data. A trial in
-  which the victim keeps its valid line until the fill's tag write in R1 passed every check,
-  because the tag write in R1 and the data write in R3 are in pipeline order with every hit.
-  Keeping the line would raise the hit rate a little, but we keep the rule as specified.
+- The rule that a pending way never hits is safe but not needed for correct data. In a trial
+  on the first timing, the allocation left the victim's valid bit set and hits ignored the
+  pending bit (the ownership check counting only ways that are not pending). It passed every
+  other check, because the tag write in R1 and the data write in R3 are in pipeline order with
+  every hit, so the victim's old line serves hits until the fill's tag write. That would raise
+  the hit rate a little, but we keep the rule as specified.
 
 The lane's order holds as specified: a lookup ahead of the fill of its tile merges at W and
 one behind it hits the line written in Q.
