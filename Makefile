@@ -45,5 +45,18 @@ top-route-or-pending: top-cts
 	@$(MAKE) --no-print-directory top-route || { \
 	  grep -q '^sapajou_rfs:routing ' signoff/pending && echo "top routing stopped, listed in signoff/pending"; }
 
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, then the own checks.
+# Each step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := lane-scan top-scan l2-latency vt-share lane-utilization clock-tree
+
+signoff: lane-gds lane-views
+	@status=0; \
+	signoff run signoff/rfs_lane.toml || status=1; \
+	$(MAKE) --no-print-directory top-route || status=1; \
+	signoff run signoff/sapajou_rfs.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/*
