@@ -116,3 +116,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 10 gcells, at the lane pins
      - not routed
      - 11,317 / 195,443 (lanes and SRAMs)
+   * - :doc:`012-lane-signoff`
+     - ``rfs_lane``
+     - whole sign-off
+     - +48.7 (extracted)
+     - 0
+     - +3.0 (extracted, SS and FF)
+     - 0
+     - 0
+     - 13,203 / 12,800
