@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases through
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each finding below is fixed in the plan and the
 specification, and each has the bench case, model check or run that shows it. Findings 14 to
-19 come from a second review of the plan.
+19 come from a second review of the plan, and 20 and 21 from the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,17 @@ specification, and each has the bench case, model check or run that shows it. Fi
      - The higher bits are reversed before the XOR at both levels.
      - reference model self-test (spread over the sets at each stride); lane bench
        ``test=stride``
+   * - 20
+     - A fill reads its entry's lane mask in R3 and frees the entry while the lookup one
+       behind it, of the same tile, compares in R2 and merges into it; that lane is in no
+       mask and waits forever (13 steps in the pipeline model).
+     - serious
+     - The fill in R3 takes in the lane of the R2 lookup of its own tile, and every table
+       write happens in R3.
+     - L2 pipeline model; top bench ``test=collision``
+   * - 21
+     - A fill writing the data macros at R4 meets a hit's read of the same way pair one cycle
+       behind it, a read and a write on a single-port macro in one cycle (19 steps).
+     - serious
+     - The fill writes the data macros from R3, the slot that a hit uses for its read.
+     - L2 pipeline model
