@@ -6,9 +6,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # GLOBAL ROUTE
-# A fifth of every layer is kept back, as the platform does, so that the detailed router has
-# room at the macros' pin faces, where every M4 track holds a pin.
-set_global_routing_layer_adjustment M2-M6 0.2
+# A fifth of M2 to M5 is kept back, as the platform does, so that the detailed router has
+# room at the macros' pin faces, where every M4 track holds a pin. M6 keeps a tenth back: it
+# carries the long wires over the macro row, and at a fifth 42 of its gcell edges overflowed.
+set_global_routing_layer_adjustment M2-M5 0.2
+set_global_routing_layer_adjustment M6 0.1
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 foreach corner $corners {
@@ -20,7 +22,8 @@ foreach corner $corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# Hold keeps 15 ps in hand here; the round after detailed routing settles it on extracted wires.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -46,6 +49,24 @@ if {$available_kb < 12 * 1048576} {
   error "detailed routing needs about 12 GB free"
 }
 file delete $build/route.stop
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 \
+  -droute_stop_file $build/route.stop -verbose 1
+
+# HOLD ON EXTRACTED WIRES
+# Routed clock nets shift the fast corner's hold by about 10 ps from the global routes' estimate.
+# One round repairs hold on extracted wires with 10 ps in hand, since timing across the levels
+# reads a block's hold 4 to 6 ps worse than the block alone, and routes the changed nets.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_first.spef
+read_spef $build/route_first.spef
+foreach corner $corners {
+  puts [format "first detailed route %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 \
   -droute_stop_file $build/route.stop -verbose 1
 
