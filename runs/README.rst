@@ -125,3 +125,21 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 13,203 / 12,800
+   * - :doc:`013-lane-clock-tree`
+     - ``rfs_lane``
+     - clock tree
+     - +7.2
+     - 0
+     - +16.2 (SS), +10.0 (FF)
+     - not routed
+     - not routed
+     - 13,140 / 12,800
+   * - :doc:`014-lane-route`
+     - ``rfs_lane``
+     - detailed route, GDS and views
+     - +51.6 (extracted)
+     - 0
+     - +31.5 (SS), +10.0 (FF), extracted
+     - none short of tracks
+     - 0
+     - 13,473 / 12,800
