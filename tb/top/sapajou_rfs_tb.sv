@@ -152,8 +152,14 @@ module sapajou_rfs_tb;
     end
   endtask
 
+  // A fall on the edge itself is judged by the check just after the fall, since a handshake
+  // at that edge would be a recovery violation, not a port left open.
+  realtime reset_fall_time = 0.0;
+
+  always @(negedge rst_n) reset_fall_time = $realtime;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && $realtime > reset_fall_time) begin
       if ((job_valid && job_ready) || (m_axi_arvalid && m_axi_arready)
           || (m_axi_rvalid && m_axi_rready) || |(win_valid & win_ready)) handshakes_in_reset++;
       check_closed("at a core edge while rst_n is low");
@@ -1144,11 +1150,11 @@ module sapajou_rfs_tb;
 
   bit stream_running = 1'b0;
 
-  // Keeps the queue full with rows on references 0 to 5 until stream_running falls.
-  task automatic job_stream();
+  // Keeps the queue full with rows on references 0 to last until stream_running falls.
+  task automatic job_stream(int last);
     while (stream_running) begin
       if (job_queue.size() < 4) begin
-        push_block_row(random_range(0, 5), chance(70) ? 0 : random_range(1, 2), 4, pick_size(),
+        push_block_row(random_range(0, last), chance(70) ? 0 : random_range(1, 2), 4, pick_size(),
                        pick_size(), 50, 1000, 6);
       end
       @(posedge clk);
@@ -1197,7 +1203,7 @@ module sapajou_rfs_tb;
     // Under a full job stream on references 0 to 5
     stream_running = 1'b1;
     fork
-      job_stream();
+      job_stream(5);
     join_none
     for (int round = 0; round < 3; round++) begin
       for (int copy = 0; copy < 4; copy++) begin
@@ -1234,6 +1240,16 @@ module sapajou_rfs_tb;
     end
   endtask
 
+  // The memory of reference 0 changes once the reset is low, so no window checked before it
+  // sees the new data, and every job after it must miss in both caches.
+  task automatic change_memory_in_reset();
+    #0.01;
+    for (longint region = 0; region < 4; region++) begin
+      if (generation_of_region.exists(region)) generation_of_region[region]++;
+      else generation_of_region[region] = 1;
+    end
+  endtask
+
   int reads_ok = 0;
   int reads_refused = 0;
   int writes_ok = 0;
@@ -1267,12 +1283,9 @@ module sapajou_rfs_tb;
       wait_cycles(offset);
       random_phase(period_ns);
       drop_queued_jobs();
-      for (longint region = 0; region < 4; region++) begin
-        if (generation_of_region.exists(region)) generation_of_region[region]++;
-        else generation_of_region[region] = 1;
-      end
       fork
         core_reset(CoreResetCycles);
+        change_memory_in_reset();
         begin
           // A job offered through the reset and an access in the first pclk cycle after it
           push_quick_jobs(1);
@@ -1358,7 +1371,7 @@ module sapajou_rfs_tb;
     window_stall_percent = '{20, 20, 20, 20};
     stream_running = 1'b1;
     fork
-      job_stream();
+      job_stream(2);
     join_none
 
     // presetn in each pclk cycle of a write, at mid-cycle and just before the edge
@@ -1438,12 +1451,11 @@ module sapajou_rfs_tb;
       push_quick_jobs(6);
       wait_cycles(random_range(20, 400));
       drop_queued_jobs();
-      for (longint region = 0; region < 4; region++) begin
-        if (generation_of_region.exists(region)) generation_of_region[region]++;
-        else generation_of_region[region] = 1;
-      end
       random_phase(period_ns);
-      both_resets();
+      fork
+        both_resets();
+        change_memory_in_reset();
+      join
       window_stall_percent = '{0, 0, 0, 0};
       arready_stall_percent = 0;
       first_access_after_reset();
