@@ -1,0 +1,232 @@
+Verification
+============
+
+The top level ``sapajou_rfs`` is checked by a self-checking testbench written from the
+interface specification, with the reference model ``rfs_ref_pkg`` as its scoreboard. The lane
+has a bench of its own (:doc:`verification_lane`), which uses the same model.
+
+Reference model
+---------------
+
+``model/rfs_ref_pkg.sv`` is a SystemVerilog package of functions, with no state:
+
+* the setup shear process and resolve_divisor of the AV1 Bitstream & Decoding Process
+  Specification (sections 7.11.3.6 and 7.11.3.7), with Div_Lut[i] = round(2^22 / (256 + i))
+  for i = 0 to 256;
+* the rules that make a job invalid, plane geometry, and the conversion of a job and its
+  reference registers into the lane job ``lane_job_t``;
+* the block warp projection (section 7.11.3.5), the clamped tile rectangle, the tile list and
+  the position of every window sample;
+* the sample memory, a fixed function of a generation number, the tile address and (x, y),
+  which is never 0 and fills the six unused bits of each field with hash bits too;
+* the expected 16-beat window of each subblock and the set index of both caches.
+
+The self-test (``model/rfs_ref_selftest.sv`` alone, and ``self_test()`` at the start of every
+top bench run) checks eleven published Div_Lut entries (16384 at index 0 to 8192 at index 256),
+hand-worked divisors, shear terms and projections for luma, 4:2:0 and 4:4:4 chroma, windows
+at each frame edge and far outside the frame against samples fetched from clamped
+coordinates, the invalid header, and the shared ``rfs_pkg::set_hash`` against the
+specification's hash. ``spread_test()`` (run ``test=model``) counts, for luma strides of 128,
+240, 256, 480 and 512 tiles, the windows that put two tiles into one L1 line and the most tiles
+that a 64x64 block's footprint puts into one L2 set.
+
+Top bench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/top/sapajou_rfs_tb.sv``
+     - clocks, resets, job driver, APB master, port checks in reset and the eleven runs
+   * - ``tb/top/rfs_top_tb_pkg.sv``
+     - random source, memory generations, error injection, register shadow and scoreboard
+   * - ``tb/top/rfs_axi_memory.sv``
+     - AXI4 read slave: latency drawn per read, up to 64 reads open, beats returned in random
+       order across IDs, ARREADY and RVALID stalls, reset with ``rst_n``, error beats on
+       chosen tiles, beats held to a chosen cycle, protocol checks
+   * - ``tb/top/rfs_window_sink.sv``
+     - one per window output: random back-pressure, hold checks, window assembly
+   * - ``tb/top/sapajou_rfs_xreset_tb.sv``
+     - four-state reset check
+   * - ``tb/top/files.f``, ``tb/top/xreset.f``
+     - file lists of the two benches
+
+The clock period is set by ``+period_ns`` and ``pclk`` runs at 5 ns from a phase drawn from
+the seed. Every job is checked when accepted against the register shadow, and each window is
+matched to its job by TAG: header, all 225 samples and the zero bits. A job accepted while a
+write to its reference is open may match either value. A tile read with an AXI error must
+read zeros throughout the window, and ERROR must be set exactly when some tile does. Each
+job's windows must come back once, in subblock order, on one output, with jobs in
+acceptance order on each output. While ``rst_n`` is low, and just after it falls, no job,
+AR, R or window handshake may happen. Each memory region (4 MB) has its own generation, so
+the memory behind one reference can change while jobs on others run. A watchdog ends every
+run.
+
+We used the specification's minimum reset lengths, 8 ``clk`` and 4 ``pclk`` cycles.
+
+Workload
+--------
+
+``test=workload`` sends 72 jobs in rows of 3 to 6 neighbouring blocks, so round-robin puts
+neighbours in different lanes. Block width and height are each 16 (35%), 32 (45%) or 64
+(20%) samples. Rows fall on the Y plane 70% of the time and on U or V otherwise, over seven
+references: 0 to 3 are 1920x1080, 4 to 6 are 2048x1080, 3 and 6 are 4:4:4 and the rest 4:2:0.
+Half the blocks use a local model centred on the block, with parameter offsets up to 1200/65536
+and motion up to 8 samples, and half the reference's global model. Every read has 100 to 200
+cycles of latency and the window outputs are always ready. ``cycles_per_window`` is the worst
+lane's cycles per window between the windows at 15% and 85% of the run.
+
+Runs and review findings
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Findings and plan cases
+   * - ``test=workload``
+     - sustained workload, ``FIGURE cycles_per_window``, more than 32 reads open, highest
+       ARID 32 or more, out-of-order returns
+     - 1, 4, 15
+   * - ``test=directed``
+     - jobs on unprogrammed references after reset, register map (reset values, field masks,
+       read-only fields, unmapped addresses with PSLVERR), reference 7, plane 3, shear
+       failure by local and global model, WM2 zero and negative, parameters out of range,
+       64x64 blocks with the footprint at x = 5 mod 8 and y = 1 mod 4, STATUS.IDLE, 48 jobs
+       under blocked outputs while every register of their reference is rewritten
+     - 5, 10, 16
+   * - ``test=planes``
+     - every tile of a 128x64 area of a 2048-wide frame (luma and 4:2:0 chroma) read once;
+       Y, U and V of 4:2:0, 4:2:2 and 4:4:4 references with per-plane bases and strides, odd
+       sizes, a 64x32 frame and an 8191-wide one; each edge and corner; windows far outside
+     - 4, 18, 19
+   * - ``test=collision``
+     - a second lane's request meeting the retiring L2 entry at 40 offsets (one AXI read per
+       tile); a fill meeting the next window's lookups in one lane at 32 offsets; hits on the
+       victim's set at 24 offsets around the R beat; five misses on one set (four pending
+       ways and one uncached fill); every L2 entry in use, returned newest first
+     - 2, 3, 15
+   * - ``test=errors``
+     - error beat held until its window waits; a later job on the tile reads it again with
+       no ERROR; AXI_ERROR and its W1C; ERR_ADDR keeps the first address; a tile failing on
+       every read; four lanes waiting for one error beat; errors among stalls
+     - 6
+   * - ``test=invalidate``
+     - memory of reference 6 changed before each invalidate, while idle and under a full
+       job stream on references 0 to 5; DRAINING reads 1 and no job is taken during the
+       drain; two invalidates in a row
+     - 9, 14
+   * - ``test=reset_core``
+     - ``rst_n`` for 8 cycles in 12 successive cycles of job, AR, R and window transfers
+       under stalls, memory changed during the reset, a job and an APB access in the first
+       cycle after it; ``rst_n`` in each of 32 core cycles of an APB read and of a write,
+       for 8 or 120 cycles, both outcomes required
+     - 7, 8
+   * - ``test=reset_apb``
+     - ``presetn`` for 4 cycles in each ``pclk`` cycle of a write, mid-cycle and 50 ps
+       before the edge, a write in the first cycle after it, every register read back;
+       ``presetn`` during reads; jobs run throughout and none is lost
+     - 17
+   * - ``test=reset_both``
+     - both resets together at random points of traffic, released in random order, memory
+       changed meanwhile; both in each ``pclk`` cycle of a write
+     - 7
+   * - ``test=stalls``
+     - random stalls on every port, latency 1 to 200, invalid jobs and far-outside windows
+     - 1 to 10
+   * - ``test=model``
+     - reference model self-test and set spread
+     - 19
+   * - four-state check
+     - all registers unknown, both resets for their minimum lengths, no control output
+       unknown and no core valid open after the reset
+     - 7
+
+Findings 11, 12 and 13 concern area, routing and IR drop, and are covered by the
+utilization check, the top route and the sign-off IR check, not by a bench.
+
+Results
+-------
+
+All runs at ``+period_ns=0.952`` in the simulator that sign-off uses (Verilator, two-state
+with unique X values) and, for the same sources, in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator, seed 1
+     - Four-state, seeds 1 to 3
+     - Notes
+   * - ``test=workload``
+     - pass, 2.0 s
+     - pass
+     - ``cycles_per_window`` 46 (seed 1), 44 to 51 over seeds 1 to 3 in the four-state
+       simulator; 3.2 new tiles per window; 64 reads open
+   * - ``test=directed``
+     - pass, 2.7 s
+     - pass
+     - 24 jobs accepted before the register writes and 24 after
+   * - ``test=planes``
+     - pass, 1.8 s
+     - pass
+     - 648 tiles of the 2048-wide area each read once
+   * - ``test=collision``
+     - pass, 2.8 s
+     - pass
+     - 64 reads open with every tile held
+   * - ``test=errors``
+     - pass, 0.9 s
+     - pass
+     -
+   * - ``test=invalidate``
+     - pass, 3.7 s
+     - pass
+     - drains under the stream of 1544 to 6287 cycles
+   * - ``test=reset_core``
+     - pass, 1.8 s
+     - pass for seeds 1 and 3, fail for seed 2
+     - seed 2 miss below
+   * - ``test=reset_apb``
+     - pass, 1.8 s
+     - pass
+     - 16 cut writes carried out, 4 not
+   * - ``test=reset_both``
+     - pass, 1.0 s
+     - pass
+     -
+   * - ``test=stalls``
+     - pass, 2.0 s
+     - pass
+     -
+   * - ``test=model``
+     - pass, 0.1 s
+     - pass
+     -
+
+The eleven runs take about 21 s together in Verilator. The Verilator column is from the bench
+before its last change (reference memory now changes only once a reset is low, and the APB
+sweep avoids the streamed references); the four-state column is from the current bench.
+
+The four-state check passes on the RTL. It failed as it should on a copy of the APB bridge
+whose PSLVERR register had lost its reset (PSLVERR unknown after reset), and the invalidate
+run failed on a copy of the top whose lane 0 never received ``invalidate`` (stale samples
+of the old generation in lane 0).
+
+Misses and open points
+----------------------
+
+* ``test=reset_core`` with seed 2 fails in the four-state simulator: ``job_ready`` and
+  ``m_axi_rready`` are high at a core edge while ``rst_n`` is low (cycle 12005, in the sweep
+  of ``rst_n`` over an APB transfer). It is not yet diagnosed; Verilator with seed 2 passed
+  this run before the last bench change.
+* The specification's set hash spreads power-of-two luma strides well (at stride 256, 2 of
+  3150 windows put two tiles into one L1 line, at 512, 25 of 6265) but not other strides: at
+  stride 128 (4:2:0 chroma of a 2048-wide frame) 1306 of 1575 windows do, at 240 (1920-wide
+  luma) 650 of 2940, at 480 (3840-wide) 2406 of 5845 with up to four tiles in one line, and a
+  64x64 footprint reaches 5 tiles in one four-way L2 set at strides 120, 240 and 480
+  (``test=model``). These cost refetches, not correctness; the self-test fails only on
+  strides 256 and 512.
