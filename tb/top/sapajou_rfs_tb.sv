@@ -154,9 +154,7 @@ module sapajou_rfs_tb;
 
   // A fall on the edge itself is judged by the check just after the fall, since a handshake
   // at that edge would be a recovery violation, not a port left open.
-  realtime reset_fall_time = 0.0;
-
-  always @(negedge rst_n) reset_fall_time = $realtime;
+  realtime reset_fall_time = 0.0;    // set by the task that drives the pin, before the edge
 
   always @(posedge clk) begin
     if (!rst_n && $realtime > reset_fall_time) begin
@@ -273,6 +271,7 @@ module sapajou_rfs_tb;
   endtask
 
   task automatic assert_core_reset();
+    reset_fall_time = $realtime;
     rst_n = 1'b0;
     drop_jobs();
     clear_shadow();
