@@ -111,11 +111,11 @@ set west_ports [concat \
   miss_valid miss_ready [port_bits miss_addr] \
   fill_valid fill_error [port_bits fill_addr] [port_bits fill_data]]
 
-# The power grid's M6 straps (pdn.tcl: pairs 0.288 um wide, 0.096 um apart, every 7.56 um from
-# 1.2 um above the core) run to both side edges. An M6 pin within reach of one has no way in
-# for the router, so M6 pins keep 0.3 um clear of each pair.
+# The power grid's M6 straps (pdn.tcl: pairs 0.288 um wide, 0.096 um apart, every
+# $strap_pitch um from $strap_offset um above the core) run to both side edges. An M6 pin within
+# reach of one has no way in for the router, so M6 pins keep 0.3 um clear of each pair.
 set strap_keepouts {}
-for {set strap [expr {$margin + 1.2}]} {$strap < $height} {set strap [expr {$strap + 7.56}]} {
+for {set strap [expr {$margin + $strap_offset}]} {$strap < $height} {set strap [expr {$strap + $strap_pitch}]} {
   lappend strap_keepouts [list [expr {$strap - 0.144 - 0.3}] [expr {$strap + 0.384 + 0.144 + 0.3}]]
 }
 place_edge_pins $west_ports left {M4 M6} 1.5 [expr {$height - 1.5}] [dict create M6 $strap_keepouts]

@@ -8,22 +8,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 along the rows, straps on M5 and M6 every 7.56 um (28 rows). The M6
-# straps run to the die edge and are the partition's supply pins.
+# Rails on M1 and M2 along the rows, straps on M5 and M6 every $strap_pitch um (14 rows; setup.tcl).
+# The M6 straps run to the die edge and are the partition's supply pins. The rails are 18 nm
+# wide (70 ohm/um on M1), so the M5 pitch sets how far a cell sits from its strap; with 7.56 um
+# the cells at the ends of the bank strips' short rows dropped 4.6 mV (run 015).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.56 -offset 1.2 -extend_to_boundary
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 7.56 -offset 1.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
-# The SRAMs' supply pins are M4 bars across the macro. The core's M5 straps pass over them and
-# drop vias onto every bar.
+# The SRAMs' supply pins are M4 bars across the macro. A macro's current enters at its bars, so
+# the M5 straps over it come every 0.96 um with vias onto every bar and up to each M6 strap
+# that crosses it. On the core's straps alone a tag macro (6 um tall, crossed by one M6 pair)
+# dropped 14.8 mV through two M5-M6 vias (run 012).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_.*}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.36 -pitch 0.96 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -29,6 +29,12 @@ source $platform/setRC.tcl
 # LVT and SLVT as in synthesis. Scan flops may change size, never kind.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG* DFFASRHQN* *_R}
 
+# SUPPLY STRAPS
+# Pitch and offset of the core grid's M5 and M6 straps (pdn.tcl), which the floorplan keeps the
+# M6 pins clear of.
+set strap_pitch 3.78
+set strap_offset 1.2
+
 # ROUTING LAYERS
 # M1 to M6, with M1 left to the cells; they need tracks, which the floorplan makes.
 proc set_block_layers {} {
