@@ -217,8 +217,8 @@ the queue keep its bits [15:6] only. The check ``4|alpha| + 7|beta| < 2^16`` is 
 reduced terms a and b as ``4|a| + 7|b| < 1024``, and ``4|gamma| + 4|delta| < 2^16`` as
 ``|g| + |d| < 256``.
 
-A job is ready in its entry after E9, the dispatcher raises its offer at E10, and a lane can
-take it at E11. The setup takes one job per cycle and never stalls, so its rate is set by the
+A job is ready in its entry after E9, the dispatcher moves it into its offer register at E10,
+and a lane can take it at E11. The setup takes one job per cycle and never stalls, so its rate is set by the
 queue credits below.
 
 A register write against a job
@@ -234,19 +234,24 @@ the job in its queue entry and the lane job.
 Queue and dispatch
 ------------------
 
-Each job holds one of four credits from its acceptance until a lane takes it, whether it is in
-the input register, in the setup or waiting in its entry. ``job_ready`` comes from a register
+Each job holds one of four credits from its acceptance until it leaves the queue for the
+offer register, whether it is in the input register, in the setup or waiting in its entry. ``job_ready`` comes from a register
 and is high when fewer than four credits are held after the current edge and no drain is in
 progress. Because a job in setup always owns a free entry, the setup needs no back-pressure.
 Entries are filled and emptied in acceptance order.
 
-The dispatcher offers the head entry once it is ready, to one lane at a time, and holds the
-offer until that lane takes it. The lane is the first after the last lane served, in the
-order 0, 1, 2, 3, 0, whose ``job_ready`` is high in the cycle of the decision. After a reset
-the search starts at lane 0. The offer is cleared on the edge that hands the job over and a
-new one is decided in the next cycle, so at most one job leaves every two cycles. All four
-lanes share one set of ``job_data`` wires, driven from the head entry, with a ``job_valid``
-for each lane.
+The dispatcher moves the head entry, once it is ready, into its offer register and offers it
+to one lane at a time, holding the offer until that lane takes it. The lane is the first after
+the last lane served, in the order 0, 1, 2, 3, 0, whose ``job_ready`` is high in the cycle of
+the decision. After a reset the search starts at lane 0. The head leaves the queue on the edge
+that loads the offer register, which frees its credit, and the offer is cleared on the edge
+that hands the job over. A new decision is made in the next cycle, so at most one job leaves
+every two cycles, and the unit holds at most five jobs that no lane has taken.
+
+All four lanes share one set of ``job_data`` wires, driven from the offer register, with a
+``job_valid`` for each lane. The register exists for the layout. Lane 3's pins are about
+400 um from the queue, and with the wires driven through the queue's read multiplexer the
+path to them missed setup by 43 ps at SS on global routes (run 011).
 
 Invalidate
 ----------
@@ -254,8 +259,8 @@ Invalidate
 A write of 1 to CTRL.INVALIDATE at its edge W closes ``job_ready`` from the cycle after W. A
 job accepted on W itself was accepted before the write and is drained with the others. The
 unit then finishes every job it holds with the cache contents it has. A flop samples, every
-cycle, whether no job was accepted on that edge, no credit is held, every lane's ``idle`` is
-high and the L2's ``idle`` is high. With ``job_ready`` closed nothing can start again, so the
+cycle, whether no job was accepted on that edge, no credit is held, the offer register is
+empty, every lane's ``idle`` is high and the L2's ``idle`` is high. With ``job_ready`` closed nothing can start again, so the
 first such sample during the drain ends it. In the next cycle ``invalidate`` is high for one
 cycle at every lane and at the L2, which clear their valid bits at its end, and ``job_ready``
 reopens in the cycle after. DRAINING reads 1 from W until the ``invalidate`` cycle. A write

@@ -264,12 +264,17 @@ module sapajou_rfs
   // DISPATCH
   logic [3:0] lane_job_valid;
   logic [3:0] lane_job_ready;
+  lane_job_t  offer_job;
+  logic       offer_busy;
 
   rfs_dispatch u_dispatch (
     .clk            (clk),
     .reset_n        (top_reset_n),
+    .head_job       (head_job),
     .head_ready     (head_ready),
     .pop            (pop),
+    .offer_job      (offer_job),
+    .offer_busy     (offer_busy),
     .lane_job_valid (lane_job_valid),
     .lane_job_ready (lane_job_ready)
   );
@@ -278,7 +283,7 @@ module sapajou_rfs
   logic [3:0] lane_idle;
   logic       l2_idle;
 
-  assign unit_idle = ~job_accept & queue_empty & (lane_idle == 4'hf) & l2_idle;
+  assign unit_idle = ~job_accept & queue_empty & ~offer_busy & (lane_idle == 4'hf) & l2_idle;
 
   rfs_invalidate u_invalidate (
     .clk        (clk),
@@ -307,7 +312,7 @@ module sapajou_rfs
     .rst_n      (lane_reset_n[0]),
     .job_valid  (lane_job_valid[0]),
     .job_ready  (lane_job_ready[0]),
-    .job_data   (head_job),
+    .job_data   (offer_job),
     .miss_valid (miss_valid[0]),
     .miss_ready (miss_ready[0]),
     .miss_addr  (miss_addr[0]),
@@ -329,7 +334,7 @@ module sapajou_rfs
     .rst_n      (lane_reset_n[1]),
     .job_valid  (lane_job_valid[1]),
     .job_ready  (lane_job_ready[1]),
-    .job_data   (head_job),
+    .job_data   (offer_job),
     .miss_valid (miss_valid[1]),
     .miss_ready (miss_ready[1]),
     .miss_addr  (miss_addr[1]),
@@ -351,7 +356,7 @@ module sapajou_rfs
     .rst_n      (lane_reset_n[2]),
     .job_valid  (lane_job_valid[2]),
     .job_ready  (lane_job_ready[2]),
-    .job_data   (head_job),
+    .job_data   (offer_job),
     .miss_valid (miss_valid[2]),
     .miss_ready (miss_ready[2]),
     .miss_addr  (miss_addr[2]),
@@ -373,7 +378,7 @@ module sapajou_rfs
     .rst_n      (lane_reset_n[3]),
     .job_valid  (lane_job_valid[3]),
     .job_ready  (lane_job_ready[3]),
-    .job_data   (head_job),
+    .job_data   (offer_job),
     .miss_valid (miss_valid[3]),
     .miss_ready (miss_ready[3]),
     .miss_addr  (miss_addr[3]),
