@@ -60,6 +60,7 @@
     "top": "sapajou_rfs_tb",
     "files": [
       "model/rfs_ref_pkg.sv",
+      "tb/common/rfs_clock_reset.sv",
       "tb/top/rfs_top_tb_pkg.sv",
       "tb/top/rfs_axi_memory.sv",
       "tb/top/rfs_window_sink.sv",

@@ -39,7 +39,7 @@ Top bench
    * - File
      - Contents
    * - ``tb/top/sapajou_rfs_tb.sv``
-     - clocks, resets, job driver, APB master, port checks in reset and the eleven runs
+     - reset sequences, job driver, APB master, port checks in reset and the runs
    * - ``tb/top/rfs_top_tb_pkg.sv``
      - random source, memory generations, error injection, register shadow and scoreboard
    * - ``tb/top/rfs_axi_memory.sv``
@@ -51,7 +51,13 @@ Top bench
    * - ``tb/top/sapajou_rfs_xreset_tb.sv``
      - four-state reset check
    * - ``tb/top/files.f``, ``tb/top/xreset.f``
-     - file lists of the two benches
+     - file lists of the two benches, each reading the design list below
+   * - ``tb/common/rfs_clock_reset.sv``
+     - ``clk`` and ``pclk`` generators and the two reset pins, shared by the top bench, the
+       four-state check and the L2 hit latency check
+   * - ``tb/common/sapajou_rfs_design.f``, ``tb/common/rfs_lane_design.f``
+     - the design files of the top and of the lane, with the kit's sequential cell models and
+       the SRAM models, read by every bench of that level
 
 The clock period is set by ``+period_ns`` and ``pclk`` runs at 5 ns from a phase drawn from
 the seed. Every job is checked when accepted against the register shadow, and each window is

@@ -26,8 +26,8 @@ Bench structure
      - job building and expected windows through the reference model, and the bench's
        random generator
    * - ``tb/lane/files.f``
-     - the lane's RTL, the kit's sequential cell models, the SRAM models, the model and
-       the bench
+     - the lane's design list ``tb/common/rfs_lane_design.f`` (RTL, the kit's sequential
+       cell models and the SRAM models), the model and the bench
 
 Jobs are built as the top builds them. A job with local parameters goes through the model's
 ``to_lane_job``, which runs the setup shear process and the plane geometry, so every valid

@@ -5,33 +5,23 @@ module sapajou_rfs_tb;
   import rfs_ref_pkg::*;
   import rfs_top_tb_pkg::*;
 
-  // CLOCKS
-  // The APB clock starts at a phase drawn from the seed and its period is not a multiple
-  // of the core period, so the crossing is met at every relative phase.
-  real  period_ns = 0.952;
-  real  pclk_period_ns = 5.0;
-  real  pclk_phase_ns = 1.3;
+  // CLOCKS AND RESETS
   int   seed = 1;
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    pclk_phase_ns = 0.5 + real'((seed * 7919) % 400) / 100.0;
-    #(pclk_phase_ns);
-    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
-  end
+  rfs_clock_reset #(.SeedPhase(1'b1)) clocks (
+    .clk     (clk),
+    .pclk    (pclk),
+    .rst_n   (rst_n),
+    .presetn (presetn)
+  );
 
   always @(negedge clk) cycle++;
 
   // DUT PORTS
-  logic         rst_n = 1'b1;
-  logic         presetn = 1'b1;
   logic         job_valid = 1'b0;
   logic         job_ready;
   logic [255:0] job_data = '0;
@@ -154,10 +144,8 @@ module sapajou_rfs_tb;
 
   // A fall on the edge itself is judged by the check just after the fall, since a handshake
   // at that edge would be a recovery violation, not a port left open.
-  realtime reset_fall_time = 0.0;    // set by the task that drives the pin, before the edge
-
   always @(posedge clk) begin
-    if (!rst_n && $realtime > reset_fall_time) begin
+    if (!rst_n && $realtime > clocks.reset_fall_time) begin
       if ((job_valid && job_ready) || (m_axi_arvalid && m_axi_arready)
           || (m_axi_rvalid && m_axi_rready) || |(win_valid & win_ready)) handshakes_in_reset++;
       check_closed("at a core edge while rst_n is low");
@@ -271,8 +259,7 @@ module sapajou_rfs_tb;
   endtask
 
   task automatic assert_core_reset();
-    reset_fall_time = $realtime;
-    rst_n = 1'b0;
+    clocks.core_reset(1'b0);
     drop_jobs();
     clear_shadow();
   endtask
@@ -280,31 +267,31 @@ module sapajou_rfs_tb;
   task automatic core_reset(int cycles);
     assert_core_reset();
     repeat (cycles) @(posedge clk);
-    random_phase(period_ns);
-    rst_n = 1'b1;
+    random_phase(clocks.period_ns);
+    clocks.core_reset(1'b1);
   endtask
 
   task automatic apb_reset(int cycles);
-    presetn = 1'b0;
+    clocks.apb_reset(1'b0);
     repeat (cycles) @(posedge pclk);
-    random_phase(pclk_period_ns);
-    presetn = 1'b1;
+    random_phase(clocks.pclk_period_ns);
+    clocks.apb_reset(1'b1);
   endtask
 
   // Both resets together for their joint minimum, released in random order.
   task automatic both_resets();
-    presetn = 1'b0;
+    clocks.apb_reset(1'b0);
     assert_core_reset();
     fork
       begin
         repeat (CoreResetCycles) @(posedge clk);
-        #(real'(random_range(0, 400)) * period_ns / 100.0);
-        rst_n = 1'b1;
+        #(real'(random_range(0, 400)) * clocks.period_ns / 100.0);
+        clocks.core_reset(1'b1);
       end
       begin
         repeat (ApbResetCycles) @(posedge pclk);
-        #(real'(random_range(0, 100)) * pclk_period_ns / 100.0);
-        presetn = 1'b1;
+        #(real'(random_range(0, 100)) * clocks.pclk_period_ns / 100.0);
+        clocks.apb_reset(1'b1);
       end
     join
   endtask
@@ -1280,7 +1267,7 @@ module sapajou_rfs_tb;
       received = windows_received;
       while (windows_received < received + 3) @(posedge clk);
       wait_cycles(offset);
-      random_phase(period_ns);
+      random_phase(clocks.period_ns);
       drop_queued_jobs();
       fork
         core_reset(CoreResetCycles);
@@ -1319,8 +1306,8 @@ module sapajou_rfs_tb;
           apb_access(1'(write), address, value, data, slverr, completed);
           begin
             @(posedge apb_psel);
-            #(period_ns * offset);
-            random_phase(period_ns);
+            #(clocks.period_ns * offset);
+            random_phase(clocks.period_ns);
             core_reset(hold);
           end
         join
@@ -1393,16 +1380,16 @@ module sapajou_rfs_tb;
         begin
           @(posedge apb_psel);
           repeat (trial / 2) @(posedge pclk);
-          if (trial % 2) #(pclk_period_ns - 0.05);
-          else random_phase(pclk_period_ns);
-          presetn = 1'b0;
+          if (trial % 2) #(clocks.pclk_period_ns - 0.05);
+          else random_phase(clocks.pclk_period_ns);
+          clocks.apb_reset(1'b0);
         end
       join
       repeat (ApbResetCycles) @(posedge pclk);
       #0.1;
       if (apb_pready || apb_pslverr) fail("PREADY or PSLVERR set at the end of the APB reset");
-      random_phase(pclk_period_ns);
-      presetn = 1'b1;
+      random_phase(clocks.pclk_period_ns);
+      clocks.apb_reset(1'b1);
       // Access in the first pclk cycle after the release
       apb_write(other, random32());
       apb_read(address, readback);
@@ -1423,7 +1410,7 @@ module sapajou_rfs_tb;
         begin
           @(posedge apb_psel);
           repeat (trial) @(posedge pclk);
-          random_phase(pclk_period_ns);
+          random_phase(clocks.pclk_period_ns);
           apb_reset(ApbResetCycles);
         end
       join
@@ -1450,7 +1437,7 @@ module sapajou_rfs_tb;
       push_quick_jobs(6);
       wait_cycles(random_range(20, 400));
       drop_queued_jobs();
-      random_phase(period_ns);
+      random_phase(clocks.period_ns);
       fork
         both_resets();
         change_memory_in_reset();
@@ -1476,7 +1463,7 @@ module sapajou_rfs_tb;
         begin
           @(posedge apb_psel);
           repeat (trial) @(posedge pclk);
-          random_phase(pclk_period_ns);
+          random_phase(clocks.pclk_period_ns);
           both_resets();
         end
       join
@@ -1531,8 +1518,8 @@ module sapajou_rfs_tb;
     #0.1;
     both_resets();
     wait_cycles(2);
-    $display("test %s seed %0d, clk %.3f ns, pclk %.3f ns from %.3f ns", test, seed, period_ns,
-             pclk_period_ns, pclk_phase_ns);
+    $display("test %s seed %0d, clk %.3f ns, pclk %.3f ns from %.3f ns", test, seed, clocks.period_ns,
+             clocks.pclk_period_ns, clocks.pclk_phase_ns);
 
     case (test)
       "workload":    test_workload();

@@ -1,21 +1,21 @@
 `timescale 1ns / 1ps
 module sapajou_rfs_xreset_tb;
 
-  // CLOCKS
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
+  // CLOCKS AND RESETS
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
 
-  initial forever #0.476 clk = ~clk;
-
-  initial begin
-    #1.37;
-    forever #2.5 pclk = ~pclk;
-  end
+  rfs_clock_reset #(.PclkPhaseNs(1.37)) clocks (
+    .clk     (clk),
+    .pclk    (pclk),
+    .rst_n   (rst_n),
+    .presetn (presetn)
+  );
 
   // PORTS
   // Every input is driven to a known idle value; every register inside starts unknown.
-  logic         rst_n = 1'b1;
-  logic         presetn = 1'b1;
   logic         job_ready;
   logic [3:0]   win_valid;
   logic [159:0] win_data [4];
@@ -104,17 +104,16 @@ module sapajou_rfs_xreset_tb;
   initial begin
     // Both resets together for their minimum lengths: 8 clk and 4 pclk cycles
     #0.2;
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    clocks.both_low();
     #0.01;
     check_core_closed("just after rst_n fell");
     repeat (4) @(posedge pclk);
     #0.3;
     check_core_closed("at the end of both resets");
     check_known("at the end of both resets");
-    rst_n = 1'b1;
+    clocks.core_reset(1'b1);
     #0.7;
-    presetn = 1'b1;
+    clocks.apb_reset(1'b1);
 
     repeat (40) begin
       @(posedge clk);

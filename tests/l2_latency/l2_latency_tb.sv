@@ -3,19 +3,22 @@
 module l2_latency_tb;
 
   localparam real CLK_PERIOD  = 0.952;
-  localparam real PCLK_PERIOD = 5.0;
   localparam int  AXI_LATENCY = 20;
   localparam int  LIMIT       = 9;
   localparam int  WINDOWS     = 4;        // a 16x16 block
   localparam int  TIMEOUT     = 20000;
 
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
-  always #(PCLK_PERIOD / 2) pclk = ~pclk;
+  rfs_clock_reset #(.PclkPhaseNs(0.0)) clocks (
+    .clk     (clk),
+    .pclk    (pclk),
+    .rst_n   (rst_n),
+    .presetn (presetn)
+  );
 
   // DUT
   logic         job_valid = 1'b0;
@@ -241,9 +244,8 @@ module l2_latency_tb;
   int ar_before;
 
   initial begin
-    repeat (20) @(posedge clk);
-    rst_n   <= 1'b1;
-    presetn <= 1'b1;
+    clocks.both_low();
+    clocks.release_both(20, 4, 0.1, 0.1);
     repeat (10) @(posedge clk);
 
     apb_write(12'h118, {3'b0, 13'd128, 3'b0, 13'd256});   // REF0_SIZE
