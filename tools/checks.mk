@@ -1,9 +1,7 @@
 # OWN CHECKS ON THE SIMULATOR
 # Poppy runs the L2 hit latency bench on the top's RTL, with the kit's sequential cells (clock
 # gates and reset synchronizers) and the SRAM models, on four pinned cores.
-L2_LATENCY_RTL = $(shell echo 'package require json; puts [dict get [json::json2dict [read [open designs/sapajou_rfs.json]]] files]' | tclsh)
-L2_LATENCY_FILES = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(sort $(wildcard models/*.sv)) \
-  $(L2_LATENCY_RTL) tests/l2_latency/l2_latency_tb.sv
+L2_LATENCY_FILES = -f tb/common/sapajou_rfs_design.f tb/common/rfs_clock_reset.sv tests/l2_latency/l2_latency_tb.sv
 
 .PHONY: l2-latency
 l2-latency:
