@@ -30,6 +30,7 @@ module rfs_lane_l2 (
   bit    shuffle = 1'b1;             // due fills leave in random order
   bit    hold_fills = 1'b0;          // new requests wait for release_held
   bit    needed [tile_t];            // tiles of the jobs accepted since the caches were cleared
+  tile_t error_once [$];             // the next request of each of these tiles gets an error
 
   // SHADOW L1
   // Both bank counts make the L1 one direct-mapped array of 256 lines indexed by the set hash.
@@ -48,6 +49,9 @@ module rfs_lane_l2 (
   pending_t pending [$];
 
   longint     cycle = 0;
+  longint     request_cycle_of [tile_t];   // last request of each tile
+  int         request_count_of [tile_t];
+  longint     fill_cycle_of [tile_t];      // port cycle of each tile's first fill since clear_log
   int         requests = 0;
   int         fills = 0;
   int         error_fills = 0;
@@ -125,6 +129,38 @@ module rfs_lane_l2 (
     end
   endtask
 
+  // One held fill leaves with fill_valid in the given port cycle. A cycle the latency floor
+  // forbids fails, since the case that needs it cannot be made.
+  task automatic release_tile(tile_t tile, longint port_cycle);
+    foreach (pending[index]) begin
+      if (pending[index].held && pending[index].tile == tile) begin
+        if (port_cycle < pending[index].request_cycle + latency_floor - 1)
+          bench_fail($sformatf("fill of tile %h cannot leave in cycle %0d, %0d cycles after its request",
+                               tile, port_cycle, port_cycle - pending[index].request_cycle));
+        pending[index].due = port_cycle;
+        pending[index].held = 1'b0;
+        return;
+      end
+    end
+    bench_fail($sformatf("no held fill of tile %h to release", tile));
+  endtask
+
+  function automatic void clear_log();
+    request_cycle_of.delete();
+    request_count_of.delete();
+    fill_cycle_of.delete();
+  endfunction
+
+  function automatic bit take_error_once(tile_t tile);
+    foreach (error_once[index]) begin
+      if (error_once[index] == tile) begin
+        error_once.delete(index);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // REQUESTS AND FILLS
   always @(posedge clk) begin
     int choice;
@@ -162,7 +198,10 @@ module rfs_lane_l2 (
           bench_fail($sformatf("request for tile %h, which the L1 holds since its fill", miss_addr));
         pending.push_back('{tile: miss_addr, request_cycle: cycle,
                             due: cycle + longint'(random_range(random_state, latency_min, latency_max)) - 1,
-                            error: tile_listed(miss_addr, error_tiles), held: hold_fills});
+                            error: tile_listed(miss_addr, error_tiles) || take_error_once(miss_addr),
+                            held: hold_fills});
+        request_cycle_of[miss_addr] = cycle;
+        request_count_of[miss_addr] = request_count_of.exists(miss_addr) ? request_count_of[miss_addr] + 1 : 1;
         if (pending.size() > 32)
           bench_fail($sformatf("%0d requests open, more than the miss table's 32 entries", pending.size()));
         if (pending.size() > most_pending) most_pending = pending.size();
@@ -196,6 +235,7 @@ module rfs_lane_l2 (
         fill_addr  <= pending[choice].tile;
         fill_data  <= data;
         fill_error <= pending[choice].error;
+        if (!fill_cycle_of.exists(pending[choice].tile)) fill_cycle_of[pending[choice].tile] = cycle + 1;
         fills++;
         pending.delete(choice);
       end else begin

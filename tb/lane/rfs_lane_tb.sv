@@ -118,6 +118,7 @@ module rfs_lane_tb;
   int          resets_done = 0;
   int          invalidates_done = 0;
   int          tag_counter = 0;
+  int          model_cases_reached = 0;
 
   bit          measuring = 1'b0;
   longint      measure_first = -1;
@@ -588,6 +589,12 @@ module rfs_lane_tb;
     u_l2.shuffle = 1'b0;
     window_ready_percent = 100;
     job_gap_percent = 0;
+
+    // The protocol model's lane cases at their exact cycles
+    case_fill_beside_hit(reference, 8 * 60 + 3, 4 * 60 + 3);
+    case_lookup_around_fill(reference, 8 * 100 + 3, 4 * 100 + 3);
+    $display("model cases reached: %0d of 11", model_cases_reached);
+    if (model_cases_reached != 11) bench_fail("a model case was not reached");
     for (int latency = 6; latency <= 62; latency++) begin
       invalidate_caches();
       u_l2.set_latency(latency, latency);
@@ -637,6 +644,194 @@ module rfs_lane_tb;
     end
     u_l2.hold_fills = 1'b0;
     drain("the fill bursts");
+  endtask
+
+  // MODEL CASES 8 AND 9
+  // The lane's lookups are not visible at its ports, so each case is first run with its
+  // lookup missing and making a request, which appears five cycles after the lookup's Q
+  // cycle. The case itself then repeats that run cycle for cycle up to the fill it aims.
+  localparam int RequestAfterQ = 5;      // Q, R, W, then miss_valid three cycles after W
+
+  task automatic wait_held(int count, string what);
+    longint start;
+    start = cycle;
+    while (u_l2.held_count() < count) begin
+      tick(1);
+      if (cycle - start > 2000) bench_fail($sformatf("%s: %0d of %0d requests held", what, u_l2.held_count(), count));
+    end
+  endtask
+
+  function automatic tile_t slot_tile(lane_job_t job, int slot);
+    rfs_ref_pkg::tile_list_t list;
+    list = rfs_ref_pkg::window_tiles(job, 0, 0);
+    return list.tile[slot];
+  endfunction
+
+  function automatic int slot_count(lane_job_t job);
+    rfs_ref_pkg::tile_list_t list;
+    list = rfs_ref_pkg::window_tiles(job, 0, 0);
+    return list.count;
+  endfunction
+
+  function automatic int x_requests(tile_t tile);
+    return u_l2.request_count_of.exists(tile) ? u_l2.request_count_of[tile] : 0;
+  endfunction
+
+  // Case 9. Three copies of job one fill every window buffer and wait for their fills, so the
+  // look-ahead asks for job four's tiles. Those come back at once except X, which returns in
+  // port cycle start + fill_at, or at once with an error when fill_at is negative. From start
+  // on, job one's fills arrive one a cycle, window one streams, and window four's demand
+  // lookups begin. Gives X's requests after start and the last one's cycle from start.
+  task automatic lookup_round(lane_job_t first_job, lane_job_t fourth_job, tile_t x_tile, int fill_at,
+                              output int new_requests, output longint request_at);
+    tile_t first_tiles [$];
+    tile_t fourth_tiles [$];
+    longint start;
+    int count_before;
+    add_tiles(first_job, first_tiles);
+    add_tiles(fourth_job, fourth_tiles);
+    invalidate_caches();
+    u_l2.clear_log();
+    u_l2.hold_fills = 1'b1;
+    if (fill_at < 0) u_l2.error_once.push_back(x_tile);
+    for (int copy = 0; copy < 3; copy++) send(retag(first_job));
+    send(retag(fourth_job));
+    wait_held(first_tiles.size() + fourth_tiles.size(), "look-ahead of window four");
+    tick(30);
+    foreach (fourth_tiles[index]) begin
+      if (fourth_tiles[index] != x_tile || fill_at < 0) u_l2.release_tile(fourth_tiles[index], u_l2.cycle + 2 + index);
+    end
+    tick(40);
+    u_l2.hold_fills = 1'b0;
+    start = u_l2.cycle + 2;
+    count_before = x_requests(x_tile);
+    foreach (first_tiles[index]) u_l2.release_tile(first_tiles[index], start + index);
+    if (fill_at >= 0) u_l2.release_tile(x_tile, start + fill_at);
+    drain("a lookup around its fill");
+    if (fill_at >= 0 && u_l2.fill_cycle_of[x_tile] != start + fill_at)
+      bench_fail($sformatf("case 9: the fill of X left in cycle %0d, not %0d", u_l2.fill_cycle_of[x_tile] - start, fill_at));
+    new_requests = x_requests(x_tile) - count_before;
+    request_at = new_requests > 0 ? u_l2.request_cycle_of[x_tile] - start : -1;
+  endtask
+
+  task automatic case_lookup_around_fill(reference_t reference, int x, int y);
+    lane_job_t first_job, fourth_job;
+    tile_t tiles [$];
+    tile_t x_tile;
+    int offsets [4] = '{0, 1, 3, 4};
+    int new_requests, lookup_at, fill_at;
+    longint request_at;
+    first_job = place_job(reference, 0, x, y, 0, 0, 0, 0);
+    fourth_job = place_job(reference, 0, x + 160, y + 80, 0, 0, 0, 0);
+    add_tiles(first_job, tiles);
+    add_tiles(fourth_job, tiles);
+    if (!fits_l1(tiles)) bench_fail("case 9: the tiles share L1 lines");
+    x_tile = slot_tile(fourth_job, slot_count(fourth_job) / 2);
+    u_l2.set_latency(7, 7);
+    for (int error = 0; error < 2; error++) begin
+      foreach (offsets[index]) begin
+        // X's lookup missing after an early error fill gives its Q cycle
+        lookup_round(first_job, fourth_job, x_tile, -1, new_requests, request_at);
+        if (new_requests != 1) bench_fail($sformatf("case 9: window four's lookup of X made %0d requests", new_requests));
+        lookup_at = int'(request_at) - RequestAfterQ;
+        // A fill entering Q holds the lookup that would enter with it and every one behind it
+        fill_at = lookup_at - (offsets[index] < 2 ? offsets[index] : offsets[index] - 1);
+
+        if (error && offsets[index] < 2) u_l2.error_tiles.push_back(x_tile);
+        if (error && offsets[index] > 2) u_l2.error_once.push_back(x_tile);
+        lookup_round(first_job, fourth_job, x_tile, fill_at, new_requests, request_at);
+        u_l2.error_tiles.delete();
+        u_l2.error_once.delete();
+        $display("case 9: %s fill of X in F = %0d, lookup in Q at F + %0d, %0d new requests%s",
+                 error ? "error" : "OKAY", fill_at, offsets[index], new_requests,
+                 new_requests > 0 ? $sformatf(" in F + %0d", request_at - fill_at) : "");
+        if (error && offsets[index] > 2) begin
+          if (new_requests != 1 || request_at != fill_at + offsets[index] + RequestAfterQ)
+            bench_fail($sformatf("case 9: after an error fill in F, the lookup in F + %0d made %0d requests, the last in F + %0d",
+                                 offsets[index], new_requests, request_at - fill_at));
+        end else if (new_requests != 0) begin
+          bench_fail($sformatf("case 9: the lookup in F + %0d made a second request for X", offsets[index]));
+        end
+        model_cases_reached++;
+      end
+    end
+  endtask
+
+  // Case 8. A prefix job caches window two's tiles, B included unless B's fill is an error.
+  // Window one then waits for its tiles, A first, and window two's job follows 40 cycles
+  // later, so that A's fill can reach any of window two's lookups.
+  // A's fill leaves in port cycle start + fill_at, or after window two when fill_at is
+  // negative. Gives B's requests after start and the last one's cycle from start.
+  task automatic beside_round(lane_job_t first_job, lane_job_t second_job, tile_t a_tile, tile_t b_tile,
+                              bit cache_b, int fill_at, output int new_requests, output longint request_at);
+    longint start;
+    invalidate_caches();
+    u_l2.clear_log();
+    u_l2.hold_fills = 1'b0;
+    if (!cache_b) u_l2.error_tiles.push_back(b_tile);
+    send(retag(second_job));
+    drain("the prefix of case 8");
+    u_l2.error_tiles.delete();
+    u_l2.clear_log();
+
+    u_l2.hold_fills = 1'b1;
+    start = u_l2.cycle;
+    send(retag(first_job));
+    tick(40);
+    send(retag(second_job));
+    if (!u_l2.request_cycle_of.exists(a_tile)) bench_fail("case 8: no request for A before window two");
+    if (fill_at >= 0) u_l2.release_tile(a_tile, start + fill_at);
+    tick(120);
+    u_l2.hold_fills = 1'b0;
+    u_l2.release_held(u_l2.cycle + 2, 1, 1'b0);
+    drain("a fill beside a demand hit");
+    if (fill_at >= 0 && u_l2.fill_cycle_of[a_tile] != start + fill_at)
+      bench_fail($sformatf("case 8: the fill of A left in cycle %0d, not %0d", u_l2.fill_cycle_of[a_tile] - start, fill_at));
+    new_requests = x_requests(b_tile);
+    request_at = new_requests > 0 ? u_l2.request_cycle_of[b_tile] - start : -1;
+  endtask
+
+  task automatic case_fill_beside_hit(reference_t reference, int x, int y);
+    lane_job_t first_job, second_job;
+    tile_t tiles [$];
+    tile_t a_tile, b_tile;
+    int new_requests, lookup_at, fill_at, found;
+    longint request_at;
+    // Window one's first tile in bank 0 and window two's last tile in bank 1
+    found = 0;
+    for (int step = 0; step < 200 && !found; step++) begin
+      first_job = place_job(reference, 0, x + 8 * step, y, 0, 0, 0, 0);
+      second_job = place_job(reference, 0, x + 8 * step + 400, y + 40, 0, 0, 0, 0);
+      tiles.delete();
+      add_tiles(first_job, tiles);
+      add_tiles(second_job, tiles);
+      a_tile = slot_tile(first_job, 0);
+      b_tile = slot_tile(second_job, slot_count(second_job) - 1);
+      found = fits_l1(tiles) && l1_line(a_tile) % 4 == 0 && l1_line(b_tile) % 4 == 1;
+    end
+    if (!found) bench_fail("case 8: no place with A in bank 0 and B in bank 1");
+    u_l2.set_latency(7, 7);
+    for (int shift = -1; shift <= 1; shift++) begin
+      // B's lookup missing, with A held, gives its Q cycle
+      beside_round(first_job, second_job, a_tile, b_tile, 1'b0, -1, new_requests, request_at);
+      if (new_requests != 1) bench_fail($sformatf("case 8: B's lookup made %0d requests", new_requests));
+      lookup_at = int'(request_at) - RequestAfterQ;
+      // A's fill enters Q two cycles after the port
+      fill_at = lookup_at - 2 + shift;
+
+      // The same run with B missing shows where its lookup went
+      beside_round(first_job, second_job, a_tile, b_tile, 1'b0, fill_at, new_requests, request_at);
+      if (new_requests != 1 || request_at != lookup_at + (shift < 1 ? 1 : 0) + RequestAfterQ)
+        bench_fail($sformatf("case 8: with A's fill in Q at %0d, B's lookup due in Q at %0d made %0d requests, the last in %0d",
+                             fill_at + 2, lookup_at, new_requests, request_at));
+      $display("case 8: A's fill in Q at B's lookup %s%0d, B's lookup in Q %0d cycles later",
+               shift < 0 ? "" : "+", shift, request_at - RequestAfterQ - lookup_at);
+
+      // The case, with B cached
+      beside_round(first_job, second_job, a_tile, b_tile, 1'b1, fill_at, new_requests, request_at);
+      if (new_requests != 0) bench_fail("case 8: B was requested although cached");
+      model_cases_reached++;
+    end
   endtask
 
   // 64x64 BLOCK AT X0 = 5 MOD 8, Y0 = 1 MOD 4
