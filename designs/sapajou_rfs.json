@@ -74,6 +74,7 @@
       "+test=directed",
       "+test=planes",
       "+test=collision",
+      "+test=cases",
       "+test=errors",
       "+test=invalidate",
       "+test=reset_core",

@@ -101,6 +101,7 @@ module rfs_axi_memory (
           if (open_reads[index].id == int'(rid)) taken = index;
         end
         if (taken >= 0) begin
+          beat_cycle[longint'(open_reads[taken].tile)] = cycle;
           if (open_reads[taken].order != oldest) out_of_order_returns++;
           if (open_reads[taken].error) error_returned[longint'(open_reads[taken].tile)] = 1'b1;
           id_open[open_reads[taken].id] = 1'b0;
@@ -147,6 +148,7 @@ module rfs_axi_memory (
         reads_total++;
         if (reads_in_flight > max_reads_in_flight) max_reads_in_flight = reads_in_flight;
         if (int'(arid) > highest_id) highest_id = int'(arid);
+        address_cycles[tile_key].push_back(cycle);
         if (reads_per_tile.exists(tile_key)) reads_per_tile[tile_key]++;
         else reads_per_tile[tile_key] = 1;
       end

@@ -67,6 +67,8 @@ package rfs_top_tb_pkg;
   int     out_of_order_returns = 0;
   int     highest_id = 0;
   int     reads_per_tile[longint];
+  longint address_cycles[longint][$];  // tile, cycles of its AR handshakes
+  longint beat_cycle[longint];         // tile, cycle of its last R handshake
 
   // WINDOW OUTPUT SETTINGS
   int window_stall_percent[4] = '{0, 0, 0, 0};
@@ -173,6 +175,7 @@ package rfs_top_tb_pkg;
   int          lane_last_sequence[4] = '{-1, -1, -1, -1};
   int          lane_windows[4] = '{0, 0, 0, 0};
   int          lane_jobs[4] = '{0, 0, 0, 0};
+  int          lane_of_tag[int];       // lane that returned the last job of each tag
 
   function automatic int allocate_tag();
     for (int attempt = 0; attempt < 256; attempt++) begin
@@ -360,6 +363,7 @@ package rfs_top_tb_pkg;
                        window_count(record.expected)));
       end
       outstanding.delete(tag);
+      lane_of_tag[tag] = lane;
       tag_busy[tag] = 1'b0;
       lane_open_tag[lane] = -1;
       jobs_completed++;

@@ -988,6 +988,201 @@ module sapajou_rfs_tb;
     forget_holds(tiles);
   endtask
 
+  // MODEL CASES
+  // The protocol model's L2 cases at their exact cycles, counted from the R handshake of
+  // tile X in cycle 0 as the specification counts them. A lane's request is not visible at
+  // the ports, so each trial first sends the same job on another reference, where every
+  // tile misses: its request for the job's first tile enters R1 three cycles before that
+  // tile's AR handshake, which gives the request's R1 cycle from the job's acceptance. The
+  // trial then repeats that job on X and aims the R beat of X with the slave's release cycle.
+  localparam int AddressAfterR1 = 3;     // R1, R2, R3, then ARVALID from its register
+
+  int cases_reached = 0;
+  int case_trial = 0;
+
+  // An 8x8 block: one window whose first tile comes first in its lane's requests
+  function automatic top_job_t case_job(int reference_index, int trial);
+    return make_job(reference_index, 0, 24 + 32 * (trial % 50), 600 + 40 * (trial / 50), 8, 8, 1'b1,
+                    identity_model(0, 0));
+  endfunction
+
+  task automatic accept_one(top_job_t job, output longint accepted, output int tag);
+    int first;
+    first = jobs_accepted;
+    push_job(job);
+    tag = int'(job_queue[job_queue.size() - 1].tag);
+    wait_accepted(first + 1, accepted);
+    accepted = last_job_cycle;
+  endtask
+
+  // Cycles from a job's acceptance to the R1 cycle of its first tile's request, measured on
+  // a job whose tiles are all new.
+  task automatic request_delay(top_job_t job, output longint delay);
+    longint tiles[$];
+    longint accepted;
+    int tag;
+    job_tiles(job, tiles);
+    hold_tiles(tiles);
+    accept_one(job, accepted, tag);
+    wait_reads(tiles, 600);
+    if (address_cycles[tiles[0]].size() != 1) fail("calibration job's first tile not read once");
+    delay = address_cycles[tiles[0]][0] - AddressAfterR1 - accepted;
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(3000, "calibration job");
+    forget_holds(tiles);
+  endtask
+
+  // Case 1, with case 6 in its error trials. Lane A's job allocates X's entry and holds
+  // every beat, then lane B's copy requests X with its request in R1 in cycle offset.
+  task automatic case_retiring_fill(int offset, bit error_beat);
+    top_job_t job;
+    longint tiles[$];
+    longint x_tile;
+    longint delay;
+    longint accepted;
+    longint beat_at;
+    int flagged;
+    int tag_a;
+    int tag_b;
+    job = case_job(0, case_trial);
+    request_delay(case_job(1, case_trial), delay);
+    case_trial++;
+    job_tiles(job, tiles);
+    x_tile = tiles[0];
+    if (error_beat) error_responses[x_tile] = 1;
+    hold_tiles(tiles);
+    flagged = windows_flagged;
+    push_job(job);
+    tag_a = int'(job_queue[job_queue.size() - 1].tag);
+    wait_reads(tiles, 600);
+    wait_cycles(30);
+    accept_one(job, accepted, tag_b);
+    beat_at = accepted + delay - offset;
+    release_cycle[x_tile] = beat_at - 1;
+    wait_cycles(int'(beat_at - cycle) + 60);
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(3000, $sformatf("case 1, R1 in cycle %0d", offset));
+    forget_holds(tiles);
+
+    if (lane_of_tag[tag_a] == lane_of_tag[tag_b])
+      fail($sformatf("case 1: both jobs ran on lane %0d", lane_of_tag[tag_a]));
+    else if (!beat_cycle.exists(x_tile) || address_cycles[x_tile].size() == 0 || beat_cycle[x_tile] < beat_at)
+      fail($sformatf("case 1: no beat of X at %0d", beat_at));
+    else if (error_beat && offset >= 4) begin
+      if (reads_per_tile[x_tile] != 2 || address_cycles[x_tile][1] != beat_at + offset + AddressAfterR1)
+        fail($sformatf("case 1: error beat, request in R1 in cycle %0d: %0d reads of X, the second in cycle %0d",
+                       offset, reads_per_tile[x_tile], address_cycles[x_tile][reads_per_tile[x_tile] - 1] - beat_at));
+      else cases_reached++;
+    end
+    else begin
+      // The first beat of X must be the one aimed at
+      if (address_cycles[x_tile].size() != 1) fail($sformatf("case 1: R1 in cycle %0d, %0d reads of X", offset, reads_per_tile[x_tile]));
+      else if (beat_cycle[x_tile] != beat_at) fail($sformatf("case 1: beat of X in cycle %0d, not %0d", beat_cycle[x_tile], beat_at));
+      else cases_reached++;
+    end
+    if (error_beat && windows_flagged - flagged != (offset >= 4 ? 1 : 2))
+      fail($sformatf("case 1: error beat, request in R1 in cycle %0d: %0d windows flagged", offset, windows_flagged - flagged));
+    $display("case 1: %s beat in cycle 0, lane B in R1 in cycle %0d: %0d reads of X%s, %0d windows flagged",
+             error_beat ? "error" : "OKAY", offset, reads_per_tile[x_tile],
+             reads_per_tile[x_tile] > 1 ? $sformatf(", the second AR in cycle %0d", address_cycles[x_tile][1] - beat_at) : "",
+             windows_flagged - flagged);
+
+    // A third request for X: a hit after an OKAY fill or the new read, a new read otherwise
+    error_responses.delete(x_tile);
+    push_job(job);
+    wait_jobs_done(3000, "case 1, third request");
+    foreach (tiles[index]) begin
+      if (reads_per_tile[tiles[index]] != ((error_beat && offset < 4 && index == 0) ? 2 : (error_beat && index == 0) ? 2 : 1))
+        fail($sformatf("case 1: tile %0d of the job read %0d times", index, reads_per_tile[tiles[index]]));
+    end
+  endtask
+
+  // Case 2. Lanes A and B request uncached X with their requests in R1 in consecutive
+  // cycles. A first probe with B's job on another reference gives the distance between the
+  // two lanes' first requests, and A's job is moved left by that distance less one tile, so
+  // that X is A's request one cycle before B's. A second probe shows that as two AR
+  // handshakes one cycle apart.
+  task automatic probe_pair(top_job_t job_a, top_job_t job_b, int slot_a, output longint distance);
+    longint tiles_a[$];
+    longint tiles_b[$];
+    job_tiles(job_a, tiles_a);
+    job_tiles(job_b, tiles_b);
+    hold_tiles(tiles_a);
+    hold_tiles(tiles_b);
+    push_job(job_a);
+    push_job(job_b);
+    wait_reads(tiles_a, 600);
+    wait_reads(tiles_b, 600);
+    distance = address_cycles[tiles_b[0]][0] - address_cycles[tiles_a[slot_a]][0];
+    release_tiles(tiles_a, cycle + 2);
+    release_tiles(tiles_b, cycle + 2);
+    wait_jobs_done(3000, "case 2 probe");
+    forget_holds(tiles_a);
+    forget_holds(tiles_b);
+  endtask
+
+  function automatic top_job_t moved_job(top_job_t job, int tiles_left);
+    job.x = job.x - 13'(8 * tiles_left);
+    return job;
+  endfunction
+
+  task automatic case_consecutive_misses();
+    top_job_t job;
+    longint tiles[$];
+    longint distance;
+    int slot_a;
+    probe_pair(case_job(0, case_trial), case_job(2, case_trial), 0, distance);
+    case_trial++;
+    slot_a = int'(distance) - 1;
+    if (slot_a < 0 || slot_a > 2) begin
+      fail($sformatf("case 2: the two lanes' first requests reach R1 %0d cycles apart", distance));
+      return;
+    end
+    probe_pair(moved_job(case_job(0, case_trial), slot_a), case_job(2, case_trial), slot_a, distance);
+    case_trial++;
+    $display("case 2: X as lane A's request %0d and lane B's first, AR handshakes %0d cycle apart",
+             slot_a, distance);
+    if (distance != 1) fail($sformatf("case 2: the requests for X reach R1 %0d cycles apart", distance));
+
+    job = case_job(0, case_trial);
+    case_trial++;
+    job_tiles(job, tiles);
+    hold_tiles(tiles);
+    push_job(moved_job(job, slot_a));
+    push_job(job);
+    wait_reads(tiles, 600);
+    wait_cycles(40);
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(3000, "case 2");
+    forget_holds(tiles);
+    if (reads_per_tile[tiles[0]] != 1) fail($sformatf("case 2: %0d reads of X", reads_per_tile[tiles[0]]));
+    else if (distance == 1) cases_reached++;
+    $display("case 2: %0d reads of X", reads_per_tile[tiles[0]]);
+  endtask
+
+  task automatic test_cases();
+    int trials;
+    axi_latency_min = 20;
+    axi_latency_max = 20;
+    for (int index = 0; index < 7; index++) begin
+      program_reference(index, 2048, 1080, 1, 1, 34'(longint'(index + 1) <<< 20),
+                        34'((longint'(index + 1) <<< 20) + (longint'(1) <<< 18)),
+                        34'((longint'(index + 1) <<< 20) + (longint'(2) <<< 18)), 256, 128,
+                        identity_model(0, 0));
+    end
+    trials = 0;
+    for (int error_beat = 0; error_beat < 2; error_beat++) begin
+      for (int offset = -1; offset <= 5; offset++) begin
+        case_retiring_fill(offset, 1'(error_beat));
+        trials++;
+      end
+    end
+    case_consecutive_misses();
+    trials++;
+    $display("model cases reached: %0d of %0d", cases_reached, trials);
+    if (cases_reached != trials) fail("a model case was not reached");
+  endtask
+
   // AXI ERRORS
   task automatic error_address_expect(longint tile, string what);
     logic [39:0] address;
@@ -1526,6 +1721,7 @@ module sapajou_rfs_tb;
       "directed":    test_directed();
       "planes":      test_planes();
       "collision":   test_collision();
+      "cases":       test_cases();
       "errors":      test_errors();
       "invalidate":  test_invalidate();
       "reset_core":  test_reset_core();
