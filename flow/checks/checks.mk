@@ -46,3 +46,40 @@ clock-tree:
 	  TREE_SPEFS="$(if $(TREE_TOP_SPEF),- $(TREE_TOP_SPEF)) $(if $(TREE_LANE_SPEF),$(foreach lane,0 1 2 3,u_lane$(lane) $(TREE_LANE_SPEF)))" \
 	  $(CHECK_PIN) openroad -exit -no_init -threads 4 flow/checks/clock_tree.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1212\]'; \
 	  exit $${PIPESTATUS[0]}
+
+# Flat timing across both levels: the lane's netlist under the top's, each lane instance with
+# the lane's parasitics, at SS and FF in both modes. Each corner and mode is a session of its
+# own, one after the other on the check cores, with its wall time. The top's netlist is written
+# from its database when that is newer. FLAT_DEVELOPMENT=1 lets a run without the top's
+# parasitics go on, and marks its figures.
+FLAT_BUILD ?= $(CHECK_BUILD)/flat
+FLAT_TOP_DB ?= $(BUILD)/sapajou_rfs/route.odb
+FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/sapajou_rfs.v
+FLAT_TOP_SPEF ?= $(BUILD)/sapajou_rfs/route.spef
+FLAT_LANE_NETLIST ?= $(BUILD)/rfs_lane/views/rfs_lane.v
+FLAT_LANE_SPEF ?= $(BUILD)/rfs_lane/views/rfs_lane.spef
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_DEVELOPMENT ?= 0
+FLAT_LAYOUT = $(subst $(PIN),$(CHECK_PIN),$(LAYOUT))
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@if [ -f $(FLAT_TOP_DB) ] && [ ! $(FLAT_TOP_NETLIST) -nt $(FLAT_TOP_DB) ]; then \
+	  echo "top netlist written from $(FLAT_TOP_DB)"; \
+	  printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $(FLAT_TOP_DB) $(FLAT_TOP_NETLIST) | \
+	    $(FLAT_LAYOUT) -threads 4 -no_splash /dev/stdin > $(FLAT_BUILD)/top_netlist.log 2>&1 || \
+	    { tail -5 $(FLAT_BUILD)/top_netlist.log; echo "FLAT TIMING FAIL: no top netlist from $(FLAT_TOP_DB)"; exit 1; }; \
+	fi
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  log=$(FLAT_BUILD)/$${corner}_$$mode.log; start=$$(date +%s); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_BUILD)/$${corner}_$$mode \
+	    FLAT_SDC=constraints/sapajou_rfs.$$mode.sdc FLAT_LIMITS=signoff/sapajou_rfs.limits.toml \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) $(if $(FLAT_SPEF_LANES),FLAT_SPEF_LANES="$(FLAT_SPEF_LANES)") \
+	    $(FLAT_LAYOUT) -threads 4 -no_splash flow/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $$log; \
+	  grep -E '^(limits|annotation|setup|hold|clock sinks|FIGURE|FLAT TIMING|elapsed|Error)' $$log; \
+	done; done; \
+	exit $$status

@@ -1,0 +1,327 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set reports $::env(FLAT_REPORTS)
+set development [expr {[info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT) eq "1"}]
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+file mkdir $reports
+set problems {}
+
+# Every file is checked before the session reads any, so that a missing one is named.
+set inputs [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_LANE_SPEF) \
+  $::env(FLAT_SDC)]
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  lappend inputs $::env(FLAT_TOP_SPEF)
+} elseif {!$development} {
+  lappend problems "no top parasitics"
+}
+if {$corner ni {SS FF}} {
+  lappend problems "corner $corner is neither SS nor FF"
+}
+foreach file $inputs {
+  if {![file isfile $file]} {
+    lappend problems "no file $file"
+  }
+}
+if {[llength $problems]} {
+  puts "FLAT TIMING FAIL $corner $mode: [join $problems {; }]"
+  exit 1
+}
+
+# LIMITS
+# A [[goal]] in the limits file whose figure names the flat insertion or skew binds; the
+# specification's figures stand otherwise.
+set max_insertion_ps 650.0
+set max_skew_ps 120.0
+set limits_source "specification"
+if {[file isfile $::env(FLAT_LIMITS)]} {
+  set in [open $::env(FLAT_LIMITS)]
+  set text [read $in]
+  close $in
+  foreach block [lrange [regexp -all -inline -indices {\[\[goal\]\]} $text] 0 end] {
+    set body [string range $text [lindex $block 1] end]
+    regexp {^(.*?)(\n\[|$)} $body -> body
+    if {![regexp {figure\s*=\s*"([^"]+)"} $body -> figure] ||
+        ![regexp {\mmax\s*=\s*([0-9.]+)} $body -> value]} {
+      continue
+    }
+    if {[string match *flat*insertion* $figure]} {
+      set max_insertion_ps $value
+      set limits_source $::env(FLAT_LIMITS)
+    } elseif {[string match *flat*skew* $figure]} {
+      set max_skew_ps $value
+      set limits_source $::env(FLAT_LIMITS)
+    }
+  }
+}
+puts [format "limits: insertion %.0f ps, skew %.0f ps (%s)" $max_insertion_ps $max_skew_ps $limits_source]
+
+# VIEWS
+# One corner only. With several in one session a clock's latency mixes them.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach vt {LVT SLVT RVT} {
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    read_liberty $file
+  }
+}
+# The SRAMs have a typical view only; the constraints derate it.
+foreach macro {fakeram7_64x256 fakeram7_64x28 fakeram7_256x256 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# DESIGN
+# Kept hierarchical, because read_spef -path needs the lane instances and their ports.
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier sapajou_rfs
+foreach lane $lanes {
+  if {[sta::find_instance $lane] eq "NULL"} {
+    lappend problems "no instance $lane"
+  }
+}
+set cells [llength [get_cells -hierarchical -filter "is_hierarchical == false && ref_name !~ TAPCELL*" *]]
+puts "flat cells: $cells"
+
+# PARASITICS AND CONSTRAINTS
+# The parasitics go in before the constraints, whose port budgets count from the registers'
+# mean clock arrival, and again after them, so that the port loads are timed with the wires.
+# FLAT_SPEF_LANES may name fewer lanes, to see the annotation check fail.
+set spef_lanes [expr {[info exists ::env(FLAT_SPEF_LANES)] ? $::env(FLAT_SPEF_LANES) : $lanes}]
+proc read_parasitics {} {
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+  }
+  foreach lane $::spef_lanes {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  }
+}
+read_parasitics
+set clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# ANNOTATION
+# A driver without a load (an unused SRAM output bit, a spare adder output) carries no path
+# and is skipped. A top port's own net is allowed, and so, in a development run without the
+# top's parasitics, is every net that a top driver starts and every lane net that leaves a lane.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set in_report [open $reports/annotation.txt w]
+puts $in_report $annotation
+close $in_report
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+  lappend problems "annotation report not understood"
+  set unannotated_count -1
+  set partial_count -1
+}
+set section unannotated
+set counts [dict create]
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {[string match "Found*partially*" $line]} {
+    set section partial
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    if {[get_ports -quiet $name] ne ""} {
+      dict incr counts port
+    } else {
+      dict incr counts unknown
+      lappend missing $name
+    }
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+  set to_ports [expr {$net eq "" ? {} : [get_ports -quiet -of_objects $net]}]
+  if {![llength $loads] && ![llength $to_ports]} {
+    dict incr counts no_load
+  } elseif {![string match u_lane* $name] || ($section eq "partial")} {
+    if {$development} {
+      dict incr counts top_wire
+    } else {
+      dict incr counts missing
+      lappend missing $name
+    }
+  } else {
+    dict incr counts missing
+    lappend missing $name
+  }
+}
+foreach kind {port no_load top_wire missing unknown} {
+  if {![dict exists $counts $kind]} {
+    dict set counts $kind 0
+  }
+}
+puts [format "annotation: %d unannotated and %d partial drivers; %d top ports, %d without load, %d top wires (development), %d missing" \
+  $unannotated_count $partial_count [dict get $counts port] [dict get $counts no_load] \
+  [dict get $counts top_wire] [expr {[dict get $counts missing] + [dict get $counts unknown]}]]
+if {[llength $missing]} {
+  lappend problems "[llength $missing] nets unannotated, first [lindex $missing 0]"
+  set out [open $reports/unannotated.txt w]
+  puts $out [join $missing "\n"]
+  close $out
+}
+
+# SLACK BY CLOCK
+# Worst slack per capture clock, and the sum over failing endpoints.
+set slack [dict create]
+foreach check {max min} {
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set clock [get_property $path_end endpoint_clock]
+    set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    set value [expr {[get_property $path_end slack] * 1.0}]
+    if {![dict exists $slack $check $clock wns] || $value < [dict get $slack $check $clock wns]} {
+      dict set slack $check $clock wns $value
+      dict set slack $check $clock tns 0.0
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set clock [get_property $path_end endpoint_clock]
+    set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    dict set slack $check $clock tns [expr {[dict get $slack $check $clock tns] + [get_property $path_end slack]}]
+  }
+}
+set summary [open $reports/slack.txt w]
+foreach check {max min} {
+  set name [dict get {max setup min hold} $check]
+  dict for {clock values} [dict get $slack $check] {
+    set line [format "%s %s wns_ps %.1f tns_ps %.1f" $name $clock [dict get $values wns] [dict get $values tns]]
+    puts $line
+    puts $summary $line
+  }
+}
+close $summary
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+
+# PATHS
+foreach check {max min} {
+  set name [dict get {max setup min hold} $check]
+  report_checks -path_delay $check -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${name}_paths.txt
+}
+
+# LANE BOUNDARY
+# Paths through a lane's ports, kept where the start lies in one lane and the end outside it,
+# or the other way round. Each report holds the worst 20.
+proc lane_of {pin} {
+  if {[regexp {^(u_lane[0-9]+)/} [get_full_name $pin] -> lane]} {
+    return $lane
+  }
+  return top
+}
+set boundary_pins {}
+foreach lane $lanes {
+  lappend boundary_pins {*}[get_pins -quiet $lane/*]
+}
+set crossing_wns [dict create max {} min {}]
+foreach check {max min} {
+  set name [dict get {max setup min hold} $check]
+  set kept {}
+  foreach path_end [find_timing_paths -path_delay $check -through $boundary_pins -group_path_count 400 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [lane_of [get_property $path_end startpoint]]
+    set end [lane_of [get_property $path_end endpoint]]
+    if {$start ne $end} {
+      lappend kept [list [get_property $path_end slack] $path_end]
+    }
+  }
+  set kept [lrange [lsort -real -index 0 $kept] 0 19]
+  if {[llength $kept]} {
+    dict set crossing_wns $check [expr {[lindex $kept 0 0] * 1.0}]
+  }
+  set out [open $reports/${name}_lane_boundary.txt w]
+  puts $out "[llength $kept] worst paths across a lane boundary"
+  close $out
+  foreach entry $kept {
+    set path_end [lindex $entry 1]
+    with_output_to_variable text {
+      report_checks -path_delay $check -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+    set out [open $reports/${name}_lane_boundary.txt a]
+    puts $out $text
+    close $out
+  }
+  puts [format "%s across lane boundaries: %d paths kept, worst %s ps" $name [llength $kept] \
+    [expr {[llength $kept] ? [format %.1f [dict get $crossing_wns $check]] : "none"}]]
+}
+
+# CLOCK INSERTION
+# The late arrival of the rising edge at every register and SRAM clock pin of both levels,
+# grouped by the clock port at the root.
+set sinks [all_registers -edge_triggered -clock_pins]
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+foreach macro $macros {
+  lappend sinks {*}[get_pins -of_objects $macro -filter "name == clk"]
+}
+set arrivals [dict create]
+set untimed 0
+foreach pin $sinks {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] ^ max]
+  if {$path eq "NULL"} {
+    incr untimed
+    continue
+  }
+  dict lappend arrivals [get_full_name [lindex [$path pins] end]] [expr {[$path arrival] * 1e12}]
+}
+puts [format "clock sinks: %d (%d SRAMs), %d without a clock" [llength $sinks] [llength $macros] $untimed]
+if {$untimed} {
+  lappend problems "$untimed clock sinks untimed"
+}
+set insertion 0.0
+set skew 0.0
+set clock_report [open $reports/clock.txt w]
+dict for {root values} $arrivals {
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set line [format "root %s: %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" $root [llength $values] \
+    $earliest $latest [expr {$latest - $earliest}]]
+  puts $line
+  puts $clock_report $line
+  set insertion [expr {max($insertion, $latest)}]
+  set skew [expr {max($skew, $latest - $earliest)}]
+}
+close $clock_report
+
+# VERDICT
+set tag [expr {$development ? "flat_development" : "flat"}]
+puts [format "FIGURE %s %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f boundary_setup_ps %s boundary_hold_ps %s insertion_ps %.1f skew_ps %.1f cells %d" \
+  $tag $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns \
+  [expr {[dict get $crossing_wns max] eq "" ? "none" : [format %.1f [dict get $crossing_wns max]]}] \
+  [expr {[dict get $crossing_wns min] eq "" ? "none" : [format %.1f [dict get $crossing_wns min]]}] \
+  $insertion $skew $cells]
+if {$setup_wns < 0} {
+  lappend problems [format "setup %.1f ps" $setup_wns]
+}
+if {$hold_wns < 0} {
+  lappend problems [format "hold %.1f ps" $hold_wns]
+}
+if {$insertion > $max_insertion_ps} {
+  lappend problems [format "insertion %.1f ps over %.0f" $insertion $max_insertion_ps]
+}
+if {$skew > $max_skew_ps} {
+  lappend problems [format "skew %.1f ps over %.0f" $skew $max_skew_ps]
+}
+if {[dict size $arrivals] == 0} {
+  lappend problems "no clock arrivals"
+}
+if {[llength $problems]} {
+  puts "FLAT TIMING FAIL $corner $mode: [join $problems {; }]"
+  exit 1
+}
+if {$development} {
+  puts "FLAT TIMING DEVELOPMENT $corner $mode: no failure, but the top's wires are not annotated"
+  exit 0
+}
+puts "FLAT TIMING PASS $corner $mode"
