@@ -51,7 +51,8 @@ clock-tree:
 # the lane's parasitics, at SS and FF in both modes. Each corner and mode is a session of its
 # own, one after the other on the check cores, with its wall time. The top's netlist is written
 # from its database when that is newer. FLAT_DEVELOPMENT=1 lets a run without the top's
-# parasitics go on, and marks its figures.
+# parasitics go on, and marks its figures. FLAT_SPEF_LANES and FLAT_CONSTRAINTS (a folder with
+# both modes' SDC) are there to see the check fail.
 FLAT_BUILD ?= $(CHECK_BUILD)/flat
 FLAT_TOP_DB ?= $(BUILD)/sapajou_rfs/route.odb
 FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/sapajou_rfs.v
@@ -61,6 +62,7 @@ FLAT_LANE_SPEF ?= $(BUILD)/rfs_lane/views/rfs_lane.spef
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_DEVELOPMENT ?= 0
+FLAT_CONSTRAINTS ?= constraints
 FLAT_LAYOUT = $(subst $(PIN),$(CHECK_PIN),$(LAYOUT))
 .PHONY: flat-timing
 flat-timing:
@@ -75,7 +77,7 @@ flat-timing:
 	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  log=$(FLAT_BUILD)/$${corner}_$$mode.log; start=$$(date +%s); \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_BUILD)/$${corner}_$$mode \
-	    FLAT_SDC=constraints/sapajou_rfs.$$mode.sdc FLAT_LIMITS=signoff/sapajou_rfs.limits.toml \
+	    FLAT_SDC=$(FLAT_CONSTRAINTS)/sapajou_rfs.$$mode.sdc FLAT_LIMITS=signoff/sapajou_rfs.limits.toml \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) $(if $(FLAT_SPEF_LANES),FLAT_SPEF_LANES="$(FLAT_SPEF_LANES)") \
 	    $(FLAT_LAYOUT) -threads 4 -no_splash flow/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
