@@ -3,8 +3,8 @@ Own checks
 
 The sign-off command measures most of the specification's targets. The checks below cover
 what it leaves out: equivalence of the last netlist of each level's flow in continuous
-integration, the L2 hit latency, the SLVT share, the routed lane's utilization, and the
-insertion delay and skew across both levels. Each runs from make, prints a ``FIGURE`` line
+integration, the L2 hit latency, the SLVT share, the routed lane's utilization, the
+insertion delay and skew across both levels, and flat timing across both levels. Each runs from make, prints a ``FIGURE`` line
 and exits 1 on a miss. A check that finds nothing to read fails as well.
 
 .. list-table::
@@ -34,6 +34,11 @@ and exits 1 on a miss. A check that finds nothing to read fails as well.
      - ``flow/checks/clock_tree.tcl``
      - both levels' final netlists and slow parasitics, flat
      - insertion at most 650 ps, skew at most 120 ps
+   * - ``flat-timing``
+     - ``flow/checks/flat_timing.tcl``
+     - both levels' final netlists and parasitics, flat, at SS and FF in both modes
+     - setup and hold met, every loaded net annotated, insertion at most 650 ps, skew at most
+       120 ps
 
 Equivalence
 -----------
@@ -110,6 +115,119 @@ from its latest DEF.
 No layout has a clock tree yet. On the placed netlists of both levels without parasitics it
 found all 104,914 sinks (60 of them macros) without a tree and failed, with an insertion delay
 of 20,889.5 ps and a skew of 5,881.1 ps on ideal wires from the clock port's driver.
+
+Flat timing
+-----------
+
+The sign-off command times the top with each lane as its timing model. This check times the
+whole unit flat instead. It links the lane's routed netlist (``build/rfs_lane/views/rfs_lane.v``)
+under the top's final netlist, which is written from ``build/sapajou_rfs/route.odb``, so the
+four instances ``u_lane0`` to ``u_lane3`` are expanded. It reads the top's SPEF and the
+lane's SPEF once for each instance (``read_spef -path``), then the mode's constraints with the
+clocks propagated, and the parasitics once more so that the port loads are timed with the
+wires, as the top's sign-off does. Each session loads the kit's Liberty of one corner and the
+SRAM views, because several corners in one session would mix their clock latencies. The four
+sessions (SS and FF, ``func`` and ``shift``) run one after the other on cores 0 to 3 with four
+threads, and each log ends with its wall time.
+
+For each session, ``build/checks/flat/CORNER_MODE/`` receives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Contents
+   * - ``slack.txt``
+     - setup and hold WNS and TNS for each capture clock
+   * - ``setup_paths.txt``, ``hold_paths.txt``
+     - the worst 20 paths of each clock, with the clock paths expanded
+   * - ``setup_lane_boundary.txt``, ``hold_lane_boundary.txt``
+     - the worst 20 paths that start in a lane and end outside it, or the other way round
+   * - ``annotation.txt``, ``unannotated.txt``
+     - the tool's annotation report, and the nets that fail the check
+   * - ``clock.txt``
+     - insertion delay and skew for each clock root, over every register and SRAM clock pin
+
+A driver without a load (the unused bits of the SRAM outputs, spare adder outputs) carries no
+path and is not counted, and neither is the net of a top port. Any other unannotated or partly
+annotated net fails the check. The insertion and skew limits are taken from a ``[[goal]]`` of
+the top's limits file whose figure names the flat insertion or skew, and are otherwise the
+specification's 650 ps and 120 ps. Each session prints one line such as
+``FIGURE flat SS func setup_wns_ps ... hold_wns_ps ... insertion_ps ... skew_ps ...`` and exits
+1 on negative slack, a limit missed, an unannotated net, or an input that is missing or a
+report that cannot be read.
+
+The top is not routed yet, so the check was developed in run ``flat_dev``
+(``build/flat_dev/``) on the top's clock-tree database, built against an older lane abstract,
+and the lane's routed views. That run has no top SPEF and sets ``FLAT_DEVELOPMENT=1``, which
+lets the top's wires go unannotated and labels the figures ``flat_development``; without the
+flag the same run fails with ``no top parasitics``. The top's wires carry only pin loads, so its
+paths and its clock tree are optimistic here, and these figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Boundary setup, hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+     - Wall (s)
+   * - SS ``func``
+     - 29.7
+     - -47.6
+     - 145.1, 11.3
+     - 509.9
+     - 172.1
+     - 19
+   * - SS ``shift``
+     - 798.4
+     - -47.6
+     - 9154.0, 11.3
+     - 509.9
+     - 172.1
+     - 27
+   * - FF ``func``
+     - 219.0
+     - -57.6
+     - 316.9, -13.7
+     - 318.1
+     - 101.3
+     - 21
+   * - FF ``shift``
+     - 868.2
+     - -57.6
+     - 9345.8, -13.7
+     - 318.1
+     - 101.3
+     - 15
+
+Every session fails. The worst hold paths are inside the top (an L2 line register into an L2
+data macro), and at FF 13.7 ps of hold is missing across the lane boundary. The clock's skew
+at SS comes from its 104,829 sinks arriving between 337.8 and 509.9 ps. The flat design has
+352,961 cells and 104,914 clock sinks (60 SRAMs), and every lane net with a load was annotated.
+Of the 74,400 unannotated drivers, 857 are top ports, 3,378 have no load and 71,062 are top
+wires, and 897 lane outputs are annotated only on their lane side.
+
+To see the check fail we ran SS ``func`` on run ``flat_dev`` as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Printed
+   * - lane SPEF for ``u_lane0`` to ``u_lane2`` only (``FLAT_SPEF_LANES``)
+     - ``FLAT TIMING FAIL SS func: 72813 nets unannotated, first u_lane3/_051619_/Y; ...``
+   * - no top SPEF and no development flag
+     - ``FLAT TIMING FAIL SS func: no top parasitics``
+   * - lane netlist missing
+     - ``FLAT TIMING FAIL SS func: no file build/flat_dev/missing/rfs_lane.v``
+   * - clock period 900 ps in a copy of the constraints (``FLAT_CONSTRAINTS``)
+     - ``FLAT TIMING FAIL SS func: setup -22.3 ps; ...`` (``clk`` WNS -22.3 ps, TNS -732.2 ps)
+
+Each target exited 1. Not yet seen is how a lane output's net joins the top's SPEF at the lane
+pin, which only the routed top's parasitics can show.
 
 Results
 -------
