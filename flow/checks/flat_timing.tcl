@@ -38,7 +38,7 @@ if {[file isfile $::env(FLAT_LIMITS)]} {
   set in [open $::env(FLAT_LIMITS)]
   set text [read $in]
   close $in
-  foreach block [lrange [regexp -all -inline -indices {\[\[goal\]\]} $text] 0 end] {
+  foreach block [regexp -all -inline -indices {\[\[goal\]\]} $text] {
     set body [string range $text [lindex $block 1] end]
     regexp {^(.*?)(\n\[|$)} $body -> body
     if {![regexp {figure\s*=\s*"([^"]+)"} $body -> figure] ||
