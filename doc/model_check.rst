@@ -355,3 +355,61 @@ in cycle r - 1. The top bench sets the offsets with the AXI slave's R delay.
    cycle F, F + 1, F + 3 or F + 4 (F + 2 is the fill's). For an OKAY fill, the window gets X's
    samples and no second miss request for X is made. With ``fill_error``, the lookups in F + 3
    and F + 4 make one new request.
+
+Neither bench sees a lane's lookups or an L2 request inside the unit, so each exact case
+first runs its job where the request in question misses: a lane request then shows at the
+miss port five cycles after the lookup's Q cycle, and an L2 request shows as an AR handshake
+three cycles after its R1 cycle. The case repeats that run cycle for cycle and aims the fill
+or the R beat from it. A trial whose fill or beat leaves off its planned cycle, or whose probe
+request lands off its predicted cycle, fails the run, and so does a run in which fewer cases
+were reached than it counts. With a deliberately wrong offset (the request taken one cycle
+closer to R1 at the top, the fill aimed one cycle late in each lane case) the runs failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - At the exact cycles
+     - Checked at the ports
+   * - 1
+     - ``test=cases`` (top)
+     - yes, R1 in cycles -1 to 5, OKAY and error beats
+     - one read of X, or a second AR in cycle r + 3 after an error for r = 4 and 5; windows
+       flagged ERROR in both lanes for r up to 3; lanes A and B differ; a third job on X
+       reads nothing new after an OKAY beat
+   * - 2
+     - ``test=cases`` (top)
+     - yes, shown by a probe whose two ARs are one cycle apart
+     - one read of X
+   * - 3
+     - ``test=collision`` (top)
+     - no, hits swept around the R beat
+     - window samples
+   * - 4
+     - ``test=collision`` (top)
+     - no, 24 offsets of two cycles around the R beat
+     - window samples
+   * - 5
+     - ``test=collision`` (top)
+     - no, every entry in use without the three misses in consecutive cycles
+     - window samples, no ARID reused while open
+   * - 6
+     - ``test=cases`` (top), error trials of case 1
+     - yes
+     - both waiting lanes flagged; a request in R1 in cycle 4 or 5 reads X again in cycle
+       r + 3, and a later job on X then makes no read
+   * - 7
+     - ``test=collision`` (top)
+     - no offset needed
+     - window samples; the later read of the fifth tile is not counted
+   * - 8
+     - ``+test=collide`` (lane)
+     - yes, the fill in Q one cycle before, with and after B's lookup
+     - a probe with B missing shows B's lookup one cycle late for the first two and on time
+       for the third; the case with B cached makes no request for B; both windows' samples
+   * - 9
+     - ``+test=collide`` (lane)
+     - yes, Q in F, F + 1, F + 3 and F + 4, OKAY and error fills
+     - no new request, except one in F + 8 and F + 9 after an error fill; window samples and
+       ERROR flags

@@ -115,6 +115,11 @@ Runs and review findings
        victim's set at 24 offsets around the R beat; five misses on one set (four pending
        ways and one uncached fill); every L2 entry in use, returned newest first
      - 2, 3, 15
+   * - ``test=cases``
+     - the protocol model's L2 cases 1, 2 and 6 at their exact cycles (see the protocol model
+       notes): lane B's request for X in R1 in each cycle from -1 to 5 of X's R beat, with an
+       OKAY and an error beat, and two lanes' misses of one tile in consecutive cycles
+     - 3, 6
    * - ``test=errors``
      - error beat held until its window waits; a later job on the tile reads it again with
        no ERROR; AXI_ERROR and its W1C; ERR_ADDR keeps the first address; a tile failing on
@@ -184,6 +189,10 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - pass, 2.8 s
      - pass
      - 64 reads open with every tile held
+   * - ``test=cases``
+     - pass
+     - pass
+     - 15 of 15 cases reached, the same cycles in both simulators
    * - ``test=errors``
      - pass, 0.9 s
      - pass
@@ -213,7 +222,9 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - pass
      -
 
-The eleven runs take about 21 s together in Verilator. The Verilator column is from the bench
+The eleven runs before ``test=cases`` take about 21 s together in Verilator. ``test=cases``
+(bench of commit 2cd44a0) passed with the other eleven runs in sign-off's bench check and in
+the four-state simulator with seeds 1 to 3, where it takes 1.7 s. The Verilator column is from the bench
 before its last three changes (reference memory changes only once a reset is low, the APB
 sweep avoids the streamed references, and a reset that falls on a clock edge is judged just
 after the fall); those changes came from false failures with seed 2, and the four-state

@@ -130,7 +130,8 @@ commit c6d557e.
        reference at latency 100 to 200, with ready at 80% and 85% and stalls up to 300 cycles.
      - pass, 6 of 6 asked for, 268 windows in 19,297 cycles, 32 requests open at most
    * - ``+test=collide``
-     - Design review finding 3 at the lane. 57 trials at fixed latency 6 to 62, each after an
+     - The protocol model's lane cases 8 and 9 at their exact cycles (see the protocol model
+       notes), 11 trials each run after a probe. Design review finding 3 at the lane. 57 trials at fixed latency 6 to 62, each after an
        invalidate, on identical or overlapping 8x8 and 16x16 jobs whose windows cover 3x5
        tiles. Each trial must make exactly one request per tile. Then 40 jobs with fills held
        and released in bursts grouped by bank.
@@ -179,7 +180,9 @@ commit c6d557e.
      - pass, 1,461 windows, 86 flagged ERROR
 
 The twelve runs took 4.3 s together in Verilator on the RTL, after a build of about eight
-minutes.
+minutes. With the model cases added to ``+test=collide`` (bench of commit 6f809c2), all twelve
+passed again in Verilator through sign-off's bench check and the collide run in the
+simulator, each reaching 11 of 11 cases with the same cycles.
 
 The same twelve runs also passed with ``L1_BANKS`` = 2, on a copy of ``rfs_lane.sv`` whose
 default we changed in the build folder, and with the same figure of 16.00. In the simulator
@@ -214,8 +217,10 @@ runs.
 Limits
 ------
 
-* The lane's lookups are not visible at its ports, so the collide run cannot aim a fill at a
-  given lookup cycle. It moves the fill one cycle per trial across a span of 57 cycles that
+* The lane's lookups are not visible at its ports. The model cases find a lookup's Q cycle
+  from the request that the same run makes when the lookup misses, five cycles after Q as
+  the lane memory notes give it, so they rest on that figure and on the run repeating cycle
+  for cycle. The 57-trial sweep moves the fill one cycle per trial across a span that
   contains the later lookups of the same tiles.
 * ``scan_out`` is not checked, because it is tied to 0 in the RTL and carries the chains in
   the netlist.
