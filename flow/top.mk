@@ -11,12 +11,12 @@ $(TOP_BUILD)/%: SYNTHESIS := $(subst $(PIN),$(TOP_PIN),$(SYNTHESIS))
 $(TOP_BUILD)/%: LAYOUT := $(subst $(PIN),$(TOP_PIN),$(LAYOUT))
 
 # LANE VIEWS
-# The lane's abstract and its timing models at SS, TT and FF come from the lane's database of
-# the stage named here, its clock tree until the lane is routed. Each model is written in a
-# session of its own corner, once with the lane's clock insertion (for the top's tree, its later
-# stages and sign-off) and once on an ideal clock (for synthesis and placement, whose clocks are
-# ideal too). Only the database's content is stamped, so the top never rebuilds the lane.
-TOP_LANE_STAGE ?= cts
+# The lane's abstract and its timing models at SS, TT and FF come from the lane's routed
+# database. Each model is written in a session of its own corner, once with the lane's clock
+# insertion (for the top's tree, its later stages and sign-off) and once on an ideal clock (for
+# synthesis and placement, whose clocks are ideal too). Only the database's content is stamped,
+# so the top never rebuilds the lane.
+TOP_LANE_STAGE ?= route
 TOP_LANE_DB = $(wildcard $(LANE_BUILD)/$(TOP_LANE_STAGE).odb)
 TOP_LANE_CORNERS := SS TT FF
 TOP_LANE_SLOW := $(TOP_BUILD)/lane/rfs_lane.lef $(TOP_BUILD)/lane/rfs_lane_ss_ideal.lib
@@ -39,7 +39,7 @@ $(TOP_BUILD)/lane/views.sum: FORCE
 	  test -f $@ || { echo "no lane database under $(LANE_BUILD)"; exit 1; }; \
 	  echo "no lane database under $(LANE_BUILD) now: the lane views stay as they are"; \
 	else \
-	  $(call stamp,$(TOP_LANE_DB) flow/sapajou_rfs/lane_views.tcl constraints/rfs_lane.func.sdc $(FLOW_LIB),$(TOP_LANE_DB)); \
+	  $(call stamp,$(TOP_LANE_DB) $(wildcard $(TOP_LANE_DB:.odb=.spef)) flow/sapajou_rfs/lane_views.tcl constraints/rfs_lane.func.sdc $(FLOW_LIB),$(TOP_LANE_DB)); \
 	fi
 
 $(TOP_LANE_VIEWS) &: $(TOP_BUILD)/lane/views.sum
@@ -80,5 +80,31 @@ top-early: $(TOP_BUILD)/place.odb
 
 top-image: $(TOP_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$(TOP_BUILD)/place.png \
+	  IMAGE_LEF=$(TOP_BUILD)/lane/rfs_lane.lef QT_QPA_PLATFORM=offscreen \
+	  $(TOP_PIN) openroad -exit -no_init flow/sapajou_rfs/image.tcl
+
+# GDS
+# The routed DEF streamed with the cells' layouts and the routed lane's GDS in place of the
+# lane's abstract, so the four copies share one cell.
+TOP_GDS := $(LANE_GDS) $(LANE_BUILD)/final.gds
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(sapajou_rfs_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(TOP_BUILD)/lane/rfs_lane.lef
+
+.PHONY: top-gds top-route-image
+top-gds: $(TOP_BUILD)/final.gds
+top-route-image: $(TOP_BUILD)/route_small.png
+
+$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/route.odb $(LANE_BUILD)/final.gds FORCE
+	@$(call stamp,$(TOP_BUILD)/route.def flow/gds.py $(TOP_GDS) $(TOP_LEFS))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum
+	@$(call timed, $(TOP_PIN) klayout -b -r flow/gds.py -rd def_file=$(TOP_BUILD)/route.def -rd out=$(TOP_BUILD)/final.partial.gds \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(TOP_LEFS)' -rd gds='$(TOP_GDS)', $(TOP_BUILD)/gds.log)
+	@mv $(TOP_BUILD)/final.partial.gds $@
+	@tail -2 $(TOP_BUILD)/gds.log
+
+$(TOP_BUILD)/route_small.png: $(TOP_BUILD)/route.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/route.def IMAGE_PNG=$@ \
 	  IMAGE_LEF=$(TOP_BUILD)/lane/rfs_lane.lef QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -exit -no_init flow/sapajou_rfs/image.tcl

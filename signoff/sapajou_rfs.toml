@@ -17,6 +17,7 @@ sdc = ["constraints/sapajou_rfs.shift.sdc"]
 [[macro]]
 name = "rfs_lane"
 lef = "build/sapajou_rfs/lane/rfs_lane.lef"
+gds = "build/rfs_lane/final.gds"
 lib = { slow = "build/sapajou_rfs/lane/rfs_lane_ss.lib", typical = "build/sapajou_rfs/lane/rfs_lane_tt.lib", fast = "build/sapajou_rfs/lane/rfs_lane_ff.lib" }
 
 [[macro]]

@@ -7,26 +7,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRES
-# The tree is estimated at M5's resistance, close to that of M4 to M7 where it routes; the
-# platform's clock estimate of 51 ohm/um would build it for wires almost three times slower.
-set_wire_rc -clock -layer M5
+# The tree is estimated at half of M6's resistance, since its long nets route on M6 and M7 at
+# double width and its leaves are short enough that the driver sets their delay. At M6's own
+# resistance a 200 um stage of the lane trunk read 63 ps; the platform's clock estimate of
+# 51 ohm/um would build the tree for wires eight times slower.
+set_wire_rc -clock -resistance 5.93e-03 -capacitance 1.76146e-01
 
-# SRAM CLOCK PINS
+# MACRO CLOCK PINS
 # The tree builder would give the L2 macros a tree of their own, balanced apart from the
-# registers. Their clock pins leave the clock net for the build and hang on the register tree
-# after it. The lanes stay on the net: their models carry the lanes' own insertion delay,
-# so the builder reaches their clock pins that much earlier than the top's registers.
+# registers, and it took the lanes' pins through channel B at 350 ps, so the top's registers
+# were padded to 660 ps to meet the lanes' registers (run 010). The SRAMs' clock pins leave
+# the clock net for the build and hang on the register tree after it; the lanes' pins leave it
+# for a trunk of their own.
+set clock_port_net [[$block findBTerm clk] getNet]
 set srams {}
+set lane_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rfs_lane"} {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] eq "rfs_lane"} {
+    lappend lane_pins [$inst findITerm clk]
+  } else {
     lappend srams $inst
-    [$inst findITerm clk] disconnect
   }
+  [$inst findITerm clk] disconnect
 }
-set lanes [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rfs_lane"} continue
-  $inst getName
-}]]
+set lanes [lsort -dictionary [lmap iterm $lane_pins {[$iterm getInst] getName}]]
 
 # TREE
 # Leaves of at most 24 registers within 30 um, SLVT buffers, a BUFx16f root at the south-west
@@ -40,22 +45,128 @@ set tree_options [list \
   -apply_ndr none]
 run_hook cts_tree
 clock_tree_synthesis {*}$tree_options
+set tree_root [[lindex [lmap iterm [$clock_port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}] 0] getInst]
 
 # TRUNK
-# Nets of the tree that drive no register directly and span more than a leaf are the trunk.
-# They take double width and spacing on M6 and M7, where the die has room above the lanes
-# and the macros.
+# The nets of the tree that drive no register directly and span more than a leaf take double
+# width and spacing on M6 and M7, where the die has room above the lanes and the macros.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+proc make_trunk {nets} {
+  foreach net $nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  set_net_routing -layers M6-M7 [get_nets [lmap net $nets {$net getName}]]
+}
 set trunk {}
-foreach net [clock_tree_nets [[$block findBTerm clk] getNet]] {
+foreach net [clock_tree_nets $clock_port_net] {
   if {[net_register_sinks $net]} continue
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] < 60 * $dbu} continue
-  lappend trunk [$net getName]
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  lappend trunk $net
 }
-set_net_routing -layers M6-M7 [get_nets $trunk]
+make_trunk $trunk
 puts "clock trunk: [llength $trunk] nets on M6 and M7 at double width and spacing"
+
+# LANE TRUNK
+# From the clock entry east along the south edge and up the pin channel to channel A, where
+# one branch runs east to a tap between lanes 0 and 1 and the other goes on up the channel and
+# east to a tap between lanes 2 and 3. Each tap drives the two clock pins that face each other
+# across its channel. BUFx24 stages stand about 150 um apart, where a stage's wire and buffer
+# take about 25 ps each; at 220 um the wire alone took 55 to 65 ps (run 016). The branches
+# part at the south edge, so that the wire up the pin channel drives nothing else. Channel A's
+# branch is 240 um shorter and ends in four more buffers at its tap. With one, lanes 0 and 1
+# had their registers 94 ps ahead of those of lanes 2 and 3 in flat timing at SS (run 016):
+# the wires up the pin channel route at their default width and take twice the estimate.
+proc place_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set lane_x [expr {double([[[$block findInst [lindex $lanes 0]] getBBox] xMin]) / $dbu}]
+set pin_channel_x [expr {$lane_x - 10.0}]
+set tap_x [expr {([[[lindex $lane_pins 0] getBBox] xMin] + [[[lindex $lane_pins 0] getBBox] xMax]) / 2.0 / $dbu}]
+set pin_y [lsort -real [lmap iterm $lane_pins {
+  expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}
+}]]
+set channel_a [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2}]
+set channel_c [expr {([lindex $pin_y 2] + [lindex $pin_y 3]) / 2}]
+
+set trunk_nets {}
+set net $clock_port_net
+foreach {x y} [list 3.0 3.0 [expr {$pin_channel_x - 32.0}] 3.0] {
+  set net [place_clock_buffer lane_trunk_[llength $trunk_nets] $trunk_master $x $y $net]
+  lappend trunk_nets $net
+}
+set split $net
+set branches [list \
+  a $channel_a [list $pin_channel_x $channel_a [expr {($pin_channel_x + $tap_x) / 2}] $channel_a \
+                  $tap_x $channel_a $tap_x $channel_a $tap_x $channel_a $tap_x $channel_a $tap_x $channel_a] \
+  c $channel_c [list $pin_channel_x $channel_a $pin_channel_x [expr {$channel_a + 150.0}] \
+                  [expr {$pin_channel_x + 70.0}] $channel_c $tap_x $channel_c]]
+foreach {branch channel stages} $branches {
+  set net $split
+  foreach {x y} $stages {
+    set net [place_clock_buffer lane_trunk_${branch}[llength $trunk_nets] $trunk_master $x $y $net]
+    lappend trunk_nets $net
+  }
+  foreach iterm $lane_pins {
+    set y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}]
+    if {abs($y - $channel) < 10.0} {
+      $iterm connect $net
+    }
+  }
+}
+make_trunk $trunk_nets
+detailed_placement
+puts "lane trunk: [llength $trunk_nets] buffers, taps at y [format %.1f $channel_a] and [format %.1f $channel_c] um"
+
+# REGISTER TREE DELAY
+# The lanes' registers stand at the pins' arrival plus the lane's own insertion. The top's
+# register tree starts behind a chain of buffers at the entry that brings its registers' mean
+# there.
+estimate_parasitics -placement
+set inside [lane_insertion $build SS]
+set lane_arrivals [lmap iterm $lane_pins {
+  lindex [clock_arrival "[[$iterm getInst] getName]/clk" SS] 1
+}]
+set lane_late [tcl::mathfunc::max {*}$lane_arrivals]
+proc register_mean {} {
+  set arrivals {}
+  foreach sink [core_clock_sinks] {
+    if {![lindex $sink 2]} {
+      lappend arrivals [lindex [clock_arrival [lindex $sink 1] SS] 1]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set before [register_mean]
+set target [expr {$lane_late + $inside}]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set delay_count 0
+set input $clock_port_net
+while {[register_mean] < $target - 10.0 && $delay_count < 16} {
+  [$tree_root findITerm A] disconnect
+  set input [place_clock_buffer register_delay_$delay_count $delay_master 4.0 4.0 $input]
+  [$tree_root findITerm A] connect $input
+  incr delay_count
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "lane pins %s ps, lane registers %.1f ps, top registers %.1f ps, then %.1f ps behind %d buffers at SS" \
+  [join [lmap value $lane_arrivals {format %.1f $value}] " "] $target $before [register_mean] $delay_count]
 
 # SCAN LINKS
 # Only the top's own chains; those through the lanes keep their links. A chain whose link
@@ -72,12 +183,14 @@ foreach chain {16 17 18 19 20} {
 # SRAMS ON THE REGISTER TREE
 # Each macro is fed from a net of the register tree near its clock pin, through a chain of
 # buffers laid along the way, so that its arrival comes nearest the registers' mean at SS.
-# The first buffer stands by the net's driver, so the net itself gains little load.
+# The first buffer stands by the net's driver, so the net itself gains little load. Nets above
+# the leaves may feed them too: fed from leaves alone the macros came 30 to 80 ps late, since
+# the leaves near them are the late ones (run 010).
 estimate_parasitics -placement
 set feeds {}
 foreach net [clock_tree_nets [[$block findBTerm clk] getNet]] {
   set driver [net_driver $net]
-  if {$driver ne "NULL" && [net_register_sinks $net] &&
+  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]] &&
       [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     lappend feeds [list $net [$driver getInst]]
   }

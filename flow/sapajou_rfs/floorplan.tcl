@@ -15,7 +15,7 @@ set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 set pin_pitch 0.192
 set channel [expr {floor(12.0 / $pin_pitch) * $pin_pitch}]
 set lane_pitch [expr {ceil(($lane_height + $channel) / $pin_pitch - 1e-6) * $pin_pitch}]
-set column 187.008
+set column 192.0
 set strip 5.992
 set row 0.27
 set width [expr {$column + $lane_width + $strip}]
@@ -48,8 +48,9 @@ foreach lane $lanes {
 
 # L2 MACROS
 # Two columns of four data macros facing the L2 strip, way w in row w: the west column MY
-# with pins east, the east column R0 with pins west. The east column ends 15 um short of the
-# lanes, which leaves a channel of cells in front of their west pins. Macro origins stand
+# with pins east, the east column R0 with pins west. The east column ends 20 um short of the
+# lanes, which leaves a channel of cells in front of their west pins (15 um left 10 gcells
+# over capacity there after repair, run 011). Macro origins stand
 # 0.012 um above a 2.16 um grid, which puts their M4 pins on tracks and their edges on rows.
 # The south end keeps 80 um for the clock entry, APB, registers, job input, setup and
 # dispatch; the north end keeps the rest, about 44 um, for the AXI interface.
@@ -60,8 +61,13 @@ set data_height [expr {double([$data_master getHeight]) / $dbu}]
 set tag_width [expr {double([$tag_master getWidth]) / $dbu}]
 set tag_height [expr {double([$tag_master getHeight]) / $dbu}]
 set macro_grid 2.16
+set pin_channel 20.0
 set south_end [expr {37 * $macro_grid + 0.012}]
-set east_x [expr {$column - 15.0 - $data_width}]
+set east_x [expr {$column - $pin_channel - $data_width}]
+
+# Ways stand one macro grid step apart. Abutted, a wire to the pin next to the seam came within
+# spacing of the neighbouring macro (run 016).
+set way_pitch [expr {$data_height + $macro_grid}]
 
 # Way w's tags are the macro of g_tag[w], its lines the data pair g_data[2w] (bits 255:0,
 # west) and g_data[2w+1] (bits 511:256, east).
@@ -81,7 +87,7 @@ proc l2_macro {kind index} {
 for {set way 0} {$way < 4} {incr way} {
   set west [l2_macro data [expr {2 * $way}]]
   set east [l2_macro data [expr {2 * $way + 1}]]
-  set y [expr {$south_end + $way * $data_height}]
+  set y [expr {$south_end + $way * $way_pitch}]
   place_macro -macro_name $west -location [list 0 $y] -orientation MY -exact
   place_macro -macro_name $east -location [list $east_x $y] -orientation R0 -exact
   puts "way $way: $west MY, $east R0"
@@ -94,7 +100,7 @@ set strip_middle [expr {($data_width + $east_x) / 2}]
 set tag_gap 16.0
 set tag_x(west) [expr {round(($strip_middle - $tag_gap / 2 - $tag_width) / 0.054) * 0.054}]
 set tag_x(east) [expr {round(($strip_middle + $tag_gap / 2) / 0.054) * 0.054}]
-set tag_y(low) [expr {$south_end + 2 * $data_height - $tag_height - $macro_grid / 2}]
+set tag_y(low) [expr {$south_end + 2 * $way_pitch - $macro_grid - $tag_height - $macro_grid / 2}]
 set tag_y(low) [expr {floor(($tag_y(low) - 0.012) / 0.048) * 0.048 + 0.012}]
 set tag_y(high) [expr {$tag_y(low) + ceil(($tag_height + $macro_grid) / 0.048) * 0.048}]
 foreach way {0 1 2 3} side {west east west east} level {low low high high} {
@@ -130,17 +136,17 @@ set north_ports [concat \
   [port_bits m_axi_rdata]]
 place_edge_pins $north_ports top {M5 M7} 2.0 [expr {$column - 2.0}]
 
-# Each window port stands at the height and on the layer of its lane's pin, straight across
-# the port strip.
+# Each window port stands at the height of its lane's pin, straight across the port strip, on
+# M4. The strip's M6 supply straps do not line up with the lane's pins, and M6 ports at the
+# heights of M6 lane pins left 55 shorts and spacing faults at the straps' ends (run 016).
 set index 0
 foreach lane $lanes {
   foreach iterm [[$block findInst $lane] getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![string match win_* $pin]} continue
     set box [$iterm getBBox]
-    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    place_pin -pin_name "win${index}_[string range $pin 4 end]" -layer [[$shape getTechLayer] getName] \
+    place_pin -pin_name "win${index}_[string range $pin 4 end]" -layer M4 \
       -location [list $width $y] -force_to_die_boundary
   }
   incr index

@@ -34,6 +34,9 @@ set clock_tree_built [expr {[llength [clock_tree_nets [[$block findBTerm clk] ge
 read_sdc $views/rfs_lane.sdc
 
 # VIEWS
+# A routed lane is timed on its extracted parasitics. Estimated from the placement, the routed
+# lane's mean insertion read 261 ps at SS against 310 extracted.
+set spef [file rootname $lane_db].spef
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
@@ -41,8 +44,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+if {[file exists $spef]} {
+  read_spef $spef
+  set wires "extracted wires"
+} elseif {$placed} {
   estimate_parasitics -placement
+  set wires "wires estimated from the placement"
+} else {
+  set wires "no placement, pin loads only"
 }
 set library rfs_lane_[string tolower $corner]
 write_timing_model -library_name $library -cell_name rfs_lane $views/$library.lib
@@ -57,6 +66,5 @@ write_abstract_lef -bloat_occupied_layers $views/rfs_lane.lef
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 puts [format "lane views from %s: outline %.3f x %.3f um, %s, %s" [file tail $lane_db] \
-  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
-  [expr {$placed ? "wires estimated from the placement" : "no placement, pin loads only"}] \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $wires \
   [expr {$clock_tree_built ? [format "clock insertion %.1f ps" [mean_clock_arrival clk]] : "ideal clock"}]]

@@ -10,8 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 where rows and SRAMs are, out to the die edge so
 # that the edge rows' rails reach them; a mesh on M7, M8 and M9 over the whole die. The M5
-# and M6 straps stand twice as dense as in the lanes: the L2 logic at the strip's south end
-# draws the most current per area, and its drop comes mostly from these layers and the rails.
+# and M6 straps stand every 3.78 um: the L2 logic at the strip's south end draws the most
+# current per area, and its drop comes mostly from these layers and the rails.
 #
 # The bumps sit on M9, one VDD and one VSS every 50 um on each axis, VSS half a pitch from VDD
 # on both. M9 straps come in pairs every 10 um, VSS on 0 um and VDD on 5 um modulo 10, so a
@@ -40,8 +40,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRIDS
-# A lane's supply pins are its M6 straps; the top's M7 straps cross them.
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells {rfs_lane}
+# A lane's supply pins are its M6 straps; the top's M7 straps cross them. The top's M5 and M6
+# straps stop 1 um east of each lane, so that a route from a lane's east pin can drop to M4
+# before the port strip's straps.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells {rfs_lane} -halo {0 0 1.0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRIDS

@@ -6,10 +6,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance 5.93e-03 -capacitance 1.76146e-01
 
 # GLOBAL ROUTE
-# The lanes' west pins are reached through the 15 um channel in front of them, so the gcells
+# The lanes' west pins are reached through the 20 um channel in front of them, so the gcells
 # over capacity there are counted apart, in every fifth round and at the end.
 set congestion $build/reports/congestion_route
 file delete -force $congestion
@@ -21,7 +21,7 @@ set column_edge [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rfs_lane"} continue
   [$inst getBBox] xMin
 }]]
-set pin_zone [list [expr {double($column_edge) / $dbu - 16.0}] [expr {double($column_edge) / $dbu + 1.5}]]
+set pin_zone [list [expr {double($column_edge) / $dbu - 21.0}] [expr {double($column_edge) / $dbu + 1.5}]]
 proc count_congestion {file zone} {
   set in [open $file]
   set text [read $in]
@@ -106,6 +106,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
 foreach corner $corners {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} > $build/reports/route_paths_$corner.txt
