@@ -8,14 +8,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 along the rows, straps on M5 and M6 every $strap_pitch um (14 rows; setup.tcl).
-# The M6 straps run to the die edge and are the partition's supply pins. The rails are 18 nm
-# wide (70 ohm/um on M1), so the M5 pitch sets how far a cell sits from its strap; with 7.56 um
-# the cells at the ends of the bank strips' short rows dropped 4.6 mV (run 015).
+# Rails on M1 and M2 along the rows, straps on M6 every $strap_pitch um (14 rows; setup.tcl)
+# and on M5 twice as often. The M6 straps run to the die edge and are the partition's supply
+# pins. The rails are 18 nm wide (28 ohm/um on M1 and M2 together), so the M5 pitch sets how
+# far a cell sits from its strap. The short rows of the bank strips begin and end up to 2.8 um
+# from a strap at a 3.78 um pitch, and their end cells dropped 3.57 mV, 0.51% (run 015).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] \
   -offset $strap_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
   -offset $strap_offset -extend_to_boundary
