@@ -82,6 +82,6 @@ flat-timing:
 	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) $(if $(FLAT_SPEF_LANES),FLAT_SPEF_LANES="$(FLAT_SPEF_LANES)") \
 	    $(FLAT_LAYOUT) -threads 4 -no_splash flow/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $$log; \
-	  grep -E '^(limits|annotation|setup|hold|clock sinks|FIGURE|FLAT TIMING|elapsed|Error)' $$log; \
+	  grep -E '^(limits|annotation|setup|hold|with ports|clock sinks|FIGURE|FLAT TIMING|elapsed|Error)' $$log; \
 	done; done; \
 	exit $$status

@@ -200,10 +200,36 @@ foreach check {max min} {
   }
 }
 close $summary
-set setup_wns [sta::worst_slack -max]
-set setup_tns [sta::total_negative_slack -max]
-set hold_wns [sta::worst_slack -min]
-set hold_tns [sta::total_negative_slack -min]
+set all_setup_wns [sta::worst_slack -max]
+set all_hold_wns [sta::worst_slack -min]
+
+# BETWEEN REGISTERS
+# The verdict rests on paths from a register or SRAM to a register or SRAM, on both levels.
+# Port budgets count from the registers' mean clock arrival, which in one flat session takes in
+# the lanes' registers too; each level's sign-off judges its ports against its own registers,
+# so port paths are reported here and not judged.
+set register_starts [all_registers -clock_pins]
+set register_ends [all_registers -data_pins]
+set register_slack [dict create]
+foreach check {max min} {
+  set ends [find_timing_paths -path_delay $check -from $register_starts -to $register_ends \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30]
+  set wns 1e30
+  set tns 0.0
+  foreach path_end $ends {
+    set value [expr {[get_property $path_end slack] * 1.0}]
+    set wns [expr {min($wns, $value)}]
+    if {$value < 0} {
+      set tns [expr {$tns + $value}]
+    }
+  }
+  dict set register_slack $check [list $wns $tns [llength $ends]]
+  puts [format "%s between registers: %d endpoints, wns_ps %.1f tns_ps %.1f" \
+    [dict get {max setup min hold} $check] [llength $ends] $wns $tns]
+}
+lassign [dict get $register_slack max] setup_wns setup_tns
+lassign [dict get $register_slack min] hold_wns hold_tns
+puts [format "with ports: setup wns_ps %.1f, hold wns_ps %.1f (reported, not judged)" $all_setup_wns $all_hold_wns]
 
 # PATHS
 foreach check {max min} {
@@ -266,6 +292,7 @@ foreach macro $macros {
   lappend sinks {*}[get_pins -of_objects $macro -filter "name == clk"]
 }
 set arrivals [dict create]
+set groups [dict create]
 set untimed 0
 foreach pin $sinks {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] ^ max]
@@ -273,7 +300,11 @@ foreach pin $sinks {
     incr untimed
     continue
   }
-  dict lappend arrivals [get_full_name [lindex [$path pins] end]] [expr {[$path arrival] * 1e12}]
+  set root [get_full_name [lindex [$path pins] end]]
+  set late [expr {[$path arrival] * 1e12}]
+  dict lappend arrivals $root $late
+  set group "$root [lane_of $pin] [expr {[string match fakeram* [get_property [$pin instance] ref_name]] ? "SRAMs" : "registers"}]"
+  dict lappend groups $group $late
 }
 puts [format "clock sinks: %d (%d SRAMs), %d without a clock" [llength $sinks] [llength $macros] $untimed]
 if {$untimed} {
@@ -291,6 +322,12 @@ dict for {root values} $arrivals {
   puts $clock_report $line
   set insertion [expr {max($insertion, $latest)}]
   set skew [expr {max($skew, $latest - $earliest)}]
+}
+foreach group [lsort [dict keys $groups]] {
+  set values [dict get $groups $group]
+  puts $clock_report [format "  %s: %d sinks, %.1f to %.1f ps, mean %.1f ps" $group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 close $clock_report
 
