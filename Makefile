@@ -33,27 +33,20 @@ model:
 	$(MAKE) -C model/murphi
 
 # CONTINUOUS INTEGRATION
-# The flow at full size as far as it goes at every level, the early sign-off on each placed
-# level, the floorplan and scan rules, and equivalence of the last netlists with the RTL. A
-# level that does not route yet may stop at the router's gate only while signoff/pending lists
-# its routing.
-check: bench lane-gds lane-views top-cts top-route-or-pending lane-early top-early lane-check \
-  lane-scan top-scan lane-equiv top-equiv
-
-.PHONY: top-route-or-pending
-top-route-or-pending: top-cts
-	@$(MAKE) --no-print-directory top-route || { \
-	  grep -q '^sapajou_rfs:routing ' signoff/pending && echo "top routing stopped, listed in signoff/pending"; }
+# Both levels at full size to GDS, the early sign-off on each placed level, the floorplan and
+# scan rules, equivalence of the last netlists with the RTL, and flat timing across both.
+check: bench lane-gds lane-views top-gds lane-early top-early lane-check \
+  lane-scan top-scan lane-equiv top-equiv flat-timing
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the own checks.
 # Each step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := lane-scan top-scan l2-latency vt-share lane-utilization clock-tree
+OWN_CHECKS := lane-scan top-scan l2-latency vt-share lane-utilization clock-tree flat-timing
 
 signoff: lane-gds lane-views
 	@status=0; \
 	signoff run signoff/rfs_lane.toml || status=1; \
-	$(MAKE) --no-print-directory top-route || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
 	signoff run signoff/sapajou_rfs.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
