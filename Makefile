@@ -41,7 +41,7 @@ check: bench lane-gds lane-views top-gds lane-early top-early lane-check \
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the own checks.
 # Each step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := lane-scan top-scan l2-latency vt-share lane-utilization clock-tree flat-timing
+OWN_CHECKS := lane-scan top-scan l2-latency vt-share lane-utilization flat-timing
 
 signoff: lane-gds lane-views
 	@status=0; \

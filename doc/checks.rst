@@ -112,9 +112,13 @@ holds no buffer or inverter, since no tree has then been built to it. The netlis
 parasitics are the sign-off command's final ones. A level without a final netlist is written
 from its latest DEF.
 
-No layout has a clock tree yet. On the placed netlists of both levels without parasitics it
-found all 104,914 sinks (60 of them macros) without a tree and failed, with an insertion delay
-of 20,889.5 ps and a skew of 5,881.1 ps on ideal wires from the clock port's driver.
+No layout had a clock tree when it was written. On the placed netlists of both levels without
+parasitics it found all 104,914 sinks (60 of them macros) without a tree and failed, with an
+insertion delay of 20,889.5 ps and a skew of 5,881.1 ps on ideal wires from the clock port's
+driver. The flat timing check below now measures insertion and skew with the extracted
+parasitics of both levels, and ``make signoff`` runs that one. ``clock-tree`` stays for a
+layout without parasitics, where it fails with ``no parasitics`` and gives the estimate (on
+the routed top 471.2 ps and 185.2 ps on pin loads alone).
 
 Flat timing
 -----------
@@ -156,6 +160,14 @@ specification's 650 ps and 120 ps. Each session prints one line such as
 ``FIGURE flat SS func setup_wns_ps ... hold_wns_ps ... insertion_ps ... skew_ps ...`` and exits
 1 on negative slack, a limit missed, an unannotated net, or an input that is missing or a
 report that cannot be read.
+
+The slack that is judged is that of the paths from a register or SRAM to a register or SRAM,
+on either level. Port budgets count from the registers' mean clock arrival, and in one flat
+session that mean takes in the lanes' 90,920 registers as well as the top's 14,109, so a port
+path there is timed against another reference than the top's sign-off uses. The session
+reports the worst slack with the ports (``with ports: ...``) and leaves them to each level's
+sign-off. ``clock.txt`` also gives the arrivals of the top's registers and SRAMs and of each
+lane's, apart.
 
 The top is not routed yet, so the check was developed in run ``flat_dev``
 (``build/flat_dev/``) on the top's clock-tree database, built against an older lane abstract,
@@ -226,8 +238,54 @@ To see the check fail we ran SS ``func`` on run ``flat_dev`` as follows:
    * - clock period 900 ps in a copy of the constraints (``FLAT_CONSTRAINTS``)
      - ``FLAT TIMING FAIL SS func: setup -22.3 ps; ...`` (``clk`` WNS -22.3 ps, TNS -732.2 ps)
 
-Each target exited 1. Not yet seen is how a lane output's net joins the top's SPEF at the lane
-pin, which only the routed top's parasitics can show.
+Each target exited 1.
+
+On the routed top (run 016) every lane output's net is annotated on both sides of its pin,
+and 3,182 drivers without a load are the only unannotated ones. All four sessions pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup, between registers (ps)
+     - Hold, between registers (ps)
+     - With ports, setup / hold (ps)
+     - Boundary setup, hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - SS ``func``
+     - 15.7
+     - 24.1
+     - -3.8 / 17.1
+     - 48.1, 42.9
+     - 639.7
+     - 88.9
+   * - SS ``shift``
+     - 689.7
+     - 24.1
+     - 666.4 / -69.3
+     - 8686.6, 42.9
+     - 639.7
+     - 88.9
+   * - FF ``func``
+     - 370.7
+     - 9.2
+     - 198.3 / 6.9
+     - 256.6, 17.8
+     - 453.9
+     - 80.2
+   * - FF ``shift``
+     - 817.5
+     - 9.2
+     - 795.2 / -38.7
+     - 9055.2, 17.8
+     - 453.9
+     - 80.2
+
+The misses with ports are ``m_axi_arvalid`` against the flat mean in ``func`` and
+``scan_in[16]`` into its chain's first flop in ``shift``. A session takes about 22 s and
+1.5 GB. With a 900 ps clock in a copy of the constraints, SS ``func`` reads -36.3 ps between
+registers (TNS -506.0 ps) and fails.
 
 Results
 -------
