@@ -18,8 +18,8 @@ include tests/scan/scan.mk
 include flow/checks/checks.mk
 
 # BENCHES
-# Each level's bench runs through the sign-off command's design, bench and mutant checks.
-BENCH_CHECKS ?= lock,design,bench,mutants
+# Each level's bench runs through the sign-off command's design, bench, coverage and mutant checks.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$$level.bench || exit 1; \

@@ -86,18 +86,25 @@ while the handshake is open. Each crossing path has a ``set_max_delay`` of one c
 with ``-ignore_clock_latency`` and a ``set_false_path -hold``. The lanes have one clock and
 no crossing, because the top delivers the core reset to each through a register.
 
-The clock tree is planned as a trunk from the south-west corner up the top column and along
-channels A and C to the four lane clock pins, on M6 and M7 at double width and spacing, with
-the SRAM clock pins on the register tree. The insertion delay budget is 300 ps to a lane pin
-and 300 ps inside a lane, 600 ps against the 650 ps cap, and skew is planned at 80 ps against
-120 ps.
+The clock enters at the south-west corner. A trunk of BUFx24 stages about 150 um apart runs
+along the south edge to the pin channel and parts there into two branches, one east along
+channel A and one up the pin channel and east along channel C, each ending in a tap that drives
+the two lane clock pins facing each other across its channel. Channel A's branch is 240 um
+shorter and carries four more buffers at its tap. The tree builder makes the register tree
+from the same root behind a chain of buffers, which brings the top's registers to the lanes'
+registers, and the SRAM clock pins hang on the register tree. The long nets take double width
+and spacing on M6 and M7. The budget was 300 ps to a lane pin and 300 ps inside a lane; the
+routed unit reaches the lane pins at 307 to 335 ps and the lanes' registers 244 to 301 ps
+later, and flat timing gives 639.7 ps of insertion and 88.9 ps of skew at SS against the caps
+of 650 and 120 ps (run 016).
 
 Floorplan
 ---------
 
-The floorplan as placed at both levels (runs 003 and 009), to be fixed at RTL freeze from
-the first full pass. The lane's placed utilization is 59.4%; the clock tree, hold buffers and
-routing repair are expected to bring it to about 63% (run 002 gives the estimate).
+The floorplan below is the one fixed at RTL freeze, from the first full pass (runs 015 and
+016). The lane's trial synthesis gave 9,705 um2 of cells; scan, the clock tree, repair and hold
+buffers brought the routed lane to 13,581 um2, 40% more, which with the 12,800 um2 of macros is
+62.84% of the outline's core, within the 63% +/- 2 points the plan asks.
 
 .. list-table::
    :header-rows: 1
@@ -106,31 +113,31 @@ routing repair are expected to bring it to about 63% (run 002 gives the estimate
      - Size
      - Derivation
    * - Lane outline
-     - 405 x 105.984 um
-     - 65,000 cells at 0.16 um2, plus 12% scan, 15% tree and repair, 0.37 um2 of hold
-       buffers on each of the 2,256 SRAM inputs and 12,800 um2 of macros give 42,900 um2,
-       which is 63% of the outline rounded to whole rows; the height is 552 rows of
-       0.192 um, so the mirrored lanes' M4 and M6 pins stay on the top's tracks
+     - 405 x 105.984 um (42,924 um2)
+     - the routed lane's 26,381 um2 of cells and macros at 63% of the core, rounded to whole
+       rows; the height is 552 steps of 0.192 um, so the mirrored lanes' M4 and M6 pins stay on
+       the top's tracks
    * - Channels A, B, C
      - 11.904 um each
-     - clock trunk and a few control nets
+     - clock trunk taps, the core reset synchronizer and a few control nets
    * - Top column
-     - 187 um wide
-     - two L2 macro columns of 33.25 um, a 105 um strip between them, and the 15 um pin
-       channel in front of the lanes
+     - 192 um wide
+     - two L2 macro columns of 33.25 um, a 105.5 um strip between them, and the 20 um pin
+       channel in front of the lanes (15 um left 10 gcells over capacity, run 011)
    * - Port strip
-     - 6 um
+     - 5.992 um
      - window output buffers along the east edge
    * - Die
-     - 598 x 460.08 um, 1.30:1
-     - 187.008 + 405 + 5.992 wide, 4 x 105.984 + 3 x 11.904 high, and one row at the
-       north edge kept free of rails
+     - 602.992 x 460.080 um (277,425 um2), 1.31:1
+     - 192 + 405 + 5.992 wide, 4 x 105.984 + 3 x 11.904 high, and one row at the north edge
+       kept free of rails
 
 The lanes stand in one column along the east edge, so each window output leaves its own
 lane's east edge and crosses no channel. Lanes 0 and 2 are R0 and lanes 1 and 3 MX, so lanes
 0 and 1 face each other across channel A with their north edges, as do lanes 2 and 3 across
 channel C. The L2 data macros form two columns of four facing the strip (west column MY with
-pins east, east column R0 with pins west), way w in row w. The tag macros sit in the middle of
+pins east, east column R0 with pins west), way w in row w, one macro grid step (2.16 um)
+apart. The tag macros sit in the middle of
 the strip with the L2 pipeline, the miss entries and the fill register. The south end of the
 top column holds the clock entry, APB, registers, job input, setup and dispatch, and the north
 end the AXI interface.
@@ -138,8 +145,10 @@ end the AXI interface.
 Inside a lane the L1 macros form one row along the north edge, each bank's two data macros
 facing a bank strip with its tag macro. The footprint, coalescer and miss table sit at the
 west end next to the job and fill pins, the window buffers under the banks, and the window
-output at the east end. Lane pins are on M4 and M6 on the west edge (job, miss, fill, reset,
-scan), on the east edge (window), and ``clk`` at the middle of the north edge.
+output at the east end. Lane pins are on M4 and M6 on the west edge (from south to north: scan, reset,
+invalidate and idle, job, miss, fill), on the east edge (window), and ``clk`` on M5 at the
+middle of the north edge. The M6 pins keep 0.3 um clear of the supply straps, which stand
+every 3.78 um. The top's window ports sit on M4 at the heights of the lanes' pins.
 
 Lanes route on M1 to M6 and bring their supply pins out on M6. The top routes to M7 and uses
 M8 and M9 for power only. The top grid is fed at bump sites on M9, one VDD and one VSS bump
@@ -217,3 +226,15 @@ Size
 The first synthesis of each level sets ``L1_BANKS`` (4 or 2) to come nearest the planned
 65,000 lane cells, and its area sets the lane outline. The figures and the runs that made
 them are in the run table.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7249693, which drives the lanes' job wires from an offer register
+(the queue head missed setup to lane 3 by 43 ps on global routes, run 011). The first full
+pass called for no other change. The hand-off items fixed with it are the lane outline and the
+die above, the lane pin order of ``flow/rfs_lane/floorplan.tcl``, and one set of lane port
+budgets (the lane's sign-off configuration) for all four placements. In flat timing the paths
+across the lanes' boundaries keep +48.1 ps of setup at SS and +17.8 ps of hold at FF in the
+routed unit (run 016). From freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and coverage runs in continuous integration.
