@@ -53,6 +53,16 @@ foreach corner $corners {
     [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
     [sta::worst_slack -min -scene $corner]]
 }
+# SCAN INPUTS
+# The functional constraints leave the scan inputs untimed, and sign-off's shift mode read
+# -50.2 ps of hold at SS from scan_in[16] into its chain's first flop (run 018), where this stage
+# reads -47.6 ps once they are timed. They are timed here for hold, with 20 ps of margin.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+set core_scan_in [lsearch -all -inline -not [lmap port [get_ports scan_in*] {get_name $port}] {scan_in\[20\]}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports $core_scan_in]
+set_input_delay {*}[at_mean_arrival pclk] -min -20 [get_ports {scan_in[20]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
@@ -103,6 +113,15 @@ if {$overflow > 0 || $setup < -20.0} {
   exit 1
 }
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# FILL AND SUPPLIES
+# Every row is filled, so each n-well reaches a tap; each flavour's implant takes its own
+# filler. The clock stage's own buffers and the repair's cells join the supply nets here: the
+# first whole run found 94 supply pins on no net (run 018).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
