@@ -105,6 +105,6 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum
 	@tail -2 $(TOP_BUILD)/gds.log
 
 $(TOP_BUILD)/route_small.png: $(TOP_BUILD)/route.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/route.def IMAGE_PNG=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
 	  IMAGE_LEF=$(TOP_BUILD)/lane/rfs_lane.lef QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) openroad -exit -no_init flow/sapajou_rfs/image.tcl

@@ -143,3 +143,30 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - none short of tracks
      - 0
      - 13,473 / 12,800
+   * - :doc:`015-lane-grid`
+     - ``rfs_lane``
+     - supply grid, to detailed route
+     - +39.7 (extracted)
+     - 0
+     - +28.9 (SS), +11.3 (FF), extracted
+     - 0
+     - 0
+     - 13,581 / 12,800
+   * - :doc:`016-top-route`
+     - ``sapajou_rfs``
+     - clock trunk, detailed route and GDS
+     - +19.1 (extracted); flat +15.7
+     - 0
+     - +24.1 (SS), -1.0 (FF, a port); flat +24.1 (SS), +9.2 (FF)
+     - 0
+     - 0
+     - 11,205 / 195,443 (lanes and SRAMs)
+   * - :doc:`017-lane-signoff`
+     - ``rfs_lane``
+     - whole sign-off, SIGNOFF PASS
+     - +50.6 (extracted)
+     - 0
+     - +27.1 (SS), +10.9 (FF), extracted
+     - 0
+     - 0
+     - 13,449 / 12,800

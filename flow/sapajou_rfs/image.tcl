@@ -12,5 +12,5 @@ read_lef $::env(IMAGE_LEF)
 read_def $::env(IMAGE_DEF)
 
 # Supply straps and rails would hide the cells.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_PNG)
