@@ -170,3 +170,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 13,449 / 12,800
+   * - :doc:`018-top-signoff`
+     - ``sapajou_rfs``
+     - whole sign-off
+     - +31.4 (extracted, SS)
+     - 0
+     - +20.7 (SS), +1.2 (FF), extracted
+     - 0
+     - 0
+     - 11,205 / 195,443 (lanes and SRAMs)
