@@ -176,7 +176,9 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - pass, 2.0 s
      - pass
      - ``cycles_per_window`` 46 (seed 1), 44 to 51 over seeds 1 to 3 in the four-state
-       simulator; 3.2 new tiles per window; 64 reads open
+       simulator; 3.2 new tiles per window; 64 reads open. With the dispatcher's offer
+       register, 44 in the four-state simulator (seed 1) and 40 in the sign-off's bench check
+       (run 018)
    * - ``test=directed``
      - pass, 2.7 s
      - pass
