@@ -29,26 +29,44 @@ stopped once it had shown what the layout and the configuration lacked:
      - 94 supply pins on no net (the trunk's and repair's cells)
      - ``global_connect`` after the fill
 
-The second run, at commit 04b870e on fourteen cores with ``--record``, read::
+The second run, at commit 04b870e on fourteen cores with ``--record``, is the top's
+sign-off::
 
-  PASS  structure    7 of 7 items passed
-  PASS  bench        16 of 16 items passed   (FIGURE cycles_per_window 40)
-  PASS  coverage     3 of 3 items passed
-  PASS  gatesim      24 of 24 items passed
-  PASS  crossings    8 of 8 items passed
-  PASS  mutants      2 of 2 items passed
-  PASS  drc          3 of 3 items passed
-  PASS  slack        42 of 42 items passed
-  PASS  grid         7 of 7 items passed
-  PASS  power        4 of 4 items passed
-  PASS  lvs          7 of 7 items passed
-  PASS  ir           2 of 2 items passed     (VDD 2.34%, VSS 2.48% against 2.5%)
-  PASS  placement    4 of 4 items passed
+  SIGNOFF PASS sapajou_rfs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-together with lock, size, design, equiv, rtl, electrical, parasitics and corners. The drop is
-fed at the 540 VDD and 495 VSS strap points under the bumps, with each lane at the 79.79 mW of
-its own run. Of the DRC deck, 527,347 markers lie in 14 rules that stock blocks break too, and
-the deck ran on 574 of the die's 2,867 windows.
+Its figures went into ``runs/signoff.csv``. The ``levels`` check found the lane's run of 017
+PASS on the same GDS and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS / FF, ``func``
+     - +31.4 / +225.2 ps
+   * - Hold slack, SS / FF, ``func``
+     - +20.7 / +1.2 ps
+   * - Clock arrival at the top's registers, SS / TT / FF
+     - 577.9 / 450.4 / 381.1 ps
+   * - Static drop, VDD / VSS
+     - 2.34% / 2.48% against 2.5%, fed at the 540 VDD and 495 VSS strap points under the bumps
+   * - Power (workload, typical corner)
+     - 432.9 mW, 408.7 mW of it in the SRAMs (the lanes at 79.79 mW each, their own run's)
+   * - Coverage, lines / branches
+     - 100% / 100%
+   * - Mutants caught, all / control
+     - 86.7% / 90.0%
+   * - Bench
+     - 12 runs pass, ``cycles_per_window`` 40
+   * - DRC, LVS
+     - 0 violations; clean
+   * - Cells, cell area
+     - 45,686 synthesized; 10,732 um2 in the sign-off's count
+   * - Wall time
+     - 8,348 s; the single-threaded timing audits take about 15 minutes a mode and corner
+
+Of the DRC deck, 527,347 markers lie in 14 rules that stock blocks break too, and the deck ran
+on 574 of the die's 2,867 windows (``--seed`` draws others).
 
 The mutant check passed at its bars with survivors listed by the command, among them an
 inverted term of the dispatcher's lane search (``rfs_dispatch.sv`` line 27), a stuck bit of a
@@ -58,7 +76,5 @@ prefetch's ``remaining`` test. They need sharper bench cases.
 Open
 ----
 
-* The run's timing audits are single-threaded and took about 15 minutes a mode and corner;
-  macros, routing, clocks, sdc, constrained, exceptions, levels, goals and record had not
-  reported when this record was written, so the run has no verdict here.
-* The drop at the top is 2.48% against its 2.5% share, with no margin.
+* Hold at FF is +1.2 ps and the drop on VSS 2.48% against 2.5%: both pass without margin.
+* Flat insertion is 643.8 ps against 650 ps (016).

@@ -118,7 +118,7 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 11,317 / 195,443 (lanes and SRAMs)
    * - :doc:`012-lane-signoff`
      - ``rfs_lane``
-     - whole sign-off
+     - whole sign-off, SIGNOFF PASS
      - +48.7 (extracted)
      - 0
      - +3.0 (extracted, SS and FF)
@@ -172,7 +172,7 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 13,449 / 12,800
    * - :doc:`018-top-signoff`
      - ``sapajou_rfs``
-     - whole sign-off
+     - whole sign-off, SIGNOFF PASS
      - +31.4 (extracted, SS)
      - 0
      - +20.7 (SS), +1.2 (FF), extracted
