@@ -188,20 +188,14 @@ foreach chain {16 17 18 19 20} {
 # the leaves near them are the late ones (run 010).
 estimate_parasitics -placement
 set feeds {}
-foreach net [clock_tree_nets [[$block findBTerm clk] getNet]] {
+foreach net [clock_tree_nets $clock_port_net] {
   set driver [net_driver $net]
   if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]] &&
       [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     lappend feeds [list $net [$driver getInst]]
   }
 }
-set registers {}
-foreach sink [core_clock_sinks] {
-  if {![lindex $sink 2]} {
-    lappend registers [lindex [clock_arrival [lindex $sink 1] SS] 1]
-  }
-}
-set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set target [register_mean]
 puts [format "registers' mean clock arrival at SS: %.1f ps" $target]
 set chain_master [[ord::get_db] findMaster $clock_buffer]
 
