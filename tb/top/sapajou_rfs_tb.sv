@@ -1739,7 +1739,10 @@ module sapajou_rfs_tb;
     $display("AXI: %0d reads, at most %0d open, highest ARID %0d, %0d returned out of order",
              reads_total, max_reads_in_flight, highest_id, out_of_order_returns);
     if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", errors);
+    else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("%0d bench errors", errors);
+    end
     $finish;
   end
 
@@ -1749,6 +1752,7 @@ module sapajou_rfs_tb;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog at %.0f us", watchdog_us));
     $display("BENCH FAIL watchdog");
+    $error("watchdog at %.0f us", watchdog_us);
     $finish;
   end
 
