@@ -1123,6 +1123,57 @@ module rfs_lane_tb;
     reference = make_reference(1280, 720, 1'b1, 1'b1, 34'h0_0A00_0000, 5);
     for (int index = 0; index < 6; index++) send(random_job(reference, 4, 32, 40, 3000));
     drain("the large and chroma planes");
+
+    case_replay_order();
+  endtask
+
+  // OLDER WINDOW REPLAYING
+  // A window on a plane of one tile column with a stride of 0 looks its only tile up once
+  // per tile row, and every lookup after the first replays until the fill comes back 200
+  // cycles later. The windows that hit behind it cycle through the other two buffers and
+  // issue their lookups between its replays, so each buffer in turn holds the oldest window
+  // while a younger one issues.
+  task automatic case_replay_order();
+    reference_t reference, narrow;
+    lane_job_t hits [$];
+    lane_job_t slow [6];
+    tile_t tiles [$];
+    int offset, tx0, tx1, ty0, ty1;
+    reference = make_reference(128, 64, 1'b0, 1'b0, 34'h0_0700_0000, 0);
+    for (int index = 0; index < 6; index++) hits.push_back(place_job(reference, 0, 16 * index + 8, 24, 0, 0, 0, 0));
+    offset = 0;
+    do begin
+      offset++;
+      tiles.delete();
+      foreach (hits[index]) add_tiles(hits[index], tiles);
+      // Planes of 8 and 12 rows give two and three tile rows
+      foreach (slow[index]) begin
+        narrow = make_reference(8, index < 3 ? 8 : 12, 1'b0, 1'b0, 34'h0_0780_0000 + 34'(offset + 40 * index), 0);
+        narrow.luma_stride = 12'd0;
+        slow[index] = place_job(narrow, 0, 0, 0, 0, 0, 0, 0);
+        add_tiles(slow[index], tiles);
+      end
+    end while (!fits_l1(tiles) && offset < 40);
+    if (!fits_l1(tiles)) bench_fail("no place for the replaying windows");
+    foreach (slow[index]) begin
+      window_rectangle(slow[index], 0, 0, tx0, tx1, ty0, ty1);
+      if (tx1 != tx0 || ty1 != ty0 + (index < 3 ? 1 : 2))
+        bench_fail("a replaying window does not cover its tile once per tile row");
+    end
+
+    u_l2.set_latency(7, 7);
+    window_ready_percent = 100;
+    foreach (hits[index]) send(hits[index]);
+    drain("the windows that hit behind the replays");
+
+    u_l2.set_latency(200, 200);
+    foreach (slow[index]) begin
+      for (int position = 0; position < 6; position++) begin
+        if (position == index % 3) send(slow[index]);
+        send(retag(hits[position]));
+      end
+      drain("windows behind a replaying window");
+    end
   endtask
 
   // INVALIDATE
