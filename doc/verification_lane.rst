@@ -160,7 +160,9 @@ commit c6d557e.
      - Windows at ix4 and iy4 of -40, -7, -2, 3, last - 9, last - 3, last + 6 and last + 40
        on the Y and 4:2:0 U planes. Projections at the limits of mat[0] and mat[1]. Planes
        of 1 to 23 samples with 4:2:0, 4:2:2 and 4:4:4. Strides of 0 to 2 tiles on a wider
-       plane. The 8191x8191 plane near its far corner. Sheared chroma jobs.
+       plane. The 8191x8191 plane near its far corner. Sheared chroma jobs. Six windows on a
+       plane of one tile column with a stride of 0, each replaying a lookup for 200 cycles
+       while the windows behind it hit (see Sign-off mutants).
      - pass
    * - ``+test=invalidate``
      - Eight rounds of an invalidate and two passes over the same jobs at L2 and memory
@@ -183,6 +185,11 @@ The twelve runs took 4.3 s together in Verilator on the RTL, after a build of ab
 minutes. With the model cases added to ``+test=collide`` (bench of commit 6f809c2), all twelve
 passed again in Verilator through sign-off's bench check and the collide run in the
 simulator, each reaching 11 of 11 cases with the same cycles.
+
+With the replay case added to ``+test=edges`` (bench of commit e54a53a), all twelve runs
+passed again in Verilator 5.046, built as sign-off builds the bench, and in the simulator.
+The edges run grew from 11,796 to 13,989 cycles in the simulator and took 14,354 cycles in
+Verilator.
 
 The same twelve runs also passed with ``L1_BANKS`` = 2, on a copy of ``rfs_lane.sv`` whose
 default we changed in the build folder, and with the same figure of 16.00. In the simulator
@@ -214,6 +221,50 @@ into which we put a set index without the hash, cached error fills, an ignored i
 ``job_ready`` high in reset and an L1 write one cycle late. Each was caught by at least three
 runs.
 
+Sign-off mutants
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check left three of its 50 lane mutants surviving. We made each one by
+hand in a copy of the RTL and ran the twelve runs on it in the simulator. All three passed
+every run with the bench of commit 30ec0bb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Answer
+   * - 107 (control), ``rfs_window_track.sv`` line 191: the allocation condition stuck at 0 in
+       the logic of ``older``
+     - Allocating buffer 1 no longer clears ``older[1][2]``. When buffers 1 and 2 both have
+       tiles to issue and buffer 0 has none, both count as oldest, and the lookup takes the
+       OR of their first tiles.
+     - Caught by the replay case of ``+test=edges`` in both simulators: "request for tile
+       00780008f, which no accepted window covers". The other eleven runs pass on it.
+   * - 8, ``rfs_pkg.sv`` line 68: bit 1 of descriptor entry 2's ``nty_m1`` inverted in the
+       tile row 4 compare of ``rectangle_slots``
+     - None. The compare ``4 <= rows_m1`` on a 3-bit value depends on bit 2 alone, so the
+       mutant is equivalent.
+     - No test
+   * - 11, ``rfs_window_buffer.sv`` line 22: bit 288 of slot 13 of buffer 2 stuck at 1
+     - None at the ports. The bit is sample 28 of tile row 4, which is buffer row 19.
+     - No test
+
+Buffers are taken in turn, so the earlier runs only met an older and a younger window both
+issuing, with the third buffer idle, when the younger one sat in the next buffer (0 then 1,
+1 then 2, 2 then 0). The mutant needs buffer 2 older than buffer 1. The replay case makes
+the older window wait on a fill for 200 cycles, with one or two lookups of its tile that
+replay, while the windows behind it hit and issue between the replays. Across its six slow
+windows all six ordered pairs of buffers meet with the third one idle.
+
+Buffer rows 18 and 19 are never read. A window covers five tile rows only when its first
+row lies inside the plane, so its offset into the first tile row is 0 to 3 and it reads
+row 17 at most. Above the plane the offset is negative and the window covers four tile
+rows at most. Below it, the first tile is the last one and ``hy`` is 3 at most. A probe in
+a copy of the window output confirmed that no run selects row 18 or 19, while row 17 is
+selected about 600 times in each buffer. Mutants on the samples 16 to 31 of slots 12 to 14
+can therefore never be caught.
+
 Limits
 ------
 
@@ -222,6 +273,10 @@ Limits
   the lane memory notes give it, so they rest on that figure and on the run repeating cycle
   for cycle. The 57-trial sweep moves the fill one cycle per trial across a span that
   contains the later lookups of the same tiles.
+* Verilator evaluates a call's arguments from right to left and the simulator from left to
+  right. Where one call draws several random numbers (``random_job``, ``random_reference``
+  and the placements of the hit, collide, edges and reset runs), the two simulators build
+  different jobs from one seed, so a run's cycles and messages differ between them.
 * ``scan_out`` is not checked, because it is tied to 0 in the RTL and carries the chains in
   the netlist.
 * The hit figure runs from the first header of the measured pass to its last beat, so it
