@@ -17,7 +17,7 @@ package rfs_lane_tb_pkg;
   } warp_t;
 
   // RANDOM NUMBERS
-  // A generator of our own, so both simulators draw the same stimulus from one seed.
+  // A generator of our own, so both simulators draw the same sequence from one seed.
   function automatic int unsigned next_random(inout logic [63:0] state);
     state = state ^ (state << 13);
     state = state ^ (state >> 7);
