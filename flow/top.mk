@@ -52,8 +52,8 @@ $(TOP_LANE_VIEWS) &: $(TOP_BUILD)/lane/views.sum
 
 # SYNTHESIS
 # The lanes stay instances, timed by their model, so the top's own logic is built against
-# the lanes' pin times.
-$(TOP_BUILD)/top_synth.sum: FORCE
+# the lanes' pin times. The stamp hashes the lane's views, so it waits for them.
+$(TOP_BUILD)/top_synth.sum: $(TOP_LANE_SLOW) FORCE
 	@$(call stamp,$(sapajou_rfs_RTL) tools/top_synth.tcl constraints/sapajou_rfs.func.sdc $(TOP_LANE_SLOW))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/top_synth.sum $(TOP_LANE_SLOW)
