@@ -66,9 +66,14 @@ write to its reference is open may match either value. A tile read with an AXI e
 read zeros throughout the window, and ERROR must be set exactly when some tile does. Each
 job's windows must come back once, in subblock order, on one output, with jobs in
 acceptance order on each output. While ``rst_n`` is low, and just after it falls, no job,
-AR, R or window handshake may happen. Each memory region (4 MB) has its own generation, so
-the memory behind one reference can change while jobs on others run. A watchdog ends every
-run.
+AR, R or window handshake may happen. After each release of ``rst_n``, ``m_axi_rready`` and
+``job_ready`` must first read 1 after the fourth ``clk`` edge: the synchronizer releases on the
+second edge and the registered resets on the third (a release that lands on an edge is not
+timed). Every AR must fetch a tile that some accepted job's windows use. A job accepted while
+at most one other job is open finds a free job slot in every lane, so it must go to the lane
+after its predecessor's, and the first job after a core reset to lane 0. Each memory region
+(4 MB) has its own generation, so the memory behind one reference can change while jobs on
+others run. A watchdog ends every run.
 
 We used the specification's minimum reset lengths, 8 ``clk`` and 4 ``pclk`` cycles.
 
@@ -101,8 +106,10 @@ Runs and review findings
      - jobs on unprogrammed references after reset, register map (reset values, field masks,
        read-only fields, unmapped addresses with PSLVERR), reference 7, plane 3, shear
        failure by local and global model, WM2 zero and negative, parameters out of range,
-       64x64 blocks with the footprint at x = 5 mod 8 and y = 1 mod 4, STATUS.IDLE, 48 jobs
-       under blocked outputs while every register of their reference is rewritten
+       an invalid job behind a valid one in each lane, 64x64 blocks with the footprint at
+       x = 5 mod 8 and y = 1 mod 4, STATUS.IDLE, 48 jobs under blocked outputs while every
+       register of their reference is rewritten, then lane 1 alone and lane 2 alone opened
+       with every other lane full, each taking all the jobs that wait
      - 5, 10, 16
    * - ``test=planes``
      - every tile of a 128x64 area of a 2048-wide frame (luma and 4:2:0 chroma) read once;
@@ -159,6 +166,49 @@ Runs and review findings
 Findings 11, 12 and 13 concern area, routing and IR drop, and are covered by the
 utilization check, the top route and the sign-off IR check, not by a bench.
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check left six survivors at the top. Four are now caught. Each was seen to
+pass the previous bench and to fail the current one on a copy of the RTL that carries the
+mutant in the instance that the check named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Check that catches it
+     - Runs that fail
+   * - ``rfs_dispatch.sv`` line 27, the lane search's condition inverted for the third lane
+       after the last one served, which offers a job to a full lane when no lane is ready
+     - only lane 1, then only lane 2 open with the other lanes full: every waiting job
+       must be accepted within 8000 cycles
+     - ``test=directed``
+   * - ``rfs_reset_sync.sv`` line 20, the core synchronizer's second stage on the falling edge,
+       which opens the ports one cycle early
+     - ``m_axi_rready`` and ``job_ready`` first read 1 after the fourth edge from the release
+     - every run
+   * - ``rfs_footprint.sv`` line 220, ``job_ready`` of lane 0 inverted, so lane 0 never takes a job
+     - round-robin order of jobs accepted while at most one other is open
+     - every run with jobs
+   * - ``rfs_prefetch.sv`` line 114, lane 2's look-ahead valid without a tile left, which
+       looks up tile 0 for an invalid descriptor
+     - every AR fetches a tile of an accepted job, and an invalid job behind a valid one in
+       each lane
+     - ``test=directed``, ``test=stalls``
+
+The other two cannot change any output, and we list them instead of testing them:
+
+* ``rfs_window_out.sv`` line 198, bit 0 of the column position stuck at 1 in the compare
+  against the last column. The two compares differ only for an even position equal to the
+  last column, where both branches give that column. An exhaustive check over every column,
+  offset and last column finds no code that differs.
+* ``rfs_window_buffer.sv`` line 22, bit 197 of slot 14 of lane 0's third window buffer stuck
+  at 0. That bit is sample 19 of the slot, which is buffer row 18. A window row reads buffer row
+  r + oy clamped to the last row hy, and either oy is at most 3 or hy is at most 3, so no row
+  beyond 17 is ever read. An exhaustive check of the footprint's offset and last row over
+  every plane height up to 8192 and every window position confirms row 17 as the highest.
+
 Results
 -------
 
@@ -182,7 +232,8 @@ with unique X values) and, for the same sources, in the four-state simulator.
    * - ``test=directed``
      - pass, 2.7 s
      - pass
-     - 24 jobs accepted before the register writes and 24 after
+     - 24 jobs accepted before the register writes and 24 after; lane 1 alone took the
+       waiting jobs in 3284 cycles and lane 2 alone in 2188
    * - ``test=planes``
      - pass, 1.8 s
      - pass
@@ -232,6 +283,10 @@ sweep avoids the streamed references, and a reset that falls on a clock edge is 
 after the fall); those changes came from false failures with seed 2, and the four-state
 column is from the current bench.
 
+The round-robin, port opening and AR tile checks and the new directed cases were run in the
+four-state simulator only, with seeds 1 to 3. The twelve runs take about 20 s together for
+seed 1 there, as before.
+
 The four-state check passes on the RTL. It failed as it should on a copy of the APB bridge
 whose PSLVERR register had lost its reset (PSLVERR unknown after reset), and the invalidate
 run failed on a copy of the top whose lane 0 never received ``invalidate`` (stale samples
@@ -241,7 +296,8 @@ Misses and open points
 ----------------------
 
 * The current bench has not yet been rerun in Verilator, whose build of the bench takes
-  about 20 minutes here.
+  about 20 minutes here. The mutant survivors above were judged in the four-state simulator on
+  hand-made copies of the RTL, not by a new run of sign-off's mutant check.
 * The specification's set hash spreads power-of-two luma strides well (at stride 256, 2 of
   3150 windows put two tiles into one L1 line, at 512, 25 of 6265) but not other strides: at
   stride 128 (4:2:0 chroma of a 2048-wide frame) 1306 of 1575 windows do, at 240 (1920-wide

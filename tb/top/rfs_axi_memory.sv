@@ -127,6 +127,9 @@ module rfs_axi_memory (
                          arburst, araddr));
         end
         if (id_open[arid]) fail($sformatf("ARID %0d reused while its read is open", arid));
+        if (!job_tile.exists(longint'(araddr[39:6]))) begin
+          fail($sformatf("AXI read of tile %h, which no accepted job uses", araddr[39:6]));
+        end
         read.tile = araddr[39:6];
         read.id = int'(arid);
         tile_key = longint'(read.tile);

@@ -177,6 +177,17 @@ package rfs_top_tb_pkg;
   int          lane_jobs[4] = '{0, 0, 0, 0};
   int          lane_of_tag[int];       // lane that returned the last job of each tag
 
+  // DISPATCH ORDER
+  // A job accepted while at most one other is open finds a free job slot in every lane, so
+  // it must go to the lane after its predecessor's, and after a core reset to lane 0.
+  int          previous_order = -1;    // last job accepted since the core reset
+  int          predecessor[int];       // job order, predecessor's order or -1 after a reset
+  int          lane_of_order[int];
+  int          round_robin_checked = 0;
+
+  // TILES OF ACCEPTED JOBS
+  bit          job_tile[longint];      // every tile that an accepted job's windows use
+
   function automatic int allocate_tag();
     for (int attempt = 0; attempt < 256; attempt++) begin
       int tag;
@@ -212,9 +223,37 @@ package rfs_top_tb_pkg;
     record.accept_cycle = cycle;
     record.received = 0;
     record.lane = -1;
+    if (outstanding.num() <= 1) predecessor[order_counter] = previous_order;
+    previous_order = order_counter;
+    note_tiles(record.expected);
+    if (record.has_alternative) note_tiles(record.alternative);
     order_counter++;
     jobs_accepted++;
     outstanding[int'(job.tag)] = record;
+  endfunction
+
+  function automatic void note_tiles(lane_job_t job);
+    if (job.invalid) return;
+    for (int index = 0; index < window_count(job); index++) begin
+      tile_list_t list;
+      list = window_tiles(job, subblock_row(job, index), subblock_column(job, index));
+      for (int tile = 0; tile < list.count; tile++) job_tile[longint'(list.tile[tile])] = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_round_robin();
+    foreach (predecessor[order]) begin
+      int expected;
+      if (!lane_of_order.exists(order)) continue;
+      if (predecessor[order] < 0) expected = 0;
+      else if (lane_of_order.exists(predecessor[order])) expected = (lane_of_order[predecessor[order]] + 1) % 4;
+      else continue;
+      round_robin_checked++;
+      if (lane_of_order[order] != expected) begin
+        fail($sformatf("job %0d went to lane %0d with every job slot free, expected lane %0d", order,
+                       lane_of_order[order], expected));
+      end
+    end
   endfunction
 
   // Jobs and windows in flight are dropped by the core reset.
@@ -223,6 +262,7 @@ package rfs_top_tb_pkg;
     foreach (outstanding[tag]) tag_busy[tag] = 1'b0;
     outstanding.delete();
     for (int lane = 0; lane < 4; lane++) lane_open_tag[lane] = -1;
+    previous_order = -1;
   endfunction
 
   function automatic void drop_queued_jobs();
@@ -331,6 +371,7 @@ package rfs_top_tb_pkg;
         fail($sformatf("lane %0d returns job %0d out of job order", lane, tag));
       end
       record.lane = lane;
+      lane_of_order[record.order] = lane;
       lane_open_tag[lane] = tag;
       lane_last_sequence[lane] = record.order;
       lane_jobs[lane]++;

@@ -157,6 +157,37 @@ module sapajou_rfs_tb;
     if (!rst_n) check_closed("just after rst_n fell");
   end
 
+  // PORTS OPENING AFTER THE CORE RESET
+  // The synchronizer releases on the second clk edge after rst_n rises and the registered
+  // resets follow on the third, so m_axi_rready and job_ready first read 1 after the fourth.
+  // Each is sampled a quarter period after the edge. A release that lands on an edge is not
+  // timed, since its order against the edge is the simulator's.
+  localparam int PortsOpenEdge = 4;
+
+  int      core_releases_checked = 0;
+  realtime last_clk_rise = 0.0;
+
+  always @(posedge clk) last_clk_rise = $realtime;
+
+  always @(posedge rst_n) begin
+    realtime released;
+    bit      timed;
+    released = $realtime;
+    timed = released > 0.0 && released - last_clk_rise > 0.001;
+    for (int edge_index = 1; timed && edge_index <= PortsOpenEdge; edge_index++) begin
+      @(posedge clk);
+      if ($realtime - released < 0.001) timed = 1'b0;
+      #(clocks.period_ns / 4.0);
+      if (!rst_n) timed = 1'b0;
+      if (timed && (m_axi_rready !== (edge_index == PortsOpenEdge) || job_ready !== (edge_index == PortsOpenEdge))) begin
+        fail($sformatf("after clk edge %0d from the release of rst_n, m_axi_rready %0b and job_ready %0b",
+                       edge_index, m_axi_rready, job_ready));
+        timed = 1'b0;
+      end
+    end
+    if (timed) core_releases_checked++;
+  end
+
   // JOB DRIVER
   int     job_gap_percent = 0;
   bit     job_hold = 1'b0;
@@ -675,6 +706,14 @@ module sapajou_rfs_tb;
     wait_jobs_done(5000, "invalid jobs");
     if (invalid_headers - invalid_before != 8) fail($sformatf("%0d invalid headers for 8 invalid jobs", invalid_headers - invalid_before));
 
+    // An invalid job behind a valid one that waits for its reads, in each lane; the look-ahead
+    // reaches the invalid job's descriptor first and must make no read for it.
+    invalid_before = invalid_headers;
+    for (int index = 0; index < 4; index++) push_job(block_job(4, 0, 256 + 64 * index, 512, 16, 16, 1'b1, 500, 4));
+    for (int index = 0; index < 4; index++) push_job(make_job(7, 0, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    wait_jobs_done(5000, "invalid jobs behind valid ones");
+    if (invalid_headers - invalid_before != 4) fail($sformatf("%0d invalid headers for 4 invalid jobs", invalid_headers - invalid_before));
+
     // Global model failing the shear check, then a valid one on the same reference
     mat = identity_model(0, 0);
     mat[3] = 32'd12000;
@@ -729,11 +768,36 @@ module sapajou_rfs_tb;
     program_reference(1, 1600, 900, 0, 0, plane_base(1, 0, 4096), plane_base(1, 1, 128),
                       plane_base(1, 2, 8192), 200, 200, mat);
     accepted_after = jobs_accepted - first;
+    open_one_lane(1);
+    accepted_after = jobs_accepted - first - accepted_after;
+
+    // Lane 1 blocked again and filled, then lane 2 alone
+    window_blocked[1] = 1'b1;
+    for (int block = 0; block < 16; block++) begin
+      push_job(make_job(1, 0, 64 + 16 * block, 400, 16, 16, 1'b1, affine_model(800, 400, 1000, 2, 2)));
+    end
+    wait_cycles(300);
+    if (job_ready) fail("job_ready high with every window output blocked again");
+    open_one_lane(2);
+
     window_blocked = '{0, 0, 0, 0};
     wait_jobs_done(20000, "jobs under back-pressure");
-    accepted_after = jobs_accepted - first - accepted_after;
     $display("register writes under back-pressure: %0d jobs accepted before, %0d after", accepted_before, accepted_after);
     if (accepted_before < 8 || accepted_after < 1) fail("back-pressure case did not hold jobs on both sides of the writes");
+  endtask
+
+  // With every other output blocked and its lane full, each job waiting must go to the lane
+  // whose output opens, since a job is offered only to a lane with a free job slot.
+  task automatic open_one_lane(int lane);
+    longint start;
+    window_blocked[lane] = 1'b0;
+    start = cycle;
+    while ((job_queue.size() != 0 || job_valid) && cycle - start < 8000) @(posedge clk);
+    if (job_queue.size() != 0 || job_valid) begin
+      fail($sformatf("only lane %0d open: %0d jobs not accepted after %0d cycles", lane,
+                     job_queue.size() + int'(job_valid), cycle - start));
+    end
+    else $display("only lane %0d open: every waiting job accepted in %0d cycles", lane, cycle - start);
   endtask
 
   // PLANES, EDGES AND SET SPREAD
@@ -1738,6 +1802,8 @@ module sapajou_rfs_tb;
              invalid_headers);
     $display("AXI: %0d reads, at most %0d open, highest ARID %0d, %0d returned out of order",
              reads_total, max_reads_in_flight, highest_id, out_of_order_returns);
+    $display("%0d jobs checked against round-robin dispatch, %0d core reset releases timed",
+             round_robin_checked, core_releases_checked);
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL %0d errors", errors);
@@ -1767,6 +1833,7 @@ module sapajou_rfs_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_open_tag[lane] >= 0) fail($sformatf("lane %0d ends inside job %0d", lane, lane_open_tag[lane]));
     end
+    check_round_robin();
   endtask
 
 endmodule
