@@ -237,7 +237,8 @@ with unique X values) and, for the same sources, in the four-state simulator.
    * - ``test=planes``
      - pass, 1.8 s
      - pass
-     - 648 tiles of the 2048-wide area each read once
+     - 648 tiles of the 2048-wide area each read once, apart from 15 in L2 sets that five or
+       more of them share (25 of 654 with seeds 2 and 3)
    * - ``test=collision``
      - pass, 2.8 s
      - pass
@@ -283,9 +284,12 @@ sweep avoids the streamed references, and a reset that falls on a clock edge is 
 after the fall); those changes came from false failures with seed 2, and the four-state
 column is from the current bench.
 
-The round-robin, port opening and AR tile checks and the new directed cases were run in the
-four-state simulator only, with seeds 1 to 3. The twelve runs take about 20 s together for
-seed 1 there, as before.
+The round-robin, port opening and AR tile checks, the new directed cases and the rule for
+crowded sets in ``test=planes`` were run in the four-state simulator only, with seeds 1 to 3.
+Before that rule, ``test=planes`` failed with seed 3 on a tile of a set that five tiles of the
+area share, which was evicted and read again. With the rule, the run still fails on a copy of
+the L2 in which way 1 never hits. The twelve runs take about 20 s together for seed 1 there,
+as before.
 
 The four-state check passes on the RTL. It failed as it should on a copy of the APB bridge
 whose PSLVERR register had lost its reset (PSLVERR unknown after reset), and the invalidate
