@@ -363,7 +363,9 @@ three cycles after its R1 cycle. The case repeats that run cycle for cycle and a
 or the R beat from it. A trial whose fill or beat leaves off its planned cycle, or whose probe
 request lands off its predicted cycle, fails the run, and so does a run in which fewer cases
 were reached than it counts. With a deliberately wrong offset (the request taken one cycle
-closer to R1 at the top, the fill aimed one cycle late in each lane case) the runs failed.
+closer to R1 at the top, X's beat aimed one cycle late in case 3, the fill aimed one cycle
+late in each lane case) the runs failed. A request that hits makes no AR, so in case 3 the R1
+cycle of U's request rests on its probe, which is the same job on an idle lane.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +385,11 @@ closer to R1 at the top, the fill aimed one cycle late in each lane case) the ru
      - yes, shown by a probe whose two ARs are one cycle apart
      - one read of X
    * - 3
-     - ``test=collision`` (top)
-     - no, hits swept around the R beat
-     - window samples
+     - ``test=cases`` (top)
+     - yes, U in R1 in cycles 1 to 5 of X's beat, X and U each the first tile of an unused
+       set, so both in way 0
+     - X's beat in its planned cycle, one read of X and of every tile of U's job (U hits),
+       lanes differ, window samples; failed on a copy of the L2 that writes its data in R4
    * - 4
      - ``test=collision`` (top)
      - no, 24 offsets of two cycles around the R beat

@@ -1232,6 +1232,70 @@ module sapajou_rfs_tb;
     $display("case 2: %0d reads of X", reads_per_tile[tiles[0]]);
   endtask
 
+  // Case 3. X and U are each the first tile of a set that no earlier tile used, so both take
+  // way 0. U's job first runs as the probe, which caches U in the L2 and gives the cycle of its
+  // request. Its copy then runs on the next lane, where U misses the L1 and hits the L2 with
+  // its request in R1 in cycle offset of X's R beat, and reads way 0 when offset is 3 in the
+  // cycle after X's fill wrote it.
+  function automatic bit set_used(longint tile);
+    foreach (reads_per_tile[other]) if (l2_set(34'(other)) == l2_set(34'(tile))) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic fresh_case_job(int reference_index, output top_job_t job, output longint first_tile);
+    longint tiles[$];
+    do begin
+      job = case_job(reference_index, case_trial);
+      case_trial++;
+      job_tiles(job, tiles);
+    end while (set_used(tiles[0]));
+    first_tile = tiles[0];
+  endtask
+
+  task automatic case_hit_behind_fill(int offset);
+    top_job_t job_u;
+    top_job_t job_x;
+    longint tiles_u[$];
+    longint tiles_x[$];
+    longint u_tile;
+    longint x_tile;
+    longint delay;
+    longint accepted;
+    longint beat_at;
+    int tag_u;
+    int tag_x;
+    fresh_case_job(3, job_u, u_tile);
+    request_delay(job_u, delay);
+    fresh_case_job(0, job_x, x_tile);
+    job_tiles(job_u, tiles_u);
+    job_tiles(job_x, tiles_x);
+    hold_tiles(tiles_x);
+    push_job(job_x);
+    tag_x = int'(job_queue[job_queue.size() - 1].tag);
+    wait_reads(tiles_x, 600);
+    wait_cycles(30);
+    accept_one(job_u, accepted, tag_u);
+    beat_at = accepted + delay - offset;
+    release_cycle[x_tile] = beat_at - 1;
+    wait_cycles(int'(beat_at - cycle) + 60);
+    release_tiles(tiles_x, cycle + 2);
+    wait_jobs_done(3000, $sformatf("case 3, U in R1 in cycle %0d", offset));
+    forget_holds(tiles_x);
+
+    if (lane_of_tag[tag_u] == lane_of_tag[tag_x])
+      fail($sformatf("case 3: both jobs ran on lane %0d", lane_of_tag[tag_u]));
+    else if (!beat_cycle.exists(x_tile) || beat_cycle[x_tile] != beat_at)
+      fail($sformatf("case 3: beat of X in cycle %0d, not %0d", beat_cycle.exists(x_tile) ? beat_cycle[x_tile] : -1, beat_at));
+    else if (reads_per_tile[x_tile] != 1 || reads_per_tile[u_tile] != 1)
+      fail($sformatf("case 3: U in R1 in cycle %0d: %0d reads of X, %0d of U", offset, reads_per_tile[x_tile], reads_per_tile[u_tile]));
+    else cases_reached++;
+    foreach (tiles_u[index]) begin
+      if (reads_per_tile[tiles_u[index]] != 1) fail($sformatf("case 3: tile %0d of U's job read %0d times", index, reads_per_tile[tiles_u[index]]));
+    end
+    $display("case 3: OKAY beat of X in cycle 0, U in R1 in cycle %0d, sets %0d and %0d, %0d reads of U", offset,
+             l2_set(34'(x_tile)), l2_set(34'(u_tile)), reads_per_tile[u_tile]);
+  endtask
+
   task automatic test_cases();
     int trials;
     axi_latency_min = 20;
@@ -1251,6 +1315,10 @@ module sapajou_rfs_tb;
     end
     case_consecutive_misses();
     trials++;
+    for (int offset = 1; offset <= 5; offset++) begin
+      case_hit_behind_fill(offset);
+      trials++;
+    end
     $display("model cases reached: %0d of %0d", cases_reached, trials);
     if (cases_reached != trials) fail("a model case was not reached");
   endtask
