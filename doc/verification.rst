@@ -123,11 +123,12 @@ Runs and review findings
        ways and one uncached fill); every L2 entry in use, returned newest first
      - 2, 3, 15
    * - ``test=cases``
-     - the protocol model's L2 cases 1, 2, 3 and 6 at their exact cycles (see the protocol
+     - the protocol model's L2 cases 1, 2, 3, 5 and 6 at their exact cycles (see the protocol
        model notes): lane B's request for X in R1 in each cycle from -1 to 5 of X's R beat,
        with an OKAY and an error beat; two lanes' misses of one tile in consecutive cycles;
        a hit on way 0 in R1 in each cycle from 1 to 5 of the R beat that fills way 0 of
-       another set
+       another set; every entry live, then one and two entries freed, each admitting exactly
+       one waiting request with its AR 9 cycles after the beat
      - 3, 6, 21
    * - ``test=errors``
      - error beat held until its window waits; a later job on the tile reads it again with
@@ -248,8 +249,8 @@ with unique X values) and, for the same sources, in the four-state simulator.
    * - ``test=cases``
      - pass
      - pass
-     - 15 of 15 cases reached, the same cycles in both simulators; 20 of 20 with case 3 in
-       the four-state simulator
+     - 15 of 15 cases reached, the same cycles in both simulators; 22 of 22 with cases 3
+       and 5 in the four-state simulator
    * - ``test=errors``
      - pass, 0.9 s
      - pass

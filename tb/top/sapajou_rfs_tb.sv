@@ -1296,6 +1296,85 @@ module sapajou_rfs_tb;
              l2_set(34'(x_tile)), l2_set(34'(u_tile)), reads_per_tile[u_tile]);
   endtask
 
+  // Case 5. Jobs whose reads are all held fill every L2 entry while more lane requests wait
+  // at the ports. One beat then frees one entry and exactly one waiting request reads, its AR
+  // AdmissionDelay cycles after the beat; two beats in consecutive cycles admit two, one cycle
+  // apart. Admission that missed the allocating miss in R3 would admit a second request
+  // into the one free entry.
+  localparam int AdmissionDelay = 9;     // entry freed in R3 at 4, request in R1 at 6
+
+  // AR cycles after cycle from, counted from it, in order
+  function automatic string reads_after(longint from, longint to);
+    longint found[$];
+    string text;
+    foreach (address_cycles[tile]) begin
+      foreach (address_cycles[tile][index]) begin
+        if (address_cycles[tile][index] > from && address_cycles[tile][index] <= to) found.push_back(address_cycles[tile][index] - from);
+      end
+    end
+    found.sort();
+    text = "";
+    foreach (found[index]) text = {text, $sformatf(" %0d", found[index])};
+    return text;
+  endfunction
+
+  task automatic case_admission();
+    longint tiles[$];
+    longint other[$];
+    longint released[$];
+    longint beat_at;
+    string reads;
+    string expected;
+    bit on_time;
+    int quiet;
+    int last_total;
+    tiles.delete();
+    for (int index = 0; index < 6; index++) begin
+      top_job_t job;
+      job = make_job(5 + index % 2, 0, 40 + 48 * index, 900, 16, 16, 1'b1, identity_model(0, 0));
+      job_tiles(job, other);
+      foreach (other[tile]) tiles.push_back(other[tile]);
+      hold_tiles(other);
+      push_job(job);
+    end
+    last_total = -1;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(posedge clk);
+      if (reads_total == last_total) quiet++;
+      else quiet = 0;
+      last_total = reads_total;
+    end
+    if (reads_in_flight != 64) fail($sformatf("case 5: %0d reads open, not 64", reads_in_flight));
+
+    // One entry freed, then two in consecutive cycles
+    for (int freed = 1; freed <= 2; freed++) begin
+      beat_at = cycle + 10;
+      released.delete();
+      foreach (tiles[index]) begin
+        if (released.size() < freed && reads_per_tile.exists(tiles[index]) && !beat_cycle.exists(tiles[index])) begin
+          release_cycle[tiles[index]] = beat_at - 1 + released.size();
+          released.push_back(tiles[index]);
+        end
+      end
+      wait_cycles(AdmissionDelay + 40);
+      reads = reads_after(beat_at, beat_at + AdmissionDelay + 30);
+      expected = freed == 1 ? $sformatf(" %0d", AdmissionDelay) : $sformatf(" %0d %0d", AdmissionDelay, AdmissionDelay + 1);
+      $display("case 5: %0d entries freed from cycle 0, ARs in cycles%s", freed, reads);
+      on_time = released.size() == freed;
+      foreach (released[index]) begin
+        if (!beat_cycle.exists(released[index]) || beat_cycle[released[index]] != beat_at + index) on_time = 1'b0;
+      end
+      if (!on_time) fail($sformatf("case 5: %0d beats not in cycles 0 to %0d", freed, freed - 1));
+      else if (reads != expected)
+        fail($sformatf("case 5: %0d entries freed, ARs in cycles%s, expected%s", freed, reads, expected));
+      else cases_reached++;
+    end
+    foreach (tiles[index]) release_cycle[tiles[index]] = cycle + (tiles.size() - 1 - index) / 4;
+    wait_jobs_done(20000, "case 5");
+    forget_holds(tiles);
+  endtask
+
   task automatic test_cases();
     int trials;
     axi_latency_min = 20;
@@ -1319,6 +1398,8 @@ module sapajou_rfs_tb;
       case_hit_behind_fill(offset);
       trials++;
     end
+    case_admission();
+    trials += 2;
     $display("model cases reached: %0d of %0d", cases_reached, trials);
     if (cases_reached != trials) fail("a model case was not reached");
   endtask
