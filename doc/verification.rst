@@ -313,3 +313,8 @@ Misses and open points
   64x64 footprint reaches 5 tiles in one four-way L2 set at strides 120, 240 and 480
   (``test=model``). These cost refetches, not correctness; the self-test fails only on
   strides 256 and 512.
+* The protocol model's case 4 (a hit on the victim's set) is still swept in
+  ``test=collision`` and not run at its exact cycles. The victim of a full set comes from a
+  round-robin pointer shared by all sets, which no port shows, so aiming a request at the
+  victim's tile would need a model of the L2 tags in the bench, or a core reset and a probe
+  before every trial.

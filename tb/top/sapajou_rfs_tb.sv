@@ -706,7 +706,7 @@ module sapajou_rfs_tb;
     wait_jobs_done(5000, "invalid jobs");
     if (invalid_headers - invalid_before != 8) fail($sformatf("%0d invalid headers for 8 invalid jobs", invalid_headers - invalid_before));
 
-    // An invalid job behind a valid one that waits for its reads, in each lane; the look-ahead
+    // An invalid job behind a valid one that waits for its reads, in each lane. The look-ahead
     // reaches the invalid job's descriptor first and must make no read for it.
     invalid_before = invalid_headers;
     for (int index = 0; index < 4; index++) push_job(block_job(4, 0, 256 + 64 * index, 512, 16, 16, 1'b1, 500, 4));
