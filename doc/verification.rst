@@ -226,53 +226,52 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - Four-state, seeds 1 to 3
      - Notes
    * - ``test=workload``
-     - pass, 2.0 s
+     - pass, 1.6 s
      - pass
-     - ``cycles_per_window`` 46 (seed 1), 44 to 51 over seeds 1 to 3 in the four-state
-       simulator; 3.2 new tiles per window; 64 reads open. With the dispatcher's offer
-       register, 44 in the four-state simulator (seed 1) and 40 in the sign-off's bench check
-       (run 018)
+     - ``cycles_per_window`` 40 in Verilator and 44 in the four-state simulator (seed 1), as
+       in the sign-off's bench check of run 018; 2.8 and 3.1 new tiles per window; 64 reads
+       open
    * - ``test=directed``
-     - pass, 2.7 s
+     - pass, 1.9 s
      - pass
      - 24 jobs accepted before the register writes and 24 after; lane 1 alone took the
-       waiting jobs in 3284 cycles and lane 2 alone in 2188
+       waiting jobs in 3335 cycles and lane 2 alone in 1772 (3284 and 2188 in the four-state
+       simulator)
    * - ``test=planes``
-     - pass, 1.8 s
+     - pass, 1.1 s
      - pass
      - 648 tiles of the 2048-wide area each read once, apart from 15 in L2 sets that five or
-       more of them share (25 of 654 with seeds 2 and 3)
+       more of them share (in the four-state simulator, seed 1)
    * - ``test=collision``
-     - pass, 2.8 s
+     - pass, 1.7 s
      - pass
      - 64 reads open with every tile held
    * - ``test=cases``
+     - pass, 0.8 s
      - pass
-     - pass
-     - 15 of 15 cases reached, the same cycles in both simulators; 22 of 22 with cases 3
-       and 5 in the four-state simulator
+     - 22 of 22 cases reached, the same cycles in both simulators
    * - ``test=errors``
-     - pass, 0.9 s
+     - pass, 0.5 s
      - pass
      -
    * - ``test=invalidate``
-     - pass, 3.7 s
+     - pass, 2.5 s
      - pass
-     - drains under the stream of 1544 to 6287 cycles
+     - drains under the stream of 1765 to 3713 cycles (Verilator)
    * - ``test=reset_core``
-     - pass, 1.8 s
+     - pass, 1.1 s
      - pass
-     - reads 11 refused and 21 completed, writes 12 refused and 20 completed
+     - reads 10 refused and 22 completed, writes 12 refused and 20 completed (Verilator)
    * - ``test=reset_apb``
-     - pass, 1.8 s
+     - pass, 1.1 s
      - pass
-     - 16 cut writes carried out, 4 not
+     - 15 cut writes carried out, 5 not (Verilator)
    * - ``test=reset_both``
-     - pass, 1.0 s
+     - pass, 0.6 s
      - pass
      -
    * - ``test=stalls``
-     - pass, 2.0 s
+     - pass, 1.2 s
      - pass
      -
    * - ``test=model``
@@ -280,20 +279,15 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - pass
      -
 
-The eleven runs before ``test=cases`` take about 21 s together in Verilator. ``test=cases``
-(bench of commit 2cd44a0) passed with the other eleven runs in sign-off's bench check and in
-the four-state simulator with seeds 1 to 3, where it takes 1.7 s. The Verilator column is from the bench
-before its last three changes (reference memory changes only once a reset is low, the APB
-sweep avoids the streamed references, and a reset that falls on a clock edge is judged just
-after the fall); those changes came from false failures with seed 2, and the four-state
-column is from the current bench.
+Both columns are from the current bench. The twelve runs take 14 s together in Verilator,
+built as sign-off builds it and run on two cores of the shared machine, and about 20 s in the
+four-state simulator. The random draws are shared by the bench's processes, so the two
+simulators see different streams after the first cycles (676 tiles in the 2048-wide area of
+``test=planes`` in Verilator, 648 in the four-state simulator).
 
-The round-robin, port opening and AR tile checks, the new directed cases and the rule for
-crowded sets in ``test=planes`` were run in the four-state simulator only, with seeds 1 to 3.
-Before that rule, ``test=planes`` failed with seed 3 on a tile of a set that five tiles of the
-area share, which was evicted and read again. With the rule, the run still fails on a copy of
-the L2 in which way 1 never hits. The twelve runs take about 20 s together for seed 1 there,
-as before.
+Before the rule for crowded sets, ``test=planes`` failed with seed 3 on a tile of a set that
+five tiles of the area share, which was evicted and read again. With the rule, the run still
+fails on a copy of the L2 in which way 1 never hits.
 
 The four-state check passes on the RTL. It failed as it should on a copy of the APB bridge
 whose PSLVERR register had lost its reset (PSLVERR unknown after reset), and the invalidate
@@ -303,9 +297,9 @@ of the old generation in lane 0).
 Misses and open points
 ----------------------
 
-* The current bench has not yet been rerun in Verilator, whose build of the bench takes
-  about 20 minutes here. The mutant survivors above were judged in the four-state simulator on
-  hand-made copies of the RTL, not by a new run of sign-off's mutant check.
+* The mutant survivors above were judged on hand-made copies of the RTL in the four-state
+  simulator, not by a new run of sign-off's mutant check. Seeds 2 and 3 were run in the
+  four-state simulator only.
 * The specification's set hash spreads power-of-two luma strides well (at stride 256, 2 of
   3150 windows put two tiles into one L1 line, at 512, 25 of 6265) but not other strides: at
   stride 128 (4:2:0 chroma of a 2048-wide frame) 1306 of 1575 windows do, at 240 (1920-wide
