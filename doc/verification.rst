@@ -289,6 +289,14 @@ Before the rule for crowded sets, ``test=planes`` failed with seed 3 on a tile o
 five tiles of the area share, which was evicted and read again. With the rule, the run still
 fails on a copy of the L2 in which way 1 never hits.
 
+The timing of the ports after ``rst_n`` first skipped only a release seen after its clock
+edge. A release on the edge itself can also be seen before that edge's update, and then the
+count started one edge late: ``test=reset_both`` failed with "after clk edge 3" in Verilator
+with random initial values, on the unmutated design as sign-off's mutant check builds it, and
+in the four-state simulator when every core release of that run was put on an edge. The
+check now skips a release within 1 ps of either edge time, and that run passes there with all
+of its releases skipped. The fixed check has not been run again in Verilator.
+
 The four-state check passes on the RTL. It failed as it should on a copy of the APB bridge
 whose PSLVERR register had lost its reset (PSLVERR unknown after reset), and the invalidate
 run failed on a copy of the top whose lane 0 never received ``invalidate`` (stale samples

@@ -161,7 +161,8 @@ module sapajou_rfs_tb;
   // The synchronizer releases on the second clk edge after rst_n rises and the registered
   // resets follow on the third, so m_axi_rready and job_ready first read 1 after the fourth.
   // Each is sampled a quarter period after the edge. A release that lands on an edge is not
-  // timed, since its order against the edge is the simulator's.
+  // timed, since its order against the edge is the simulator's. The edge is found from the
+  // time of the last one as well, because the release may be seen before that edge's update.
   localparam int PortsOpenEdge = 4;
 
   int      core_releases_checked = 0;
@@ -173,7 +174,8 @@ module sapajou_rfs_tb;
     realtime released;
     bit      timed;
     released = $realtime;
-    timed = released > 0.0 && released - last_clk_rise > 0.001;
+    timed = released > 0.0 && released - last_clk_rise > 0.001
+            && last_clk_rise + clocks.period_ns - released > 0.001;
     for (int edge_index = 1; timed && edge_index <= PortsOpenEdge; edge_index++) begin
       @(posedge clk);
       if ($realtime - released < 0.001) timed = 1'b0;
