@@ -294,8 +294,10 @@ edge. A release on the edge itself can also be seen before that edge's update, a
 count started one edge late: ``test=reset_both`` failed with "after clk edge 3" in Verilator
 with random initial values, on the unmutated design as sign-off's mutant check builds it, and
 in the four-state simulator when every core release of that run was put on an edge. The
-check now skips a release within 1 ps of either edge time, and that run passes there with all
-of its releases skipped. The fixed check has not been run again in Verilator.
+check now skips a release within 1 ps of either edge time. With it, all twelve runs pass in
+Verilator on that build with no mutant and random initial values, and on the same build the
+mutants of the dispatcher, the core synchronizer, lane 0's ``job_ready`` and lane 2's
+look-ahead each fail ``test=directed``.
 
 The four-state check passes on the RTL. It failed as it should on a copy of the APB bridge
 whose PSLVERR register had lost its reset (PSLVERR unknown after reset), and the invalidate
