@@ -66,9 +66,14 @@ write to its reference is open may match either value. A tile read with an AXI e
 read zeros throughout the window, and ERROR must be set exactly when some tile does. Each
 job's windows must come back once, in subblock order, on one output, with jobs in
 acceptance order on each output. While ``rst_n`` is low, and just after it falls, no job,
-AR, R or window handshake may happen. Each memory region (4 MB) has its own generation, so
-the memory behind one reference can change while jobs on others run. A watchdog ends every
-run.
+AR, R or window handshake may happen. After each release of ``rst_n``, ``m_axi_rready`` and
+``job_ready`` must first read 1 after the fourth ``clk`` edge: the synchronizer releases on the
+second edge and the registered resets on the third (a release that lands on an edge is not
+timed). Every AR must fetch a tile that some accepted job's windows use. A job accepted while
+at most one other job is open finds a free job slot in every lane, so it must go to the lane
+after its predecessor's, and the first job after a core reset to lane 0. Each memory region
+(4 MB) has its own generation, so the memory behind one reference can change while jobs on
+others run. A watchdog ends every run.
 
 We used the specification's minimum reset lengths, 8 ``clk`` and 4 ``pclk`` cycles.
 
@@ -101,8 +106,10 @@ Runs and review findings
      - jobs on unprogrammed references after reset, register map (reset values, field masks,
        read-only fields, unmapped addresses with PSLVERR), reference 7, plane 3, shear
        failure by local and global model, WM2 zero and negative, parameters out of range,
-       64x64 blocks with the footprint at x = 5 mod 8 and y = 1 mod 4, STATUS.IDLE, 48 jobs
-       under blocked outputs while every register of their reference is rewritten
+       an invalid job behind a valid one in each lane, 64x64 blocks with the footprint at
+       x = 5 mod 8 and y = 1 mod 4, STATUS.IDLE, 48 jobs under blocked outputs while every
+       register of their reference is rewritten, then lane 1 alone and lane 2 alone opened
+       with every other lane full, each taking all the jobs that wait
      - 5, 10, 16
    * - ``test=planes``
      - every tile of a 128x64 area of a 2048-wide frame (luma and 4:2:0 chroma) read once;
@@ -116,10 +123,13 @@ Runs and review findings
        ways and one uncached fill); every L2 entry in use, returned newest first
      - 2, 3, 15
    * - ``test=cases``
-     - the protocol model's L2 cases 1, 2 and 6 at their exact cycles (see the protocol model
-       notes): lane B's request for X in R1 in each cycle from -1 to 5 of X's R beat, with an
-       OKAY and an error beat, and two lanes' misses of one tile in consecutive cycles
-     - 3, 6
+     - the protocol model's L2 cases 1, 2, 3, 5 and 6 at their exact cycles (see the protocol
+       model notes): lane B's request for X in R1 in each cycle from -1 to 5 of X's R beat,
+       with an OKAY and an error beat; two lanes' misses of one tile in consecutive cycles;
+       a hit on way 0 in R1 in each cycle from 1 to 5 of the R beat that fills way 0 of
+       another set; every entry live, then one and two entries freed, each admitting exactly
+       one waiting request with its AR 9 cycles after the beat
+     - 3, 6, 21
    * - ``test=errors``
      - error beat held until its window waits; a later job on the tile reads it again with
        no ERROR; AXI_ERROR and its W1C; ERR_ADDR keeps the first address; a tile failing on
@@ -159,6 +169,49 @@ Runs and review findings
 Findings 11, 12 and 13 concern area, routing and IR drop, and are covered by the
 utilization check, the top route and the sign-off IR check, not by a bench.
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check left six survivors at the top. Four are now caught. Each was seen to
+pass the previous bench and to fail the current one on a copy of the RTL that carries the
+mutant in the instance that the check named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Check that catches it
+     - Runs that fail
+   * - ``rfs_dispatch.sv`` line 27, the lane search's condition inverted for the third lane
+       after the last one served, which offers a job to a full lane when no lane is ready
+     - only lane 1, then only lane 2 open with the other lanes full: every waiting job
+       must be accepted within 8000 cycles
+     - ``test=directed``
+   * - ``rfs_reset_sync.sv`` line 20, the core synchronizer's second stage on the falling edge,
+       which opens the ports one cycle early
+     - ``m_axi_rready`` and ``job_ready`` first read 1 after the fourth edge from the release
+     - every run
+   * - ``rfs_footprint.sv`` line 220, ``job_ready`` of lane 0 inverted, so lane 0 never takes a job
+     - round-robin order of jobs accepted while at most one other is open
+     - every run with jobs
+   * - ``rfs_prefetch.sv`` line 114, lane 2's look-ahead valid without a tile left, which
+       looks up tile 0 for an invalid descriptor
+     - every AR fetches a tile of an accepted job, and an invalid job behind a valid one in
+       each lane
+     - ``test=directed``, ``test=stalls``
+
+The other two cannot change any output, and we list them instead of testing them:
+
+* ``rfs_window_out.sv`` line 198, bit 0 of the column position stuck at 1 in the compare
+  against the last column. The two compares differ only for an even position equal to the
+  last column, where both branches give that column. An exhaustive check over every column,
+  offset and last column finds no code that differs.
+* ``rfs_window_buffer.sv`` line 22, bit 197 of slot 14 of lane 0's third window buffer stuck
+  at 0. That bit is sample 19 of the slot, which is buffer row 18. A window row reads buffer row
+  r + oy clamped to the last row hy, and either oy is at most 3 or hy is at most 3, so no row
+  beyond 17 is ever read. An exhaustive check of the footprint's offset and last row over
+  every plane height up to 8192 and every window position confirms row 17 as the highest.
+
 Results
 -------
 
@@ -173,50 +226,52 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - Four-state, seeds 1 to 3
      - Notes
    * - ``test=workload``
-     - pass, 2.0 s
+     - pass, 1.6 s
      - pass
-     - ``cycles_per_window`` 46 (seed 1), 44 to 51 over seeds 1 to 3 in the four-state
-       simulator; 3.2 new tiles per window; 64 reads open. With the dispatcher's offer
-       register, 44 in the four-state simulator (seed 1) and 40 in the sign-off's bench check
-       (run 018)
+     - ``cycles_per_window`` 40 in Verilator and 44 in the four-state simulator (seed 1), as
+       in the sign-off's bench check of run 018; 2.8 and 3.1 new tiles per window; 64 reads
+       open
    * - ``test=directed``
-     - pass, 2.7 s
+     - pass, 1.9 s
      - pass
-     - 24 jobs accepted before the register writes and 24 after
+     - 24 jobs accepted before the register writes and 24 after; lane 1 alone took the
+       waiting jobs in 3335 cycles and lane 2 alone in 1772 (3284 and 2188 in the four-state
+       simulator)
    * - ``test=planes``
-     - pass, 1.8 s
+     - pass, 1.1 s
      - pass
-     - 648 tiles of the 2048-wide area each read once
+     - 648 tiles of the 2048-wide area each read once, apart from 15 in L2 sets that five or
+       more of them share (in the four-state simulator, seed 1)
    * - ``test=collision``
-     - pass, 2.8 s
+     - pass, 1.7 s
      - pass
      - 64 reads open with every tile held
    * - ``test=cases``
+     - pass, 0.8 s
      - pass
-     - pass
-     - 15 of 15 cases reached, the same cycles in both simulators
+     - 22 of 22 cases reached, the same cycles in both simulators
    * - ``test=errors``
-     - pass, 0.9 s
+     - pass, 0.5 s
      - pass
      -
    * - ``test=invalidate``
-     - pass, 3.7 s
+     - pass, 2.5 s
      - pass
-     - drains under the stream of 1544 to 6287 cycles
+     - drains under the stream of 1765 to 3713 cycles (Verilator)
    * - ``test=reset_core``
-     - pass, 1.8 s
+     - pass, 1.1 s
      - pass
-     - reads 11 refused and 21 completed, writes 12 refused and 20 completed
+     - reads 10 refused and 22 completed, writes 12 refused and 20 completed (Verilator)
    * - ``test=reset_apb``
-     - pass, 1.8 s
+     - pass, 1.1 s
      - pass
-     - 16 cut writes carried out, 4 not
+     - 15 cut writes carried out, 5 not (Verilator)
    * - ``test=reset_both``
-     - pass, 1.0 s
+     - pass, 0.6 s
      - pass
      -
    * - ``test=stalls``
-     - pass, 2.0 s
+     - pass, 1.2 s
      - pass
      -
    * - ``test=model``
@@ -224,13 +279,25 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - pass
      -
 
-The eleven runs before ``test=cases`` take about 21 s together in Verilator. ``test=cases``
-(bench of commit 2cd44a0) passed with the other eleven runs in sign-off's bench check and in
-the four-state simulator with seeds 1 to 3, where it takes 1.7 s. The Verilator column is from the bench
-before its last three changes (reference memory changes only once a reset is low, the APB
-sweep avoids the streamed references, and a reset that falls on a clock edge is judged just
-after the fall); those changes came from false failures with seed 2, and the four-state
-column is from the current bench.
+Both columns are from the current bench. The twelve runs take 14 s together in Verilator,
+built as sign-off builds it and run on two cores of the shared machine, and about 20 s in the
+four-state simulator. The random draws are shared by the bench's processes, so the two
+simulators see different streams after the first cycles (676 tiles in the 2048-wide area of
+``test=planes`` in Verilator, 648 in the four-state simulator).
+
+Before the rule for crowded sets, ``test=planes`` failed with seed 3 on a tile of a set that
+five tiles of the area share, which was evicted and read again. With the rule, the run still
+fails on a copy of the L2 in which way 1 never hits.
+
+The timing of the ports after ``rst_n`` first skipped only a release seen after its clock
+edge. A release on the edge itself can also be seen before that edge's update, and then the
+count started one edge late: ``test=reset_both`` failed with "after clk edge 3" in Verilator
+with random initial values, on the unmutated design as sign-off's mutant check builds it, and
+in the four-state simulator when every core release of that run was put on an edge. The
+check now skips a release within 1 ps of either edge time. With it, all twelve runs pass in
+Verilator on that build with no mutant and random initial values, and on the same build the
+mutants of the dispatcher, the core synchronizer, lane 0's ``job_ready`` and lane 2's
+look-ahead each fail ``test=directed``.
 
 The four-state check passes on the RTL. It failed as it should on a copy of the APB bridge
 whose PSLVERR register had lost its reset (PSLVERR unknown after reset), and the invalidate
@@ -240,8 +307,9 @@ of the old generation in lane 0).
 Misses and open points
 ----------------------
 
-* The current bench has not yet been rerun in Verilator, whose build of the bench takes
-  about 20 minutes here.
+* The mutant survivors above were judged on hand-made copies of the RTL in the four-state
+  simulator, not by a new run of sign-off's mutant check. Seeds 2 and 3 were run in the
+  four-state simulator only.
 * The specification's set hash spreads power-of-two luma strides well (at stride 256, 2 of
   3150 windows put two tiles into one L1 line, at 512, 25 of 6265) but not other strides: at
   stride 128 (4:2:0 chroma of a 2048-wide frame) 1306 of 1575 windows do, at 240 (1920-wide
@@ -249,3 +317,8 @@ Misses and open points
   64x64 footprint reaches 5 tiles in one four-way L2 set at strides 120, 240 and 480
   (``test=model``). These cost refetches, not correctness; the self-test fails only on
   strides 256 and 512.
+* The protocol model's case 4 (a hit on the victim's set) is still swept in
+  ``test=collision`` and not run at its exact cycles. The victim of a full set comes from a
+  round-robin pointer shared by all sets, which no port shows, so aiming a request at the
+  victim's tile would need a model of the L2 tags in the bench, or a core reset and a probe
+  before every trial.

@@ -157,6 +157,39 @@ module sapajou_rfs_tb;
     if (!rst_n) check_closed("just after rst_n fell");
   end
 
+  // PORTS OPENING AFTER THE CORE RESET
+  // The synchronizer releases on the second clk edge after rst_n rises and the registered
+  // resets follow on the third, so m_axi_rready and job_ready first read 1 after the fourth.
+  // Each is sampled a quarter period after the edge. A release that lands on an edge is not
+  // timed, since its order against the edge is the simulator's. The edge is found from the
+  // time of the last one as well, because the release may be seen before that edge's update.
+  localparam int PortsOpenEdge = 4;
+
+  int      core_releases_checked = 0;
+  realtime last_clk_rise = 0.0;
+
+  always @(posedge clk) last_clk_rise = $realtime;
+
+  always @(posedge rst_n) begin
+    realtime released;
+    bit      timed;
+    released = $realtime;
+    timed = released > 0.0 && released - last_clk_rise > 0.001
+            && last_clk_rise + clocks.period_ns - released > 0.001;
+    for (int edge_index = 1; timed && edge_index <= PortsOpenEdge; edge_index++) begin
+      @(posedge clk);
+      if ($realtime - released < 0.001) timed = 1'b0;
+      #(clocks.period_ns / 4.0);
+      if (!rst_n) timed = 1'b0;
+      if (timed && (m_axi_rready !== (edge_index == PortsOpenEdge) || job_ready !== (edge_index == PortsOpenEdge))) begin
+        fail($sformatf("after clk edge %0d from the release of rst_n, m_axi_rready %0b and job_ready %0b",
+                       edge_index, m_axi_rready, job_ready));
+        timed = 1'b0;
+      end
+    end
+    if (timed) core_releases_checked++;
+  end
+
   // JOB DRIVER
   int     job_gap_percent = 0;
   bit     job_hold = 1'b0;
@@ -675,6 +708,14 @@ module sapajou_rfs_tb;
     wait_jobs_done(5000, "invalid jobs");
     if (invalid_headers - invalid_before != 8) fail($sformatf("%0d invalid headers for 8 invalid jobs", invalid_headers - invalid_before));
 
+    // An invalid job behind a valid one that waits for its reads, in each lane. The look-ahead
+    // reaches the invalid job's descriptor first and must make no read for it.
+    invalid_before = invalid_headers;
+    for (int index = 0; index < 4; index++) push_job(block_job(4, 0, 256 + 64 * index, 512, 16, 16, 1'b1, 500, 4));
+    for (int index = 0; index < 4; index++) push_job(make_job(7, 0, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    wait_jobs_done(5000, "invalid jobs behind valid ones");
+    if (invalid_headers - invalid_before != 4) fail($sformatf("%0d invalid headers for 4 invalid jobs", invalid_headers - invalid_before));
+
     // Global model failing the shear check, then a valid one on the same reference
     mat = identity_model(0, 0);
     mat[3] = 32'd12000;
@@ -729,16 +770,43 @@ module sapajou_rfs_tb;
     program_reference(1, 1600, 900, 0, 0, plane_base(1, 0, 4096), plane_base(1, 1, 128),
                       plane_base(1, 2, 8192), 200, 200, mat);
     accepted_after = jobs_accepted - first;
+    open_one_lane(1);
+    accepted_after = jobs_accepted - first - accepted_after;
+
+    // Lane 1 blocked again and filled, then lane 2 alone
+    window_blocked[1] = 1'b1;
+    for (int block = 0; block < 16; block++) begin
+      push_job(make_job(1, 0, 64 + 16 * block, 400, 16, 16, 1'b1, affine_model(800, 400, 1000, 2, 2)));
+    end
+    wait_cycles(300);
+    if (job_ready) fail("job_ready high with every window output blocked again");
+    open_one_lane(2);
+
     window_blocked = '{0, 0, 0, 0};
     wait_jobs_done(20000, "jobs under back-pressure");
-    accepted_after = jobs_accepted - first - accepted_after;
     $display("register writes under back-pressure: %0d jobs accepted before, %0d after", accepted_before, accepted_after);
     if (accepted_before < 8 || accepted_after < 1) fail("back-pressure case did not hold jobs on both sides of the writes");
+  endtask
+
+  // With every other output blocked and its lane full, each job waiting must go to the lane
+  // whose output opens, since a job is offered only to a lane with a free job slot.
+  task automatic open_one_lane(int lane);
+    longint start;
+    window_blocked[lane] = 1'b0;
+    start = cycle;
+    while ((job_queue.size() != 0 || job_valid) && cycle - start < 8000) @(posedge clk);
+    if (job_queue.size() != 0 || job_valid) begin
+      fail($sformatf("only lane %0d open: %0d jobs not accepted after %0d cycles", lane,
+                     job_queue.size() + int'(job_valid), cycle - start));
+    end
+    else $display("only lane %0d open: every waiting job accepted in %0d cycles", lane, cycle - start);
   endtask
 
   // PLANES, EDGES AND SET SPREAD
   task automatic test_planes();
     logic [5:0][31:0] mat;
+    int tiles_in_set[int];
+    int crowded = 0;
     int references[7] = '{4, 0, 1, 2, 3, 5, 6};
     axi_latency_min = 30;
     axi_latency_max = 150;
@@ -754,10 +822,16 @@ module sapajou_rfs_tb;
       end
     end
     wait_jobs_done(40000, "2048-wide area");
+    // A tile of an L2 set that five or more tiles of the area share may be evicted and read again.
     foreach (reads_per_tile[tile]) begin
-      if (reads_per_tile[tile] != 1) fail($sformatf("tile %h of a 2048-wide frame read %0d times", tile, reads_per_tile[tile]));
+      if (tiles_in_set.exists(l2_set(34'(tile)))) tiles_in_set[l2_set(34'(tile))]++;
+      else tiles_in_set[l2_set(34'(tile))] = 1;
     end
-    $display("2048-wide area: %0d tiles, each read once", reads_per_tile.num());
+    foreach (reads_per_tile[tile]) begin
+      if (tiles_in_set[l2_set(34'(tile))] > 4) crowded++;
+      else if (reads_per_tile[tile] != 1) fail($sformatf("tile %h of a 2048-wide frame read %0d times", tile, reads_per_tile[tile]));
+    end
+    $display("2048-wide area: %0d tiles, each read once but %0d in sets of five or more", reads_per_tile.num(), crowded);
 
     // Chroma formats, odd sizes, per-plane bases and strides
     window_stall_percent = '{10, 10, 10, 10};
@@ -1160,6 +1234,149 @@ module sapajou_rfs_tb;
     $display("case 2: %0d reads of X", reads_per_tile[tiles[0]]);
   endtask
 
+  // Case 3. X and U are each the first tile of a set that no earlier tile used, so both take
+  // way 0. U's job first runs as the probe, which caches U in the L2 and gives the cycle of its
+  // request. Its copy then runs on the next lane, where U misses the L1 and hits the L2 with
+  // its request in R1 in cycle offset of X's R beat, and reads way 0 when offset is 3 in the
+  // cycle after X's fill wrote it.
+  function automatic bit set_used(longint tile);
+    foreach (reads_per_tile[other]) if (l2_set(34'(other)) == l2_set(34'(tile))) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic fresh_case_job(int reference_index, output top_job_t job, output longint first_tile);
+    longint tiles[$];
+    do begin
+      job = case_job(reference_index, case_trial);
+      case_trial++;
+      job_tiles(job, tiles);
+    end while (set_used(tiles[0]));
+    first_tile = tiles[0];
+  endtask
+
+  task automatic case_hit_behind_fill(int offset);
+    top_job_t job_u;
+    top_job_t job_x;
+    longint tiles_u[$];
+    longint tiles_x[$];
+    longint u_tile;
+    longint x_tile;
+    longint delay;
+    longint accepted;
+    longint beat_at;
+    int tag_u;
+    int tag_x;
+    fresh_case_job(3, job_u, u_tile);
+    request_delay(job_u, delay);
+    fresh_case_job(0, job_x, x_tile);
+    job_tiles(job_u, tiles_u);
+    job_tiles(job_x, tiles_x);
+    hold_tiles(tiles_x);
+    push_job(job_x);
+    tag_x = int'(job_queue[job_queue.size() - 1].tag);
+    wait_reads(tiles_x, 600);
+    wait_cycles(30);
+    accept_one(job_u, accepted, tag_u);
+    beat_at = accepted + delay - offset;
+    release_cycle[x_tile] = beat_at - 1;
+    wait_cycles(int'(beat_at - cycle) + 60);
+    release_tiles(tiles_x, cycle + 2);
+    wait_jobs_done(3000, $sformatf("case 3, U in R1 in cycle %0d", offset));
+    forget_holds(tiles_x);
+
+    if (lane_of_tag[tag_u] == lane_of_tag[tag_x])
+      fail($sformatf("case 3: both jobs ran on lane %0d", lane_of_tag[tag_u]));
+    else if (!beat_cycle.exists(x_tile) || beat_cycle[x_tile] != beat_at)
+      fail($sformatf("case 3: beat of X in cycle %0d, not %0d", beat_cycle.exists(x_tile) ? beat_cycle[x_tile] : -1, beat_at));
+    else if (reads_per_tile[x_tile] != 1 || reads_per_tile[u_tile] != 1)
+      fail($sformatf("case 3: U in R1 in cycle %0d: %0d reads of X, %0d of U", offset, reads_per_tile[x_tile], reads_per_tile[u_tile]));
+    else cases_reached++;
+    foreach (tiles_u[index]) begin
+      if (reads_per_tile[tiles_u[index]] != 1) fail($sformatf("case 3: tile %0d of U's job read %0d times", index, reads_per_tile[tiles_u[index]]));
+    end
+    $display("case 3: OKAY beat of X in cycle 0, U in R1 in cycle %0d, sets %0d and %0d, %0d reads of U", offset,
+             l2_set(34'(x_tile)), l2_set(34'(u_tile)), reads_per_tile[u_tile]);
+  endtask
+
+  // Case 5. Jobs whose reads are all held fill every L2 entry while more lane requests wait
+  // at the ports. One beat then frees one entry and exactly one waiting request reads, its AR
+  // AdmissionDelay cycles after the beat; two beats in consecutive cycles admit two, one cycle
+  // apart. Admission that missed the allocating miss in R3 would admit a second request
+  // into the one free entry.
+  localparam int AdmissionDelay = 9;     // entry freed in R3 at 4, request in R1 at 6
+
+  // AR cycles after cycle from, counted from it, in order
+  function automatic string reads_after(longint from, longint to);
+    longint found[$];
+    string text;
+    foreach (address_cycles[tile]) begin
+      foreach (address_cycles[tile][index]) begin
+        if (address_cycles[tile][index] > from && address_cycles[tile][index] <= to) found.push_back(address_cycles[tile][index] - from);
+      end
+    end
+    found.sort();
+    text = "";
+    foreach (found[index]) text = {text, $sformatf(" %0d", found[index])};
+    return text;
+  endfunction
+
+  task automatic case_admission();
+    longint tiles[$];
+    longint other[$];
+    longint released[$];
+    longint beat_at;
+    string reads;
+    string expected;
+    bit on_time;
+    int quiet;
+    int last_total;
+    tiles.delete();
+    for (int index = 0; index < 6; index++) begin
+      top_job_t job;
+      job = make_job(5 + index % 2, 0, 40 + 48 * index, 900, 16, 16, 1'b1, identity_model(0, 0));
+      job_tiles(job, other);
+      foreach (other[tile]) tiles.push_back(other[tile]);
+      hold_tiles(other);
+      push_job(job);
+    end
+    last_total = -1;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(posedge clk);
+      if (reads_total == last_total) quiet++;
+      else quiet = 0;
+      last_total = reads_total;
+    end
+    if (reads_in_flight != 64) fail($sformatf("case 5: %0d reads open, not 64", reads_in_flight));
+
+    // One entry freed, then two in consecutive cycles
+    for (int freed = 1; freed <= 2; freed++) begin
+      beat_at = cycle + 10;
+      released.delete();
+      foreach (tiles[index]) begin
+        if (released.size() < freed && reads_per_tile.exists(tiles[index]) && !beat_cycle.exists(tiles[index])) begin
+          release_cycle[tiles[index]] = beat_at - 1 + released.size();
+          released.push_back(tiles[index]);
+        end
+      end
+      wait_cycles(AdmissionDelay + 40);
+      reads = reads_after(beat_at, beat_at + AdmissionDelay + 30);
+      expected = freed == 1 ? $sformatf(" %0d", AdmissionDelay) : $sformatf(" %0d %0d", AdmissionDelay, AdmissionDelay + 1);
+      $display("case 5: %0d entries freed from cycle 0, ARs in cycles%s", freed, reads);
+      on_time = released.size() == freed;
+      foreach (released[index]) begin
+        if (!beat_cycle.exists(released[index]) || beat_cycle[released[index]] != beat_at + index) on_time = 1'b0;
+      end
+      if (!on_time) fail($sformatf("case 5: %0d beats not in cycles 0 to %0d", freed, freed - 1));
+      else if (reads != expected)
+        fail($sformatf("case 5: %0d entries freed, ARs in cycles%s, expected%s", freed, reads, expected));
+      else cases_reached++;
+    end
+    foreach (tiles[index]) release_cycle[tiles[index]] = cycle + (tiles.size() - 1 - index) / 4;
+    wait_jobs_done(20000, "case 5");
+    forget_holds(tiles);
+  endtask
+
   task automatic test_cases();
     int trials;
     axi_latency_min = 20;
@@ -1179,6 +1396,12 @@ module sapajou_rfs_tb;
     end
     case_consecutive_misses();
     trials++;
+    for (int offset = 1; offset <= 5; offset++) begin
+      case_hit_behind_fill(offset);
+      trials++;
+    end
+    case_admission();
+    trials += 2;
     $display("model cases reached: %0d of %0d", cases_reached, trials);
     if (cases_reached != trials) fail("a model case was not reached");
   endtask
@@ -1738,6 +1961,8 @@ module sapajou_rfs_tb;
              invalid_headers);
     $display("AXI: %0d reads, at most %0d open, highest ARID %0d, %0d returned out of order",
              reads_total, max_reads_in_flight, highest_id, out_of_order_returns);
+    $display("%0d jobs checked against round-robin dispatch, %0d core reset releases timed",
+             round_robin_checked, core_releases_checked);
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL %0d errors", errors);
@@ -1767,6 +1992,7 @@ module sapajou_rfs_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_open_tag[lane] >= 0) fail($sformatf("lane %0d ends inside job %0d", lane, lane_open_tag[lane]));
     end
+    check_round_robin();
   endtask
 
 endmodule
