@@ -10,3 +10,16 @@ l2-latency:
 	  --top l2_latency_tb --seed 1 > $(BUILD)/checks/l2_latency/run.log 2>&1; status=$$?; \
 	  grep -E 'FIGURE|requests|L2 LATENCY' $(BUILD)/checks/l2_latency/run.log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/checks/l2_latency/run.log; exit 1; fi
+
+# Four-state reset check of the top's RTL: every register starts unknown, and no control
+# output may stay unknown once both resets have run their minimum lengths.
+XRESET_FILES = -f tb/top/xreset.f
+
+.PHONY: xreset
+xreset:
+	@mkdir -p $(BUILD)/checks/xreset
+	@taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 --timescale 1ns/1ps $(XRESET_FILES) \
+	  --top sapajou_rfs_xreset_tb --seed 1 > $(BUILD)/checks/xreset/run.log 2>&1; status=$$?; \
+	  grep -E 'BENCH (PASS|FAIL)' $(BUILD)/checks/xreset/run.log | tail -3; \
+	  grep -q '^BENCH PASS' $(BUILD)/checks/xreset/run.log || status=1; \
+	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/checks/xreset/run.log; exit 1; fi
