@@ -34,14 +34,15 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Both levels at full size to GDS, the early sign-off on each placed level, the floorplan and
-# scan rules, equivalence of the last netlists with the RTL, and flat timing across both.
+# scan rules, equivalence of the last netlists with the RTL, the four-state reset check and
+# flat timing across both.
 check: bench lane-gds lane-views top-gds lane-early top-early lane-check \
-  lane-scan top-scan lane-equiv top-equiv flat-timing
+  lane-scan top-scan lane-equiv top-equiv xreset flat-timing
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the own checks.
 # Each step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := lane-scan top-scan l2-latency vt-share lane-utilization flat-timing
+OWN_CHECKS := lane-scan top-scan xreset l2-latency vt-share lane-utilization flat-timing
 
 signoff: lane-gds lane-views
 	@status=0; \
