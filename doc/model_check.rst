@@ -336,12 +336,14 @@ in cycle r - 1. The top bench sets the offsets with the AXI slave's R delay.
    is in R1 in cycle r, and requests for A, B, C and D follow, one per trial, in R1 in cycle r
    + 1, r + 2 and r + 4. The tile in the victim way misses and is read again, the others hit,
    and every line carries its own tile's samples.
-#. **Admission.** The AXI slave holds every beat until all 64 entries are live and more
-   requests wait in the ports' hold registers. A beat in cycle 0 then frees one entry, and
-   exactly one waiting request is admitted, with its AR in cycle 9 (the entry is freed in R3
-   in cycle 4 and the request is in R1 in cycle 6). Beats in cycles 0 and 1 admit exactly two,
-   with ARs in cycles 9 and 10. All requests get their samples, and the slave sees no ARID
-   reused while its read is open.
+#. **Admission.** The AXI slave holds the beats of 62 reads of distinct tiles, so two entries
+   are free. Three lanes then miss three more uncached tiles with their requests presented in
+   consecutive cycles. The third is held with ``miss_ready`` low until a beat frees an entry.
+   All three get their samples, and the slave sees no ARID reused while its read is open.
+   The top bench runs the case from the other side, with every entry live and requests
+   waiting. A beat in cycle 0 then frees one entry, and exactly one waiting request is
+   admitted, with its AR in cycle 9 (the entry is freed in R3 in cycle 4 and the request is
+   in R1 in cycle 6). Beats in cycles 0 and 1 admit exactly two, with ARs in cycles 9 and 10.
 #. **Error beat.** The read of X returns SLVERR. Every waiting lane gets ``fill_error`` and
    its windows are flagged. A request for X in R1 in cycle 4 or later makes a new read, and an
    OKAY answer to it is cached and hit afterwards.
@@ -366,8 +368,9 @@ or the R beat from it. A trial whose fill or beat leaves off its planned cycle, 
 request lands off its predicted cycle, fails the run, and so does a run in which fewer cases
 were reached than it counts. With a deliberately wrong offset (the request taken one cycle
 closer to R1 at the top, X's beat aimed one cycle late in case 3, the AR expected one cycle
-early in case 5, the fill aimed one cycle late in each lane case) the runs failed. A request that hits makes no AR, so in case 3 the R1
-cycle of U's request rests on its probe, which is the same job on an idle lane.
+early in case 5, the fill aimed one cycle late in each lane case) the runs failed. A request
+that hits makes no AR, so in case 3 the R1 cycle of U's request rests on its probe, which is
+the same job on an idle lane.
 
 .. list-table::
    :header-rows: 1
