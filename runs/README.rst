@@ -179,3 +179,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 11,205 / 195,443 (lanes and SRAMs)
+   * - :doc:`019-clean-signoff`
+     - both levels
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels
+     - +50.6 lane, +31.4 top (extracted, SS)
+     - 0
+     - +10.9 lane, +1.2 top (FF), extracted
+     - 0
+     - 0
+     - 13,449 / 12,800 lane; 10,732 / 195,443 top (sign-off's count)
