@@ -117,11 +117,19 @@ checked with the sign-off command's function checks alone, on the same build:
      - pass; coverage 100% / 100%; mutants 93.3% / 100% (survivors 8 and 11, which no output
        shows)
    * - ``rfs_lane``
-     - gatesim
-     - TO FILL
+     - gatesim (commit 896075d, on this run's netlists)
+     - pass, 24 of 24
    * - ``sapajou_rfs``
-     - lock, design, bench, coverage, mutants
-     - TO FILL
+     - lock, design, bench, coverage, mutants (commit 896075d)
+     - pass; coverage 100% / 100%; mutants 90.0% / 95.0%; ``cycles_per_window`` 40
    * - ``sapajou_rfs``
-     - gatesim
-     - TO FILL
+     - gatesim (commit 896075d, on this run's netlists)
+     - pass, 24 of 24
+
+At the top, four of this run's six survivors are now caught and two are shown to change no
+output (doc/verification.rst, Mutant survivors). Two mutants of the prefetch walker that this
+run caught in ``test=planes`` now survive: 7 (``rfs_prefetch.sv`` line 55, a pointer bit of
+``held_ty0`` stuck at 1) and 106 (line 134, ``loaded`` kept high when the walker falls
+behind). Both were caught there only by the rule that each tile of the 2048-wide area is
+read once, which failed on the unchanged design with seed 3, since an L2 set that five tiles
+share must evict. With that rule kept for the other sets, neither mutant breaks it.
