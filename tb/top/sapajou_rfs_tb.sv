@@ -746,6 +746,34 @@ module sapajou_rfs_tb;
 
     capture_under_backpressure();
     window_stall_percent = '{0, 0, 0, 0};
+    overtaken_lookahead();
+  endtask
+
+  // LOOK-AHEAD OVERTAKEN BY DEMAND
+  // Demand lookups go first, so the windows of a job that hits in L1 hold off the look-ahead
+  // while it walks the next job's one window. Demand then takes that window, and the
+  // look-ahead must drop the rest of its walk before the window behind, at the frame corner,
+  // whose rectangle is two tiles by three. A slot left over from the 3x4 walk would read a
+  // tile that no job uses. Every lane holds the same jobs, so the round-robin start is free.
+  task automatic overtaken_lookahead();
+    top_job_t hit_job;
+    top_job_t small_job;
+    top_job_t corner_job;
+    job_gap_percent = 0;
+    hit_job = make_job(4, 0, 1024, 512, 16, 24, 1'b1, identity_model(0, 0));
+    small_job = make_job(4, 0, 1200, 640, 8, 8, 1'b1, identity_model(0, 0));
+    corner_job = make_job(5, 0, 0, 0, 8, 8, 1'b1, identity_model(0, 0));
+
+    // L1 fill in every lane
+    for (int index = 0; index < 4; index++) push_job(hit_job);
+    for (int index = 0; index < 4; index++) push_job(small_job);
+    wait_jobs_done(5000, "L1 fill for the look-ahead case");
+
+    // Hits, one window, then the corner
+    for (int index = 0; index < 4; index++) push_job(hit_job);
+    for (int index = 0; index < 4; index++) push_job(small_job);
+    for (int index = 0; index < 4; index++) push_job(corner_job);
+    wait_jobs_done(5000, "look-ahead overtaken by demand");
   endtask
 
   // Registers written while accepted jobs wait behind blocked window outputs must not
