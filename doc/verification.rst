@@ -172,9 +172,10 @@ utilization check, the top route and the sign-off IR check, not by a bench.
 Mutant survivors
 ----------------
 
-Sign-off's mutant check left six survivors at the top. Four are now caught. Each was seen to
-pass the previous bench and to fail the current one on a copy of the RTL that carries the
-mutant in the instance that the check named.
+Sign-off's mutant check left six survivors at the top, and a later check on the bench that
+answers four of them left two more. Five are now caught. Each was seen to pass the previous
+bench and to fail the current one on a copy of the RTL that carries the mutant in the
+instance that the check named.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +200,22 @@ mutant in the instance that the check named.
      - every AR fetches a tile of an accepted job, and an invalid job behind a valid one in
        each lane
      - ``test=directed``, ``test=stalls``
+   * - ``rfs_prefetch.sv`` line 134, lane 1's look-ahead still loaded after demand overtakes
+       it, so it walks the slots left from the old window at the next window's first tile
+     - every AR fetches a tile of an accepted job, after a look-ahead overtaken on a 3x4
+       window just before a 2x3 window at the frame corner, in each lane
+     - ``test=directed``
 
-The other two cannot change any output, and we list them instead of testing them:
+For line 134 of ``rfs_prefetch.sv``, the copy carries the change in lane 1 alone. In the
+four-state simulator the previous bench passes ``test=directed`` on it, and the current bench
+fails with "AXI read of tile 000290c82, which no accepted job uses" at cycle 28195 (seeds 2
+and 3 fail the same way). That tile is one row below and two columns right of the corner
+window's first tile. With the change in all four lanes, the run fails at cycle 28753 on the
+same tile. Demand takes a window into a buffer before it looks the window up, so an overtaken
+walk needs a free buffer just after the look-ahead has loaded a window, while demand is
+still busy with the lookups of the windows ahead of it. The case adds 20 jobs to the run.
+
+The other three cannot change any output, and we list them instead of testing them:
 
 * ``rfs_window_out.sv`` line 198, bit 0 of the column position stuck at 1 in the compare
   against the last column. The two compares differ only for an even position equal to the
@@ -211,6 +226,23 @@ The other two cannot change any output, and we list them instead of testing them
   r + oy clamped to the last row hy, and either oy is at most 3 or hy is at most 3, so no row
   beyond 17 is ever read. An exhaustive check of the footprint's offset and last row over
   every plane height up to 8192 and every window position confirms row 17 as the highest.
+* ``rfs_prefetch.sv`` line 55, lane 0's look-ahead takes the first tile row of the window it
+  walks from queue entry 2, 3, 6 or 7 when it walks entry 0, 1, 4 or 5. That row is used only
+  in the compare against the previous window's rectangle and in the rectangle kept for the
+  next compare, so the mutant changes which tiles of the walked window are skipped as looked
+  up already. The tile address, stride and slots still come from the walked entry, and every
+  look-ahead lookup stays inside a window that demand looks up in full. The look-ahead makes
+  tag lookups only, and a miss just requests its tile early. Window samples and job order do
+  not depend on it, an error beat reaches the windows that wait for its tile as before, and
+  every AR still fetches a tile of an accepted job. Only the time and the number of reads of a
+  tile can change, and the specification fixes neither. With the mutant in all four lanes, the
+  twelve runs pass in the four-state simulator (seed 1). ``test=planes`` reads each of the
+  648 tiles of the 2048-wide area once, apart from the same 15 in crowded sets as the RTL, and
+  the earlier strict form of that check (every tile once) gives the same result as on the
+  RTL with seeds 1 to 3 (pass, pass, and a second read of tile 0x213027 with seed 3).
+  ``cycles_per_window`` is 40 against 44 on the RTL, but the two runs draw different job
+  streams (1344 and 1148 windows) because the bench's random draws are shared, so this is no
+  measure of throughput.
 
 Results
 -------
