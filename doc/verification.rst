@@ -99,8 +99,8 @@ Runs and review findings
      - Cases
      - Findings and plan cases
    * - ``test=workload``
-     - sustained workload, ``FIGURE cycles_per_window``, more than 32 reads open, highest
-       ARID 32 or more, out-of-order returns
+     - sustained workload, ``FIGURE cycles_per_window`` at most 64 on the worst lane, more
+       than 32 reads open, highest ARID 32 or more, out-of-order returns
      - 1, 4, 15
    * - ``test=directed``
      - jobs on unprogrammed references after reset, register map (reset values, field masks,
@@ -109,7 +109,8 @@ Runs and review findings
        an invalid job behind a valid one in each lane, 64x64 blocks with the footprint at
        x = 5 mod 8 and y = 1 mod 4, STATUS.IDLE, 48 jobs under blocked outputs while every
        register of their reference is rewritten, then lane 1 alone and lane 2 alone opened
-       with every other lane full, each taking all the jobs that wait
+       with every other lane full, each taking all the jobs that wait, and a look-ahead
+       overtaken by demand in every lane
      - 5, 10, 16
    * - ``test=planes``
      - every tile of a 128x64 area of a 2048-wide frame (luma and 4:2:0 chroma) read once;
@@ -200,20 +201,26 @@ instance that the check named.
      - every AR fetches a tile of an accepted job, and an invalid job behind a valid one in
        each lane
      - ``test=directed``, ``test=stalls``
-   * - ``rfs_prefetch.sv`` line 134, lane 1's look-ahead still loaded after demand overtakes
-       it, so it walks the slots left from the old window at the next window's first tile
-     - every AR fetches a tile of an accepted job, after a look-ahead overtaken on a 3x4
-       window just before a 2x3 window at the frame corner, in each lane
-     - ``test=directed``
+   * - ``rfs_prefetch.sv`` line 134, the next value of lane 1's ``loaded`` stuck at 1 out of
+       reset, so the look-ahead never loads a window and makes no lookup
+     - the worst lane's ``cycles_per_window`` in the workload at most the specification's 64
+     - ``test=workload``
 
-For line 134 of ``rfs_prefetch.sv``, the copy carries the change in lane 1 alone. In the
-four-state simulator the previous bench passes ``test=directed`` on it, and the current bench
-fails with "AXI read of tile 000290c82, which no accepted job uses" at cycle 28195 (seeds 2
-and 3 fail the same way). That tile is one row below and two columns right of the corner
-window's first tile. With the change in all four lanes, the run fails at cycle 28753 on the
-same tile. Demand takes a window into a buffer before it looks the window up, so an overtaken
-walk needs a free buffer just after the look-ahead has loaded a window, while demand is
-still busy with the lookups of the windows ahead of it. The case adds 20 jobs to the run.
+The mutant on line 134 replaces the whole chain that follows the reset branch, not only the
+jump branch, as the sign-off's mutated netlist shows. On a copy with it in lane 1 alone, the
+previous bench passes every run, with lane 1 at 73 cycles per window against 38 to 43 for the
+others, and the current one fails the workload run with "worst lane at 73 cycles per window,
+above 64". The RTL gives 44, 44 and 48 with seeds 1 to 3 in the four-state simulator.
+
+The last case of ``test=directed`` checks the walker after demand overtakes it, on a copy
+in which only the jump branch keeps ``loaded`` high in lane 1: the walk then goes on over the
+slots left from the old window at the next window's first tile. The previous bench passes
+on that copy and the current one fails with "AXI read of tile 000290c82, which no accepted
+job uses" at cycle 28195 (seeds 2 and 3 fail the same way). That tile is one row below and
+two columns right of the corner window's first tile. Demand takes a window into a buffer
+before it looks the window up, so an overtaken walk needs a free buffer just after the
+look-ahead has loaded a window, while demand is still busy with the lookups of the windows
+ahead of it. The case adds 20 jobs to the run.
 
 The other three cannot change any output, and we list them instead of testing them:
 
@@ -235,7 +242,8 @@ The other three cannot change any output, and we list them instead of testing th
   tag lookups only, and a miss just requests its tile early. Window samples and job order do
   not depend on it, an error beat reaches the windows that wait for its tile as before, and
   every AR still fetches a tile of an accepted job. Only the time and the number of reads of a
-  tile can change, and the specification fixes neither. With the mutant in all four lanes, the
+  tile can change. The specification bounds only the workload's rate, which the mutant leaves
+  well inside 64 cycles per window. With the mutant in all four lanes, the
   twelve runs pass in the four-state simulator (seed 1). ``test=planes`` reads each of the
   648 tiles of the 2048-wide area once, apart from the same 15 in crowded sets as the RTL, and
   the earlier strict form of that check (every tile once) gives the same result as on the

@@ -545,6 +545,8 @@ module sapajou_rfs_tb;
 
   // THROUGHPUT
   // Steady state runs from the window at 15% of all windows to the one at 85%.
+  localparam int WorkloadCyclesPerWindow = 64;   // the specification's sustained rate a lane
+
   function automatic int worst_cycles_per_window(bit report);
     longint all_cycles[$];
     longint first;
@@ -597,6 +599,9 @@ module sapajou_rfs_tb;
     $display("workload: %0d windows, %0d AXI reads of %0d distinct tiles, %.2f new tiles per window",
              windows_received, reads_total, distinct, real'(reads_total) / real'(windows_received));
     $display("FIGURE cycles_per_window %0d", worst);
+    if (worst > WorkloadCyclesPerWindow) begin
+      fail($sformatf("worst lane at %0d cycles per window, above %0d", worst, WorkloadCyclesPerWindow));
+    end
 
     // More than 32 reads open, returned out of order, with six-bit IDs
     if (max_reads_in_flight <= 32) fail($sformatf("at most %0d AXI reads open", max_reads_in_flight));
