@@ -217,10 +217,12 @@ in which only the jump branch keeps ``loaded`` high in lane 1: the walk then goe
 slots left from the old window at the next window's first tile. The previous bench passes
 on that copy and the current one fails with "AXI read of tile 000290c82, which no accepted
 job uses" at cycle 28195 (seeds 2 and 3 fail the same way). That tile is one row below and
-two columns right of the corner window's first tile. Demand takes a window into a buffer
-before it looks the window up, so an overtaken walk needs a free buffer just after the
-look-ahead has loaded a window, while demand is still busy with the lookups of the windows
-ahead of it. The case adds 20 jobs to the run.
+two columns right of the corner window's first tile. In Verilator, built with the options
+of sign-off's bench check, that copy fails ``test=directed`` at cycle 28653 on tile
+000290cc2, and the unmutated RTL passes all twelve runs (seed 1). Demand takes a window into
+a buffer before it looks the window up, so an overtaken walk needs a free buffer just after
+the look-ahead has loaded a window, while demand is still busy with the lookups of the
+windows ahead of it. The case adds 20 jobs and 0.7 us of simulated time to the run.
 
 The other three cannot change any output, and we list them instead of testing them:
 
