@@ -211,9 +211,14 @@ four-state simulator the previous bench passes ``test=directed`` on it, and the 
 fails with "AXI read of tile 000290c82, which no accepted job uses" at cycle 28195 (seeds 2
 and 3 fail the same way). That tile is one row below and two columns right of the corner
 window's first tile. With the change in all four lanes, the run fails at cycle 28753 on the
-same tile. Demand takes a window into a buffer before it looks the window up, so an overtaken
-walk needs a free buffer just after the look-ahead has loaded a window, while demand is
-still busy with the lookups of the windows ahead of it. The case adds 20 jobs to the run.
+same tile. In Verilator, built with the options of sign-off's bench check, the copy with
+lane 1 alone fails ``test=directed`` at cycle 28653 on tile 000290cc2, and the unmutated RTL
+passes all twelve runs (seed 1). We did not build the previous bench in Verilator.
+
+Demand takes a window into a buffer before it looks the window up, so an overtaken walk
+needs a free buffer just after the look-ahead has loaded a window, while demand is still
+busy with the lookups of the windows ahead of it. The case adds 20 jobs and 0.7 us to
+``test=directed`` (26.6 us to 27.3 us of simulated time in the four-state simulator).
 
 The other three cannot change any output, and we list them instead of testing them:
 
