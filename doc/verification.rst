@@ -321,9 +321,9 @@ with unique X values) and, for the same sources, in the four-state simulator.
      - pass
      -
 
-Both columns are from the current bench. The twelve runs take 14 s together in Verilator,
-built as sign-off builds it and run on two loaded cores, and about 20 s in the
-four-state simulator. The random draws are shared by the bench's processes, so the two
+Both columns are from the bench of commit 4d12128, before the overtaken look-ahead case and
+the workload rate check. The twelve runs take 14 s together in Verilator, built as sign-off
+builds it and run on two loaded cores, and about 20 s in the four-state simulator. The random draws are shared by the bench's processes, so the two
 simulators see different streams after the first cycles (676 tiles in the 2048-wide area of
 ``test=planes`` in Verilator, 648 in the four-state simulator).
 
