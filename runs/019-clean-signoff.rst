@@ -125,11 +125,21 @@ checked with the sign-off command's function checks alone, on the same build:
    * - ``sapajou_rfs``
      - gatesim (commit 896075d, on this run's netlists)
      - pass, 24 of 24
+   * - ``sapajou_rfs``
+     - lock, design, bench, coverage, mutants (commit 4dd43a0)
+     - pass; coverage 100% / 100%; mutants 90.0% / 100%; ``cycles_per_window`` 40
+   * - ``sapajou_rfs``
+     - gatesim (commit e2445a9, the same bench, on this run's netlists)
+     - pass, 24 of 24
 
-At the top, four of this run's six survivors are now caught and two are shown to change no
-output (doc/verification.rst, Mutant survivors). Two mutants of the prefetch walker that this
-run caught in ``test=planes`` now survive: 7 (``rfs_prefetch.sv`` line 55, a pointer bit of
-``held_ty0`` stuck at 1) and 106 (line 134, ``loaded`` kept high when the walker falls
-behind). Both were caught there only by the rule that each tile of the 2048-wide area is
-read once, which failed on the unchanged design with seed 3, since an L2 set that five tiles
-share must evict. With that rule kept for the other sets, neither mutant breaks it.
+At the top, four of this run's six survivors were caught by the bench of commit 896075d and
+two are shown to change no output (doc/verification.rst, Mutant survivors). That bench let
+two mutants of the prefetch walker through that this run had caught in ``test=planes``: 7
+(``rfs_prefetch.sv`` line 55, a pointer bit of ``held_ty0`` stuck at 1) and 106 (line 134,
+the next value of ``loaded`` stuck at 1 out of reset, which stops the look-ahead). Both had
+been caught there only by the rule that each tile of the 2048-wide area is read once, which
+failed on the unchanged design with seed 3, since an L2 set that five tiles share must evict.
+The workload run now fails when the worst lane needs more than the specification's 64 cycles
+per window, which catches 106 (lane 1 at 73 cycles). Mutant 7 changes only which tiles the
+look-ahead skips, and is listed as a survivor that no port shows. The three survivors left at
+the top (2, 7 and 20) are all of that kind.
