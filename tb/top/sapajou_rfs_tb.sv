@@ -1139,6 +1139,26 @@ module sapajou_rfs_tb;
     forget_holds(tiles);
   endtask
 
+  // X's reads are held until its beat is aimed so that job B's request for X reaches R1 in
+  // cycle offset of the beat. Job B runs on the next lane, after the calibrated delay.
+  task automatic aim_beat(top_job_t job_x, longint tiles_x[$], longint x_tile, top_job_t job_b,
+                          longint delay, int offset, string label, output int tag_x, output int tag_b,
+                          output longint beat_at);
+    longint accepted;
+    hold_tiles(tiles_x);
+    push_job(job_x);
+    tag_x = int'(job_queue[job_queue.size() - 1].tag);
+    wait_reads(tiles_x, 600);
+    wait_cycles(30);
+    accept_one(job_b, accepted, tag_b);
+    beat_at = accepted + delay - offset;
+    release_cycle[x_tile] = beat_at - 1;
+    wait_cycles(int'(beat_at - cycle) + 60);
+    release_tiles(tiles_x, cycle + 2);
+    wait_jobs_done(3000, label);
+    forget_holds(tiles_x);
+  endtask
+
   // Case 1, with case 6 in its error trials. Lane A's job allocates X's entry and holds
   // every beat, then lane B's copy requests X with its request in R1 in cycle offset.
   task automatic case_retiring_fill(int offset, bit error_beat);
@@ -1146,7 +1166,6 @@ module sapajou_rfs_tb;
     longint tiles[$];
     longint x_tile;
     longint delay;
-    longint accepted;
     longint beat_at;
     int flagged;
     int tag_a;
@@ -1157,19 +1176,9 @@ module sapajou_rfs_tb;
     job_tiles(job, tiles);
     x_tile = tiles[0];
     if (error_beat) error_responses[x_tile] = 1;
-    hold_tiles(tiles);
     flagged = windows_flagged;
-    push_job(job);
-    tag_a = int'(job_queue[job_queue.size() - 1].tag);
-    wait_reads(tiles, 600);
-    wait_cycles(30);
-    accept_one(job, accepted, tag_b);
-    beat_at = accepted + delay - offset;
-    release_cycle[x_tile] = beat_at - 1;
-    wait_cycles(int'(beat_at - cycle) + 60);
-    release_tiles(tiles, cycle + 2);
-    wait_jobs_done(3000, $sformatf("case 1, R1 in cycle %0d", offset));
-    forget_holds(tiles);
+    aim_beat(job, tiles, x_tile, job, delay, offset, $sformatf("case 1, R1 in cycle %0d", offset),
+             tag_a, tag_b, beat_at);
 
     if (lane_of_tag[tag_a] == lane_of_tag[tag_b])
       fail($sformatf("case 1: both jobs ran on lane %0d", lane_of_tag[tag_a]));
@@ -1295,7 +1304,6 @@ module sapajou_rfs_tb;
     longint u_tile;
     longint x_tile;
     longint delay;
-    longint accepted;
     longint beat_at;
     int tag_u;
     int tag_x;
@@ -1304,18 +1312,8 @@ module sapajou_rfs_tb;
     fresh_case_job(0, job_x, x_tile);
     job_tiles(job_u, tiles_u);
     job_tiles(job_x, tiles_x);
-    hold_tiles(tiles_x);
-    push_job(job_x);
-    tag_x = int'(job_queue[job_queue.size() - 1].tag);
-    wait_reads(tiles_x, 600);
-    wait_cycles(30);
-    accept_one(job_u, accepted, tag_u);
-    beat_at = accepted + delay - offset;
-    release_cycle[x_tile] = beat_at - 1;
-    wait_cycles(int'(beat_at - cycle) + 60);
-    release_tiles(tiles_x, cycle + 2);
-    wait_jobs_done(3000, $sformatf("case 3, U in R1 in cycle %0d", offset));
-    forget_holds(tiles_x);
+    aim_beat(job_x, tiles_x, x_tile, job_u, delay, offset, $sformatf("case 3, U in R1 in cycle %0d", offset),
+             tag_x, tag_u, beat_at);
 
     if (lane_of_tag[tag_u] == lane_of_tag[tag_x])
       fail($sformatf("case 3: both jobs ran on lane %0d", lane_of_tag[tag_u]));
