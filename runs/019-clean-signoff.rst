@@ -103,7 +103,10 @@ Bench changes after this run
 ----------------------------
 
 The benches gained checks for the mutant survivors of this run and the protocol model's
-cases 3 and 5 (commits e54a53a to 4d12128). The layout is untouched by them, so they were
+cases 3 and 5 (commits e54a53a to 4dd43a0). Commit 68a6cf9 then moved the hold, accept and
+release sequence of cases 1 and 3 into one task, after which ``test=cases`` and
+``test=directed`` print the same lines as before in the four-state simulator and the top's
+lock, design and bench checks pass again. The layout is untouched by them, so they were
 checked with the sign-off command's function checks alone, on the same build:
 
 .. list-table::
