@@ -169,6 +169,7 @@ A job is **invalid** when any of these holds:
 
 * REF is 7, or PLANE is 3;
 * the reference's WIDTH or HEIGHT is 0;
+* the plane's stride is below its width in tiles, (lastX >> 3) + 1;
 * WM2 to WM5 are not all within [-2^17, 2^17 - 1], or WM2 is not positive;
 * the setup shear process gives warpValid = 0.
 
@@ -195,9 +196,10 @@ Reference planes
 A plane is stored as tiles in raster order. A tile holds 8x4 samples in 16-bit fields, 64
 bytes, and sample (x, y) of the tile is in bits [16(8y + x) + 9 : 16(8y + x)]. The upper six
 bits of each field are ignored. Tile (tx, ty) of a plane lies at tile address
-base + ty * stride + tx, modulo 2^34, with the stride in tiles. The stride of a plane should be at least its width in tiles. A
-narrower stride is legal, but tiles of one window can then share an address, and the lane
-fetches such tiles one after the other, so the window takes longer.
+base + ty * stride + tx, modulo 2^34, with the stride in tiles. The stride must be at least the
+plane's width in tiles, and a job on a plane with a narrower stride is invalid. Planes should not
+overlap in memory. If they do, every window still gets correct samples, but a tile that two
+planes share can be fetched and cached once for each.
 
 Plane Y uses subX = subY = 0. Planes U and V use the reference's SUBX and SUBY. The last
 sample column and row of a plane are lastX = ((WIDTH + subX) >> subX) - 1 and
@@ -366,12 +368,16 @@ Where requests meet
    * - Case
      - Outcome
    * - Fill and lookup on one L1 bank in one cycle
-     - The fill takes the bank and the lookup goes a cycle later.
+     - The fill takes the bank and the lookup goes a cycle later. Lookups on the lane's other
+       banks go on.
    * - A lookup misses while its tile's fill is arriving
      - The miss joins the waiting entry if it reaches the miss table before the fill does,
        and otherwise hits the filled line. No second request is sent.
    * - Several lanes miss one tile
      - One AXI read. One fill beat carries the line to all of them.
+   * - Requests for one address with different tile coordinates (planes that overlap)
+     - Each gets its own L2 entry, AXI read and fill. The tile can then stand in two ways of
+       one L2 set, with equal samples, and a hit reads either.
    * - A request meets the retiring L2 entry of its tile
      - It joins the entry up to and including the cycle in which the entry retires, and hits
        the written way after it.
@@ -420,10 +426,18 @@ synchronous and the lane has one clock. The lane's parameter ``L1_BANKS`` is 4 o
      - out, in, out
      - 1, 1, 34
      - one request per tile that the lane's miss table holds
+   * - ``miss_row``, ``miss_column``
+     - out
+     - 4, 2
+     - the tile's ty[3:0] and tx[1:0], held with ``miss_addr``
    * - ``fill_valid``, ``fill_addr``, ``fill_data``, ``fill_error``
      - in
      - 1, 34, 512, 1
      - no ready, a fill can come in every cycle
+   * - ``fill_row``, ``fill_column``
+     - in
+     - 4, 2
+     - ``miss_row`` and ``miss_column`` of the request that the fill answers
    * - ``invalidate``
      - in
      - 1
@@ -442,8 +456,9 @@ synchronous and the lane has one clock. The lane's parameter ``L1_BANKS`` is 4 o
      -
 
 A lane sends a tile request only for a tile its miss table holds, and the L2 sends each lane
-exactly one fill for each of its requests, so a lane never receives a fill that it did not ask
-for. On L1 hits with the window output always ready, a lane returns one window every 16
+exactly one fill for each of its requests, with the request's row and column, so a lane never
+receives a fill that it did not ask for. Both caches take their set from these bits together
+with the address (see Lane memory side and L2). On L1 hits with the window output always ready, a lane returns one window every 16
 cycles.
 
 .. list-table:: Lane job, ``job_data[319:0]``

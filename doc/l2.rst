@@ -10,6 +10,23 @@ from an R beat. Fills go ahead of lookups. The pipeline never stalls, so every o
 leaves R1 on the next edge and a lookup that hits reaches the fill bus six cycles after the
 lane's miss output register.
 
+Sets and tags
+-------------
+
+A request carries the tile's address and the low bits of its row and column in the plane
+(``miss_row`` = ty[3:0], ``miss_column`` = tx[1:0]). The set is {ty[3:0], addr[3:0]} and the tag
+word holds addr[33:4] with its two upper bits 0, so a set and a tag give the whole address and
+no two tiles alias. Within a tile row the address's low bits follow the column, so any 16x16
+tile area of a plane falls on 256 different sets at every stride, and a 64x64 block's
+footprint of at most 10 x 19 tiles puts at most two tiles into one set. There is no hash.
+
+The row and column go with the request through R1 to R3, into its miss entry when it misses,
+and out on the fill bus as ``fill_row`` and ``fill_column``, so a lane can find the L1 line of a
+fill from the fill alone. A request merges into a live entry only when address, row and
+column all match. Planes that overlap in memory can send one address with two coordinates;
+each then gets its own entry and read, and the tile may stand in two ways of one set with
+equal samples, of which a hit reads either.
+
 Ports
 -----
 
@@ -28,10 +45,18 @@ Ports
      - in, out, in
      - 4, 4, 4 x 34
      - one valid/ready request port per lane, tile address
+   * - ``miss_row``, ``miss_column``
+     - in
+     - 4 x 4, 4 x 2
+     - tile row and column low bits, with ``miss_addr``
    * - ``fill_valid``, ``fill_addr``, ``fill_data``, ``fill_error``
      - out
      - 4, 34, 512, 1
      - the fill register R6, one ``fill_valid`` bit per lane, no ready
+   * - ``fill_row``, ``fill_column``
+     - out
+     - 4, 2
+     - the row and column of the request that the fill answers
    * - ``m_axi_arvalid``, ``m_axi_arready``
      - out, in
      - 1, 1
