@@ -108,8 +108,9 @@ place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -
 set west_ports [concat \
   scan_en [port_bits scan_in] [port_bits scan_out] rst_n invalidate idle \
   job_valid job_ready [port_bits job_data] \
-  miss_valid miss_ready [port_bits miss_addr] \
-  fill_valid fill_error [port_bits fill_addr] [port_bits fill_data]]
+  miss_valid miss_ready [port_bits miss_addr] [port_bits miss_row] [port_bits miss_column] \
+  fill_valid fill_error [port_bits fill_addr] [port_bits fill_row] [port_bits fill_column] \
+  [port_bits fill_data]]
 
 # The power grid's M6 straps (pdn.tcl: pairs 0.288 um wide, 0.096 um apart, every
 # $strap_pitch um from $strap_offset um above the core) run to both side edges. An M6 pin within
