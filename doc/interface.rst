@@ -372,12 +372,16 @@ Where requests meet
        banks go on.
    * - A lookup misses while its tile's fill is arriving
      - The miss joins the waiting entry if it reaches the miss table before the fill does,
-       and otherwise hits the filled line. No second request is sent.
+       and otherwise hits the filled line. No second request is sent. A tile that two
+       overlapping planes share at two rows of one bank can be requested again after the
+       fill, since each row has its own line.
    * - Several lanes miss one tile
-     - One AXI read. One fill beat carries the line to all of them.
+     - One AXI read. One fill beat carries the line to all of them. This holds for requests
+       with equal coordinates.
    * - Requests for one address with different tile coordinates (planes that overlap)
-     - Each gets its own L2 entry, AXI read and fill. The tile can then stand in two ways of
-       one L2 set, with equal samples, and a hit reads either.
+     - Each gets its own L2 entry, AXI read and fill, unless it hits a valid way, in which
+       case it joins no entry. The tile can then stand in two ways of one L2 set, with equal
+       samples, and a hit reads either. A lane request always gets exactly one fill.
    * - A request meets the retiring L2 entry of its tile
      - It joins the entry up to and including the cycle in which the entry retires, and hits
        the written way after it.

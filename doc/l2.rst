@@ -25,7 +25,10 @@ and out on the fill bus as ``fill_row`` and ``fill_column``, so a lane can find 
 fill from the fill alone. A request merges into a live entry only when address, row and
 column all match. Planes that overlap in memory can send one address with two coordinates;
 each then gets its own entry and read, and the tile may stand in two ways of one set with
-equal samples, of which a hit reads either.
+equal samples, of which a hit reads either. A tile can then also be valid in one way while an
+entry for it with other coordinates is live. A lookup that hits takes no part in any entry: it
+neither merges into a live entry nor joins a retiring fill, and gets exactly one fill, from the
+hit.
 
 Ports
 -----

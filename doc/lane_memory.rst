@@ -184,7 +184,10 @@ at two coordinates, possibly in two banks (a plane three tiles wide at a stride 
 row and column. The L2 keeps the two apart, since it merges only on equal address, row and
 column, and each fill writes its own bank's line and waiters. Both windows get correct
 samples and nothing merges across banks. The top never sends such a job, since it rejects a
-stride below the width, but the lane does not rely on that.
+stride below the width, but the lane does not rely on that. Planes that overlap in memory can
+put one address at two rows of one bank. A miss on the second then merges while the first's
+entry is live, and otherwise misses in its own line after the fill, takes a new entry and asks
+again. The samples are correct either way.
 
 Each table chooses its next unsent entry round robin. A second round robin over the banks
 moves one choice per cycle into the request register (``miss_valid``, ``miss_addr``,
