@@ -43,14 +43,14 @@ set_output_delay {*}$outside -max 450 [get_ports job_ready]
 set_output_delay {*}$outside -min 0 [get_ports job_ready]
 
 # miss port
-set_output_delay {*}$outside -max 400 [get_ports {miss_valid miss_addr[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_addr[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {miss_valid miss_addr[*] miss_row[*] miss_column[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_addr[*] miss_row[*] miss_column[*]}]
 set_input_delay {*}$outside -max 450 [get_ports miss_ready]
 set_input_delay {*}$outside -min 0 [get_ports miss_ready]
 
 # fill bus
-set_input_delay {*}$outside -max 400 [get_ports {fill_valid fill_addr[*] fill_data[*] fill_error}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_addr[*] fill_data[*] fill_error}]
+set_input_delay {*}$outside -max 400 [get_ports {fill_valid fill_addr[*] fill_row[*] fill_column[*] fill_data[*] fill_error}]
+set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_addr[*] fill_row[*] fill_column[*] fill_data[*] fill_error}]
 
 # window output
 set_output_delay {*}$outside -max 440 [get_ports {win_valid win_data[*]}]
