@@ -1,4 +1,4 @@
-// Fetch lane: footprint, descriptor queue, L1 banks, miss table and window output.
+// Fetch lane: footprint, descriptor queue, L1 banks with their miss tables, and window output.
 module rfs_lane
   import rfs_pkg::*;
 #(
@@ -14,9 +14,13 @@ module rfs_lane
   output logic         miss_valid,
   input  logic         miss_ready,
   output logic [33:0]  miss_addr,
+  output logic [3:0]   miss_row,
+  output logic [1:0]   miss_column,
 
   input  logic         fill_valid,
   input  logic [33:0]  fill_addr,
+  input  logic [3:0]   fill_row,
+  input  logic [1:0]   fill_column,
   input  logic [511:0] fill_data,
   input  logic         fill_error,
 
@@ -33,7 +37,8 @@ module rfs_lane
 );
 
   localparam int BankBits = (L1_BANKS == 4) ? 2 : 1;
-  localparam int SetBits  = 8 - BankBits;
+  localparam int SlotBits = 4 - BankBits;  // slot within a bank's groups
+  localparam int Entries  = 32 / L1_BANKS;
 
   // FOOTPRINT
   logic  desc_valid;
@@ -74,40 +79,46 @@ module rfs_lane
   );
 
   // WINDOW BOOKKEEPING
-  logic [3:0]      demand_pointer;
-  logic            demand_valid;
-  logic [1:0]      demand_buffer;
-  logic [3:0]      demand_slot;
-  logic [4:1]      demand_row;
-  logic [1:0]      demand_column;
-  logic [33:0]     demand_tile0;
-  logic [11:0]     demand_stride;
-  logic [13:0]     demand_stride3;
-  logic            demand_take;
-  logic            replay;
-  logic [2:0]      wr_enable;
-  logic [2:0][3:0] wr_slot;
-  logic            write_error;
-  logic            start_valid;
-  logic            start_ready;
-  logic [1:0]      start_buffer;
-  desc_t           start_desc;
-  logic            start_error;
-  logic [2:0]      buffer_free;
-  logic            buffers_idle;
+  logic [3:0]                             demand_pointer;
+  logic [L1_BANKS-1:0]                    demand_valid;
+  logic [L1_BANKS-1:0][1:0]               demand_buffer;
+  logic [L1_BANKS-1:0][SlotBits-1:0]      demand_slot;
+  logic [L1_BANKS-1:0][4:1]               demand_row;
+  logic [L1_BANKS-1:0][1:0]               demand_column;
+  logic [L1_BANKS-1:0][33:0]              demand_tile0;
+  logic [L1_BANKS-1:0][11:0]              demand_stride;
+  logic [L1_BANKS-1:0][13:0]              demand_stride3;
+  logic [L1_BANKS-1:0][3:0]               demand_ty0;
+  logic [L1_BANKS-1:0][1:0]               demand_tx0;
+  logic [L1_BANKS-1:0]                    demand_take;
+  logic [L1_BANKS-1:0]                    replay;
+  logic [L1_BANKS-1:0][2:0]               wr_enable;
+  logic [L1_BANKS-1:0][2:0][SlotBits-1:0] wr_slot;
+  logic [L1_BANKS-1:0]                    write_error;
+  logic                                   start_valid;
+  logic                                   start_ready;
+  logic [1:0]                             start_buffer;
+  desc_t                                  start_desc;
+  logic                                   start_error;
+  logic [2:0]                             buffer_free;
+  logic                                   buffers_idle;
 
-  // W STAGE
-  logic         w_valid;
-  logic         w_fill;
-  logic         w_demand;
-  logic         w_error;
-  logic         w_hit;
-  logic [1:0]   w_buffer;
-  logic [3:0]   w_slot;
-  logic [33:0]  w_tile;
-  logic [319:0] w_samples;
+  // W STAGE OF EACH BANK
+  logic [L1_BANKS-1:0]                    w_valid;
+  logic [L1_BANKS-1:0]                    w_fill;
+  logic [L1_BANKS-1:0]                    w_demand;
+  logic [L1_BANKS-1:0]                    w_error;
+  logic [L1_BANKS-1:0]                    w_hit;
+  logic [L1_BANKS-1:0][1:0]               w_buffer;
+  logic [L1_BANKS-1:0][SlotBits-1:0]      w_slot;
+  logic [L1_BANKS-1:0][33:0]              w_tile;
+  logic [L1_BANKS-1:0][3:0]               w_row;
+  logic [L1_BANKS-1:0][1:0]               w_column;
+  logic [L1_BANKS-1:0][319:0]             w_samples;
 
-  rfs_window_track u_windows (
+  rfs_window_track #(
+    .L1_BANKS (L1_BANKS)
+  ) u_windows (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (scan_en),
@@ -123,6 +134,8 @@ module rfs_lane
     .demand_tile0   (demand_tile0),
     .demand_stride  (demand_stride),
     .demand_stride3 (demand_stride3),
+    .demand_ty0     (demand_ty0),
+    .demand_tx0     (demand_tx0),
     .demand_take    (demand_take),
     .replay         (replay),
     .replay_buffer  (w_buffer),
@@ -140,45 +153,27 @@ module rfs_lane
     .buffers_idle   (buffers_idle)
   );
 
-  // PREFETCH
-  logic       prefetch_valid;
-  logic [3:0] prefetch_slot;
-  logic [4:1]  prefetch_row;
-  logic [1:0]  prefetch_column;
-  logic [33:0] prefetch_tile0;
-  logic [11:0] prefetch_stride;
-  logic [13:0] prefetch_stride3;
-  logic       prefetch_take;
-
-  rfs_prefetch u_prefetch (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .entries          (entries),
-    .tail             (tail),
-    .demand_pointer   (demand_pointer),
-    .prefetch_valid   (prefetch_valid),
-    .prefetch_slot    (prefetch_slot),
-    .prefetch_row     (prefetch_row),
-    .prefetch_column  (prefetch_column),
-    .prefetch_tile0   (prefetch_tile0),
-    .prefetch_stride  (prefetch_stride),
-    .prefetch_stride3 (prefetch_stride3),
-    .prefetch_take    (prefetch_take)
-  );
-
   // FILL INPUT REGISTER
-  // The last station of the L2 round trip; the fill enters Q in the next cycle.
-  logic         incoming_valid;
-  logic         incoming_error;
-  logic [33:0]  incoming_tile;
-  logic [319:0] incoming_samples;
-  logic         incoming_clock;
+  // The last station of the L2 round trip. The fill's bank, (column + row) mod L1_BANKS, is
+  // decoded on the way in, and the fill enters that bank's Q in the next cycle.
+  logic [1:0]          fill_group;
+  logic [L1_BANKS-1:0] incoming_valid;
+  logic                incoming_error;
+  logic [33:0]         incoming_tile;
+  logic [3:0]          incoming_row;
+  logic [1:0]          incoming_column;
+  logic [319:0]        incoming_samples;
+  logic                incoming_clock;
+
+  assign fill_group = fill_column + fill_row[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      incoming_valid <= 1'b0;
+      incoming_valid <= '0;
     end else begin
-      incoming_valid <= fill_valid;
+      for (int bank = 0; bank < L1_BANKS; bank++) begin
+        incoming_valid[bank] <= fill_valid && 32'(fill_group) % L1_BANKS == bank;
+      end
     end
   end
 
@@ -192,93 +187,30 @@ module rfs_lane
   always_ff @(posedge incoming_clock) begin
     incoming_error   <= fill_error;
     incoming_tile    <= fill_addr;
+    incoming_row     <= fill_row;
+    incoming_column  <= fill_column;
     incoming_samples <= line_samples(fill_data);
   end
 
-  // LOOKUP ISSUE
-  logic        lookup_valid;
-  logic        lookup_demand;
-  logic [1:0]  lookup_buffer;
-  logic [3:0]  lookup_slot;
-  logic [33:0] lookup_tile;
-  logic        issue_busy;
-
-  rfs_lookup_issue u_issue (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .test_enable      (scan_en),
-    .stall            (incoming_valid),
-    .demand_valid     (demand_valid),
-    .demand_buffer    (demand_buffer),
-    .demand_slot      (demand_slot),
-    .demand_row       (demand_row),
-    .demand_column    (demand_column),
-    .demand_tile0     (demand_tile0),
-    .demand_stride    (demand_stride),
-    .demand_stride3   (demand_stride3),
-    .demand_take      (demand_take),
-    .prefetch_valid   (prefetch_valid),
-    .prefetch_slot    (prefetch_slot),
-    .prefetch_row     (prefetch_row),
-    .prefetch_column  (prefetch_column),
-    .prefetch_tile0   (prefetch_tile0),
-    .prefetch_stride  (prefetch_stride),
-    .prefetch_stride3 (prefetch_stride3),
-    .prefetch_take    (prefetch_take),
-    .lookup_valid     (lookup_valid),
-    .lookup_demand    (lookup_demand),
-    .lookup_buffer    (lookup_buffer),
-    .lookup_slot      (lookup_slot),
-    .lookup_tile      (lookup_tile),
-    .busy             (issue_busy)
-  );
-
-  // ENTRY INTO Q
-  // A fill has the whole pipeline to itself in the cycle it enters, so at most one operation
-  // is in each of Q, R and W, and a fill's W never meets a hit's W on the write bus.
-  logic [33:0]         enter_tile;
-  logic [7:0]          enter_hash;
-  logic [BankBits-1:0] enter_bank;
-  logic                enter_bank_access;
-
-  assign enter_tile        = incoming_valid ? incoming_tile : lookup_tile;
-  assign enter_hash        = set_hash(enter_tile);
-  assign enter_bank        = enter_hash[BankBits-1:0];
-  assign enter_bank_access = (incoming_valid && !incoming_error) || lookup_valid;
-
-  // Q STAGE
-  logic         q_valid;
+  // FILL LINE IN Q AND R
+  // One fill enters Q a cycle, so its line is carried once for all banks.
   logic         q_fill;
-  logic         q_demand;
-  logic         q_error;
-  logic [1:0]   q_buffer;
-  logic [3:0]   q_slot;
-  logic [33:0]  q_tile;
-  logic [1:0]   q_bank;
-  logic [319:0] q_samples;
   logic         q_clock;
+  logic         r_clock;
+  logic [319:0] q_samples;
+  logic [319:0] r_samples;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      q_valid <= 1'b0;
+      q_fill <= 1'b0;
     end else begin
-      q_valid <= incoming_valid || lookup_valid;
+      q_fill <= |incoming_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    q_fill   <= incoming_valid;
-    q_demand <= !incoming_valid && lookup_demand;
-    q_error  <= incoming_error;
-    q_buffer <= lookup_buffer;
-    q_slot   <= lookup_slot;
-    q_tile   <= enter_tile;
-    q_bank   <= 2'(enter_bank);
   end
 
   rfs_clock_gate u_q_gate (
     .clk         (clk),
-    .enable      (incoming_valid),
+    .enable      (|incoming_valid),
     .test_enable (scan_en),
     .gated_clk   (q_clock)
   );
@@ -287,63 +219,9 @@ module rfs_lane
     q_samples <= incoming_samples;
   end
 
-  // L1 BANKS
-  // Every bank reads its tag from the shared Q and R tile registers.
-  logic [33:0]                r_tile;
-  logic [L1_BANKS-1:0]        bank_hit;
-  logic [L1_BANKS-1:0][319:0] bank_samples;
-
-  for (genvar bank = 0; bank < L1_BANKS; bank++) begin : g_bank
-    rfs_l1_bank #(
-      .SET_BITS (SetBits)
-    ) u_bank (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .invalidate      (invalidate),
-      .issue_valid     (enter_bank_access && enter_bank == BankBits'(bank)),
-      .issue_write     (incoming_valid),
-      .issue_data_read (!incoming_valid && lookup_demand),
-      .issue_set       (enter_hash[7:BankBits]),
-      .q_tag           (q_tile[33:8]),
-      .q_samples       (q_samples),
-      .r_tag           (r_tile[33:8]),
-      .hit             (bank_hit[bank]),
-      .read_samples    (bank_samples[bank])
-    );
-  end
-
-  // R STAGE
-  logic         r_valid;
-  logic         r_fill;
-  logic         r_demand;
-  logic         r_error;
-  logic [1:0]   r_buffer;
-  logic [3:0]   r_slot;
-  logic [1:0]   r_bank;
-  logic [319:0] r_samples;
-  logic         r_clock;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_valid <= 1'b0;
-    end else begin
-      r_valid <= q_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    r_fill   <= q_fill;
-    r_demand <= q_demand;
-    r_error  <= q_error;
-    r_buffer <= q_buffer;
-    r_slot   <= q_slot;
-    r_tile   <= q_tile;
-    r_bank   <= q_bank;
-  end
-
   rfs_clock_gate u_r_gate (
     .clk         (clk),
-    .enable      (q_valid && q_fill),
+    .enable      (q_fill),
     .test_enable (scan_en),
     .gated_clk   (r_clock)
   );
@@ -352,94 +230,273 @@ module rfs_lane
     r_samples <= q_samples;
   end
 
-  // Only the bank holding the lookup can hit.
-  logic         r_hit;
-  logic [319:0] r_line;
+  // PREFETCH
+  logic [L1_BANKS-1:0] bank_free;
+  logic [L1_BANKS-1:0] prefetch_valid;
+  logic [4:1]          prefetch_row;
+  logic [1:0]          prefetch_column;
+  logic [33:0]         prefetch_tile0;
+  logic [11:0]         prefetch_stride;
+  logic [13:0]         prefetch_stride3;
+  logic [3:0]          prefetch_ty0;
+  logic [1:0]          prefetch_tx0;
 
-  always_comb begin
-    r_line = '0;
-    for (int bank = 0; bank < L1_BANKS; bank++) begin
-      r_line = r_line | (bank_samples[bank] & {320{r_bank == 2'(bank)}});
+  assign bank_free = ~demand_valid & ~incoming_valid;
+
+  rfs_prefetch #(
+    .L1_BANKS (L1_BANKS)
+  ) u_prefetch (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .entries          (entries),
+    .tail             (tail),
+    .demand_pointer   (demand_pointer),
+    .bank_free        (bank_free),
+    .prefetch_valid   (prefetch_valid),
+    .prefetch_row     (prefetch_row),
+    .prefetch_column  (prefetch_column),
+    .prefetch_tile0   (prefetch_tile0),
+    .prefetch_stride  (prefetch_stride),
+    .prefetch_stride3 (prefetch_stride3),
+    .prefetch_ty0     (prefetch_ty0),
+    .prefetch_tx0     (prefetch_tx0)
+  );
+
+  // BANKS
+  // Each bank has its own lookup issue, Q, R and W stages, miss table and write bus.
+  logic [L1_BANKS-1:0]       issue_busy;
+  logic [L1_BANKS-1:0]       bank_busy;
+  logic [L1_BANKS-1:0]       table_empty;
+  logic [L1_BANKS-1:0]       request_valid;
+  logic [L1_BANKS-1:0]       request_take;
+  logic [L1_BANKS-1:0][33:0] request_tile;
+  logic [L1_BANKS-1:0][3:0]  request_row;
+  logic [L1_BANKS-1:0][1:0]  request_column;
+
+  for (genvar bank = 0; bank < L1_BANKS; bank++) begin : g_bank
+    logic                lookup_valid;
+    logic                lookup_demand;
+    logic [1:0]          lookup_buffer;
+    logic [SlotBits-1:0] lookup_slot;
+    logic [33:0]         lookup_tile;
+    logic [3:0]          lookup_row;
+    logic [1:0]          lookup_column;
+    logic                r_valid;
+    logic [33:0]         r_tile;
+
+    rfs_lookup_issue #(
+      .SLOT_BITS (SlotBits)
+    ) u_issue (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .test_enable      (scan_en),
+      .stall            (incoming_valid[bank]),
+      .demand_valid     (demand_valid[bank]),
+      .demand_buffer    (demand_buffer[bank]),
+      .demand_slot      (demand_slot[bank]),
+      .demand_row       (demand_row[bank]),
+      .demand_column    (demand_column[bank]),
+      .demand_tile0     (demand_tile0[bank]),
+      .demand_stride    (demand_stride[bank]),
+      .demand_stride3   (demand_stride3[bank]),
+      .demand_ty0       (demand_ty0[bank]),
+      .demand_tx0       (demand_tx0[bank]),
+      .demand_take      (demand_take[bank]),
+      .prefetch_valid   (prefetch_valid[bank]),
+      .prefetch_row     (prefetch_row),
+      .prefetch_column  (prefetch_column),
+      .prefetch_tile0   (prefetch_tile0),
+      .prefetch_stride  (prefetch_stride),
+      .prefetch_stride3 (prefetch_stride3),
+      .prefetch_ty0     (prefetch_ty0),
+      .prefetch_tx0     (prefetch_tx0),
+      .lookup_valid     (lookup_valid),
+      .lookup_demand    (lookup_demand),
+      .lookup_buffer    (lookup_buffer),
+      .lookup_slot      (lookup_slot),
+      .lookup_tile      (lookup_tile),
+      .lookup_row       (lookup_row),
+      .lookup_column    (lookup_column),
+      .busy             (issue_busy[bank])
+    );
+
+    rfs_l1_bank #(
+      .BANK_BITS (BankBits),
+      .SLOT_BITS (SlotBits)
+    ) u_bank (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .test_enable   (scan_en),
+      .invalidate    (invalidate),
+      .fill_enter    (incoming_valid[bank]),
+      .fill_error    (incoming_error),
+      .fill_tile     (incoming_tile),
+      .fill_row      (incoming_row),
+      .fill_column   (incoming_column),
+      .q_samples     (q_samples),
+      .r_samples     (r_samples),
+      .lookup_valid  (lookup_valid),
+      .lookup_demand (lookup_demand),
+      .lookup_buffer (lookup_buffer),
+      .lookup_slot   (lookup_slot),
+      .lookup_tile   (lookup_tile),
+      .lookup_row    (lookup_row),
+      .lookup_column (lookup_column),
+      .r_valid       (r_valid),
+      .r_tile        (r_tile),
+      .w_valid       (w_valid[bank]),
+      .w_fill        (w_fill[bank]),
+      .w_demand      (w_demand[bank]),
+      .w_error       (w_error[bank]),
+      .w_hit         (w_hit[bank]),
+      .w_buffer      (w_buffer[bank]),
+      .w_slot        (w_slot[bank]),
+      .w_tile        (w_tile[bank]),
+      .w_row         (w_row[bank]),
+      .w_column      (w_column[bank]),
+      .w_samples     (w_samples[bank]),
+      .busy          (bank_busy[bank])
+    );
+
+    // MISS TABLE
+    logic [2:0]                fill_enable;
+    logic [2:0][SlotBits-1:0]  fill_slot;
+
+    rfs_miss_table #(
+      .ENTRIES        (Entries),
+      .PREFETCH_LIMIT (Entries - 8 / L1_BANKS),
+      .SLOT_BITS      (SlotBits)
+    ) u_miss_table (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_enable    (scan_en),
+      .compare_valid  (r_valid),
+      .compare_tile   (r_tile),
+      .op_valid       (w_valid[bank]),
+      .op_fill        (w_fill[bank]),
+      .op_demand      (w_demand[bank]),
+      .op_hit         (w_hit[bank]),
+      .op_buffer      (w_buffer[bank]),
+      .op_slot        (w_slot[bank]),
+      .op_tile        (w_tile[bank]),
+      .op_row         (w_row[bank]),
+      .op_column      (w_column[bank]),
+      .replay         (replay[bank]),
+      .fill_enable    (fill_enable),
+      .fill_slot      (fill_slot),
+      .request_valid  (request_valid[bank]),
+      .request_take   (request_take[bank]),
+      .request_tile   (request_tile[bank]),
+      .request_row    (request_row[bank]),
+      .request_column (request_column[bank]),
+      .empty          (table_empty[bank])
+    );
+
+    // WRITE BUS
+    logic hit_write;
+
+    assign hit_write         = w_valid[bank] && w_demand[bank] && w_hit[bank];
+    assign write_error[bank] = w_valid[bank] && w_fill[bank] && w_error[bank];
+
+    for (genvar buffer = 0; buffer < 3; buffer++) begin : g_write
+      assign wr_enable[bank][buffer] = (hit_write && w_buffer[bank] == 2'(buffer)) || fill_enable[buffer];
+      assign wr_slot[bank][buffer]   = hit_write ? w_slot[bank] : fill_slot[buffer];
     end
   end
 
-  assign r_hit = |bank_hit;
+  // REQUEST ARBITER
+  // Round robin over the banks' chosen entries, from the bank after the last one granted. A
+  // grant moves only while the skid register is empty.
+  logic [BankBits-1:0] last_bank;
+  logic [L1_BANKS-1:0] grant;
+  logic [BankBits-1:0] grant_bank;
+  logic                moves;
+  logic                skid_valid;
+  logic                output_free;
+  logic [39:0]         moved_request;
+  logic [39:0]         skid_request;
 
-  // W STAGE REGISTERS
-  // An error fill writes zeros into its windows.
-  logic w_clock;
+  always_comb begin
+    logic                seen;
+    logic [BankBits-1:0] bank;
+    grant      = '0;
+    grant_bank = '0;
+    seen       = 1'b0;
+    for (int offset = 1; offset <= L1_BANKS; offset++) begin
+      bank = last_bank + BankBits'(offset);
+      if (request_valid[bank] && !seen) begin
+        grant[bank] = 1'b1;
+        grant_bank  = bank;
+      end
+      seen = seen || request_valid[bank];
+    end
+  end
+
+  assign moves        = |grant && !skid_valid;
+  assign request_take = grant & {L1_BANKS{!skid_valid}};
+
+  always_comb begin
+    moved_request = '0;
+    for (int bank = 0; bank < L1_BANKS; bank++) begin
+      moved_request = moved_request
+                    | ({request_tile[bank], request_row[bank], request_column[bank]} & {40{grant[bank]}});
+    end
+  end
+
+  assign output_free = !miss_valid || miss_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_valid <= 1'b0;
+      last_bank  <= '0;
+      miss_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      w_valid <= r_valid;
+      if (moves) begin
+        last_bank <= grant_bank;
+      end
+      if (output_free) begin
+        miss_valid <= skid_valid || moves;
+      end
+      if (output_free) begin
+        skid_valid <= 1'b0;
+      end else if (moves) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    w_fill   <= r_fill;
-    w_demand <= r_demand;
-    w_error  <= r_error;
-    w_hit    <= r_hit;
-    w_buffer <= r_buffer;
-    w_slot   <= r_slot;
-    w_tile   <= r_tile;
-  end
+  // miss_ready reaches the request register through its clock gate alone.
+  logic request_clock;
+  logic skid_clock;
 
-  rfs_clock_gate u_w_gate (
+  rfs_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (r_valid && (r_fill || r_demand)),
+    .enable      (output_free),
     .test_enable (scan_en),
-    .gated_clk   (w_clock)
+    .gated_clk   (request_clock)
   );
 
-  always_ff @(posedge w_clock) begin
-    w_samples <= (r_samples & {320{r_fill && !r_error}}) | (r_line & {320{!r_fill}});
+  rfs_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    {miss_addr, miss_row, miss_column} <= skid_valid ? skid_request : moved_request;
   end
 
-  // MISS TABLE
-  logic [2:0]      fill_enable;
-  logic [2:0][3:0] fill_slot;
-  logic            table_empty;
-
-  rfs_miss_table u_miss_table (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (scan_en),
-    .compare_valid (r_valid),
-    .compare_tile  (r_tile),
-    .op_valid      (w_valid),
-    .op_fill       (w_fill),
-    .op_demand     (w_demand),
-    .op_hit        (w_hit),
-    .op_buffer     (w_buffer),
-    .op_slot       (w_slot),
-    .op_tile       (w_tile),
-    .replay        (replay),
-    .fill_enable   (fill_enable),
-    .fill_slot     (fill_slot),
-    .miss_valid    (miss_valid),
-    .miss_ready    (miss_ready),
-    .miss_addr     (miss_addr),
-    .empty         (table_empty)
-  );
-
-  // WRITE BUS
-  logic hit_write;
-
-  assign hit_write   = w_valid && w_demand && w_hit;
-  assign write_error = w_valid && w_fill && w_error;
-
-  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_write
-    assign wr_enable[buffer] = (hit_write && w_buffer == 2'(buffer)) || fill_enable[buffer];
-    assign wr_slot[buffer]   = hit_write ? w_slot : fill_slot[buffer];
+  always_ff @(posedge skid_clock) begin
+    skid_request <= moved_request;
   end
 
   // WINDOW OUTPUT
   logic output_idle;
 
-  rfs_window_out u_window_out (
+  rfs_window_out #(
+    .L1_BANKS (L1_BANKS)
+  ) u_window_out (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -469,13 +526,11 @@ module rfs_lane
                  && !win_valid
                  && head == tail
                  && buffers_idle
-                 && table_empty
+                 && &table_empty
                  && !miss_valid
-                 && !issue_busy
-                 && !incoming_valid
-                 && !q_valid
-                 && !r_valid
-                 && !w_valid;
+                 && !(|issue_busy)
+                 && !(|incoming_valid)
+                 && !(|bank_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,51 +1,60 @@
-// Lane miss table: one entry per tile in flight to the L2, with the window slots waiting for it.
-module rfs_miss_table (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            test_enable,
+// Miss table of one L1 bank: one entry per tile in flight to the L2, with the window slots waiting for it.
+module rfs_miss_table #(
+  parameter int ENTRIES        = 8,
+  parameter int PREFETCH_LIMIT = 6,  // entries in use above which a prefetch miss is dropped
+  parameter int SLOT_BITS      = 2
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_enable,
 
   // R STAGE COMPARE
-  input  logic            compare_valid,
-  input  logic [33:0]     compare_tile,
+  input  logic                           compare_valid,
+  input  logic [33:0]                    compare_tile,
 
   // W STAGE OPERATION
-  input  logic            op_valid,
-  input  logic            op_fill,
-  input  logic            op_demand,
-  input  logic            op_hit,
-  input  logic [1:0]      op_buffer,
-  input  logic [3:0]      op_slot,
-  input  logic [33:0]     op_tile,
-  output logic            replay,
-  output logic [2:0]      fill_enable,
-  output logic [2:0][3:0] fill_slot,
+  input  logic                           op_valid,
+  input  logic                           op_fill,
+  input  logic                           op_demand,
+  input  logic                           op_hit,
+  input  logic [1:0]                     op_buffer,
+  input  logic [SLOT_BITS-1:0]           op_slot,
+  input  logic [33:0]                    op_tile,
+  input  logic [3:0]                     op_row,
+  input  logic [1:0]                     op_column,
+  output logic                           replay,
+  output logic [2:0]                     fill_enable,
+  output logic [2:0][SLOT_BITS-1:0]      fill_slot,
 
-  // L2 REQUEST
-  output logic            miss_valid,
-  input  logic            miss_ready,
-  output logic [33:0]     miss_addr,
+  // NEXT REQUEST, TAKEN BY THE LANE'S ROUND ROBIN
+  output logic                           request_valid,
+  input  logic                           request_take,
+  output logic [33:0]                    request_tile,
+  output logic [3:0]                     request_row,
+  output logic [1:0]                     request_column,
 
-  output logic            empty
+  output logic                           empty
 );
 
-  localparam int Entries = 32;
-  localparam int PrefetchLimit = 24;
+  localparam int CountBits = $clog2(ENTRIES + 1);
 
-  logic [Entries-1:0]           valid;
-  logic [Entries-1:0]           sent;
-  logic [Entries-1:0][33:0]     tile;
-  logic [Entries-1:0][2:0]      waiting;
-  logic [Entries-1:0][2:0][3:0] slot;
-  logic [5:0]                   used;
+  logic [ENTRIES-1:0]                          valid;
+  logic [ENTRIES-1:0]                          sent;
+  logic [ENTRIES-1:0][33:0]                    tile;
+  logic [ENTRIES-1:0][3:0]                     row;
+  logic [ENTRIES-1:0][1:0]                     column;
+  logic [ENTRIES-1:0][2:0]                     waiting;
+  logic [ENTRIES-1:0][2:0][SLOT_BITS-1:0]      slot;
+  logic [CountBits-1:0]                        used;
 
   // FIRST FREE ENTRY
-  logic [Entries-1:0] free_pick;
+  logic [ENTRIES-1:0] free_pick;
   logic               any_free;
 
   always_comb begin
     logic seen;
     seen = 1'b0;
-    for (int entry = 0; entry < Entries; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       free_pick[entry] = !valid[entry] && !seen;
       seen = seen || !valid[entry];
     end
@@ -54,8 +63,8 @@ module rfs_miss_table (
 
   // WAITERS OF THE MATCHED ENTRY
   // The match vector was formed in R; an entry freed since then drops out here.
-  logic [Entries-1:0] match;
-  logic [Entries-1:0] live_match;
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] live_match;
   logic [2:0]         match_waiting;
 
   assign live_match = match & valid;
@@ -63,10 +72,10 @@ module rfs_miss_table (
   always_comb begin
     match_waiting = '0;
     fill_slot     = '0;
-    for (int entry = 0; entry < Entries; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       match_waiting = match_waiting | (waiting[entry] & {3{live_match[entry]}});
       for (int buffer = 0; buffer < 3; buffer++) begin
-        fill_slot[buffer] = fill_slot[buffer] | (slot[entry][buffer] & {4{live_match[entry]}});
+        fill_slot[buffer] = fill_slot[buffer] | (slot[entry][buffer] & {SLOT_BITS{live_match[entry]}});
       end
     end
   end
@@ -89,7 +98,7 @@ module rfs_miss_table (
   assign found         = |live_match;
   assign waiter_taken  = |(match_waiting & op_waiting);
   assign lookup_miss   = op_valid && !op_fill && !op_hit;
-  assign allocate      = lookup_miss && !found && any_free && (op_demand || used < 6'(PrefetchLimit));
+  assign allocate      = lookup_miss && !found && any_free && (op_demand || used < CountBits'(PREFETCH_LIMIT));
   assign merge         = lookup_miss && found && op_demand && !waiter_taken;
   assign replay        = lookup_miss && op_demand && (found ? waiter_taken : !any_free);
   assign release_entry = op_valid && op_fill;
@@ -103,43 +112,38 @@ module rfs_miss_table (
   assign bypass = allocate && (op_tile == compare_tile);
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < Entries; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       match[entry] <= compare_valid && ((valid[entry] && tile[entry] == compare_tile) || (bypass && free_pick[entry]));
     end
   end
 
   // REQUEST CHOICE
   // Round robin from the entry after the last one chosen. The choice is registered and moves
-  // on only while the skid register is empty, so miss_ready reaches the two output registers
-  // alone and never the 32-way pick.
-  logic [Entries-1:0] unsent;
-  logic [Entries-1:0] above_last;
-  logic [Entries-1:0] request_pick;
-  logic [Entries-1:0] request_after;
-  logic [Entries-1:0] chosen;
-  logic               chosen_valid;
-  logic               chosen_moves;
+  // on only when the lane takes it, so the request port never waits on the pick.
+  logic [ENTRIES-1:0] unsent;
+  logic [ENTRIES-1:0] above_last;
+  logic [ENTRIES-1:0] request_pick;
+  logic [ENTRIES-1:0] request_after;
+  logic [ENTRIES-1:0] chosen;
   logic               choose;
-  logic               skid_valid;
 
-  assign unsent       = valid & ~sent;
-  assign chosen_moves = chosen_valid && !skid_valid;
-  assign choose       = |unsent && (!chosen_valid || chosen_moves);
+  assign unsent = valid & ~sent;
+  assign choose = |unsent && (!request_valid || request_take);
 
   // Both priority picks run side by side, and the wrap only selects between them. The bits
   // above a pick are those with a candidate below them, which each chain has already formed.
   always_comb begin
-    logic [Entries-1:0] upper;
-    logic [Entries-1:0] upper_pick;
-    logic [Entries-1:0] lower_pick;
-    logic [Entries-1:0] upper_after;
-    logic [Entries-1:0] lower_after;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] upper_pick;
+    logic [ENTRIES-1:0] lower_pick;
+    logic [ENTRIES-1:0] upper_after;
+    logic [ENTRIES-1:0] lower_after;
     logic               upper_seen;
     logic               lower_seen;
     upper      = unsent & above_last;
     upper_seen = 1'b0;
     lower_seen = 1'b0;
-    for (int entry = 0; entry < Entries; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       upper_pick[entry]  = upper[entry] && !upper_seen;
       lower_pick[entry]  = unsent[entry] && !lower_seen;
       upper_after[entry] = upper_seen;
@@ -153,13 +157,13 @@ module rfs_miss_table (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chosen_valid <= 1'b0;
-      above_last   <= '0;
+      request_valid <= 1'b0;
+      above_last    <= '0;
     end else if (choose) begin
-      chosen_valid <= 1'b1;
-      above_last   <= request_after;
-    end else if (chosen_moves) begin
-      chosen_valid <= 1'b0;
+      request_valid <= 1'b1;
+      above_last    <= request_after;
+    end else if (request_take) begin
+      request_valid <= 1'b0;
     end
   end
 
@@ -169,43 +173,14 @@ module rfs_miss_table (
     end
   end
 
-  // REQUEST AND SKID REGISTERS
-  // A choice that moves while the request register is held waits in the skid register.
-  logic [33:0] chosen_tile;
-  logic [33:0] skid_tile;
-  logic        output_free;
-
   always_comb begin
-    chosen_tile = '0;
-    for (int entry = 0; entry < Entries; entry++) begin
-      chosen_tile = chosen_tile | (tile[entry] & {34{chosen[entry]}});
-    end
-  end
-
-  assign output_free = !miss_valid || miss_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      miss_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (output_free) begin
-        miss_valid <= skid_valid || chosen_moves;
-      end
-      if (output_free) begin
-        skid_valid <= 1'b0;
-      end else if (chosen_moves) begin
-        skid_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      miss_addr <= skid_valid ? skid_tile : chosen_tile;
-    end
-    if (!skid_valid) begin
-      skid_tile <= chosen_tile;
+    request_tile   = '0;
+    request_row    = '0;
+    request_column = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      request_tile   = request_tile | (tile[entry] & {34{chosen[entry]}});
+      request_row    = request_row | (row[entry] & {4{chosen[entry]}});
+      request_column = request_column | (column[entry] & {2{chosen[entry]}});
     end
   end
 
@@ -216,7 +191,7 @@ module rfs_miss_table (
       sent  <= '0;
       used  <= '0;
     end else begin
-      for (int entry = 0; entry < Entries; entry++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         if (allocate && free_pick[entry]) begin
           valid[entry] <= 1'b1;
           sent[entry]  <= 1'b0;
@@ -230,18 +205,20 @@ module rfs_miss_table (
         end
       end
       if (allocate) begin
-        used <= used + 6'd1;
+        used <= used + 1'b1;
       end else if (release_entry && found) begin
-        used <= used - 6'd1;
+        used <= used - 1'b1;
       end
     end
   end
 
   // Tiles and waiters hold for the life of an entry, so each sits behind a clock gate. A
   // waiter is written whole at allocation and when a demand miss merges into its buffer.
-  for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        tile_clock;
     logic [33:0] entry_tile;
+    logic [3:0]  entry_row;
+    logic [1:0]  entry_column;
 
     rfs_clock_gate u_tile_gate (
       .clk         (clk),
@@ -251,15 +228,19 @@ module rfs_miss_table (
     );
 
     always_ff @(posedge tile_clock) begin
-      entry_tile <= op_tile;
+      entry_tile   <= op_tile;
+      entry_row    <= op_row;
+      entry_column <= op_column;
     end
 
-    assign tile[entry] = entry_tile;
+    assign tile[entry]   = entry_tile;
+    assign row[entry]    = entry_row;
+    assign column[entry] = entry_column;
 
     for (genvar buffer = 0; buffer < 3; buffer++) begin : g_waiter
-      logic       waiter_clock;
-      logic       waiter_flag;
-      logic [3:0] waiter_slot;
+      logic                 waiter_clock;
+      logic                 waiter_flag;
+      logic [SLOT_BITS-1:0] waiter_slot;
 
       rfs_clock_gate u_waiter_gate (
         .clk         (clk),
@@ -278,7 +259,7 @@ module rfs_miss_table (
     end
   end
 
-  assign empty = used == 6'd0;
+  assign empty = used == '0;
 
   // PROTOCOL CHECK
   // The L2 answers only requests, so every fill finds its entry, already sent.

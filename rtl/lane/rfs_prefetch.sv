@@ -1,24 +1,30 @@
 // Prefetch walker and coalescer: tag-only lookups for the descriptors ahead of the demand point.
 module rfs_prefetch
   import rfs_pkg::*;
-(
-  input  logic       clk,
-  input  logic       rst_n,
+#(
+  parameter int L1_BANKS = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
 
   // DESCRIPTOR QUEUE
-  input  desc_t      entries [8],
-  input  logic [3:0] tail,
-  input  logic [3:0] demand_pointer,
+  input  desc_t               entries [8],
+  input  logic [3:0]          tail,
+  input  logic [3:0]          demand_pointer,
 
-  // NEXT PREFETCH LOOKUP
-  output logic       prefetch_valid,
-  output logic [3:0] prefetch_slot,
-  output logic [4:1] prefetch_row,       // one-hot tile row, none for row 0
-  output logic [1:0]  prefetch_column,
-  output logic [33:0] prefetch_tile0,
-  output logic [11:0] prefetch_stride,
-  output logic [13:0] prefetch_stride3,
-  input  logic       prefetch_take
+  // Banks with no demand pick and no fill waiting this cycle
+  input  logic [L1_BANKS-1:0] bank_free,
+
+  // NEXT PREFETCH LOOKUP, IN ONE BANK AT MOST
+  // A free bank always takes it, so the walker moves on without waiting for the issue.
+  output logic [L1_BANKS-1:0] prefetch_valid,
+  output logic [4:1]          prefetch_row,       // one-hot tile row, none for row 0
+  output logic [1:0]          prefetch_column,
+  output logic [33:0]         prefetch_tile0,
+  output logic [11:0]         prefetch_stride,
+  output logic [13:0]         prefetch_stride3,
+  output logic [3:0]          prefetch_ty0,
+  output logic [1:0]          prefetch_tx0
 );
 
   logic [3:0]  pointer;
@@ -90,31 +96,51 @@ module rfs_prefetch
   end
 
   // NEXT TILE
-  logic [14:0] pick;
+  // The lowest remaining tile whose bank, (tx + ty) mod L1_BANKS, is free this cycle. Each
+  // slot's bank is registered while the descriptor loads, to keep the adder off the pick.
+  logic [14:0][L1_BANKS-1:0] slot_bank;
+  logic [14:0]               eligible;
+  logic [14:0]               pick;
+  logic                      issued;
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int slot = 0; slot < 15; slot++) begin
-      pick[slot] = remaining[slot] && !seen;
-      seen = seen || remaining[slot];
-    end
-    prefetch_slot   = '0;
-    prefetch_row    = '0;
-    prefetch_column = '0;
-    for (int slot = 0; slot < 15; slot++) begin
-      prefetch_slot          = prefetch_slot | (4'(slot) & {4{pick[slot]}});
-      if (slot >= 3) begin
-        prefetch_row[slot / 3] = prefetch_row[slot / 3] | pick[slot];
+  always_ff @(posedge clk) begin
+    logic [1:0] group;
+    if (!loaded) begin
+      for (int slot = 0; slot < 15; slot++) begin
+        group           = held_tx0[1:0] + held_ty0[1:0] + 2'(slot / 3 + slot % 3);
+        slot_bank[slot] <= L1_BANKS'(1) << (32'(group) % L1_BANKS);
       end
-      prefetch_column        = prefetch_column | (2'(slot % 3) & {2{pick[slot]}});
     end
   end
 
-  assign prefetch_valid = loaded && remaining != '0;
+  always_comb begin
+    logic seen;
+    for (int slot = 0; slot < 15; slot++) begin
+      eligible[slot] = remaining[slot] && |(slot_bank[slot] & bank_free);
+    end
+    seen = 1'b0;
+    for (int slot = 0; slot < 15; slot++) begin
+      pick[slot] = eligible[slot] && !seen;
+      seen = seen || eligible[slot];
+    end
+    issued          = loaded && seen;
+    prefetch_valid  = '0;
+    prefetch_row    = '0;
+    prefetch_column = '0;
+    for (int slot = 0; slot < 15; slot++) begin
+      prefetch_valid = prefetch_valid | (slot_bank[slot] & {L1_BANKS{loaded && pick[slot]}});
+      if (slot >= 3) begin
+        prefetch_row[slot / 3] = prefetch_row[slot / 3] | pick[slot];
+      end
+      prefetch_column = prefetch_column | (2'(slot % 3) & {2{pick[slot]}});
+    end
+  end
+
   assign prefetch_tile0   = held_tile0;
   assign prefetch_stride  = held_stride;
   assign prefetch_stride3 = 14'(held_stride) + {1'b0, held_stride, 1'b0};
+  assign prefetch_ty0     = held_ty0[3:0];
+  assign prefetch_tx0     = held_tx0[1:0];
 
   // WALK
   // The walker stays at or ahead of the demand point. When demand has taken the descriptor
@@ -152,7 +178,7 @@ module rfs_prefetch
       pointer <= pointer + 4'd1;
       fetched <= 1'b0;
       loaded  <= 1'b0;
-    end else if (prefetch_take) begin
+    end else if (issued) begin
       remaining <= remaining & ~pick;
     end
   end

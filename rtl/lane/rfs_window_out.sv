@@ -1,13 +1,15 @@
 // Window output of the lane: three window buffers, each streamed as a header and fifteen rows.
 module rfs_window_out
   import rfs_pkg::*;
-(
+#(
+  parameter int L1_BANKS = 4
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
-  input  logic [2:0]      wr_enable,
-  input  logic [2:0][3:0] wr_slot,
-  input  logic [319:0]    wr_data,
+  input  logic [L1_BANKS-1:0][2:0]                       wr_enable,
+  input  logic [L1_BANKS-1:0][2:0][3-$clog2(L1_BANKS):0] wr_slot,
+  input  logic [L1_BANKS-1:0][319:0]                     wr_data,
   input  logic            start_valid,
   output logic            start_ready,
   input  logic [1:0]      start_buffer,
@@ -20,28 +22,33 @@ module rfs_window_out
   output logic            idle
 );
 
-  localparam int HeaderSelect = 60;    // select bits 0 to 59 are buffer b, row u at 20b + u
+  // The row select holds, for each tile column k, buffer b, group g and entry e, bit
+  // 72k + 24b + 6g + e: entries 0 to 3 are sub-rows of index k, 4 and 5 sub-rows of index 3.
+  localparam int RowSelects   = 216;
+  localparam int HeaderSelect = RowSelects;
 
   // WINDOW BUFFERS
-  logic [14:0][319:0] buffer_slots [3];
-  logic [239:0]       buffer_rows  [3][20];
+  logic [3:0][103:0][9:0] group_samples [3];
 
   for (genvar b = 0; b < 3; b++) begin : g_buffer
-    rfs_window_buffer u_buffer (
+    logic [L1_BANKS-1:0]                      write_enable;
+    logic [L1_BANKS-1:0][3-$clog2(L1_BANKS):0] write_slot;
+
+    for (genvar bank = 0; bank < L1_BANKS; bank++) begin : g_bank
+      assign write_enable[bank] = wr_enable[bank][b];
+      assign write_slot[bank]   = wr_slot[bank][b];
+    end
+
+    rfs_window_buffer #(
+      .L1_BANKS (L1_BANKS)
+    ) u_buffer (
       .clk          (clk),
       .scan_en      (scan_en),
-      .write_enable (wr_enable[b]),
-      .write_slot   (wr_slot[b]),
+      .write_enable (write_enable),
+      .write_slot   (write_slot),
       .write_data   (wr_data),
-      .slots        (buffer_slots[b])
+      .samples      (group_samples[b])
     );
-
-    // Row u is row u % 4 of tile row u / 4, across the three tile columns.
-    for (genvar u = 0; u < 20; u++) begin : g_row
-      for (genvar v = 0; v < 24; v++) begin : g_column
-        assign buffer_rows[b][u][10*v +: 10] = buffer_slots[b][3*(u/4) + v/8][10*(8*(u%4) + v%8) +: 10];
-      end
-    end
   end
 
   // WINDOW CONTEXT
@@ -52,6 +59,7 @@ module rfs_window_out
   logic [95:0]        header_high;
   logic [127:0]       header;
   logic [1:0]         window_buffer;
+  logic [1:0]         window_shift;
   logic signed [5:0]  window_ox;
   logic [4:0]         window_hx;
   logic signed [5:0]  window_oy;
@@ -70,6 +78,7 @@ module rfs_window_out
     header_low    <= header_next[21:0];
     header_high   <= header_next[127:32];
     window_buffer <= start_buffer;
+    window_shift  <= start_desc.tx0[1:0] + start_desc.ty0[1:0];
     window_ox     <= start_desc.ox;
     window_hx     <= start_desc.hx;
     window_oy     <= start_desc.oy;
@@ -85,11 +94,14 @@ module rfs_window_out
   logic               s0_valid;
   logic [3:0]         s0_beat;        // 0 header, r + 1 row r
   logic               s0_last;
-  logic [60:0]        s0_select;
+  logic [RowSelects:0] s0_select;
   logic               issue;
   logic signed [6:0]  row_position;
   logic [4:0]         row_clamped;
-  logic [59:0]        row_select_next;
+  logic [2:0]         tile_row;
+  logic [1:0]         sub_row;
+  logic [1:0]         group_next;
+  logic [RowSelects-1:0] row_select_next;
 
   logic               s0_valid_next;
   logic               s0_last_next;
@@ -111,9 +123,21 @@ module rfs_window_out
     end else begin
       row_clamped = row_position[4:0];
     end
-    for (int b = 0; b < 3; b++) begin
-      for (int u = 0; u < 20; u++) begin
-        row_select_next[20*b + u] = window_buffer == 2'(b) && row_clamped == 5'(u);
+    // Row u is sub-row u % 4 of tile row m = u / 4, whose tile column k sits in group
+    // (s + m + k) mod 4.
+    tile_row = row_clamped[4:2];
+    sub_row  = row_clamped[1:0];
+    for (int k = 0; k < 3; k++) begin
+      group_next = window_shift + tile_row[1:0] + 2'(k);
+      for (int b = 0; b < 3; b++) begin
+        for (int g = 0; g < 4; g++) begin
+          for (int e = 0; e < 6; e++) begin
+            row_select_next[72*k + 24*b + 6*g + e] = window_buffer == 2'(b)
+                                                  && group_next == 2'(g)
+                                                  && ((e < 4) ? (tile_row != 3'd4 && sub_row == 2'(e))
+                                                              : (tile_row == 3'd4 && sub_row == 2'(e - 4)));
+          end
+        end
       end
     end
   end
@@ -142,7 +166,7 @@ module rfs_window_out
       s0_last  <= s0_last_next;
       if (accept) begin
         s0_beat   <= '0;
-        s0_select <= 61'(1) << HeaderSelect;
+        s0_select <= (RowSelects+1)'(1) << HeaderSelect;
       end else if (issue && s0_last) begin
         s0_select <= '0;
       end else if (issue) begin
@@ -173,15 +197,28 @@ module rfs_window_out
   end
 
   // ROW SELECT
-  logic [239:0]      row_next;
+  // Buffer column v is column v % 8 of tile column k = v / 8. Index 2 holds columns 16 to 21.
+  logic [219:0]      row_next;
   logic [14:0][4:0]  code_next;
   logic signed [6:0] column_position;
 
   always_comb begin
     row_next = '0;
-    for (int b = 0; b < 3; b++) begin
-      for (int u = 0; u < 20; u++) begin
-        row_next = row_next | ({240{s0_select[20*b + u]}} & buffer_rows[b][u]);
+    for (int v = 0; v < 22; v++) begin
+      for (int b = 0; b < 3; b++) begin
+        for (int g = 0; g < 4; g++) begin
+          for (int e = 0; e < 6; e++) begin
+            if (e < 4) begin
+              row_next[10*v +: 10] = row_next[10*v +: 10]
+                                   | ({10{s0_select[72*(v/8) + 24*b + 6*g + e]}}
+                                      & group_samples[b][g][(v < 16) ? 32*(v/8) + 8*e + v%8 : 64 + 6*e + v%8]);
+            end else begin
+              row_next[10*v +: 10] = row_next[10*v +: 10]
+                                   | ({10{s0_select[72*(v/8) + 24*b + 6*g + e]}}
+                                      & group_samples[b][g][88 + 8*(e - 4) + v%8]);
+            end
+          end
+        end
       end
     end
     row_next[127:0] = row_next[127:0] | ({128{s0_select[HeaderSelect]}} & header);
@@ -205,7 +242,7 @@ module rfs_window_out
 
   logic             s1_clk;
   logic             s1_valid;
-  logic [239:0]     s1_row;
+  logic [219:0]     s1_row;
   logic [14:0][4:0] s1_code;
 
   rfs_clock_gate u_row_gate (
@@ -234,7 +271,7 @@ module rfs_window_out
   always_comb begin
     for (int k = 0; k < 15; k++) begin
       samples[k] = '0;
-      for (int v = 0; v < 24; v++) begin
+      for (int v = 0; v < 22; v++) begin
         samples[k] = samples[k] | ({10{s1_code[k] == 5'(v)}} & s1_row[10*v +: 10]);
       end
     end
@@ -297,7 +334,7 @@ module rfs_window_out
 
   logic unused_desc;
   assign unused_desc = ^{start_desc.stride, start_desc.tile0, start_desc.nty_m1, start_desc.ntx_m1,
-                         start_desc.ty0, start_desc.tx0, start_desc.first, header_next[159:128],
+                         start_desc.ty0[10:2], start_desc.tx0[9:2], start_desc.first, header_next[159:128],
                          header_next[31:22]};
 
 endmodule
