@@ -117,6 +117,8 @@ module rfs_job_queue
   logic [11:0]      plane_stride;
   logic [12:0]      last_x;
   logic [12:0]      last_y;
+  logic [11:0]      plane_width;
+  logic             narrow_stride;
   logic [5:2]       out_of_range;
   logic             lookup_invalid;
 
@@ -140,12 +142,16 @@ module rfs_job_queue
   assign last_x = (ref_width - 13'd1) >> plane_subx;
   assign last_y = (ref_height - 13'd1) >> plane_suby;
 
+  // Width in tiles
+  assign plane_width = 12'(last_x[12:3]) + 12'd1;
+  assign narrow_stride = plane_stride < plane_width;
+
   for (genvar k = 2; k < 6; k++) begin : gen_range
     assign out_of_range[k] = param[k][31:17] != {15{param[k][17]}};
   end
 
   assign lookup_invalid = (input_ref == 3'd7) || (input_plane == 2'd3)
-                       || (ref_width == 13'd0) || (ref_height == 13'd0)
+                       || (ref_width == 13'd0) || (ref_height == 13'd0) || narrow_stride
                        || (out_of_range != 4'b0) || param[2][31] || (param[2] == 32'd0);
 
   // QUEUE
