@@ -9,10 +9,14 @@ module rfs_l2
   input  logic [3:0]       miss_valid,
   output logic [3:0]       miss_ready,
   input  logic [3:0][33:0] miss_addr,
+  input  logic [3:0][3:0]  miss_row,
+  input  logic [3:0][1:0]  miss_column,
 
   // FILL BUS
   output logic [3:0]       fill_valid,
   output logic [33:0]      fill_addr,
+  output logic [3:0]       fill_row,
+  output logic [1:0]       fill_column,
   output logic [511:0]     fill_data,
   output logic             fill_error,
 
@@ -45,6 +49,8 @@ module rfs_l2
   typedef struct packed {
     logic        fill;      // R beat, else lane lookup
     logic [33:0] tile;
+    logic [3:0]  row;       // tile row in the plane, bits [3:0]
+    logic [1:0]  column;    // tile column in the plane, bits [1:0]
     logic [3:0]  lanes;     // requesting lane, one-hot
     logic [5:0]  entry;
     logic [1:0]  way;
@@ -75,6 +81,8 @@ module rfs_l2
   logic [Entries-1:0]        entry_live;
   logic [Entries-1:0]        entry_unsent;
   logic [Entries-1:0][33:0]  entry_tile;
+  logic [Entries-1:0][3:0]   entry_row;
+  logic [Entries-1:0][1:0]   entry_column;
   logic [Entries-1:0][1:0]   entry_way;
   logic [Entries-1:0]        entry_has_way;
   logic [Entries-1:0][3:0]   entry_lanes;
@@ -92,6 +100,8 @@ module rfs_l2
   logic                      r3_merge;
   logic                      r3_alloc;
   logic [33:0]               r3_tile;
+  logic [3:0]                r3_row;
+  logic [1:0]                r3_column;
   logic [3:0]                r3_lanes;
   logic [5:0]                r3_entry;
   logic [1:0]                r3_way;
@@ -104,10 +114,14 @@ module rfs_l2
   logic [1:0]                r4_way;
   logic [3:0]                r4_lanes;
   logic [33:0]               r4_tile;
+  logic [3:0]                r4_row;
+  logic [1:0]                r4_column;
   logic                      r4_error;
   logic                      r5_valid;
   logic [3:0]                r5_lanes;
   logic [33:0]               r5_tile;
+  logic [3:0]                r5_row;
+  logic [1:0]                r5_column;
   logic                      r5_error;
   logic [511:0]              r5_line;
 
@@ -163,11 +177,15 @@ module rfs_l2
   logic [5:0]                send_pick;
   logic [5:0]                read_index;
   logic [33:0]               read_tile;
+  logic [3:0]                read_row;
+  logic [1:0]                read_column;
   logic [1:0]                read_way;
   logic                      read_has_way;
 
   assign read_index = beat_valid ? beat_id : send_pick;
   assign read_tile = entry_tile[read_index];
+  assign read_row = entry_row[read_index];
+  assign read_column = entry_column[read_index];
   assign read_way = entry_way[read_index];
   assign read_has_way = entry_has_way[read_index];
 
@@ -175,8 +193,12 @@ module rfs_l2
   // A request that does not win R1 in its cycle waits in its port's hold register.
   logic [3:0]                hold_valid;
   logic [3:0][33:0]          hold_addr;
+  logic [3:0][3:0]           hold_row;
+  logic [3:0][1:0]           hold_column;
   logic [3:0]                port_valid;
   logic [3:0][33:0]          port_addr;
+  logic [3:0][3:0]           port_row;
+  logic [3:0][1:0]           port_column;
   logic [3:0]                port_taken;
   logic [1:0]                port_pointer;
   logic [1:0]                winner;
@@ -189,6 +211,8 @@ module rfs_l2
   for (genvar port = 0; port < 4; port++) begin : g_port
     assign port_valid[port] = hold_valid[port] | (miss_valid[port] & miss_ready[port]);
     assign port_addr[port] = hold_valid[port] ? hold_addr[port] : miss_addr[port];
+    assign port_row[port] = hold_valid[port] ? hold_row[port] : miss_row[port];
+    assign port_column[port] = hold_valid[port] ? hold_column[port] : miss_column[port];
     assign port_taken[port] = lane_grant & (winner == 2'(port));
 
     always_ff @(posedge clk) begin
@@ -202,6 +226,8 @@ module rfs_l2
     always_ff @(posedge clk) begin
       if (!hold_valid[port]) begin
         hold_addr[port] <= miss_addr[port];
+        hold_row[port] <= miss_row[port];
+        hold_column[port] <= miss_column[port];
       end
     end
   end
@@ -239,6 +265,8 @@ module rfs_l2
   always_comb begin
     r1_next.fill = beat_valid;
     r1_next.tile = beat_valid ? read_tile : port_addr[winner];
+    r1_next.row = beat_valid ? read_row : port_row[winner];
+    r1_next.column = beat_valid ? read_column : port_column[winner];
     r1_next.lanes = 4'b0001 << winner;
     r1_next.entry = beat_id;
     r1_next.way = read_way;
@@ -259,16 +287,18 @@ module rfs_l2
   end
 
   // TAG ARRAY
-  // A lookup reads all four ways; a fill writes the tag of its own way only.
+  // The set is the tile's row in its plane over the address's low four bits, so any 16x16
+  // area of tiles takes 256 different sets at every stride. A lookup reads all four ways and
+  // a fill writes the tag of its own way only.
   logic [7:0]                r1_set;
   logic                      tag_write;
   logic [3:0]                tag_enable;
   logic [31:0]               tag_word;
   logic [3:0][31:0]          tag_read;
 
-  assign r1_set = set_hash(r1.tile);
+  assign r1_set = {r1.row, r1.tile[3:0]};
   assign tag_write = r1.fill & r1.has_way & !r1.error;
-  assign tag_word = {6'd0, r1.tile[33:8]};
+  assign tag_word = {2'd0, r1.tile[33:4]};
 
   for (genvar way = 0; way < 4; way++) begin : g_tag
     assign tag_enable[way] = r1_valid & (r1.fill ? tag_write & (r1.way == 2'(way)) : 1'b1);
@@ -344,6 +374,8 @@ module rfs_l2
   // TAG COMPARE AND ENTRY CAM
   // Every lookup sees the valid and pending bits left by the operations ahead of it. A lookup
   // whose tile is being retired in R3 joins that fill, even where the fill writes a way.
+  // Merging and joining need the row and column to match as well as the address, because a
+  // fill returns the coordinates of the request it answers.
   logic                      bypass_read;
   logic                      bypass_set;
   logic [3:0]                view_valid;
@@ -351,7 +383,7 @@ module rfs_l2
   logic [3:0]                way_hit;
   logic [1:0]                hit_way;
   logic                      lookup_valid;
-  logic                      same_tile;
+  logic                      same_request;
   logic                      retiring_tile;
   logic                      retire_merge;
   logic                      fresh_merge;
@@ -361,8 +393,8 @@ module rfs_l2
   logic [5:0]                match_index;
   logic [5:0]                alloc_index;
 
-  assign r2_set = set_hash(r2.tile);
-  assign r3_set = set_hash(r3_tile);
+  assign r2_set = {r2.row, r2.tile[3:0]};
+  assign r3_set = {r3_row, r3_tile[3:0]};
   assign bypass_read = state_write & (r1_set == r3_set);
   assign read_valid = bypass_read ? next_valid : set_valid[r1_set];
   assign read_pending = bypass_read ? next_pending : set_pending[r1_set];
@@ -371,23 +403,32 @@ module rfs_l2
   assign view_pending = bypass_set ? next_pending : r2_set_pending;
 
   for (genvar way = 0; way < 4; way++) begin : g_compare
-    assign way_hit[way] = (tag_read[way] == {6'd0, r2.tile[33:8]}) & view_valid[way] & !view_pending[way];
+    assign way_hit[way] = (tag_read[way] == {2'd0, r2.tile[33:4]}) & view_valid[way] & !view_pending[way];
   end
 
-  assign hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
+  // Two misses on one tile with different columns fill two ways of the set with the same line,
+  // so more than one way can hit. The lowest one is read.
+  always_comb begin
+    hit_way = 2'd3;
+    for (int way = 2; way >= 0; way--) begin
+      if (way_hit[way]) begin
+        hit_way = 2'(way);
+      end
+    end
+  end
 
   for (genvar entry = 0; entry < Entries; entry++) begin : g_match
-    assign match[entry] = entry_live[entry] & (entry_tile[entry] == r2.tile);
+    assign match[entry] = entry_live[entry] & (entry_tile[entry] == r2.tile) & (entry_row[entry] == r2.row) & (entry_column[entry] == r2.column);
   end
 
   assign match_any = |match;
   assign match_index = encode(match);
 
   assign lookup_valid = r2_valid & !r2.fill;
-  assign same_tile = r2.tile == r3_tile;
-  assign retiring_tile = same_tile & r3_fill;
+  assign same_request = (r2.tile == r3_tile) & (r2.row == r3_row) & (r2.column == r3_column);
+  assign retiring_tile = same_request & r3_fill;
   assign retire_merge = lookup_valid & retiring_tile;
-  assign fresh_merge = same_tile & r3_alloc;
+  assign fresh_merge = same_request & r3_alloc;
   assign lookup_hit = (|way_hit) & !retiring_tile;
 
   // R3 HIT AND WAY REGISTER
@@ -407,6 +448,8 @@ module rfs_l2
 
   always_ff @(posedge clk) begin
     r3_tile <= r2.tile;
+    r3_row <= r2.row;
+    r3_column <= r2.column;
     r3_lanes <= r2.lanes;
     r3_entry <= r2.fill ? r2.entry : (fresh_merge ? alloc_index : match_index);
     r3_way <= r2.fill ? r2.way : hit_way;
@@ -490,6 +533,8 @@ module rfs_l2
     logic        allocate;
     logic        target;
     logic [33:0] tile;
+    logic [3:0]  row;
+    logic [1:0]  column;
     logic [1:0]  way;
     logic        has_way;
 
@@ -505,11 +550,15 @@ module rfs_l2
 
     always_ff @(posedge entry_clock) begin
       tile <= r3_tile;
+      row <= r3_row;
+      column <= r3_column;
       way <= victim;
       has_way <= alloc_has_way;
     end
 
     assign entry_tile[entry] = tile;
+    assign entry_row[entry] = row;
+    assign entry_column[entry] = column;
     assign entry_way[entry] = way;
     assign entry_has_way[entry] = has_way;
 
@@ -671,6 +720,8 @@ module rfs_l2
     r4_way <= r3_way;
     r4_lanes <= r3_fill ? fill_lanes : r3_lanes;
     r4_tile <= r3_tile;
+    r4_row <= r3_row;
+    r4_column <= r3_column;
     r4_error <= r3_fill & r3_error;
   end
 
@@ -709,6 +760,8 @@ module rfs_l2
   always_ff @(posedge clk) begin
     r5_lanes <= r4_lanes;
     r5_tile <= r4_tile;
+    r5_row <= r4_row;
+    r5_column <= r4_column;
     r5_error <= r4_error;
   end
 
@@ -724,6 +777,8 @@ module rfs_l2
 
   always_ff @(posedge r6_clock) begin
     fill_addr <= r5_tile;
+    fill_row <= r5_row;
+    fill_column <= r5_column;
     fill_data <= r5_line;
   end
 
