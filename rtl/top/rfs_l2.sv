@@ -394,7 +394,6 @@ module rfs_l2
   logic [5:0]                alloc_index;
 
   assign r2_set = {r2.row, r2.tile[3:0]};
-  assign r3_set = {r3_row, r3_tile[3:0]};
   assign bypass_read = state_write & (r1_set == r3_set);
   assign read_valid = bypass_read ? next_valid : set_valid[r1_set];
   assign read_pending = bypass_read ? next_pending : set_pending[r1_set];
@@ -446,8 +445,11 @@ module rfs_l2
     end
   end
 
+  // The set has a register of its own, so the set decode is not loaded onto the tile's 64
+  // entry registers.
   always_ff @(posedge clk) begin
     r3_tile <= r2.tile;
+    r3_set <= r2_set;
     r3_row <= r2.row;
     r3_column <= r2.column;
     r3_lanes <= r2.lanes;
