@@ -380,7 +380,7 @@ Where requests meet
        with equal coordinates.
    * - Requests for one address with different tile coordinates (planes that overlap)
      - Each gets its own L2 entry, AXI read and fill, unless it hits a valid way, in which
-       case it joins no entry. The tile can then stand in two ways of one L2 set, with equal
+       case it merges into no entry. The tile can then stand in two ways of one L2 set, with equal
        samples, and a hit reads either. A lane request always gets exactly one fill.
    * - A request meets the retiring L2 entry of its tile
      - It joins the entry up to and including the cycle in which the entry retires, and hits

@@ -26,9 +26,9 @@ fill from the fill alone. A request merges into a live entry only when address, 
 column all match. Planes that overlap in memory can send one address with two coordinates;
 each then gets its own entry and read, and the tile may stand in two ways of one set with
 equal samples, of which a hit reads either. A tile can then also be valid in one way while an
-entry for it with other coordinates is live. A lookup that hits takes no part in any entry: it
-neither merges into a live entry nor joins a retiring fill, and gets exactly one fill, from the
-hit.
+entry for it with other coordinates is live. A lookup that hits merges into no live entry, so
+it gets exactly one fill, from the hit. A lookup whose own entry (equal address, row and
+column) retires in R3 joins that fill and does not hit, as before, which also gives one fill.
 
 Ports
 -----
