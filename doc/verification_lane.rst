@@ -29,6 +29,10 @@ Bench structure
      - the lane's design list ``tb/common/rfs_lane_design.f`` (RTL, the kit's sequential
        cell models and the SRAM models), the model and the bench
 
+Every random number comes from the bench's own generator and is drawn in a statement of its
+own, never two in one expression or in the arguments of one call, so Verilator and the
+simulator build the same stimulus from one seed.
+
 Jobs are built as the top builds them. A job with local parameters goes through the model's
 ``to_lane_job``, which runs the setup shear process and the plane geometry, so every valid
 lane job passes the shear check and carries the model's shear terms. An invalid job carries
@@ -273,10 +277,6 @@ Limits
   the lane memory notes give it, so they rest on that figure and on the run repeating cycle
   for cycle. The 57-trial sweep moves the fill one cycle per trial across a span that
   contains the later lookups of the same tiles.
-* Verilator evaluates a call's arguments from right to left and the simulator from left to
-  right. Where one call draws several random numbers (``random_job``, ``random_reference``
-  and the placements of the hit, collide, edges and reset runs), the two simulators build
-  different jobs from one seed, so a run's cycles and messages differ between them.
 * ``scan_out`` is not checked, because it is tied to 0 in the RTL and carries the chains in
   the netlist.
 * The hit figure runs from the first header of the measured pass to its last beat, so it

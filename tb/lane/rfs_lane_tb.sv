@@ -380,7 +380,7 @@ module rfs_lane_tb;
   endfunction
 
   function automatic reference_t random_reference();
-    int width, height, kind;
+    int width, height, kind, extra_stride;
     bit subx, suby;
     tile_t base;
     kind = random_range(random_state, 0, 9);
@@ -394,8 +394,9 @@ module rfs_lane_tb;
     subx = random_range(random_state, 0, 3) != 0;
     suby = subx && random_range(random_state, 0, 2) != 0;
     base = random_tile();
-    return make_reference(width, height, subx, suby, base,
-                          random_range(random_state, 0, 3) == 0 ? random_range(random_state, 0, 40) : 0);
+    extra_stride = 0;
+    if (random_range(random_state, 0, 3) == 0) extra_stride = random_range(random_state, 0, 40);
+    return make_reference(width, height, subx, suby, base, extra_stride);
   endfunction
 
   // RANDOM JOBS
@@ -405,7 +406,8 @@ module rfs_lane_tb;
                                            int displacement, int shear);
     lane_job_t job;
     warp_t warp;
-    int plane, plane_width, plane_height, w8m1, h8m1, x, y;
+    int plane, plane_width, plane_height, w8m1, h8m1, x, y, dx, dy, ref_index;
+    int shear2, shear3, shear4, shear5;
     bit subx, suby;
     plane = random_range(random_state, 0, 3);
     if (plane == 3) plane = 0;
@@ -420,12 +422,15 @@ module rfs_lane_tb;
       y = random_range(random_state, 0, plane_height + margin);
       x = x > 8191 ? 8191 : x;
       y = y > 8191 ? 8191 : y;
-      warp = shift_warp(x, y, w8m1, h8m1, subx, suby,
-                        random_range(random_state, -displacement, displacement),
-                        random_range(random_state, -displacement, displacement),
-                        random_range(random_state, -shear, shear), random_range(random_state, -shear, shear),
-                        random_range(random_state, -shear, shear), random_range(random_state, -shear, shear));
-      job = make_job(reference, random_range(random_state, 0, 6), plane, next_tag(), x, y, w8m1, h8m1, warp);
+      dx = random_range(random_state, -displacement, displacement);
+      dy = random_range(random_state, -displacement, displacement);
+      shear2 = random_range(random_state, -shear, shear);
+      shear3 = random_range(random_state, -shear, shear);
+      shear4 = random_range(random_state, -shear, shear);
+      shear5 = random_range(random_state, -shear, shear);
+      ref_index = random_range(random_state, 0, 6);
+      warp = shift_warp(x, y, w8m1, h8m1, subx, suby, dx, dy, shear2, shear3, shear4, shear5);
+      job = make_job(reference, ref_index, plane, next_tag(), x, y, w8m1, h8m1, warp);
       if (!job.invalid) return job;
     end
     bench_fail("no valid random job found");
@@ -480,6 +485,7 @@ module rfs_lane_tb;
     tile_t tiles [$];
     int sizes [8][2] = '{'{0, 0}, '{1, 1}, '{3, 3}, '{7, 1}, '{1, 3}, '{3, 1}, '{0, 1}, '{2, 2}};
     int w8m1, h8m1, x, y, requests_before, windows;
+    int dx, dy, shear2, shear3, shear4, shear5;
     real figure;
     reference = make_reference(128, 64, 1'b0, 1'b0, 34'h1_2345_6700, 0);
     windows = 0;
@@ -489,11 +495,14 @@ module rfs_lane_tb;
       do begin
         x = random_range(random_state, 0, 128 - 8 * (w8m1 + 1));
         y = random_range(random_state, 0, 64 - 8 * (h8m1 + 1));
+        dx = random_range(random_state, -4, 4);
+        dy = random_range(random_state, -4, 4);
+        shear2 = random_range(random_state, -400, 400);
+        shear3 = random_range(random_state, -400, 400);
+        shear4 = random_range(random_state, -400, 400);
+        shear5 = random_range(random_state, -400, 400);
         job = make_job(reference, index % 7, 0, next_tag(), x, y, w8m1, h8m1,
-                       shift_warp(x, y, w8m1, h8m1, 1'b0, 1'b0,
-                                  random_range(random_state, -4, 4), random_range(random_state, -4, 4),
-                                  random_range(random_state, -400, 400), random_range(random_state, -400, 400),
-                                  random_range(random_state, -400, 400), random_range(random_state, -400, 400)));
+                       shift_warp(x, y, w8m1, h8m1, 1'b0, 1'b0, dx, dy, shear2, shear3, shear4, shear5));
       end while (job.invalid);
       jobs.push_back(job);
       add_tiles(job, tiles);
@@ -574,6 +583,7 @@ module rfs_lane_tb;
     lane_job_t trial [$];
     tile_t tiles [$];
     int x, y, requests_before;
+    int column, row, w8m1, h8m1, dx, dy;
     reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_4000_1234, 0);
     // A place where every window covers 3x5 tiles and all trials' tiles have lines of their own
     x = 8 * 29 + 5;
@@ -633,10 +643,13 @@ module rfs_lane_tb;
     u_l2.ready_percent = 90;
     window_ready_percent = 90;
     for (int index = 0; index < 40; index++) begin
-      send(place_job(reference, index % 3, x + 8 * random_range(random_state, 0, 12),
-                     y + 4 * random_range(random_state, 0, 10),
-                     random_range(random_state, 0, 3), random_range(random_state, 0, 1),
-                     random_range(random_state, -3, 3), random_range(random_state, -3, 3)));
+      column = random_range(random_state, 0, 12);
+      row = random_range(random_state, 0, 10);
+      w8m1 = random_range(random_state, 0, 3);
+      h8m1 = random_range(random_state, 0, 1);
+      dx = random_range(random_state, -3, 3);
+      dy = random_range(random_state, -3, 3);
+      send(place_job(reference, index % 3, x + 8 * column, y + 4 * row, w8m1, h8m1, dx, dy));
     end
     while (job_queue.size() > 0 || offering || outstanding_beats.size() > 0 || u_l2.pending.size() > 0) begin
       tick(random_range(random_state, 3, 40));
@@ -1051,7 +1064,7 @@ module rfs_lane_tb;
     lane_job_t job;
     warp_t warp;
     int targets_x [8], targets_y [8];
-    int last_x, last_y, x, y, plane;
+    int last_x, last_y, x, y, dx, dy, plane;
     int widths [9] = '{1, 2, 7, 8, 9, 14, 15, 17, 23};
     int heights [6] = '{1, 3, 4, 5, 14, 16};
     u_l2.set_latency(7, 12);
@@ -1091,10 +1104,14 @@ module rfs_lane_tb;
       reference = make_reference(widths[index % 9], heights[index % 6], index % 3 != 0, index % 3 == 1,
                                  random_tile(), index % 2);
       for (plane = 0; plane < 3; plane++) begin
-        send(place_job(reference, plane, 0, 0, 1, 1, random_range(random_state, -6, 6),
-                       random_range(random_state, -6, 6)));
-        send(place_job(reference, plane, random_range(random_state, 0, 40), random_range(random_state, 0, 40),
-                       0, 0, random_range(random_state, -60, 10), random_range(random_state, -60, 10)));
+        dx = random_range(random_state, -6, 6);
+        dy = random_range(random_state, -6, 6);
+        send(place_job(reference, plane, 0, 0, 1, 1, dx, dy));
+        x = random_range(random_state, 0, 40);
+        y = random_range(random_state, 0, 40);
+        dx = random_range(random_state, -60, 10);
+        dy = random_range(random_state, -60, 10);
+        send(place_job(reference, plane, x, y, 0, 0, dx, dy));
       end
     end
     drain("the small planes");
@@ -1270,6 +1287,7 @@ module rfs_lane_tb;
     lane_job_t jobs [$];
     tile_t tiles [$];
     tile_t candidate;
+    int choice, size8;
     references[0] = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_1100_0000, 0);
     references[1] = make_reference(2048, 1152, 1'b1, 1'b1, 34'h1_1100_0000, 0);
     references[2] = random_reference();
@@ -1283,17 +1301,22 @@ module rfs_lane_tb;
       endcase
       u_l2.shuffle = random_range(random_state, 0, 3) != 0;
       u_l2.ready_percent = random_range(random_state, 30, 100);
-      u_l2.stall_permille = random_range(random_state, 0, 2) == 0 ? random_range(random_state, 1, 8) : 0;
+      u_l2.stall_permille = 0;
+      if (random_range(random_state, 0, 2) == 0) u_l2.stall_permille = random_range(random_state, 1, 8);
       window_ready_percent = random_range(random_state, 30, 100);
-      window_stall_permille = random_range(random_state, 0, 2) == 0 ? random_range(random_state, 1, 8) : 0;
+      window_stall_permille = 0;
+      if (random_range(random_state, 0, 2) == 0) window_stall_permille = random_range(random_state, 1, 8);
       job_gap_percent = random_range(random_state, 0, 60);
 
       jobs.delete();
       tiles.delete();
       for (int index = 0; index < 8; index++) begin
         if (random_range(random_state, 0, 7) == 0) jobs.push_back(invalid_job());
-        else jobs.push_back(random_job(references[random_range(random_state, 0, 3)],
-                                       random_range(random_state, 1, 8), 24, 64, 4000));
+        else begin
+          choice = random_range(random_state, 0, 3);
+          size8 = random_range(random_state, 1, 8);
+          jobs.push_back(random_job(references[choice], size8, 24, 64, 4000));
+        end
         add_tiles(jobs[index], tiles);
       end
 
