@@ -19,16 +19,32 @@ Reference model
   the position of every window sample;
 * the sample memory, a fixed function of a generation number, the tile address and (x, y),
   which is never 0 and fills the six unused bits of each field with hash bits too;
-* the expected 16-beat window of each subblock and the set index of both caches.
+* the expected 16-beat window of each subblock, and the storage group, L1 bank, set, tag and
+  line and the L2 set and tag of a tile from its address and coordinates.
 
 The self-test (``model/rfs_ref_selftest.sv`` alone, and ``self_test()`` at the start of every
 top bench run) checks eleven published Div_Lut entries (16384 at index 0 to 8192 at index 256),
 hand-worked divisors, shear terms and projections for luma, 4:2:0 and 4:4:4 chroma, windows
 at each frame edge and far outside the frame against samples fetched from clamped
-coordinates, the invalid header, and the shared ``rfs_pkg::set_hash`` against the
-specification's hash. ``spread_test()`` (run ``test=model``) counts, for luma strides of 128,
-240, 256, 480 and 512 tiles, the windows that put two tiles into one L1 line and the most tiles
-that a 64x64 block's footprint puts into one L2 set.
+coordinates, and the invalid header.
+
+``index_test()`` checks the cache indexes on the luma and 4:2:0 chroma planes of frames
+1280x720, 1920x1080, 2048x1152 and 3840x2160, each at a stride of its width in tiles and at
+the next power of two above it (160 and 256 tiles for 1280-wide luma). The chroma plane starts
+77 tiles past the end of the luma plane, off any alignment. Over every position in the plane:
+
+* no 3x5-tile window puts two of its tiles into one L1 line, at 4 banks and at 2, and no
+  storage group holds more than 4 of its tiles;
+* every 16x16-tile area maps onto 256 distinct L2 sets;
+* no footprint of a 64x64 block (10x19 tiles) puts more than 2 tiles into one L2 set.
+
+Each position's outcome depends only on the low bits of its first tile address and row and on
+its storage group, so each distinct case is worked out once and the whole test takes about
+two seconds. It passes on every plane. ``rfs_ref_selftest`` also runs it with an L2 index
+that folds address bits 7:4 onto bits 3:0 and fails unless that variant fails. It does, on
+all 16 planes (a 16x16 area puts 2 tiles into one set, a 10x19 footprint up to 4). With the
+row left out of the L1 set in a copy of the model, the window check failed on every plane
+whose stride is a power of two (27,808 windows of the 1280-wide luma plane at stride 256).
 
 Top bench
 ---------
@@ -352,13 +368,6 @@ Misses and open points
 * The mutant survivors above were judged on hand-made copies of the RTL in the four-state
   simulator, not by a new run of sign-off's mutant check. Seeds 2 and 3 were run in the
   four-state simulator only.
-* The specification's set hash spreads power-of-two luma strides well (at stride 256, 2 of
-  3150 windows put two tiles into one L1 line, at 512, 25 of 6265) but not other strides: at
-  stride 128 (4:2:0 chroma of a 2048-wide frame) 1306 of 1575 windows do, at 240 (1920-wide
-  luma) 650 of 2940, at 480 (3840-wide) 2406 of 5845 with up to four tiles in one line, and a
-  64x64 footprint reaches 5 tiles in one four-way L2 set at strides 120, 240 and 480
-  (``test=model``). These cost refetches, not correctness; the self-test fails only on
-  strides 256 and 512.
 * The protocol model's case 4 (a hit on the victim's set) is still swept in
   ``test=collision`` and not run at its exact cycles. The victim of a full set comes from a
   round-robin pointer shared by all sets, which no port shows, so aiming a request at the

@@ -456,22 +456,46 @@ package rfs_ref_pkg;
     return window;
   endfunction
 
-  // SET INDEX
-  function automatic logic [7:0] set_hash(logic [33:0] tile);
-    logic [7:0] reversed;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      reversed[bit_index] = tile[15 - bit_index];
-    end
-    return tile[7:0] ^ reversed;
+  // CACHE INDEXES
+  // Both caches index by the tile's row as well as its address, so the coordinates travel
+  // with every miss and fill.
+  function automatic int bank_bits(int banks);
+    return banks == 2 ? 1 : 2;
   endfunction
 
-  // L1 line index, bank in the low bits, 0 to 255 for either bank count
-  function automatic int l1_line(logic [33:0] tile);
-    return int'(set_hash(tile));
+  function automatic int storage_group(int tile_x, int tile_y);
+    return (tile_x + tile_y) & 3;
   endfunction
 
-  function automatic int l2_set(logic [33:0] tile);
-    return int'(set_hash(tile));
+  function automatic int l1_bank(int tile_x, int tile_y, int banks);
+    return storage_group(tile_x, tile_y) % banks;
+  endfunction
+
+  function automatic int l1_set(logic [33:0] tile, int tile_y, int banks);
+    int b;
+    b = bank_bits(banks);
+    return ((tile_y & 7) << (5 - b)) | int'(tile[4:0] >> b);
+  endfunction
+
+  function automatic logic [30:0] l1_tag(logic [33:0] tile, int banks);
+    return banks == 2 ? {1'b0, tile[33:5], tile[0]} : {tile[33:5], tile[1:0]};
+  endfunction
+
+  // Line 0 to 255 over all banks, the set in the low bits
+  function automatic int l1_line(logic [33:0] tile, int tile_x, int tile_y, int banks);
+    return (l1_bank(tile_x, tile_y, banks) << (8 - bank_bits(banks))) | l1_set(tile, tile_y, banks);
+  endfunction
+
+  // A fold of the upper column bits, kept to show that the spread check catches one
+  function automatic int l2_set(logic [33:0] tile, int tile_y, bit fold = 1'b0);
+    logic [3:0] low;
+    low = tile[3:0];
+    if (fold) low = low ^ tile[7:4];
+    return ((tile_y & 15) << 4) | int'(low);
+  endfunction
+
+  function automatic logic [29:0] l2_tag(logic [33:0] tile);
+    return tile[33:4];
   endfunction
 
   // SELF-TEST
@@ -543,78 +567,123 @@ package rfs_ref_pkg;
     return errors == 0 ? 0 : 1;
   endfunction
 
-  // Spread of one window's tiles over L1 lines, and of one 64x64 footprint over L2 sets.
-  // Power-of-two luma strides must spread; other strides are reported as figures.
-  function automatic int spread_test();
-    int errors;
-    int strides[6] = '{256, 512, 128, 240, 120, 480};
-    reference_t reference;
-    top_job_t job;
-    lane_job_t lane_job;
-    tile_list_t list;
-    tile_rectangle_t rectangle;
-    int count[int];
-    int footprint[longint];
-    int per_set[int];
-    int most;
-    int worst_line;
-    int worst_set;
-    int conflicted;
-    int windows;
-    errors = 0;
-    foreach (strides[stride_index]) begin
-      int stride;
-      stride = strides[stride_index];
-      reference = test_reference(stride * 8, 1080, stride);
-      worst_line = 0;
-      conflicted = 0;
-      windows = 0;
-      for (int y = 0; y < 1080; y += 31) begin
-        for (int x = 0; x < stride * 8; x += 23) begin
-          job = test_job(0, 0, 0, 0, 0, longint'(x - 4) <<< 16, longint'(y - 4) <<< 16,
-                         65536, 0, 0, 65536);
-          lane_job = to_lane_job(job, reference);
-          list = window_tiles(lane_job, 0, 0);
-          count.delete();
-          most = 0;
-          for (int index = 0; index < list.count; index++) begin
-            count[l1_line(list.tile[index])]++;
-            if (count[l1_line(list.tile[index])] > most) most = count[l1_line(list.tile[index])];
-          end
-          if (most > worst_line) worst_line = most;
-          if (most > 1) conflicted++;
-          windows++;
-        end
-      end
+  // INDEX SPREAD
+  // A window's tiles at (m, k) lie at tile0 + m * stride + k, so the outcome of a position
+  // depends only on tile0's low bits, ty0's low bits and the storage group of tile0. Each
+  // check visits every position of the plane and works out each distinct case once.
 
-      worst_set = 0;
-      for (int y = 0; y < 1000; y += 199) begin
-        for (int x = 0; x < stride * 8 - 64; x += 263) begin
-          job = test_job(0, x, y, 7, 7, 0, 0, 65536, 0, 0, 65536);
-          lane_job = to_lane_job(job, reference);
-          footprint.delete();
+  // Windows of 3x5 tiles that share an L1 line or put more than 4 tiles in one group
+  function automatic int window_spread(logic [33:0] base, int stride, int width, int height, int banks);
+    int outcome [int];
+    int lines [15];
+    int groups [4];
+    int key, failures, count;
+    logic [33:0] tile0, tile;
+    failures = 0;
+    for (int ty0 = 0; ty0 + 5 <= height; ty0++) begin
+      for (int tx0 = 0; tx0 + 3 <= width; tx0++) begin
+        tile0 = base + 34'(longint'(ty0) * stride + tx0);
+        key = (int'(tile0[4:0]) << 5) | ((ty0 & 7) << 2) | storage_group(tx0, ty0);
+        if (!outcome.exists(key)) begin
+          outcome[key] = 0;
+          count = 0;
+          foreach (groups[g]) groups[g] = 0;
+          for (int m = 0; m < 5; m++) begin
+            for (int k = 0; k < 3; k++) begin
+              tile = tile0 + 34'(m * stride + k);
+              lines[count] = l1_line(tile, tx0 + k, ty0 + m, banks);
+              for (int other = 0; other < count; other++) begin
+                if (lines[other] == lines[count]) outcome[key] = 1;
+              end
+              groups[storage_group(tx0 + k, ty0 + m)]++;
+              count++;
+            end
+          end
+          foreach (groups[g]) if (groups[g] > 4) outcome[key] = 1;
+        end
+        failures += outcome[key];
+      end
+    end
+    return failures;
+  endfunction
+
+  // The most tiles that one L2 set takes from an area of the plane, over every position
+  function automatic int area_spread(logic [33:0] base, int stride, int width, int height,
+                                     int area_width, int area_height, bit fold);
+    int worst [int];
+    int per_set [int];
+    int key, most;
+    logic [33:0] tile0;
+    most = 0;
+    for (int ty0 = 0; ty0 + area_height <= height; ty0++) begin
+      for (int tx0 = 0; tx0 + area_width <= width; tx0++) begin
+        tile0 = base + 34'(longint'(ty0) * stride + tx0);
+        // The fold reads address bits 7:4 as well
+        key = fold ? (int'(tile0[7:0]) << 4) | (ty0 & 15) : (int'(tile0[3:0]) << 4) | (ty0 & 15);
+        if (!worst.exists(key)) begin
           per_set.delete();
-          for (int row = 0; row < 8; row++) begin
-            for (int column = 0; column < 8; column++) begin
-              rectangle = tile_rectangle(lane_job, row, column);
-              for (int ty = rectangle.ty0; ty <= rectangle.ty1; ty++) begin
-                for (int tx = rectangle.tx0; tx <= rectangle.tx1; tx++) begin
-                  footprint[longint'(tile_address(lane_job, tx, ty))] = 1;
-                end
+          worst[key] = 0;
+          for (int m = 0; m < area_height; m++) begin
+            for (int k = 0; k < area_width; k++) begin
+              key = l2_set(tile0 + 34'(m * stride + k), ty0 + m, fold);
+              per_set[key] = per_set.exists(key) ? per_set[key] + 1 : 1;
+            end
+          end
+          key = fold ? (int'(tile0[7:0]) << 4) | (ty0 & 15) : (int'(tile0[3:0]) << 4) | (ty0 & 15);
+          foreach (per_set[set]) if (per_set[set] > worst[key]) worst[key] = per_set[set];
+        end
+        if (worst[key] > most) most = worst[key];
+      end
+    end
+    return most;
+  endfunction
+
+  // Luma and 4:2:0 chroma planes of four frame widths, each at a stride of its width in tiles
+  // and at the next power of two above it. With fold set, the L2 index folds address bits
+  // 7:4 onto 3:0, and the check must find 16x16 areas that do not spread.
+  function automatic int index_test(bit fold);
+    int frame_width [4] = '{1280, 1920, 2048, 3840};
+    int frame_height [4] = '{720, 1080, 1152, 2160};
+    int errors, width, height, stride, padded, banks, failures, area_most, block_most;
+    logic [33:0] base;
+    string name;
+    errors = 0;
+    foreach (frame_width[frame]) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        width = (((frame_width[frame] >> plane) + 7) >> 3);
+        height = (((frame_height[frame] >> plane) + 3) >> 2);
+        padded = 1;
+        while (padded <= width) padded = padded * 2;
+        for (int pad = 0; pad < 2; pad++) begin
+          stride = pad ? padded : width;
+          // The chroma plane starts off any alignment, as a packed frame's U plane can
+          base = plane == 0 ? 34'h0_0010_0000 : 34'h0_0010_0000 + 34'(stride * 4 * height + 77);
+          name = $sformatf("%0dx%0d %s stride %0d", frame_width[frame], frame_height[frame],
+                           plane == 0 ? "luma" : "chroma", stride);
+          area_most = area_spread(base, stride, width, height, 16, 16, fold);
+          block_most = area_spread(base, stride, width, height, 10, 19, fold);
+          if (!fold) begin
+            $display("MODEL %s: a 16x16 area puts at most %0d tile in an L2 set, a 10x19 footprint %0d",
+                     name, area_most, block_most);
+            for (int bank_choice = 0; bank_choice < 2; bank_choice++) begin
+              banks = bank_choice == 0 ? 4 : 2;
+              failures = window_spread(base, stride, width, height, banks);
+              if (failures != 0) begin
+                errors++;
+                $display("MODEL FAIL %s: %0d windows share an L1 line or crowd a group at %0d banks", name, failures, banks);
               end
             end
           end
-          foreach (footprint[tile]) per_set[l2_set(34'(tile))]++;
-          foreach (per_set[set]) if (per_set[set] > worst_set) worst_set = per_set[set];
-        end
-      end
-
-      $display("MODEL stride %0d: %0d of %0d windows put two tiles in one L1 line (at most %0d), a 64x64 footprint puts at most %0d tiles in one L2 set",
-               stride, conflicted, windows, worst_line, worst_set);
-      if (stride == 256 || stride == 512) begin
-        if (worst_line > 2 || conflicted * 100 > windows || worst_set > 4) begin
-          errors++;
-          $display("MODEL FAIL set spread at stride %0d", stride);
+          if (area_most > 1) begin
+            errors++;
+            $display("MODEL %s %s: a 16x16 area puts %0d tiles in one L2 set", fold ? "folded index," : "FAIL",
+                     name, area_most);
+          end
+          if (block_most > 2) begin
+            errors++;
+            $display("MODEL %s %s: a 10x19 footprint puts %0d tiles in one L2 set", fold ? "folded index," : "FAIL",
+                     name, block_most);
+          end
         end
       end
     end
@@ -798,17 +867,6 @@ package rfs_ref_pkg;
     errors += check_value("invalid header", longint'(window[0][63:0]), 64'h1_4000 | (64'd7 << 19) | 64'h5A);
     errors += check_value("invalid header upper", longint'(window[0][159:64] != 0), 0);
     errors += check_value("invalid windows", window_count(lane_job), 1);
-
-    // Shared hash against the specification's
-    for (int sample = 0; sample < 4096; sample++) begin
-      logic [33:0] tile;
-      tile = 34'(longint'(sample) * 64'd2654435761);
-      if (rfs_pkg::set_hash(tile) != set_hash(tile)) begin
-        errors++;
-        $display("MODEL FAIL set hash of %h", tile);
-        break;
-      end
-    end
 
     return errors;
   endfunction
