@@ -21,8 +21,12 @@ module rfs_lane_tb;
   logic         miss_valid;
   logic         miss_ready;
   logic [33:0]  miss_addr;
+  logic [3:0]   miss_row;
+  logic [1:0]   miss_column;
   logic         fill_valid;
   logic [33:0]  fill_addr;
+  logic [3:0]   fill_row;
+  logic [1:0]   fill_column;
   logic [511:0] fill_data;
   logic         fill_error;
   logic         invalidate = 1'b0;
@@ -43,8 +47,12 @@ module rfs_lane_tb;
     .miss_valid (miss_valid),
     .miss_ready (miss_ready),
     .miss_addr  (miss_addr),
+    .miss_row   (miss_row),
+    .miss_column (miss_column),
     .fill_valid (fill_valid),
     .fill_addr  (fill_addr),
+    .fill_row   (fill_row),
+    .fill_column (fill_column),
     .fill_data  (fill_data),
     .fill_error (fill_error),
     .invalidate (invalidate),
@@ -63,8 +71,12 @@ module rfs_lane_tb;
     .miss_valid (miss_valid),
     .miss_ready (miss_ready),
     .miss_addr  (miss_addr),
+    .miss_row   (miss_row),
+    .miss_column (miss_column),
     .fill_valid (fill_valid),
     .fill_addr  (fill_addr),
+    .fill_row   (fill_row),
+    .fill_column (fill_column),
     .fill_data  (fill_data),
     .fill_error (fill_error)
   );
@@ -119,6 +131,7 @@ module rfs_lane_tb;
   int          invalidates_done = 0;
   int          tag_counter = 0;
   int          model_cases_reached = 0;
+  int          windows_checked = 0;
 
   bit          measuring = 1'b0;
   longint      measure_first = -1;
@@ -126,9 +139,36 @@ module rfs_lane_tb;
   int          measure_windows = 0;
 
   // JOB ACCEPTANCE
+  // No window may put more than 4 tiles into one storage group, so no more than 4 into one
+  // bank at 4 banks, or 8 at 2. Each bank then has at most that many lookups per window.
+  function automatic void check_groups(lane_job_t job);
+    place_t window [$];
+    int groups [4];
+    int banks [4];
+    if (job.invalid) return;
+    for (int row = 0; row <= int'(job.h8m1); row++) begin
+      for (int col = 0; col <= int'(job.w8m1); col++) begin
+        window.delete();
+        window_places(job, row, col, window);
+        foreach (groups[g]) groups[g] = 0;
+        foreach (banks[b]) banks[b] = 0;
+        foreach (window[index]) begin
+          groups[rfs_ref_pkg::storage_group(window[index].tx, window[index].ty)]++;
+          banks[l1_bank(window[index].tx, window[index].ty)]++;
+        end
+        foreach (groups[g]) begin
+          if (groups[g] > 4 || banks[g] > 16 / l1_banks)
+            bench_fail($sformatf("job tag %0d window row %0d col %0d puts %0d tiles in group %0d and %0d in bank %0d",
+                                 job.tag, row, col, groups[g], g, banks[g], g));
+        end
+        windows_checked++;
+      end
+    end
+  endfunction
+
   function automatic void accept_job(lane_job_t job);
     logic [159:0] beats [16];
-    tile_t tiles [$];
+    place_t places [$];
     int total;
     total = 0;
     for (int row = 0; row <= (job.invalid ? 0 : int'(job.h8m1)); row++) begin
@@ -141,11 +181,12 @@ module rfs_lane_tb;
         end
       end
     end
-    job_tiles(job, tiles);
-    foreach (tiles[index]) u_l2.needed[tiles[index]] = 1'b1;
+    job_places(job, places);
+    foreach (places[index]) u_l2.needed[request_key(places[index].addr, places[index].tx, places[index].ty)] = 1'b1;
+    check_groups(job);
     if (verbose)
       $display("cycle %0d: job %0d tag %0d accepted, %0d beats, %0d tiles, invalid %0d", cycle,
-               jobs_accepted, job.tag, total, tiles.size(), job.invalid);
+               jobs_accepted, job.tag, total, places.size(), job.invalid);
     outstanding_accept.push_back(cycle);
     outstanding_beats.push_back(total);
     jobs_accepted++;
@@ -460,13 +501,13 @@ module rfs_lane_tb;
     return job;
   endfunction
 
-  // True when no two of the tiles share an L1 line.
-  function automatic bit fits_l1(tile_t tiles [$]);
+  // True when no two of the tile positions share an L1 line.
+  function automatic bit fits_l1(place_t places [$]);
     bit used [256];
     foreach (used[line]) used[line] = 1'b0;
-    foreach (tiles[index]) begin
-      if (used[l1_line(tiles[index])]) return 1'b0;
-      used[l1_line(tiles[index])] = 1'b1;
+    foreach (places[index]) begin
+      if (used[l1_line(places[index])]) return 1'b0;
+      used[l1_line(places[index])] = 1'b1;
     end
     return 1'b1;
   endfunction
@@ -475,40 +516,64 @@ module rfs_lane_tb;
     job_tiles(job, tiles);
   endfunction
 
+  function automatic void add_places(lane_job_t job, inout place_t places [$]);
+    job_places(job, places);
+  endfunction
+
   // HIT THROUGHPUT
-  // A 128x64 plane with a stride of 16 tiles lies on 256 consecutive tile addresses, so the
-  // whole plane fits the L1 and every job of the second pass hits.
+  // Any area of 32x8 tiles fills the 256 L1 lines one to one, so jobs whose tiles stay in
+  // such an area of a 1920-wide plane hit on every pass after the first. The area starts off
+  // every alignment and crosses a multiple of 32 columns and of 8 rows.
+  localparam int HitColumn = 101;
+  localparam int HitRow = 41;
+
   task automatic test_hit();
     reference_t reference;
     lane_job_t jobs [$];
     lane_job_t job;
     tile_t tiles [$];
-    int sizes [8][2] = '{'{0, 0}, '{1, 1}, '{3, 3}, '{7, 1}, '{1, 3}, '{3, 1}, '{0, 1}, '{2, 2}};
-    int w8m1, h8m1, x, y, requests_before, windows;
+    place_t places [$];
+    place_t job_area [$];
+    int sizes [8][2] = '{'{0, 0}, '{1, 1}, '{3, 1}, '{7, 1}, '{1, 0}, '{3, 0}, '{0, 1}, '{2, 1}};
+    int w8m1, h8m1, x, y, requests_before, windows, attempts;
     int dx, dy, shear2, shear3, shear4, shear5;
+    bit in_area;
     real figure;
-    reference = make_reference(128, 64, 1'b0, 1'b0, 34'h1_2345_6700, 0);
+    reference = make_reference(1920, 1080, 1'b0, 1'b0, 34'h1_2345_6700, 0);
+    if (reference.luma_stride != 240) bench_fail("the 1920-wide plane does not have a stride of 240 tiles");
     windows = 0;
     for (int index = 0; index < 24; index++) begin
       w8m1 = sizes[index % 8][0];
       h8m1 = sizes[index % 8][1];
+      attempts = 0;
       do begin
-        x = random_range(random_state, 0, 128 - 8 * (w8m1 + 1));
-        y = random_range(random_state, 0, 64 - 8 * (h8m1 + 1));
+        x = random_range(random_state, 8 * HitColumn + 8, 8 * HitColumn + 248 - 8 * (w8m1 + 1));
+        y = random_range(random_state, 4 * HitRow + 4, 4 * HitRow + 28 - 8 * (h8m1 + 1));
         dx = random_range(random_state, -4, 4);
-        dy = random_range(random_state, -4, 4);
+        dy = random_range(random_state, -2, 2);
         shear2 = random_range(random_state, -400, 400);
         shear3 = random_range(random_state, -400, 400);
         shear4 = random_range(random_state, -400, 400);
         shear5 = random_range(random_state, -400, 400);
         job = make_job(reference, index % 7, 0, next_tag(), x, y, w8m1, h8m1,
                        shift_warp(x, y, w8m1, h8m1, 1'b0, 1'b0, dx, dy, shear2, shear3, shear4, shear5));
-      end while (job.invalid);
+        job_area.delete();
+        add_places(job, job_area);
+        in_area = !job.invalid;
+        foreach (job_area[tile]) begin
+          if (job_area[tile].tx < HitColumn || job_area[tile].tx >= HitColumn + 32 ||
+              job_area[tile].ty < HitRow || job_area[tile].ty >= HitRow + 8)
+            in_area = 1'b0;
+        end
+        attempts++;
+        if (attempts > 1000) bench_fail("no hit job found inside the 32x8-tile area");
+      end while (!in_area);
       jobs.push_back(job);
       add_tiles(job, tiles);
+      add_places(job, places);
       windows += window_count(job);
     end
-    if (!fits_l1(tiles)) bench_fail("the hit workload does not fit the L1");
+    if (!fits_l1(places)) bench_fail("the hit workload does not fit the L1");
     $display("hit workload: %0d jobs, %0d windows, %0d tiles", jobs.size(), windows, tiles.size());
 
     u_l2.set_latency(7, 7);
@@ -582,6 +647,7 @@ module rfs_lane_tb;
     reference_t reference;
     lane_job_t trial [$];
     tile_t tiles [$];
+    place_t places [$];
     int x, y, requests_before;
     int column, row, w8m1, h8m1, dx, dy;
     reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_4000_1234, 0);
@@ -590,11 +656,11 @@ module rfs_lane_tb;
     y = 4 * 20 + 1;
     do begin
       x += 8;
-      tiles.delete();
-      add_tiles(place_job(reference, 0, x, y, 1, 1, 0, 0), tiles);
-      add_tiles(place_job(reference, 0, x + 8, y + 8, 0, 0, 0, 0), tiles);
-    end while (!fits_l1(tiles) && x < 1800);
-    if (!fits_l1(tiles)) bench_fail("no place for the collision trials");
+      places.delete();
+      add_places(place_job(reference, 0, x, y, 1, 1, 0, 0), places);
+      add_places(place_job(reference, 0, x + 8, y + 8, 0, 0, 0, 0), places);
+    end while (!fits_l1(places) && x < 1800);
+    if (!fits_l1(places)) bench_fail("no place for the collision trials");
     u_l2.ready_percent = 100;
     u_l2.shuffle = 1'b0;
     window_ready_percent = 100;
@@ -627,8 +693,10 @@ module rfs_lane_tb;
           trial.push_back(place_job(reference, 0, x, y, 0, 0, 0, 0));
         end
       endcase
+      places.delete();
       foreach (trial[index]) add_tiles(trial[index], tiles);
-      if (!fits_l1(tiles)) bench_fail("collision trial tiles share L1 lines");
+      foreach (trial[index]) add_places(trial[index], places);
+      if (!fits_l1(places)) bench_fail("collision trial tiles share L1 lines");
       requests_before = u_l2.requests;
       foreach (trial[index]) send(trial[index]);
       drain("a collision trial");
@@ -657,6 +725,69 @@ module rfs_lane_tb;
     end
     u_l2.hold_fills = 1'b0;
     drain("the fill bursts");
+
+    case_bank_meeting(reference, 8 * 120 + 1, 4 * 150 + 1);
+  endtask
+
+  // DEMAND, LOOK-AHEAD AND FILL IN ONE BANK
+  // Job P waits on its 15 fills while job B hits in every bank and the look-ahead reads jobs
+  // R1 to R3. P's fills are then sent one a cycle, bank by bank, from a start that moves one
+  // cycle per trial, so that a fill waits in F for a bank in which a demand hit and a
+  // look-ahead lookup are due, in each bank in turn. Every tile is asked for exactly once.
+  task automatic case_bank_meeting(reference_t reference, int x, int y);
+    lane_job_t waiting, hitting;
+    lane_job_t ahead [3];
+    place_t places [$];
+    place_t waiting_places [$];
+    place_t hit_places [$];
+    int bank;
+    longint start;
+    waiting = place_job(reference, 0, x, y, 0, 0, 0, 0);
+    hitting = place_job(reference, 0, x + 24, y, 0, 0, 0, 0);
+    foreach (ahead[index]) ahead[index] = place_job(reference, 0, x + 48 + 24 * index, y, 0, 0, 0, 0);
+    add_places(waiting, waiting_places);
+    add_places(waiting, places);
+    add_places(hitting, places);
+    add_places(hitting, hit_places);
+    foreach (ahead[index]) add_places(ahead[index], places);
+    if (waiting_places.size() != 15) bench_fail("the waiting window of the bank meeting does not cover 3x5 tiles");
+    if (!fits_l1(places)) bench_fail("the bank meeting tiles share L1 lines");
+    u_l2.ready_percent = 100;
+    u_l2.shuffle = 1'b0;
+    window_ready_percent = 100;
+    job_gap_percent = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      invalidate_caches();
+      u_l2.hold_fills = 1'b0;
+      u_l2.set_latency(7, 7);
+      send(retag(hitting));
+      drain("the hits of the bank meeting");
+      u_l2.clear_log();
+      u_l2.hold_fills = 1'b1;
+      send(retag(waiting));
+      wait_held(15, "the waiting window of the bank meeting");
+      send(retag(hitting));
+      foreach (ahead[index]) send(retag(ahead[index]));
+      start = u_l2.cycle + 6 + offset;
+      for (bank = 0; bank < l1_banks; bank++) begin
+        foreach (waiting_places[index]) begin
+          if (l1_bank(waiting_places[index].tx, waiting_places[index].ty) == bank) begin
+            u_l2.release_tile(waiting_places[index].addr, start);
+            start++;
+          end
+        end
+      end
+      tick(80);
+      u_l2.hold_fills = 1'b0;
+      u_l2.release_held(u_l2.cycle + 1, 1, 1'b1);
+      drain("the bank meeting");
+      foreach (places[index]) begin
+        if (x_requests(places[index].addr) != (place_listed(places[index], hit_places) ? 0 : 1))
+          bench_fail($sformatf("bank meeting, start %0d: tile %h asked for %0d times", offset,
+                               places[index].addr, x_requests(places[index].addr)));
+      end
+    end
+    $display("bank meeting: 32 trials, fills of all %0d banks against demand hits and look-ahead", l1_banks);
   endtask
 
   // MODEL CASES 8 AND 9
@@ -678,6 +809,12 @@ module rfs_lane_tb;
     rfs_ref_pkg::tile_list_t list;
     list = rfs_ref_pkg::window_tiles(job, 0, 0);
     return list.tile[slot];
+  endfunction
+
+  function automatic place_t slot_place(lane_job_t job, int slot);
+    place_t places [$];
+    window_places(job, 0, 0, places);
+    return places[slot];
   endfunction
 
   function automatic int slot_count(lane_job_t job);
@@ -729,16 +866,16 @@ module rfs_lane_tb;
 
   task automatic case_lookup_around_fill(reference_t reference, int x, int y);
     lane_job_t first_job, fourth_job;
-    tile_t tiles [$];
+    place_t places [$];
     tile_t x_tile;
     int offsets [4] = '{0, 1, 3, 4};
     int new_requests, lookup_at, fill_at;
     longint request_at;
     first_job = place_job(reference, 0, x, y, 0, 0, 0, 0);
     fourth_job = place_job(reference, 0, x + 160, y + 80, 0, 0, 0, 0);
-    add_tiles(first_job, tiles);
-    add_tiles(fourth_job, tiles);
-    if (!fits_l1(tiles)) bench_fail("case 9: the tiles share L1 lines");
+    add_places(first_job, places);
+    add_places(fourth_job, places);
+    if (!fits_l1(places)) bench_fail("case 9: the tiles share L1 lines");
     x_tile = slot_tile(fourth_job, slot_count(fourth_job) / 2);
     u_l2.set_latency(7, 7);
     for (int error = 0; error < 2; error++) begin
@@ -806,21 +943,24 @@ module rfs_lane_tb;
 
   task automatic case_fill_beside_hit(reference_t reference, int x, int y);
     lane_job_t first_job, second_job;
-    tile_t tiles [$];
+    place_t places [$];
+    place_t a_place, b_place;
     tile_t a_tile, b_tile;
     int new_requests, lookup_at, fill_at, found;
     longint request_at;
     // Window one's first tile in bank 0 and window two's last tile in bank 1
     found = 0;
     for (int step = 0; step < 200 && !found; step++) begin
-      first_job = place_job(reference, 0, x + 8 * step, y, 0, 0, 0, 0);
-      second_job = place_job(reference, 0, x + 8 * step + 400, y + 40, 0, 0, 0, 0);
-      tiles.delete();
-      add_tiles(first_job, tiles);
-      add_tiles(second_job, tiles);
-      a_tile = slot_tile(first_job, 0);
-      b_tile = slot_tile(second_job, slot_count(second_job) - 1);
-      found = fits_l1(tiles) && l1_line(a_tile) % 4 == 0 && l1_line(b_tile) % 4 == 1;
+      first_job = place_job(reference, 0, x + 8 * (step / 4), y, 0, 0, 0, 0);
+      second_job = place_job(reference, 0, x + 8 * (step / 4) + 400 + 8 * (step % 4), y + 40, 0, 0, 0, 0);
+      places.delete();
+      add_places(first_job, places);
+      add_places(second_job, places);
+      a_place = slot_place(first_job, 0);
+      b_place = slot_place(second_job, slot_count(second_job) - 1);
+      a_tile = a_place.addr;
+      b_tile = b_place.addr;
+      found = fits_l1(places) && l1_bank(a_place.tx, a_place.ty) == 0 && l1_bank(b_place.tx, b_place.ty) == 1;
     end
     if (!found) bench_fail("case 8: no place with A in bank 0 and B in bank 1");
     u_l2.set_latency(7, 7);
@@ -832,9 +972,10 @@ module rfs_lane_tb;
       // A's fill enters Q two cycles after the port
       fill_at = lookup_at - 2 + shift;
 
-      // The same run with B missing shows where its lookup went
+      // The same run with B missing shows where its lookup went. A fill holds only its own
+      // bank, so B's lookup in bank 1 keeps its cycle.
       beside_round(first_job, second_job, a_tile, b_tile, 1'b0, fill_at, new_requests, request_at);
-      if (new_requests != 1 || request_at != lookup_at + (shift < 1 ? 1 : 0) + RequestAfterQ)
+      if (new_requests != 1 || request_at != lookup_at + RequestAfterQ)
         bench_fail($sformatf("case 8: with A's fill in Q at %0d, B's lookup due in Q at %0d made %0d requests, the last in %0d",
                              fill_at + 2, lookup_at, new_requests, request_at));
       $display("case 8: A's fill in Q at B's lookup %s%0d, B's lookup in Q %0d cycles later",
@@ -884,29 +1025,34 @@ module rfs_lane_tb;
   endtask
 
   // STRIDE OF 256 TILES
+  // Address bits 7:0 alone would put the rows of a block on a few lines. The row in the L1
+  // set keeps 8 tile rows apart at this stride.
   task automatic test_stride();
     reference_t reference;
     lane_job_t job;
     tile_t tiles [$];
+    place_t places [$];
     bit low_bits [256];
-    int sets_without_hash, requests_before, x;
+    int low_lines, requests_before, x;
     reference = make_reference(2048, 1152, 1'b1, 1'b1, 34'h0_8000_0000, 0);
     if (reference.luma_stride != 256) bench_fail("the 2048-wide plane does not have a stride of 256 tiles");
 
     x = 1000;
     do begin
       x += 8;
-      job = place_job(reference, 0, x, 500, 1, 7, 0, 0);
+      job = place_job(reference, 0, x, 501, 7, 1, 0, 0);
       tiles.delete();
+      places.delete();
       add_tiles(job, tiles);
-    end while (!fits_l1(tiles) && x < 1800);
-    if (!fits_l1(tiles)) bench_fail("no 16x64 block on the 2048-wide plane fits the L1");
+      add_places(job, places);
+    end while (!fits_l1(places) && x < 1800);
+    if (!fits_l1(places)) bench_fail("no 64x16 block on the 2048-wide plane fits the L1");
     foreach (low_bits[line]) low_bits[line] = 1'b0;
     foreach (tiles[index]) low_bits[tiles[index][7:0]] = 1'b1;
-    sets_without_hash = 0;
-    foreach (low_bits[line]) sets_without_hash += low_bits[line];
-    $display("16x64 block at x %0d: %0d tiles on %0d L1 lines, %0d lines without the set hash",
-             x, tiles.size(), tiles.size(), sets_without_hash);
+    low_lines = 0;
+    foreach (low_bits[line]) low_lines += low_bits[line];
+    $display("64x16 block at x %0d: %0d tiles on %0d L1 lines, %0d lines by address bits 7:0 alone",
+             x, tiles.size(), places.size(), low_lines);
 
     u_l2.set_latency(7, 7);
     window_ready_percent = 100;
@@ -932,6 +1078,98 @@ module rfs_lane_tb;
     send(place_job(reference, 0, 1000, 1100, 3, 3, 0, 0));
     send(place_job(reference, 2, 500, 540, 3, 3, 0, 0));
     drain("blocks whose tile addresses wrap");
+
+    case_same_low_bits();
+    case_narrow_stride();
+  endtask
+
+  // TILES 16 COLUMNS APART
+  // On a 1920-wide plane at base tile 1000h, tiles (0, 0) and (16, 0) are 1000h and 1010h,
+  // which agree in every address bit but bit 4.
+  task automatic case_same_low_bits();
+    reference_t reference;
+    lane_job_t left, right;
+    place_t places [$];
+    int requests_before;
+    reference = make_reference(1920, 1080, 1'b0, 1'b0, 34'h0_0000_1000, 0);
+    left = place_job(reference, 0, 0, 0, 1, 1, 0, 0);
+    right = place_job(reference, 0, 128, 0, 1, 1, 0, 0);
+    add_places(left, places);
+    add_places(right, places);
+    if (!place_listed('{addr: 34'h1000, tx: 0, ty: 0}, places) || !place_listed('{addr: 34'h1010, tx: 16, ty: 0}, places))
+      bench_fail("the jobs 16 columns apart do not cover tiles 1000h and 1010h");
+    if (!fits_l1(places)) bench_fail("the jobs 16 columns apart share L1 lines");
+
+    invalidate_caches();
+    u_l2.set_latency(7, 20);
+    window_ready_percent = 100;
+    send(left);
+    send(right);
+    send(retag(left));
+    drain("the jobs 16 columns apart");
+    requests_before = u_l2.requests;
+    send(retag(right));
+    send(retag(left));
+    drain("the jobs 16 columns apart again");
+    if (u_l2.requests != requests_before)
+      bench_fail($sformatf("%0d requests for tiles 16 columns apart that the L1 holds", u_l2.requests - requests_before));
+  endtask
+
+  // STRIDE BELOW THE WIDTH
+  // A plane 3 tiles wide at a stride of 2 tiles puts tiles (2, 0) and (0, 1) on one address
+  // in different banks. Each bank takes its own entry and sends its own request with its own
+  // row and column, and each fill answers its own bank.
+  task automatic case_narrow_stride();
+    reference_t reference;
+    lane_job_t right, left;
+    place_t places [$];
+    tile_t shared;
+    request_key_t first, second;
+    int requests_before;
+    reference = make_reference(24, 8, 1'b0, 1'b0, 34'h0_0000_5000, 0);
+    reference.luma_stride = 12'd2;
+    right = place_job(reference, 0, 16, 0, 0, 0, 0, 0);
+    left = place_job(reference, 0, 0, 0, 0, 0, 0, 0);
+    shared = reference.base[0] + 34'd2;
+    first = request_key(shared, 2, 0);
+    second = request_key(shared, 0, 1);
+    add_places(right, places);
+    add_places(left, places);
+    if (!place_listed('{addr: shared, tx: 2, ty: 0}, places) || !place_listed('{addr: shared, tx: 0, ty: 1}, places))
+      bench_fail("the narrow stride jobs do not cover both positions of the shared tile");
+    if (l1_bank(2, 0) == l1_bank(0, 1)) bench_fail("the shared tile's two positions fall in one bank");
+    if (!fits_l1(places)) bench_fail("the narrow stride jobs share L1 lines");
+
+    for (int round = 0; round < 3; round++) begin
+      invalidate_caches();
+      u_l2.clear_log();
+      u_l2.set_latency(7, 7);
+      u_l2.hold_fills = round != 2;
+      window_ready_percent = 100;
+      send(round == 1 ? left : right);
+      send(round == 1 ? retag(right) : retag(left));
+      if (round != 2) begin
+        // Both positions open at once
+        wait_held(places.size(), "the narrow stride requests");
+        u_l2.hold_fills = 1'b0;
+        u_l2.release_held(u_l2.cycle + 1, 1, 1'b0);
+      end
+      drain("the narrow stride jobs");
+      if (x_requests(shared) != 2 || u_l2.requests_of[shared].size() != 2 ||
+          !(u_l2.requests_of[shared][0] == first && u_l2.requests_of[shared][1] == second ||
+            u_l2.requests_of[shared][0] == second && u_l2.requests_of[shared][1] == first))
+        bench_fail($sformatf("narrow stride round %0d: tile %h requested %0d times, not once at row 0 column 2 and once at row 1 column 0",
+                             round, shared, x_requests(shared)));
+      requests_before = u_l2.requests;
+      send(retag(left));
+      send(retag(right));
+      drain("the narrow stride jobs again");
+      if (u_l2.requests != requests_before)
+        bench_fail($sformatf("narrow stride round %0d: %0d requests in the pass that should hit", round,
+                             u_l2.requests - requests_before));
+    end
+    $display("narrow stride: tile %h asked for once in each of banks %0d and %0d, in each of 3 rounds", shared,
+             l1_bank(2, 0), l1_bank(0, 1));
   endtask
 
   // AXI ERRORS
@@ -939,16 +1177,19 @@ module rfs_lane_tb;
     reference_t reference;
     lane_job_t job, other, neighbour;
     tile_t tiles [$];
+    place_t places [$];
+    place_t bad_place, twin_place;
     tile_t bad, twin;
     int requests_before, errors_before, tx, ty, found;
     reference = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_2200_0000, 0);
     job = place_job(reference, 0, 400, 200, 1, 1, 0, 0);
     other = place_job(reference, 0, 400, 200, 0, 0, 0, 0);
-    add_tiles(job, tiles);
-    if (!fits_l1(tiles)) bench_fail("the error job's tiles share L1 lines");
-    tiles.delete();
-    add_tiles(other, tiles);
-    bad = tiles[tiles.size() / 2];
+    add_places(job, places);
+    if (!fits_l1(places)) bench_fail("the error job's tiles share L1 lines");
+    places.delete();
+    add_places(other, places);
+    bad_place = places[places.size() / 2];
+    bad = bad_place.addr;
     u_l2.watch_tile = bad;
 
     // Error on one tile, then a good retry
@@ -976,7 +1217,8 @@ module rfs_lane_tb;
     for (ty = 40; ty < 260 && !found; ty++) begin
       for (tx = 10; tx < 230 && !found; tx++) begin
         twin = reference.base[0] + 34'(ty * int'(reference.luma_stride) + tx);
-        if (twin != bad && l1_line(twin) == l1_line(bad) && (ty < 45 || ty > 60)) found = 1;
+        twin_place = '{addr: twin, tx: tx, ty: ty};
+        if (twin != bad && l1_line(twin_place) == l1_line(bad_place) && (ty < 45 || ty > 60)) found = 1;
       end
     end
     if (!found) bench_fail("no tile shares the error tile's L1 line");
@@ -986,11 +1228,11 @@ module rfs_lane_tb;
     invalidate_caches();
     send(neighbour);
     drain("the job that caches the twin tile");
-    if (!u_l2.shadow_holds(twin)) bench_fail("the twin tile is not cached");
+    if (!u_l2.shadow_holds(twin_place)) bench_fail("the twin tile is not cached");
     u_l2.error_tiles.push_back(bad);
     send(job);
     drain("the error on the twin's line");
-    if (!u_l2.shadow_holds(twin)) bench_fail("the twin tile was replaced by a tile of the error job");
+    if (!u_l2.shadow_holds(twin_place)) bench_fail("the twin tile was replaced by a tile of the error job");
     u_l2.error_tiles.delete();
     send(retag(neighbour));
     drain("the twin tile after the error");
@@ -1146,35 +1388,36 @@ module rfs_lane_tb;
 
   // OLDER WINDOW REPLAYING
   // A window on a plane of one tile column with a stride of 0 looks its only tile up once
-  // per tile row, and every lookup after the first replays until the fill comes back 200
-  // cycles later. The windows that hit behind it cycle through the other two buffers and
+  // per tile row. Rows 0 and 4 share bank 0 (and rows 0, 2 and 4 at 2 banks), so the later
+  // lookups there replay until the fill comes back 200 cycles later. The windows that hit behind it cycle through the other two buffers and
   // issue their lookups between its replays, so each buffer in turn holds the oldest window
   // while a younger one issues.
   task automatic case_replay_order();
     reference_t reference, narrow;
     lane_job_t hits [$];
     lane_job_t slow [6];
-    tile_t tiles [$];
+    place_t places [$];
     int offset, tx0, tx1, ty0, ty1;
     reference = make_reference(128, 64, 1'b0, 1'b0, 34'h0_0700_0000, 0);
     for (int index = 0; index < 6; index++) hits.push_back(place_job(reference, 0, 16 * index + 8, 24, 0, 0, 0, 0));
-    offset = 0;
-    do begin
-      offset++;
-      tiles.delete();
-      foreach (hits[index]) add_tiles(hits[index], tiles);
-      // Planes of 8 and 12 rows give two and three tile rows
-      foreach (slow[index]) begin
-        narrow = make_reference(8, index < 3 ? 8 : 12, 1'b0, 1'b0, 34'h0_0780_0000 + 34'(offset + 40 * index), 0);
+    // Each replaying window runs alone with the hits, so it need only keep off their lines
+    foreach (slow[index]) begin
+      offset = 0;
+      do begin
+        offset++;
+        places.delete();
+        foreach (hits[position]) add_places(hits[position], places);
+        // A plane of 20 rows, with the window moved 5 rows down, gives five tile rows
+        narrow = make_reference(8, 20, 1'b0, 1'b0, 34'h0_0780_0000 + 34'(offset + 40 * index), 0);
         narrow.luma_stride = 12'd0;
-        slow[index] = place_job(narrow, 0, 0, 0, 0, 0, 0, 0);
-        add_tiles(slow[index], tiles);
-      end
-    end while (!fits_l1(tiles) && offset < 40);
-    if (!fits_l1(tiles)) bench_fail("no place for the replaying windows");
+        slow[index] = place_job(narrow, 0, 0, 0, 0, 0, 0, 5);
+        add_places(slow[index], places);
+      end while (!fits_l1(places) && offset < 40);
+      if (!fits_l1(places)) bench_fail("no place for the replaying windows");
+    end
     foreach (slow[index]) begin
       window_rectangle(slow[index], 0, 0, tx0, tx1, ty0, ty1);
-      if (tx1 != tx0 || ty1 != ty0 + (index < 3 ? 1 : 2))
+      if (tx1 != tx0 || ty1 != ty0 + 4)
         bench_fail("a replaying window does not cover its tile once per tile row");
     end
 
@@ -1198,16 +1441,17 @@ module rfs_lane_tb;
   task automatic test_invalidate();
     reference_t reference;
     lane_job_t jobs [$];
-    tile_t tiles [$];
+    place_t places [$];
     int requests_before;
     reference = make_reference(128, 64, 1'b0, 1'b0, 34'h0_7777_7700, 0);
+    // The jobs keep to eight tile rows, which the L1 holds whole
     for (int index = 0; index < 6; index++) begin
-      jobs.push_back(make_job(reference, index, 0, next_tag(), 8 * index + 8, 4 * index, index % 3, 1,
-                              shift_warp(8 * index + 8, 4 * index, index % 3, 1, 1'b0, 1'b0, 2, 1,
+      jobs.push_back(make_job(reference, index, 0, next_tag(), 8 * index + 8, 2 * index, index % 3, 1,
+                              shift_warp(8 * index + 8, 2 * index, index % 3, 1, 1'b0, 1'b0, 2, 1,
                                          200, -100, 100, 300)));
-      add_tiles(jobs[index], tiles);
+      add_places(jobs[index], places);
     end
-    if (!fits_l1(tiles)) bench_fail("the invalidate jobs do not fit the L1");
+    if (!fits_l1(places)) bench_fail("the invalidate jobs do not fit the L1");
     for (int round = 0; round < 8; round++) begin
       u_l2.set_latency(round % 2 == 0 ? 7 : 100, round % 2 == 0 ? 7 : 200);
       window_ready_percent = round < 4 ? 100 : 70;
@@ -1325,7 +1569,7 @@ module rfs_lane_tb;
       if (random_range(random_state, 0, 2) == 0 && tiles.size() > 0) begin
         for (int index = 0; index < 4; index++) begin
           candidate = tiles[random_range(random_state, 0, tiles.size() - 1)];
-          if (!u_l2.shadow_holds(candidate)) u_l2.error_tiles.push_back(candidate);
+          if (!u_l2.shadow_holds_anywhere(candidate)) u_l2.error_tiles.push_back(candidate);
         end
       end
       foreach (jobs[index]) send(jobs[index]);
@@ -1342,11 +1586,13 @@ module rfs_lane_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("l1_banks=%d", l1_banks) && l1_banks != 4 && l1_banks != 2)
+      bench_fail($sformatf("+l1_banks=%0d, the lane has 4 or 2", l1_banks));
     verbose = $test$plusargs("verbose");
     random_state = random_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
     void'(next_random(random_state));
     u_l2.seed(seed);
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d period %0.3f ns, %0d L1 banks", test_name, seed, period_ns, l1_banks);
 
     reset_request = ResetCycles + random_range(random_state, 0, 3);
     tick(2);
@@ -1370,8 +1616,8 @@ module rfs_lane_tb;
     drain("the last jobs");
     tick(20);
     if (expected.size() != 0) bench_fail("windows still owed at the end");
-    $display("jobs %0d windows %0d (error %0d, invalid %0d) beats %0d requests %0d fills %0d (error %0d) resets %0d invalidates %0d cycles %0d",
-             jobs_accepted, windows_received, error_windows, invalid_windows, beats_received,
+    $display("jobs %0d windows %0d (error %0d, invalid %0d, %0d checked for groups) beats %0d requests %0d fills %0d (error %0d) resets %0d invalidates %0d cycles %0d",
+             jobs_accepted, windows_received, error_windows, invalid_windows, windows_checked, beats_received,
              u_l2.requests, u_l2.fills, u_l2.error_fills, resets_done, invalidates_done, cycle);
     $display("BENCH PASS");
     $finish;

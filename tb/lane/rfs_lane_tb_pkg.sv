@@ -6,6 +6,19 @@ package rfs_lane_tb_pkg;
 
   typedef rfs_ref_pkg::reference_t reference_t;
 
+  // A tile with its coordinates in the plane, since the caches index by both
+  typedef struct packed {
+    tile_t addr;
+    int    tx;
+    int    ty;
+  } place_t;
+
+  // Address, row and column as the miss and fill ports carry them
+  typedef logic [39:0] request_key_t;
+
+  // Bank count of the lane under test, from +l1_banks (the lane's default is 4)
+  int l1_banks = 4;
+
   // WARP MODEL
   typedef struct packed {
     logic signed [31:0] mat0;
@@ -123,23 +136,65 @@ package rfs_lane_tb_pkg;
     end
   endfunction
 
+  // Tiles of one window with their coordinates, rows top to bottom
+  function automatic void window_places(lane_job_t job, int row, int col, inout place_t places [$]);
+    rfs_ref_pkg::tile_rectangle_t rectangle;
+    rectangle = rfs_ref_pkg::tile_rectangle(job, row, col);
+    for (int ty = rectangle.ty0; ty <= rectangle.ty1; ty++) begin
+      for (int tx = rectangle.tx0; tx <= rectangle.tx1; tx++) begin
+        places.push_back('{addr: rfs_ref_pkg::tile_address(job, tx, ty), tx: tx, ty: ty});
+      end
+    end
+  endfunction
+
+  function automatic bit place_listed(place_t place, place_t places [$]);
+    foreach (places[index]) begin
+      if (places[index] == place) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Every tile that the job's windows cover, each once.
   function automatic void job_tiles(lane_job_t job, inout tile_t tiles [$]);
-    rfs_ref_pkg::tile_list_t list;
+    place_t places [$];
+    job_places(job, places);
+    foreach (places[index]) begin
+      if (!tile_listed(places[index].addr, tiles)) tiles.push_back(places[index].addr);
+    end
+  endfunction
+
+  // Every tile position that the job's windows cover, each once. Where the stride is below
+  // the width, one address can stand at two positions.
+  function automatic void job_places(lane_job_t job, inout place_t places [$]);
+    place_t window [$];
     if (job.invalid) return;
     for (int row = 0; row <= int'(job.h8m1); row++) begin
       for (int col = 0; col <= int'(job.w8m1); col++) begin
-        list = rfs_ref_pkg::window_tiles(job, row, col);
-        for (int index = 0; index < list.count; index++) begin
-          if (!tile_listed(list.tile[index], tiles)) tiles.push_back(list.tile[index]);
+        window.delete();
+        window_places(job, row, col, window);
+        foreach (window[index]) begin
+          if (!place_listed(window[index], places)) places.push_back(window[index]);
         end
       end
     end
   endfunction
 
-  // SHADOW L1 LINE
-  function automatic logic [7:0] l1_line(tile_t tile);
-    return 8'(rfs_ref_pkg::l1_line(tile));
+  // CACHE INDEXES
+  function automatic int l1_bank(int tx, int ty);
+    return rfs_ref_pkg::l1_bank(tx, ty, l1_banks);
+  endfunction
+
+  function automatic logic [7:0] l1_line(place_t place);
+    return 8'(rfs_ref_pkg::l1_line(place.addr, place.tx, place.ty, l1_banks));
+  endfunction
+
+  // Row and column bits are enough for the bank and the line
+  function automatic place_t port_place(tile_t addr, logic [3:0] row, logic [1:0] column);
+    return '{addr: addr, tx: int'(column), ty: int'(row)};
+  endfunction
+
+  function automatic request_key_t request_key(tile_t addr, int tx, int ty);
+    return {addr, 4'(ty), 2'(tx)};
   endfunction
 
 endpackage
