@@ -73,7 +73,7 @@ module rfs_axi_memory (
     end
     if (held_candidates.size() != 0) return held_candidates[0];
     if (candidates.size() == 0) return -1;
-    return candidates[random_range(0, candidates.size() - 1)];
+    return candidates[random_range(0, candidates.size() - 1, StreamMemory)];
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
@@ -133,7 +133,7 @@ module rfs_axi_memory (
         read.tile = araddr[39:6];
         read.id = int'(arid);
         tile_key = longint'(read.tile);
-        read.due = cycle + longint'(random_range(axi_latency_min, axi_latency_max));
+        read.due = cycle + longint'(random_range(axi_latency_min, axi_latency_max, StreamMemory));
         read.held = release_cycle.exists(tile_key);
         if (read.held) read.due = release_cycle[tile_key];
         read.error = 1'b0;
@@ -142,7 +142,11 @@ module rfs_axi_memory (
           if (error_responses[tile_key] > 0) error_responses[tile_key]--;
         end
         read.line = tile_line(generation(read.tile), read.tile);
-        if (read.error) read.line = read.line ^ {16{random32()}};
+        if (read.error) begin
+          int unsigned scramble;
+          scramble = random32(StreamMemory);
+          read.line = read.line ^ {16{scramble}};
+        end
         read.order = order_counter;
         order_counter++;
         open_reads.push_back(read);
@@ -155,18 +159,18 @@ module rfs_axi_memory (
         if (reads_per_tile.exists(tile_key)) reads_per_tile[tile_key]++;
         else reads_per_tile[tile_key] = 1;
       end
-      arready <= !chance(arready_stall_percent);
+      arready <= !chance(arready_stall_percent, StreamMemory);
 
       // NEXT R BEAT
       // RVALID stays up with its beat until RREADY, so a beat is chosen only when none is shown.
       if (!rvalid || rready) begin
         chosen = choose_read();
-        if (chosen >= 0 && (open_reads[chosen].held || !chance(rvalid_stall_percent))) begin
+        if (chosen >= 0 && (open_reads[chosen].held || !chance(rvalid_stall_percent, StreamMemory))) begin
           rvalid <= 1'b1;
           rlast <= 1'b1;
           rid <= 6'(open_reads[chosen].id);
           rdata <= open_reads[chosen].line;
-          rresp <= open_reads[chosen].error ? (chance(50) ? 2'b10 : 2'b11) : 2'b00;
+          rresp <= open_reads[chosen].error ? (chance(50, StreamMemory) ? 2'b10 : 2'b11) : 2'b00;
           open_reads[chosen].due = Presented;
         end
       end

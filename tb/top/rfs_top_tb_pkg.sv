@@ -4,27 +4,41 @@ package rfs_top_tb_pkg;
   import rfs_ref_pkg::*;
 
   // RANDOM SOURCE
-  longint unsigned random_state = 64'h853C49E6748FEA9B;
+  // Every process that draws has its own stream, so the order in which a simulator runs the
+  // processes of one clock edge cannot change what any of them draws.
+  localparam int StreamTest = 0;
+  localparam int StreamDriver = 1;
+  localparam int StreamMemory = 2;
+  localparam int StreamJobs = 3;       // background job stream
+  localparam int StreamSink = 4;       // one a window output, 4 to 7
+  localparam int Streams = 8;
+
+  longint unsigned random_state[Streams];
 
   function automatic void seed_random(int seed);
-    random_state = 64'h853C49E6748FEA9B ^ (64'(seed) * 64'h9E3779B97F4A7C15);
-    if (random_state == 0) random_state = 1;
+    for (int stream = 0; stream < Streams; stream++) begin
+      random_state[stream] = 64'h853C49E6748FEA9B ^ (64'(seed * Streams + stream) * 64'h9E3779B97F4A7C15);
+      if (random_state[stream] == 0) random_state[stream] = 1;
+    end
   endfunction
 
-  function automatic int unsigned random32();
-    random_state = random_state ^ (random_state >> 12);
-    random_state = random_state ^ (random_state << 25);
-    random_state = random_state ^ (random_state >> 27);
-    return 32'((random_state * 64'h2545F4914F6CDD1D) >> 32);
+  function automatic int unsigned random32(int stream = StreamTest);
+    longint unsigned state;
+    state = random_state[stream];
+    state = state ^ (state >> 12);
+    state = state ^ (state << 25);
+    state = state ^ (state >> 27);
+    random_state[stream] = state;
+    return 32'((state * 64'h2545F4914F6CDD1D) >> 32);
   endfunction
 
-  function automatic int random_range(int low, int high);
+  function automatic int random_range(int low, int high, int stream = StreamTest);
     if (high <= low) return low;
-    return low + int'(random32() % 32'(high - low + 1));
+    return low + int'(random32(stream) % 32'(high - low + 1));
   endfunction
 
-  function automatic bit chance(int percent);
-    return int'(random32() % 100) < percent;
+  function automatic bit chance(int percent, int stream = StreamTest);
+    return int'(random32(stream) % 100) < percent;
   endfunction
 
   // RUN STATE

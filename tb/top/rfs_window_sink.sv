@@ -29,7 +29,7 @@ module rfs_window_sink (
       // A window cut by the core reset is dropped with its job.
       beat_count = 0;
       offered = 1'b0;
-      ready <= !window_blocked[lane] && !chance(window_stall_percent[lane]);
+      ready <= !window_blocked[lane] && !chance(window_stall_percent[lane], StreamSink + int'(lane));
     end
     else begin
       if (offered && !(valid && data == offered_data)) begin
@@ -46,7 +46,7 @@ module rfs_window_sink (
           beat_count = 0;
         end
       end
-      ready <= !window_blocked[lane] && !chance(window_stall_percent[lane]);
+      ready <= !window_blocked[lane] && !chance(window_stall_percent[lane], StreamSink + int'(lane));
     end
   end
 

@@ -195,15 +195,18 @@ module sapajou_rfs_tb;
   bit     job_hold = 1'b0;
   longint job_handshakes = 0;
   longint last_job_cycle = 0;
+  bit     show_jobs = 1'b0;            // +show_jobs prints every job handshake
 
   always @(posedge clk) begin
     if (job_valid && job_ready) begin
       if (rst_n) accept_job(top_job_t'(job_data));
+      if (show_jobs) $display("job %0d in cycle %0d: %h", job_handshakes, cycle, job_data);
       job_handshakes++;
       last_job_cycle = cycle;
       job_valid <= 1'b0;
     end
-    if ((!job_valid || job_ready) && !job_hold && job_queue.size() != 0 && !chance(job_gap_percent)) begin
+    if ((!job_valid || job_ready) && !job_hold && job_queue.size() != 0
+        && !chance(job_gap_percent, StreamDriver)) begin
       job_data <= job_queue.pop_front();
       job_valid <= 1'b1;
     end
@@ -399,20 +402,22 @@ module sapajou_rfs_tb;
   // An affine model within the shear limits around (centre_x, centre_y) in the projection's
   // coordinates, moved by (motion_x, motion_y) samples and a random fraction.
   function automatic logic [5:0][31:0] affine_model(longint centre_x, longint centre_y, int spread,
-                                                    int motion_x, int motion_y);
+                                                    int motion_x, int motion_y, int stream = StreamTest);
     logic [5:0][31:0] mat;
     longint mat2;
     longint mat3;
     longint mat4;
     longint mat5;
-    mat2 = 65536 + random_range(-spread, spread);
-    mat3 = random_range(-spread, spread);
-    mat4 = random_range(-spread, spread);
-    mat5 = 65536 + random_range(-spread, spread);
-    mat[0] = 32'(-((mat2 - 65536) * centre_x + mat3 * centre_y) + (longint'(motion_x) <<< 16)
-                 + random_range(0, 65535));
-    mat[1] = 32'(-(mat4 * centre_x + (mat5 - 65536) * centre_y) + (longint'(motion_y) <<< 16)
-                 + random_range(0, 65535));
+    longint fraction_x;
+    longint fraction_y;
+    mat2 = 65536 + random_range(-spread, spread, stream);
+    mat3 = random_range(-spread, spread, stream);
+    mat4 = random_range(-spread, spread, stream);
+    mat5 = 65536 + random_range(-spread, spread, stream);
+    fraction_x = random_range(0, 65535, stream);
+    fraction_y = random_range(0, 65535, stream);
+    mat[0] = 32'(-((mat2 - 65536) * centre_x + mat3 * centre_y) + (longint'(motion_x) <<< 16) + fraction_x);
+    mat[1] = 32'(-(mat4 * centre_x + (mat5 - 65536) * centre_y) + (longint'(motion_y) <<< 16) + fraction_y);
     mat[2] = 32'(mat2);
     mat[3] = 32'(mat3);
     mat[4] = 32'(mat4);
@@ -421,7 +426,8 @@ module sapajou_rfs_tb;
   endfunction
 
   function automatic top_job_t make_job(int reference_index, int plane, int x, int y, int width,
-                                        int height, bit local_model, logic [5:0][31:0] mat);
+                                        int height, bit local_model, logic [5:0][31:0] mat,
+                                        int stream = StreamTest);
     top_job_t job;
     job = '0;
     job.ref_index = 3'(reference_index);
@@ -431,26 +437,30 @@ module sapajou_rfs_tb;
     job.y = 13'(y);
     job.w8m1 = 3'(width / 8 - 1);
     job.h8m1 = 3'(height / 8 - 1);
-    job.reserved = 18'(random32());
+    job.reserved = 18'(random32(stream));
     for (int index = 0; index < 6; index++) job.parameters[64 + 32 * index +: 32] = mat[index];
     return job;
   endfunction
 
   // A block of a plane with a local model around its own centre, or the global model.
   function automatic top_job_t block_job(int reference_index, int plane, int x, int y, int width,
-                                         int height, bit local_model, int spread, int motion);
+                                         int height, bit local_model, int spread, int motion,
+                                         int stream = StreamTest);
     reference_t reference;
     plane_geometry_t geometry;
     logic [5:0][31:0] mat;
     longint centre_x;
     longint centre_y;
+    int motion_x;
+    int motion_y;
     reference = shadow_reference(reference_index, 1'b0);
     geometry = plane_geometry(reference, plane);
     centre_x = longint'(x + width / 2) <<< int'(geometry.subx);
     centre_y = longint'(y + height / 2) <<< int'(geometry.suby);
-    mat = affine_model(centre_x, centre_y, spread, random_range(-motion, motion),
-                       random_range(-motion, motion));
-    return make_job(reference_index, plane, x, y, width, height, local_model, mat);
+    motion_x = random_range(-motion, motion, stream);
+    motion_y = random_range(-motion, motion, stream);
+    mat = affine_model(centre_x, centre_y, spread, motion_x, motion_y, stream);
+    return make_job(reference_index, plane, x, y, width, height, local_model, mat, stream);
   endfunction
 
   // The planes of reference r lie two 4 MB regions apart, from region 8r + 2p + 1.
@@ -465,15 +475,21 @@ module sapajou_rfs_tb;
       int stride;
       int chroma_stride;
       int sub;
+      int motion_x;
+      int motion_y;
+      int offset[3];
       logic [5:0][31:0] mat;
       width = index < 4 ? 1920 : 2048;
       stride = width / 8;
       sub = (index == 3 || index == 6) ? 0 : 1;
       chroma_stride = sub ? stride / 2 : stride;
-      mat = affine_model(longint'(width / 2), 540, 600, random_range(-6, 6), random_range(-6, 6));
-      program_reference(index, width, 1080, sub, sub, plane_base(index, 0, 64 * random_range(0, 63)),
-                        plane_base(index, 1, 64 * random_range(0, 63)),
-                        plane_base(index, 2, 64 * random_range(0, 63)), stride, chroma_stride, mat);
+      motion_x = random_range(-6, 6);
+      motion_y = random_range(-6, 6);
+      mat = affine_model(longint'(width / 2), 540, 600, motion_x, motion_y);
+      for (int plane = 0; plane < 3; plane++) offset[plane] = 64 * random_range(0, 63);
+      program_reference(index, width, 1080, sub, sub, plane_base(index, 0, offset[0]),
+                        plane_base(index, 1, offset[1]), plane_base(index, 2, offset[2]), stride,
+                        chroma_stride, mat);
     end
   endtask
 
@@ -489,9 +505,9 @@ module sapajou_rfs_tb;
     end
   endfunction
 
-  function automatic int pick_size();
+  function automatic int pick_size(int stream = StreamTest);
     int draw;
-    draw = random_range(0, 99);
+    draw = random_range(0, 99, stream);
     if (draw < 35) return 16;
     if (draw < 80) return 32;
     return 64;
@@ -499,22 +515,24 @@ module sapajou_rfs_tb;
 
   // A row of neighbouring blocks of one plane, so that round-robin spreads them over lanes.
   task automatic push_block_row(int reference_index, int plane, int blocks, int width, int height,
-                                int local_percent, int spread, int motion);
+                                int local_percent, int spread, int motion, int stream = StreamTest);
     reference_t reference;
     plane_geometry_t geometry;
     int x0;
     int y;
     reference = shadow_reference(reference_index, 1'b0);
     geometry = plane_geometry(reference, plane);
-    x0 = 8 * random_range(0, (int'(geometry.lastx) + 1 - blocks * width) / 8);
-    y = 8 * random_range(0, (int'(geometry.lasty) + 1 - height) / 8);
+    x0 = 8 * random_range(0, (int'(geometry.lastx) + 1 - blocks * width) / 8, stream);
+    y = 8 * random_range(0, (int'(geometry.lasty) + 1 - height) / 8, stream);
     for (int block = 0; block < blocks; block++) begin
       top_job_t job;
       int attempts;
+      bit local_model;
       attempts = 0;
       do begin
-        job = block_job(reference_index, plane, x0 + block * width, y, width, height,
-                        chance(local_percent), spread, motion);
+        local_model = chance(local_percent, stream);
+        job = block_job(reference_index, plane, x0 + block * width, y, width, height, local_model,
+                        spread, motion, stream);
         attempts++;
       end while (job_invalid(job, reference) && attempts < 20);
       push_job(job);
@@ -537,7 +555,8 @@ module sapajou_rfs_tb;
       blocks = random_range(3, 6);
       if (blocks > count - pushed) blocks = count - pushed;
       reference_index = random_range(0, 6);
-      plane = chance(70) ? 0 : random_range(1, 2);
+      plane = 0;
+      if (!chance(70)) plane = random_range(1, 2);
       push_block_row(reference_index, plane, blocks, width, height, local_percent, spread, motion);
       pushed += blocks;
     end
@@ -642,7 +661,9 @@ module sapajou_rfs_tb;
     end
     check_reference_registers(5);
     for (int register_index = 0; register_index < ReferenceRegisters; register_index++) begin
-      apb_write(reference_register(5, 4 * register_index), random32());
+      logic [31:0] value;
+      value = random32();
+      apb_write(reference_register(5, 4 * register_index), value);
     end
     check_reference_registers(5);
 
@@ -793,8 +814,9 @@ module sapajou_rfs_tb;
     // The lanes' job slots, descriptor queues and window buffers hold about five 16x16 jobs
     // each, and the queue and setup four more, so 48 jobs are needed to close job_ready.
     for (int block = 0; block < 48; block++) begin
+      mat = affine_model(960, 540, 800, 2, 2);
       push_job(make_job(1, block % 3, 64 + 16 * (block % 24), 96 + 16 * (block / 24), 16, 16, block % 2 == 0,
-                        affine_model(960, 540, 800, 2, 2)));
+                        mat));
     end
     wait_cycles(400);
     if (job_ready) fail("job_ready high with every window output blocked");
@@ -809,7 +831,8 @@ module sapajou_rfs_tb;
     // Lane 1 blocked again and filled, then lane 2 alone
     window_blocked[1] = 1'b1;
     for (int block = 0; block < 16; block++) begin
-      push_job(make_job(1, 0, 64 + 16 * block, 400, 16, 16, 1'b1, affine_model(800, 400, 1000, 2, 2)));
+      mat = affine_model(800, 400, 1000, 2, 2);
+      push_job(make_job(1, 0, 64 + 16 * block, 400, 16, 16, 1'b1, mat));
     end
     wait_cycles(300);
     if (job_ready) fail("job_ready high with every window output blocked again");
@@ -868,18 +891,24 @@ module sapajou_rfs_tb;
 
     // Chroma formats, odd sizes, per-plane bases and strides
     window_stall_percent = '{10, 10, 10, 10};
+    mat = affine_model(960, 540, 900, 3, -3);
     program_reference(0, 1920, 1080, 1, 1, plane_base(0, 0, 64), plane_base(0, 1, 3000),
-                      plane_base(0, 2, 7), 240, 120, affine_model(960, 540, 900, 3, -3));
+                      plane_base(0, 2, 7), 240, 120, mat);
+    mat = affine_model(960, 540, 900, -2, 4);
     program_reference(1, 1920, 1080, 0, 0, plane_base(1, 0, 0), plane_base(1, 1, 5),
-                      plane_base(1, 2, 999), 240, 240, affine_model(960, 540, 900, -2, 4));
+                      plane_base(1, 2, 999), 240, 240, mat);
+    mat = affine_model(958, 538, 900, 1, 1);
     program_reference(2, 1917, 1077, 1, 1, plane_base(2, 0, 11), plane_base(2, 1, 0),
-                      plane_base(2, 2, 4096), 240, 120, affine_model(958, 538, 900, 1, 1));
+                      plane_base(2, 2, 4096), 240, 120, mat);
+    mat = affine_model(640, 360, 900, 0, 0);
     program_reference(3, 1280, 720, 1, 0, plane_base(3, 0, 0), plane_base(3, 1, 100),
-                      plane_base(3, 2, 200), 160, 80, affine_model(640, 360, 900, 0, 0));
+                      plane_base(3, 2, 200), 160, 80, mat);
+    mat = affine_model(32, 16, 900, 0, 0);
     program_reference(5, 64, 32, 1, 1, plane_base(5, 0, 0), plane_base(5, 1, 0),
-                      plane_base(5, 2, 1), 8, 4, affine_model(32, 16, 900, 0, 0));
+                      plane_base(5, 2, 1), 8, 4, mat);
+    mat = affine_model(4096, 32, 900, 0, 0);
     program_reference(6, 8191, 64, 1, 1, plane_base(6, 0, 0), plane_base(6, 1, 3),
-                      plane_base(6, 2, 0), 1024, 512, affine_model(4096, 32, 900, 0, 0));
+                      plane_base(6, 2, 0), 1024, 512, mat);
     foreach (references[index]) begin
       int reference_index;
       reference_t reference;
@@ -1565,8 +1594,15 @@ module sapajou_rfs_tb;
     arready_stall_percent = 20;
     rvalid_stall_percent = 20;
     for (int round = 0; round < 12; round++) begin
-      job = block_job(random_range(0, 6), random_range(0, 2), 8 * random_range(0, 100), 8 * random_range(0, 60),
-                      16, 16, 1'b1, 800, 4);
+      int reference_index;
+      int plane;
+      int x;
+      int y;
+      reference_index = random_range(0, 6);
+      plane = random_range(0, 2);
+      x = 8 * random_range(0, 100);
+      y = 8 * random_range(0, 60);
+      job = block_job(reference_index, plane, x, y, 16, 16, 1'b1, 800, 4);
       job_tiles(job, tiles);
       if (tiles.size() != 0) error_responses[tiles[random_range(0, tiles.size() - 1)]] = 1;
       push_job(job);
@@ -1589,8 +1625,16 @@ module sapajou_rfs_tb;
   task automatic job_stream(int last);
     while (stream_running) begin
       if (job_queue.size() < 4) begin
-        push_block_row(random_range(0, last), chance(70) ? 0 : random_range(1, 2), 4, pick_size(),
-                       pick_size(), 50, 1000, 6);
+        int reference_index;
+        int plane;
+        int width;
+        int height;
+        reference_index = random_range(0, last, StreamJobs);
+        plane = 0;
+        if (!chance(70, StreamJobs)) plane = random_range(1, 2, StreamJobs);
+        width = pick_size(StreamJobs);
+        height = pick_size(StreamJobs);
+        push_block_row(reference_index, plane, 4, width, height, 50, 1000, 6, StreamJobs);
       end
       @(posedge clk);
     end
@@ -1671,7 +1715,11 @@ module sapajou_rfs_tb;
 
   task automatic push_quick_jobs(int count);
     for (int index = 0; index < count; index++) begin
-      push_job(block_job(0, 0, 8 * random_range(0, 200), 8 * random_range(0, 120), 16, 16, 1'b1, 800, 5));
+      int x;
+      int y;
+      x = 8 * random_range(0, 200);
+      y = 8 * random_range(0, 120);
+      push_job(block_job(0, 0, x, y, 16, 16, 1'b1, 800, 5));
     end
   endtask
 
@@ -1936,13 +1984,35 @@ module sapajou_rfs_tb;
       int plane;
       reference_index = random_range(0, 6);
       plane = random_range(0, 2);
-      if (chance(10)) push_job(make_job(chance(50) ? 7 : reference_index, chance(50) ? 3 : plane,
-                                        8, 8, 16, 8, 1'b1, identity_model(0, 0)));
-      else if (chance(10)) push_job(make_job(reference_index, plane, 8 * random_range(0, 100), 8 * random_range(0, 60),
-                                             8 * random_range(1, 8), 8 * random_range(1, 8), 1'b1,
-                                             identity_model(longint'(random_range(-4000, 4000)) <<< 16,
-                                                            longint'(random_range(-4000, 4000)) <<< 16)));
-      else push_block_row(reference_index, plane, 1, 8 * random_range(1, 8), 8 * random_range(1, 8), 60, 1500, 10);
+      if (chance(10)) begin
+        // invalid reference or plane
+        if (chance(50)) reference_index = 7;
+        if (chance(50)) plane = 3;
+        push_job(make_job(reference_index, plane, 8, 8, 16, 8, 1'b1, identity_model(0, 0)));
+      end
+      else if (chance(10)) begin
+        // far outside the plane
+        int x;
+        int y;
+        int width;
+        int height;
+        longint shift_x;
+        longint shift_y;
+        x = 8 * random_range(0, 100);
+        y = 8 * random_range(0, 60);
+        width = 8 * random_range(1, 8);
+        height = 8 * random_range(1, 8);
+        shift_x = longint'(random_range(-4000, 4000)) <<< 16;
+        shift_y = longint'(random_range(-4000, 4000)) <<< 16;
+        push_job(make_job(reference_index, plane, x, y, width, height, 1'b1, identity_model(shift_x, shift_y)));
+      end
+      else begin
+        int width;
+        int height;
+        width = 8 * random_range(1, 8);
+        height = 8 * random_range(1, 8);
+        push_block_row(reference_index, plane, 1, width, height, 60, 1500, 10);
+      end
     end
     wait_jobs_done(100000, "stalls");
   endtask
@@ -1962,6 +2032,7 @@ module sapajou_rfs_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_random(seed);
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    show_jobs = $test$plusargs("show_jobs");
     errors += self_test();
 
     #0.1;
