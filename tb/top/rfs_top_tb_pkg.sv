@@ -161,6 +161,29 @@ package rfs_top_tb_pkg;
     write_pending = 1'b0;
   endfunction
 
+  // TILE ROWS
+  // The L2 set takes a tile's row within its plane, which its address alone does not give.
+  logic [3:0] tile_row[longint];
+
+  function automatic void note_rows(lane_job_t job);
+    if (job.invalid) return;
+    for (int index = 0; index < window_count(job); index++) begin
+      tile_rectangle_t rectangle;
+      rectangle = tile_rectangle(job, subblock_row(job, index), subblock_column(job, index));
+      for (int tile_y = rectangle.ty0; tile_y <= rectangle.ty1; tile_y++) begin
+        for (int tile_x = rectangle.tx0; tile_x <= rectangle.tx1; tile_x++) begin
+          tile_row[longint'(tile_address(job, tile_x, tile_y))] = 4'(tile_y);
+        end
+      end
+    end
+  endfunction
+
+  // L2 set of a tile of a noted job, else -1
+  function automatic int l2_set_of(longint tile);
+    if (!tile_row.exists(tile)) return -1;
+    return l2_set(34'(tile), int'(tile_row[tile]));
+  endfunction
+
   // JOB SCOREBOARD
   typedef struct {
     top_job_t  job;
@@ -248,6 +271,7 @@ package rfs_top_tb_pkg;
 
   function automatic void note_tiles(lane_job_t job);
     if (job.invalid) return;
+    note_rows(job);
     for (int index = 0; index < window_count(job); index++) begin
       tile_list_t list;
       list = window_tiles(job, subblock_row(job, index), subblock_column(job, index));

@@ -880,11 +880,11 @@ module sapajou_rfs_tb;
     wait_jobs_done(40000, "2048-wide area");
     // A tile of an L2 set that five or more tiles of the area share may be evicted and read again.
     foreach (reads_per_tile[tile]) begin
-      if (tiles_in_set.exists(l2_set(34'(tile)))) tiles_in_set[l2_set(34'(tile))]++;
-      else tiles_in_set[l2_set(34'(tile))] = 1;
+      if (tiles_in_set.exists(l2_set_of(tile))) tiles_in_set[l2_set_of(tile)]++;
+      else tiles_in_set[l2_set_of(tile)] = 1;
     end
     foreach (reads_per_tile[tile]) begin
-      if (tiles_in_set[l2_set(34'(tile))] > 4) crowded++;
+      if (tiles_in_set[l2_set_of(tile)] > 4) crowded++;
       else if (reads_per_tile[tile] != 1) fail($sformatf("tile %h of a 2048-wide frame read %0d times", tile, reads_per_tile[tile]));
     end
     $display("2048-wide area: %0d tiles, each read once but %0d in sets of five or more", reads_per_tile.num(), crowded);
@@ -959,6 +959,7 @@ module sapajou_rfs_tb;
     lane_job = to_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
     tiles.delete();
     if (lane_job.invalid) return;
+    note_rows(lane_job);
     for (int index = 0; index < window_count(lane_job); index++) begin
       tile_list_t list;
       list = window_tiles(lane_job, subblock_row(lane_job, index), subblock_column(lane_job, index));
@@ -1311,7 +1312,7 @@ module sapajou_rfs_tb;
   // its request in R1 in cycle offset of X's R beat, and reads way 0 when offset is 3 in the
   // cycle after X's fill wrote it.
   function automatic bit set_used(longint tile);
-    foreach (reads_per_tile[other]) if (l2_set(34'(other)) == l2_set(34'(tile))) return 1'b1;
+    foreach (reads_per_tile[other]) if (l2_set_of(other) == l2_set_of(tile)) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1355,7 +1356,7 @@ module sapajou_rfs_tb;
       if (reads_per_tile[tiles_u[index]] != 1) fail($sformatf("case 3: tile %0d of U's job read %0d times", index, reads_per_tile[tiles_u[index]]));
     end
     $display("case 3: OKAY beat of X in cycle 0, U in R1 in cycle %0d, sets %0d and %0d, %0d reads of U", offset,
-             l2_set(34'(x_tile)), l2_set(34'(u_tile)), reads_per_tile[u_tile]);
+             l2_set_of(x_tile), l2_set_of(u_tile), reads_per_tile[u_tile]);
   endtask
 
   // Case 5. Jobs whose reads are all held fill every L2 entry while more lane requests wait
@@ -2018,10 +2019,10 @@ module sapajou_rfs_tb;
   endtask
 
   // MODEL
+  // The cache indexes spread every window and area, and a folded L2 index is caught.
   task automatic test_model();
-    int spread_errors;
-    spread_errors = spread_test();
-    if (spread_errors != 0) fail("set spread of the specification's hash");
+    if (index_test(1'b0) != 0) fail("cache index spread");
+    if (index_test(1'b1) == 0) fail("a folded L2 index passes the spread check");
   endtask
 
   // RUN
