@@ -1200,6 +1200,7 @@ module sapajou_rfs_tb;
     int flagged;
     int tag_a;
     int tag_b;
+    string beat_kind;
     job = case_job(0, case_trial);
     request_delay(case_job(1, case_trial), delay);
     case_trial++;
@@ -1228,8 +1229,10 @@ module sapajou_rfs_tb;
     end
     if (error_beat && windows_flagged - flagged != (offset >= 4 ? 1 : 2))
       fail($sformatf("case 1: error beat, request in R1 in cycle %0d: %0d windows flagged", offset, windows_flagged - flagged));
+    if (error_beat) beat_kind = "error";
+    else beat_kind = "OKAY";
     $display("case 1: %s beat in cycle 0, lane B in R1 in cycle %0d: %0d reads of X%s, %0d windows flagged",
-             error_beat ? "error" : "OKAY", offset, reads_per_tile[x_tile],
+             beat_kind, offset, reads_per_tile[x_tile],
              reads_per_tile[x_tile] > 1 ? $sformatf(", the second AR in cycle %0d", address_cycles[x_tile][1] - beat_at) : "",
              windows_flagged - flagged);
 
@@ -1274,17 +1277,22 @@ module sapajou_rfs_tb;
 
   task automatic case_consecutive_misses();
     top_job_t job;
+    top_job_t job_b;
     longint tiles[$];
     longint distance;
     int slot_a;
-    probe_pair(case_job(0, case_trial), case_job(2, case_trial), 0, distance);
+    job = case_job(0, case_trial);
+    job_b = case_job(2, case_trial);
+    probe_pair(job, job_b, 0, distance);
     case_trial++;
     slot_a = int'(distance) - 1;
     if (slot_a < 0 || slot_a > 2) begin
       fail($sformatf("case 2: the two lanes' first requests reach R1 %0d cycles apart", distance));
       return;
     end
-    probe_pair(moved_job(case_job(0, case_trial), slot_a), case_job(2, case_trial), slot_a, distance);
+    job = moved_job(case_job(0, case_trial), slot_a);
+    job_b = case_job(2, case_trial);
+    probe_pair(job, job_b, slot_a, distance);
     case_trial++;
     $display("case 2: X as lane A's request %0d and lane B's first, AR handshakes %0d cycle apart",
              slot_a, distance);
