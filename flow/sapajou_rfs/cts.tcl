@@ -7,10 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRES
-# The tree is estimated at half of M6's resistance, since its long nets route on M6 and M7 at
-# double width and its leaves are short enough that the driver sets their delay. At M6's own
-# resistance a 200 um stage of the lane trunk read 63 ps; the platform's clock estimate of
-# 51 ohm/um would build the tree for wires eight times slower.
+# The platform's clock estimate of 51 ohm/um would build the tree for wires eight times slower
+# than M6. The nets of the trunk rule below are estimated on M6 and M7 at the rule's width.
 set_wire_rc -clock -resistance 5.93e-03 -capacitance 1.76146e-01
 
 # MACRO CLOCK PINS
@@ -51,9 +49,12 @@ set tree_root [[lindex [lmap iterm [$clock_port_net getITerms] {
 }] 0] getInst]
 
 # TRUNK
-# The nets of the tree that drive no register directly and span more than a leaf take double
-# width and spacing on M6 and M7, where the die has room above the lanes and the macros.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The nets of the tree that drive no register directly and span more than a leaf take wide
+# wires on M6 and M7, where the die has room above the lanes and the macros. The layers' width
+# tables allow 0.032 um and then 0.16 um, so the rule takes 0.16 um and the 0.072 um spacing
+# of wide metal. A double-width rule is not in the tables, and the router drew every such wire
+# at the least width without the rule's spacing (run 020).
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 proc make_trunk {nets} {
   foreach net $nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -68,7 +69,7 @@ foreach net [clock_tree_nets $clock_port_net] {
   lappend trunk $net
 }
 make_trunk $trunk
-puts "clock trunk: [llength $trunk] nets on M6 and M7 at double width and spacing"
+puts "clock trunk: [llength $trunk] nets on M6 and M7 at the wide rule"
 
 # LANE TRUNK
 # From the clock entry east along the south edge and up the pin channel to channel A, where
@@ -77,9 +78,8 @@ puts "clock trunk: [llength $trunk] nets on M6 and M7 at double width and spacin
 # across its channel. BUFx24 stages stand about 150 um apart, where a stage's wire and buffer
 # take about 25 ps each; at 220 um the wire alone took 55 to 65 ps (run 016). The branches
 # part at the south edge, so that the wire up the pin channel drives nothing else. Channel A's
-# branch is 240 um shorter and ends in four more buffers at its tap. With one, lanes 0 and 1
-# had their registers 94 ps ahead of those of lanes 2 and 3 in flat timing at SS (run 016):
-# the wires up the pin channel route at their default width and take twice the estimate.
+# branch is 240 um shorter and ends in four more buffers at its tap, which bring both taps
+# within 4 ps of each other once routed (run 020).
 proc place_clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
