@@ -92,8 +92,8 @@ channel A and one up the pin channel and east along channel C, each ending in a 
 the two lane clock pins facing each other across its channel. Channel A's branch is 240 um
 shorter and carries four more buffers at its tap. The tree builder makes the register tree
 from the same root behind a chain of buffers, which brings the top's registers to the lanes'
-registers, and the SRAM clock pins hang on the register tree. The long nets take double width
-and spacing on M6 and M7. The budget was 300 ps to a lane pin and 300 ps inside a lane; the
+registers, and the SRAM clock pins hang on the register tree. The long nets take 0.16 um wires
+and 0.072 um spacing on M6 and M7 (run 020). The budget was 300 ps to a lane pin and 300 ps inside a lane; the
 routed unit reaches the lane pins at 307 to 335 ps and the lanes' registers 244 to 301 ps
 later, and flat timing gives 639.7 ps of insertion and 88.9 ps of skew at SS against the caps
 of 650 and 120 ps (run 016).

@@ -188,3 +188,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 13,449 / 12,800 lane; 10,732 / 195,443 top (sign-off's count)
+   * - :doc:`020-top-trunk-width`
+     - ``sapajou_rfs``
+     - clock trunk at the wide rule, detailed route; flat timing
+     - +27.3; flat +15.7
+     - 0
+     - +9.7 (SS), +1.1 (FF); flat +8.6 (SS), +9.5 (FF)
+     - 0
+     - 0
+     - 11,296 / 195,443 (lanes and SRAMs)
