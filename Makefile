@@ -36,7 +36,7 @@ model:
 # Both levels at full size to GDS, the early sign-off on each placed level, the floorplan and
 # scan rules, equivalence of the last netlists with the RTL, the four-state reset check and
 # flat timing across both.
-check: bench lane-gds lane-views top-gds lane-early top-early lane-check \
+check: bench lane-gds lane-views top-gds lane-early top-early lane-check top-check \
   lane-scan top-scan lane-equiv top-equiv xreset flat-timing
 
 # SIGN-OFF

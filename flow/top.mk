@@ -24,7 +24,7 @@ TOP_LANE_VIEWS := $(TOP_LANE_SLOW) \
   $(foreach corner,ss tt ff,$(TOP_BUILD)/lane/rfs_lane_$(corner).lib) \
   $(foreach corner,tt ff,$(TOP_BUILD)/lane/rfs_lane_$(corner)_ideal.lib)
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-early top-image
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-early top-check top-image
 top-abstract: $(TOP_LANE_VIEWS)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -77,6 +77,10 @@ $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb: $(TOP_BUILD)/lane/rfs_lane_ss.lib $
 # CHECKS AND PICTURES
 top-early: $(TOP_BUILD)/place.odb
 	$(TOP_PIN) signoff run signoff/sapajou_rfs.toml --early $(TOP_BUILD)/place.def
+
+top-check: $(TOP_BUILD)/place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(TOP_BUILD)/place.def CHECK_BLOCK=sapajou_rfs \
+	  CHECK_LEFS=$(TOP_BUILD)/lane/rfs_lane.lef $(TOP_PIN) openroad -exit -no_init flow/check_floorplan.tcl
 
 top-image: $(TOP_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$(TOP_BUILD)/place.png \

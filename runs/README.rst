@@ -188,3 +188,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 13,449 / 12,800 lane; 10,732 / 195,443 top (sign-off's count)
+   * - :doc:`020-top-floorplan-check`
+     - ``sapajou_rfs``
+     - placement (floorplan check only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
