@@ -197,3 +197,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 11,296 / 195,443 (lanes and SRAMs)
+   * - :doc:`021-top-floorplan-check`
+     - ``sapajou_rfs``
+     - placement (floorplan check only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
