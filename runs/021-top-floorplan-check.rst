@@ -1,4 +1,4 @@
-020 Floorplan check of the top
+021 Floorplan check of the top
 ==============================
 
 Until now ``flow/check_floorplan.tcl`` held only the lane to its floorplan and scan targets.
