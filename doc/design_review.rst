@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by working concrete cases through
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each finding below is fixed in the plan and the
 specification, and each has the bench case, model check or run that shows it. Findings 14 to
-19 come from a second review of the plan, and 20 and 21 from the protocol models.
+19 come from a second review of the plan, and 20 and 21 from the protocol models. Findings 22
+to 32 come from two reviews of the change to per-bank lookups and row-and-column indexes
+after the first full pass (see Change after the first full pass in the plan), which reopened
+the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +46,7 @@ specification, and each has the bench case, model check or run that shows it. Fi
      - A 2048-wide frame has a stride of 256 tiles, so a window column shares one L1 line and
        a 64x64 footprint column one L2 set.
      - moderate
-     - Hashed set index at both levels.
+     - Hashed set index at both levels, replaced by the row-and-column index (23).
      - top bench ``test=workload`` on 2048-wide references; lane bench ``test=stride``
    * - 5
      - A 64x64 block at x0 = 5 mod 8, y0 = 1 mod 4 holds 30 lines of one row for the next; a
@@ -151,3 +154,89 @@ specification, and each has the bench case, model check or run that shows it. Fi
      - serious
      - The fill writes the data macros from R3, the slot that a hit uses for its read.
      - L2 pipeline model
+   * - 22
+     - A 1920-wide plane at base tile 0x1000: tiles (0,0) at 0x1000 and (16,0) at 0x1010
+       share a pure row-and-column index and the tag bits [33:8], so the second hits on the
+       first's samples.
+     - serious
+     - Each tag keeps every address bit that its index does not give: L1 {addr[33:5],
+       addr[b-1:0]} with the bits beyond the 28-bit macro word in flip-flops, L2 addr[33:4].
+     - lane bench ``test=stride`` (tiles 0x1000 and 0x1010 of a 1920-wide plane); reference
+       model ``index_test``; the top bench case is not yet written
+   * - 23
+     - A prefetch miss on tile (0,1) of a 240-stride plane (0x10F0) belongs in bank 1, but its
+       fill carries only the address, so neither the lane nor the L2 can find its line or
+       set.
+     - serious
+     - The miss request carries the tile's row and column low bits, the L2 keeps them in its
+       miss entries and returns them with the fill; lane ports and pin order change.
+     - lane bench (its L2 model returns each request's row and column and checks them
+       against the windows' tiles); pin order of the new freeze
+   * - 24
+     - A 3x5 window with four tiles in banks 0 to 2 and a fill entering bank 1 two cycles in
+       ends its lookups after five cycles, so a fixed 4-cycle bound fails a correct design.
+     - minor
+     - The lane bench bounds tiles per bank and counts a window's issue cycles only while it
+       is the oldest window in the bank and no fill holds the bank.
+     - lane bench storage-group bound on every window; the issue-cycle bound per bank is not
+       yet written
+   * - 25
+     - Columns 22 and 23 of a window buffer are never read either (the column offset is at
+       most 7), 1,080 flip-flops a lane beyond rows 18 and 19; a write multiplexer per bank on
+       the other bits would cost about 3,600 um2.
+     - minor
+     - Rows 18 and 19 and columns 22 and 23 removed; each group's tiles in its own slots, so
+       writes need no multiplexer.
+     - bit count in the plan; lane synthesis
+   * - 26
+     - An L2 set of tx[3:0] ^ tx[7:4] puts rows 3 and 18 of a 16-row area on one value, and an
+       L1 fold within a coordinate puts 448 of 64,800 windows of a 240 x 270-tile plane on a
+       shared line.
+     - minor
+     - No fold: the sets take row bits and address bits side by side.
+     - reference model ``index_test`` on four frame widths, luma and chroma, two strides
+       each; it fails on a folded L2 index (32 of 64 checks)
+   * - 27
+     - A plane three tiles wide at a stride of two: tiles (2,0) and (0,1) share an address but
+       lie in banks 2 and 1; both miss in one cycle and take two entries.
+     - minor
+     - The top rejects a stride below the plane's width as an invalid job. The lane keeps one
+       entry per bank, the L2 merges only on equal coordinates, and both windows get correct
+       samples.
+     - lane bench ``test=stride`` (tile 0x5002 requested once in bank 2 and once in bank 1);
+       the top bench case is not yet written
+   * - 28
+     - Planes that overlap in memory: tile X is valid in one L2 way (coordinates A) while an
+       entry for X with coordinates B is live; a request for X with B hits the way and merges
+       into the entry, and gets two fills for one request.
+     - moderate
+     - A lookup that hits merges into no live entry. A lookup whose own entry retires joins
+       that fill and does not hit, as before.
+     - L2 pipeline model with one tile asked at two columns of one row; without the rule it
+       fails in 22 steps (join) and 23 (merge)
+   * - 29
+     - One address at two rows of one lane bank (overlapping planes): after the first fill the
+       second lookup misses in its own line and sends a second request, against the stated
+       outcome that no second request is sent.
+     - minor
+     - The outcome tables give the case: merge while the entry is live, otherwise a new entry
+       and a new request, with correct samples.
+     - the specification's outcome tables; no bench case
+   * - 30
+     - The change left the cycles from an allocating miss to ``miss_valid`` unstated for the
+       two-level round robin.
+     - minor
+     - The figure is given once, in Lane memory side.
+     - lane bench case 9 (5 cycles from a lookup's Q stage to its request)
+   * - 31
+     - The change adds twelve west-edge lane pins and re-derives the outline and die, which
+       were fixed at RTL freeze.
+     - moderate
+     - The change reopens the freeze; outline, pin order and port budgets are issued again.
+     - the plan's RTL freeze section
+   * - 32
+     - A 48,000 um2 lane at 405 um width gives a 307,657 um2 die at 1.18:1, over the 305,000
+       um2 bound.
+     - minor
+     - Width and height are derived together from the routed lane's area.
+     - the plan's floorplan table
