@@ -61,6 +61,59 @@ once. This is enough for every collision below, since each needs at most three r
 trial with three asks in lane 0 the verifier found 7.8 million states and its liveness proof
 ran past twenty minutes.
 
+Coordinates in the pipeline model
+---------------------------------
+
+With sets taken from the tile's row, one address can reach the L2 with two coordinates from
+planes that overlap in memory. The pipeline model therefore gives each request a tile and a
+column: tile 0 is asked at two columns of one row, which map to the one modeled set, and tile 1
+is the third request. The L2 merges into an entry, or joins a retiring fill, only on equal tile
+and column; the tag compare uses the tile alone; the fill carries the entry's tile and column,
+and lane 0 takes the fill's bank from the column. The constant ``HIT_WINS`` selects the rule
+that a lookup that hits merges into no live entry. The way that a retiring fill of the same
+request validates in that cycle does not count as a hit, so the join of :doc:`l2` still holds.
+
+The ownership check now reads: a tile's valid ways and live entries are at most its number of
+columns, and no two live entries hold the same request. The order check counts answers per
+request, so a fill with another column is no answer, and lane 0's check of unrequested fills
+compares the column too. Three covers were added: a tile in two ways, a hit while an entry of
+the same request is live, and a hit in place of a join. Tile 2 was dropped to keep the run
+under five minutes, so no bank 0 line is replaced, and one address at two rows of one lane bank
+is not modeled.
+
+.. list-table:: Pipeline model with coordinates (two verifier threads)
+   :header-rows: 1
+
+   * - Variant
+     - Result
+     - States
+     - Time
+   * - ``HIT_WINS`` true
+     - no error, all 12 covers reached
+     - 1,044,346
+     - 213 s
+   * - ``HIT_WINS`` false
+     - order check fails after 22 steps
+     - 441,967
+     - 15 s
+   * - rule taken from the merge only
+     - order check fails after 23 steps
+     - 500,079
+     - 18 s
+   * - rule taken from the join only
+     - order check fails after 22 steps
+     - 450,458
+     - 17 s
+
+In the 23-step trace, lane B's request for X at column c + 1 allocates entry E_B and the slave
+holds its beat. Lane A's request for X at column c allocates E_A and a second read. E_A's beat
+returns, so X is valid in a way five cycles later. A request for X at column c + 1 then hits
+that way in R2 while E_B is live, and without the rule it both hits and merges, so it gets two
+fills. The failing variants were copies of the model in the build folder. A top bench case for
+this sequence is not yet written. The RTL lets the join win over a hit on another way, which
+also gives one fill; the model's rule reads the hit in that cycle, so the two differ in which
+fill answers such a request.
+
 Results
 -------
 
