@@ -28,7 +28,8 @@ Data flow
    previous subblock of the same job already covered. A prefetch miss requests the tile from
    the L2 and fills the L1; it holds no line-buffer slot.
 #. Demand lookups copy each window's tiles from the L1 into one of three window buffers, one
-   lookup per cycle. A miss waits in the lane's 32-entry miss table for the fill.
+   lookup per bank per cycle. A miss waits in its bank's miss table (32 entries a lane) for the
+   fill, which returns the tile's row and column bits with its address.
 #. The L2 arbitrates the four lanes' miss ports, looks up its four-way tags and returns hits
    on the fill bus seven cycles after the lane's miss register. A miss takes one of 64 miss
    entries, marks its victim way pending and issues one 64-byte AXI read.
@@ -226,6 +227,52 @@ Size
 The first synthesis of each level sets ``L1_BANKS`` (4 or 2) to come nearest the planned
 65,000 lane cells, and its area sets the lane outline. The figures and the runs that made
 them are in the run table.
+
+Change after the first full pass
+--------------------------------
+
+The first full pass signed off a lane that issued one L1 lookup per cycle in all, with sets
+from a hash of the tile address. The hash left two tiles of a window in one L1 line for about a
+fifth of the windows of a 1080p plane, and five tiles of a 64x64 footprint in one four-way L2
+set at strides of 120, 240 and 480 tiles. The change reopens the RTL freeze for three reasons
+from that review: per-bank lookups as the requirements describe them, sets from the tile's row
+and column at both levels (:doc:`lane_memory`, :doc:`l2`), and the removal of the window
+buffer bits that no window reads. Findings 22 to 32 of :doc:`design_review` come from two
+reviews of the change.
+
+.. list-table:: Flip-flops of the change, per lane with four banks
+   :header-rows: 1
+
+   * - Item
+     - Bits
+     - Derivation
+   * - Window buffers
+     - 14,400 to 12,480
+     - 3 buffers x 4 groups x (32 + 32 + 24 + 16) samples x 10 bits, against 3 x 15 x 320
+   * - L1 tag bits beside the valid bits
+     - +768
+     - addr[5] and addr[1:0] for each of 256 lines
+   * - Miss entries
+     - 0
+     - row and column (+6 bits each) against a waiter index of 2 bits in place of a 4-bit slot
+   * - Bank pipelines
+     - +1,920
+     - the rest of the measured +768: A, Q, R and W registers and a 320-bit W sample register
+       in each of three more banks, and the request register moved out of the table
+
+Synthesis of the changed lane (commit a3f07d0) gives 58,222 cells, 23,498 registers and
+23,163 um2 with macros at four banks, and 53,497 cells at two, against 48,710 and 48,715
+before. Four banks are nearer the planned 65,000 cells, so ``L1_BANKS`` stays 4. The cells
+grow more than the registers, since each bank now has its own address adders, miss table
+compare and write bus, and the window output's select is decoded per tile column.
+
+The routed lane in the old outline (run 022) held 14,679 um2 of cells, 65.45% of its core, outside the
+63% +/- 2 points. The outline is re-derived from it: the height rises by one 2.16 um macro
+grid step (563 steps of 0.192 um, 108.096 um), which is the least height on the top's tracks
+that gains a row band, and the width to 412.236 um. The routed lane then reads 62.79% (14,591
+um2 of cells, run 022). The die becomes 192 + 412.236 + 5.992 = 610.228 um wide and 4 x 108.096 +
+3 x 11.904 + 0.432 = 468.528 um high, 285,908 um2 at 1.30:1, within the specification's bound
+of 305,000 um2, and the lane 44,561 um2 against its bound of 48,000.
 
 RTL freeze
 ----------

@@ -206,3 +206,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - n/a
      - n/a
      - n/a
+   * - :doc:`022-lane-per-bank`
+     - ``rfs_lane``
+     - detailed route, extracted
+     - +38.8
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 14,591 / 12,800
