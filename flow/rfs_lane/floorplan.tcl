@@ -2,13 +2,15 @@ set input synth.v
 source [file join [file dirname [info script]] setup.tcl]
 
 # OUTLINE
-# The partition's outline, the same for all four copies. Its height is 563 x 0.192 um, so that
-# the mirrored copies keep their M4 and M6 pins on the top's tracks; it is the least such height
-# that lifts the macro row one 2.16 um step over that of the first freeze's 552. The core keeps
-# four rows free at the south edge and 20 sites at the sides; its north edge is the first row
-# edge over the data macros.
+# The partition's outline, the same for all four copies. Its height is 565 x 0.192 um, so that
+# the mirrored copies keep their M4 and M6 pins on the top's tracks. It lifts the macro row one
+# 2.16 um step over that of the first freeze's 552 steps (563 would be the least that does),
+# and it puts the top's north edge 1.8 um clear of the top's last M8 strap: at 563 that strap
+# ended 0.15 um inside the edge, and its vias to the M7 straps left 18 AXI pins with no access.
+# The core keeps four rows free at the south edge and 20 sites at the sides; its north edge is
+# the first row edge over the data macros.
 set width 412.236
-set height 108.096
+set height 108.48
 set margin 1.08
 set row 0.27
 
