@@ -161,6 +161,32 @@ package rfs_top_tb_pkg;
     write_pending = 1'b0;
   endfunction
 
+  // TOP JOB RULES
+  // The top also rejects a plane whose stride is below its width in tiles, which the lane
+  // itself would fetch.
+  function automatic bit stride_below_width(top_job_t job, reference_t reference);
+    plane_geometry_t geometry;
+    if (job.plane == 2'd3) return 1'b0;
+    geometry = plane_geometry(reference, int'(job.plane));
+    return int'(geometry.stride) < int'(geometry.lastx[12:3]) + 1;
+  endfunction
+
+  function automatic bit top_job_invalid(top_job_t job, reference_t reference);
+    return job_invalid(job, reference) || stride_below_width(job, reference);
+  endfunction
+
+  function automatic lane_job_t top_lane_job(top_job_t job, reference_t reference);
+    lane_job_t lane_job;
+    lane_job = to_lane_job(job, reference);
+    if (lane_job.invalid || !stride_below_width(job, reference)) return lane_job;
+    lane_job = '0;
+    lane_job.tag = job.tag;
+    lane_job.ref_index = job.ref_index;
+    lane_job.plane = job.plane;
+    lane_job.invalid = 1'b1;
+    return lane_job;
+  endfunction
+
   // TILE ROWS
   // The L2 set takes a tile's row within its plane, which its address alone does not give.
   logic [3:0] tile_row[longint];
@@ -252,9 +278,9 @@ package rfs_top_tb_pkg;
     end
     reference = shadow_reference(int'(job.ref_index), 1'b0);
     record.job = job;
-    record.expected = to_lane_job(job, reference);
+    record.expected = top_lane_job(job, reference);
     record.has_alternative = pending_touches(int'(job.ref_index));
-    record.alternative = to_lane_job(job, shadow_reference(int'(job.ref_index), 1'b1));
+    record.alternative = top_lane_job(job, shadow_reference(int'(job.ref_index), 1'b1));
     record.resolved = !record.has_alternative;
     record.order = order_counter;
     record.accept_cycle = cycle;

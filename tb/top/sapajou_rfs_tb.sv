@@ -534,15 +534,20 @@ module sapajou_rfs_tb;
         job = block_job(reference_index, plane, x0 + block * width, y, width, height, local_model,
                         spread, motion, stream);
         attempts++;
-      end while (job_invalid(job, reference) && attempts < 20);
+      end while (top_job_invalid(job, reference) && attempts < 20);
       push_job(job);
     end
   endtask
 
-  // Keeps the job queue fed with rows of the workload mix until count jobs are pushed.
+  // Keeps the job queue fed with rows of the workload mix until count jobs are pushed. The
+  // first three rows fall on 1920x1080 4:2:0 references, on Y, U and V.
+  int workload_420_jobs[3] = '{0, 0, 0};
+
   task automatic feed_workload(int count, int local_percent, int spread, int motion);
     int pushed;
+    int rows;
     pushed = 0;
+    rows = 0;
     while (pushed < count) begin
       int blocks;
       int width;
@@ -557,8 +562,14 @@ module sapajou_rfs_tb;
       reference_index = random_range(0, 6);
       plane = 0;
       if (!chance(70)) plane = random_range(1, 2);
+      if (rows < 3) begin
+        reference_index = rows;
+        plane = rows;
+      end
       push_block_row(reference_index, plane, blocks, width, height, local_percent, spread, motion);
+      if (reference_index < 3) workload_420_jobs[plane] += blocks;
       pushed += blocks;
+      rows++;
     end
   endtask
 
@@ -617,6 +628,8 @@ module sapajou_rfs_tb;
     distinct = reads_per_tile.num();
     $display("workload: %0d windows, %0d AXI reads of %0d distinct tiles, %.2f new tiles per window",
              windows_received, reads_total, distinct, real'(reads_total) / real'(windows_received));
+    $display("workload: %0d, %0d and %0d jobs on Y, U and V of 1920x1080 4:2:0 references", workload_420_jobs[0],
+             workload_420_jobs[1], workload_420_jobs[2]);
     $display("FIGURE cycles_per_window %0d", worst);
     if (worst > WorkloadCyclesPerWindow) begin
       fail($sformatf("worst lane at %0d cycles per window, above %0d", worst, WorkloadCyclesPerWindow));
@@ -734,6 +747,8 @@ module sapajou_rfs_tb;
     wait_jobs_done(5000, "invalid jobs");
     if (invalid_headers - invalid_before != 8) fail($sformatf("%0d invalid headers for 8 invalid jobs", invalid_headers - invalid_before));
 
+    stride_below_width_jobs();
+
     // An invalid job behind a valid one that waits for its reads, in each lane. The look-ahead
     // reaches the invalid job's descriptor first and must make no read for it.
     invalid_before = invalid_headers;
@@ -773,6 +788,44 @@ module sapajou_rfs_tb;
     capture_under_backpressure();
     window_stall_percent = '{0, 0, 0, 0};
     overtaken_lookahead();
+  endtask
+
+  // STRIDE BELOW THE WIDTH
+  // Reference 2 is 1920x1080 4:2:0, 240 tiles wide in luma and 120 in chroma. A plane whose
+  // stride is one tile short, or 0, gives the header beat alone with the invalid flag and no
+  // AXI read; each write waits for the jobs before it, so every job sees one stride.
+  task automatic stride_below_width_jobs();
+    int address;
+    logic [31:0] strides;
+    int invalid_before;
+    int reads_before;
+    address = reference_register(2, OffsetStride);
+    strides = shadow_value(address);
+    invalid_before = invalid_headers;
+    reads_before = reads_total;
+    apb_write(address, {4'd0, 12'd120, 4'd0, 12'd239});
+    push_job(make_job(2, 0, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    push_job(make_job(2, 0, 1800, 1000, 64, 64, 1'b1, identity_model(0, 0)));
+    push_job(block_job(2, 0, 512, 256, 32, 16, 1'b0, 500, 4));
+    wait_jobs_done(3000, "luma stride below the width");
+    apb_write(address, {4'd0, 12'd119, 4'd0, 12'd240});
+    push_job(make_job(2, 1, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    push_job(make_job(2, 2, 880, 500, 64, 32, 1'b1, identity_model(0, 0)));
+    wait_jobs_done(3000, "chroma stride below the width");
+    apb_write(address, {4'd0, 12'd0, 4'd0, 12'd240});
+    push_job(make_job(2, 1, 0, 0, 8, 8, 1'b1, identity_model(0, 0)));
+    wait_jobs_done(3000, "chroma stride 0");
+    if (invalid_headers - invalid_before != 6)
+      fail($sformatf("%0d invalid headers for 6 jobs whose stride is below the width", invalid_headers - invalid_before));
+    if (reads_total != reads_before)
+      fail($sformatf("%0d AXI reads for jobs whose stride is below the width", reads_total - reads_before));
+
+    // The same planes at strides equal to the width
+    apb_write(address, strides);
+    push_job(make_job(2, 0, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    push_job(make_job(2, 1, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    wait_jobs_done(3000, "strides equal to the width");
+    if (invalid_headers - invalid_before != 6) fail("a job whose stride equals the width was rejected");
   endtask
 
   // LOOK-AHEAD OVERTAKEN BY DEMAND
@@ -889,6 +942,9 @@ module sapajou_rfs_tb;
     end
     $display("2048-wide area: %0d tiles, each read once but %0d in sets of five or more", reads_per_tile.num(), crowded);
 
+    columns_apart();
+    overlapping_planes();
+
     // Chroma formats, odd sizes, per-plane bases and strides
     window_stall_percent = '{10, 10, 10, 10};
     mat = affine_model(960, 540, 900, 3, -3);
@@ -950,13 +1006,69 @@ module sapajou_rfs_tb;
     window_stall_percent = '{0, 0, 0, 0};
   endtask
 
+  // TILES 16 COLUMNS APART
+  // In a 1920-wide plane from tile 0x1000, tiles (0, 0) and (16, 0) lie at 0x1000 and 0x1010,
+  // and (0, 16) at 0x1F00: one L2 set, with tags that differ in one low bit. Every lane reads
+  // each of them in turn, luma and chroma, and each window must show its own tile's samples.
+  longint columns_apart_tiles[6] = '{'h1000, 'h1010, 'h1020, 'h1F00, 'h4000, 'h4010};
+
+  task automatic columns_apart();
+    int positions[7][2] = '{'{0, 0}, '{128, 0}, '{0, 64}, '{256, 0}, '{0, 0}, '{128, 64}, '{128, 0}};
+    program_reference(5, 1920, 1080, 1, 1, 34'h1000, 34'h4000, 34'h6000, 240, 120, identity_model(0, 0));
+    for (int plane = 0; plane < 2; plane++) begin
+      foreach (positions[index]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          push_job(make_job(5, plane, positions[index][0], positions[index][1], 8, 8, 1'b1, identity_model(0, 0)));
+        end
+      end
+      wait_jobs_done(20000, "tiles 16 columns apart");
+    end
+    foreach (columns_apart_tiles[index]) begin
+      if (!reads_per_tile.exists(columns_apart_tiles[index]))
+        fail($sformatf("tile %h of the columns-apart case never read", columns_apart_tiles[index]));
+    end
+  endtask
+
+  // PLANES OVERLAPPING IN MEMORY
+  // Reference 6's luma starts one tile after reference 5's, so one address is tile (k + 1, y)
+  // of reference 5 and (k, y) of reference 6. Requests for it with the two coordinates take
+  // two L2 entries and two L1 banks, and the tile may stand in two ways of one L2 set. The
+  // first pair misses together behind held reads, the copies after it hit.
+  task automatic overlapping_planes();
+    top_job_t first;
+    top_job_t second;
+    longint tiles[$];
+    longint other[$];
+    program_reference(6, 1920, 1080, 1, 1, 34'h1001, 34'h8000, 34'hA000, 240, 120, identity_model(0, 0));
+    first = make_job(5, 0, 520, 200, 16, 16, 1'b1, identity_model(0, 0));
+    second = make_job(6, 0, 512, 200, 16, 16, 1'b1, identity_model(0, 0));
+    job_tiles(first, tiles);
+    job_tiles(second, other);
+    if (tiles.size() != other.size()) fail("overlapping planes: the two jobs read different tiles");
+    foreach (tiles[index]) if (other.size() > index && tiles[index] != other[index]) fail($sformatf("overlapping planes: tile %0d differs", index));
+    hold_tiles(tiles);
+    push_job(first);
+    push_job(second);
+    wait_reads(tiles, 2000);
+    wait_cycles(60);
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(5000, "overlapping planes, misses");
+    forget_holds(tiles);
+    for (int copy = 0; copy < 4; copy++) begin
+      push_job(first);
+      push_job(second);
+    end
+    wait_jobs_done(10000, "overlapping planes, hits");
+    $display("overlapping planes: %0d tiles, %0d reads of the first", tiles.size(), reads_per_tile[tiles[0]]);
+  endtask
+
   // COLLISIONS
   // Seven references whose planes share the low 16 tile-address bits, so one position
   // maps to one L2 set and one L1 line in all of them.
   function automatic void job_tiles(top_job_t job, ref longint tiles[$]);
     lane_job_t lane_job;
     bit seen[longint];
-    lane_job = to_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
+    lane_job = top_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
     tiles.delete();
     if (lane_job.invalid) return;
     note_rows(lane_job);
@@ -1496,7 +1608,7 @@ module sapajou_rfs_tb;
   function automatic void first_window_tiles(top_job_t job, ref longint tiles[$]);
     lane_job_t lane_job;
     tile_list_t list;
-    lane_job = to_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
+    lane_job = top_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
     list = window_tiles(lane_job, 0, 0);
     tiles.delete();
     for (int tile = 0; tile < list.count; tile++) tiles.push_back(longint'(list.tile[tile]));
