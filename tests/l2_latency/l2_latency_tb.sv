@@ -94,11 +94,15 @@ module l2_latency_tb;
   );
 
   // LANE PORTS
-  // The bench looks at each lane's miss port and fill input register inside the top.
+  // The bench looks at each lane partition's miss and fill ports inside the top.
   logic [3:0]       miss_fire;
   logic [3:0][33:0] miss_addr;
-  logic [3:0]       fill_held;
+  logic [3:0][3:0]  miss_row;
+  logic [3:0][1:0]  miss_column;
+  logic [3:0]       fill_valid;
   logic [3:0][33:0] fill_tile;
+  logic [3:0][3:0]  fill_row;
+  logic [3:0][1:0]  fill_column;
 
   assign miss_fire[0] = dut.u_lane0.miss_valid && dut.u_lane0.miss_ready;
   assign miss_fire[1] = dut.u_lane1.miss_valid && dut.u_lane1.miss_ready;
@@ -108,14 +112,30 @@ module l2_latency_tb;
   assign miss_addr[1] = dut.u_lane1.miss_addr;
   assign miss_addr[2] = dut.u_lane2.miss_addr;
   assign miss_addr[3] = dut.u_lane3.miss_addr;
-  assign fill_held[0] = dut.u_lane0.incoming_valid;
-  assign fill_held[1] = dut.u_lane1.incoming_valid;
-  assign fill_held[2] = dut.u_lane2.incoming_valid;
-  assign fill_held[3] = dut.u_lane3.incoming_valid;
-  assign fill_tile[0] = dut.u_lane0.incoming_tile;
-  assign fill_tile[1] = dut.u_lane1.incoming_tile;
-  assign fill_tile[2] = dut.u_lane2.incoming_tile;
-  assign fill_tile[3] = dut.u_lane3.incoming_tile;
+  assign miss_row[0] = dut.u_lane0.miss_row;
+  assign miss_row[1] = dut.u_lane1.miss_row;
+  assign miss_row[2] = dut.u_lane2.miss_row;
+  assign miss_row[3] = dut.u_lane3.miss_row;
+  assign miss_column[0] = dut.u_lane0.miss_column;
+  assign miss_column[1] = dut.u_lane1.miss_column;
+  assign miss_column[2] = dut.u_lane2.miss_column;
+  assign miss_column[3] = dut.u_lane3.miss_column;
+  assign fill_valid[0] = dut.u_lane0.fill_valid;
+  assign fill_valid[1] = dut.u_lane1.fill_valid;
+  assign fill_valid[2] = dut.u_lane2.fill_valid;
+  assign fill_valid[3] = dut.u_lane3.fill_valid;
+  assign fill_tile[0] = dut.u_lane0.fill_addr;
+  assign fill_tile[1] = dut.u_lane1.fill_addr;
+  assign fill_tile[2] = dut.u_lane2.fill_addr;
+  assign fill_tile[3] = dut.u_lane3.fill_addr;
+  assign fill_row[0] = dut.u_lane0.fill_row;
+  assign fill_row[1] = dut.u_lane1.fill_row;
+  assign fill_row[2] = dut.u_lane2.fill_row;
+  assign fill_row[3] = dut.u_lane3.fill_row;
+  assign fill_column[0] = dut.u_lane0.fill_column;
+  assign fill_column[1] = dut.u_lane1.fill_column;
+  assign fill_column[2] = dut.u_lane2.fill_column;
+  assign fill_column[3] = dut.u_lane3.fill_column;
 
   // AXI MEMORY
   // Every read is answered AXI_LATENCY cycles after its address, one beat a cycle.
@@ -155,11 +175,14 @@ module l2_latency_tb;
   end
 
   // LATENCY
-  // A request counts from the edge that takes it to the edge after its fill input register
-  // was loaded with its tile, which is the station count R0 to R7.
+  // A request counts from the edge that takes it to the edge after the one that loads its
+  // fill into the lane's input register, which is the station count R0 to R7. The fill must
+  // carry the request's row and column.
   typedef struct {
     int          lane;
     logic [33:0] tile;
+    logic [3:0]  row;
+    logic [1:0]  column;
     int          start;
   } request_t;
 
@@ -167,6 +190,7 @@ module l2_latency_tb;
   int       measuring = 0;
   int       measured = 0;
   int       worst = 0;
+  int       errors = 0;
   int       beats[4] = '{0, 0, 0, 0};
 
   always @(posedge clk) begin
@@ -174,11 +198,17 @@ module l2_latency_tb;
       if (win_valid[lane]) begin
         beats[lane] <= beats[lane] + 1;
       end
-      if (measuring && fill_held[lane]) begin
+      if (measuring && fill_valid[lane]) begin
         for (int n = 0; n < open_requests.size(); n++) begin
           if (open_requests[n].lane == lane && open_requests[n].tile == fill_tile[lane]) begin
-            if (cycle - open_requests[n].start > worst) begin
-              worst = cycle - open_requests[n].start;
+            if (fill_row[lane] !== open_requests[n].row || fill_column[lane] !== open_requests[n].column) begin
+              errors++;
+              $display("lane %0d fill of tile %h with row %0d column %0d, requested with row %0d column %0d",
+                       lane, fill_tile[lane], fill_row[lane], fill_column[lane], open_requests[n].row,
+                       open_requests[n].column);
+            end
+            if (cycle + 1 - open_requests[n].start > worst) begin
+              worst = cycle + 1 - open_requests[n].start;
             end
             measured++;
             open_requests.delete(n);
@@ -187,7 +217,14 @@ module l2_latency_tb;
         end
       end
       if (measuring && miss_fire[lane]) begin
-        open_requests.push_back('{lane: lane, tile: miss_addr[lane], start: cycle});
+        if (miss_row[lane] !== tile_row(miss_addr[lane]) || miss_column[lane] !== tile_column(miss_addr[lane])) begin
+          errors++;
+          $display("lane %0d request for tile %h with row %0d column %0d, expected row %0d column %0d", lane,
+                   miss_addr[lane], miss_row[lane], miss_column[lane], tile_row(miss_addr[lane]),
+                   tile_column(miss_addr[lane]));
+        end
+        open_requests.push_back('{lane: lane, tile: miss_addr[lane], row: miss_row[lane],
+                                  column: miss_column[lane], start: cycle});
       end
     end
   end
@@ -207,8 +244,19 @@ module l2_latency_tb;
   endtask
 
   // JOBS
-  // Reference 0 is a 256x128 luma plane of 32 tiles a row. The job is a 16x16 block with the
-  // identity model, so every window lies inside the plane.
+  // Reference 0 is a 256x128 luma plane of 32 tiles a row from tile 0x4000. The job is a
+  // 16x16 block with the identity model, so every window lies inside the plane.
+  localparam logic [33:0] BASE_TILE = 34'h4000;
+  localparam int          STRIDE    = 32;
+
+  function automatic logic [3:0] tile_row(logic [33:0] tile);
+    return 4'((tile - BASE_TILE) / STRIDE);
+  endfunction
+
+  function automatic logic [1:0] tile_column(logic [33:0] tile);
+    return 2'((tile - BASE_TILE) % STRIDE);
+  endfunction
+
   function automatic logic [255:0] job(input logic [7:0] tag);
     logic [255:0] data = '0;
     data[7:0]     = tag;
@@ -252,7 +300,7 @@ module l2_latency_tb;
     apb_write(12'h11C, 32'h0);                            // REF0_FORMAT
     apb_write(12'h120, 32'h0010_0000);                    // REF0_YBASE_LO
     apb_write(12'h124, 32'h0);                            // REF0_YBASE_HI
-    apb_write(12'h138, 32'd32);                           // REF0_STRIDE
+    apb_write(12'h138, 32'(STRIDE));                      // REF0_STRIDE
 
     // The first job fills the L2 through lane 0, then the unit goes quiet.
     send_job(8'd1);
@@ -271,6 +319,8 @@ module l2_latency_tb;
              measured + open_requests.size(), measured, open_requests.size(), ar_count - ar_before);
     if (measured == 0 || open_requests.size() != 0 || ar_count != ar_before || beats[0] != WINDOWS * 16) begin
       $error("L2 LATENCY FAIL: the second job did not hit the L2 alone on lane 1");
+    end else if (errors != 0) begin
+      $error("L2 LATENCY FAIL: %0d requests or fills with wrong coordinates", errors);
     end else if (worst > LIMIT) begin
       $error("L2 LATENCY FAIL: %0d cycles against at most %0d", worst, LIMIT);
     end else begin
