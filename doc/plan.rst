@@ -271,8 +271,7 @@ outside the 63% +/- 2 points. The outline is re-derived from it. The height rise
 2.16 um macro grid step, which needs 563 steps of 0.192 um at least; we take 565 (108.48 um),
 since at 563 the top's north edge fell 0.15 um outside its last M8 strap and the strap's vias
 to the M7 straps shut 18 AXI pins in. The width rises to 412.236 um. The routed lane then
-reads 62.79% (run 022, at 563 steps; the two added steps lie above the macros and leave the
-core unchanged). The die becomes 192 + 412.236 + 5.992 = 610.228 um wide and 470.07 um high
+reads 63.03% (run 022). The die becomes 192 + 412.236 + 5.992 = 610.228 um wide and 470.07 um high
 (three lane pitches of 120.384 um and a lane, in whole rows, and one row more), 286,850 um2
 at 1.30:1, within the specification's bound of 305,000 um2. The lane is 44,719 um2 against
 its bound of 48,000.

@@ -209,9 +209,9 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
    * - :doc:`022-lane-per-bank`
      - ``rfs_lane``
      - detailed route, extracted
-     - +38.8
+     - +35.7
      - 0
-     - +14.6
+     - +12.9
      - 0
      - 0
-     - 14,591 / 12,800
+     - 14,698 / 12,800
