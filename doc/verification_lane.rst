@@ -43,8 +43,9 @@ windows must leave in job order and subblock order. The sample memory is the mod
 ``tile_line`` of a generation number and the tile address. Its upper six bits of each field
 are nonzero hash bits that the lane must drop.
 
-The responder takes each request on ``miss_valid`` and ``miss_ready`` and returns exactly one
-fill for it. Latency counts from the request's cycle to the cycle in which the lane's fill
+The responder takes each request on ``miss_valid`` and ``miss_ready``, with its
+``miss_row`` and ``miss_column``, and returns exactly one fill for it with the same row and
+column. Latency counts from the request's cycle to the cycle in which the lane's fill
 input register holds the fill, so 7 is an L2 hit and the fill is on the port one cycle
 earlier. The shortest latency the bench uses is 6, which the top gives when a request joins a
 retiring L2 entry. Latency is drawn per request from a range, and fills that are due together
@@ -63,7 +64,12 @@ The bench stops with ``BENCH FAIL`` on the first of these:
 * ``win_valid`` or ``win_data`` changing while ``win_ready`` is low
 * a request for a tile that no window of a job accepted since the last reset or invalidate
   covers
-* a second request for a tile whose first is open, or made in the cycle of its fill
+* a request whose row and column are not those of a tile position that an accepted window
+  covers at that address
+* a second request for a tile whose first is open in the same bank, or made in the cycle of
+  its fill (one address in two banks may have two requests open)
+* a window with more than 4 tiles in one storage group, so more than 16 / ``L1_BANKS`` in one
+  bank
 * a request for a tile that the L1 holds since its fill (see Shadow L1)
 * more than 32 requests open
 * a request withdrawn or changed while ``miss_ready`` is low
@@ -77,8 +83,9 @@ The bench stops with ``BENCH FAIL`` on the first of these:
 Shadow L1
 ~~~~~~~~~
 
-With either bank count the L1 is one direct-mapped array of 256 lines indexed by the set
-hash, since bank and set together are the eight hash bits. Every fill without an error
+With either bank count the L1 is 256 lines indexed by bank and set, both from the fill's row
+and column bits and its address as the specification gives them (``+l1_banks=N`` tells the
+bench the count, 4 by default). Every fill without an error
 overwrites its line, and an error fill writes nothing. The responder therefore knows which
 tile each line holds, in the order in which the fills reach the lane. The specification's
 rule for a miss that meets its fill (it joins the entry or hits the filled line, and no
@@ -124,10 +131,10 @@ commit c6d557e.
      - Covers
      - Result
    * - ``+test=hit``
-     - 24 jobs of 8x8 to 64x16 on a 128x64 plane whose 256 tiles have lines of their own. The
-       second pass must make no request and is measured with ``win_ready`` always high. A
-       third pass runs under back-pressure.
-     - pass, 192 windows in 3,072 cycles, ``FIGURE hit_cycles_per_window 16.00``
+     - Jobs inside a 32x8-tile area (one line each) of a 1920-wide plane (stride 240 tiles),
+       at tile column 101 and row 41. The second pass must make no request and is measured
+       with ``win_ready`` always high. A third pass runs under back-pressure.
+     - pass, 129 windows in 2,064 cycles, ``FIGURE hit_cycles_per_window 16.00``
    * - ``+test=miss +seed=1``
      - Look-ahead: six one-window jobs on planes of one tile with every fill held. At least
        five must be requested. Then 36 random jobs on 1920x1080, 2048x1152 and a random
@@ -138,7 +145,10 @@ commit c6d557e.
        notes), 11 trials each run after a probe. Design review finding 3 at the lane. 57 trials at fixed latency 6 to 62, each after an
        invalidate, on identical or overlapping 8x8 and 16x16 jobs whose windows cover 3x5
        tiles. Each trial must make exactly one request per tile. Then 40 jobs with fills held
-       and released in bursts grouped by bank.
+       and released in bursts grouped by bank. 32 trials that send a waiting window's fills
+       bank by bank against demand hits and look-ahead, each tile requested exactly once.
+       This sweeps the timing at the ports and does not show a cycle in which demand,
+       look-ahead and a fill meet in one bank.
      - pass
    * - ``+test=block64``
      - Finding 5. A 64x64 block at x0 = 5 mod 8, y0 = 1 mod 4 (every window 3x5 tiles) at
@@ -146,9 +156,12 @@ commit c6d557e.
        chroma block.
      - pass
    * - ``+test=stride``
-     - Finding 4. A 16x64 block on a 2048-wide plane (stride 256 tiles): 72 tiles on 72
-       lines, 4 lines without the hash. The second pass must make no request. Then 64x64
-       blocks on the Y and U planes, and tile addresses that wrap at 2^34.
+     - Findings 4, 22 and 27. A 64x16 block on a 2048-wide plane (stride 256 tiles), whose
+       second pass must make no request, then 64x64 blocks on the Y and U planes, and tile
+       addresses that wrap at 2^34. Tiles 0x1000 and 0x1010 of a 1920-wide plane, 16 columns
+       apart with equal bits above bit 8, each return their own samples. A plane three tiles
+       wide at a stride of two: tile 0x5002 is requested exactly twice, at row 0 column 2
+       (bank 2) and at row 1 column 0 (bank 1), and the second pass makes no request.
      - pass
    * - ``+test=error``
      - Finding 6. One error tile, then a retry that must request that tile once and nothing
