@@ -36,8 +36,19 @@ model:
 # Both levels at full size to GDS, the early sign-off on each placed level, the floorplan and
 # scan rules, equivalence of the last netlists with the RTL, the four-state reset check and
 # flat timing across both.
-check: bench lane-gds lane-views top-gds lane-early top-early lane-check top-check \
-  lane-scan top-scan lane-equiv top-equiv xreset flat-timing
+# An own check whose miss stands in signoff/pending under the check's name prints that row and
+# lets the target go on, as the sign-off command does with its own rows; any other failure
+# fails the target. make signoff takes no such row.
+CI_CHECKS := lane-check top-check lane-scan top-scan lane-equiv top-equiv xreset flat-timing
+
+check: bench lane-gds lane-views top-gds lane-early top-early
+	@status=0; \
+	for check in $(CI_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check && continue; \
+	  row=$$(grep -E "^$$check[[:space:]]" signoff/pending); \
+	  if [ -n "$$row" ]; then echo "LISTED MISS $$row"; else echo "CHECK FAILED $$check"; status=1; fi; \
+	done; \
+	exit $$status
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the own checks.

@@ -215,3 +215,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 14,698 / 12,800
+   * - :doc:`023-top-per-bank`
+     - ``sapajou_rfs``
+     - detailed route and GDS
+     - -20.3
+     - -28.8
+     - -0.6
+     - 0
+     - 0
+     - 11,536 / 202,626 (lanes and SRAMs)
