@@ -1,4 +1,4 @@
-// Shared formats and the set index hash of the reference fetch unit.
+// Shared formats of the reference fetch unit.
 package rfs_pkg;
 
   // LANE JOB
@@ -90,17 +90,6 @@ package rfs_pkg;
     header[111:96]  = desc.sx4;
     header[127:112] = desc.sy4;
     return header;
-  endfunction
-
-  // SET INDEX HASH
-  // Low tile-address bits XOR the next eight in reverse order, so that neither a
-  // power-of-two stride nor a diagonal of tiles folds onto a few sets.
-  function automatic logic [7:0] set_hash(logic [33:0] tile);
-    logic [7:0] index;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      index[bit_index] = tile[bit_index] ^ tile[15 - bit_index];
-    end
-    return index;
   endfunction
 
   // LINE TO SLOT
