@@ -7,6 +7,12 @@ integration, the L2 hit latency, the SLVT share, the routed lane's utilization, 
 insertion delay and skew across both levels, and flat timing across both levels. Each runs from make, prints a ``FIGURE`` line
 and exits 1 on a miss. A check that finds nothing to read fails as well.
 
+In ``make check``, a miss of an own check that ``signoff/pending`` lists under the check's
+name (the first word of its row) prints ``LISTED MISS`` with the row and does not fail the
+target, as the sign-off command treats its own rows; ``make signoff`` takes no such row. With
+the ``flat-timing`` row removed from a copy of the list, the same miss printed ``CHECK FAILED
+flat-timing`` and the target exited 2, and with the row it printed the row and exited 0.
+
 .. list-table::
    :header-rows: 1
 
