@@ -12,6 +12,7 @@ all: check
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/views.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tests/scan/scan.mk

@@ -124,7 +124,7 @@ Flat timing
 -----------
 
 The sign-off command times the top with each lane as its timing model. This check times the
-whole unit flat instead. It links the lane's routed netlist (``build/rfs_lane/views/rfs_lane.v``)
+whole unit flat instead. It links the lane's routed netlist (``build/views/rfs_lane/rfs_lane.v``)
 under the top's final netlist, which is written from ``build/sapajou_rfs/route.odb``, so the
 four instances ``u_lane0`` to ``u_lane3`` are expanded. It reads the top's SPEF and the
 lane's SPEF once for each instance (``read_spef -path``), then the mode's constraints with the

@@ -18,7 +18,7 @@ rfs_lane_RTL ?= rtl/common/rfs_pkg.sv rtl/common/rfs_sram_64x256.sv rtl/common/r
 rfs_lane_PARAMS ?= L1_BANKS=4
 rfs_lane_MACROS := fakeram7_64x256 fakeram7_64x28
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-gds lane-views
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route
 .PHONY: lane-early lane-check lane-image
 lane-synth: $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
@@ -38,19 +38,16 @@ lane-image: $(LANE_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/place.def IMAGE_PNG=$(LANE_BUILD)/place.png \
 	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/image.tcl
 
-# LANE HAND-OFF
-# The routed DEF streamed to GDS with the kit's cell layouts; the abstract, the netlist, the
-# parasitics and a timing model for each corner, each corner in a session of its own; and a
-# small picture for the README.
-LANE_VIEWS := $(LANE_BUILD)/views
+# LANE GDS
+# The routed DEF streamed to GDS with the kit's cell layouts, and a small picture for the
+# README. The lane's other views are in flow/views.mk.
 LANE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 LANE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(rfs_lane_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: lane-gds lane-views lane-route-image
+.PHONY: lane-gds lane-route-image
 lane-gds: $(LANE_BUILD)/final.gds
-lane-views: $(LANE_VIEWS)/rfs_lane_ss.lib $(LANE_VIEWS)/rfs_lane_tt.lib $(LANE_VIEWS)/rfs_lane_ff.lib
 lane-route-image: $(LANE_BUILD)/route_small.png
 
 $(LANE_BUILD)/gds.sum: $(LANE_BUILD)/route.odb FORCE
@@ -61,18 +58,6 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/gds.sum
 	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(LANE_LEFS)' -rd gds='$(LANE_GDS)', $(LANE_BUILD)/gds.log)
 	@mv $(LANE_BUILD)/final.partial.gds $@
 	@tail -2 $(LANE_BUILD)/gds.log
-
-$(LANE_VIEWS)/views_%.sum: $(LANE_BUILD)/route.odb FORCE
-	@$(call stamp,$(LANE_BUILD)/route.odb $(LANE_BUILD)/route.spef flow/rfs_lane/views.tcl \
-	  constraints/rfs_lane.func.sdc $(FLOW_LIB) $(HOOKS),$*)
-
-$(LANE_VIEWS)/rfs_lane_%.lib: $(LANE_VIEWS)/views_%.sum
-	@$(call timed, \
-	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_BUILD=$(LANE_BUILD) THREADS=$(THREADS) HOOK_DIR=tools/hooks \
-	  VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/rfs_lane/views.tcl, $(LANE_VIEWS)/views_$*.log)
-	@tail -1 $(LANE_VIEWS)/views_$*.log
-
-$(LANE_VIEWS)/rfs_lane.lef $(LANE_VIEWS)/rfs_lane.v $(LANE_VIEWS)/rfs_lane.spef: $(LANE_VIEWS)/rfs_lane_ss.lib
 
 $(LANE_BUILD)/route_small.png: $(LANE_BUILD)/route.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.8 \

@@ -1,0 +1,57 @@
+# HAND-OFF VIEWS
+# Both levels' views, a folder each under $(VIEWS): GDS, abstract, netlist, a timing model and
+# parasitics for each corner, and the constraints of each mode. Every session reads one corner
+# and one mode of the routed database. A model session writes its corner's timing model, and at
+# SS the abstract and the netlist; a constraints session at SS writes its mode's SDC. The kit
+# has one set of extraction rules, so each corner's parasitics are the route stage's own
+# extraction, linked and not extracted again.
+VIEWS ?= $(BUILD)/views
+VIEW_LEVELS := rfs_lane sapajou_rfs
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib \
+  _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+
+.PHONY: views lane-views top-views
+views: lane-views top-views
+lane-views: $(call view_files,rfs_lane)
+top-views: $(call view_files,sapajou_rfs)
+
+# The top's sessions also read the lane models that the top was laid out with.
+view_inputs.rfs_lane :=
+view_inputs.sapajou_rfs := $(TOP_BUILD)/lane/rfs_lane.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/lane/rfs_lane_$(corner).lib)
+
+# A session of a level: corner, mode, 1 for a model session, and its log's name.
+define view_session
+	@$(call timed, \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_BUILD=$(BUILD)/$(1) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(THREADS) \
+	  VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_MODEL=$(4) $(LAYOUT) flow/$(1)/views.tcl, $(VIEWS)/$(1)/logs/$(5).log)
+	@grep ' views at ' $(VIEWS)/$(1)/logs/$(5).log
+endef
+
+define level_views
+$(VIEWS)/$(1)/logs/%.sum: $(BUILD)/$(1)/route.odb $(view_inputs.$(1)) FORCE
+	@$$(call stamp,$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef flow/$(1)/views.tcl \
+	  $(foreach mode,$(VIEW_MODES),constraints/$(1).$(mode).sdc) $(FLOW_LIB) $(view_inputs.$(1)),$$*)
+
+$(VIEWS)/$(1)/$(1)_ss.lib $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v &: $(VIEWS)/$(1)/logs/ss_model.sum
+	$$(call view_session,$(1),ss,func,1,ss_model)
+
+$(VIEWS)/$(1)/$(1)_%.lib: $(VIEWS)/$(1)/logs/%_model.sum
+	$$(call view_session,$(1),$$*,func,1,$$*_model)
+
+$(VIEWS)/$(1)/$(1).%.sdc: $(VIEWS)/$(1)/logs/ss_%.sum
+	$$(call view_session,$(1),ss,$$*,0,ss_$$*)
+
+$(BUILD)/$(1)/route.spef: $(BUILD)/$(1)/route.odb
+
+$(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/route.spef
+	@mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	ln -f $$< $$@
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
