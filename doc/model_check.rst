@@ -372,6 +372,19 @@ early in case 5, the fill aimed one cycle late in each lane case) the runs faile
 that hits makes no AR, so in case 3 the R1 cycle of U's request rests on its probe, which is
 the same job on an idle lane.
 
+A lane with misses in several banks sends its requests in a round-robin order over the banks,
+which the specification leaves free, so a tile of a larger window has no request cycle that a
+probe on another lane can predict. Every top case job therefore needs a single tile: an 8x8
+block far below a plane one tile wide, whose window clamps to the plane's last tile. Its lane
+makes one lookup and sends one request, whatever the state of its round robins. The bench
+moves that tile to a new address for every job, each on an L2 set of its own. In case 2 the
+top takes two jobs pushed back to back two cycles apart, so lane A's request would enter R1
+two cycles ahead of lane B's. The R beat of a tile W, held for a third lane, is aimed at A's
+R1 cycle, so the fill takes R1 and A's request enters one cycle later, right ahead of B's. A
+probe pair on two new tiles shows this as two AR handshakes one cycle apart, and the pair on X
+must make its one AR in the cycle that follows from it. With lane B's request aimed one cycle
+early in case 1, or W's beat one cycle late in case 2, the run failed.
+
 .. list-table::
    :header-rows: 1
 
@@ -387,8 +400,8 @@ the same job on an idle lane.
        reads nothing new after an OKAY beat
    * - 2
      - ``test=cases`` (top)
-     - yes, shown by a probe whose two ARs are one cycle apart
-     - one read of X
+     - yes, shown by a probe pair whose two ARs are one cycle apart behind W's beat
+     - one read of X, in the cycle of lane A's request
    * - 3
      - ``test=cases`` (top)
      - yes, U in R1 in cycles 1 to 5 of X's beat, X and U each the first tile of an unused

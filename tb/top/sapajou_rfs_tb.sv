@@ -1240,20 +1240,42 @@ module sapajou_rfs_tb;
   // MODEL CASES
   // The protocol model's L2 cases at their exact cycles, counted from the R handshake of
   // tile X in cycle 0 as the specification counts them. A lane's request is not visible at
-  // the ports, so each trial first sends the same job on another reference, where every
-  // tile misses: its request for the job's first tile enters R1 three cycles before that
-  // tile's AR handshake, which gives the request's R1 cycle from the job's acceptance. The
-  // trial then repeats that job on X and aims the R beat of X with the slave's release cycle.
+  // the ports, so each trial first sends a probe job on another reference, where its tile
+  // misses: the request enters R1 three cycles before the tile's AR handshake, which gives
+  // the request's R1 cycle from the job's acceptance. The trial then repeats that job on X
+  // and aims the R beat of X with the slave's release cycle.
+  //
+  // Every case job needs one tile, so its lane makes one lookup and sends one request. A lane
+  // with misses in several banks sends them in a round-robin order over its banks that the
+  // specification leaves free, so the request cycle of one tile of a larger job is not
+  // repeatable from a probe on another lane.
   localparam int AddressAfterR1 = 3;     // R1, R2, R3, then ARVALID from its register
+  localparam longint CaseRegion = 'h30_0000;
 
   int cases_reached = 0;
-  int case_trial = 0;
+  int case_tiles = 0;
 
-  // An 8x8 block: one window whose first tile comes first in its lane's requests
-  function automatic top_job_t case_job(int reference_index, int trial);
-    return make_job(reference_index, 0, 24 + 32 * (trial % 50), 600 + 40 * (trial / 50), 8, 8, 1'b1,
-                    identity_model(0, 0));
-  endfunction
+  // References 0 to 3 are one tile column at stride 1 during the cases. A block far below
+  // the plane clamps its window to the column's last tile, which the case moves to a new
+  // address for every job: tile n lies in row n / 16 at an address whose low four bits are
+  // n mod 16, so each case tile has an L2 set of its own.
+  task automatic place_case_tile(int reference_index, output top_job_t job, output longint tile);
+    longint tiles[$];
+    logic [33:0] base;
+    int row;
+    row = (case_tiles / 16) % 16;
+    tile = CaseRegion + 16 * case_tiles + case_tiles % 16;
+    case_tiles++;
+    base = 34'(tile - row);
+    apb_write(reference_register(reference_index, OffsetSize), {3'd0, 13'(4 * row + 4), 3'd0, 13'd8});
+    apb_write(reference_register(reference_index, OffsetBase), {base[25:0], 6'd0});
+    apb_write(reference_register(reference_index, OffsetBase + 4), {24'd0, base[33:26]});
+    job = make_job(reference_index, 0, 0, 0, 8, 8, 1'b1,
+                   identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
+    job_tiles(job, tiles);
+    if (tiles.size() != 1 || tiles[0] != tile)
+      fail($sformatf("case job on reference %0d needs %0d tiles, not tile %h alone", reference_index, tiles.size(), tile));
+  endtask
 
   task automatic accept_one(top_job_t job, output longint accepted, output int tag);
     int first;
@@ -1264,8 +1286,8 @@ module sapajou_rfs_tb;
     accepted = last_job_cycle;
   endtask
 
-  // Cycles from a job's acceptance to the R1 cycle of its first tile's request, measured on
-  // a job whose tiles are all new.
+  // Cycles from a job's acceptance to the R1 cycle of its request, measured on a probe job
+  // whose tile is new.
   task automatic request_delay(top_job_t job, output longint delay);
     longint tiles[$];
     longint accepted;
@@ -1274,15 +1296,15 @@ module sapajou_rfs_tb;
     hold_tiles(tiles);
     accept_one(job, accepted, tag);
     wait_reads(tiles, 600);
-    if (address_cycles[tiles[0]].size() != 1) fail("calibration job's first tile not read once");
+    if (address_cycles[tiles[0]].size() != 1) fail("probe job's tile not read once");
     delay = address_cycles[tiles[0]][0] - AddressAfterR1 - accepted;
     release_tiles(tiles, cycle + 2);
-    wait_jobs_done(3000, "calibration job");
+    wait_jobs_done(3000, "probe job");
     forget_holds(tiles);
   endtask
 
   // X's reads are held until its beat is aimed so that job B's request for X reaches R1 in
-  // cycle offset of the beat. Job B runs on the next lane, after the calibrated delay.
+  // cycle offset of the beat. Job B runs on the next lane, after the probe's delay.
   task automatic aim_beat(top_job_t job_x, longint tiles_x[$], longint x_tile, top_job_t job_b,
                           longint delay, int offset, string label, output int tag_x, output int tag_b,
                           output longint beat_at);
@@ -1301,23 +1323,24 @@ module sapajou_rfs_tb;
     forget_holds(tiles_x);
   endtask
 
-  // Case 1, with case 6 in its error trials. Lane A's job allocates X's entry and holds
-  // every beat, then lane B's copy requests X with its request in R1 in cycle offset.
+  // Case 1, with case 6 in its error trials. Lane A's job allocates X's entry and its beat is
+  // held, then lane B's copy requests X with its request in R1 in cycle offset.
   task automatic case_retiring_fill(int offset, bit error_beat);
     top_job_t job;
+    top_job_t probe;
     longint tiles[$];
     longint x_tile;
+    longint probe_tile;
     longint delay;
     longint beat_at;
     int flagged;
     int tag_a;
     int tag_b;
     string beat_kind;
-    job = case_job(0, case_trial);
-    request_delay(case_job(1, case_trial), delay);
-    case_trial++;
-    job_tiles(job, tiles);
-    x_tile = tiles[0];
+    place_case_tile(1, probe, probe_tile);
+    place_case_tile(0, job, x_tile);
+    request_delay(probe, delay);
+    tiles = '{x_tile};
     if (error_beat) error_responses[x_tile] = 1;
     flagged = windows_flagged;
     aim_beat(job, tiles, x_tile, job, delay, offset, $sformatf("case 1, R1 in cycle %0d", offset),
@@ -1352,78 +1375,132 @@ module sapajou_rfs_tb;
     error_responses.delete(x_tile);
     push_job(job);
     wait_jobs_done(3000, "case 1, third request");
-    foreach (tiles[index]) begin
-      if (reads_per_tile[tiles[index]] != ((error_beat && offset < 4 && index == 0) ? 2 : (error_beat && index == 0) ? 2 : 1))
-        fail($sformatf("case 1: tile %0d of the job read %0d times", index, reads_per_tile[tiles[index]]));
-    end
+    if (reads_per_tile[x_tile] != (error_beat ? 2 : 1))
+      fail($sformatf("case 1: X read %0d times after the third request", reads_per_tile[x_tile]));
+    if (reads_per_tile[probe_tile] != 1) fail($sformatf("case 1: probe tile read %0d times", reads_per_tile[probe_tile]));
   endtask
 
   // Case 2. Lanes A and B request uncached X with their requests in R1 in consecutive
-  // cycles. A first probe with B's job on another reference gives the distance between the
-  // two lanes' first requests, and A's job is moved left by that distance less one tile, so
-  // that X is A's request one cycle before B's. A second probe shows that as two AR
-  // handshakes one cycle apart.
-  task automatic probe_pair(top_job_t job_a, top_job_t job_b, int slot_a, output longint distance);
-    longint tiles_a[$];
-    longint tiles_b[$];
-    job_tiles(job_a, tiles_a);
-    job_tiles(job_b, tiles_b);
-    hold_tiles(tiles_a);
-    hold_tiles(tiles_b);
+  // cycles. Two one-tile jobs pushed back to back go to two lanes. A first pair on two new
+  // tiles gives lane A's delay and the distance of the two requests. The top takes the jobs
+  // two cycles apart, so the R beat of a tile W, held for a third lane, is aimed at A's R1
+  // cycle: the fill takes R1 and A's request enters one cycle later, right ahead of B's. A
+  // second pair shows that as two AR handshakes one cycle apart, and the pair on X repeats it.
+  task automatic push_pair(top_job_t job_a, top_job_t job_b, longint beat_tile, longint delay_a,
+                           output longint beat_at, output int tag_a, output int tag_b);
+    int first;
+    longint accepted;
+    first = jobs_accepted;
     push_job(job_a);
+    tag_a = int'(job_queue[job_queue.size() - 1].tag);
     push_job(job_b);
-    wait_reads(tiles_a, 600);
-    wait_reads(tiles_b, 600);
-    distance = address_cycles[tiles_b[0]][0] - address_cycles[tiles_a[slot_a]][0];
-    release_tiles(tiles_a, cycle + 2);
-    release_tiles(tiles_b, cycle + 2);
-    wait_jobs_done(3000, "case 2 probe");
-    forget_holds(tiles_a);
-    forget_holds(tiles_b);
+    tag_b = int'(job_queue[job_queue.size() - 1].tag);
+    wait_accepted(first + 1, accepted);
+    accepted = outstanding[tag_a].accept_cycle;
+    beat_at = accepted + delay_a - 2;
+    if (beat_tile >= 0) begin
+      if (beat_at - 1 <= cycle) fail("case 2: lane A's request comes too soon to aim W's beat at it");
+      release_cycle[beat_tile] = beat_at - 1;
+    end
   endtask
 
-  function automatic top_job_t moved_job(top_job_t job, int tiles_left);
-    job.x = job.x - 13'(8 * tiles_left);
-    return job;
-  endfunction
+  // The job that holds W's entry for the third lane
+  task automatic hold_beat_tile(top_job_t job_w, longint tile_w, output int tag_w);
+    longint tiles[$];
+    tiles = '{tile_w};
+    hold_tiles(tiles);
+    push_job(job_w);
+    tag_w = int'(job_queue[job_queue.size() - 1].tag);
+    wait_reads(tiles, 600);
+    wait_cycles(30);
+  endtask
 
   task automatic case_consecutive_misses();
-    top_job_t job;
+    top_job_t job_a;
     top_job_t job_b;
+    top_job_t job_w;
+    top_job_t job;
     longint tiles[$];
+    longint tile_a;
+    longint tile_b;
+    longint tile_w;
+    longint x_tile;
+    longint delay_a;
     longint distance;
-    int slot_a;
-    job = case_job(0, case_trial);
-    job_b = case_job(2, case_trial);
-    probe_pair(job, job_b, 0, distance);
-    case_trial++;
-    slot_a = int'(distance) - 1;
-    if (slot_a < 0 || slot_a > 2) begin
-      fail($sformatf("case 2: the two lanes' first requests reach R1 %0d cycles apart", distance));
+    longint beat_at;
+    longint unused;
+    int tag_a;
+    int tag_b;
+    int tag_w;
+    bit on_time;
+
+    // Pair alone
+    place_case_tile(1, job_a, tile_a);
+    place_case_tile(2, job_b, tile_b);
+    tiles = '{tile_a, tile_b};
+    hold_tiles(tiles);
+    push_pair(job_a, job_b, -1, 0, unused, tag_a, tag_b);
+    wait_reads(tiles, 600);
+    delay_a = address_cycles[tile_a][0] - AddressAfterR1 - outstanding[tag_a].accept_cycle;
+    distance = address_cycles[tile_b][0] - address_cycles[tile_a][0];
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(3000, "case 2, first pair");
+    forget_holds(tiles);
+    $display("case 2: pair alone on lanes %0d and %0d, ARs %0d cycles apart", lane_of_tag[tag_a], lane_of_tag[tag_b], distance);
+    if (lane_of_tag[tag_a] == lane_of_tag[tag_b] || distance != 2) begin
+      fail($sformatf("case 2: the two lanes' requests reach R1 %0d cycles apart, not 2", distance));
       return;
     end
-    job = moved_job(case_job(0, case_trial), slot_a);
-    job_b = case_job(2, case_trial);
-    probe_pair(job, job_b, slot_a, distance);
-    case_trial++;
-    $display("case 2: X as lane A's request %0d and lane B's first, AR handshakes %0d cycle apart",
-             slot_a, distance);
-    if (distance != 1) fail($sformatf("case 2: the requests for X reach R1 %0d cycles apart", distance));
 
-    job = case_job(0, case_trial);
-    case_trial++;
-    job_tiles(job, tiles);
+    // Pair behind W's beat
+    place_case_tile(3, job_w, tile_w);
+    place_case_tile(1, job_a, tile_a);
+    place_case_tile(2, job_b, tile_b);
+    hold_beat_tile(job_w, tile_w, tag_w);
+    tiles = '{tile_a, tile_b};
     hold_tiles(tiles);
-    push_job(moved_job(job, slot_a));
-    push_job(job);
+    push_pair(job_a, job_b, tile_w, delay_a, beat_at, tag_a, tag_b);
+    wait_reads(tiles, 600);
+    distance = address_cycles[tile_b][0] - address_cycles[tile_a][0];
+    on_time = beat_cycle.exists(tile_w) && beat_cycle[tile_w] == beat_at
+              && address_cycles[tile_a][0] == beat_at + 3 + AddressAfterR1;
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(3000, "case 2, pair behind W");
+    forget_holds(tiles);
+    tiles = '{tile_w};
+    forget_holds(tiles);
+    $display("case 2: W's beat in cycle 0, ARs of the pair in cycles %0d and %0d", address_cycles[tile_a][0] - beat_at,
+             address_cycles[tile_b][0] - beat_at);
+    if (lane_of_tag[tag_w] == lane_of_tag[tag_a] || lane_of_tag[tag_w] == lane_of_tag[tag_b]) fail("case 2: W shares a lane with the pair");
+    if (!on_time || distance != 1) begin
+      fail($sformatf("case 2: behind W's beat the requests reach R1 %0d cycles apart, A's AR in cycle %0d", distance,
+                     address_cycles[tile_a][0] - beat_at));
+      return;
+    end
+
+    // Pair on X
+    place_case_tile(3, job_w, tile_w);
+    place_case_tile(0, job, x_tile);
+    hold_beat_tile(job_w, tile_w, tag_w);
+    tiles = '{x_tile};
+    hold_tiles(tiles);
+    push_pair(job, job, tile_w, delay_a, beat_at, tag_a, tag_b);
     wait_reads(tiles, 600);
     wait_cycles(40);
     release_tiles(tiles, cycle + 2);
     wait_jobs_done(3000, "case 2");
     forget_holds(tiles);
-    if (reads_per_tile[tiles[0]] != 1) fail($sformatf("case 2: %0d reads of X", reads_per_tile[tiles[0]]));
-    else if (distance == 1) cases_reached++;
-    $display("case 2: %0d reads of X", reads_per_tile[tiles[0]]);
+    tiles = '{tile_w};
+    forget_holds(tiles);
+    $display("case 2: X requested by lanes %0d and %0d in consecutive cycles, %0d reads of X", lane_of_tag[tag_a],
+             lane_of_tag[tag_b], reads_per_tile[x_tile]);
+    if (lane_of_tag[tag_a] == lane_of_tag[tag_b] || lane_of_tag[tag_w] == lane_of_tag[tag_a] || lane_of_tag[tag_w] == lane_of_tag[tag_b])
+      fail("case 2: W and the jobs on X did not run on three lanes");
+    else if (!beat_cycle.exists(tile_w) || beat_cycle[tile_w] != beat_at) fail("case 2: W's beat off its cycle");
+    else if (address_cycles[x_tile][0] != beat_at + 3 + AddressAfterR1)
+      fail($sformatf("case 2: lane A's AR of X in cycle %0d of W's beat, not %0d", address_cycles[x_tile][0] - beat_at, 3 + AddressAfterR1));
+    else if (reads_per_tile[x_tile] != 1) fail($sformatf("case 2: %0d reads of X", reads_per_tile[x_tile]));
+    else cases_reached++;
   endtask
 
   // Case 3. X and U are each the first tile of a set that no earlier tile used, so both take
@@ -1436,20 +1513,9 @@ module sapajou_rfs_tb;
     return 1'b0;
   endfunction
 
-  task automatic fresh_case_job(int reference_index, output top_job_t job, output longint first_tile);
-    longint tiles[$];
-    do begin
-      job = case_job(reference_index, case_trial);
-      case_trial++;
-      job_tiles(job, tiles);
-    end while (set_used(tiles[0]));
-    first_tile = tiles[0];
-  endtask
-
   task automatic case_hit_behind_fill(int offset);
     top_job_t job_u;
     top_job_t job_x;
-    longint tiles_u[$];
     longint tiles_x[$];
     longint u_tile;
     longint x_tile;
@@ -1457,11 +1523,11 @@ module sapajou_rfs_tb;
     longint beat_at;
     int tag_u;
     int tag_x;
-    fresh_case_job(3, job_u, u_tile);
+    place_case_tile(3, job_u, u_tile);
+    place_case_tile(0, job_x, x_tile);
+    if (set_used(u_tile) || set_used(x_tile)) fail("case 3: the set of X or U was used before");
     request_delay(job_u, delay);
-    fresh_case_job(0, job_x, x_tile);
-    job_tiles(job_u, tiles_u);
-    job_tiles(job_x, tiles_x);
+    tiles_x = '{x_tile};
     aim_beat(job_x, tiles_x, x_tile, job_u, delay, offset, $sformatf("case 3, U in R1 in cycle %0d", offset),
              tag_x, tag_u, beat_at);
 
@@ -1472,9 +1538,6 @@ module sapajou_rfs_tb;
     else if (reads_per_tile[x_tile] != 1 || reads_per_tile[u_tile] != 1)
       fail($sformatf("case 3: U in R1 in cycle %0d: %0d reads of X, %0d of U", offset, reads_per_tile[x_tile], reads_per_tile[u_tile]));
     else cases_reached++;
-    foreach (tiles_u[index]) begin
-      if (reads_per_tile[tiles_u[index]] != 1) fail($sformatf("case 3: tile %0d of U's job read %0d times", index, reads_per_tile[tiles_u[index]]));
-    end
     $display("case 3: OKAY beat of X in cycle 0, U in R1 in cycle %0d, sets %0d and %0d, %0d reads of U", offset,
              l2_set_of(x_tile), l2_set_of(u_tile), reads_per_tile[u_tile]);
   endtask
@@ -1562,11 +1625,14 @@ module sapajou_rfs_tb;
     int trials;
     axi_latency_min = 20;
     axi_latency_max = 20;
+    // References 0 to 3 one tile column wide, for the one-tile case jobs
     for (int index = 0; index < 7; index++) begin
-      program_reference(index, 2048, 1080, 1, 1, 34'(longint'(index + 1) <<< 20),
+      bit column;
+      column = index < 4;
+      program_reference(index, column ? 8 : 2048, 1080, 1, 1, 34'(longint'(index + 1) <<< 20),
                         34'((longint'(index + 1) <<< 20) + (longint'(1) <<< 18)),
-                        34'((longint'(index + 1) <<< 20) + (longint'(2) <<< 18)), 256, 128,
-                        identity_model(0, 0));
+                        34'((longint'(index + 1) <<< 20) + (longint'(2) <<< 18)), column ? 1 : 256,
+                        column ? 1 : 128, identity_model(0, 0));
     end
     trials = 0;
     for (int error_beat = 0; error_beat < 2; error_beat++) begin
