@@ -115,7 +115,8 @@ Runs and review findings
      - Cases
      - Findings and plan cases
    * - ``test=workload``
-     - sustained workload, ``FIGURE cycles_per_window`` at most 64 on the worst lane, more
+     - sustained workload whose first three rows are Y, U and V jobs of 1920x1080 4:2:0
+       references, ``FIGURE cycles_per_window`` at most 64 on the worst lane, more
        than 32 reads open, highest ARID 32 or more, out-of-order returns
      - 1, 4, 15
    * - ``test=directed``
@@ -125,14 +126,19 @@ Runs and review findings
        an invalid job behind a valid one in each lane, 64x64 blocks with the footprint at
        x = 5 mod 8 and y = 1 mod 4, STATUS.IDLE, 48 jobs under blocked outputs while every
        register of their reference is rewritten, then lane 1 alone and lane 2 alone opened
-       with every other lane full, each taking all the jobs that wait, and a look-ahead
-       overtaken by demand in every lane
-     - 5, 10, 16
+       with every other lane full, each taking all the jobs that wait, a look-ahead
+       overtaken by demand in every lane, and strides one tile below the plane's width and 0
+       on luma and chroma, each returned as the header beat alone with INVALID and no AXI
+       read, then run at a stride equal to the width
+     - 5, 10, 16, 27
    * - ``test=planes``
      - every tile of a 128x64 area of a 2048-wide frame (luma and 4:2:0 chroma) read once;
        Y, U and V of 4:2:0, 4:2:2 and 4:4:4 references with per-plane bases and strides, odd
-       sizes, a 64x32 frame and an 8191-wide one; each edge and corner; windows far outside
-     - 4, 18, 19
+       sizes, a 64x32 frame and an 8191-wide one; each edge and corner; windows far outside;
+       tiles 16 columns and 16 rows apart of a 1920-wide plane from tile 0x1000 (0x1000,
+       0x1010 and 0x1F00), luma and chroma, read in every lane; planes that overlap in memory
+       one tile apart, one address asked with two coordinates at once and then hit
+     - 4, 18, 19, 22, 28
    * - ``test=collision``
      - a second lane's request meeting the retiring L2 entry at 40 offsets (one AXI read per
        tile); a fill meeting the next window's lookups in one lane at 32 offsets; hits on the
