@@ -161,8 +161,8 @@ the RTL freeze.
      - serious
      - Each tag keeps every address bit that its index does not give: L1 {addr[33:5],
        addr[b-1:0]} with the bits beyond the 28-bit macro word in flip-flops, L2 addr[33:4].
-     - lane bench ``test=stride`` (tiles 0x1000 and 0x1010 of a 1920-wide plane); reference
-       model ``index_test``; the top bench case is not yet written
+     - lane bench ``test=stride`` (tiles 0x1000 and 0x1010 of a 1920-wide plane); top bench
+       ``test=planes`` (the same tiles in every lane); reference model ``index_test``
    * - 23
      - A prefetch miss on tile (0,1) of a 240-stride plane (0x10F0) belongs in bank 1, but its
        fill carries only the address, so neither the lane nor the L2 can find its line or
@@ -204,7 +204,7 @@ the RTL freeze.
        entry per bank, the L2 merges only on equal coordinates, and both windows get correct
        samples.
      - lane bench ``test=stride`` (tile 0x5002 requested once in bank 2 and once in bank 1);
-       the top bench case is not yet written
+       top bench ``test=directed`` (strides one below the width and 0, luma and chroma)
    * - 28
      - Planes that overlap in memory: tile X is valid in one L2 way (coordinates A) while an
        entry for X with coordinates B is live; a request for X with B hits the way and merges
@@ -213,7 +213,8 @@ the RTL freeze.
      - A lookup that hits merges into no live entry. A lookup whose own entry retires joins
        that fill and does not hit, as before.
      - L2 pipeline model with one tile asked at two columns of one row; without the rule it
-       fails in 22 steps (join) and 23 (merge)
+       fails in 22 steps (join) and 23 (merge); top bench ``test=planes`` (overlapping planes,
+       not yet the model's exact sequence)
    * - 29
      - One address at two rows of one lane bank (overlapping planes): after the first fill the
        second lookup misses in its own line and sends a second request, against the stated
