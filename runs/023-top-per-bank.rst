@@ -43,7 +43,9 @@ core with the lanes and macros counted, SLVT 9.00% of the top's cells.
 
 The clock stage's figures show the cause of the misses. The lane's own tree now reaches its
 registers 320.9 to 349.0 ps after its clock pin (271.5 to 301.7 ps in the first freeze's
-lane), although it has fewer leaf buffers (2,260 against 2,492). The top's register tree is
+lane), although it has fewer leaf buffers (2,260 against 2,536): its paths are 9 to 13 buffers
+deep against 7 to 10, with 23,498 sinks against 22,730. Why the tree builder goes three levels
+deeper (the per-bank clock gates are the first suspects) is not yet found. The top's register tree is
 brought to the lanes' registers, at the lane pins' latest arrival plus the lane's insertion,
 629.8 ps, behind 14 buffers at the entry. The clock stage reads 714.1 ps of insertion and
 126.2 ps of skew at SS, over the specification's 650 and 120 ps. The worst setup path in the
