@@ -133,6 +133,14 @@ buffers brought the routed lane to 13,581 um2, 40% more, which with the 12,800 u
      - 192 + 405 + 5.992 wide, 4 x 105.984 + 3 x 11.904 high, and one row at the north edge
        kept free of rails
 
+.. image:: images/rfs_lane_layout.png
+   :width: 100%
+
+The routed lane at its re-derived outline (run 022), drawn by ``make lane-layout-image``
+without wires: data macros green, tag macros yellow, the bank strips' cells red, the cells west
+of the macro row (footprint, coalescer, miss tables) cyan, those east of it (window output)
+magenta, and the window buffers and banks' logic under the row grey.
+
 The lanes stand in one column along the east edge, so each window output leaves its own
 lane's east edge and crosses no channel. Lanes 0 and 2 are R0 and lanes 1 and 3 MX, so lanes
 0 and 1 face each other across channel A with their north edges, as do lanes 2 and 3 across

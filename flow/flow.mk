@@ -46,9 +46,10 @@ LANE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 LANE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(rfs_lane_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: lane-gds lane-route-image
+.PHONY: lane-gds lane-route-image lane-layout-image
 lane-gds: $(LANE_BUILD)/final.gds
 lane-route-image: $(LANE_BUILD)/route_small.png
+lane-layout-image: $(LANE_BUILD)/layout.png
 
 $(LANE_BUILD)/gds.sum: $(LANE_BUILD)/route.odb FORCE
 	@$(call stamp,$(LANE_BUILD)/route.def flow/gds.py $(LANE_GDS) $(LANE_LEFS))
@@ -62,6 +63,13 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/gds.sum
 $(LANE_BUILD)/route_small.png: $(LANE_BUILD)/route.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.8 \
 	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/image.tcl
+
+# The routed lane without wires, its macros, bank strips and cell areas in colour
+# (doc/images/rfs_lane_layout.png).
+$(LANE_BUILD)/layout.png: $(LANE_BUILD)/route.odb flow/rfs_lane/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/route.def IMAGE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_init flow/rfs_lane/image.tcl
+	@test -s $@
 
 # TOP
 TOP_BUILD ?= $(BUILD)/sapajou_rfs
