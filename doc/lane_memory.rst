@@ -192,7 +192,8 @@ again. The samples are correct either way.
 Each table chooses its next unsent entry round robin. A second round robin over the banks
 moves one choice per cycle into the request register (``miss_valid``, ``miss_addr``,
 ``miss_row``, ``miss_column``) or, while that register is held by ``miss_ready`` low, into a skid
-register.
+register. ``miss_valid`` rises three cycles after the W cycle of the miss that allocated the
+entry, when its bank wins the round robin and the request register is free.
 
 A fill whose tile its bank's table does not hold, or holds but has not yet sent, breaks the
 interface's rule that a lane receives only fills it asked for. An assertion in the miss table
@@ -205,7 +206,8 @@ The walker reads each descriptor in two cycles (fetch, then compare) and removes
 rectangle the tiles inside the rectangle of the previous descriptor, when the descriptor is
 not the first of its job (``first`` is 0). The previous rectangle is kept in a register as its
 first and last tile column and row. In each cycle it issues at most one tag lookup: its lowest
-remaining tile whose bank has no demand pick and no fill waiting in that cycle. It then moves
+remaining tile in rectangle order (3m + k) whose bank has no demand pick and no fill waiting in
+that cycle. It then moves
 to the next descriptor once none remain.
 
 When demand takes the descriptor that the walker is on, the walker finds itself one behind
