@@ -25,14 +25,14 @@ view_inputs.sapajou_rfs := $(TOP_BUILD)/lane/rfs_lane.lef \
 # A session of a level: corner, mode, 1 for a model session, and its log's name.
 define view_session
 	@$(call timed, \
-	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_BUILD=$(BUILD)/$(1) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(THREADS) \
-	  VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_MODEL=$(4) $(LAYOUT) flow/$(1)/views.tcl, $(VIEWS)/$(1)/logs/$(5).log)
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) BLOCK_BUILD=$(BUILD)/$(1) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(THREADS) \
+	  VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_MODEL=$(4) $(LAYOUT) flow/views.tcl, $(VIEWS)/$(1)/logs/$(5).log)
 	@grep ' views at ' $(VIEWS)/$(1)/logs/$(5).log
 endef
 
 define level_views
 $(VIEWS)/$(1)/logs/%.sum: $(BUILD)/$(1)/route.odb $(view_inputs.$(1)) FORCE
-	@$$(call stamp,$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef flow/$(1)/views.tcl \
+	@$$(call stamp,$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef flow/views.tcl \
 	  $(foreach mode,$(VIEW_MODES),constraints/$(1).$(mode).sdc) $(FLOW_LIB) $(view_inputs.$(1)),$$*)
 
 $(VIEWS)/$(1)/$(1)_ss.lib $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v &: $(VIEWS)/$(1)/logs/ss_model.sum
