@@ -205,7 +205,14 @@ module rfs_l1_bank #(
     r_column    <= q_column;
     r_valid_bit <= valid_bits[q_set];
     r_extra     <= extra_bits[q_set];
-    r_macro_row <= q_macro_row;
+  end
+
+  // With one macro row a bank (four banks) the row select is always 1 and
+  // needs no register.
+  if (Rows > 1) begin : g_macro_row_register
+    always_ff @(posedge clk) r_macro_row <= q_macro_row;
+  end else begin : g_macro_row_single
+    assign r_macro_row = '1;
   end
 
   // Macro outputs are used only in the cycle after their read.
