@@ -119,3 +119,82 @@ proc report_clock_tree {build name corners} {
   close $out
   puts [exec grep FIGURE $file]
 }
+
+# SRAM CLOCK CHAINS
+# A chain of buffers from a tree net's driver toward a macro's clock pin, ending beside the
+# pin and, if top_clear is given, that many microns below the macro's top edge.
+proc sram_chain {sram feed from length master {top_clear 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set macro [$sram getBBox]
+  set side [expr {[$box xMin] <= [$macro xMin] + $dbu ? -1 : 1}]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2 + $side * 3 * $dbu}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$top_clear > 0} {
+    set y1 [expr {min($y1, [$macro yMax] - $top_clear * $dbu)}]
+  }
+  lassign [$from getLocation] x0 y0
+  set previous $feed
+  set cells {}
+  for {set step 1} {$step <= $length} {incr step} {
+    set buffer [odb::dbInst_create $block $master "sram_clock_[llength [$block getInsts]]"]
+    set net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set share [expr {$length > 1 ? ($step - 1) / double($length - 1) : 1.0}]
+    $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    set previous $net
+  }
+  $pin connect $previous
+  return $cells
+}
+
+# Hangs a macro on the tree net among the nearest feeds (lists of net and driver) whose chain
+# brings its clock arrival at SS nearest the target, at about 35 ps a buffer. Each candidate
+# tries the chain length that its arrival asks for and one either side, no shorter than
+# shortest; a far net costs 0.02 ps a micron.
+proc hang_sram {sram feeds target master candidates shortest {top_clear 0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near {}
+  foreach feed $feeds {
+    lassign $feed net driver
+    lassign [$driver getLocation] feed_x feed_y
+    lappend near [list [expr {abs($feed_x - $x) + abs($feed_y - $y)}] $net $driver]
+  }
+
+  set best {}
+  foreach candidate [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]] {
+    lassign $candidate distance feed driver
+    set start [lindex [clock_arrival "[$driver getName]/Y" SS] 1]
+    set guess [expr {max($shortest, round(($target - $start) / 35.0))}]
+    foreach length [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
+      if {$length < $shortest} continue
+      set cells [sram_chain $sram $feed $driver $length $master $top_clear]
+      estimate_parasitics -placement
+      set arrival [lindex [clock_arrival "[$sram getName]/clk" SS] 1]
+      set error [expr {abs($arrival - $target) + 0.02 * $distance / $dbu}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $feed $driver $distance $length $arrival]
+      }
+      $pin disconnect
+      foreach cell $cells {
+        set net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  lassign $best error feed driver distance length arrival
+  sram_chain $sram $feed $driver $length $master $top_clear
+  puts [format "%s: clock from %s %.1f um away through %d buffers, %.1f ps at SS" [$sram getName] \
+    [$feed getName] [expr {$distance / double($dbu)}] $length $arrival]
+}

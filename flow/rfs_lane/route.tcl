@@ -52,10 +52,12 @@ file delete $build/route.stop
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 \
   -droute_stop_file $build/route.stop -verbose 1
 
-# HOLD ON EXTRACTED WIRES
+# REPAIR ON EXTRACTED WIRES
 # Routed clock nets shift the fast corner's hold by about 10 ps from the global routes' estimate.
 # One round repairs hold on extracted wires with 10 ps in hand, since timing across the levels
-# reads a block's hold 4 to 6 ps worse than the block alone, and routes the changed nets.
+# reads a block's hold 4 to 6 ps worse than the block alone, and routes the changed nets. Setup
+# is repaired first: a macro output that drives a W-stage register 300 um away was routed
+# 88 ps slower than its global route (run 024).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route_first.spef
 read_spef $build/route_first.spef
@@ -64,6 +66,7 @@ foreach corner $corners {
     [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
