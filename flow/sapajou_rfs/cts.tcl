@@ -42,7 +42,12 @@ set tree_options [list \
   -sink_clustering_max_diameter 30 \
   -apply_ndr none]
 run_hook cts_tree
+
+# The tree builder may size the RTL's x1 RVT clock gates in SLVT, as in the lane, so that the
+# gated branches no longer set the register tree's depth and spread. Repair leaves them alone.
+unset_dont_use {ICG*_SL}
 clock_tree_synthesis {*}$tree_options
+set_dont_use {ICG*}
 set tree_root [[lindex [lmap iterm [$clock_port_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
@@ -199,75 +204,9 @@ set target [register_mean]
 puts [format "registers' mean clock arrival at SS: %.1f ps" $target]
 set chain_master [[ord::get_db] findMaster $clock_buffer]
 
-proc sram_chain {sram feed from length master} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set pin [$sram findITerm clk]
-  set box [$pin getBBox]
-  set macro [$sram getBBox]
-  set side [expr {[$box xMin] <= [$macro xMin] + $dbu ? -1 : 1}]
-  set x1 [expr {([$box xMin] + [$box xMax]) / 2 + $side * 3 * $dbu}]
-  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [$from getLocation] x0 y0
-  set previous $feed
-  set cells {}
-  for {set step 1} {$step <= $length} {incr step} {
-    set buffer [odb::dbInst_create $block $master "sram_clock_[llength [$block getInsts]]"]
-    set net [odb::dbNet_create $block "[$buffer getName]_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    set share [expr {$length > 1 ? ($step - 1) / double($length - 1) : 1.0}]
-    $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
-    $buffer setPlacementStatus PLACED
-    lappend cells $buffer
-    set previous $net
-  }
-  $pin connect $previous
-  return $cells
-}
-
+# The six nearest nets. A leaf net near the registers' mean takes the pin with no chain at all.
 foreach sram $srams {
-  set pin [$sram findITerm clk]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set near {}
-  foreach feed $feeds {
-    lassign $feed net driver
-    lassign [$driver getLocation] feed_x feed_y
-    lappend near [list [expr {abs($feed_x - $x) + abs($feed_y - $y)}] $net $driver]
-  }
-
-  # The six nearest nets, each with the chain length that its arrival asks for and one
-  # either side, at about 35 ps a buffer. A leaf net near the registers' mean takes the pin
-  # with no chain at all.
-  set best {}
-  foreach candidate [lrange [lsort -integer -index 0 $near] 0 5] {
-    lassign $candidate distance feed driver
-    set start [lindex [clock_arrival "[$driver getName]/Y" SS] 1]
-    set guess [expr {max(0, round(($target - $start) / 35.0))}]
-    foreach length [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
-      if {$length < 0} continue
-      set cells [sram_chain $sram $feed $driver $length $chain_master]
-      estimate_parasitics -placement
-      set arrival [lindex [clock_arrival "[$sram getName]/clk" SS] 1]
-      set error [expr {abs($arrival - $target) + 0.02 * $distance / $dbu}]
-      if {![llength $best] || $error < [lindex $best 0]} {
-        set best [list $error $feed $driver $distance $length $arrival]
-      }
-      $pin disconnect
-      foreach cell $cells {
-        set net [[$cell findITerm Y] getNet]
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-  lassign $best error feed driver distance length arrival
-  sram_chain $sram $feed $driver $length $chain_master
-  puts [format "%s: clock from %s %.1f um away through %d buffers, %.1f ps at SS" [$sram getName] \
-    [$feed getName] [expr {$distance / double($dbu)}] $length $arrival]
+  hang_sram $sram $feeds $target $chain_master 6 0
 }
 detailed_placement
 

@@ -114,6 +114,22 @@ if {$overflow > 0 || $setup < -20.0} {
 }
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
+# REPAIR ON EXTRACTED WIRES
+# Long wires to the far lanes route slower than their global routes, and the routed stage
+# read -20.3 ps on the fill bus to lane 3 (run 023). One round repairs setup and hold on
+# extracted wires and routes the changed nets again.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  puts [format "first detailed route %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
 # FILL AND SUPPLIES
 # Every row is filled, so each n-well reaches a tap; each flavour's implant takes its own
 # filler. The clock stage's own buffers and the repair's cells join the supply nets here: the
