@@ -10,14 +10,15 @@ proc core_clock_sinks {} {
   return $sinks
 }
 
-# The lane's own insertion delay at a corner, from its model: the latest max_clock_tree_path
-# value for a sharp edge at the clock pin.
-proc lane_insertion {build corner} {
+# The lane's own insertion delay at a corner, from its model: the max_clock_tree_path value
+# (or min_, the earliest register) for a sharp edge at the clock pin.
+proc lane_insertion {build corner {bound max}} {
   set in [open $build/lane/rfs_lane_[string tolower $corner].lib]
   set text [read $in]
   close $in
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([-0-9.]+)} $text -> value]} {
-    return 0.0
+  set pattern {_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([-0-9.]+)}
+  if {![regexp $bound$pattern $text -> value]} {
+    error "no ${bound}_clock_tree_path in the lane model at $corner"
   }
   return $value
 }

@@ -140,13 +140,15 @@ puts "lane trunk: [llength $trunk_nets] buffers, taps at y [format %.1f $channel
 # REGISTER TREE DELAY
 # The lanes' registers stand at the pins' arrival plus the lane's own insertion. The top's
 # register tree starts behind a chain of buffers at the entry that brings its registers' mean
-# there.
+# to the lanes' registers' mean, the pins' mean plus the middle of the lane's insertion. Put at
+# the latest lane's latest register instead, the top's registers came 45 to 57 ps after the
+# lanes' and flat skew read 141.5 ps at SS (run 025).
 estimate_parasitics -placement
 set inside [lane_insertion $build SS]
 set lane_arrivals [lmap iterm $lane_pins {
   lindex [clock_arrival "[[$iterm getInst] getName]/clk" SS] 1
 }]
-set lane_late [tcl::mathfunc::max {*}$lane_arrivals]
+set lane_mean [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
 proc register_mean {} {
   set arrivals {}
   foreach sink [core_clock_sinks] {
@@ -157,7 +159,7 @@ proc register_mean {} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 set before [register_mean]
-set target [expr {$lane_late + $inside}]
+set target [expr {$lane_mean + ([lane_insertion $build SS min] + $inside) / 2}]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set delay_count 0
 set input $clock_port_net
