@@ -224,3 +224,21 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 11,536 / 202,626 (lanes and SRAMs)
+   * - :doc:`024-lane-clock-gates`
+     - ``rfs_lane``
+     - detailed route, extracted
+     - +54.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 14,308 / 12,800
+   * - :doc:`025-top-clock-alignment`
+     - ``sapajou_rfs``
+     - detailed route and GDS, flat timing
+     - +6.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 10,977 / 202,626 (lanes and SRAMs)
