@@ -2,15 +2,15 @@
 # Both levels' views, a folder each under $(VIEWS): GDS, abstract, netlist, a timing model and
 # parasitics for each corner, and the constraints of each mode. Every session reads one corner
 # and one mode of the routed database. A model session writes its corner's timing model, and at
-# SS the abstract and the netlist; a constraints session at SS writes its mode's SDC. The kit
-# has one set of extraction rules, so each corner's parasitics are the route stage's own
-# extraction, linked and not extracted again.
+# SS the abstract and the netlist; a constraints session writes its corner's SDC of one mode,
+# with the port budgets as numbers at that corner. The kit has one set of extraction rules, so
+# each corner's parasitics are the route stage's own extraction, linked and not extracted again.
 VIEWS ?= $(BUILD)/views
 VIEW_LEVELS := rfs_lane sapajou_rfs
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib \
-  _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+  _$(corner).spef $(foreach mode,$(VIEW_MODES),_$(corner).$(mode).sdc)))
 
 .PHONY: views lane-views top-views
 views: lane-views top-views
@@ -27,7 +27,7 @@ define view_session
 	@$(call timed, \
 	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) BLOCK_BUILD=$(BUILD)/$(1) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(THREADS) \
 	  VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_MODEL=$(4) $(LAYOUT) flow/views.tcl, $(VIEWS)/$(1)/logs/$(5).log)
-	@grep ' views at ' $(VIEWS)/$(1)/logs/$(5).log
+	@grep -E ' views at | hand-off constraints at ' $(VIEWS)/$(1)/logs/$(5).log
 endef
 
 define level_views
@@ -41,8 +41,8 @@ $(VIEWS)/$(1)/$(1)_ss.lib $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v &: $(VIEWS
 $(VIEWS)/$(1)/$(1)_%.lib: $(VIEWS)/$(1)/logs/%_model.sum
 	$$(call view_session,$(1),$$*,func,1,$$*_model)
 
-$(VIEWS)/$(1)/$(1).%.sdc: $(VIEWS)/$(1)/logs/ss_%.sum
-	$$(call view_session,$(1),ss,$$*,0,ss_$$*)
+$(VIEWS)/$(1)/$(1)_%.sdc: $(VIEWS)/$(1)/logs/%.sum
+	$$(call view_session,$(1),$$(basename $$*),$$(subst .,,$$(suffix $$*)),0,$$*)
 
 $(BUILD)/$(1)/route.spef: $(BUILD)/$(1)/route.odb
 

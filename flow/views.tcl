@@ -63,8 +63,76 @@ if {$model && $corner eq "SS"} {
 }
 
 # HAND-OFF CONSTRAINTS
-# The timer writes the mode's constraints, drivers included, as it holds them: every budget is
-# a number against one register's clock pin, and nothing is sourced.
+# The timer writes the mode's constraints as it holds them, drivers included. Each port budget
+# that counts from a register's clock arrival is then turned into a number from the clock
+# edge at the port, at this corner, so that the file needs no other file and times the
+# level's timing model as well as its netlist. The timer counts an input's maximum delay and
+# an output's minimum delay from the register's late arrival, and the other two from its
+# early one. The arrivals differ between corners, so each corner has its own file.
+proc pin_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 4 [get_pins $pin]}
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock edge at $pin"
+  }
+  return [list $early $late]
+}
+
 if {!$model} {
-  write_sdc -digits 4 $views/$level.$mode.sdc
+  set written $views/logs/$level.$mode.[string tolower $corner].written.sdc
+  write_sdc -digits 4 $written
+  set in [open $written]
+  set lines [split [read $in] "\n"]
+  close $in
+
+  set arrivals [dict create]
+  set resolved 0
+  set body {}
+  foreach line $lines {
+    if {[string match "#*" $line] || $line eq ""} continue
+    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*)$} \
+        $line -> direction delay options pin ports]} {
+      if {[string match "*-reference_pin*" $line]} {
+        error "a budget that is not understood: $line"
+      }
+      lappend body $line
+      continue
+    }
+    if {![dict exists $arrivals $pin]} {
+      dict set arrivals $pin [pin_arrival $pin]
+    }
+    lassign [dict get $arrivals $pin] early late
+    set sides {}
+    foreach side {-max -min} {
+      if {[regexp "(^| )${side}( |\$)" $options]} {
+        lappend sides $side
+      }
+    }
+    regsub -all {(^| )-(min|max)(?= |$)} $options {} others
+    if {![llength $sides]} {
+      set sides {-max -min}
+      append others " -add_delay"
+    }
+    foreach side $sides {
+      switch $direction,$side {
+        input,-max { set value [expr {$delay + $late}] }
+        input,-min { set value [expr {$delay + $early}] }
+        output,-max { set value [expr {$delay - $early}] }
+        output,-min { set value [expr {$delay - $late}] }
+      }
+      lappend body [format "set_%s_delay %.4f %s %s %s" $direction $value $others $side $ports]
+      incr resolved
+    }
+  }
+
+  set out [open $views/${level}_[string tolower $corner].$mode.sdc w]
+  puts $out "# Hand-off constraints of $level, mode $mode, corner $corner, written by flow/views.tcl"
+  puts $out "# from constraints/$level.$mode.sdc on the routed database. Port budgets count from the"
+  puts $out "# clock edge at the port and include the clock arrival at these registers:"
+  dict for {pin times} $arrivals {
+    puts $out [format "#   %s early %.1f ps, late %.1f ps" $pin {*}$times]
+  }
+  puts $out [join $body "\n"]
+  close $out
+  puts [format "%s hand-off constraints at %s, %s: %d port delays resolved from %d registers" \
+    [dict get {rfs_lane lane sapajou_rfs top} $level] $corner $mode $resolved [dict size $arrivals]]
 }
