@@ -17,6 +17,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tests/scan/scan.mk
 include flow/checks/checks.mk
+include flow/checks/views.mk
 
 # BENCHES
 # Each level's bench runs through the sign-off command's design, bench, coverage and mutant checks.
