@@ -55,3 +55,14 @@ $(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	ln -f $$< $$@
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+
+# INTEGRATION TABLES
+# The top's floorplan (outline, partitions, channels, SRAMs, port groups) and the lane's pin
+# order, as tables for doc/integration.rst, from the top's floorplan database and the lane
+# abstract that it was laid out with.
+.PHONY: integration-tables
+integration-tables: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/lane/rfs_lane.lef
+	PLATFORM_DIR=$(PLATFORM_DIR) TABLE_TOP_DB=$(TOP_BUILD)/floorplan.odb TABLE_LANE_LEF=$(TOP_BUILD)/lane/rfs_lane.lef \
+	  TABLE_DIR=doc/generated $(LAYOUT) flow/integration_tables.tcl > $(TOP_BUILD)/integration_tables.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/integration_tables.log; exit 1; }
+	@grep '^integration tables' $(TOP_BUILD)/integration_tables.log
