@@ -219,6 +219,36 @@ foreach name [lsort -unique $bounded] {
 }
 close $out
 
+# LANE BOUNDARIES
+# On the top's netlist, the worst slack at each lane's pins, by port, for every placement of
+# the lane. Reported, not judged here: the lane's model holds its own side of each budget.
+if {$reading eq "netlist" && [llength $blocks]} {
+  set out [open $out_file a]
+  foreach inst [get_cells -quiet -filter "ref_name == rfs_lane" *] {
+    set groups [dict create]
+    foreach pin [get_pins -of_objects $inst] {
+      if {[sta::is_clock $pin]} continue
+      set name [get_property $pin lib_pin_name]
+      regsub {\[\d+\]$} $name {} group
+      foreach side {setup hold} property {slack_max slack_min} {
+        set value [get_property $pin $property]
+        if {$value eq "" || abs($value) > 1e20} continue
+        if {![dict exists $groups $group $side] || $value < [dict get $groups $group $side]} {
+          dict set groups $group $side $value
+        }
+      }
+    }
+    foreach group [lsort [dict keys $groups]] {
+      set line "boundary [get_full_name $inst] $group"
+      foreach side {setup hold} {
+        append line " $side " [expr {[dict exists $groups $group $side] ? [format %.2f [dict get $groups $group $side]] : "none"}]
+      }
+      puts $out $line
+    }
+  }
+  close $out
+}
+
 # The project's constraints count an output's budget from a register inside the level, whose
 # clock path shares the tree with the launching register's, and the timer credits the shared
 # part's early and late spread. The hand-off constraints count from the clock port and get no

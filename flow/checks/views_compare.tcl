@@ -28,6 +28,8 @@ proc read_report {file} {
       set worst [list $setup $hold]
     } elseif {[regexp {^bounded (\S+)$} $line -> name]} {
       lappend bounded $name
+    } elseif {[regexp {^boundary (\S+) (\S+) setup (\S+) hold (\S+)$} $line -> instance port setup hold]} {
+      dict set ::boundaries $instance $port [list $setup $hold]
     }
   }
   close $in
@@ -40,6 +42,7 @@ proc read_report {file} {
   return [list $ports $worst $bounded]
 }
 
+set boundaries [dict create]
 set reports [dict create]
 foreach reading {model netlist constraints constraints_without_credit} {
   dict set reports $reading [read_report $folder/${level}_[string tolower $corner]_$reading.txt]
@@ -147,6 +150,25 @@ foreach side {setup hold} index {0 1} handoff_worst [list $handoff_setup $handof
       $side $handoff_worst $project_worst]
   }
 }
+# LANE BOUNDARIES
+# Reported for each placement of the lane, not judged.
+dict for {instance ports} $boundaries {
+  set line "lane boundary $instance:"
+  foreach side {setup hold} index {0 1} {
+    set worst 1e30
+    set where none
+    dict for {port slacks} $ports {
+      set value [lindex $slacks $index]
+      if {$value ne "none" && $value < $worst} {
+        set worst $value
+        set where $port
+      }
+    }
+    append line [format " worst %s %s ps at %s," $side [expr {$where eq "none" ? "none" : [format %.2f $worst]}] $where]
+  }
+  puts [string trimright $line ,]
+}
+
 lassign [lindex [dict get $reports model] 1] model_setup model_hold
 puts [format "FIGURE views %s %s model_difference_ps %.2f sdc_difference_ps %.2f credit_ps %.2f worst_setup_ps %s worst_hold_ps %s project_setup_ps %s project_hold_ps %s model_setup_ps %s model_hold_ps %s" \
   $level $corner $model_largest $sdc_largest $credit $handoff_setup $handoff_hold $project_setup $project_hold $model_setup $model_hold]
