@@ -45,6 +45,11 @@ flat-timing`` and the target exited 2, and with the row it printed the row and e
      - both levels' final netlists and parasitics, flat, at SS and FF in both modes
      - setup and hold met, every loaded net annotated, insertion at most 650 ps, skew at most
        120 ps
+   * - ``views-check``
+     - ``flow/checks/views_check.tcl``, ``flow/checks/views_compare.tcl``
+     - both levels' hand-off views at SS, TT and FF, and the project's constraints
+     - each port's slack on the timing model and on the routed netlist within the tolerances
+       of the integration notes, and the hand-off SDC's slack equal to the project's
 
 Equivalence
 -----------

@@ -1,51 +1,343 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Sapajou-RFS in the decode core. The ports,
-formats and registers are specified in :doc:`interface`.
+These notes are for the chip team that places Sapajou-RFS in the decode core. The unit is a
+hard macro, ``sapajou_rfs``, with four copies of the hardened partition ``rfs_lane`` inside it.
+Ports, formats, registers and the outcome of every collision are specified in the
+*Sapajou-RFS interface specification*; the floorplan and clocking are derived in the
+*Sapajou-RFS implementation plan*.
+
+The design here is not signed off. Every figure below that names run 024 comes from the
+development databases of runs 022 (lane) and 023 (top), the routed per-bank design before its
+lane tree is shortened, and will change with the final layout. The figures of run 019 are
+those of the last signed-off design, commit 30ec0bb.
+
+Hand-off views
+--------------
+
+``make views`` writes both levels' views from their routed databases into
+``build/views/rfs_lane`` and ``build/views/sapajou_rfs``. Each timing model and each SDC is
+written in a session of its own corner, so that no corner's clock arrival leaks into another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (``LEVEL`` is ``rfs_lane`` or ``sapajou_rfs``)
+     - Notes
+   * - Layout
+     - ``LEVEL.gds``
+     - the top's GDS holds the routed lane as one cell
+   * - Abstract
+     - ``LEVEL.lef``
+     - signal pins on M4 to M6 (lane) and M4 to M7 (top), supply pins, obstructions
+   * - Netlist
+     - ``LEVEL.v``
+     - routed, without fill; taps and decaps stay
+   * - Timing model
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - written with the tree built and without port drivers; the SRAMs behind it are typical
+       views derated by 10%, so its arcs are estimates
+   * - Parasitics
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - the route stage's extraction; ASAP7 has one set of rules, so the three are the same
+   * - Constraints
+     - ``LEVEL_CORNER.func.sdc``, ``LEVEL_CORNER.shift.sdc``
+     - stand-alone, one file a corner and mode (below)
+
+Top floorplan
+-------------
+
+The lanes stand in one column along the east edge, lanes 1 and 3 mirrored about the x axis
+(MX), so that every lane keeps its pins on the same edges and the same budgets hold for all
+four. The channels between them are under the specification's 12 um. The L2 data macros are
+in two columns at the west edge with the tag macros between them, and the pin channel runs
+north to south between the L2 and the lanes. Job input and APB pins are on the west edge,
+AXI on the north edge and the window outputs on the east edge, each beside its lane. The
+clock pin is at the south end of the west edge.
+
+.. include:: generated/top_floorplan.rst
+
+Lane pin order
+--------------
+
+The lane's pins are on its west edge (toward the pin channel), its east edge (window output)
+and its north edge (clock). Each bus alternates between M4 and M6 bit by bit. In the mirrored
+lanes the order along the west and east edges is reversed: a pin at y in the table is at
+108.480 um - y.
+
+.. include:: generated/lane_pins.rst
+
+Lane port budgets
+-----------------
+
+One set of budgets holds for all four copies of ``rfs_lane``; it is derived in *Lane port
+budgets*, section Budgets, and stands in the lane's functional constraints. Each figure is the
+part of the 952 ps period that the top takes, counted from the mean clock arrival at the
+lane's registers. The early side of every budget is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Top's share (ps)
+   * - ``rst_n``
+     - in
+     - 200
+   * - ``invalidate``
+     - in
+     - 400
+   * - ``idle``
+     - out
+     - 400
+   * - ``job_valid``, ``job_data``
+     - in
+     - 450
+   * - ``job_ready``
+     - out
+     - 450
+   * - ``miss_valid``, ``miss_addr``, ``miss_row``, ``miss_column``
+     - out
+     - 400
+   * - ``miss_ready``
+     - in
+     - 450
+   * - ``fill_valid``, ``fill_addr``, ``fill_row``, ``fill_column``, ``fill_data``,
+       ``fill_error``
+     - in
+     - 400
+   * - ``win_valid``, ``win_data``
+     - out
+     - 440
+   * - ``win_ready``
+     - in
+     - 440
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 400
+
+The lane's own side meets every budget at every corner (its read-back in run 024 shows no
+negative port slack). At the top, the worst slack at each lane's pins, with the lanes timed by
+their model, shows where the top's side stands in each placement. In run 024 at SS, lane 3
+misses on ``fill_data`` (-81.7 ps), ``job_data`` (-73.0 ps) and ``fill_addr`` (-11.8 ps), and
+lane 0 on ``fill_data`` (-12.8 ps); lanes 1 and 2 meet every budget. These are the top's
+fill and job wires to the far lanes on the longer clock of the per-bank lane, the misses
+that flat timing also reports, and the final layout must clear them.
 
 Clocks and resets
 -----------------
 
-* ``clk`` enters at the south-west corner, where the core's clock spine ends. The unit's own
-  tree balances every register and SRAM of both levels to the lanes' registers.
-* ``pclk`` enters at the west edge beside the APB pins. It is asynchronous to ``clk``.
-* ``rst_n`` is also the AXI port's ARESETn. Reset the AXI slave with it, since reads that are
-  open when it asserts are forgotten.
-* At power-up hold both resets low together for at least 4 ``pclk`` cycles and 8 ``clk``
-  cycles with both clocks running. Each alone needs 8 ``clk`` or 4 ``pclk`` cycles.
+.. list-table::
+   :header-rows: 1
 
-Job source
-----------
+   * - Pin
+     - Period
+     - Notes
+   * - ``clk``
+     - 952 ps (``func``), 10 ns (``shift``)
+     - south end of the west edge, where the core's clock spine ends
+   * - ``pclk``
+     - 5 ns (``func``), 10 ns (``shift``)
+     - west edge beside the APB pins, asynchronous to ``clk``
+   * - ``rst_n``
+     - asynchronous, active low
+     - also the AXI port's ARESETn
+   * - ``presetn``
+     - asynchronous, active low
+     - resets the APB half of the bridge
+
+The minimum reset lengths are those of the *Sapajou-RFS interface specification*, section
+Clocks and resets: ``rst_n`` alone at least 8 ``clk`` cycles, ``presetn`` alone at least 4
+``pclk`` cycles, and at power-up both low together for at least 8 ``clk`` and 4 ``pclk``
+cycles with both clocks running. A job or an APB access may start in the first cycle after a
+reset releases. While ``rst_n`` or its synchronizer holds the core in reset, ``job_ready``,
+every ``winN_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are low.
+
+The unit's own tree balances every register and SRAM of both levels. Its mean clock arrival
+at the registers, counted from the ``clk`` pin, is what the chip's tree must allow for; the
+timing models carry it in their clock tree path arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival at the registers (run 024)
+     - SS
+     - TT
+     - FF
+   * - ``sapajou_rfs``, from its ``clk`` pin
+     - 611.1 ps
+     - 466.4 ps
+     - 386.8 ps
+   * - ``rfs_lane``, from its ``clk`` pin
+     - 308.6 ps
+     - 239.1 ps
+     - 202.0 ps
+
+These are without a port driver, as the models are written. With the constraints' BUFx4
+driver on the pin the top's figures are 622.7, 473.9 and 392.4 ps.
+
+Job source and window consumers
+-------------------------------
 
 * Give every job in flight a different TAG. Windows come back on the output of whichever
   lane took the job, and the TAG is the only way to tell them apart.
 * Blocks larger than 64x64 are sent as several jobs of at most 64x64.
-* Finish programming a reference before sending the first job that uses the new values.
-  A job keeps the values it was accepted with.
+* Finish programming a reference before sending the first job that uses the new values. A
+  job keeps the values it was accepted with.
 * Before reusing a reference buffer for a new frame, write CTRL.INVALIDATE and wait for
   STATUS.DRAINING to read 0 before the memory under the old frame changes. The unit closes
   ``job_ready`` while it drains.
-
-Window consumers
-----------------
-
-Window output N leaves at the east edge beside lane N. Each window is 16 beats, header first.
-A consumer that holds ``winN_ready`` low stalls only lane N. Windows of one output arrive in
-job order and subblock order.
+* Window output N leaves at the east edge beside lane N. Each window is 16 beats, header
+  first. A consumer that holds ``winN_ready`` low stalls only lane N. Windows of one output
+  arrive in job order and subblock order. Bits 159 to 150 of every beat are 0.
 
 AXI slave
 ---------
 
-The master issues single-beat 64-byte reads (ARLEN 0, ARSIZE 6, ARBURST INCR) with a 6-bit
-ARID, up to 64 reads open at once. The slave may return them in any order. An error response
-is passed to the waiting windows and never cached. The unit runs at its stated throughput
-with 100 to 200 cycles of read latency.
+* The master issues single-beat 64-byte reads (ARLEN 0, ARSIZE 6, ARBURST INCR) with a 6-bit
+  ARID, up to 64 reads open at once, and accepts them back in any order.
+* RREADY may be low while the L2 has no room for a beat. An error response is passed to the
+  waiting windows, flagged, and never cached.
+* The unit holds its stated throughput with 100 to 200 cycles of read latency.
+* Reset the slave with ``rst_n``: reads that are open when it asserts are forgotten.
+* The AXI port runs on ``clk``. The slave's side may take 430 ps of the period in each
+  direction, counted from the unit's mean register arrival.
 
-Physical hand-off
------------------
+APB
+---
 
-The unit is delivered as a hard macro with its GDS, abstract LEF, Liberty at SS and FF, gate
-netlist, SPEF and SDC, built by the make targets listed in the README. The top routes to M7
-and uses M8 and M9 for power. The power grid is fed at bump sites on M9, one VDD and one VSS
-bump every 50 um.
+* APB3 slave on ``pclk``, 12 address bits, 32 data bits. An access takes three or four wait
+  states. An unmapped address reads 0 and completes with PSLVERR.
+* An access whose acknowledge rises while the core is in reset completes with PSLVERR and
+  no effect, and PREADY is never held for the length of a reset.
+* The bridge crosses to ``clk`` through two-flop synchronizers, with address and data held
+  while the handshake is open. The master may take 2.0 ns of the ``pclk`` period in each
+  direction.
+
+Power
+-----
+
+Sign-off reports power from the testbench's sustained workload at the typical corner, with
+extracted parasitics (figures ``power_mw``, and ``internal_``, ``switching_``, ``leakage_``,
+``clock_``, ``sequential_``, ``combinational_``, ``macro_`` and ``pad_power_mw``, with
+``workload_ns`` and ``workload_energy_nj``). Each SRAM is taken at the specification's
+full-rate read figure on top of its typical view, and each lane at its own run's total, so
+every figure that includes them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top (whole unit)
+     - Source
+   * - Total power at TT (estimate)
+     - 79.8 mW
+     - 432.9 mW
+     - run 019, signed-off design
+   * - Of it in SRAMs and lanes (estimate)
+     - 62.3 mW
+     - 408.7 mW, the four lanes at 79.79 mW each
+     - run 019
+   * - SRAM figures added for IR analysis
+     - 8 x 3 mW (64x256) and 4 x 0.6 mW (64x28)
+     - 8 x 6 mW (256x256) and 4 x 1.5 mW (256x32)
+     - the specification
+   * - Total power of the per-bank design, with its breakdown
+     - to be filled
+     - to be filled
+     - the final ``make signoff`` run on the per-bank design
+   * - Static IR drop, worst rail
+     - 0.376% of 0.5%
+     - 2.478% of 2.5%
+     - run 019
+
+The specification's 3% drop per rail is shared out as 0.5% inside a lane and 2.5% at the top,
+because the drops add (*Sapajou-RFS implementation plan*, section Power and IR drop). The top
+routes signals to M7 and uses M8 and M9 for power. Its grid is fed at bump sites on M9, one
+VDD and one VSS bump every 50 um, VSS half a pitch from VDD on both axes; the chip's bumps
+must sit on that grid.
+
+Hand-off SDC and the project's constraints
+------------------------------------------
+
+The project's constraints (``constraints/LEVEL.MODE.sdc``) are what the flow and sign-off
+read. They count every port budget from the mean clock arrival at the level's registers
+through the sign-off command's helper, which names one register's clock pin inside the level
+as the reference. The hand-off SDC is the same set of constraints as the timer holds them
+after reading these on the routed database, written out in full, with two changes:
+
+* Nothing is sourced, and every budget is a number from the clock edge at the port. The
+  reference register's arrival at that corner is added to input delays and taken from output
+  delays (the late arrival for an input's maximum and an output's minimum, the early one for
+  the other two). The registers and arrivals used are listed at the head of each file. Since
+  the arrivals differ between corners, each corner has its own file.
+* The comments of the project's constraints, among them the reason for each exception, are
+  not carried over. The exceptions are the resets' and the APB crossing's maximum delays of
+  one core period with ``-ignore_clock_latency`` and their hold false paths, the scan ports'
+  false paths in ``func``, ``scan_en`` held at 0 in ``func``, and the window bits 159 to 150
+  held at 0.
+
+Both files keep the same clocks, uncertainties (30 ps setup, 8 ps hold), 5% derates (10% on
+the SRAMs), port drivers (BUFx4) and 5 fF loads. The read-back check below shows that the
+hand-off SDC gives the routed netlist the same slack as the project's constraints at every
+port, with one known difference: the timer credits an output path with the early and late
+spread of the clock path that it shares with the reference register, a credit that the
+hand-off SDC does not give, because the outside register shares no part of the unit's tree.
+In run 024 the credit reaches 19.4 ps at the lane and 67.7 ps at the top at SS, so the
+hand-off SDC is the stricter of the two at output ports. At the top at FF the worst setup path
+is such a port path, and reads 205.9 ps with the hand-off SDC against 222.4 ps with the
+project's constraints; at every other level and corner the worst setup and hold agree.
+
+The resets ``rst_n`` and ``presetn`` of the top are bounded by a maximum delay that ignores
+clock latency, which a timing model can't honour: its check arcs on these pins hold the
+unit's insertion. Judge these two ports on the netlist.
+
+Read-back check
+---------------
+
+``make views-check`` reads the views again at SS, TT and FF, each reading in a session of its
+own, and fails on any port whose slack differs beyond its tolerance, or on a missing report
+line or file. For each level and corner it:
+
+* compares the abstract's signal pins with the netlist's ports;
+* times the timing model, as the one instance of a wrapper with the netlist's ports, against
+  the hand-off SDC of the corner, and reports each port's worst setup and hold slack;
+* times the routed netlist with its SPEF against the same SDC and reports the same, with the
+  worst slack at each lane's pins on the top (the lanes by their hand-off model);
+* times the routed netlist against the project's constraints, with and without the credit
+  above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Tolerance
+     - Reason
+   * - model against netlist, each port
+     - 3 ps (lane), 7 ps (top)
+     - the model keeps each arc as a table over 8 slews and 5 to 8 loads, good to about 1% of
+       an arc between its points; the longest port arcs are about 300 ps (lane) and 700 ps
+       (top)
+   * - hand-off SDC against project constraints without the credit, each port
+     - 0.1 ps
+     - the delays are written to 0.1 fs and the reports to 10 fs
+   * - worst setup and hold slack of the netlist
+     - 0.1 ps
+     - or else a port path that reads less only by the credit, and never more
+
+A port that no path constrains must read "none" on both sides. The check was seen to fail on a
+lane model with a setup arc of ``miss_ready`` raised by 25 ps (model against netlist, 24.6 ps
+over) and on a hand-off SDC with ``job_valid``'s maximum input delay raised by 10 ps (10.0 ps
+against the project's constraints); run 024 gives the commands.
+
+What needs the final databases
+------------------------------
+
+* Every view, the figures of run 024 and the tables under Top floorplan and Lane pin order
+  come from the development databases; ``make views``, ``make views-check`` and
+  ``make integration-tables`` must be run again on the final ones.
+* The top's side of the fill and job budgets at lanes 0 and 3, and the top's hold at FF on
+  the input ``job_data[131]`` (-2.4 ps in run 024), must be met there.
+* The power of the per-bank design and its breakdown come from the final sign-off run.

@@ -224,3 +224,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 11,536 / 202,626 (lanes and SRAMs)
+   * - :doc:`024-views-readback`
+     - both, hand-off views of 022 and 023
+     - views read back
+     - -81.7 (top's netlist, hand-off SDC)
+     - n/a
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
