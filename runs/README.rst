@@ -242,3 +242,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 10,977 / 202,626 (lanes and SRAMs)
+   * - :doc:`026-views-readback`
+     - both, hand-off views of 022 and 023
+     - views read back
+     - -81.7 (top's netlist, hand-off SDC)
+     - n/a
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
