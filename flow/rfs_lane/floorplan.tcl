@@ -38,7 +38,7 @@ set_block_layers
 # L1 MACROS
 # One row along the north edge. Each tag macro takes the two data macros nearest to it in the
 # hierarchy. The pair faces the bank strip between them (MY pins east, R0 pins west), and the
-# tag macro stands in the strip at the north edge.
+# tag macro stands in the strip near the north edge.
 set block [ord::get_db_block]
 set data {}
 set tags {}
@@ -74,7 +74,10 @@ foreach tag $tags {
 # West end for footprint, coalescer and miss table; east end for the window output.
 set west_zone 40.0
 set strip 19.0
-set tag_y [expr {$data_y + $data_height - $tag_height}]
+# A tag macro stands one grid step below the data macros' top edge, so that two pairs of M6
+# supply straps cross it. Under one pair the per-bank lookups' tag current dropped 3.53 mV at
+# the tag macros, 0.504% against the lane's 0.5% (run 027).
+set tag_y [expr {$data_y + $data_height - $tag_height - $macro_grid}]
 
 proc sites_up {x} { expr {ceil($x / 0.054 - 1e-6) * 0.054} }
 proc sites_down {x} { expr {floor($x / 0.054 + 1e-6) * 0.054} }

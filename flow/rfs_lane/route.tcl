@@ -57,7 +57,8 @@ detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 \
 # One round repairs hold on extracted wires with 10 ps in hand, since timing across the levels
 # reads a block's hold 4 to 6 ps worse than the block alone, and routes the changed nets. Setup
 # is repaired first: a macro output that drives a W-stage register 300 um away was routed
-# 88 ps slower than its global route (run 024).
+# 88 ps slower than its global route (run 024). The repair's buffers there broke the slew limit
+# by up to 162 ps once routed (run 027), so the round repairs slew after setup.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route_first.spef
 read_spef $build/route_first.spef
@@ -67,6 +68,7 @@ foreach corner $corners {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
