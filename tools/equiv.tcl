@@ -1,6 +1,7 @@
 # eqcheck of one level's latest netlist against its RTL: tclsh tools/equiv.tcl LEVEL, from the
 # repository's root, with PLATFORM_DIR and BUILD set. EQUIV_NETLIST names another netlist (.v
-# or .def), EQUIV_CPUS the cores, EQUIV_WALL the wall budget in seconds. Exits 0 on a proof only.
+# or .def), EQUIV_CPUS the cores, EQUIV_THREADS the threads, EQUIV_WALL the wall budget in
+# seconds. Exits 0 on a proof only.
 package require json
 
 set level [lindex $argv 0]
@@ -9,7 +10,7 @@ set top [dict get $design top]
 set platform $::env(PLATFORM_DIR)
 set cpus [expr {[info exists ::env(EQUIV_CPUS)] ? $::env(EQUIV_CPUS) : "0-3"}]
 set wall [expr {[info exists ::env(EQUIV_WALL)] ? $::env(EQUIV_WALL) : 1800}]
-set threads 4
+set threads [expr {[info exists ::env(EQUIV_THREADS)] ? $::env(EQUIV_THREADS) : 4}]
 
 # eqcheck refuses a path through a symbolic link, and build/ is one.
 set build [exec realpath $::env(BUILD)]
@@ -68,7 +69,7 @@ if {$netlist eq "" || ![file exists $netlist]} {
 puts "netlist $netlist"
 
 # Scan is stitched in layout, so a stage's DEF has chains: scan_en is held at 0 and the scan
-# outputs leave both designs.
+# outputs leave the netlist.
 set scan 0
 if {[file extension $netlist] eq ".def"} {
   set lefs {}
@@ -110,55 +111,93 @@ foreach macro [dict get $design macros] {
 }
 set ref_options [concat {*}[lmap lib $libs {list --lib $lib}]]
 lappend ref_options {*}$boxes
-if {$scan} {
-  lappend ref_options --remove-port scan_out
-}
 set status [run taskset -c $cpus gatesyn ref --top $top {*}$ref_options --threads $threads \
   --findings $work/in/ref.findings -o $work/in/ref.v {*}[dict get $design files] >@ stdout]
 if {$status} {
   fail "$level: gatesyn ref exit $status"
 }
 
-# JOB
+# JOBS
+# A stage's DEF is proven in two jobs: the synthesized netlist against the RTL with free
+# registers, then the DEF's netlist against the synthesized one register by register. A single
+# job from the RTL found no relation between the registers through the top's layout repairs.
 set clocks [lmap clock [dict get $design clocks] {dict get $clock port}]
-set job [open $work/job.yaml w]
-puts $job "input_paths:"
-puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: '$top'"
-puts $job "verilog_design2_top: '$top'"
-puts $job "liberty_files: \[[join [lmap lib $libs {format '%s' $lib}] {, }]\]"
-puts $job "mode: replace"
-puts $job "golden_x: free"
-puts $job "coarse_cells: true"
-puts $job "clock: \[[join [lmap clock $clocks {format '%s' $clock}] {, }]\]"
-if {[llength $clocks] > 1} {
-  puts $job "control_rule: off"
+
+proc write_job {name golden candidate mode options} {
+  global work top libs clocks wall threads
+  set job [open $work/$name.yaml w]
+  puts $job "input_paths:"
+  puts $job "  - \['in/$golden', 'in/ref.v.boxes'\]"
+  puts $job "  - \['in/$candidate', 'in/ref.v.boxes'\]"
+  puts $job "verilog_design1_top: '$top'"
+  puts $job "verilog_design2_top: '$top'"
+  puts $job "liberty_files: \[[join [lmap lib $libs {format '%s' $lib}] {, }]\]"
+  puts $job "mode: $mode"
+  puts $job "clock: \[[join [lmap clock $clocks {format '%s' $clock}] {, }]\]"
+  if {[llength $clocks] > 1} {
+    puts $job "control_rule: off"
+  }
+  foreach line $options {
+    puts $job $line
+  }
+  puts $job "threads: $threads"
+  puts $job "budget_wall_s: $wall"
+  puts $job "report_json: '$name.json'"
+  puts $job "log_file: '$name.log'"
+  close $job
 }
-if {$scan} {
-  puts $job "constants: {scan_en: 0}"
-}
+
+set hints {}
 if {[file isdirectory $level_build/stages]} {
-  puts $job "hints: \['$level_build/stages'\]"
+  set hints [list "hints: \['$level_build/stages'\]"]
 }
-puts $job "threads: $threads"
-puts $job "budget_wall_s: $wall"
-puts $job "report_json: 'report.json'"
-puts $job "log_file: 'eqcheck.log'"
-close $job
+set steps {}
+if {$scan} {
+  set synth $level_build/synth.v
+  if {![file exists $synth]} {
+    fail "$level: a stage's DEF is proven through the synthesized netlist, and there is none"
+  }
+  file copy $synth $work/in/synth.v
+
+  # The synthesized netlist's scan outputs become a wire, as in the DEF's netlist.
+  set file [open $synth]
+  set text [read $file]
+  close $file
+  set header_end [string first ");" $text]
+  set header [string range $text 0 $header_end]
+  set found [regsub {,\s*scan_out\s*\)$} $header ")" header]
+  set text $header[string range $text [expr {$header_end + 1}] end]
+  incr found [regsub -line {^(\s*)output (\[[0-9:]+\] )?scan_out;$} $text {\1wire \2scan_out;} text]
+  if {$found != 2} {
+    fail "$level: no scan_out port to take off the synthesized netlist"
+  }
+  set file [open $work/in/synth_unscanned.v w]
+  puts -nonewline $file $text
+  close $file
+
+  write_job synthesis ref.v synth.v replace [list "golden_x: free" "coarse_cells: true" {*}$hints]
+  write_job layout synth_unscanned.v net.v strict [list "constants: {scan_en: 0}"]
+  set steps {synthesis layout}
+} else {
+  write_job netlist ref.v net.v replace [list "golden_x: free" "coarse_cells: true" {*}$hints]
+  set steps {netlist}
+}
 
 # PROOF
 cd $work
-set start [clock seconds]
-set status [run timeout [expr {$wall + 300}] taskset -c $cpus eqcheck --config job.yaml > $work/eqcheck.out]
-set elapsed [expr {[clock seconds] - $start}]
-set verdict "no verdict"
-if {![catch {exec grep -h Verdict: $work/eqcheck.out} lines]} {
-  set verdict [lindex [split $lines "\n"] end]
-  regsub {^.*Verdict: } $verdict {} verdict
+foreach step $steps {
+  set start [clock seconds]
+  set status [run timeout [expr {$wall + 300}] taskset -c $cpus eqcheck --config $step.yaml > $work/$step.out]
+  set elapsed [expr {[clock seconds] - $start}]
+  set verdict "no verdict"
+  if {![catch {exec grep -h Verdict: $work/$step.out} lines]} {
+    set verdict [lindex [split $lines "\n"] end]
+    regsub {^.*Verdict: } $verdict {} verdict
+  }
+  puts "$step: $verdict"
+  if {$status} {
+    fail "$level: eqcheck exit $status in step $step after $elapsed s ($work/$step.out)"
+  }
+  puts "$step: proven in $elapsed s"
 }
-puts $verdict
-if {$status} {
-  fail "$level: eqcheck exit $status after $elapsed s ($work/eqcheck.out)"
-}
-puts "EQUIV PASS $level: [file tail $netlist] equals the RTL, $elapsed s"
+puts "EQUIV PASS $level: [file tail $netlist] equals the RTL"
