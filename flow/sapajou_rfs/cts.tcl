@@ -94,8 +94,13 @@ proc place_clock_buffer {name master x y input} {
 }
 
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set lane_x [expr {double([[[$block findInst [lindex $lanes 0]] getBBox] xMin]) / $dbu}]
-set pin_channel_x [expr {$lane_x - 10.0}]
+
+# Pin channel middle
+set macro_east [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+set lane_west [tcl::mathfunc::min {*}[lmap iterm $lane_pins {[[$iterm getInst] getBBox] xMin}]]
+set pin_channel_x [expr {($macro_east + $lane_west) / 2.0 / $dbu}]
+
+# Taps between facing clock pins
 set tap_x [expr {([[[lindex $lane_pins 0] getBBox] xMin] + [[[lindex $lane_pins 0] getBBox] xMax]) / 2.0 / $dbu}]
 set pin_y [lsort -real [lmap iterm $lane_pins {
   expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}
@@ -130,7 +135,7 @@ foreach {branch channel stages} $branches {
 }
 make_trunk $trunk_nets
 detailed_placement
-puts "lane trunk: [llength $trunk_nets] buffers, taps at y [format %.1f $channel_a] and [format %.1f $channel_c] um"
+puts "lane trunk: [llength $trunk_nets] buffers, pin channel at x [format %.1f $pin_channel_x] um, taps at y [format %.1f $channel_a] and [format %.1f $channel_c] um"
 
 # REGISTER TREE DELAY
 # The lanes' registers stand at the pins' arrival plus the lane's own insertion. The top's
