@@ -38,27 +38,13 @@ lane-image: $(LANE_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/place.def IMAGE_PNG=$(LANE_BUILD)/place.png \
 	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/image.tcl
 
-# LANE GDS
-# The routed DEF streamed to GDS with the kit's cell layouts, and a small picture for the
-# README. The lane's other views are in flow/views.mk.
-LANE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
-LANE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(rfs_lane_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-
+# LANE GDS AND PICTURES
+# The GDS rule of both levels is under GDS below, and the lane's other views are in
+# flow/views.mk.
 .PHONY: lane-gds lane-route-image lane-layout-image
 lane-gds: $(LANE_BUILD)/final.gds
 lane-route-image: $(LANE_BUILD)/route_small.png
 lane-layout-image: $(LANE_BUILD)/layout.png
-
-$(LANE_BUILD)/gds.sum: $(LANE_BUILD)/route.odb FORCE
-	@$(call stamp,$(LANE_BUILD)/route.def flow/gds.py $(LANE_GDS) $(LANE_LEFS))
-
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/gds.sum
-	@$(call timed, $(PIN) klayout -b -r flow/gds.py -rd def_file=$(LANE_BUILD)/route.def -rd out=$(LANE_BUILD)/final.partial.gds \
-	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(LANE_LEFS)' -rd gds='$(LANE_GDS)', $(LANE_BUILD)/gds.log)
-	@mv $(LANE_BUILD)/final.partial.gds $@
-	@tail -2 $(LANE_BUILD)/gds.log
 
 $(LANE_BUILD)/route_small.png: $(LANE_BUILD)/route.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(LANE_BUILD)/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.8 \
@@ -79,6 +65,26 @@ sapajou_rfs_MACROS := fakeram7_256x256 fakeram7_256x32
 sapajou_rfs_BLOCKS := rfs_lane
 
 # The top's stages, its lane views and pictures are in flow/top.mk.
+
+# GDS
+# A level's routed DEF streamed to GDS with the kit's cell layouts and the layouts of the
+# level's macros and partitions: LEVEL_GDS and LEVEL_LEFS name them, and LEVEL_PIN the cores.
+KIT_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LEFS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+rfs_lane_GDS := $(KIT_GDS)
+rfs_lane_LEFS := $(KIT_LEFS) $(call macro_lefs,rfs_lane)
+rfs_lane_PIN = $(PIN)
+
+$(BUILD)/%/gds.sum: $(BUILD)/%/route.odb FORCE
+	@$(call stamp,$(@D)/route.def flow/gds.py $($(notdir $*)_GDS) $($(notdir $*)_LEFS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.sum
+	@$(call timed, $($(notdir $*)_PIN) klayout -b -r flow/gds.py -rd def_file=$(@D)/route.def \
+	  -rd out=$(@D)/final.partial.gds -rd platform=$(PLATFORM_DIR) -rd lefs='$($(notdir $*)_LEFS)' \
+	  -rd gds='$($(notdir $*)_GDS)', $(@D)/gds.log)
+	@mv $(@D)/final.partial.gds $@
+	@tail -2 $(@D)/gds.log
 
 # CONTENT STAMPS
 # A stage depends on the hash of its inputs, so it runs again only when one of them changes in

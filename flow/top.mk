@@ -88,25 +88,17 @@ top-image: $(TOP_BUILD)/place.odb
 	  $(TOP_PIN) openroad -exit -no_init flow/sapajou_rfs/image.tcl
 
 # GDS
-# The routed DEF streamed with the cells' layouts and the routed lane's GDS in place of the
-# lane's abstract, so the four copies share one cell.
-TOP_GDS := $(LANE_GDS) $(LANE_BUILD)/final.gds
-TOP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(sapajou_rfs_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(TOP_BUILD)/lane/rfs_lane.lef
+# The routed lane's GDS stands in for the lane's abstract, so the four copies share one cell.
+# The rule is in flow/flow.mk.
+sapajou_rfs_GDS := $(KIT_GDS) $(LANE_BUILD)/final.gds
+sapajou_rfs_LEFS := $(KIT_LEFS) $(call macro_lefs,sapajou_rfs) $(TOP_BUILD)/lane/rfs_lane.lef
+sapajou_rfs_PIN = $(TOP_PIN)
 
 .PHONY: top-gds top-route-image
 top-gds: $(TOP_BUILD)/final.gds
 top-route-image: $(TOP_BUILD)/route_small.png
 
-$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/route.odb $(LANE_BUILD)/final.gds FORCE
-	@$(call stamp,$(TOP_BUILD)/route.def flow/gds.py $(TOP_GDS) $(TOP_LEFS))
-
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sum
-	@$(call timed, $(TOP_PIN) klayout -b -r flow/gds.py -rd def_file=$(TOP_BUILD)/route.def -rd out=$(TOP_BUILD)/final.partial.gds \
-	  -rd platform=$(PLATFORM_DIR) -rd lefs='$(TOP_LEFS)' -rd gds='$(TOP_GDS)', $(TOP_BUILD)/gds.log)
-	@mv $(TOP_BUILD)/final.partial.gds $@
-	@tail -2 $(TOP_BUILD)/gds.log
+$(TOP_BUILD)/gds.sum: $(LANE_BUILD)/final.gds
 
 $(TOP_BUILD)/route_small.png: $(TOP_BUILD)/route.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TOP_BUILD)/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
