@@ -6,9 +6,10 @@ TOP_CPUS ?= 0-6
 TOP_THREADS ?= 7
 TOP_PIN := taskset -c $(TOP_CPUS)
 
-$(TOP_BUILD)/%: THREADS := $(TOP_THREADS)
-$(TOP_BUILD)/%: SYNTHESIS := $(subst $(PIN),$(TOP_PIN),$(SYNTHESIS))
-$(TOP_BUILD)/%: LAYOUT := $(subst $(PIN),$(TOP_PIN),$(LAYOUT))
+# Private, so that a lane stage made on the top's account keeps the lane's threads and cores.
+$(TOP_BUILD)/%: private THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/%: private SYNTHESIS := $(subst $(PIN),$(TOP_PIN),$(SYNTHESIS))
+$(TOP_BUILD)/%: private LAYOUT := $(subst $(PIN),$(TOP_PIN),$(LAYOUT))
 
 # LANE VIEWS
 # The lane's abstract and its timing models at SS, TT and FF come from the lane's routed
