@@ -27,8 +27,9 @@ lane-place: $(LANE_BUILD)/place.odb
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
 
+# The early sign-off takes EARLY_JOBS jobs when that is set, else the command's own number.
 lane-early: $(LANE_BUILD)/place.odb
-	$(PIN) signoff run signoff/rfs_lane.toml --early $(LANE_BUILD)/place.def
+	$(PIN) signoff run signoff/rfs_lane.toml --early $(LANE_BUILD)/place.def $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
 lane-check: $(LANE_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LANE_BUILD)/place.def CHECK_BLOCK=rfs_lane \

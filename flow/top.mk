@@ -77,7 +77,7 @@ $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.odb: $(TOP_BUILD)/lane/rfs_lane_ss.lib $
 
 # CHECKS AND PICTURES
 top-early: $(TOP_BUILD)/place.odb
-	$(TOP_PIN) signoff run signoff/sapajou_rfs.toml --early $(TOP_BUILD)/place.def
+	$(TOP_PIN) signoff run signoff/sapajou_rfs.toml --early $(TOP_BUILD)/place.def $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
 top-check: $(TOP_BUILD)/place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(TOP_BUILD)/place.def CHECK_BLOCK=sapajou_rfs \

@@ -4,11 +4,13 @@
 # and one mode of the routed database. A model session writes its corner's timing model, and at
 # SS the abstract and the netlist; a constraints session at SS writes its mode's SDC. The kit
 # has one set of extraction rules, so each corner's parasitics are the route stage's own
-# extraction, linked and not extracted again.
+# extraction, linked and not extracted again. A session only reads and times, so VIEW_THREADS
+# (the layout's THREADS unless set) may be fewer.
 VIEWS ?= $(BUILD)/views
 VIEW_LEVELS := rfs_lane sapajou_rfs
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
+VIEW_THREADS ?= $(THREADS)
 view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib \
   _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
 
@@ -25,7 +27,7 @@ view_inputs.sapajou_rfs := $(TOP_BUILD)/lane/rfs_lane.lef \
 # A session of a level: corner, mode, 1 for a model session, and its log's name.
 define view_session
 	@$(call timed, \
-	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) BLOCK_BUILD=$(BUILD)/$(1) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) BLOCK_BUILD=$(BUILD)/$(1) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(VIEW_THREADS) \
 	  VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_MODEL=$(4) $(LAYOUT) flow/views.tcl, $(VIEWS)/$(1)/logs/$(5).log)
 	@grep ' views at ' $(VIEWS)/$(1)/logs/$(5).log
 endef
