@@ -12,6 +12,11 @@ name (the first word of its row) prints ``LISTED MISS`` with the row and does no
 target, as the sign-off command treats its own rows; ``make signoff`` takes no such row. With
 the ``flat-timing`` row removed from a copy of the list, the same miss printed ``CHECK FAILED
 flat-timing`` and the target exited 2, and with the row it printed the row and exited 0.
+The target now runs its steps side by side. On one core, with every step but two emptied and
+databases of an earlier design, a missing top netlist printed ``LISTED MISS top-equiv`` and
+its step passed, while the lane's early sign-off failed on constraints naming ports that the
+old database lacks, printed ``CHECK FAILED lane-early``, and the target exited 2 after
+printing both steps' logs.
 
 .. list-table::
    :header-rows: 1
