@@ -727,6 +727,7 @@ module rfs_lane_tb;
     drain("the fill bursts");
 
     case_bank_meeting(reference, 8 * 120 + 1, 4 * 150 + 1);
+    case_issue_cycles(reference, 8 * 140 + 5, 4 * 170 + 1);
   endtask
 
   // DEMAND, LOOK-AHEAD AND FILL IN ONE BANK
@@ -986,6 +987,261 @@ module rfs_lane_tb;
       if (new_requests != 0) bench_fail("case 8: B was requested although cached");
       model_cases_reached++;
     end
+  endtask
+
+  // ISSUE CYCLES PER BANK
+  // A bank's lookups show at the miss port when each of them misses and no other bank asks
+  // meanwhile: each request then leaves five cycles after the lookup's Q cycle. Window V waits
+  // in two buffers on its held fills, so window W, in the third, is the oldest window with
+  // slots to issue, and V's tiles give the fills that are sent into W's lookups. Job X, one
+  // tile behind W with no buffer left for it, is looked up by the walker alone. Every tile of
+  // W outside the missing list is cached beforehand, and the round gives each request's cycle
+  // from the cycle in which W is offered.
+  localparam int IssueHeld = 300;        // cycles from W to the release of every held fill
+
+  task automatic issue_round(lane_job_t held_job, lane_job_t window_job, lane_job_t ahead_job, bit with_ahead,
+                             place_t missing [$], place_t fills [$], int fill_at [$], output longint start);
+    place_t held_places [$];
+    add_places(held_job, held_places);
+    invalidate_caches();
+    u_l2.clear_log();
+    u_l2.hold_fills = 1'b0;
+    foreach (missing[index]) u_l2.error_tiles.push_back(missing[index].addr);
+    send(retag(window_job));
+    drain("the tiles that W finds cached");
+    u_l2.error_tiles.delete();
+    u_l2.clear_log();
+
+    u_l2.hold_fills = 1'b1;
+    send(retag(held_job));
+    send(retag(held_job));
+    wait_held(held_places.size(), "the fills that V waits for");
+    tick(30);
+    start = u_l2.cycle;
+    send(retag(window_job));
+    if (with_ahead) send(retag(ahead_job));
+    foreach (fills[index]) u_l2.release_tile(fills[index].addr, start + fill_at[index]);
+    tick(IssueHeld);
+    u_l2.hold_fills = 1'b0;
+    u_l2.release_held(u_l2.cycle + 2, 1, 1'b0);
+    drain("an issue round");
+  endtask
+
+  function automatic longint request_offset(tile_t tile, longint start);
+    if (x_requests(tile) != 1)
+      bench_fail($sformatf("issue round: tile %h asked for %0d times, not once", tile, x_requests(tile)));
+    return u_l2.request_cycle_of[tile] - start;
+  endfunction
+
+  // Q cycles of one bank's lookups as the lookup pipeline gives them: the bank picks one slot a
+  // cycle from first_pick on, and nothing while a fill waits in F; a pick moves from A into Q
+  // in the next cycle that no fill takes. fill_q holds the fills' Q cycles, port cycle + 2.
+  function automatic void expected_q(longint first_pick, int lookups, longint fill_q [$], inout longint q [$]);
+    longint pick, slot;
+    bit taken;
+    pick = first_pick;
+    slot = first_pick + 1;
+    q.delete();
+    while (q.size() < lookups) begin
+      taken = 1'b0;
+      foreach (fill_q[index]) if (fill_q[index] == pick + 1) taken = 1'b1;
+      if (!taken) begin
+        slot = slot > pick + 2 ? slot : pick + 2;
+        do begin
+          taken = 1'b0;
+          foreach (fill_q[index]) if (fill_q[index] == slot) taken = 1'b1;
+          if (taken) slot++;
+        end while (taken);
+        q.push_back(slot);
+        slot++;
+      end
+      pick++;
+    end
+  endfunction
+
+  // The bound on a window's issue cycles in one bank: from its first lookup's Q cycle to its
+  // last, every cycle holds one of its own lookups or a fill of the bank, since it is the
+  // oldest window there and the walker yields to it.
+  function automatic void check_issue_bound(string what, int lookups, longint q [$], longint fill_q [$]);
+    longint first, last;
+    int fills;
+    first = q[0];
+    last = q[0];
+    foreach (q[index]) begin
+      first = q[index] < first ? q[index] : first;
+      last = q[index] > last ? q[index] : last;
+    end
+    fills = 0;
+    foreach (fill_q[index]) if (fill_q[index] >= first && fill_q[index] <= last) fills++;
+    if (last - first + 1 > lookups + fills)
+      bench_fail($sformatf("%s: %0d lookups in Q at %s took %0d cycles of the bank with %0d fills among them",
+                           what, lookups, cycle_list(q), last - first + 1, fills));
+  endfunction
+
+  function automatic void q_cycles(place_t places [$], longint start, inout longint q [$]);
+    longint value;
+    int position;
+    q.delete();
+    foreach (places[index]) begin
+      value = request_offset(places[index].addr, start) - RequestAfterQ;
+      position = 0;
+      while (position < q.size() && q[position] < value) position++;
+      q.insert(position, value);
+    end
+  endfunction
+
+  function automatic bit same_cycles(longint first [$], longint second [$]);
+    if (first.size() != second.size()) return 1'b0;
+    foreach (first[index]) if (first[index] != second[index]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string cycle_list(longint values [$]);
+    string text;
+    text = "";
+    foreach (values[index]) text = {text, index == 0 ? "" : " ", $sformatf("%0d", values[index])};
+    return text;
+  endfunction
+
+  // Per bank: W's lookups there all missing, first with no fill and then with one fill of the
+  // bank in F in each cycle from W's first pick to one past its last, and with two fills back
+  // to back. Then only W's last lookup there missing, with X's tile due in the same bank: a
+  // fill in F in each cycle of W's picks there meets a demand pick and the walker's tile in one
+  // cycle. The bank picks nothing in that cycle, the fill enters Q, W's remaining picks follow
+  // and the walker's tile comes after W's last, each pick in the first Q cycle free of a fill.
+  task automatic case_issue_cycles(reference_t reference, int x, int y);
+    reference_t tiny;
+    lane_job_t held_job, window_job, ahead_job;
+    place_t places [$];
+    place_t window_all [$];
+    place_t held_all [$];
+    place_t ahead_all [$];
+    place_t bank_tiles [$];
+    place_t held_bank [$];
+    place_t missing [$];
+    place_t fills [$];
+    place_t last_place;
+    int fill_at [$];
+    longint fill_q [$];
+    longint q [$];
+    longint want [$];
+    longint probe [$];
+    longint start, first_pick, meet;
+    int lookups, offset, trials;
+    string what;
+    offset = 0;
+    do begin
+      offset++;
+      window_job = place_job(reference, 0, x + 8 * offset, y, 0, 0, 0, 0);
+      held_job = place_job(reference, 0, x + 8 * offset + 96, y + 36, 0, 0, 0, 0);
+      places.delete();
+      add_places(window_job, places);
+      add_places(held_job, places);
+      for (int bank = 0; bank < l1_banks; bank++) begin
+        tiny = make_reference(8 * (bank + 1), 4, 1'b0, 1'b0, 34'h0_0E00_0000 + 34'(64 * offset + 16 * bank), 0);
+        add_places(place_job(tiny, 0, 0, 0, 0, 0, 200, 200), places);
+      end
+    end while (!fits_l1(places) && offset < 100);
+    if (!fits_l1(places)) bench_fail("no place for the issue cycle cases");
+    add_places(window_job, window_all);
+    add_places(held_job, held_all);
+    if (window_all.size() != 15 || held_all.size() != 15) bench_fail("the issue cycle windows do not cover 3x5 tiles");
+    u_l2.set_latency(7, 7);
+    u_l2.ready_percent = 100;
+    u_l2.shuffle = 1'b0;
+    window_ready_percent = 100;
+    job_gap_percent = 0;
+    trials = 0;
+
+    for (int bank = 0; bank < l1_banks; bank++) begin
+      tiny = make_reference(8 * (bank + 1), 4, 1'b0, 1'b0, 34'h0_0E00_0000 + 34'(64 * offset + 16 * bank), 0);
+      ahead_job = place_job(tiny, 0, 0, 0, 0, 0, 200, 200);
+      ahead_all.delete();
+      add_places(ahead_job, ahead_all);
+      if (ahead_all.size() != 1 || l1_bank(ahead_all[0].tx, ahead_all[0].ty) != bank)
+        bench_fail($sformatf("the walker's window for bank %0d is not one tile of that bank", bank));
+      bank_tiles.delete();
+      held_bank.delete();
+      foreach (window_all[index]) if (l1_bank(window_all[index].tx, window_all[index].ty) == bank) bank_tiles.push_back(window_all[index]);
+      foreach (held_all[index]) if (l1_bank(held_all[index].tx, held_all[index].ty) == bank) held_bank.push_back(held_all[index]);
+      lookups = bank_tiles.size();
+
+      // Every lookup of W in the bank missing, with no fill
+      fills.delete();
+      fill_at.delete();
+      fill_q.delete();
+      issue_round(held_job, window_job, ahead_job, 1'b0, bank_tiles, fills, fill_at, start);
+      q_cycles(bank_tiles, start, probe);
+      first_pick = probe[0] - 2;
+      last_place = bank_tiles[0];
+      foreach (bank_tiles[index]) begin
+        if (request_offset(bank_tiles[index].addr, start) > request_offset(last_place.addr, start)) last_place = bank_tiles[index];
+      end
+      what = $sformatf("bank %0d with no fill", bank);
+      check_issue_bound(what, lookups, probe, fill_q);
+      expected_q(first_pick, lookups, fill_q, want);
+      if (!same_cycles(probe, want)) bench_fail($sformatf("%s: lookups in Q at %s, not %s", what, cycle_list(probe), cycle_list(want)));
+      $display("issue cycles, bank %0d: %0d lookups in Q at %s", bank, lookups, cycle_list(probe));
+
+      // One fill in F in each cycle from the first pick to one past the last, then two
+      for (int step = 0; step <= lookups + 1; step++) begin
+        fills.delete();
+        fill_at.delete();
+        fill_q.delete();
+        fills.push_back(held_bank[0]);
+        fill_q.push_back(first_pick + 1 + (step <= lookups ? step : 1));
+        if (step > lookups) begin
+          fills.push_back(held_bank[1]);
+          fill_q.push_back(first_pick + 3);
+        end
+        foreach (fill_q[index]) fill_at.push_back(int'(fill_q[index]) - 2);
+        issue_round(held_job, window_job, ahead_job, 1'b0, bank_tiles, fills, fill_at, start);
+        q_cycles(bank_tiles, start, q);
+        what = $sformatf("bank %0d with fills in Q at %s", bank, cycle_list(fill_q));
+        check_issue_bound(what, lookups, q, fill_q);
+        expected_q(first_pick, lookups, fill_q, want);
+        if (!same_cycles(q, want)) bench_fail($sformatf("%s: lookups in Q at %s, not %s", what, cycle_list(q), cycle_list(want)));
+        foreach (held_bank[index]) void'(request_offset(held_bank[index].addr, start));
+        trials++;
+      end
+
+      // Demand, walker and fill in one cycle. With every tile of W cached, the walker's lookup of
+      // X's tile shows a cycle in which the walker holds that tile to look up. Fills in F in
+      // that cycle and the two before it keep the bank from the walker and W's picks pending
+      // through it, and with W's last lookup here missing, the outcome shows.
+      missing.delete();
+      fills.delete();
+      fill_at.delete();
+      fill_q.delete();
+      issue_round(held_job, window_job, ahead_job, 1'b1, missing, fills, fill_at, start);
+      meet = request_offset(ahead_all[0].addr, start) - RequestAfterQ - 2;
+      if (meet + 2 <= probe[lookups - 1])
+        bench_fail($sformatf("bank %0d: the walker's lookup in Q at %0d, not after W's last at %0d", bank,
+                             meet + 2, probe[lookups - 1]));
+      missing.push_back(last_place);
+      for (longint pick = meet - 2; pick <= meet; pick++) begin
+        if (pick >= first_pick) begin
+          fills.push_back(held_bank[fills.size()]);
+          fill_q.push_back(pick + 1);
+          fill_at.push_back(int'(pick) - 1);
+        end
+      end
+      expected_q(first_pick, lookups + 1, fill_q, want);
+      if (want[lookups - 1] <= meet + 2)
+        bench_fail($sformatf("bank %0d: W has no pick left in cycle %0d", bank, meet));
+      issue_round(held_job, window_job, ahead_job, 1'b1, missing, fills, fill_at, start);
+      what = $sformatf("bank %0d, demand, walker and a fill in F at %0d", bank, meet);
+      if (request_offset(last_place.addr, start) - RequestAfterQ != want[lookups - 1] ||
+          request_offset(ahead_all[0].addr, start) - RequestAfterQ != want[lookups])
+        bench_fail($sformatf("%s: W's last lookup in Q at %0d and the walker's at %0d, not %0d and %0d", what,
+                             request_offset(last_place.addr, start) - RequestAfterQ,
+                             request_offset(ahead_all[0].addr, start) - RequestAfterQ, want[lookups - 1], want[lookups]));
+      foreach (held_bank[index]) void'(request_offset(held_bank[index].addr, start));
+      $display("%s (fills in Q at %s): W's last lookup in Q at %0d, the walker's at %0d", what, cycle_list(fill_q),
+               want[lookups - 1], want[lookups]);
+      trials += 2;
+    end
+    $display("issue cycles: %0d trials over %0d banks", trials, l1_banks);
   endtask
 
   // 64x64 BLOCK AT X0 = 5 MOD 8, Y0 = 1 MOD 4
