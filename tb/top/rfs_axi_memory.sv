@@ -134,7 +134,8 @@ module rfs_axi_memory (
         read.id = int'(arid);
         tile_key = longint'(read.tile);
         read.due = cycle + longint'(random_range(axi_latency_min, axi_latency_max, StreamMemory));
-        read.held = release_cycle.exists(tile_key);
+        read.held = release_cycle.exists(tile_key) && !release_free.exists(tile_key);
+        release_free.delete(tile_key);
         if (read.held) read.due = release_cycle[tile_key];
         read.error = 1'b0;
         if (error_responses.exists(tile_key) && error_responses[tile_key] != 0) begin

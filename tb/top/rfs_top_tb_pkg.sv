@@ -75,6 +75,7 @@ package rfs_top_tb_pkg;
   int     rvalid_stall_percent = 0;
   bit     arready_in_reset = 1'b1;
   longint release_cycle[longint];      // tile, R beat held until this cycle
+  bit     release_free[longint];       // tile whose next read is not held, though the tile is
   int     reads_in_flight = 0;
   int     max_reads_in_flight = 0;
   int     reads_total = 0;

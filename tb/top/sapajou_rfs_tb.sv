@@ -1621,6 +1621,78 @@ module sapajou_rfs_tb;
     forget_holds(tiles);
   endtask
 
+  // A hit while an entry of the same tile at other coordinates is live (the pipeline model's
+  // 23-step trace). Reference 2 puts X at column 1 of its row and reference 3 at column 0.
+  // Lane B's request at column 1 allocates E_B and its read is held. Lane A's at column 0
+  // takes E_A and a read of its own, which returns, so X is valid in a way. A third lane's
+  // request at column 1 then hits that way while E_B is live, merges into no entry and gets
+  // its one fill from the hit, so its job finishes while B's read is still held.
+  localparam int HitBesideRow = 5;
+
+  function automatic void check_case_tile(top_job_t job, longint tile, int column, string what);
+    longint tiles[$];
+    tile_rectangle_t rectangle;
+    job_tiles(job, tiles);
+    rectangle = tile_rectangle(top_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0)), 0, 0);
+    if (tiles.size() != 1 || tiles[0] != tile || rectangle.tx0 != column || rectangle.ty0 != HitBesideRow)
+      fail($sformatf("%s: the job reads %0d tiles, not tile %h alone at column %0d", what, tiles.size(), tile, column));
+  endfunction
+
+  task automatic wait_job_done(int tag, int limit, output bit done);
+    longint start;
+    start = cycle;
+    while (outstanding.exists(tag) && cycle - start < limit) @(posedge clk);
+    done = !outstanding.exists(tag);
+  endtask
+
+  task automatic case_hit_beside_live_entry();
+    top_job_t job_column1;
+    top_job_t job_column0;
+    longint tiles[$];
+    longint x_tile;
+    longint accepted;
+    int tag_b;
+    int tag_a;
+    int tag_c;
+    bit done;
+    x_tile = CaseRegion + 'h8000 + 16 * HitBesideRow + 3;
+    if (set_used(x_tile)) fail("hit beside a live entry: the set of X was used before");
+    program_reference(2, 16, 4 * HitBesideRow + 4, 1, 1, 34'(x_tile - 1 - 2 * HitBesideRow), 34'(x_tile + 'h1000),
+                      34'(x_tile + 'h2000), 2, 1, identity_model(0, 0));
+    program_reference(3, 8, 4 * HitBesideRow + 4, 1, 1, 34'(x_tile - HitBesideRow), 34'(x_tile + 'h3000),
+                      34'(x_tile + 'h4000), 1, 1, identity_model(0, 0));
+    job_column1 = make_job(2, 0, 0, 0, 8, 8, 1'b1, identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
+    job_column0 = make_job(3, 0, 0, 0, 8, 8, 1'b1, identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
+    check_case_tile(job_column1, x_tile, 1, "hit beside a live entry");
+    check_case_tile(job_column0, x_tile, 0, "hit beside a live entry");
+    tiles = '{x_tile};
+    hold_tiles(tiles);
+    accept_one(job_column1, accepted, tag_b);
+    wait_reads(tiles, 600);
+    release_free[x_tile] = 1'b1;
+    accept_one(job_column0, accepted, tag_a);
+    wait_job_done(tag_a, 2000, done);
+    if (!done || reads_per_tile[x_tile] != 2 || !beat_cycle.exists(x_tile))
+      fail($sformatf("hit beside a live entry: lane A's job done %0d, %0d reads of X", done, reads_per_tile[x_tile]));
+    wait_cycles(10);
+    accept_one(job_column1, accepted, tag_c);
+    wait_job_done(tag_c, 2000, done);
+    if (!done) fail("hit beside a live entry: the third lane's job waits for lane B's held read");
+    else if (reads_per_tile[x_tile] != 2 || !outstanding.exists(tag_b))
+      fail($sformatf("hit beside a live entry: %0d reads of X, lane B's job open %0d", reads_per_tile[x_tile],
+                     outstanding.exists(tag_b)));
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(3000, "hit beside a live entry");
+    forget_holds(tiles);
+    if (reads_per_tile[x_tile] != 2) fail($sformatf("hit beside a live entry: %0d reads of X in all", reads_per_tile[x_tile]));
+    else if (lane_of_tag[tag_c] == lane_of_tag[tag_b] || lane_of_tag[tag_a] == lane_of_tag[tag_b])
+      fail($sformatf("hit beside a live entry: jobs on lanes %0d, %0d and %0d", lane_of_tag[tag_b],
+                     lane_of_tag[tag_a], lane_of_tag[tag_c]));
+    else if (done) cases_reached++;
+    $display("hit beside a live entry: lanes %0d (column 1, read held), %0d (column 0) and %0d (column 1, hit), 2 reads of X",
+             lane_of_tag[tag_b], lane_of_tag[tag_a], lane_of_tag[tag_c]);
+  endtask
+
   task automatic test_cases();
     int trials;
     axi_latency_min = 20;
@@ -1649,6 +1721,8 @@ module sapajou_rfs_tb;
     end
     case_admission();
     trials += 2;
+    case_hit_beside_live_entry();
+    trials++;
     $display("model cases reached: %0d of %0d", cases_reached, trials);
     if (cases_reached != trials) fail("a model case was not reached");
   endtask
