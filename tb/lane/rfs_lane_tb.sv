@@ -623,6 +623,22 @@ module rfs_lane_tb;
     u_l2.release_held(u_l2.cycle + 1, 3, 1'b0);
     drain("the look-ahead jobs");
 
+    // The same on planes of three tile rows, so every window's rectangle is 1x3 tiles. Three
+    // windows fill the buffers and the walker reads the other three, within its limit of six
+    // entries in each bank, so all 18 tiles must be asked for, the third row's too.
+    u_l2.hold_fills = 1'b1;
+    for (int index = 0; index < 6; index++) begin
+      tiny = make_reference(8, 12, 1'b0, 1'b0, 34'h0_0D10_0000 + 34'(977 * index), 0);
+      send(place_job(tiny, 0, 0, 0, 0, 0, 0, 0));
+    end
+    tick(300);
+    first_requests = u_l2.held_count();
+    $display("look-ahead: %0d of 18 tiles of six 1x3-tile windows asked for with no fill back", first_requests);
+    if (first_requests != 18) bench_fail("the look-ahead leaves tiles of 1x3-tile windows");
+    u_l2.hold_fills = 1'b0;
+    u_l2.release_held(u_l2.cycle + 1, 3, 1'b0);
+    drain("the look-ahead jobs of three tile rows");
+
     references[0] = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_1000_0000, 0);
     references[1] = make_reference(2048, 1152, 1'b1, 1'b1, 34'h2_3450_0000, 0);
     references[2] = random_reference();
@@ -1103,6 +1119,33 @@ module rfs_lane_tb;
     return text;
   endfunction
 
+  // Round robin over the banks. Every bank allocates W's misses from the same cycle on, so
+  // while another bank still has a request of W to send, no bank sends two in a row.
+  function automatic void check_request_turns(place_t places [$], longint start);
+    longint cycles [$];
+    int banks [$];
+    int position;
+    string text;
+    foreach (places[index]) begin
+      position = 0;
+      while (position < cycles.size() && cycles[position] < request_offset(places[index].addr, start)) position++;
+      cycles.insert(position, request_offset(places[index].addr, start));
+      banks.insert(position, l1_bank(places[index].tx, places[index].ty));
+    end
+    text = "";
+    foreach (banks[index]) text = {text, $sformatf(" %0d", banks[index])};
+    $display("request turns: banks%s", text);
+    for (int index = 0; index + 1 < banks.size(); index++) begin
+      if (banks[index + 1] == banks[index]) begin
+        for (int later = index + 2; later < banks.size(); later++) begin
+          if (banks[later] != banks[index])
+            bench_fail($sformatf("request turns: bank %0d sends two in a row while bank %0d waits (banks%s)",
+                                 banks[index], banks[later], text));
+        end
+      end
+    end
+  endfunction
+
   // Per bank: W's lookups there all missing, first with no fill and then with one fill of the
   // bank in F in each cycle from W's first pick to one past its last, and with two fills back
   // to back. Then only W's last lookup there missing, with X's tile due in the same bank: a
@@ -1153,6 +1196,12 @@ module rfs_lane_tb;
     job_gap_percent = 0;
     trials = 0;
 
+    // Every lookup of W missing: the banks' requests must take turns
+    fills.delete();
+    fill_at.delete();
+    issue_round(held_job, window_job, held_job, 1'b0, window_all, fills, fill_at, start);
+    check_request_turns(window_all, start);
+
     for (int bank = 0; bank < l1_banks; bank++) begin
       tiny = make_reference(8 * (bank + 1), 4, 1'b0, 1'b0, 34'h0_0E00_0000 + 34'(64 * offset + 16 * bank), 0);
       ahead_job = place_job(tiny, 0, 0, 0, 0, 0, 200, 200);
@@ -1181,7 +1230,8 @@ module rfs_lane_tb;
       check_issue_bound(what, lookups, probe, fill_q);
       expected_q(first_pick, lookups, fill_q, want);
       if (!same_cycles(probe, want)) bench_fail($sformatf("%s: lookups in Q at %s, not %s", what, cycle_list(probe), cycle_list(want)));
-      $display("issue cycles, bank %0d: %0d lookups in Q at %s", bank, lookups, cycle_list(probe));
+      $display("issue cycles, bank %0d: %0d lookups in Q at %s, with %0d entries of V in the bank", bank, lookups,
+               cycle_list(probe), held_bank.size());
 
       // One fill in F in each cycle from the first pick to one past the last, then two
       for (int step = 0; step <= lookups + 1; step++) begin
