@@ -1629,13 +1629,14 @@ module sapajou_rfs_tb;
   // its one fill from the hit, so its job finishes while B's read is still held.
   localparam int HitBesideRow = 5;
 
-  function automatic void check_case_tile(top_job_t job, longint tile, int column, string what);
+  function automatic void check_case_tile(top_job_t job, longint tile, int column, int row, string what);
     longint tiles[$];
     tile_rectangle_t rectangle;
     job_tiles(job, tiles);
     rectangle = tile_rectangle(top_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0)), 0, 0);
-    if (tiles.size() != 1 || tiles[0] != tile || rectangle.tx0 != column || rectangle.ty0 != HitBesideRow)
-      fail($sformatf("%s: the job reads %0d tiles, not tile %h alone at column %0d", what, tiles.size(), tile, column));
+    if (tiles.size() != 1 || tiles[0] != tile || rectangle.tx0 != column || rectangle.ty0 != row)
+      fail($sformatf("%s: the job reads %0d tiles, not tile %h alone at column %0d, row %0d", what, tiles.size(), tile,
+                     column, row));
   endfunction
 
   task automatic wait_job_done(int tag, int limit, output bit done);
@@ -1663,8 +1664,8 @@ module sapajou_rfs_tb;
                       34'(x_tile + 'h4000), 1, 1, identity_model(0, 0));
     job_column1 = make_job(2, 0, 0, 0, 8, 8, 1'b1, identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
     job_column0 = make_job(3, 0, 0, 0, 8, 8, 1'b1, identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
-    check_case_tile(job_column1, x_tile, 1, "hit beside a live entry");
-    check_case_tile(job_column0, x_tile, 0, "hit beside a live entry");
+    check_case_tile(job_column1, x_tile, 1, HitBesideRow, "hit beside a live entry");
+    check_case_tile(job_column0, x_tile, 0, HitBesideRow, "hit beside a live entry");
     tiles = '{x_tile};
     hold_tiles(tiles);
     accept_one(job_column1, accepted, tag_b);
@@ -1691,6 +1692,68 @@ module sapajou_rfs_tb;
     else if (done) cases_reached++;
     $display("hit beside a live entry: lanes %0d (column 1, read held), %0d (column 0) and %0d (column 1, hit), 2 reads of X",
              lane_of_tag[tag_b], lane_of_tag[tag_a], lane_of_tag[tag_c]);
+  endtask
+
+  // Lanes alike. The four lanes are one partition behind the same wiring, so a job on tiles
+  // that every lane's L1 holds takes the same cycles from its acceptance to its last beat on
+  // each lane. A 3x5-tile window looks up every bank of every lane. A first pass caches its
+  // tiles in each lane, one job at a time.
+  task automatic lanes_alike();
+    top_job_t job;
+    longint accepted;
+    longint latency[4];
+    int tag;
+    bit done;
+    string text;
+    job = make_job(4, 0, 8 * 50 + 5, 4 * 50 + 1, 8, 8, 1'b1, identity_model(0, 0));
+    window_stall_percent = '{0, 0, 0, 0};
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        accept_one(job, accepted, tag);
+        wait_job_done(tag, 3000, done);
+        if (!done) fail("lanes alike: a job did not finish");
+        latency[lane_of_tag[tag]] = window_done_cycle[lane_of_tag[tag]][window_done_cycle[lane_of_tag[tag]].size() - 1] - accepted;
+      end
+    end
+    text = "";
+    for (int lane = 0; lane < 4; lane++) text = {text, $sformatf(" %0d", latency[lane])};
+    $display("lanes alike: cycles from acceptance to the last beat on L1 hits, lanes 0 to 3:%s", text);
+    for (int lane = 1; lane < 4; lane++) begin
+      if (latency[lane] != latency[0]) fail($sformatf("lanes alike: lanes 0 to 3 take%s cycles", text));
+    end
+  endtask
+
+  // Tag rows of one L1 bank. Tiles A (column 1, row 2) and B (column 0, row 3) fall in bank 3
+  // of every lane, on lines that differ in ty[0] alone, and B lies 41h tiles above A. Tile C,
+  // 40h above A, at A's column and row on another plane, shares A's line and its low six
+  // address bits but not its tag. Each tile is read in every lane in turn, and C must come
+  // back with its own samples.
+  task automatic tag_rows();
+    longint a_tile;
+    longint b_tile;
+    longint c_tile;
+    top_job_t job_a;
+    top_job_t job_b;
+    top_job_t job_c;
+    a_tile = CaseRegion + 'h9000;
+    b_tile = a_tile + 'h41;
+    c_tile = a_tile + 'h40;
+    program_reference(1, 16, 12, 1, 1, 34'(a_tile - 5), 34'(a_tile + 'h1000), 34'(a_tile + 'h2000), 2, 1, identity_model(0, 0));
+    program_reference(2, 8, 16, 1, 1, 34'(b_tile - 3), 34'(b_tile + 'h1000), 34'(b_tile + 'h2000), 1, 1, identity_model(0, 0));
+    program_reference(3, 16, 12, 1, 1, 34'(c_tile - 5), 34'(c_tile + 'h1000), 34'(c_tile + 'h2000), 2, 1, identity_model(0, 0));
+    job_a = make_job(1, 0, 0, 0, 8, 8, 1'b1, identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
+    job_b = make_job(2, 0, 0, 0, 8, 8, 1'b1, identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
+    job_c = make_job(3, 0, 0, 0, 8, 8, 1'b1, identity_model(longint'(9000) <<< 16, longint'(9000) <<< 16));
+    check_case_tile(job_a, a_tile, 1, 2, "tag rows, tile A");
+    check_case_tile(job_b, b_tile, 0, 3, "tag rows, tile B");
+    check_case_tile(job_c, c_tile, 1, 2, "tag rows, tile C");
+    for (int copy = 0; copy < 4; copy++) push_job(job_a);
+    wait_jobs_done(3000, "tag rows, tile A");
+    for (int copy = 0; copy < 4; copy++) push_job(job_b);
+    wait_jobs_done(3000, "tag rows, tile B");
+    for (int copy = 0; copy < 4; copy++) push_job(job_c);
+    wait_jobs_done(3000, "tag rows, tile C");
+    $display("tag rows: tiles %h, %h and %h read in every lane", a_tile, b_tile, c_tile);
   endtask
 
   task automatic test_cases();
@@ -1723,6 +1786,8 @@ module sapajou_rfs_tb;
     trials += 2;
     case_hit_beside_live_entry();
     trials++;
+    lanes_alike();
+    tag_rows();
     $display("model cases reached: %0d of %0d", cases_reached, trials);
     if (cases_reached != trials) fail("a model case was not reached");
   endtask
@@ -1850,6 +1915,35 @@ module sapajou_rfs_tb;
     $display("four jobs waiting for an error beat: %0d windows flagged", windows_flagged - flagged);
     if (windows_flagged == flagged) fail("no window flagged with four jobs waiting for an error beat");
     forget_holds(tiles);
+
+    // Every tile of a 3x5-tile window fails once while all four lanes wait for it, so every
+    // bank of every lane takes error fills. The window then runs again in each lane, one job
+    // at a time, and must read every tile anew, with its samples and no ERROR.
+    job = make_job(6, 0, 8 * 200 + 5, 4 * 200 + 1, 8, 8, 1'b1, identity_model(0, 0));
+    job_tiles(job, tiles);
+    if (tiles.size() != 15) fail($sformatf("the window of error fills covers %0d tiles, not 15", tiles.size()));
+    foreach (tiles[index]) begin
+      if (reads_per_tile.exists(tiles[index])) fail("a tile of the window of error fills was read before");
+      error_responses[tiles[index]] = 1;
+    end
+    hold_tiles(tiles);
+    flagged = windows_flagged;
+    for (int copy = 0; copy < 4; copy++) push_job(job);
+    wait_reads(tiles, 2000);
+    wait_cycles(200);
+    release_tiles(tiles, cycle);
+    wait_jobs_done(8000, "four lanes on a window of error fills");
+    forget_holds(tiles);
+    if (windows_flagged - flagged != 4) fail($sformatf("%0d of 4 windows flagged with every tile failing", windows_flagged - flagged));
+    flagged = windows_flagged;
+    for (int copy = 0; copy < 4; copy++) begin
+      push_job(job);
+      wait_jobs_done(3000, "the window after its error fills");
+    end
+    if (windows_flagged != flagged) fail("a window flagged ERROR after its tiles' error fills");
+    foreach (tiles[index]) begin
+      if (reads_per_tile[tiles[index]] < 2) fail($sformatf("tile %h not read again after its error fill", tiles[index]));
+    end
 
     // Errors among random traffic with stalls
     arready_stall_percent = 20;
