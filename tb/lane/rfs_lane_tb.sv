@@ -605,7 +605,8 @@ module rfs_lane_tb;
   task automatic test_miss();
     reference_t references [3];
     reference_t tiny;
-    int first_requests;
+    lane_job_t square;
+    int first_requests, tx0, tx1, ty0, ty1;
 
     // Look-ahead: six one-window jobs on planes of a single tile, with every fill held, must
     // have the streaming window and at least four more asked for.
@@ -623,21 +624,26 @@ module rfs_lane_tb;
     u_l2.release_held(u_l2.cycle + 1, 3, 1'b0);
     drain("the look-ahead jobs");
 
-    // The same on planes of three tile rows, so every window's rectangle is 1x3 tiles. Three
-    // windows fill the buffers and the walker reads the other three, within its limit of six
-    // entries in each bank, so all 18 tiles must be asked for, the third row's too.
+    // Three one-tile windows fill the buffers, and the walker reads a fourth window of 3x3
+    // tiles on a plane of three tile columns and rows, well within its limit of six entries
+    // in each bank. All 12 tiles must be asked for, the corner tile of the third row too.
     u_l2.hold_fills = 1'b1;
-    for (int index = 0; index < 6; index++) begin
-      tiny = make_reference(8, 12, 1'b0, 1'b0, 34'h0_0D10_0000 + 34'(977 * index), 0);
+    for (int index = 0; index < 3; index++) begin
+      tiny = make_reference(8, 4, 1'b0, 1'b0, 34'h0_0D10_0000 + 34'(977 * index), 0);
       send(place_job(tiny, 0, 0, 0, 0, 0, 0, 0));
     end
+    tiny = make_reference(24, 12, 1'b0, 1'b0, 34'h0_0D20_0000, 0);
+    square = place_job(tiny, 0, 8, 0, 0, 0, 0, 0);
+    window_rectangle(square, 0, 0, tx0, tx1, ty0, ty1);
+    if (tx1 - tx0 != 2 || ty1 - ty0 != 2) bench_fail("the walked window does not cover 3x3 tiles");
+    send(square);
     tick(300);
     first_requests = u_l2.held_count();
-    $display("look-ahead: %0d of 18 tiles of six 1x3-tile windows asked for with no fill back", first_requests);
-    if (first_requests != 18) bench_fail("the look-ahead leaves tiles of 1x3-tile windows");
+    $display("look-ahead: %0d of 12 tiles asked for with no fill back, 9 of them by the walker", first_requests);
+    if (first_requests != 12) bench_fail("the look-ahead leaves tiles of a 3x3-tile window");
     u_l2.hold_fills = 1'b0;
     u_l2.release_held(u_l2.cycle + 1, 3, 1'b0);
-    drain("the look-ahead jobs of three tile rows");
+    drain("the look-ahead of a 3x3-tile window");
 
     references[0] = make_reference(1920, 1080, 1'b1, 1'b1, 34'h0_1000_0000, 0);
     references[1] = make_reference(2048, 1152, 1'b1, 1'b1, 34'h2_3450_0000, 0);
@@ -1120,10 +1126,12 @@ module rfs_lane_tb;
   endfunction
 
   // Round robin over the banks. Every bank allocates W's misses from the same cycle on, so
-  // while another bank still has a request of W to send, no bank sends two in a row.
+  // no bank sends a second request before each bank that sends later has sent one, whatever
+  // the stalls of miss_ready.
   function automatic void check_request_turns(place_t places [$], longint start);
     longint cycles [$];
     int banks [$];
+    bit between [4];
     int position;
     string text;
     foreach (places[index]) begin
@@ -1135,13 +1143,18 @@ module rfs_lane_tb;
     text = "";
     foreach (banks[index]) text = {text, $sformatf(" %0d", banks[index])};
     $display("request turns: banks%s", text);
-    for (int index = 0; index + 1 < banks.size(); index++) begin
-      if (banks[index + 1] == banks[index]) begin
-        for (int later = index + 2; later < banks.size(); later++) begin
-          if (banks[later] != banks[index])
-            bench_fail($sformatf("request turns: bank %0d sends two in a row while bank %0d waits (banks%s)",
-                                 banks[index], banks[later], text));
+    for (int first = 0; first < banks.size(); first++) begin
+      foreach (between[other]) between[other] = 1'b0;
+      for (int second = first + 1; second < banks.size(); second++) begin
+        if (banks[second] == banks[first]) begin
+          for (int later = second + 1; later < banks.size(); later++) begin
+            if (banks[later] != banks[first] && !between[banks[later]])
+              bench_fail($sformatf("request turns: bank %0d sends twice before bank %0d sends (banks%s)",
+                                   banks[first], banks[later], text));
+          end
+          break;
         end
+        between[banks[second]] = 1'b1;
       end
     end
   endfunction
@@ -1196,11 +1209,16 @@ module rfs_lane_tb;
     job_gap_percent = 0;
     trials = 0;
 
-    // Every lookup of W missing: the banks' requests must take turns
+    // Every lookup of W missing: the banks' requests must take turns, with miss_ready high
+    // and then stalling at random
     fills.delete();
     fill_at.delete();
-    issue_round(held_job, window_job, held_job, 1'b0, window_all, fills, fill_at, start);
-    check_request_turns(window_all, start);
+    for (int round = 0; round < 2; round++) begin
+      u_l2.ready_percent = round == 0 ? 100 : 40;
+      issue_round(held_job, window_job, held_job, 1'b0, window_all, fills, fill_at, start);
+      check_request_turns(window_all, start);
+    end
+    u_l2.ready_percent = 100;
 
     for (int bank = 0; bank < l1_banks; bank++) begin
       tiny = make_reference(8 * (bank + 1), 4, 1'b0, 1'b0, 34'h0_0E00_0000 + 34'(64 * offset + 16 * bank), 0);

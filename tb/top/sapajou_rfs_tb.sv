@@ -1723,6 +1723,82 @@ module sapajou_rfs_tb;
     end
   endtask
 
+  // Request turns. A lane's banks send their misses round robin, so with a cold 3x5-tile
+  // window, whose banks all miss from the same cycle on, no bank sends a second request
+  // before every bank that still has one to send has sent one. With only that lane asking,
+  // the L2 reads the tiles in the lane's order. Each lane in turn gets a window of new tiles.
+  task automatic request_turns();
+    top_job_t jobs[4];
+    int tags[4];
+    longint accepted;
+    bit done;
+    // One lane at a time, then all four at once, so that each lane's requests wait at the L2
+    for (int round = 0; round < 2; round++) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        jobs[copy] = make_job(4, 0, 8 * (100 + 8 * copy) + 5, 4 * (150 + 20 * round) + 1, 8, 8, 1'b1, identity_model(0, 0));
+        if (round == 0) begin
+          accept_one(jobs[copy], accepted, tags[copy]);
+          wait_job_done(tags[copy], 3000, done);
+          if (!done) fail("request turns: a job did not finish");
+        end else begin
+          push_job(jobs[copy]);
+          tags[copy] = int'(job_queue[job_queue.size() - 1].tag);
+        end
+      end
+      wait_jobs_done(5000, "request turns");
+      for (int copy = 0; copy < 4; copy++) check_turns(jobs[copy], tags[copy], round);
+    end
+  endtask
+
+  task automatic check_turns(top_job_t job, int tag, int round);
+    lane_job_t lane_job;
+    tile_rectangle_t rectangle;
+    longint cycles[$];
+    int banks[$];
+    int position;
+    string text;
+    lane_job = top_lane_job(job, shadow_reference(int'(job.ref_index), 1'b0));
+    rectangle = tile_rectangle(lane_job, 0, 0);
+    for (int ty = rectangle.ty0; ty <= rectangle.ty1; ty++) begin
+      for (int tx = rectangle.tx0; tx <= rectangle.tx1; tx++) begin
+        longint tile;
+        tile = longint'(tile_address(lane_job, tx, ty));
+        if (!address_cycles.exists(tile) || address_cycles[tile].size() != 1) begin
+          fail($sformatf("request turns: tile %h not read exactly once", tile));
+          continue;
+        end
+        position = 0;
+        while (position < cycles.size() && cycles[position] < address_cycles[tile][0]) position++;
+        cycles.insert(position, address_cycles[tile][0]);
+        banks.insert(position, l1_bank(tx, ty, 4));
+      end
+    end
+    text = "";
+    foreach (banks[index]) text = {text, $sformatf(" %0d", banks[index])};
+    $display("request turns, %s: lane %0d reads its banks'%s tiles in that order", round == 0 ? "alone" : "four lanes",
+             lane_of_tag[tag], text);
+    if (banks.size() != 15) fail($sformatf("request turns: the window covers %0d tiles, not 15", banks.size()));
+    if (!turns_kept(banks)) fail($sformatf("request turns: lane %0d's banks out of turn:%s", lane_of_tag[tag], text));
+  endtask
+
+  // No bank sends twice before each bank that sends later has sent once
+  function automatic bit turns_kept(int banks[$]);
+    bit between[4];
+    for (int first = 0; first < banks.size(); first++) begin
+      foreach (between[other]) between[other] = 1'b0;
+      for (int second = first + 1; second < banks.size(); second++) begin
+        if (banks[second] == banks[first]) begin
+          for (int later = second + 1; later < banks.size(); later++) begin
+            if (banks[later] != banks[first] && !between[banks[later]]) return 1'b0;
+          end
+          break;
+        end
+        between[banks[second]] = 1'b1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Tag rows of one L1 bank. Tiles A (column 1, row 2) and B (column 0, row 3) fall in bank 3
   // of every lane, on lines that differ in ty[0] alone, and B lies 41h tiles above A. Tile C,
   // 40h above A, at A's column and row on another plane, shares A's line and its low six
@@ -1787,6 +1863,7 @@ module sapajou_rfs_tb;
     case_hit_beside_live_entry();
     trials++;
     lanes_alike();
+    request_turns();
     tag_rows();
     $display("model cases reached: %0d of %0d", cases_reached, trials);
     if (cases_reached != trials) fail("a model case was not reached");
