@@ -127,14 +127,17 @@ ci-top-equiv ci-checks: ci-top-layout ci-lane-side
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the own checks.
-# Each step runs even when one before it fails, and the target fails if any did.
+# Each step runs even when one before it fails, and the target fails if any did. A run that
+# renews runs/signoff.csv, after a change that moves the main figures, passes
+# SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := lane-scan top-scan xreset l2-latency vt-share lane-utilization flat-timing
 
 signoff: lane-gds lane-views
 	@status=0; \
-	signoff run signoff/rfs_lane.toml || status=1; \
+	signoff run signoff/rfs_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
-	signoff run signoff/sapajou_rfs.toml || status=1; \
+	signoff run signoff/sapajou_rfs.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
