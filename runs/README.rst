@@ -251,3 +251,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - n/a
      - n/a
      - n/a
+   * - :doc:`027-lane-signoff-per-bank`
+     - ``rfs_lane``
+     - sign-off (stopped after two failures)
+     - +54.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 14,308 / 12,800
