@@ -95,6 +95,9 @@ if {[file extension $netlist] eq ".def"} {
   file copy $netlist $work/in/net.v
 }
 
+set clocks [lmap clock [dict get $design clocks] {dict get $clock port}]
+set through_synthesis [expr {$scan && [llength $clocks] > 1}]
+
 # REFERENCE
 set libs {}
 foreach vt {LVT SLVT RVT} {
@@ -111,6 +114,9 @@ foreach macro [dict get $design macros] {
 }
 set ref_options [concat {*}[lmap lib $libs {list --lib $lib}]]
 lappend ref_options {*}$boxes
+if {$scan && !$through_synthesis} {
+  lappend ref_options --remove-port scan_out
+}
 set status [run taskset -c $cpus gatesyn ref --top $top {*}$ref_options --threads $threads \
   --findings $work/in/ref.findings -o $work/in/ref.v {*}[dict get $design files] >@ stdout]
 if {$status} {
@@ -118,10 +124,11 @@ if {$status} {
 }
 
 # JOBS
-# A stage's DEF is proven in two jobs: the synthesized netlist against the RTL with free
-# registers, then the DEF's netlist against the synthesized one register by register. A single
-# job from the RTL found no relation between the registers through the top's layout repairs.
-set clocks [lmap clock [dict get $design clocks] {dict get $clock port}]
+# With several clocks a stage's DEF is proven in two jobs: the synthesized netlist against the
+# RTL with free registers, then the DEF's netlist against the synthesized one register by
+# register. A single job from the RTL found no relation between the registers through the top's
+# layout repairs. With one clock the control rule is on, and in the second job it would take the
+# scan chains' links for readers that the synthesized netlist lacks, so one job is run.
 
 proc write_job {name golden candidate mode options} {
   global work top libs clocks wall threads
@@ -152,7 +159,7 @@ if {[file isdirectory $level_build/stages]} {
   set hints [list "hints: \['$level_build/stages'\]"]
 }
 set steps {}
-if {$scan} {
+if {$through_synthesis} {
   set synth $level_build/synth.v
   if {![file exists $synth]} {
     fail "$level: a stage's DEF is proven through the synthesized netlist, and there is none"
@@ -179,7 +186,11 @@ if {$scan} {
   write_job layout synth_unscanned.v net.v strict [list "constants: {scan_en: 0}"]
   set steps {synthesis layout}
 } else {
-  write_job netlist ref.v net.v replace [list "golden_x: free" "coarse_cells: true" {*}$hints]
+  set options [list "golden_x: free" "coarse_cells: true" {*}$hints]
+  if {$scan} {
+    lappend options "constants: {scan_en: 0}"
+  }
+  write_job netlist ref.v net.v replace $options
   set steps {netlist}
 }
 
