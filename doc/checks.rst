@@ -58,6 +58,21 @@ so ``scan_en`` is held at 0 and ``scan_out`` is taken off both designs. The job 
 cores under the real path of ``build/``, because the checker refuses paths through symbolic
 links. Its settings are described in ``tools/README.rst``.
 
+The top's DEF is proven in two steps, and both must pass. The synthesized netlist is proven
+equal to the RTL, with registers free to be matched by behaviour, and then the DEF's netlist
+is proven equal to the synthesized netlist register by register. The DEF has to be made from
+that synthesized netlist, or the second step fails. In one step from the RTL, the checker
+found no relation between the registers of the per-bank top's routed netlist and ended
+undecided after 686 s. The registers named in its report (``u_shear.gamma_bias_4[13:0]`` and
+``u_shear.gamma_sum_5[13:0]``) are removed by synthesis because nothing reads them, and the
+synthesized netlist without them is proven equal to the RTL, so they were not the cause. The
+routed netlist differs from the synthesized one by about 23,000 hold and rebuffering cells,
+32 remapped gates and the clock tree, and only the routed netlist stops the single search. On
+two cores the two steps take 19 s and 5 s, about a minute in all with writing the DEF as
+Verilog. The top's crossings and pulses are left to the sign-off command in either form,
+since it has two clocks. The lane keeps its single step, which passes in 29 s on the
+per-bank lane's clock tree DEF.
+
 When a DEF is written as Verilog, a net that carries a port bit's name without reaching that
 port would join the port. The placed lane has one (a constant net that synthesis named after
 the tied ``scan_out[3]``), so such nets are renamed first.
@@ -65,7 +80,9 @@ the tied ``scan_out[3]``), so such nets are renamed first.
 To see the check fail, we changed one AND2 cell (instance ``_052197_``) of a copy of the lane's
 synthesized netlist into an OR2 and passed it by ``EQUIV_NETLIST``. The checker found the
 netlists different after 127 s, first at the address input of the bank 0 tag macro, and the
-target exited 1.
+target exited 1. At the top, the same change to cell ``_050863_`` in a copy of the routed DEF
+failed the second step after 5 s at lane 1's ``miss_ready``, and in a copy of the synthesized
+netlist it failed the first step after 10 s at the same pin.
 
 L2 hit latency
 --------------
