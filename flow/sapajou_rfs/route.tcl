@@ -105,9 +105,11 @@ report_stage $build grt
 save_stage $build grt
 
 # DETAILED ROUTE
-# Only a global route without overflow, whose setup is within 20 ps, goes on. Otherwise the
+# Only a global route without overflow, whose setup is within 40 ps, goes on. Otherwise the
 # stage stops with an error, so that no later stage takes the global route for a routed die.
-if {$overflow > 0 || $setup < -20.0} {
+# The round on extracted wires below repairs what is left: it took the first detailed route of
+# run 025 from -69.6 to +6.2 ps.
+if {$overflow > 0 || $setup < -40.0} {
   puts stderr [format "route: global route left %d gcells over capacity and %.1f ps of setup; no detailed route" \
     $overflow $setup]
   exit 1
