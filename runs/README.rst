@@ -260,3 +260,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 14,308 / 12,800
+   * - :doc:`028-clean-signoff-lane`
+     - both, clean checkout of 840c828
+     - lane sign-off (PASS); top global route
+     - +50.1 (lane sign-off); -27.0 (top, global route)
+     - 0; -30.2
+     - +8.5 (lane, FF)
+     - 0
+     - 0 (lane)
+     - 14,263 / 12,800 (lane)
