@@ -178,8 +178,8 @@ the RTL freeze.
      - minor
      - The lane bench bounds tiles per bank and counts a window's issue cycles only while it
        is the oldest window in the bank and no fill holds the bank.
-     - lane bench storage-group bound on every window; the issue-cycle bound per bank is not
-       yet written
+     - lane bench storage-group bound on every window; lane bench ``test=collide`` (issue
+       cycles of one window per bank, with fills in F at each of its picks)
    * - 25
      - Columns 22 and 23 of a window buffer are never read either (the column offset is at
        most 7), 1,080 flip-flops a lane beyond rows 18 and 19; a write multiplexer per bank on
@@ -214,7 +214,7 @@ the RTL freeze.
        that fill and does not hit, as before.
      - L2 pipeline model with one tile asked at two columns of one row; without the rule it
        fails in 22 steps (join) and 23 (merge); top bench ``test=planes`` (overlapping planes,
-       not yet the model's exact sequence)
+       and ``test=cases`` (the model's 23-step sequence)
    * - 29
      - One address at two rows of one lane bank (overlapping planes): after the first fill the
        second lookup misses in its own line and sends a second request, against the stated

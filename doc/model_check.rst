@@ -109,8 +109,8 @@ In the 23-step trace, lane B's request for X at column c + 1 allocates entry E_B
 holds its beat. Lane A's request for X at column c allocates E_A and a second read. E_A's beat
 returns, so X is valid in a way five cycles later. A request for X at column c + 1 then hits
 that way in R2 while E_B is live, and without the rule it both hits and merges, so it gets two
-fills. The failing variants were copies of the model in the build folder. A top bench case for
-this sequence is not yet written. The RTL lets the join win over a hit on another way, which
+fills. The failing variants were copies of the model in the build folder. The top bench's
+``test=cases`` runs this sequence with one-tile jobs on two references (see Verification). The RTL lets the join win over a hit on another way, which
 also gives one fill; the model's rule reads the hit in that cycle, so the two differ in which
 fill answers such a request.
 
@@ -426,7 +426,7 @@ that hits makes no AR, so in case 3 the R1 cycle of U's request rests on its pro
 the same job on an idle lane.
 
 A lane with misses in several banks sends its requests in a round-robin order over the banks,
-which the specification leaves free, so a tile of a larger window has no request cycle that a
+whose starting bank the specification leaves free, so a tile of a larger window has no request cycle that a
 probe on another lane can predict. Every top case job therefore needs a single tile: an 8x8
 block far below a plane one tile wide, whose window clamps to the plane's last tile. Its lane
 makes one lookup and sends one request, whatever the state of its round robins. The bench

@@ -151,12 +151,16 @@ Runs and review findings
        with an OKAY and an error beat; two lanes' misses of one tile in consecutive cycles;
        a hit on way 0 in R1 in each cycle from 1 to 5 of the R beat that fills way 0 of
        another set; every entry live, then one and two entries freed, each admitting exactly
-       one waiting request with its AR 9 cycles after the beat
-     - 3, 6, 21
+       one waiting request with its AR 9 cycles after the beat; the pipeline model's hit while
+       an entry of the same tile at other coordinates is live (see below); lanes alike, request
+       turns and tag rows (see Mutant survivors)
+     - 3, 6, 21, 28
    * - ``test=errors``
      - error beat held until its window waits; a later job on the tile reads it again with
        no ERROR; AXI_ERROR and its W1C; ERR_ADDR keeps the first address; a tile failing on
-       every read; four lanes waiting for one error beat; errors among stalls
+       every read; four lanes waiting for one error beat; every tile of a 3x5-tile window
+       failing once in all four lanes, then the window again in each lane with every tile
+       read anew and no ERROR; errors among stalls
      - 6
    * - ``test=invalidate``
      - memory of reference 6 changed before each invalidate, while idle and under a full
@@ -189,11 +193,75 @@ Runs and review findings
        unknown and no core valid open after the reset
      - 7
 
+The hit beside a live entry follows the 23-step trace of the protocol model notes. References
+2 and 3 put tile X at column 1 and at column 0 of one tile row, which share an L2 set. Lane
+B's request at column 1 allocates entry E_B and its read is held. Lane A's request at column
+0 takes an entry and a read of its own, which returns, so X is valid in a way. A third lane's
+request at column 1 then hits that way while E_B is live. By the specification a lookup that
+hits merges into no live entry, so that lane's job must finish while B's read is still held,
+X is read twice in all, and B's job finishes once its read is released. On a copy of the L2
+in which a merge wins over the hit, the case fails with "the third lane's job waits for lane
+B's held read". On a copy in which the hit also merges, the ports show nothing, since the
+third lane's extra fill writes an L1 line and no window, and the lane's own assertion on a
+fill it did not ask for fails instead. That assertion does not exist in a netlist.
+
 Findings 11, 12 and 13 concern area, routing and IR drop, and are covered by the
 utilization check, the top route and the sign-off IR check, not by a bench.
 
 Mutant survivors
 ----------------
+
+Sign-off's mutant check on the per-bank design left seven survivors at the top. Five are now
+caught, each on a copy of the RTL that carries the mutant in the instance and bank that the
+check named, in the four-state simulator, and the other two cannot change any output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Check that catches it
+     - Failure on the mutant
+   * - 21, ``rfs_sram_64x28.sv`` line 11: lane 3 bank 3's tag macro address bit 3 stuck at 1,
+       so lines whose tile rows differ in bit 0 share a tag word
+     - lanes alike, and tag rows: tiles A (column 1, row 2) and B (column 0, row 3) in bank 3
+       on lines that share the word, then tile C on A's line with A's low six address bits,
+       each read in every lane
+     - lane 3 takes 57 cycles against 46; tile C returns A's samples in lane 3
+   * - 96 (control), ``rfs_lane.sv`` line 427: lane 1's ``grant_bank`` bit 1 stuck at 0
+     - request turns: each lane's reads of a cold 3x5-tile window, one lane at a time and all
+       four at once, must follow the round robin over its banks
+     - lane 1 reads banks 1 2 1 2 1 2 1 2 3 3 3 3 0 0 0
+   * - 97 (control), ``rfs_l1_bank.sv`` line 225: lane 3 bank 2's hit stuck at 0
+     - lanes alike: one 3x5-tile window on tiles that every lane's L1 holds takes the same
+       cycles from acceptance to its last beat in each lane, since the lanes are one partition
+       behind the same wiring
+     - lane 3 takes 58 cycles against 46
+   * - 102 (control), ``rfs_l1_bank.sv`` line 81: lane 2 bank 3's macro access enable stuck
+       at 1 out of reset, so an error fill is written into the L1
+     - every tile of a window failing once in all four lanes, then the window again in each
+       lane
+     - lane 2 returns the error fill's samples
+   * - 107 (control), ``rfs_lane.sv`` line 435: lane 2's request arbiter moves its round robin
+       while the skid register is full
+     - request turns with all four lanes asking, when the L2 holds each lane's requests
+     - lane 2 reads banks 2 3 0 2 2 2 3 0 1 1 3 0 3 1 1
+
+The other two are listed instead of tested:
+
+* 2, ``rfs_window_out.sv`` line 235: lane 2's column position with bit 0 stuck at 1 in the
+  compare against the last column. The compare is the one of the earlier survivor at line 198
+  in lane 0, and the argument below holds. An exhaustive check over every 7-bit column
+  position and last column finds no code that differs.
+* 13, ``rfs_l1_bank.sv`` line 266: lane 0 bank 0's ``q_valid`` left out of the bank's busy
+  term, which feeds ``idle``. An operation in Q was in A or F in the cycle before, and the
+  lane is busy for another reason in every such cycle. A fill in Q has its miss entry, which
+  is freed only in W, so the table is not empty. A demand lookup's window holds its buffer
+  until it has streamed. A look-ahead lookup in Q was picked two cycles earlier for a
+  descriptor that was then still in the queue, and that descriptor cannot leave it within two
+  cycles, since its window starts only four cycles after its own last pick at the earliest.
+  So ``q_valid`` never decides ``idle``.
+
+The earlier survivors follow.
 
 Sign-off's mutant check left six survivors at the top, and a later check on the bench that
 answers four of them left two more. Five are now caught. Each was seen to pass the previous
@@ -349,6 +417,12 @@ builds it and run on two loaded cores, and about 20 s in the four-state simulato
 simulators see different streams after the first cycles (676 tiles in the 2048-wide area of
 ``test=planes`` in Verilator, 648 in the four-state simulator).
 
+With the cases of the per-bank survivors and the hit beside a live entry (bench of this
+change), all twelve runs pass in the four-state simulator with seed 1, ``cycles_per_window``
+39, and ``test=cases`` and ``test=errors`` also with seeds 2 and 3. ``test=cases`` reaches 23
+of 23 cases, and lanes alike reads 46 cycles in every lane with each seed. These runs were
+not repeated in Verilator.
+
 Before the rule for crowded sets, ``test=planes`` failed with seed 3 on a tile of a set that
 five tiles of the area share, which was evicted and read again. With the rule, the run still
 fails on a copy of the L2 in which way 1 never hits.
@@ -374,6 +448,8 @@ Misses and open points
 * The mutant survivors above were judged on hand-made copies of the RTL in the four-state
   simulator, not by a new run of sign-off's mutant check. Seeds 2 and 3 were run in the
   four-state simulator only.
+* The top bench's checks of the per-bank survivors were run in the four-state simulator, not
+  by a new run of sign-off's top mutant check, which takes more than an hour.
 * The protocol model's case 4 (a hit on the victim's set) is still swept in
   ``test=collision`` and not run at its exact cycles. The victim of a full set comes from a
   round-robin pointer shared by all sets, which no port shows, so aiming a request at the

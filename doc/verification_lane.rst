@@ -70,6 +70,10 @@ The bench stops with ``BENCH FAIL`` on the first of these:
   its fill (one address in two banks may have two requests open)
 * a window with more than 4 tiles in one storage group, so more than 16 / ``L1_BANKS`` in one
   bank
+* in the issue cycle cases, a window's lookups in one bank spread over more Q cycles than its
+  tiles there plus the fills that take that bank's Q stage meanwhile (see Issue cycles)
+* in the same cases, banks whose requests for one window leave out of round-robin turn: a
+  bank sends a second request before another bank that sends later has sent one
 * a request for a tile that the L1 holds since its fill (see Shadow L1)
 * more than 32 requests open
 * a request withdrawn or changed while ``miss_ready`` is low
@@ -106,6 +110,42 @@ so a line that survives either returns samples of an old generation and fails th
 The pulse is sent only while ``idle`` is high and nothing is owed, and the next queued job is
 offered in the cycle after it.
 
+Issue cycles
+~~~~~~~~~~~~
+
+The lookups are not visible at the ports, but a lookup that misses makes its request five
+cycles after its Q cycle when no other bank asks meanwhile and ``miss_ready`` is high. The
+collide run uses that to watch one bank's lookups. Window V is sent twice and waits in two
+buffers on its 15 held fills, so window W, in the third buffer, is the oldest window with
+slots to issue. Every tile of W outside the bank under test is cached beforehand, and V's
+tiles in that bank give fills that can be sent into W's lookups at chosen cycles. A probe
+run without fills gives W's first pick, and each trial repeats the run cycle for cycle.
+
+The bound follows from the lookup pipeline in the lane memory notes. While W is the oldest
+window in the bank with slots to issue, the bank picks one of W's slots in every cycle
+unless a fill waits in F, and a pick moves into Q in the next cycle that no fill takes.
+From W's first Q cycle in the bank to its last, every Q cycle therefore holds one of W's
+lookups or a fill, so the span is at most W's tiles there plus the fills in Q within it.
+A fixed bound of four cycles (design review finding 24) fails a correct design as soon as a
+fill takes the bank. The bench checks the bound and, more strictly, every Q cycle against
+the pipeline's own sequence.
+
+Demand, look-ahead and a fill meet in one bank in one cycle as follows. Job X, one tile in
+the bank under test, follows W with no buffer left for it, so only the walker looks it up.
+In a probe with every tile of W cached, the request for X's tile gives a cycle in which the
+walker holds that tile and is blocked by W's picks, since it issues after W's last. Fills of
+V in F in that cycle and the two before it keep the bank from both, with W's picks pending
+through it. The specified outcome is then checked on W's last lookup in the bank (missing)
+and X's tile: the bank picks nothing while the fill waits, the fill enters Q, W's remaining
+picks follow and the walker's lookup comes after W's last, each in the first Q cycle free
+of a fill.
+
+The lane memory notes send each bank's chosen miss to the request register in a round robin
+over the banks. Which bank goes first, and the order against the lookups, are free, so the
+turns check asks only that no bank is served twice while another that still has a request
+of the window waits. Every bank of a window whose lookups all miss allocates from the same
+cycle on, which makes every such bank a waiting one.
+
 Reset
 ~~~~~
 
@@ -137,7 +177,9 @@ commit c6d557e.
      - pass, 129 windows in 2,064 cycles, ``FIGURE hit_cycles_per_window 16.00``
    * - ``+test=miss +seed=1``
      - Look-ahead: six one-window jobs on planes of one tile with every fill held. At least
-       five must be requested. Then 36 random jobs on 1920x1080, 2048x1152 and a random
+       five must be requested. Three one-tile windows then fill the buffers and the walker
+       reads a 3x3-tile window, with every fill held. All 12 tiles must be requested. Then
+       36 random jobs on 1920x1080, 2048x1152 and a random
        reference at latency 100 to 200, with ready at 80% and 85% and stalls up to 300 cycles.
      - pass, 6 of 6 asked for, 268 windows in 19,297 cycles, 32 requests open at most
    * - ``+test=collide``
@@ -147,9 +189,15 @@ commit c6d557e.
        tiles. Each trial must make exactly one request per tile. Then 40 jobs with fills held
        and released in bursts grouped by bank. 32 trials that send a waiting window's fills
        bank by bank against demand hits and look-ahead, each tile requested exactly once.
-       This sweeps the timing at the ports and does not show a cycle in which demand,
-       look-ahead and a fill meet in one bank.
-     - pass
+       Then the issue cycle cases (see Issue cycles): a window whose 15 lookups all miss,
+       whose requests must take round-robin turns with ``miss_ready`` high and stalling 60%
+       of the time; per bank, the window's lookups there all missing with no fill, with one
+       fill in F in each cycle from its first pick to one past its last and with two fills
+       back to back; and per bank, demand, look-ahead and a fill in one cycle. Two rounds of
+       turns and 31 trials at four banks.
+     - pass, lookups in Q at cycles 12 to 15 (3 tiles: 12 to 14) with no fill; with a fill
+       in F at a pick, that pick and the ones after move one cycle; at the meeting, W's last
+       lookup in Q at 18 and the walker's at 19 (17 and 18 in the 3-tile bank)
    * - ``+test=block64``
      - Finding 5. A 64x64 block at x0 = 5 mod 8, y0 = 1 mod 4 (every window 3x5 tiles) at
        latency 100 to 200, again under 40% ready, four such blocks side by side, and a zoomed
@@ -241,7 +289,47 @@ runs.
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check left three of its 50 lane mutants surviving. We made each one by
+On the per-bank lane, sign-off's mutant check left lane mutants 13, 97, 104 and 109. Each of
+the first three was caught on a copy of the RTL that carries it, in the simulator, by a case
+added for it, and 104 changes no output under the specification's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Answer
+   * - 13, ``rfs_pkg.sv`` line 68: in the walker's ``rectangle_slots``, the constant 2 of the
+       tile row compare becomes 3 for column 2
+     - The walker drops slot 8 (tile row 2, column 2) of a rectangle of three rows and three
+       columns, so that tile is not looked ahead.
+     - The miss run's 3x3-tile look-ahead: "the look-ahead leaves tiles of a 3x3-tile
+       window". A first answer with 1x3-tile windows missed it, since the compare is the one
+       of column 2.
+   * - 97 (control), ``rfs_lane.sv`` line 427: bit 0 of the request arbiter's
+       ``grant_bank`` stuck at 0
+     - After granting bank 1 or 3 the round robin restarts at the same bank, which keeps
+       sending while the others wait.
+     - Request turns in the collide run: "bank 1 sends twice before bank 2 sends (banks 1 1
+       1 2 3 3 3 3 0 2 0 2 0 2 0)".
+   * - 104 (control), ``rfs_miss_table.sv`` line 159: bank 0's ``request_valid`` (the
+       table's chosen entry) without its reset
+     - None at the ports with a reset of two cycles or more. The reset empties the
+       arbiter's skid register in its first cycle, so in the second the arbiter takes the
+       held choice, and no entry is valid to be chosen again.
+     - No test. The reset run passed on the mutant from zero and from three random two-state
+       starts. The specification's minimum reset is 8 cycles.
+   * - 109 (control), ``rfs_miss_table.sv`` line 59: in bank 3's free check, entry 7's term
+       inverted
+     - With entries 0 to 6 of bank 3 in use, a demand miss replays instead of taking entry 7,
+       so bank 3 holds 7 entries.
+     - The issue cycles of bank 3, where V and W fill all eight entries: "bank 3 with no
+       fill: 4 lookups in Q at 12 13 14 310 took 299 cycles".
+
+Each copy carries its mutant where sign-off places it: 109 in bank 3's table alone, 104 in
+bank 0's table alone and 13 in the walker alone.
+
+Earlier, sign-off's mutant check left three of its 50 lane mutants surviving. We made each one by
 hand in a copy of the RTL and ran the twelve runs on it in the simulator. All three passed
 every run with the bench of commit 30ec0bb.
 
@@ -285,6 +373,9 @@ can therefore never be caught.
 Limits
 ------
 
+* The issue cycle bound is checked only where the lookups show at the miss port: a window
+  whose lookups in the bank under test all miss while no other bank asks. It is not an
+  assertion on every window of every run, which would need the lookups at the ports.
 * The lane's lookups are not visible at its ports. The model cases find a lookup's Q cycle
   from the request that the same run makes when the lookup misses, five cycles after Q as
   the lane memory notes give it, so they rest on that figure and on the run repeating cycle
