@@ -256,6 +256,27 @@ passed again in Verilator 5.046, built as sign-off builds the bench, and in the 
 The edges run grew from 11,796 to 13,989 cycles in the simulator and took 14,354 cycles in
 Verilator.
 
+With the issue cycle cases, the request turns and the 3x3-tile look-ahead (bench of this
+change), all twelve runs pass in the simulator, and sign-off's bench, coverage and mutant
+checks pass on three cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench (Verilator)
+     - 15 of 15 items, ``FIGURE hit_cycles_per_window 16.00``
+   * - coverage
+     - lines 768 of 768, branches 236 of 236
+   * - mutants
+     - 30 of 30 of all (100%), 19 of 20 of control (95%), one more proved equivalent; 104
+       survives (see Sign-off mutants)
+
+The command was ``signoff run signoff/rfs_lane.toml -j 3 --only
+lock,design,bench,coverage,mutants`` under ``taskset -c 10,11,12``, about 20 minutes. The
+issue cycle cases were not run with ``L1_BANKS`` = 2.
+
 The same twelve runs also passed with ``L1_BANKS`` = 2, on a copy of ``rfs_lane.sv`` whose
 default we changed in the build folder, and with the same figure of 16.00. In the simulator
 the reset run also passed from three random two-state starts of the lane.
