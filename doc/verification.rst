@@ -420,8 +420,13 @@ simulators see different streams after the first cycles (676 tiles in the 2048-w
 With the cases of the per-bank survivors and the hit beside a live entry (bench of this
 change), all twelve runs pass in the four-state simulator with seed 1, ``cycles_per_window``
 39, and ``test=cases`` and ``test=errors`` also with seeds 2 and 3. ``test=cases`` reaches 23
-of 23 cases, and lanes alike reads 46 cycles in every lane with each seed. These runs were
-not repeated in Verilator.
+of 23 cases, and lanes alike reads 46 cycles in every lane with each seed. Sign-off's bench
+check (``signoff run signoff/sapajou_rfs.toml -j 3 --only lock,design,bench`` on three
+cores) passes 16 of 16 items in Verilator, with ``cycles_per_window`` 39 and the same case
+output (23 of 23 cases, 46 cycles in every lane, the same request turns). Its twelve runs
+took 37 s together on cores loaded by other jobs (load average 11), 12.3 s of it in
+``test=model`` and 1.9 s in ``test=cases``, close to the sign-off's 40 s. Coverage and mutants
+were not run at the top.
 
 Before the rule for crowded sets, ``test=planes`` failed with seed 3 on a tile of a set that
 five tiles of the area share, which was evicted and read again. With the rule, the run still
