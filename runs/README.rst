@@ -224,3 +224,39 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 11,536 / 202,626 (lanes and SRAMs)
+   * - :doc:`024-lane-clock-gates`
+     - ``rfs_lane``
+     - detailed route, extracted
+     - +54.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 14,308 / 12,800
+   * - :doc:`025-top-clock-alignment`
+     - ``sapajou_rfs``
+     - detailed route and GDS, flat timing
+     - +6.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 10,977 / 202,626 (lanes and SRAMs)
+   * - :doc:`026-views-readback`
+     - both, hand-off views of 022 and 023
+     - views read back
+     - -81.7 (top's netlist, hand-off SDC)
+     - n/a
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`027-lane-signoff-per-bank`
+     - ``rfs_lane``
+     - sign-off (stopped after two failures)
+     - +54.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 14,308 / 12,800

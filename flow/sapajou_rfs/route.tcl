@@ -105,13 +105,31 @@ report_stage $build grt
 save_stage $build grt
 
 # DETAILED ROUTE
-# Only a global route without overflow, whose setup is within 20 ps, goes on. Otherwise the
+# Only a global route without overflow, whose setup is within 40 ps, goes on. Otherwise the
 # stage stops with an error, so that no later stage takes the global route for a routed die.
-if {$overflow > 0 || $setup < -20.0} {
+# The round on extracted wires below repairs what is left: it took the first detailed route of
+# run 025 from -69.6 to +6.2 ps.
+if {$overflow > 0 || $setup < -40.0} {
   puts stderr [format "route: global route left %d gcells over capacity and %.1f ps of setup; no detailed route" \
     $overflow $setup]
   exit 1
 }
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Long wires to the far lanes route slower than their global routes, and the routed stage
+# read -20.3 ps on the fill bus to lane 3 (run 023). One round repairs setup and hold on
+# extracted wires and routes the changed nets again.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  puts [format "first detailed route %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # FILL AND SUPPLIES
