@@ -274,8 +274,8 @@ before. Four banks are nearer the planned 65,000 cells, so ``L1_BANKS`` stays 4.
 grow more than the registers, since each bank now has its own address adders, miss table
 compare and write bus, and the window output's select is decoded per tile column. At four
 banks a bank has one macro row, and its row select needs no register (commit 66c470f), which
-leaves 58,097 cells and 23,494 registers; the signed-off lane of run 028 synthesizes to
-58,085 cells, 11% under the planned 65,000, and routes at 62.35% of its core.
+leaves 58,097 cells and 23,494 registers (sign-off counts
+58,085 in run 028), 11% under the planned 65,000. That lane routes at 62.35% of its core.
 
 The routed lane in the old outline (run 022) held 14,679 um2 of cells, 65.45% of its core,
 outside the 63% +/- 2 points. The outline is re-derived from it. The height rises by one
