@@ -269,3 +269,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0 (lane)
      - 14,263 / 12,800 (lane)
+   * - :doc:`030-views-readback-release`
+     - both, release databases
+     - views read back
+     - +3.62 (top's netlist, hand-off SDC)
+     - n/a
+     - +8.95 (top, FF)
+     - n/a
+     - n/a
+     - n/a
