@@ -323,7 +323,8 @@ registers (TNS -506.0 ps) and fails.
 Results
 -------
 
-Runs at commit a8a53a7, on the placed DEFs of both levels and the top's RTL.
+Runs on the release databases (lane of run 028, top of run 029, commit 7d65db6), with the
+check scripts of this commit.
 
 .. list-table::
    :header-rows: 1
@@ -333,31 +334,38 @@ Runs at commit a8a53a7, on the placed DEFs of both levels and the top's RTL.
      - Figure
      - Outcome
    * - ``lane-equiv``
-     - ``build/rfs_lane/place.def``, 22,730 scan flops
-     - proved in 14 s
+     - ``build/rfs_lane/route.def``, 23,494 scan flops
+     - proved in 65 s
      - pass
    * - ``top-equiv``
-     - ``build/sapajou_rfs/place.def``, 13,870 scan flops, 16 boxes
-     - proved in 55 s
+     - ``build/sapajou_rfs/route.def`` through the synthesized netlist
+     - proved in two jobs
+     - pass
+   * - ``lane-scan``, ``top-scan``
+     - routed DEFs; 4 chains of the lane, 21 of the top with the lanes
+     - 5,890 shift cycles, 23,494 and 108,618 flops
+     - pass
+   * - ``xreset``
+     - top RTL in the four-state simulator
+     - no unknown after reset
      - pass
    * - ``l2-latency``
      - top RTL, 24 L2 hits on lane 1, no AXI read
-     - 7 cycles
+     - 7 cycles (at most 9)
      - pass
    * - ``vt-share``
-     - top placed (9.9% SLVT), lane placed (2.0%) four times
-     - 3.7%
+     - top routed (12.1% SLVT of 71,646 cells), lane routed (5.0% of 78,631) four times
+     - 6.3% (at most 35%)
      - pass
    * - ``lane-utilization``
-     - ``build/rfs_lane/place.def``, no routed DEF yet
-     - 59.44%
-     - fail, not routed
-   * - ``clock-tree``
-     - placed netlists, no parasitics
-     - no tree
-     - fail, no tree
-
-Both synthesized netlists were also proved before placement (the lane in 16 s, the top in
-11 s). The SLVT share and the L2 latency rest on the synthesized and placed netlists and on
-the RTL, and will be run again on the routed ones. The utilization and the clock figures wait
-for the routed lane and for both levels' sign-off parasitics.
+     - ``build/rfs_lane/route.def``, 83,311 cells
+     - 62.35% (63% within 2 points)
+     - pass
+   * - ``flat-timing``
+     - both routed netlists with their SPEF, SS and FF, ``func`` and ``shift``
+     - SS: setup +7.6 ps, hold +27.5 ps, insertion 615.8 ps, skew 97.9 ps; FF: hold +10.4 ps
+     - pass
+   * - ``views-check``
+     - hand-off views of both levels at SS, TT and FF
+     - see run 030
+     - pass

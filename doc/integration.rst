@@ -7,10 +7,9 @@ Ports, formats, registers and the outcome of every collision are specified in th
 *Sapajou-RFS interface specification*; the floorplan and clocking are derived in the
 *Sapajou-RFS implementation plan*.
 
-The design here is not signed off. Every figure below that names run 026 comes from the
-development databases of runs 022 (lane) and 023 (top), the routed per-bank design before its
-lane tree is shortened, and will change with the final layout. The figures of run 019 are
-those of the last signed-off design, commit 30ec0bb.
+The figures below are those of release 1.0: the lane signed off in run 028, the top laid out
+and signed off in run 029 on that lane, at commit 7d65db6, and their views read back in
+run 030. Run 026 is the first reading of the views, on earlier databases.
 
 Hand-off views
 --------------
@@ -117,13 +116,13 @@ lane's registers. The early side of every budget is 0 ps.
      - in, out
      - 400
 
-The lane's own side meets every budget at every corner (its read-back in run 026 shows no
+The lane's own side meets every budget at every corner (its read-back in run 030 shows no
 negative port slack). At the top, the worst slack at each lane's pins, with the lanes timed by
-their model, shows where the top's side stands in each placement. In run 026 at SS, lane 3
-misses on ``fill_data`` (-81.7 ps), ``job_data`` (-73.0 ps) and ``fill_addr`` (-11.8 ps), and
-lane 0 on ``fill_data`` (-12.8 ps); lanes 1 and 2 meet every budget. These are the top's
-fill and job wires to the far lanes on the longer clock of the per-bank lane, the misses
-that flat timing also reports, and the final layout must clear them.
+their model, shows where the top's side stands in each placement. In run 030 the worst setup
+at SS is +43.18, +86.17, +3.62 and +4.61 ps at lanes 0 to 3 (lanes 2 and 3 at ``win_ready``),
+and the worst hold over the three corners +24.51 ps (lane 3's ``win_data`` at FF), so the one
+set of budgets holds in all four placements. Flat timing across both levels agrees: +5.1 ps of
+setup and +63.3 ps of hold across the lane boundaries at SS (run 029).
 
 Clocks and resets
 -----------------
@@ -161,21 +160,23 @@ timing models carry it in their clock tree path arcs.
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival at the registers (run 026)
+   * - Mean arrival at the registers (run 030)
      - SS
      - TT
      - FF
    * - ``sapajou_rfs``, from its ``clk`` pin
-     - 611.1 ps
-     - 466.4 ps
-     - 386.8 ps
+     - 518.8 ps
+     - 396.0 ps
+     - 328.0 ps
    * - ``rfs_lane``, from its ``clk`` pin
-     - 308.6 ps
-     - 239.1 ps
-     - 202.0 ps
+     - 269.5 ps
+     - 211.2 ps
+     - 180.3 ps
 
 These are without a port driver, as the models are written. With the constraints' BUFx4
-driver on the pin the top's figures are 622.7, 473.9 and 392.4 ps.
+driver on the pin the top's figures are 530.7, 403.7 and 333.7 ps. Flat timing reads the
+latest register or SRAM at 615.8 ps at SS and the spread over both levels at 97.9 ps, against
+the specification's 650 and 120 ps (run 029).
 
 Job source and window consumers
 -------------------------------
@@ -285,10 +286,11 @@ hand-off SDC gives the routed netlist the same slack as the project's constraint
 port, with one known difference: the timer credits an output path with the early and late
 spread of the clock path that it shares with the reference register, a credit that the
 hand-off SDC does not give, because the outside register shares no part of the unit's tree.
-In run 026 the credit reaches 19.4 ps at the lane and 67.7 ps at the top at SS, so the
-hand-off SDC is the stricter of the two at output ports. At the top at FF the worst setup path
-is such a port path, and reads 205.9 ps with the hand-off SDC against 222.4 ps with the
-project's constraints; at every other level and corner the worst setup and hold agree.
+In run 030 the credit reaches 18.2 ps at the lane and 42.9 ps at the top at SS, so the
+hand-off SDC is the stricter of the two at output ports. At the top at TT and FF the worst
+setup path is such a port path, and reads 145.0 and 209.3 ps with the hand-off SDC against
+158.4 and 225.3 ps with the project's constraints; at every other level and corner the worst
+setup and hold agree.
 
 The resets ``rst_n`` and ``presetn`` of the top are bounded by a maximum delay that ignores
 clock latency, which a timing model can't honour: its check arcs on these pins hold the
@@ -331,13 +333,3 @@ A port that no path constrains must read "none" on both sides. The check was see
 lane model with a setup arc of ``miss_ready`` raised by 25 ps (model against netlist, 24.6 ps
 over) and on a hand-off SDC with ``job_valid``'s maximum input delay raised by 10 ps (10.0 ps
 against the project's constraints); run 026 gives the commands.
-
-What needs the final databases
-------------------------------
-
-* Every view, the figures of run 026 and the tables under Top floorplan and Lane pin order
-  come from the development databases; ``make views``, ``make views-check`` and
-  ``make integration-tables`` must be run again on the final ones.
-* The top's side of the fill and job budgets at lanes 0 and 3, and the top's hold at FF on
-  the input ``job_data[131]`` (-2.4 ps in run 026), must be met there.
-* The power of the per-bank design and its breakdown come from the final sign-off run.
