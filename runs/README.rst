@@ -278,3 +278,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - n/a
      - n/a
      - n/a
+   * - :doc:`029-release-top`
+     - ``sapajou_rfs`` on the lane of 028, commit 7d65db6
+     - detailed route, GDS, own checks, flat timing
+     - +5.0 (routing stage); flat +7.6
+     - 0
+     - +9.0 (FF); flat +10.4
+     - 0
+     - 0
+     - 11,255 / 202,626 (lanes and SRAMs)

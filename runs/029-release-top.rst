@@ -1,0 +1,56 @@
+029 Release top on the signed-off lane
+======================================
+
+The build of run 028 was moved to commit 7d65db6, which differs from 840c828 in the top's
+routing gate alone among the design, flow and bench files, so the lane's stamps held and only
+the top's routing stage and its GDS were made again. The top's sign-off, the own checks and
+flat timing then ran on that build, with the lane of run 028.
+
+Layout
+------
+
+::
+
+    first detailed route SS: setup -23.1 ps        (global route -27.0 ps, now let through)
+    detailed route: SS setup 5.0 ps (TNS 0.0), hold 27.5 ps
+    detailed route: FF setup 227.8 ps (TNS 0.0), hold 9.0 ps
+    FIGURE SS insertion_ps 615.8 skew_ps 73.4 register_mean_ps 570.0
+
+The routed top holds 88,234 cells (11,255 um2, 9.81% SLVT), 74.61% of the core with the lanes
+and macros counted, with no router violation.
+
+Own checks
+----------
+
+All pass on this build (doc/checks.rst gives the table): equivalence of both routed netlists
+with the RTL, scan shift at both levels (4 and 21 chains), the four-state reset check, L2 hit
+latency (7 cycles), SLVT share (6.3%), lane utilization (62.35%), and flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup between registers, across lanes
+     - Hold between registers, across lanes
+     - Insertion, skew
+   * - SS ``func``
+     - +7.6, +5.1 ps
+     - +27.5, +63.3 ps
+     - 615.8, 97.9 ps
+   * - FF ``func``
+     - +118.8, +226.3 ps
+     - +10.4, +20.3 ps
+     - 412.4, 71.4 ps
+
+Sign-off
+--------
+
+The first sign-off run of the top on this build was killed by the kernel's out-of-memory
+handler after 2,621 s, with its checks passing up to then (lock, size, structure, design,
+rtl). A second clean ``make signoff`` of 7d65db6 had been started beside it on other cores;
+the same handler killed its lane sign-off, the two runs and other jobs on the machine having
+taken its 47 GB. Its lane and top databases came out byte for byte the same as this
+build's (route DEFs of both levels), and it was stopped. The top's sign-off then ran again
+alone on this build, with ``-j 6``.
+
+The result of that run is added here when it ends.
