@@ -53,4 +53,27 @@ taken its 47 GB. Its lane and top databases came out byte for byte the same as t
 build's (route DEFs of both levels), and it was stopped. The top's sign-off then ran again
 alone on this build, with ``-j 6``.
 
-The result of that run is added here when it ends.
+Its checks that had reported when this record was written::
+
+    PASS  lock, size, structure, design, equiv, coverage (3 of 3), bench (16 of 16),
+          crossings (8 of 8), rtl (7 of 7), gatesim (24 of 24), mutants (2 of 2), power,
+          grid, lvs, parasitics, slack (42 of 42), corners, placement
+    FAIL  electrical   11 of 13 items passed, 7296 s
+            fail slew/func/SS: 2 pins over; worst rebuffer20620/A 0.3256 ns (at most 0.32), u_lane2/fill_data[56] 0.3209 ns (at most 0.3199)
+            fail slew/shift/SS: 2 pins over; worst rebuffer20620/A 0.3256 ns (at most 0.32), u_lane2/fill_data[56] 0.3209 ns (at most 0.3199)
+
+The mutant check keeps survivors 2 and 13 of the top, which the verification notes argue
+change no output. The routing stage's own report (``route_drv.txt``) lists the same two pins
+and two more within 1.3 ps; the stage's round on extracted wires repairs setup and hold and
+not slew, as the lane's did before run 027.
+
+A trial of the routing stage with slew repair after the setup round, on the clean build of
+7d65db6 whose databases equal this one's, ended with no slew violation and the same slack
+(+5.0 ps at SS, +9.0 ps at FF, 88,236 cells), but with one router violation after 64 rounds::
+
+    violation type: Rect Only
+        srcs: net:clknet_9_6__f_clk
+        bbox = (178.6560, 283.1840) - (178.7520, 283.2480) on Layer M7
+
+The change is not committed. The next step is the slew repair together with a fix for that
+clock wire, and a whole sign-off run of the top alone.
