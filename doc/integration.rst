@@ -7,9 +7,10 @@ Ports, formats, registers and the outcome of every collision are specified in th
 *Sapajou-RFS interface specification*; the floorplan and clocking are derived in the
 *Sapajou-RFS implementation plan*.
 
-The figures below are those of release 1.0: the lane signed off in run 028, the top laid out
-and signed off in run 029 on that lane, at commit 7d65db6, and their views read back in
-run 030. Run 026 is the first reading of the views, on earlier databases.
+The figures below are those of the release candidate, commit 7d65db6: the lane signed off
+in run 028, the top laid out on that lane in run 029, and their views read back in run 030.
+The top is not signed off: its sign-off of run 029 fails on two slew pins at SS (the README
+gives the figures). Run 026 is the first reading of the views, on earlier databases.
 
 Hand-off views
 --------------
