@@ -62,6 +62,16 @@ Its checks that had reported when this record was written::
             fail slew/func/SS: 2 pins over; worst rebuffer20620/A 0.3256 ns (at most 0.32), u_lane2/fill_data[56] 0.3209 ns (at most 0.3199)
             fail slew/shift/SS: 2 pins over; worst rebuffer20620/A 0.3256 ns (at most 0.32), u_lane2/fill_data[56] 0.3209 ns (at most 0.3199)
 
+Later in the same run::
+
+    PASS  ir           2 of 2 items passed, 8943 s
+    FAIL  drc          3 of 4 items passed, 9781 s
+            fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (179.49, 277.97) in sapajou_rfs, (179.49, 278.00) in sapajou_rfs; stock blocks have none
+
+The two DRC markers stand in the pin channel (x 179.5 um), where the clock trunk's wide M6 and
+M7 wires run; the cause is not yet read from the layout. The run had not ended when this
+record was last written.
+
 The mutant check keeps survivors 2 and 13 of the top, which the verification notes argue
 change no output. The routing stage's own report (``route_drv.txt``) lists the same two pins
 and two more within 1.3 ps; the stage's round on extracted wires repairs setup and hold and
