@@ -118,8 +118,9 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
 # Long wires to the far lanes route slower than their global routes, and the routed stage
-# read -20.3 ps on the fill bus to lane 3 (run 023). One round repairs setup and hold on
-# extracted wires and routes the changed nets again.
+# read -20.3 ps on the fill bus to lane 3 (run 023). One round repairs setup, slew and hold on
+# extracted wires and routes the changed nets again. Without the slew repair, two pins of the
+# setup round's new wires read up to 325.6 ps against 320 at sign-off (run 029).
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 foreach corner $corners {
   puts [format "first detailed route %s: setup %.1f ps, hold %.1f ps" $corner \
@@ -127,10 +128,32 @@ foreach corner $corners {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# WIDE CLOCK WIRES
+# A clock net whose wide wires and tapers meet in a shape that is not a rectangle (flow/lib/
+# wires.tcl) is routed again without the trunk rule. On the build of run 029 this took one
+# leaf-level net of the register tree and moved setup by 0.1 ps. A shape left after that
+# stops the stage.
+set bends [wide_wire_bends]
+foreach bend $bends {
+  puts [format "wide wire not a rectangle: %s on %s at (%.3f, %.3f) um" {*}$bend]
+}
+if {[llength $bends]} {
+  set names [lsort -unique [lmap bend $bends {lindex $bend 0}]]
+  route_without_rule $names
+  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  puts "trunk rule taken off and routed again: [join $names {, }]"
+  set bends [wide_wire_bends]
+  if {[llength $bends]} {
+    puts stderr "route: wide wires still not rectangles: $bends"
+    exit 1
+  }
+}
 
 # FILL AND SUPPLIES
 # Every row is filled, so each n-well reaches a tap; each flavour's implant takes its own
