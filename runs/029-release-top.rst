@@ -68,9 +68,20 @@ Later in the same run::
     FAIL  drc          3 of 4 items passed, 9781 s
             fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (179.49, 277.97) in sapajou_rfs, (179.49, 278.00) in sapajou_rfs; stock blocks have none
 
-The two DRC markers stand in the pin channel (x 179.5 um), where the clock trunk's wide M6 and
-M7 wires run; the cause is not yet read from the layout. The run had not ended when this
-record was last written.
+Then, at about 10,050 s::
+
+    PASS  clocks (16 of 16), exceptions (3 of 3), constrained (19 of 19), sdc (23 of 23)
+
+The routing check was running when the session's machine was stopped, so routing, levels,
+goals, faults and record did not report, and the run wrote no verdict and no report.json.
+The static drop of the top read 2.35% on VDD (``ir/VDD.log``, against 2.5%), and the mutant
+draw gave 28 caught, 2 survivors (2 and 13), 3 equivalent and 2 set aside in ``all``, and
+18 caught, 2 hung and 1 equivalent in ``control`` (``mutants/mutants.csv``).
+
+The two DRC markers stand in the pin channel (x 179.5 um). Read from the layout (run 031),
+they are one shape of the register tree's clock net ``clknet_9_6__f_clk``: its wide M6 wire
+ends at x 179.488 um, and the narrow taper to a via towards a leaf buffer's pin runs on in line
+to 179.548 um, so the net's M6 metal there is not a rectangle.
 
 The mutant check keeps survivors 2 and 13 of the top, which the verification notes argue
 change no output. The routing stage's own report (``route_drv.txt``) lists the same two pins
@@ -85,5 +96,5 @@ A trial of the routing stage with slew repair after the setup round, on the clea
         srcs: net:clknet_9_6__f_clk
         bbox = (178.6560, 283.1840) - (178.7520, 283.2480) on Layer M7
 
-The change is not committed. The next step is the slew repair together with a fix for that
-clock wire, and a whole sign-off run of the top alone.
+The change was not committed then; run 031 found the cause of both the DRC markers and this
+violation and committed the slew repair with a fix for them.

@@ -269,15 +269,6 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0 (lane)
      - 14,263 / 12,800 (lane)
-   * - :doc:`030-views-readback-release`
-     - both, release databases
-     - views read back
-     - +3.62 (top's netlist, hand-off SDC)
-     - n/a
-     - +8.95 (top, FF)
-     - n/a
-     - n/a
-     - n/a
    * - :doc:`029-release-top`
      - ``sapajou_rfs`` on the lane of 028, commit 7d65db6
      - detailed route, GDS, own checks, flat timing
@@ -287,3 +278,21 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 11,255 / 202,626 (lanes and SRAMs)
+   * - :doc:`030-views-readback-release`
+     - both, release databases
+     - views read back
+     - +3.62 (top's netlist, hand-off SDC)
+     - n/a
+     - +8.95 (top, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`031-top-wide-wire-bends`
+     - ``sapajou_rfs``, databases of run 029
+     - routed database read; one net routed again
+     - +4.9
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - 0
+     - n/a
