@@ -323,8 +323,8 @@ registers (TNS -506.0 ps) and fails.
 Results
 -------
 
-Runs on the release databases (lane of run 028, top of run 029, commit 7d65db6), with the
-check scripts of this commit.
+Runs on the databases of run 033 (commit e40f4f0, both levels signed off), with the check
+scripts of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -335,11 +335,11 @@ check scripts of this commit.
      - Outcome
    * - ``lane-equiv``
      - ``build/rfs_lane/route.def``, 23,494 scan flops
-     - proved in 65 s
+     - proved in 19 s
      - pass
    * - ``top-equiv``
      - ``build/sapajou_rfs/route.def`` through the synthesized netlist
-     - proved in two jobs
+     - proved in two jobs (14 s and 2 s)
      - pass
    * - ``lane-scan``, ``top-scan``
      - routed DEFs; 4 chains of the lane, 21 of the top with the lanes
@@ -354,7 +354,7 @@ check scripts of this commit.
      - 7 cycles (at most 9)
      - pass
    * - ``vt-share``
-     - top routed (12.1% SLVT of 71,646 cells), lane routed (5.0% of 78,631) four times
+     - top routed (12.1% SLVT of 71,648 cells), lane routed (5.0% of 78,631) four times
      - 6.3% (at most 35%)
      - pass
    * - ``lane-utilization``
@@ -363,9 +363,9 @@ check scripts of this commit.
      - pass
    * - ``flat-timing``
      - both routed netlists with their SPEF, SS and FF, ``func`` and ``shift``
-     - SS: setup +7.6 ps, hold +27.5 ps, insertion 615.8 ps, skew 97.9 ps; FF: hold +10.4 ps
+     - SS: setup +7.4 ps, hold +27.5 ps, insertion 615.7 ps, skew 98.0 ps; FF: hold +10.4 ps
      - pass
    * - ``views-check``
      - hand-off views of both levels at SS, TT and FF
-     - see run 030
+     - see run 033
      - pass

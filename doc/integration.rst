@@ -7,10 +7,9 @@ Ports, formats, registers and the outcome of every collision are specified in th
 *Sapajou-RFS interface specification*; the floorplan and clocking are derived in the
 *Sapajou-RFS implementation plan*.
 
-The figures below are those of the release candidate, commit 7d65db6: the lane signed off
-in run 028, the top laid out on that lane in run 029, and their views read back in run 030.
-The top is not signed off: its sign-off of run 029 fails on two slew pins at SS (the README
-gives the figures). Run 026 is the first reading of the views, on earlier databases.
+The figures below are those of release 1.0: both levels signed off from a clean checkout of
+commit e40f4f0 in run 033, with their views read back on that build. Run 026 is the first
+reading of the views, on earlier databases.
 
 Hand-off views
 --------------
@@ -44,6 +43,38 @@ written in a session of its own corner, so that no corner's clock arrival leaks 
    * - Constraints
      - ``LEVEL_CORNER.func.sdc``, ``LEVEL_CORNER.shift.sdc``
      - stand-alone, one file a corner and mode (below)
+
+Signed-off layout and flat timing
+---------------------------------
+
+``make views`` links each level's GDS into the views. Those that run 033 signed off come from
+commit e40f4f0, and a rebuild from that commit gives the same routed DEFs. Flat timing
+of that build, both routed netlists with their extracted parasitics and the lanes at their
+four placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup between registers, across lane boundaries
+     - Hold between registers, across lane boundaries
+     - Insertion, skew
+   * - SS ``func``
+     - +7.4 ps, +5.8 ps
+     - +27.5 ps, +35.8 ps
+     - 615.7 ps, 98.0 ps
+   * - SS ``shift``
+     - +681.5 ps, +8,704.2 ps
+     - +27.5 ps, +35.8 ps
+     - 615.7 ps, 98.0 ps
+   * - FF ``func``
+     - +118.8 ps, +225.3 ps
+     - +10.4 ps, +19.4 ps
+     - 412.4 ps, 71.4 ps
+   * - FF ``shift``
+     - +812.9 ps, +9,094.2 ps
+     - +10.4 ps, +19.4 ps
+     - 412.4 ps, 71.4 ps
 
 Top floorplan
 -------------
@@ -117,13 +148,13 @@ lane's registers. The early side of every budget is 0 ps.
      - in, out
      - 400
 
-The lane's own side meets every budget at every corner (its read-back in run 030 shows no
+The lane's own side meets every budget at every corner (its read-back in run 033 shows no
 negative port slack). At the top, the worst slack at each lane's pins, with the lanes timed by
-their model, shows where the top's side stands in each placement. In run 030 the worst setup
-at SS is +43.18, +86.17, +3.62 and +4.61 ps at lanes 0 to 3 (lanes 2 and 3 at ``win_ready``),
-and the worst hold over the three corners +24.51 ps (lane 3's ``win_data`` at FF), so the one
-set of budgets holds in all four placements. Flat timing across both levels agrees: +5.1 ps of
-setup and +63.3 ps of hold across the lane boundaries at SS (run 029).
+their model, shows where the top's side stands in each placement. In run 033 the worst setup
+at SS is +43.20, +87.51, +5.09 and +6.08 ps at lanes 0 to 3 (lanes 2 and 3 at ``win_ready``),
+and the worst hold over the three corners +24.96 ps (lane 3's ``win_data`` at FF), so the one
+set of budgets holds in all four placements. Flat timing across both levels agrees: +5.8 ps of
+setup and +35.8 ps of hold across the lane boundaries at SS (run 033).
 
 Clocks and resets
 -----------------
@@ -161,23 +192,23 @@ timing models carry it in their clock tree path arcs.
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival at the registers (run 030)
+   * - Mean arrival at the registers (run 033)
      - SS
      - TT
      - FF
    * - ``sapajou_rfs``, from its ``clk`` pin
-     - 518.8 ps
+     - 518.7 ps
      - 396.0 ps
-     - 328.0 ps
+     - 327.9 ps
    * - ``rfs_lane``, from its ``clk`` pin
      - 269.5 ps
      - 211.2 ps
      - 180.3 ps
 
 These are without a port driver, as the models are written. With the constraints' BUFx4
-driver on the pin the top's figures are 530.7, 403.7 and 333.7 ps. Flat timing reads the
-latest register or SRAM at 615.8 ps at SS and the spread over both levels at 97.9 ps, against
-the specification's 650 and 120 ps (run 029).
+driver on the pin the top's figures are 530.6, 403.6 and 333.6 ps. Flat timing reads the
+latest register or SRAM at 615.7 ps at SS and the spread over both levels at 98.0 ps, against
+the specification's 650 and 120 ps (run 033).
 
 Job source and window consumers
 -------------------------------
@@ -235,25 +266,33 @@ every figure that includes them is an estimate.
      - Top (whole unit)
      - Source
    * - Total power at TT (estimate)
-     - 79.8 mW
-     - 432.9 mW
-     - run 019, signed-off design
+     - 78.5 mW
+     - 428.7 mW
+     - run 033
    * - Of it in SRAMs and lanes (estimate)
-     - 62.3 mW
-     - 408.7 mW, the four lanes at 79.79 mW each
-     - run 019
+     - 62.5 mW
+     - 403.7 mW, the four lanes at 78.53 mW each
+     - run 033
+   * - Internal, switching and leakage power
+     - 43.5, 6.9 and 1.8 mW
+     - 48.8, 10.0 and 1.8 mW
+     - run 033
+   * - Clock network
+     - 4.4 mW
+     - 6.8 mW
+     - run 033
+   * - Workload simulated
+     - 7,355 ns, 578 nJ
+     - 17,461 ns, 7,486 nJ
+     - run 033
    * - SRAM figures added for IR analysis
      - 8 x 3 mW (64x256) and 4 x 0.6 mW (64x28)
      - 8 x 6 mW (256x256) and 4 x 1.5 mW (256x32)
      - the specification
-   * - Total power of the per-bank design, with its breakdown
-     - to be filled
-     - to be filled
-     - the final ``make signoff`` run on the per-bank design
    * - Static IR drop, worst rail
      - 0.376% of 0.5%
-     - 2.478% of 2.5%
-     - run 019
+     - 2.35% of 2.5%
+     - run 033
 
 The specification's 3% drop per rail is shared out as 0.5% inside a lane and 2.5% at the top,
 because the drops add (*Sapajou-RFS implementation plan*, section Power and IR drop). The top
@@ -287,10 +326,10 @@ hand-off SDC gives the routed netlist the same slack as the project's constraint
 port, with one known difference: the timer credits an output path with the early and late
 spread of the clock path that it shares with the reference register, a credit that the
 hand-off SDC does not give, because the outside register shares no part of the unit's tree.
-In run 030 the credit reaches 18.2 ps at the lane and 42.9 ps at the top at SS, so the
+In run 033 the credit reaches 18.2 ps at the lane and 42.8 ps at the top at SS, so the
 hand-off SDC is the stricter of the two at output ports. At the top at TT and FF the worst
-setup path is such a port path, and reads 145.0 and 209.3 ps with the hand-off SDC against
-158.4 and 225.3 ps with the project's constraints; at every other level and corner the worst
+setup path is such a port path, and reads 151.9 and 213.8 ps with the hand-off SDC against
+159.4 and 225.8 ps with the project's constraints; at every other level and corner the worst
 setup and hold agree.
 
 The resets ``rst_n`` and ``presetn`` of the top are bounded by a maximum delay that ignores

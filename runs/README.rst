@@ -296,3 +296,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - n/a
      - 0
      - n/a
+   * - :doc:`033-release-1.0`
+     - both, clean checkout of e40f4f0
+     - whole sign-off at both levels (SIGNOFF PASS), own checks
+     - +50.1 (lane), +27.8 (top), sign-off; flat +7.4
+     - 0
+     - +8.5 (lane, FF), +6.6 (top, FF); flat +10.4
+     - 0
+     - 0
+     - 14,263 / 12,800 (lane); 10,772 / 202,626 (top)

@@ -12,17 +12,17 @@ rfs_lane,setup_slack_ns,0.050072
 rfs_lane,synth_cells,58085
 rfs_lane,timed_endpoints,97768
 rfs_lane,wire_length_um,1.1968e+06
-sapajou_rfs,bench_cycles_per_window,40
-sapajou_rfs,cell_area_um2,10731.6
-sapajou_rfs,core_area_um2,277249
-sapajou_rfs,die_area_um2,277425
+sapajou_rfs,bench_cycles_per_window,39
+sapajou_rfs,cell_area_um2,10771.9
+sapajou_rfs,core_area_um2,286672
+sapajou_rfs,die_area_um2,286850
 sapajou_rfs,excepted_endpoints,370
 sapajou_rfs,exceptions,18
-sapajou_rfs,hold_slack_ns,0.001221
+sapajou_rfs,hold_slack_ns,0.006612
 sapajou_rfs,max_delays_ns,0.952
 sapajou_rfs,period_ns,0.952
-sapajou_rfs,power_mw,432.897
-sapajou_rfs,setup_slack_ns,0.031367
-sapajou_rfs,synth_cells,45686
-sapajou_rfs,timed_endpoints,68804
-sapajou_rfs,wire_length_um,1.39409e+06
+sapajou_rfs,power_mw,428.721
+sapajou_rfs,setup_slack_ns,0.027797
+sapajou_rfs,synth_cells,48383
+sapajou_rfs,timed_endpoints,70692
+sapajou_rfs,wire_length_um,1.45393e+06
