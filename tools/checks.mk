@@ -23,3 +23,24 @@ xreset:
 	  grep -E 'BENCH (PASS|FAIL)' $(BUILD)/checks/xreset/run.log | tail -3; \
 	  grep -q '^BENCH PASS' $(BUILD)/checks/xreset/run.log || status=1; \
 	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/checks/xreset/run.log; exit 1; fi
+
+# The lane testbench's runs, as sign-off lists them, on the two-bank lane. The sizing
+# parameter reaches the lane through a defparam module beside the testbench's top, and the
+# testbench is told with +l1_banks=2.
+TWO_BANK_FILES = -f tb/common/rfs_lane_design.f model/rfs_ref_pkg.sv tb/lane/rfs_lane_tb_pkg.sv \
+  tb/lane/rfs_lane_l2.sv tb/lane/rfs_lane_tb.sv tb/lane/rfs_lane_two_bank.sv
+
+.PHONY: lane-two-bank
+lane-two-bank:
+	@mkdir -p $(BUILD)/checks/two_bank
+	@status=0; run=0; \
+	for plusargs in $$(python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("designs/rfs_lane.json"))["bench"]["plusargs"]))'); do \
+	  log=$(BUILD)/checks/two_bank/run$$run.log; \
+	  taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 --timescale 1ns/1ps $(TWO_BANK_FILES) \
+	    --top rfs_lane_tb --top rfs_lane_two_bank $$(echo $$plusargs | tr , ' ') +l1_banks=2 > $$log 2>&1 || status=1; \
+	  grep -q '^lane under test: 2 L1 banks' $$log || status=1; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	  echo "$$plusargs: $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	  run=$$((run + 1)); \
+	done; \
+	exit $$status

@@ -1,7 +1,8 @@
 # eqcheck of one level's latest netlist against its RTL: tclsh tools/equiv.tcl LEVEL, from the
 # repository's root, with PLATFORM_DIR and BUILD set. EQUIV_NETLIST names another netlist (.v
 # or .def), EQUIV_CPUS the cores, EQUIV_THREADS the threads, EQUIV_WALL the wall budget in
-# seconds. Exits 0 on a proof only.
+# seconds, EQUIV_PARAMS the top's parameters as NAME=VALUE (those that synthesis was given).
+# Exits 0 on a proof only.
 package require json
 
 set level [lindex $argv 0]
@@ -114,6 +115,12 @@ foreach macro [dict get $design macros] {
 }
 set ref_options [concat {*}[lmap lib $libs {list --lib $lib}]]
 lappend ref_options {*}$boxes
+if {[info exists ::env(EQUIV_PARAMS)]} {
+  foreach param $::env(EQUIV_PARAMS) {
+    lappend ref_options -G $param
+  }
+  puts "reference parameters: [expr {[llength $::env(EQUIV_PARAMS)] ? $::env(EQUIV_PARAMS) : {defaults}}]"
+}
 if {$scan && !$through_synthesis} {
   lappend ref_options --remove-port scan_out
 }
