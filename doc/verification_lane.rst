@@ -391,6 +391,20 @@ a copy of the window output confirmed that no run selects row 18 or 19, while ro
 selected about 600 times in each buffer. Mutants on the samples 16 to 31 of slots 12 to 14
 can therefore never be caught.
 
+Two banks
+---------
+
+The lane is signed off at ``L1_BANKS`` = 4. We also run the bench on the two-bank lane with
+``make lane-two-bank``, which adds ``tb/lane/rfs_lane_two_bank.sv`` (a defparam of the lane
+under the bench) to the files and ``+l1_banks=2`` to each of sign-off's twelve runs, and
+fails unless every run passes with two banks under test. Every run passes (run 032). The two-bank
+lane's synthesized netlist (53,497 cells) is proven equal to its RTL by ``make lane-equiv
+rfs_lane_PARAMS=L1_BANKS=2``, since the equivalence check now takes the parameters that
+synthesis takes. A bad input was seen to fail each: with the window buffers' slot compare
+shifted by the wrong bank width, all twelve runs fail, and the two-bank netlist against the
+four-bank RTL ends without a proof. Coverage and mutants are measured at four banks only, and
+the two-bank lane is not laid out.
+
 Limits
 ------
 

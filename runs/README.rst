@@ -296,3 +296,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - n/a
      - 0
      - n/a
+   * - :doc:`032-two-bank-lane`
+     - ``rfs_lane`` at ``L1_BANKS`` = 2
+     - synthesis; bench runs and equivalence
+     - -84.3 (synthesis estimate)
+     - -2,636.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
