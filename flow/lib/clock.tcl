@@ -198,3 +198,12 @@ proc hang_sram {sram feeds target master candidates shortest {top_clear 0}} {
   puts [format "%s: clock from %s %.1f um away through %d buffers, %.1f ps at SS" [$sram getName] \
     [$feed getName] [expr {$distance / double($dbu)}] $length $arrival]
 }
+
+# TREE WITH SIZED CLOCK GATES
+# The RTL's clock gates are x1 RVT cells, and behind them the gated branches set the tree's
+# depth. The tree builder may size them in SLVT like its buffers; repair leaves them alone.
+proc build_clock_tree {options} {
+  unset_dont_use {ICG*_SL}
+  clock_tree_synthesis {*}$options
+  set_dont_use {ICG*}
+}

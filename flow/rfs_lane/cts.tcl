@@ -33,13 +33,9 @@ set tree_options [list \
   -sink_clustering_max_diameter 30]
 run_hook cts_tree
 
-# The RTL's clock gates are x1 RVT cells. Behind the gates of the per-bank stages and the
-# group-stored window buffers they were the slowest branches, and the tree went three levels
-# deeper to meet them (insertion 325 ps against 279 ps at placement). The tree builder may size
-# them, in SLVT like its buffers; repair leaves them alone again.
-unset_dont_use {ICG*_SL}
-clock_tree_synthesis {*}$tree_options
-set_dont_use {ICG*}
+# Unsized, the clock gates behind the per-bank stages and the group-stored window buffers took
+# the tree three levels deeper (insertion 325 ps against 279 ps at placement).
+build_clock_tree $tree_options
 
 # SCAN LINKS
 puts "scan chain lengths: [scan_reorder [port_bits scan_in]]"

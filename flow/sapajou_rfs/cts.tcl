@@ -43,11 +43,7 @@ set tree_options [list \
   -apply_ndr none]
 run_hook cts_tree
 
-# The tree builder may size the RTL's x1 RVT clock gates in SLVT, as in the lane, so that the
-# gated branches no longer set the register tree's depth and spread. Repair leaves them alone.
-unset_dont_use {ICG*_SL}
-clock_tree_synthesis {*}$tree_options
-set_dont_use {ICG*}
+build_clock_tree $tree_options
 set tree_root [[lindex [lmap iterm [$clock_port_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
