@@ -3,13 +3,8 @@ set top_db $::env(TABLE_TOP_DB)
 set lane_lef $::env(TABLE_LANE_LEF)
 set out_dir $::env(TABLE_DIR)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x256 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [file normalize [info script]]] lib kit.tcl]
+read_kit $platform {} {L SL R} {fakeram7_256x256 fakeram7_256x32}
 read_lef $lane_lef
 read_db $top_db
 set block [ord::get_db_block]

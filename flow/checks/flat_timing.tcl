@@ -4,10 +4,13 @@ set mode $::env(FLAT_MODE)
 set reports $::env(FLAT_REPORTS)
 set development [expr {[info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT) eq "1"}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+source $root/flow/lib/kit.tcl
+source $root/flow/checks/inputs.tcl
 file mkdir $reports
 set problems {}
 
-# Every file is checked before the session reads any, so that a missing one is named.
+# INPUTS
 set inputs [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_LANE_SPEF) \
   $::env(FLAT_SDC)]
 if {$::env(FLAT_TOP_SPEF) ne ""} {
@@ -18,11 +21,7 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 if {$corner ni {SS FF}} {
   lappend problems "corner $corner is neither SS nor FF"
 }
-foreach file $inputs {
-  if {![file isfile $file]} {
-    lappend problems "no file $file"
-  }
-}
+lappend problems {*}[missing_files $inputs]
 if {[llength $problems]} {
   puts "FLAT TIMING FAIL $corner $mode: [join $problems {; }]"
   exit 1
@@ -57,21 +56,9 @@ if {[file isfile $::env(FLAT_LIMITS)]} {
 puts [format "limits: insertion %.0f ps, skew %.0f ps (%s)" $max_insertion_ps $max_skew_ps $limits_source]
 
 # VIEWS
-# One corner only. With several in one session a clock's latency mixes them.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach vt {LVT SLVT RVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $file
-  }
-}
-# The SRAMs have a typical view only; the constraints derate it.
-foreach macro {fakeram7_64x256 fakeram7_64x28 fakeram7_256x256 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+# One corner only. With several in one session a clock's latency mixes them. The SRAMs have
+# a typical view only, which the constraints derate.
+read_kit $platform $corner {L SL R} {fakeram7_64x256 fakeram7_64x28 fakeram7_256x256 fakeram7_256x32}
 
 # DESIGN
 # Kept hierarchical, because read_spef -path needs the lane instances and their ports.

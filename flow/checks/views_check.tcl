@@ -9,11 +9,11 @@ set root [file dirname [file dirname [file dirname [file normalize [info script]
 foreach file [lsort [glob $root/flow/lib/*.tcl]] {
   source $file
 }
+source $root/flow/checks/inputs.tcl
 set_thread_count $::env(THREADS)
 set problems {}
 
 # INPUTS
-# Every file is checked before the session reads any, so that a missing one is named.
 set view_lef $views/$level.lef
 set view_netlist $views/$level.v
 set view_lib $views/${level}_[string tolower $corner].lib
@@ -24,11 +24,7 @@ set blocks [expr {[info exists ::env(VIEWS_BLOCKS)] ? $::env(VIEWS_BLOCKS) : {}}
 foreach {block_lef block_lib} $blocks {
   lappend inputs $block_lef $block_lib
 }
-foreach file $inputs {
-  if {![file isfile $file]} {
-    lappend problems "no file $file"
-  }
-}
+lappend problems {*}[missing_files $inputs]
 if {[llength $problems]} {
   puts "VIEWS CHECK FAIL $level $corner $reading: [join $problems {; }]"
   exit 1
