@@ -113,7 +113,7 @@ CI_ITEMS.top-layout := top-route
 CI_SETTINGS.top-layout := TOP_CPUS=8-14 $(CI_LANE_BUILT)
 CI_ITEMS.lane-side := lane-gds lane-views lane-early lane-check
 CI_SETTINGS.lane-side := CPUS=7 VIEW_THREADS=1 EARLY_JOBS=1 $(CI_LANE_BUILT)
-CI_ITEMS.top-equiv := top-equiv xreset
+CI_ITEMS.top-equiv := top-equiv xreset lane-two-bank
 CI_SETTINGS.top-equiv := EQUIV_CPUS=7-10 CHECK_CPUS=7-10 $(CI_BUILT)
 CI_ITEMS.checks := top-gds top-early top-check lane-scan top-scan lane-equiv flat-timing lane-bench
 CI_SETTINGS.checks := TOP_CPUS=11-14 EARLY_JOBS=4 SCAN_CPUS=11-14 EQUIV_CPUS=11-14 CHECK_CPUS=11-14 \
