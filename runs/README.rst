@@ -296,6 +296,15 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - n/a
      - 0
      - n/a
+   * - :doc:`032-two-bank-lane`
+     - ``rfs_lane`` at ``L1_BANKS`` = 2
+     - synthesis; bench runs and equivalence
+     - -84.3 (synthesis estimate)
+     - -2,636.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - :doc:`033-release-1.0`
      - both, clean checkout of e40f4f0
      - whole sign-off at both levels (SIGNOFF PASS), own checks
