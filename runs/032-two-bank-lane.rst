@@ -32,7 +32,7 @@ banks. The equivalence check now passes the synthesis parameters to its referenc
     netlist: proven in 21 s
     EQUIV PASS rfs_lane: synth.v equals the RTL
 
-The same netlist against the four-bank RTL ended without a proof after 389 s (eqcheck exit 2,
+The same netlist against the four-bank RTL ended without a proof after 389 s (exit 2,
 ``g_bank[1].u_bank.g_row[0].u_tag.u_macro.we_in differs``), so the check fails there.
 
 Not run
