@@ -77,7 +77,12 @@ Sign-off figures
      - 58,085, 83,311
 
 With ``--record`` the run wrote both levels' figures to ``runs/signoff.csv``. The lane's rows
-did not change. The top's replace those of run 019.
+did not change. The top's replace those of run 019, the last design signed off before the
+per-bank change. Against run 019 the top's hold rose from +1.2 to +6.6 ps and its setup fell
+from +31.4 to +27.8 ps. The worst setup path now runs inside the warp setup's shear stage
+(``u_shear.mat3_1[13]`` to ``u_shear.w_high_2[25]``), whose logic the change left alone, with
+the lane-to-L2 fill paths next at +34.3 ps. The die grew from 277,425 to 286,850 um2 with the
+taller lanes, and the routing stage repairs setup to its 5 ps margin, not to run 019's figure.
 
 The sign-off notes name what the checks left out or estimated. The top's DRC deck ran on 596
 of the die's 2,976 windows, the routing check held the trunk rule's nets to the LEF's spacing
