@@ -1,12 +1,13 @@
 # OWN CHECKS ON THE SIMULATOR
 # Poppy runs the L2 hit latency bench on the top's RTL, with the kit's sequential cells (clock
 # gates and reset synchronizers) and the SRAM models, on four pinned cores.
+CHECK_SIMULATOR = taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 --timescale 1ns/1ps
 L2_LATENCY_FILES = -f tb/common/sapajou_rfs_design.f tb/common/rfs_clock_reset.sv tests/l2_latency/l2_latency_tb.sv
 
 .PHONY: l2-latency
 l2-latency:
 	@mkdir -p $(BUILD)/checks/l2_latency
-	@taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 -nospecify --timescale 1ns/1ps $(L2_LATENCY_FILES) \
+	@$(CHECK_SIMULATOR) -nospecify $(L2_LATENCY_FILES) \
 	  --top l2_latency_tb --seed 1 > $(BUILD)/checks/l2_latency/run.log 2>&1; status=$$?; \
 	  grep -E 'FIGURE|requests|L2 LATENCY' $(BUILD)/checks/l2_latency/run.log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/checks/l2_latency/run.log; exit 1; fi
@@ -18,7 +19,7 @@ XRESET_FILES = -f tb/top/xreset.f
 .PHONY: xreset
 xreset:
 	@mkdir -p $(BUILD)/checks/xreset
-	@taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 --timescale 1ns/1ps $(XRESET_FILES) \
+	@$(CHECK_SIMULATOR) $(XRESET_FILES) \
 	  --top sapajou_rfs_xreset_tb --seed 1 > $(BUILD)/checks/xreset/run.log 2>&1; status=$$?; \
 	  grep -E 'BENCH (PASS|FAIL)' $(BUILD)/checks/xreset/run.log | tail -3; \
 	  grep -q '^BENCH PASS' $(BUILD)/checks/xreset/run.log || status=1; \
@@ -27,8 +28,7 @@ xreset:
 # The lane testbench's runs, as sign-off lists them, on the two-bank lane. The sizing
 # parameter reaches the lane through a defparam module beside the testbench's top, and the
 # testbench is told with +l1_banks=2.
-TWO_BANK_FILES = -f tb/common/rfs_lane_design.f model/rfs_ref_pkg.sv tb/lane/rfs_lane_tb_pkg.sv \
-  tb/lane/rfs_lane_l2.sv tb/lane/rfs_lane_tb.sv tb/lane/rfs_lane_two_bank.sv
+TWO_BANK_FILES = -f tb/lane/files.f tb/lane/rfs_lane_two_bank.sv
 
 .PHONY: lane-two-bank
 lane-two-bank:
@@ -36,7 +36,7 @@ lane-two-bank:
 	@status=0; run=0; \
 	for plusargs in $$(python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("designs/rfs_lane.json"))["bench"]["plusargs"]))'); do \
 	  log=$(BUILD)/checks/two_bank/run$$run.log; \
-	  taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 --timescale 1ns/1ps $(TWO_BANK_FILES) \
+	  $(CHECK_SIMULATOR) $(TWO_BANK_FILES) \
 	    --top rfs_lane_tb --top rfs_lane_two_bank $$(echo $$plusargs | tr , ' ') +l1_banks=2 > $$log 2>&1 || status=1; \
 	  grep -q '^lane under test: 2 L1 banks' $$log || status=1; \
 	  grep -q '^BENCH PASS' $$log || status=1; \
