@@ -20,6 +20,16 @@ cells, and the trunk rule came off ``clknet_9_6__f_clk``::
     detailed route: FF setup 227.8 ps (TNS 0.0), hold 9.0 ps
 
 The router's report after the stage is empty, and the stage's slew report lists no pin.
+From the top's sign-off report, the checks that failed in run 029 and the last ones::
+
+    PASS  electrical   13 of 13 items passed, 6538 s
+    PASS  slack        42 of 42 items passed, 6541 s
+    PASS  drc          3 of 3 items passed, 7675 s
+            note: the deck ran on 596 of the die's 2976 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 9877 s
+    PASS  routing      6 of 6 items passed, 10202 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       1 of 1 items passed, 0 s
 
 Sign-off figures
 ----------------
