@@ -314,6 +314,22 @@ takes three or four ``pclk`` wait states.
      - ERR_ADDR_HI
      - RO
      - [7:0] byte address [39:32]
+   * - 0x020
+     - JOB_COUNT
+     - RW
+     - Jobs accepted at the job input (release 1.1)
+   * - 0x024
+     - INVALID_COUNT
+     - RW
+     - Jobs rejected as invalid (release 1.1)
+   * - 0x028
+     - L2_LOOKUP_COUNT
+     - RW
+     - Lane miss requests taken by the L2 (release 1.1)
+   * - 0x02C
+     - L2_MISS_COUNT
+     - RW
+     - AXI reads issued (release 1.1)
    * - 0x100 + 0x40r + 0x00 to 0x14
      - REFr_WM0 to REFr_WM5
      - RW
@@ -348,6 +364,49 @@ first failing address since AXI_ERROR was last clear. An error beat in the cycle
 clearing write is kept, so AXI_ERROR reads 1 afterwards with that beat's address. IDLE reads 1
 when no job is held anywhere in the unit and the L2 has no read open; it follows the unit one
 cycle late.
+
+Event counters
+--------------
+
+From release 1.1 the register file holds four 32-bit event counters, so that software can
+measure the unit's job rate and the L2's hit rate. Release 1.0 maps none of them, and a read
+of 0x020 to 0x02C there completes with PSLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Adds 1 for each
+     - Delay
+   * - JOB_COUNT
+     - cycle in which ``job_valid`` and ``job_ready`` are both 1
+     - 2 ``clk`` cycles
+   * - INVALID_COUNT
+     - job that the warp setup rejects (see Job format), once a job, in the cycle in which its
+       verdict reaches the job queue
+     - 2 ``clk`` cycles
+   * - L2_LOOKUP_COUNT
+     - lane miss request that the L2's arbiter takes, at most one a cycle
+     - 2 ``clk`` cycles
+   * - L2_MISS_COUNT
+     - cycle in which ``m_axi_arvalid`` and ``m_axi_arready`` are both 1
+     - 2 ``clk`` cycles
+
+Each event is registered in the unit that decides it and added in the register file in the
+next cycle. So an event in ``clk`` cycle t (the handshake sampled on the edge that ends t) is
+in the counter from cycle t + 2 on, and a read that the core performs in cycle c returns every
+event up to and including cycle c - 2.
+
+- Every counter resets to 0 with ``rst_n`` and keeps its value through ``presetn``.
+- From 0xFFFF_FFFF an event gives 0. No status bit records the wrap.
+- A write loads the written value. Software clears a counter by writing 0, or preloads it.
+- CTRL.INVALIDATE does not change the counters. Jobs held back while the unit drains are not
+  accepted, so they are not counted.
+- Each invalid job returns exactly one header beat with INVALID set on one window output, so
+  at idle INVALID_COUNT equals the number of such headers since the counter was last written.
+- At idle L2_MISS_COUNT equals the number of AR handshakes, and L2_LOOKUP_COUNT is at least
+  L2_MISS_COUNT, since every AXI read serves at least one lane request. A lane request that
+  hits in the L2 or merges into an open miss is counted by L2_LOOKUP_COUNT only.
 
 Invalidate
 ----------
@@ -396,6 +455,21 @@ Where requests meet
      - See Job format: captured at acceptance.
    * - CTRL.INVALIDATE and jobs in flight
      - See Invalidate.
+   * - A write to an event counter in the cycle in which an event is added to it
+     - The written value is loaded and that event is not counted. A write that the core
+       performs in cycle c therefore drops the events of cycle c - 1, and the events from cycle
+       c on are added to the written value.
+   * - A read of an event counter while events arrive
+     - The value of the cycle in which the core performs the read, with every event up to
+       cycle c - 2. The four counters are read one at a time, so two reads can differ by the
+       events between them.
+   * - A core reset during an access to an event counter
+     - As for every register (see Clocks and resets): an access whose acknowledge rises while
+       the core is in reset completes with PSLVERR, reads 0 and writes nothing, and the reset
+       clears every counter. A write acknowledged before ``rst_n`` asserts is cleared with it.
+   * - ``presetn`` alone during traffic
+     - The counters go on counting. An access open in the APB half is completed by the core
+       once, as for every register.
    * - Order of AXI reads and of R beats
      - Free.
    * - Order of windows on different outputs
