@@ -12,6 +12,7 @@ all: check
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/eco/eco.mk
 include flow/views.mk
 include tools/equiv.mk
 include tools/checks.mk

@@ -57,15 +57,21 @@ $(TOP_LANE_VIEWS) &: $(TOP_BUILD)/lane/views.sum
 $(TOP_BUILD)/top_synth.sum: $(TOP_LANE_SLOW) FORCE
 	@$(call stamp,$(sapajou_rfs_RTL) tools/top_synth.tcl constraints/sapajou_rfs.func.sdc $(TOP_LANE_SLOW))
 
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/top_synth.sum $(TOP_LANE_SLOW)
+# $(call top_synthesis,SOURCES,INCLUDE,LOG) writes the target. The ECO of flow/eco/eco.mk
+# builds its patched copy with it too.
+define top_synthesis
 	@mkdir -p $(@D)/stages
 	@$(call timed, \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=sapajou_rfs SYNTH_OUT=$@ SYNTH_THREADS=$(TOP_THREADS) \
-	  SYNTH_MACROS='$(sapajou_rfs_MACROS)' SYNTH_INCLUDE=rtl/common SYNTH_BLOCKS='$(sapajou_rfs_BLOCKS)' \
-	  SYNTH_BLOCK_VIEWS='$(TOP_LANE_SLOW)' SYNTH_FILES='$(sapajou_rfs_RTL)' \
+	  SYNTH_MACROS='$(sapajou_rfs_MACROS)' SYNTH_INCLUDE=$(2) SYNTH_BLOCKS='$(sapajou_rfs_BLOCKS)' \
+	  SYNTH_BLOCK_VIEWS='$(TOP_LANE_SLOW)' SYNTH_FILES='$(1)' \
 	  SYNTH_SDC=constraints/sapajou_rfs.func.sdc SYNTH_STAGES=$(@D)/stages \
-	  $(SYNTHESIS) tools/top_synth.tcl, $(@D)/synth.log)
-	@grep -E '^(cells|registers|area|worst|total|elapsed)' $(@D)/synth.log
+	  $(SYNTHESIS) tools/top_synth.tcl, $(3))
+	@grep -E '^(cells|registers|area|worst|total|elapsed)' $(3)
+endef
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/top_synth.sum $(TOP_LANE_SLOW)
+	$(call top_synthesis,$(sapajou_rfs_RTL),rtl/common,$(@D)/synth.log)
 
 # LAYOUT
 # The stages run by the pattern rules. The floorplan also follows the lane's abstract, and the

@@ -1,0 +1,113 @@
+{
+  "top": "sapajou_rfs",
+  "files": [
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_pkg.sv",
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_clock_gate.sv",
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_sync.sv",
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_reset_sync.sv",
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_sram_64x256.sv",
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_sram_64x28.sv",
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_sram_256x256.sv",
+    "build/sapajou_rfs_counters/source/rtl/common/rfs_sram_256x32.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_desc_queue.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_footprint.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_footprint_axis.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_footprint_stepper.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_l1_bank.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_lane.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_lookup_issue.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_miss_table.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_prefetch.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_window_buffer.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_window_out.sv",
+    "build/sapajou_rfs_counters/source/rtl/lane/rfs_window_track.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_apb_bridge.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_dispatch.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_invalidate.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_job_queue.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_l2.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_regs.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_reset_ctrl.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/rfs_warp_shear.sv",
+    "build/sapajou_rfs_counters/source/rtl/top/sapajou_rfs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sapajou_rfs_tb",
+    "files": [
+      "build/sapajou_rfs_counters/source/model/rfs_ref_pkg.sv",
+      "build/sapajou_rfs_counters/source/tb/common/rfs_clock_reset.sv",
+      "build/sapajou_rfs_counters/source/tb/top/rfs_top_tb_pkg.sv",
+      "build/sapajou_rfs_counters/source/tb/top/rfs_axi_memory.sv",
+      "build/sapajou_rfs_counters/source/tb/top/rfs_window_sink.sv",
+      "build/sapajou_rfs_counters/source/tb/top/sapajou_rfs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=planes",
+      "+test=collision",
+      "+test=cases",
+      "+test=errors",
+      "+test=invalidate",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=stalls",
+      "+test=model",
+      "+test=counters"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/sapajou_rfs_counters/source/model/rfs_ref_pkg.sv",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "rfs_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/eco/eco.mk",
+    "sdc": [
+      "constraints/sapajou_rfs.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_window",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
