@@ -65,7 +65,7 @@ index 822fe06..cf71e02 100644
    operation_t r1_next;
  
 diff --git a/rtl/top/rfs_regs.sv b/rtl/top/rfs_regs.sv
-index 55b12af..bd50457 100644
+index 55b12af..5270fad 100644
 --- a/rtl/top/rfs_regs.sv
 +++ b/rtl/top/rfs_regs.sv
 @@ -28,7 +28,13 @@ module rfs_regs (
@@ -100,13 +100,13 @@ index 55b12af..bd50457 100644
    // REFERENCE REGISTERS
    logic [5:0][31:0] param         [Refs];
    logic [12:0]      width         [Refs];
-@@ -137,6 +153,28 @@ module rfs_regs (
+@@ -137,6 +153,44 @@ module rfs_regs (
  
    assign invalidate_request = write_enable && select_ctrl && write_data[0];
  
 +  // EVENT COUNTERS
-+  // A write in the cycle of an event loads the written value and drops that event. Each
-+  // counter takes one assignment in every cycle, so synthesis finds no enable to gate.
++  // A write in the cycle of an event loads the written value and drops that event. Both
++  // branches assign the counter, so synthesis finds no hold path to turn into a clock gate.
 +  logic [31:0] job_count;
 +  logic [31:0] invalid_count;
 +  logic [31:0] lookup_count;
@@ -119,17 +119,33 @@ index 55b12af..bd50457 100644
 +      lookup_count  <= '0;
 +      miss_count    <= '0;
 +    end else begin
-+      job_count     <= (write_enable && select_job_count) ? write_data : job_count + 32'(job_event);
-+      invalid_count <= (write_enable && select_invalid_count) ? write_data : invalid_count + 32'(invalid_event);
-+      lookup_count  <= (write_enable && select_lookup_count) ? write_data : lookup_count + 32'(lookup_event);
-+      miss_count    <= (write_enable && select_miss_count) ? write_data : miss_count + 32'(miss_event);
++      if (write_enable && select_job_count) begin
++        job_count <= write_data;
++      end else begin
++        job_count <= job_count + 32'(job_event);
++      end
++      if (write_enable && select_invalid_count) begin
++        invalid_count <= write_data;
++      end else begin
++        invalid_count <= invalid_count + 32'(invalid_event);
++      end
++      if (write_enable && select_lookup_count) begin
++        lookup_count <= write_data;
++      end else begin
++        lookup_count <= lookup_count + 32'(lookup_event);
++      end
++      if (write_enable && select_miss_count) begin
++        miss_count <= write_data;
++      end else begin
++        miss_count <= miss_count + 32'(miss_event);
++      end
 +    end
 +  end
 +
    // READ MUX
    logic [31:0] ref_word [Refs];
    logic [31:0] ref_read;
-@@ -183,6 +221,10 @@ module rfs_regs (
+@@ -183,6 +237,10 @@ module rfs_regs (
        4'd2:    control_read = {29'b0, unit_idle, axi_error, draining};
        4'd3:    control_read = {error_address[25:0], 6'b0};
        4'd4:    control_read = {24'b0, error_address[33:26]};
