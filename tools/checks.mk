@@ -2,11 +2,38 @@
 # Poppy runs the L2 hit latency bench on the top's RTL, with the kit's sequential cells (clock
 # gates and reset synchronizers) and the SRAM models, on four pinned cores.
 CHECK_SIMULATOR = taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 --timescale 1ns/1ps
-L2_LATENCY_FILES = -f tb/common/sapajou_rfs_design.f tb/common/rfs_clock_reset.sv tests/l2_latency/l2_latency_tb.sv
+
+# SOURCES OF THE TOP
+# The RTL and bench come from TOP_CHECK_SOURCE (flow/eco/eco.mk), whose file lists name its
+# own files. $(call check_source,FILE) is FILE in that tree.
+check_source = $(patsubst ./%,%,$(TOP_CHECK_SOURCE)/$(1))
+
+# $(call simulator_inputs,CHECK,FILES) prints every file that the simulator reads, with the
+# file lists followed, and fails on a missing one. While the sources are a copy, a file of
+# rtl/, tb/ or model/ in the checkout fails the check too, because it is release 1.0's.
+define simulator_inputs
+list_files() { \
+  while [ $$# -gt 0 ]; do \
+    if [ "$$1" = -f ]; then shift; echo "$$1"; [ -f "$$1" ] && list_files $$(eval echo $$(cat "$$1")); \
+    else echo "$$1"; fi; \
+    shift; \
+  done; }; \
+for file in $$(list_files $(2)); do \
+  [ -f $$file ] || { echo "$(1) FAIL: no file $$file"; exit 1; }; \
+  case $$file in \
+    rtl/*|tb/*|model/*) [ "$(TOP_CHECK_SOURCE)" = . ] || { echo "$(1) FAIL: $$file is outside $(TOP_CHECK_SOURCE)"; exit 1; };; \
+  esac; \
+  echo "reads $$file"; \
+done
+endef
+
+L2_LATENCY_FILES = -f $(call check_source,tb/common/sapajou_rfs_design.f) $(call check_source,tb/common/rfs_clock_reset.sv) \
+  tests/l2_latency/l2_latency_tb.sv
 
 .PHONY: l2-latency
-l2-latency:
+l2-latency: $(TOP_CHECK_COPY)
 	@mkdir -p $(BUILD)/checks/l2_latency
+	@$(call simulator_inputs,L2 LATENCY,$(L2_LATENCY_FILES))
 	@$(CHECK_SIMULATOR) -nospecify $(L2_LATENCY_FILES) \
 	  --top l2_latency_tb --seed 1 > $(BUILD)/checks/l2_latency/run.log 2>&1; status=$$?; \
 	  grep -E 'FIGURE|requests|L2 LATENCY' $(BUILD)/checks/l2_latency/run.log; \
@@ -14,11 +41,12 @@ l2-latency:
 
 # Four-state reset check of the top's RTL: every register starts unknown, and no control
 # output may stay unknown once both resets have run their minimum lengths.
-XRESET_FILES = -f tb/top/xreset.f
+XRESET_FILES = -f $(call check_source,tb/top/xreset.f)
 
 .PHONY: xreset
-xreset:
+xreset: $(TOP_CHECK_COPY)
 	@mkdir -p $(BUILD)/checks/xreset
+	@$(call simulator_inputs,XRESET,$(XRESET_FILES))
 	@$(CHECK_SIMULATOR) $(XRESET_FILES) \
 	  --top sapajou_rfs_xreset_tb --seed 1 > $(BUILD)/checks/xreset/run.log 2>&1; status=$$?; \
 	  grep -E 'BENCH (PASS|FAIL)' $(BUILD)/checks/xreset/run.log | tail -3; \
