@@ -21,6 +21,11 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 if {$corner ni {SS FF}} {
   lappend problems "corner $corner is neither SS nor FF"
 }
+foreach file [concat $inputs [list $::env(FLAT_LIMITS)]] {
+  if {[file isfile $file]} {
+    puts "reads $file"
+  }
+}
 lappend problems {*}[missing_files $inputs]
 if {[llength $problems]} {
   puts "FLAT TIMING FAIL $corner $mode: [join $problems {; }]"

@@ -10,10 +10,11 @@ SCAN_SCRIPT := tests/scan/scan_chains.py
 SCAN_OPENROAD ?= taskset -c $(SCAN_CPUS) openroad -exit -no_init
 
 # DATABASES
-# The latest stage of each level that has been written as DEF.
+# The latest stage of each level that has been written as DEF. The top's is in the folder that
+# the own checks read (TOP_CHECK_BUILD of flow/eco/eco.mk).
 scan_def = $(or $(lastword $(wildcard $(addprefix $(1)/,place.def cts.def route.def eco.def))),$(1)/place.def)
 LANE_SCAN_DEF ?= $(call scan_def,$(LANE_BUILD))
-TOP_SCAN_DEF ?= $(call scan_def,$(TOP_BUILD))
+TOP_SCAN_DEF ?= $(call scan_def,$(TOP_CHECK_BUILD))
 # The lane's abstract that the top was laid out with. It is read, never rebuilt from here.
 LANE_SCAN_VIEW ?= $(TOP_BUILD)/lane/rfs_lane.lef
 
@@ -27,15 +28,26 @@ $(SCAN_BUILD)/cells.v: $(SCAN_SCRIPT)
 # $(call scan_netlist,DEF,ABSTRACTS)
 define scan_netlist
 	@mkdir -p $(@D)
+	@$(call check_inputs,SCAN NETLIST,$(1) $(2))
 	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_DEF=$(1) SCAN_LEFS='$(2)' SCAN_NETLIST=$@ SCAN_STUBS=$(@D)/stubs.v \
 	  $(SCAN_OPENROAD) tests/scan/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 	@grep -E '^(renamed|nets renamed)' $(@D)/netlist.log
 endef
 
-$(SCAN_BUILD)/rfs_lane/netlist.v: $(LANE_SCAN_DEF) tests/scan/netlist.tcl
+# A netlist is written again whenever another DEF is named, even an older one, so that one
+# release's netlist is never read for the other's. def.txt keeps the DEF it was written from.
+scan_source = mkdir -p $(@D); echo $(1) | cmp -s - $@ || echo $(1) > $@
+
+$(SCAN_BUILD)/rfs_lane/def.txt: FORCE
+	@$(call scan_source,$(LANE_SCAN_DEF))
+
+$(SCAN_BUILD)/sapajou_rfs/def.txt: FORCE
+	@$(call scan_source,$(TOP_SCAN_DEF))
+
+$(SCAN_BUILD)/rfs_lane/netlist.v: $(SCAN_BUILD)/rfs_lane/def.txt $(wildcard $(LANE_SCAN_DEF)) tests/scan/netlist.tcl
 	$(call scan_netlist,$(LANE_SCAN_DEF),)
 
-$(SCAN_BUILD)/sapajou_rfs/netlist.v: $(TOP_SCAN_DEF) tests/scan/netlist.tcl
+$(SCAN_BUILD)/sapajou_rfs/netlist.v: $(SCAN_BUILD)/sapajou_rfs/def.txt $(wildcard $(TOP_SCAN_DEF)) tests/scan/netlist.tcl
 	$(call scan_netlist,$(TOP_SCAN_DEF),$(LANE_SCAN_VIEW))
 
 # TRACE AND SHIFT
@@ -63,10 +75,12 @@ define scan_run
 endef
 
 lane-scan: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rfs_lane/netlist.v
+	@$(call check_inputs,LANE SCAN,$(LANE_SCAN_DEF))
 	$(call scan_run,rfs_lane,$(SCAN_BUILD)/rfs_lane/netlist.v,$(SCAN_BUILD)/rfs_lane/stubs.v,$(LANE_SCAN_DEF))
 
 # The lanes' chains are shifted through the lanes' own netlists inside the top.
 top-scan: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rfs_lane/netlist.v $(SCAN_BUILD)/sapajou_rfs/netlist.v
+	@$(call check_inputs,TOP SCAN,$(LANE_SCAN_DEF) $(TOP_SCAN_DEF) $(LANE_SCAN_VIEW))
 	$(call scan_run,sapajou_rfs,$(SCAN_BUILD)/rfs_lane/netlist.v $(SCAN_BUILD)/sapajou_rfs/netlist.v,\
 	  $(SCAN_BUILD)/sapajou_rfs/stubs.v $(SCAN_BUILD)/rfs_lane/stubs.v,$(LANE_SCAN_DEF) $(TOP_SCAN_DEF),\
 	  --blocks u_lane0 u_lane1 u_lane2 u_lane3)
