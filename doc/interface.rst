@@ -411,8 +411,9 @@ event up to and including cycle c - 2.
 Invalidate
 ----------
 
-Writing CTRL.INVALIDATE closes ``job_ready`` in the cycle the core performs the write. The
-unit then finishes every job it holds, with the cache contents it has, and DRAINING reads 1.
+Writing CTRL.INVALIDATE closes ``job_ready``, which reads 0 from the cycle after the one in
+which the core performs the write. The unit then finishes every job it holds, with the cache
+contents it has, and DRAINING reads 1.
 When every lane and the L2 are idle, every valid bit of every L1 and of the L2 is cleared in
 one cycle and ``job_ready`` reopens in the next. Every job accepted after the write's PREADY
 therefore sees empty caches. Memory that jobs in flight read must not change until DRAINING
