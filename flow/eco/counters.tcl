@@ -58,21 +58,57 @@ proc eco_detailed_route {label} {
     }
   }
   puts "$label: wide-wire check clean"
+
+  # The router ends a call that it finds slow to close; up to two more calls go on from there.
+  for {set call 0} {[route_violations $label] > 0 && $call < 2} {incr call} {
+    detailed_route -output_drc $::eco/reports/${label}_drc.rpt -verbose 1
+  }
+  set ::route_violations [route_violations $label]
+  puts "$label: $::route_violations router violations left"
 }
 
-# Start cells hold their places while the new ones are legalized.
-proc place_new_cells {} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
+proc route_violations {label} {
+  set report [open $::eco/reports/${label}_drc.rpt]
+  set count [regexp -all {violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# Start cells that no longer stand where they stood.
+proc start_moves {label} {
+  set moved 0
+  dict for {name location} $::start {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+      incr moved
     }
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  puts "$label: $moved start cells moved"
+  return $moved
+}
+
+# Start cells are held while the new ones are placed and repaired: fixed in their rows, since
+# the repairs make room for their buffers by moving neighbours otherwise, and dont_touch, so
+# that no repair sizes or rebuilds them.
+proc hold_start_cells {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::start [$inst getName]]} continue
+    $inst setDoNotTouch $hold
+    if {$hold && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      dict set ::held [$inst getName] 1
+    } elseif {!$hold && [dict exists $::held [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  if {!$hold} {
+    set ::held [dict create]
+  }
+}
+set held [dict create]
+
+proc place_new_cells {} {
+  detailed_placement
 }
 
 # SPLICE
@@ -83,71 +119,80 @@ global_route -start_incremental
 set scan_enable [[[$block findBTerm scan_en] getNet] getName]
 lassign [cone_apply $::env(ECO_CONES) eco_counters 1 [$block findNet $scan_enable]] added gates old_nets reused
 lassign [sweep_dead $old_nets] removed touched
+hold_start_cells 1
 set new_cells [concat $added $gates]
 puts "splice: [llength $added] registers and [llength $gates] gates added, $reused frozen nets reused, [llength $removed] gates removed"
 set out [open $eco/reports/removed.txt w]
 puts $out [join [lsort $removed] \n]
 close $out
+eco_save eco_splice
 
 # PLACEMENT
-# A new cell goes to the middle of the placed pins that it connects to, taken again until
+# A new cell starts at the middle of the placed pins that it connects to, taken again until
 # every cell has a place, and an event flop beside its port register. Then legalization on
-# the free sites near there.
-proc pin_centre {inst placed} {
-  set xs {}
-  set ys {}
+# the free sites near there. Letting the new cells settle further for short wires (each to
+# the weighted middle of its nets' pins, twenty times) packed them around the register file
+# so densely that detailed routing left 27,000 violations there (run 034).
+proc pin_centre {inst located} {
+  set x_sum 0.0
+  set y_sum 0.0
+  set weight_sum 0.0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SE SI CLK}} continue
+    set weight 1.0
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell eq $inst || ![dict exists $placed [$cell getName]]} continue
-      lassign [$cell getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      if {$cell eq $inst || ![dict exists $located [$cell getName]]} continue
+      lassign [dict get $located [$cell getName]] x y
+      set x_sum [expr {$x_sum + $weight * $x}]
+      set y_sum [expr {$y_sum + $weight * $y}]
+      set weight_sum [expr {$weight_sum + $weight}]
     }
     foreach term [$net getBTerms] {
       set box [$term getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x_sum [expr {$x_sum + $weight * ([$box xMin] + [$box xMax]) / 2}]
+      set y_sum [expr {$y_sum + $weight * ([$box yMin] + [$box yMax]) / 2}]
+      set weight_sum [expr {$weight_sum + $weight}]
     }
   }
-  if {![llength $xs]} {
+  if {$weight_sum == 0} {
     return {}
   }
-  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  list [expr {round($x_sum / $weight_sum)}] [expr {round($y_sum / $weight_sum)}]
 }
 
-set placed $start
+set located [dict create]
+dict for {name location} $start {
+  dict set located $name $location
+}
 set registers [register_index]
+set beside [dict create]
 foreach inst $added {
   set base [register_base [$inst getName]]
   if {[dict exists $eco_beside $base]} {
     set reference [dict get $registers [dict get $eco_beside $base]]
-    $inst setLocation {*}[$reference getLocation]
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
+    dict set located [$inst getName] [$reference getLocation]
+    dict set beside [$inst getName] 1
   }
 }
 set waiting [lmap inst $new_cells {
-  if {[dict exists $placed [$inst getName]]} continue
+  if {[dict exists $located [$inst getName]]} continue
   set inst
 }]
 for {set round 0} {[llength $waiting] && $round < 20} {incr round} {
   set later {}
   set found {}
   foreach inst $waiting {
-    set centre [pin_centre $inst $placed]
+    set centre [pin_centre $inst $located]
     if {![llength $centre]} {
       lappend later $inst
       continue
     }
-    lappend found $inst $centre
+    lappend found [$inst getName] $centre
   }
-  foreach {inst centre} $found {
-    $inst setLocation {*}$centre
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
+  foreach {name centre} $found {
+    dict set located $name $centre
   }
   set waiting $later
 }
@@ -155,15 +200,18 @@ if {[llength $waiting]} {
   puts stderr "eco: no place found for [llength $waiting] new cells"
   exit 1
 }
+foreach inst $new_cells {
+  $inst setLocation {*}[dict get $located [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
 place_new_cells
-set moved [lmap inst $new_cells {
-  list [$inst getName] {*}[$inst getLocation]
-}]
 
 # CLOCK LEAVES
 # Each new flop hangs on an existing leaf of the core clock: an event flop beside a port
 # register on that register's leaf, the others on the nearest ungated leaf by the middle of
-# its registers, taking at most four new flops and staying within the largest leaf's count.
+# its registers, at most eight new flops a leaf. Capping a leaf at the largest leaf's count
+# as well sent counter flops to leaves across the die, with 219 ps of slew at their clock
+# pins (run 034).
 proc leaf_gated {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
@@ -212,7 +260,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set best 0
     dict for {name entry} $leaves {
       lassign $entry lx ly sinks extra
-      if {$extra >= 4 || $sinks + $extra >= $largest} continue
+      if {$extra >= 8} continue
       set distance [expr {abs($x - $lx) + abs($y - $ly)}]
       if {$leaf eq "" || $distance < $best} {
         set leaf $name
@@ -266,6 +314,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   set next [next_scan_input $after]
   set link [[$after findITerm QN] getNet]
+  set follower [$next getInst]
+  set follower_held [$follower isDoNotTouch]
+  $follower setDoNotTouch 0
   $next disconnect
   [$inst findITerm SI] connect $link
   set output [odb::dbNet_create $block "[$inst getName]_scan_qn"]
@@ -275,6 +326,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     odb::dbNet_destroy $output
   }
   $next connect [[$inst findITerm QN] getNet]
+  $follower setDoNotTouch $follower_held
   [$inst findITerm SE] disconnect
   [$inst findITerm SE] connect [[$after findITerm SE] getNet]
   lappend touched [$link getName] [[[$inst findITerm QN] getNet] getName] [[[$after findITerm SE] getNet] getName]
@@ -286,6 +338,20 @@ foreach chain {16 17 18 19} {
   puts [format "scan chain %d: %d flops, %d of them new" $chain [llength $order] \
     [expr {[dict exists $stitched $chain] ? [dict get $stitched $chain] : 0}]]
 }
+# NEW CELLS SINCE A POINT
+proc new_since {names} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $names [$inst getName]] || [string match FILLER* [[$inst getMaster] getName]]} continue
+    set inst
+  }
+}
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
 global_connect
 eco_save eco_place
 
@@ -293,7 +359,7 @@ eco_save eco_place
 # Every net with a new or lost pin is routed again: its wires go, the incremental global
 # route ends, and the detailed route fills in what has no wires.
 set rerouted [dict create]
-foreach inst $new_cells {
+foreach inst [new_since $start] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -321,8 +387,11 @@ eco_detailed_route eco_route
 eco_save eco_route
 
 # REPAIR
-# Timing, slew and hold on extracted wires. Start cells are held by dont_touch, so the repair
-# works on the new cells and adds buffers.
+# Timing, slew and hold on extracted wires only: on wires estimated from the placement the
+# frozen paths read tens of ps worse than they are, and a repair there buffered them (run 034).
+# Start cells are held, so the repair sizes, buffers and rebuilds the new logic and buffers
+# the nets it shares with them. Repairs move no cell, and may spend area freely.
+set_opt_config -area_per_period 10
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 eco_timing "routed ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco/reports/eco_route_drv.txt
@@ -335,35 +404,33 @@ foreach corner $corners {
 if {[file size $eco/reports/eco_route_drv.txt] > 0} {
   set needs_repair 1
 }
-if {$needs_repair} {
-  foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  set before [dict create {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]
+# Up to three rounds, each with a detailed route and the wide-wire check.
+for {set round 1} {$needs_repair && $round <= 3} {incr round} {
+  set before [instance_names]
   global_route -start_incremental
   repair_design -slew_margin 10
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again
+  start_moves "repair round $round"
   place_new_cells
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend new_cells $inst
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set rerouted [$net getName] 1
-        }
+  start_moves "repair round $round, legalized"
+  foreach inst [new_since $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set rerouted [$net getName] 1
       }
     }
   }
   global_route -end_incremental
-  eco_detailed_route eco_repair
+  eco_detailed_route eco_repair_$round
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  eco_timing "repaired ECO"
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+  eco_timing "repaired ECO, round $round"
+  set needs_repair 0
+  foreach corner $corners {
+    if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
+      set needs_repair 1
+    }
   }
 }
 eco_save eco_repair
@@ -379,6 +446,7 @@ if {[check_antennas] > 0} {
 }
 
 # FILL AND SUPPLIES
+hold_start_cells 0
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
@@ -408,9 +476,13 @@ foreach inst [$block getInsts] {
     incr final_added
   }
 }
-puts "FIGURE eco cells_added $final_added cells_removed [llength $removed] cells_moved $moved_cells cells_lost $lost nets_rerouted [dict size $rerouted]"
+puts "FIGURE eco cells_added $final_added cells_removed [llength $removed] cells_moved $moved_cells cells_lost $lost nets_rerouted [dict size $rerouted] router_violations $route_violations"
 if {$moved_cells || $lost} {
   puts stderr "eco: start cells moved or removed beyond the dead gates"
+  exit 1
+}
+if {$route_violations} {
+  puts stderr "eco: the last detailed route left $route_violations violations"
   exit 1
 }
 

@@ -89,3 +89,26 @@ $(ECO)_GDS = $(sapajou_rfs_GDS)
 $(ECO)_LEFS = $(sapajou_rfs_LEFS)
 $(ECO)_PIN = $(TOP_PIN)
 $(ECO_BUILD)/gds.sum: $(LANE_BUILD)/final.gds
+
+# CHECKS AND PICTURES
+eco-early: $(ECO_BUILD)/route.odb
+	$(TOP_PIN) signoff run signoff/$(ECO).toml --early $(ECO_BUILD)/route.def $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
+
+# OWN CHECKS
+# The top that the own checks read: its routed database, DEF and parasitics (TOP_CHECK_BUILD),
+# the copy of the sources whose file lists the simulator checks take (TOP_CHECK_SOURCE) and
+# its sign-off reports (TOP_CHECK_SIGNOFF). Release 1.0's checks take $(BUILD)/sapajou_rfs, .
+# and $(BUILD)/signoff/sapajou_rfs. The lane's inputs are release 1.0's in both.
+TOP_CHECK_BUILD ?= $(ECO_BUILD)
+TOP_CHECK_SOURCE ?= $(ECO_SOURCE)
+TOP_CHECK_SIGNOFF ?= $(BUILD)/signoff/$(ECO)
+
+# Copy made before a simulator check
+TOP_CHECK_COPY = $(if $(filter $(ECO_SOURCE),$(TOP_CHECK_SOURCE)),$(ECO_SOURCE)/applied)
+
+# $(call check_inputs,CHECK,FILES) prints a line for each file that a check reads, and fails
+# on a missing one.
+check_inputs = for file in $(2); do \
+  [ -f $$file ] || { echo "$(1) FAIL: no file $$file"; exit 1; }; \
+  echo "reads $$file"; \
+done
