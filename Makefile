@@ -25,14 +25,22 @@ include flow/checks/views.mk
 # checks. BENCH_CPUS pins a bench and BENCH_JOBS gives the command its number of jobs; unset,
 # the command takes its own number on any core.
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: lane-bench top-bench
+.PHONY: lane-bench top-bench eco-bench
 lane-bench: LEVEL := rfs_lane
 top-bench: LEVEL := sapajou_rfs
-lane-bench top-bench:
+eco-bench: LEVEL := $(ECO)
+eco-bench: $(ECO_SOURCE)/applied
+lane-bench top-bench eco-bench:
 	$(if $(BENCH_CPUS),taskset -c $(BENCH_CPUS)) signoff run signoff/$(LEVEL).toml --only $(BENCH_CHECKS) \
 	  $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) --out $(BUILD)/signoff/$(LEVEL).bench
 
-bench: lane-bench top-bench
+# Release 1.0's top keeps its lock and design checks; its bench stands in run 033's record,
+# and the top's bench runs on the patched copy.
+.PHONY: top-design
+top-design:
+	signoff run signoff/sapajou_rfs.toml --only lock,design --out $(BUILD)/signoff/sapajou_rfs.design
+
+bench: lane-bench eco-bench
 
 test: bench
 
@@ -42,9 +50,11 @@ model:
 	$(MAKE) -C model/murphi
 
 # CONTINUOUS INTEGRATION
-# Both benches, both levels at full size to GDS (the lane with its views), the early sign-off
-# on each placed level, the floorplan and scan rules, equivalence of the last netlists with the
-# RTL, the four-state reset check and flat timing across both.
+# The lane's bench and the top's on the patched copy of release 1.1, the lane at full size to
+# GDS with its views, release 1.0's top through detailed routing with its lock and design
+# checks and its floorplan rules, the ECO on it, the early sign-off of the lane and of the
+# ECO'd top, scan rules, equivalence of the last netlists with their RTL, the four-state reset
+# check and flat timing across both levels.
 # An own check whose miss stands in signoff/pending under the check's name prints that row and
 # lets the target go on, as the sign-off command does with its own rows; any other failure
 # fails the target. make signoff takes no such row.
@@ -53,13 +63,14 @@ CI_CHECKS := lane-check top-check lane-scan top-scan lane-equiv top-equiv xreset
 # The steps below run side by side, each pinned to cores of its own, so that no more threads
 # run at once than the CI machine's 15 cores. The layout stages keep their thread counts.
 #
-#   0-6     top bench, seven jobs, from the start
+#   0-6     top bench on the patched copy, seven jobs, from the start
 #   7-14    lane layout to routing, eight threads
-#   8-14    then the top's lane models and layout to routing, seven threads
+#   8-14    then the top's lane models, layout to routing and the ECO, seven threads
 #   7       beside it the lane's GDS, views, early sign-off and floorplan check
-#   7-10    then the top's equivalence and the four-state reset check
-#   11-14   beside it the top's GDS, early sign-off and floorplan check, both scan checks,
-#           the lane's equivalence, flat timing and the lane bench
+#   7-10    then the ECO's equivalence, the four-state reset check and the two-bank lane
+#   11-14   beside it the ECO's GDS and early sign-off, release 1.0's design checks and
+#           floorplan check, both scan checks, the lane's equivalence, flat timing and the
+#           lane bench
 #
 # A step makes its items one after the other, each in a make of its own with the step's
 # settings, and goes on after a failed item. Once the layout steps are done, later steps may
@@ -70,7 +81,8 @@ CI_LOGS := $(BUILD)/ci
 CI_STEPS := top-bench lane-layout top-layout lane-side top-equiv checks
 CI_LANE_BUILT := $(foreach file,synth.v floorplan.odb pdn.odb place.odb cts.odb route.odb,-o $(LANE_BUILD)/$(file))
 CI_BUILT := $(CI_LANE_BUILT) -o $(LANE_BUILD)/final.gds $(foreach view,$(TOP_LANE_VIEWS),-o $(view)) \
-  $(foreach file,synth.v floorplan.odb pdn.odb place.odb cts.odb route.odb,-o $(TOP_BUILD)/$(file))
+  $(foreach file,synth.v floorplan.odb pdn.odb place.odb cts.odb route.odb,-o $(TOP_BUILD)/$(file)) \
+  $(foreach file,patched.v frozen.digests cones.tcl synth.v route.odb,-o $(ECO_BUILD)/$(file))
 
 # $(call ci_step,STEP,SETTINGS,ITEMS)
 define ci_step
@@ -93,7 +105,8 @@ endef
 check:
 	@cores=$$(nproc); [ $$cores -ge 15 ] || { echo "make check pins its steps to cores 0 to 14, and this machine has $$cores"; exit 1; }
 	@rm -rf $(CI_LOGS)
-	@$(MAKE) --no-print-directory -j $(addprefix ci-,$(CI_STEPS))
+	@$(MAKE) --no-print-directory eco-source
+	@$(MAKE) --no-print-directory -j $(addprefix ci-,$(CI_STEPS)) CI_SOURCE_BUILT='-o $(ECO_SOURCE)/applied'
 	@status=0; \
 	for step in $(CI_STEPS); do echo "==== $$step"; cat $(CI_LOGS)/$$step.log; done; \
 	echo "==== summary"; \
@@ -106,19 +119,19 @@ check:
 	exit $$status
 
 # Items and settings of each step
-CI_ITEMS.top-bench := top-bench
-CI_SETTINGS.top-bench := BENCH_CPUS=0-6 BENCH_JOBS=7
+CI_ITEMS.top-bench := eco-bench
+CI_SETTINGS.top-bench := BENCH_CPUS=0-6 BENCH_JOBS=7 $(CI_SOURCE_BUILT)
 CI_ITEMS.lane-layout := lane-route
 CI_SETTINGS.lane-layout := CPUS=7-14
-CI_ITEMS.top-layout := top-route
-CI_SETTINGS.top-layout := TOP_CPUS=8-14 $(CI_LANE_BUILT)
+CI_ITEMS.top-layout := top-route eco-route
+CI_SETTINGS.top-layout := TOP_CPUS=8-14 $(CI_LANE_BUILT) $(CI_SOURCE_BUILT)
 CI_ITEMS.lane-side := lane-gds lane-views lane-early lane-check
 CI_SETTINGS.lane-side := CPUS=7 VIEW_THREADS=1 EARLY_JOBS=1 $(CI_LANE_BUILT)
-CI_ITEMS.top-equiv := top-equiv xreset lane-two-bank
-CI_SETTINGS.top-equiv := EQUIV_CPUS=7-10 CHECK_CPUS=7-10 $(CI_BUILT)
-CI_ITEMS.checks := top-gds top-early top-check lane-scan top-scan lane-equiv flat-timing lane-bench
+CI_ITEMS.top-equiv := eco-equiv xreset lane-two-bank
+CI_SETTINGS.top-equiv := EQUIV_CPUS=7-10 CHECK_CPUS=7-10 $(CI_BUILT) $(CI_SOURCE_BUILT)
+CI_ITEMS.checks := eco-gds eco-early top-design top-check lane-scan top-scan lane-equiv flat-timing lane-bench
 CI_SETTINGS.checks := TOP_CPUS=11-14 EARLY_JOBS=4 SCAN_CPUS=11-14 EQUIV_CPUS=11-14 CHECK_CPUS=11-14 \
-  BENCH_CPUS=11-14 BENCH_JOBS=4 $(CI_BUILT)
+  BENCH_CPUS=11-14 BENCH_JOBS=4 $(CI_BUILT) $(CI_SOURCE_BUILT)
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	$(call ci_step,$*,$(CI_SETTINGS.$*),$(CI_ITEMS.$*))
@@ -127,9 +140,11 @@ ci-top-layout ci-lane-side: ci-lane-layout
 ci-top-equiv ci-checks: ci-top-layout ci-lane-side
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level, then the own checks.
-# Each step runs even when one before it fails, and the target fails if any did. A run that
-# renews runs/signoff.csv, after a change that moves the main figures, passes
+# Every level from its sources to GDS, release 1.0's top to its routed database and the ECO on
+# it, the sign-off command on the lane and on the ECO'd top, then the own checks on the ECO'd
+# top. Release 1.0's top stands signed off by run 033, and the ECO's frozen check bounds the
+# difference. Each step runs even when one before it fails, and the target fails if any did. A
+# run that renews runs/signoff.csv, after a change that moves the main figures, passes
 # SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := lane-scan top-scan xreset l2-latency vt-share lane-utilization flat-timing
@@ -137,8 +152,8 @@ OWN_CHECKS := lane-scan top-scan xreset l2-latency vt-share lane-utilization fla
 signoff: lane-gds lane-views
 	@status=0; \
 	signoff run signoff/rfs_lane.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
-	signoff run signoff/sapajou_rfs.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -8,7 +8,9 @@ specification, and each has the bench case, model check or run that shows it. Fi
 19 come from a second review of the plan, and 20 and 21 from the protocol models. Findings 22
 to 32 come from two reviews of the change to per-bank lookups and row-and-column indexes
 after the first full pass (see Change after the first full pass in the plan), which reopened
-the RTL freeze.
+the RTL freeze. Findings 33 to 37 come from the review of release 1.1's event counters, made
+as an ECO on release 1.0's routed top, and 38 to 42 from our own review of that change while
+it was built.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,86 @@ the RTL freeze.
      - minor
      - Width and height are derived together from the routed lane's area.
      - the plan's floorplan table
+   * - 33
+     - A second top bench doubles CI and the release run: the top bench step held 7 cores for
+       2,584 s while the layout chain held 8 until 1,928 s, a second bench, coverage and
+       mutant run on the patched copy ends near 4,500 s, and a second top sign-off of
+       2 h 50 min takes ``make signoff`` to about 6 h 45 min.
+     - serious
+     - The top's bench, coverage and mutants run once, on the patched copy. Release 1.0's
+       top keeps its lock and design checks and its layout through detailed routing, and
+       ``make signoff`` signs off the ECO'd top only.
+     - CI time of ``.ci/run`` on a clean clone; the release run's time (runs 034 and 035)
+   * - 34
+     - ECO routing beside the clock entry redraws register-tree wires on the trunk rule; a
+       redrawn wide wire met its taper in a shape that is not a rectangle before (M6.AUX.3),
+       the router reported nothing, and the deck reads about a fifth of the die's windows.
+     - serious
+     - The routing stage's wide-wire check runs after every detailed route of the ECO; a bent
+       net is routed again without the rule, and the stage stops if one remains. The run
+       record names the nets and the windows they cross.
+     - ECO stage log (``clknet_1_0_0_clk`` and ``clknet_8_6_0_clk`` cured on every run of
+       run 034); top sign-off drc (run 035)
+   * - 35
+     - Own checks of the ECO read release 1.0: the reset check's file list names the rtl/
+       files of the checkout, the reference model is outside the copied folders, flat timing
+       reads release 1.0's routed database and parasitics.
+     - moderate
+     - The copy takes rtl/, tb/ and model/ and its file lists name the copy's files. Every
+       own check takes the top's inputs from one set of variables, prints each file it reads,
+       and fails on a missing one or, for the simulator checks, on a file of the checkout.
+     - own checks' logs in the release run (run 035); each seen to fail on a missing input
+   * - 36
+     - Equivalence proves unchanged logic between two syntheses: with the patched synthesis
+       as files.synth, the shear stage's products may map differently and leave points
+       undecided, which fails.
+     - moderate
+     - files.synth is release 1.0's synthesized netlist with the new registers and cones
+       spliced in, so the unchanged logic is the same netlist on both sides.
+     - ECO sign-off equiv and rtl (run 035); ``make eco-equiv``
+   * - 37
+     - An event flop at the AXI interface, about 400 um from the register file's clock
+       leaves, would break the 60 ps clock-pin slew at typical and the port registers' clock
+       arrival rule.
+     - minor
+     - Each new flop hangs on an existing leaf near it. The AR event flop stands beside the
+       AR register on its leaf, and the job event flop beside the job input's register.
+     - ECO stage log (leaf of each new flop); sign-off clocks and slack (run 035); flat skew
+   * - 38
+     - The patched synthesis builds each counter's increment as a ripple of 16 OR gates:
+       the copied cone missed setup by 354 ps on the placement and 444 ps once routed.
+     - serious
+     - Each counter keeps a flag per nibble that the nibble holds 0xF, so the carry into a
+       nibble is the event and the flags below it. The count is unchanged.
+     - run 034; bench ``test=counters`` (wrap and preload across every nibble)
+   * - 39
+     - Repair moved 99, then 336, of release 1.0's cells (its own earlier buffers and
+       gates), although they were held.
+     - serious
+     - Repairs in the ECO move no cell and place nothing again; the stage counts start cells
+       that moved after every step and stops at the end if any did.
+     - run 034; sign-off frozen placement (run 035)
+   * - 40
+     - New loads on frozen nets that the cones share (the L2 arbiter's grant, the shear
+       verdict) took up to 20 ps from paths that release 1.0 met with a few ps to spare.
+     - moderate
+     - Repair rounds on extracted wires size and buffer the new cells and the shared nets;
+       cells of release 1.0 are held.
+     - run 034 (repair rounds); sign-off slack (run 035)
+   * - 41
+     - At power-up, a core reset released before the APB half's reset has cleared the
+       handshake could let the core perform a stale access and load a counter (or any
+       register) with garbage, against the rule that counters read 0 after reset.
+     - moderate
+     - The power-up rule (both resets low together for 4 ``pclk`` and 8 ``clk`` cycles)
+       clears the request within three ``pclk`` edges and the core half within three ``clk``
+       edges before the core reset ends. No RTL change.
+     - four-state reset check; bench ``test=reset_both`` and ``test=counters`` on RTL and
+       netlists from a random start state (counters read 0 after power-up)
+   * - 42
+     - A reused frozen net can vanish from the routed database (renamed by a repair), so a
+       cone that counts on it would read nothing.
+     - minor
+     - The splice looks each match up by name in the database and copies the patched gate
+       where the net is gone (85 of 90 matches held in the routed top).
+     - ECO stage log; sign-off equiv and rtl

@@ -20,7 +20,10 @@ views: lane-views top-views
 lane-views: $(call view_files,rfs_lane)
 top-views: $(call view_files,sapajou_rfs)
 
-# The top's sessions also read the lane models that the top was laid out with.
+# The top's views are release 1.1's, from the ECO's routed database; its sessions also read
+# the lane models that the top was laid out with.
+view_build.rfs_lane := $(LANE_BUILD)
+view_build.sapajou_rfs := $(ECO_BUILD)
 view_inputs.rfs_lane :=
 view_inputs.sapajou_rfs := $(TOP_BUILD)/lane/rfs_lane.lef \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/lane/rfs_lane_$(corner).lib)
@@ -28,14 +31,14 @@ view_inputs.sapajou_rfs := $(TOP_BUILD)/lane/rfs_lane.lef \
 # A session of a level: corner, mode, 1 for a model session, and its log's name.
 define view_session
 	@$(call timed, \
-	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) BLOCK_BUILD=$(BUILD)/$(1) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(VIEW_THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) BLOCK_BUILD=$(view_build.$(1)) VIEW_DIR=$(VIEWS)/$(1) THREADS=$(VIEW_THREADS) \
 	  VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_MODEL=$(4) $(LAYOUT) flow/views.tcl, $(VIEWS)/$(1)/logs/$(5).log)
 	@grep -E ' views at | hand-off constraints at ' $(VIEWS)/$(1)/logs/$(5).log
 endef
 
 define level_views
-$(VIEWS)/$(1)/logs/%.sum: $(BUILD)/$(1)/route.odb $(view_inputs.$(1)) FORCE
-	@$$(call stamp,$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef flow/views.tcl \
+$(VIEWS)/$(1)/logs/%.sum: $(view_build.$(1))/route.odb $(view_inputs.$(1)) FORCE
+	@$$(call stamp,$(view_build.$(1))/route.odb $(view_build.$(1))/route.spef flow/views.tcl \
 	  $(foreach mode,$(VIEW_MODES),constraints/$(1).$(mode).sdc) $(FLOW_LIB) $(view_inputs.$(1)),$$*)
 
 $(VIEWS)/$(1)/$(1)_ss.lib $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v &: $(VIEWS)/$(1)/logs/ss_model.sum
@@ -47,13 +50,13 @@ $(VIEWS)/$(1)/$(1)_%.lib: $(VIEWS)/$(1)/logs/%_model.sum
 $(VIEWS)/$(1)/$(1)_%.sdc: $(VIEWS)/$(1)/logs/%.sum
 	$$(call view_session,$(1),$$(basename $$*),$$(subst .,,$$(suffix $$*)),0,$$*)
 
-$(BUILD)/$(1)/route.spef: $(BUILD)/$(1)/route.odb
+$(view_build.$(1))/route.spef: $(view_build.$(1))/route.odb
 
-$(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/route.spef
+$(VIEWS)/$(1)/$(1)_%.spef: $(view_build.$(1))/route.spef
 	@mkdir -p $$(@D)
 	ln -f $$< $$@
 
-$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(VIEWS)/$(1)/$(1).gds: $(view_build.$(1))/final.gds
 	@mkdir -p $$(@D)
 	ln -f $$< $$@
 endef
