@@ -81,8 +81,7 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=stalls",
-      "+test=model",
-      "+test=counters"
+      "+test=model_counters"
     ],
     "timescale": "1ns/1ps"
   },
