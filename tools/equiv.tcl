@@ -74,7 +74,7 @@ puts "netlist $netlist"
 set scan 0
 if {[file extension $netlist] eq ".def"} {
   set lefs {}
-  if {$level eq "sapajou_rfs"} {
+  if {"rfs_lane" in [dict get $design macros]} {
     set lane_lef $level_build/lane/rfs_lane.lef
     if {![file exists $lane_lef]} {
       set lane_lef $build/rfs_lane/abstract.lef
@@ -179,7 +179,12 @@ if {$through_synthesis} {
   close $file
   set header_end [string first ");" $text]
   set header [string range $text 0 $header_end]
-  set found [regsub {,\s*scan_out\s*\)$} $header ")" header]
+  # The port may stand anywhere in the list: last in synthesis's netlist, in name order in
+  # one that the ECO wrote.
+  set found [regsub {([(,])\s*scan_out\s*,} $header {\1} header]
+  if {!$found} {
+    set found [regsub {,\s*scan_out\s*\)$} $header ")" header]
+  }
   set text $header[string range $text [expr {$header_end + 1}] end]
   incr found [regsub -line {^(\s*)output (\[[0-9:]+\] )?scan_out;$} $text {\1wire \2scan_out;} text]
   if {$found != 2} {
