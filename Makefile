@@ -82,7 +82,7 @@ CI_STEPS := top-bench lane-layout top-layout lane-side top-equiv checks
 CI_LANE_BUILT := $(foreach file,synth.v floorplan.odb pdn.odb place.odb cts.odb route.odb,-o $(LANE_BUILD)/$(file))
 CI_BUILT := $(CI_LANE_BUILT) -o $(LANE_BUILD)/final.gds $(foreach view,$(TOP_LANE_VIEWS),-o $(view)) \
   $(foreach file,synth.v floorplan.odb pdn.odb place.odb cts.odb route.odb,-o $(TOP_BUILD)/$(file)) \
-  $(foreach file,patched.v frozen.digests cones.tcl synth.v route.odb,-o $(ECO_BUILD)/$(file))
+  $(foreach file,patched.v cones.tcl synth.v route.odb,-o $(ECO_BUILD)/$(file))
 
 # $(call ci_step,STEP,SETTINGS,ITEMS)
 define ci_step

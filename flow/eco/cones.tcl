@@ -24,7 +24,6 @@ read_kit $platform SS {L SL R} {fakeram7_256x256 fakeram7_256x32}
 read_lef $::env(ECO_LANE_LEF)
 read_verilog $::env(ECO_PATCHED)
 link_design sapajou_rfs
-set frozen [read_digests $::env(ECO_DIGESTS)]
-lassign [cone_export $eco_added $eco_changed $known $frozen $::env(ECO_CONES)] added changed cells leaves matches
+lassign [cone_export $eco_added $eco_changed $known $::env(ECO_CONES)] added changed cells leaves
 puts "patched netlist $::env(ECO_PATCHED): $added registers added, $changed changed"
-puts "cones: $cells gates, $leaves leaf nets, $matches inner nets that match a frozen net"
+puts "cones: $cells gates, $leaves leaf nets"

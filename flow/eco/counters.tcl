@@ -117,11 +117,11 @@ remove_fillers
 global_route -start_incremental
 
 set scan_enable [[[$block findBTerm scan_en] getNet] getName]
-lassign [cone_apply $::env(ECO_CONES) eco_counters 1 [$block findNet $scan_enable]] added gates old_nets reused
+lassign [cone_apply $::env(ECO_CONES) eco_counters 1 [$block findNet $scan_enable]] added gates old_nets
 lassign [sweep_dead $old_nets] removed touched
 hold_start_cells 1
 set new_cells [concat $added $gates]
-puts "splice: [llength $added] registers and [llength $gates] gates added, $reused frozen nets reused, [llength $removed] gates removed"
+puts "splice: [llength $added] registers and [llength $gates] gates added, [llength $removed] gates removed"
 set out [open $eco/reports/removed.txt w]
 puts $out [join [lsort $removed] \n]
 close $out

@@ -2,8 +2,10 @@
 # Release 1.0's top is built by flow/top.mk from the frozen sources, and its routed database is
 # the ECO's start. The change stands in eco/ as patches, applied to a copy of rtl/, tb/ and
 # model/ whose file lists name the copy. The copy is synthesized as the top is, its new and
-# changed registers' cones are spliced into release 1.0's netlist (files.synth of the ECO's
-# sign-off) and, by flow/eco/counters.tcl, into release 1.0's routed database.
+# changed registers' cones are copied into release 1.0's netlist (files.synth of the ECO's
+# sign-off) and, by flow/eco/counters.tcl, into release 1.0's routed database. Only registers,
+# ports, macros and lanes are shared: a net name of the synthesized netlist can carry another
+# function in the routed database, whose repairs rebuilt logic (run 034).
 ECO := sapajou_rfs_counters
 ECO_BUILD ?= $(BUILD)/$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -42,22 +44,14 @@ $(ECO_BUILD)/patched.v: $(ECO_BUILD)/patched.sum $(TOP_LANE_SLOW)
 	$(call top_synthesis,$(ECO_RTL),$(ECO_SOURCE)/rtl/common,$(@D)/patched.log)
 
 # CONES
-# Digests of release 1.0's nets, then the cones of the new and changed registers from the
-# patched netlist, with the frozen nets that they can reuse.
+# The cones of the new and changed registers, from the patched netlist.
 eco_run = $(call timed, PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_BUILD=$(TOP_BUILD) ECO_BUILD=$(ECO_BUILD) \
   ECO_FROZEN=$(TOP_BUILD)/synth.v ECO_PATCHED=$(ECO_BUILD)/patched.v ECO_LANE_LEF=$(TOP_BUILD)/lane/rfs_lane.lef \
-  ECO_DIGESTS=$(ECO_BUILD)/frozen.digests ECO_CONES=$(ECO_BUILD)/cones.tcl THREADS=$(TOP_THREADS) HOOK_DIR=tools/hooks \
+  ECO_CONES=$(ECO_BUILD)/cones.tcl THREADS=$(TOP_THREADS) HOOK_DIR=tools/hooks \
   $(ECO_LAYOUT) flow/eco/$(1).tcl, $(ECO_BUILD)/$(1).log)
 
-$(ECO_BUILD)/digests.sum: $(TOP_BUILD)/synth.v FORCE
-	@$(call stamp,$< $(ECO_SCRIPTS))
-
-$(ECO_BUILD)/frozen.digests: $(ECO_BUILD)/digests.sum
-	@$(call eco_run,digests)
-	@tail -2 $(@D)/digests.log
-
-$(ECO_BUILD)/cones.sum: $(ECO_BUILD)/patched.v $(ECO_BUILD)/frozen.digests FORCE
-	@$(call stamp,$(ECO_BUILD)/patched.v $(ECO_BUILD)/frozen.digests $(ECO_SCRIPTS))
+$(ECO_BUILD)/cones.sum: $(ECO_BUILD)/patched.v $(TOP_BUILD)/synth.v FORCE
+	@$(call stamp,$(ECO_BUILD)/patched.v $(TOP_BUILD)/synth.v $(ECO_SCRIPTS))
 
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sum
 	@$(call eco_run,cones)
@@ -112,3 +106,9 @@ check_inputs = for file in $(2); do \
   [ -f $$file ] || { echo "$(1) FAIL: no file $$file"; exit 1; }; \
   echo "reads $$file"; \
 done
+
+# FROZEN EXCEPTIONS
+# The ECO's sign-off configuration includes the list that this writes, which is committed.
+.PHONY: eco-except
+eco-except: $(ECO_BUILD)/route.odb
+	tclsh flow/eco/frozen_except.tcl $(ECO_BUILD)/reports/removed.txt signoff/$(ECO).except.toml

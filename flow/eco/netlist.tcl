@@ -10,7 +10,7 @@ link_design sapajou_rfs
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 
-lassign [cone_apply $::env(ECO_CONES) eco_counters] added gates old_nets reused
+lassign [cone_apply $::env(ECO_CONES) eco_counters] added gates old_nets
 set clock [[$block findBTerm clk] getNet]
 foreach inst $added {
   [$inst findITerm CLK] connect $clock
@@ -20,5 +20,5 @@ lassign [sweep_dead $old_nets] removed touched
 set out $::env(ECO_BUILD)/synth.v
 write_verilog $out
 puts "frozen netlist $::env(ECO_FROZEN), cones $::env(ECO_CONES)"
-puts "registers added [llength $added], gates added [llength $gates], frozen nets reused $reused, gates removed [llength $removed]"
+puts "registers added [llength $added], gates added [llength $gates], gates removed [llength $removed]"
 puts "cells [llength [$block getInsts]] (release 1.0: $before), written to $out"

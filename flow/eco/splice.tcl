@@ -42,91 +42,12 @@ proc register_index {} {
   return $index
 }
 
-# STRUCTURAL MATCHING
-# Logic that the change leaves alone may come out of synthesis gate for gate as before, and
-# the patch then reuses the frozen net in place of a copy. A net's digest covers its driving
-# gate's function (the cell without size and flavour), the output pin and the digests of
-# its inputs by pin, down to the leaves. Buffers pass their input's digest on. Two 32-bit
-# checksums with different seeds make the digest.
-proc cell_function {master} {
-  regsub {x[0-9p]+(f|DC)?_ASAP7_75t_[A-Z]+$} [$master getName] "" function
-  return $function
-}
-
-proc net_digest {net memo_name} {
-  upvar 1 $memo_name memo
-  set name [$net getName]
-  if {[dict exists $memo $name]} {
-    return [dict get $memo $name]
-  }
-  set key ""
-  foreach term [$net getBTerms] {
-    if {[$term getIoType] eq "INPUT"} {
-      set key "port [$term getName]"
-    }
-  }
-  if {$key eq ""} {
-    set driver [output_iterm $net]
-    if {$driver eq "NULL"} {
-      set key "undriven $name"
-    } else {
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      set pin [[$driver getMTerm] getName]
-      if {[is_register $master]} {
-        set key "register [register_base [$inst getName]] $pin"
-      } elseif {[is_leaf_cell $master]} {
-        set key "instance [$inst getName] $pin"
-      } else {
-        set function [cell_function $master]
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-          lappend inputs [list [[$iterm getMTerm] getName] [net_digest [$iterm getNet] memo]]
-        }
-        if {$function in {BUF HB1 HB2 HB3 HB4} && [llength $inputs] == 1} {
-          set key [lindex $inputs 0 1]
-        } else {
-          set key "$function $pin [lsort -index 0 $inputs]"
-        }
-      }
-    }
-  }
-  set digest [format %08x%08x [zlib crc32 $key] [zlib crc32 $key 1540483477]]
-  dict set memo $name $digest
-  return $digest
-}
-
-# Digests of every net driven by a gate, one line each: digest and net name.
-proc write_digests {file} {
-  set memo [dict create]
-  set out [open $file w]
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [output_iterm $net]
-    if {$driver eq "NULL" || [is_leaf_cell [[$driver getInst] getMaster]]} continue
-    puts $out "[net_digest $net memo] [$net getName]"
-  }
-  close $out
-}
-
-proc read_digests {file} {
-  set digests [dict create]
-  set in [open $file]
-  while {[gets $in line] >= 0} {
-    dict set digests [lindex $line 0] [lindex $line 1]
-  }
-  close $in
-  return $digests
-}
-
 # EXPORT
 # Writes the cones of the registers whose base names match the patterns in 'added' (new
 # registers) or 'changed' (registers whose next state the change alters), from the design in
 # the session, as Tcl lists that cone_apply reads. Every register of the session that is
 # missing from 'known' (the frozen design's register names) must be among the added ones.
-# Inner nets whose digests are in 'frozen' (from write_digests on the frozen netlist) are
-# listed as matches, and cone_apply uses the frozen net where the design still has it.
-proc cone_export {added changed known frozen file} {
+proc cone_export {added changed known file} {
   set block [ord::get_db_block]
   set targets {}
   set seen_added 0
@@ -170,8 +91,6 @@ proc cone_export {added changed known frozen file} {
   set leaves [dict create]
   set queue [lmap target $targets {$block findNet [lindex $target 4]}]
   set visited [dict create]
-  set memo [dict create]
-  set matches [dict create]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     set name [$net getName]
@@ -200,10 +119,6 @@ proc cone_export {added changed known frozen file} {
       dict set leaves $name [list instance [$inst getName] $pin]
       continue
     }
-    set digest [net_digest $net memo]
-    if {[dict exists $frozen $digest]} {
-      dict set matches $name [dict get $frozen $digest]
-    }
     if {[dict exists $cells [$inst getName]]} continue
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -222,9 +137,8 @@ proc cone_export {added changed known frozen file} {
   puts $out [list set cone_targets $targets]
   puts $out [list set cone_cells $cells]
   puts $out [list set cone_leaves $leaves]
-  puts $out [list set cone_matches $matches]
   close $out
-  return [list $seen_added $seen_changed [dict size $cells] [dict size $leaves] [dict size $matches]]
+  return [list $seen_added $seen_changed [dict size $cells] [dict size $leaves]]
 }
 
 # APPLY
@@ -286,24 +200,19 @@ proc cone_apply {file prefix {scan 0} {scan_enable_net NULL}} {
     dict set nets $key $net
   }
 
-  # Gates, built from the registers' inputs back, each only where no frozen net matches.
-  set drivers [dict create]
+  # Gates, each output on a net of its own.
+  set gates {}
   dict for {name cell} $cone_cells {
     lassign $cell master pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_[incr count]]
+    lappend gates $inst
     foreach {pin key} $pins {
-      if {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
-        dict set drivers $key $name
+      if {![dict exists $nets $key]} {
+        dict set nets $key [odb::dbNet_create $block ${prefix}_net_[incr count]]
       }
+      [$inst findITerm $pin] connect [dict get $nets $key]
     }
   }
-  set ::splice_state [dict create block $block db $db prefix $prefix count 0 nets $nets \
-    cells $cone_cells drivers $drivers matches $cone_matches gates {} reused 0]
-  foreach target $cone_targets {
-    splice_net [lindex $target 4]
-  }
-  set nets [dict get $::splice_state nets]
-  set gates [dict get $::splice_state gates]
-  set reused [dict get $::splice_state reused]
 
   # Register inputs.
   foreach target $cone_targets {
@@ -316,52 +225,7 @@ proc cone_apply {file prefix {scan 0} {scan_enable_net NULL}} {
     }
     $pin connect [dict get $nets $data]
   }
-  return [list $added $gates $old_nets $reused]
-}
-
-# The design's net for a net of the patched netlist: a leaf's, a frozen net that matches, or
-# the output of a gate copied from the patched netlist, whose inputs are found the same way.
-proc splice_net {key} {
-  if {[dict exists $::splice_state nets $key]} {
-    return [dict get $::splice_state nets $key]
-  }
-  set block [dict get $::splice_state block]
-  if {[dict exists $::splice_state matches $key]} {
-    set net [$block findNet [dict get $::splice_state matches $key]]
-    if {$net ne "NULL"} {
-      dict set ::splice_state nets $key $net
-      dict incr ::splice_state reused
-      return $net
-    }
-  }
-  if {![dict exists $::splice_state drivers $key]} {
-    error "net $key of the patched netlist has no driver in the cones"
-  }
-  set name [dict get $::splice_state drivers $key]
-  lassign [dict get $::splice_state cells $name] master pins
-  set prefix [dict get $::splice_state prefix]
-  set count [dict get $::splice_state count]
-  set cell [odb::dbInst_create $block [[dict get $::splice_state db] findMaster $master] ${prefix}_[incr count]]
-  dict set ::splice_state count $count
-  dict lappend ::splice_state gates $cell
-  foreach {pin pin_key} $pins {
-    set iterm [$cell findITerm $pin]
-    if {[$iterm isOutputSignal]} {
-      if {[dict exists $::splice_state nets $pin_key]} continue
-      set count [dict get $::splice_state count]
-      set net [odb::dbNet_create $block ${prefix}_net_[incr count]]
-      dict set ::splice_state count $count
-      dict set ::splice_state nets $pin_key $net
-      $iterm connect $net
-    }
-  }
-  foreach {pin pin_key} $pins {
-    set iterm [$cell findITerm $pin]
-    if {[$iterm isInputSignal]} {
-      $iterm connect [splice_net $pin_key]
-    }
-  }
-  return [dict get $::splice_state nets $key]
+  return [list $added $gates $old_nets]
 }
 
 # The net that a register output drives, made if the pin has none.
