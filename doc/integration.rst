@@ -11,6 +11,24 @@ The figures below are those of release 1.0: both levels signed off from a clean 
 commit e40f4f0 in run 033, with their views read back on that build. Run 026 is the first
 reading of the views, on earlier databases.
 
+Release 1.1
+-----------
+
+Release 1.1 adds four event counters to the register file (JOB_COUNT, INVALID_COUNT,
+L2_LOOKUP_COUNT and L2_MISS_COUNT at 0x020 to 0x02C, in the interface specification's Event
+counters). They were made as an ECO on release 1.0's routed top, so for the chip team:
+
+- The ports, pin shapes, pin order, outline and abstract (LEF) are those of release 1.0, and
+  the lane and its views are unchanged.
+- The top's netlist, timing models, SPEF and SDC are written again from the ECO's routed
+  database by ``make views``, and the GDS differs only in the top's own cells near the register
+  file, the L2 arbiter and the AXI read port: 160 registers and about 2,600 gates added, 1,853
+  gates removed, none moved (run 034).
+- Software that wants the counters reads or writes them as any register. A read of 0x020 to
+  0x02C completes with PSLVERR on release 1.0, which tells the two apart.
+- The ECO's sign-off run and the flat timing of release 1.1 are in run 035. The figures in the
+  sections below stay those of release 1.0 where the section says so.
+
 Hand-off views
 --------------
 
