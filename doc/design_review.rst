@@ -294,7 +294,7 @@ it was built.
      - serious
      - Each counter keeps a flag per nibble that the nibble holds 0xF, so the carry into a
        nibble is the event and the flags below it. The count is unchanged.
-     - run 034; bench ``test=counters`` (wrap and preload across every nibble)
+     - run 034; bench ``test=model_counters`` (wrap and preload across every nibble)
    * - 39
      - Repair moved 99, then 336, of release 1.0's cells (its own earlier buffers and
        gates), although they were held.
@@ -317,7 +317,7 @@ it was built.
      - The power-up rule (both resets low together for 4 ``pclk`` and 8 ``clk`` cycles)
        clears the request within three ``pclk`` edges and the core half within three ``clk``
        edges before the core reset ends. No RTL change.
-     - four-state reset check; bench ``test=reset_both`` and ``test=counters`` on RTL and
+     - four-state reset check; bench ``test=reset_both`` and ``test=model_counters`` on RTL and
        netlists from a random start state (counters read 0 after power-up)
    * - 42
      - A reused frozen net can vanish from the routed database (renamed by a repair), so a

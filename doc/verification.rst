@@ -188,6 +188,19 @@ Runs and review findings
    * - ``test=model``
      - reference model self-test and set spread
      - 19
+   * - ``test=model_counters`` (release 1.1, in place of ``test=model``)
+     - the model run, then the event counters from empty caches: exact steps for one window
+       on one lane and on the others, four lanes missing one window, an error beat, every
+       L2 entry in use; wraps by preload; a write and a read aimed at each cycle from c - 3
+       to c + 3 of a job or AR event (the performing cycle c pinned by CTRL.INVALIDATE's
+       ``job_ready``); reads during traffic; ``rst_n`` and ``presetn`` alone; invalidates
+     - 35, 38, 41
+   * - every run (release 1.1)
+     - at idle, JOB_COUNT and L2_MISS_COUNT equal the job and AR handshakes seen at the
+       ports, INVALID_COUNT the INVALID headers and the model's rejected jobs, and
+       L2_LOOKUP_COUNT lies between the larger of the AR count and each lane's distinct
+       tiles and twice the window tiles of the valid jobs
+     - 33
    * - four-state check
      - all registers unknown, both resets for their minimum lengths, no control output
        unknown and no core valid open after the reset
