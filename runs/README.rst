@@ -314,3 +314,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 14,263 / 12,800 (lane); 10,772 / 202,626 (top)
+   * - :doc:`034-eco-counters`
+     - ``sapajou_rfs`` with release 1.1's counters, ECO on release 1.0's routed top
+     - ECO routed, filled and extracted; frozen, equivalence, early sign-off and scan checks
+     - +3.5
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 11,397 / 202,626 (route stage; release 1.0 11,256)
