@@ -85,6 +85,14 @@ $(ECO)_PIN = $(TOP_PIN)
 $(ECO_BUILD)/gds.sum: $(LANE_BUILD)/final.gds
 
 # CHECKS AND PICTURES
+# The picture colours every cell that release 1.0's routed top lacks
+# (doc/images/sapajou_rfs_eco_cells.png).
+eco-image: $(ECO_BUILD)/route.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_BUILD)/route.def IMAGE_START=$(TOP_BUILD)/route.def \
+	  IMAGE_LEF=$(TOP_BUILD)/lane/rfs_lane.lef IMAGE_PNG=$(ECO_BUILD)/eco_cells.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_PIN) openroad -gui -no_init flow/eco/image.tcl
+	@test -s $(ECO_BUILD)/eco_cells.png
+
 eco-early: $(ECO_BUILD)/route.odb
 	$(TOP_PIN) signoff run signoff/$(ECO).toml --early $(ECO_BUILD)/route.def $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
