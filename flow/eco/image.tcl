@@ -1,14 +1,8 @@
 # Colours only show in the GUI, so this runs under -gui on Qt's offscreen platform and exits
 # itself after saving the picture.
 source [file join [file dirname [info script]] change.tcl]
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x256 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [file dirname [info script]]] lib kit.tcl]
+read_kit $::env(PLATFORM_DIR) {} {L SL R} {fakeram7_256x256 fakeram7_256x32}
 read_lef $::env(IMAGE_LEF)
 read_def $::env(IMAGE_DEF)
 set block [ord::get_db_block]
