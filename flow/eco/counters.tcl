@@ -39,7 +39,8 @@ proc eco_timing {label} {
 
 # The routing stage's wide-wire check, after every detailed route: a trunk-rule net whose wide
 # wire and taper make a shape that is not a rectangle is routed again without the rule, and
-# the ECO stops if one remains.
+# the ECO stops if one remains. Its lines are written again here, since the routing stage is
+# frozen with release 1.0.
 proc eco_detailed_route {label} {
   detailed_route -output_drc $::eco/reports/${label}_drc.rpt -verbose 1
   set bends [wide_wire_bends]
