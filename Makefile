@@ -123,7 +123,7 @@ CI_ITEMS.top-bench := eco-bench
 CI_SETTINGS.top-bench := BENCH_CPUS=0-6 BENCH_JOBS=7 $(CI_SOURCE_BUILT)
 CI_ITEMS.lane-layout := lane-route
 CI_SETTINGS.lane-layout := CPUS=7-14
-CI_ITEMS.top-layout := top-route eco-route
+CI_ITEMS.top-layout := top-route eco-route eco-netlist
 CI_SETTINGS.top-layout := TOP_CPUS=8-14 $(CI_LANE_BUILT) $(CI_SOURCE_BUILT)
 CI_ITEMS.lane-side := lane-gds lane-views lane-early lane-check
 CI_SETTINGS.lane-side := CPUS=7 VIEW_THREADS=1 EARLY_JOBS=1 $(CI_LANE_BUILT)
@@ -152,7 +152,7 @@ OWN_CHECKS := lane-scan top-scan xreset l2-latency vt-share lane-utilization fla
 signoff: lane-gds lane-views
 	@status=0; \
 	signoff run signoff/rfs_lane.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory eco-gds eco-netlist || status=1; \
 	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
