@@ -19,5 +19,5 @@ top-equiv: $(BUILD)/sapajou_rfs/synth.v
 
 # The ECO'd top against the patched copy's RTL: its routed DEF through the netlist that the
 # ECO spliced (files.synth of its sign-off).
-eco-equiv: $(ECO_BUILD)/route.odb $(ECO_SOURCE)/applied
+eco-equiv: $(ECO_BUILD)/route.odb $(ECO_BUILD)/synth.v $(ECO_SOURCE)/applied
 	@EQUIV_NETLIST=$(ECO_BUILD)/route.def $(call equiv,$(ECO))
