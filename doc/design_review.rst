@@ -9,7 +9,7 @@ specification, and each has the bench case, model check or run that shows it. Fi
 to 32 come from two reviews of the change to per-bank lookups and row-and-column indexes
 after the first full pass (see Change after the first full pass in the plan), which reopened
 the RTL freeze. Findings 33 to 37 come from the review of release 1.1's event counters, made
-as an ECO on release 1.0's routed top, and 38 to 42 from our own review of that change while
+as an ECO on release 1.0's routed top, and 38 to 43 from our own review of that change while
 it was built.
 
 .. list-table::
@@ -320,9 +320,21 @@ it was built.
      - four-state reset check; bench ``test=reset_both`` and ``test=model_counters`` on RTL and
        netlists from a random start state (counters read 0 after power-up)
    * - 42
-     - A reused frozen net can vanish from the routed database (renamed by a repair), so a
-       cone that counts on it would read nothing.
+     - The splice reused release 1.0's nets whose structure matched a net of the patched
+       netlist, by name. In the routed top, release 1.0's repairs had rebuilt logic and moved
+       names (``_017343_`` there computes what ``_017344_`` computed after synthesis), and the
+       layout step of the equivalence check failed on all 32 response bits.
+     - serious
+     - The splice shares only registers, ports, macros and lanes, whose names no repair
+       changes, and copies every gate of the cones.
+     - ``make eco-equiv`` (both steps equivalent, run 034); sign-off equiv and rtl (run 035)
+   * - 43
+     - From random start 3 of the sign-off's simulation of the ECO's spliced netlist, the
+       lane's protocol assertion ``fill_has_entry`` fails at time 0, before any clock edge
+       can apply a reset (also from start 6 of 8 tried; none of 8 on the routed netlist, none
+       of 12 on release 1.0's synthesized netlist). The assertion's ``disable iff`` reads the
+       lane's reset pin, which a register of the top drives and which starts random.
      - minor
-     - The splice looks each match up by name in the database and copies the patched gate
-       where the net is gone (85 of 90 matches held in the routed top).
-     - ECO stage log; sign-off equiv and rtl
+     - None in release 1.1, since the lane is frozen with release 1.0: the assertion should
+       wait until the lane's reset has been seen. The miss stands in ``signoff/pending``.
+     - sign-off gatesim of run 035; the starts tried by hand in that run's record

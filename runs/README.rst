@@ -323,3 +323,13 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 11,397 / 202,626 (route stage; release 1.0 11,256)
+   * - :doc:`035-release-1.1`
+     - both, clean checkout of bbcfa11
+     - whole sign-off of the lane (SIGNOFF PASS) and of the ECO'd top (gate-level runs of the
+       spliced netlist fail from one start)
+     - +50.1 (lane); top see record
+     - 0
+     - +8.5 (lane, FF); top see record
+     - 0
+     - 0
+     - 14,263 / 12,800 (lane)
