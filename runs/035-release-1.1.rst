@@ -4,7 +4,15 @@
 ``make signoff SIGNOFF_FLAGS="--record -j 6" CPUS=7-14 TOP_CPUS=8-14`` ran on a new checkout of
 commit bbcfa11 with an empty build folder and an empty home. It rebuilt the lane and release
 1.0's top from their RTL, applied the ECO, signed off the lane and the ECO'd top, and then ran
-the own checks on the ECO'd top.
+the own checks on the ECO'd top. It ended with exit 2 after 2 h 53 min (lane layout and views
+7 min, lane sign-off 39 min, top layout and ECO 12 min, top sign-off 1 h 52 min, own checks
+5 min)::
+
+    SIGNOFF PASS rfs_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL sapajou_rfs_counters (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+
+Every own check passed. With the row that ``signoff/pending`` now holds for the gate-level
+miss, the top's verdict is SIGNOFF OPEN.
 
 Two starts before it did not get that far:
 
@@ -33,7 +41,7 @@ Lane
 ECO'd top
 ---------
 
-From the top's sign-off report, the ECO's own checks first::
+From the top's sign-off report::
 
     PASS  frozen       6 of 6 items passed, 604 s
     PASS  equiv        6 of 6 items passed, 496 s
@@ -44,6 +52,80 @@ From the top's sign-off report, the ECO's own checks first::
     FAIL  gatesim      12 of 24 items passed, 1523 s
             fail synth/test=workload: fails from seed3: %Error: rfs_miss_table.sv:266: Assertion
             failed in sapajou_rfs_tb.dut.u_u_lane1.g_bank[0].u_miss_table.fill_has_entry
+    PASS  slack        42 of 42 items passed, 4080 s
+    PASS  ir           2 of 2 items passed, 4409 s
+    PASS  drc          3 of 3 items passed, 4791 s
+            note: the deck ran on 596 of the die's 2976 windows; --seed draws others
+    PASS  clocks       16 of 16 items passed, 6025 s
+    PASS  routing      6 of 6 items passed, 6732 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... cells_added=2741 cells_removed=1853 cells_resized=0 cells_moved=0 nets_rerouted=9720
+
+.. list-table:: Against release 1.0 (run 033, same kit, same checks)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, run 033
+     - Release 1.1, this run
+   * - Setup, worst mode and corner (sign-off)
+     - +27.8 ps (``func``, SS)
+     - +21.1 ps (``func``, SS)
+   * - Hold, worst (sign-off)
+     - +6.6 ps (FF)
+     - +8.0 ps (FF)
+   * - Flat setup between registers, SS ``func``; across lane boundaries
+     - +7.4 ps; +5.8 ps
+     - +4.4 ps; +5.0 ps
+   * - Flat hold, FF ``func``
+     - +10.4 ps
+     - +9.6 ps
+   * - Flat insertion and skew, SS
+     - 615.7 ps, 98.0 ps
+     - 617.4 ps, 99.6 ps
+   * - Flat insertion and skew, FF
+     - 412.4 ps, 71.4 ps
+     - 412.4 ps, 70.6 ps
+   * - Top's own clock latency and skew (sign-off)
+     - 520.4 ps, 53.1 ps
+     - 522.3 ps, 53.1 ps
+   * - Static drop, worst rail
+     - 2.35%
+     - 2.35% (16.45 mV)
+   * - Power on the workload, TT (estimate)
+     - 428.7 mW
+     - 429.0 mW
+   * - Cells synthesized (files.synth), placed
+     - 48,383, 71,648
+     - 49,210, 72,536
+   * - Cells added, removed, moved, resized
+     - n/a
+     - 2,741, 1,853, 0, 0
+   * - Nets routed again
+     - n/a
+     - 9,720 (the command's count)
+   * - Mutants, all and control; coverage
+     - 93.3%, 100%; 100%, 100%
+     - 93.3%, 100%; 100%, 100%
+
+Setup at SS lost 6.7 ps at sign-off and 3.0 ps in flat timing; the ECO's repairs closed the
+new logic and the frozen paths that share nets with it to +3.5 ps at the stage, and the rest
+of release 1.0's margin is unchanged.
+
+Own checks
+----------
+
+::
+
+    SCAN PASS: 21 chains, 5890 shift cycles           (108,778 scan flops at the top)
+    BENCH PASS                                        (four-state reset check, the copy's RTL)
+    L2 LATENCY PASS: 7 cycles against at most 9
+    VT SHARE PASS: SLVT 6.4% of cells, at most 35%
+    UTILIZATION PASS: 62.35% against 63% +- 2
+    FLAT TIMING PASS SS func, SS shift, FF func, FF shift
+
+Each printed the files it read, all from ``build/sapajou_rfs_counters`` and its copy of the
+sources for the top (for example ``reads build/sapajou_rfs_counters/route.spef``).
 
 The bench compiled in about 5 minutes against 17 before the reference model's loops were
 rewritten (the bench's 12 runs ended 516 s into the run, 1,296 s in release 1.0's CI).

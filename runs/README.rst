@@ -325,11 +325,11 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 11,397 / 202,626 (route stage; release 1.0 11,256)
    * - :doc:`035-release-1.1`
      - both, clean checkout of bbcfa11
-     - whole sign-off of the lane (SIGNOFF PASS) and of the ECO'd top (gate-level runs of the
-       spliced netlist fail from one start)
-     - +50.1 (lane); top see record
+     - whole sign-off of the lane (SIGNOFF PASS) and of the ECO'd top (29 passed; gate-level
+       runs of the spliced netlist fail from one start), own checks
+     - +50.1 (lane), +21.1 (top), sign-off; flat +4.4
      - 0
-     - +8.5 (lane, FF); top see record
+     - +8.5 (lane, FF), +8.0 (top, FF); flat +9.6
      - 0
      - 0
-     - 14,263 / 12,800 (lane)
+     - 14,263 / 12,800 (lane); 10,913 / 202,626 (top)

@@ -26,3 +26,17 @@ sapajou_rfs,setup_slack_ns,0.027797
 sapajou_rfs,synth_cells,48383
 sapajou_rfs,timed_endpoints,70692
 sapajou_rfs,wire_length_um,1.45393e+06
+sapajou_rfs_counters,bench_cycles_per_window,39
+sapajou_rfs_counters,cell_area_um2,10913.3
+sapajou_rfs_counters,core_area_um2,286672
+sapajou_rfs_counters,die_area_um2,286850
+sapajou_rfs_counters,excepted_endpoints,370
+sapajou_rfs_counters,exceptions,18
+sapajou_rfs_counters,hold_slack_ns,0.008013
+sapajou_rfs_counters,max_delays_ns,0.952
+sapajou_rfs_counters,period_ns,0.952
+sapajou_rfs_counters,power_mw,428.988
+sapajou_rfs_counters,setup_slack_ns,0.021112
+sapajou_rfs_counters,synth_cells,49210
+sapajou_rfs_counters,timed_endpoints,71332
+sapajou_rfs_counters,wire_length_um,1.51151e+06
