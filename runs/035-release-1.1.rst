@@ -11,8 +11,8 @@ the own checks on the ECO'd top. It ended with exit 2 after 2 h 53 min (lane lay
     SIGNOFF PASS rfs_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL sapajou_rfs_counters (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
 
-Every own check passed. With the row that ``signoff/pending`` now holds for the gate-level
-miss, the top's verdict is SIGNOFF OPEN.
+Every own check passed. ``signoff/pending`` now lists the gate-level miss, so that the top
+reads SIGNOFF OPEN rather than FAIL; the run was not repeated with the row.
 
 Two starts before it did not get that far:
 
