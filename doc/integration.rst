@@ -26,8 +26,16 @@ counters). They were made as an ECO on release 1.0's routed top, so for the chip
   gates removed, none moved (run 034).
 - Software that wants the counters reads or writes them as any register. A read of 0x020 to
   0x02C completes with PSLVERR on release 1.0, which tells the two apart.
-- The ECO's sign-off run and the flat timing of release 1.1 are in run 035. The figures in the
-  sections below stay those of release 1.0 where the section says so.
+- ``make views`` writes the ECO'd top's views, and ``make views-check`` read them back at SS,
+  TT and FF with every port within its tolerance, on the build of run 034, whose ECO database
+  run 035 rebuilt byte for byte. The LEF written from the ECO'd top equals release 1.0's but
+  for its header lines.
+- In run 035 flat timing of the ECO'd top with its four lanes met at SS and FF in both modes:
+  setup +4.4 ps between registers and +5.0 ps across the lane boundaries at SS, hold +9.6 ps
+  at FF, insertion 617.4 ps and skew 99.6 ps at SS. The top's own sign-off read setup
+  +21.1 ps and hold +8.0 ps, and its gate-level runs of the spliced netlist fail from one
+  random start (the README's open items), so release 1.1 is not signed off.
+- The figures in the sections below stay those of release 1.0 where the section says so.
 
 Hand-off views
 --------------
