@@ -108,10 +108,6 @@ proc hold_start_cells {hold} {
 }
 set held [dict create]
 
-proc place_new_cells {} {
-  detailed_placement
-}
-
 # SPLICE
 # The fill leaves the rows first, and the incremental global route follows every edit below.
 remove_fillers
@@ -137,30 +133,29 @@ eco_save eco_splice
 proc pin_centre {inst located} {
   set x_sum 0.0
   set y_sum 0.0
-  set weight_sum 0.0
+  set pins 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SE SI CLK}} continue
-    set weight 1.0
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || ![dict exists $located [$cell getName]]} continue
       lassign [dict get $located [$cell getName]] x y
-      set x_sum [expr {$x_sum + $weight * $x}]
-      set y_sum [expr {$y_sum + $weight * $y}]
-      set weight_sum [expr {$weight_sum + $weight}]
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      incr pins
     }
     foreach term [$net getBTerms] {
       set box [$term getBBox]
-      set x_sum [expr {$x_sum + $weight * ([$box xMin] + [$box xMax]) / 2}]
-      set y_sum [expr {$y_sum + $weight * ([$box yMin] + [$box yMax]) / 2}]
-      set weight_sum [expr {$weight_sum + $weight}]
+      set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr pins
     }
   }
-  if {$weight_sum == 0} {
+  if {$pins == 0} {
     return {}
   }
-  list [expr {round($x_sum / $weight_sum)}] [expr {round($y_sum / $weight_sum)}]
+  list [expr {round($x_sum / $pins)}] [expr {round($y_sum / $pins)}]
 }
 
 set located [dict create]
@@ -205,7 +200,7 @@ foreach inst $new_cells {
   $inst setLocation {*}[dict get $located [$inst getName]]
   $inst setPlacementStatus PLACED
 }
-place_new_cells
+detailed_placement
 
 # CLOCK LEAVES
 # Each new flop hangs on an existing leaf of the core clock: an event flop beside a port
@@ -413,7 +408,7 @@ for {set round 1} {$needs_repair && $round <= 3} {incr round} {
   repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again
   repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again
   start_moves "repair round $round"
-  place_new_cells
+  detailed_placement
   start_moves "repair round $round, legalized"
   foreach inst [new_since $before] {
     foreach iterm [$inst getITerms] {
@@ -441,7 +436,7 @@ eco_save eco_repair
 if {[check_antennas] > 0} {
   global_route -start_incremental
   repair_antennas
-  place_new_cells
+  detailed_placement
   global_route -end_incremental
   eco_detailed_route eco_antenna
 }
