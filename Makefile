@@ -63,14 +63,13 @@ CI_CHECKS := lane-check top-check lane-scan top-scan lane-equiv top-equiv xreset
 # The steps below run side by side, each pinned to cores of its own, so that no more threads
 # run at once than the CI machine's 15 cores. The layout stages keep their thread counts.
 #
-#   0-6     top bench on the patched copy, seven jobs, from the start
+#   0-6     top bench on the patched copy, seven jobs, from the start, then the lane bench
 #   7-14    lane layout to routing, eight threads
 #   8-14    then the top's lane models, layout to routing and the ECO, seven threads
 #   7       beside it the lane's GDS, views, early sign-off and floorplan check
 #   7-10    then the ECO's equivalence, the four-state reset check and the two-bank lane
 #   11-14   beside it the ECO's GDS and early sign-off, release 1.0's design checks and
-#           floorplan check, both scan checks, the lane's equivalence, flat timing and the
-#           lane bench
+#           floorplan check, both scan checks, the lane's equivalence and flat timing
 #
 # A step makes its items one after the other, each in a make of its own with the step's
 # settings, and goes on after a failed item. Once the layout steps are done, later steps may
@@ -119,7 +118,7 @@ check:
 	exit $$status
 
 # Items and settings of each step
-CI_ITEMS.top-bench := eco-bench
+CI_ITEMS.top-bench := eco-bench lane-bench
 CI_SETTINGS.top-bench := BENCH_CPUS=0-6 BENCH_JOBS=7 $(CI_SOURCE_BUILT)
 CI_ITEMS.lane-layout := lane-route
 CI_SETTINGS.lane-layout := CPUS=7-14
@@ -129,9 +128,9 @@ CI_ITEMS.lane-side := lane-gds lane-views lane-early lane-check
 CI_SETTINGS.lane-side := CPUS=7 VIEW_THREADS=1 EARLY_JOBS=1 $(CI_LANE_BUILT)
 CI_ITEMS.top-equiv := eco-equiv xreset lane-two-bank
 CI_SETTINGS.top-equiv := EQUIV_CPUS=7-10 CHECK_CPUS=7-10 $(CI_BUILT) $(CI_SOURCE_BUILT)
-CI_ITEMS.checks := eco-gds eco-early top-design top-check lane-scan top-scan lane-equiv flat-timing lane-bench
+CI_ITEMS.checks := eco-gds eco-early top-design top-check lane-scan top-scan lane-equiv flat-timing
 CI_SETTINGS.checks := TOP_CPUS=11-14 EARLY_JOBS=4 SCAN_CPUS=11-14 EQUIV_CPUS=11-14 CHECK_CPUS=11-14 \
-  BENCH_CPUS=11-14 BENCH_JOBS=4 $(CI_BUILT) $(CI_SOURCE_BUILT)
+  $(CI_BUILT) $(CI_SOURCE_BUILT)
 
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	$(call ci_step,$*,$(CI_SETTINGS.$*),$(CI_ITEMS.$*))
