@@ -161,3 +161,16 @@ spliced netlist, whose lane connections are those of release 1.0's, draws such s
 often. The fix is in the lane (the assertion waits until the lane's reset has been seen), and
 the lane is frozen with release 1.0, so the miss stands in ``signoff/pending`` and release
 1.1 is not signed off.
+
+Pictures
+--------
+
+.. image:: ../doc/images/sapajou_rfs_counters_route.png
+   :width: 480
+
+The ECO'd top as routed (the database of this run, drawn from run 034's build, which is the
+same byte for byte), and the ECO's own cells over the top column's south end, new registers
+green, copied gates yellow and the repairs' buffers cyan:
+
+.. image:: ../doc/images/sapajou_rfs_eco_cells.png
+   :width: 360
