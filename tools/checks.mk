@@ -4,13 +4,13 @@
 CHECK_SIMULATOR = taskset -c $(or $(CHECK_CPUS),0-3) poppy sim --threads 4 --timescale 1ns/1ps
 
 # SOURCES OF THE TOP
-# The RTL and bench come from TOP_CHECK_SOURCE (flow/eco/eco.mk), whose file lists name its
+# The RTL and bench come from TOP_CHECK_SOURCE (the Makefile), whose file lists name its
 # own files. $(call check_source,FILE) is FILE in that tree.
 check_source = $(patsubst ./%,%,$(TOP_CHECK_SOURCE)/$(1))
 
 # $(call simulator_inputs,CHECK,FILES) prints every file that the simulator reads, with the
-# file lists followed, and fails on a missing one. While the sources are a copy, a file of
-# rtl/, tb/ or model/ in the checkout fails the check too, because it is release 1.0's.
+# file lists followed, and fails on a missing one. While the sources are a copy elsewhere, a file of
+# rtl/, tb/ or model/ in the checkout fails the check too.
 define simulator_inputs
 list_files() { \
   while [ $$# -gt 0 ]; do \
@@ -31,7 +31,7 @@ L2_LATENCY_FILES = -f $(call check_source,tb/common/sapajou_rfs_design.f) $(call
   tests/l2_latency/l2_latency_tb.sv
 
 .PHONY: l2-latency
-l2-latency: $(TOP_CHECK_COPY)
+l2-latency:
 	@mkdir -p $(BUILD)/checks/l2_latency
 	@$(call simulator_inputs,L2 LATENCY,$(L2_LATENCY_FILES))
 	@$(CHECK_SIMULATOR) -nospecify $(L2_LATENCY_FILES) \
@@ -44,7 +44,7 @@ l2-latency: $(TOP_CHECK_COPY)
 XRESET_FILES = -f $(call check_source,tb/top/xreset.f)
 
 .PHONY: xreset
-xreset: $(TOP_CHECK_COPY)
+xreset:
 	@mkdir -p $(BUILD)/checks/xreset
 	@$(call simulator_inputs,XRESET,$(XRESET_FILES))
 	@$(CHECK_SIMULATOR) $(XRESET_FILES) \

@@ -10,14 +10,9 @@ equiv = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) EQUIV_CPUS=$(EQUIV_CPUS) EQU
   EQUIV_WALL=$(EQUIV_WALL) EQUIV_PARAMS='$($(1)_PARAMS)' \
   tclsh tools/equiv.tcl $(1)
 
-.PHONY: lane-equiv top-equiv eco-equiv
+.PHONY: lane-equiv top-equiv
 lane-equiv: $(BUILD)/rfs_lane/synth.v
 	@$(call equiv,rfs_lane)
 
 top-equiv: $(BUILD)/sapajou_rfs/synth.v
 	@$(call equiv,sapajou_rfs)
-
-# The ECO'd top against the patched copy's RTL: its routed DEF through the netlist that the
-# ECO spliced (files.synth of its sign-off).
-eco-equiv: $(ECO_BUILD)/route.odb $(ECO_BUILD)/synth.v $(ECO_SOURCE)/applied
-	@EQUIV_NETLIST=$(ECO_BUILD)/route.def $(call equiv,$(ECO))
