@@ -81,7 +81,7 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=stalls",
-      "+test=model"
+      "+test=model_counters"
     ],
     "timescale": "1ns/1ps"
   },

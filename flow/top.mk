@@ -57,8 +57,7 @@ $(TOP_LANE_VIEWS) &: $(TOP_BUILD)/lane/views.sum
 $(TOP_BUILD)/top_synth.sum: $(TOP_LANE_SLOW) FORCE
 	@$(call stamp,$(sapajou_rfs_RTL) tools/top_synth.tcl constraints/sapajou_rfs.func.sdc $(TOP_LANE_SLOW))
 
-# $(call top_synthesis,SOURCES,INCLUDE,LOG) writes the target. The ECO of flow/eco/eco.mk
-# builds its patched copy with it too.
+# $(call top_synthesis,SOURCES,INCLUDE,LOG) writes the target.
 define top_synthesis
 	@mkdir -p $(@D)/stages
 	@$(call timed, \

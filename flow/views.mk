@@ -20,10 +20,9 @@ views: lane-views top-views
 lane-views: $(call view_files,rfs_lane)
 top-views: $(call view_files,sapajou_rfs)
 
-# The top's views are release 1.1's, from the ECO's routed database; its sessions also read
-# the lane models that the top was laid out with.
+# The top's sessions also read the lane models that the top was laid out with.
 view_build.rfs_lane := $(LANE_BUILD)
-view_build.sapajou_rfs := $(ECO_BUILD)
+view_build.sapajou_rfs := $(TOP_BUILD)
 view_inputs.rfs_lane :=
 view_inputs.sapajou_rfs := $(TOP_BUILD)/lane/rfs_lane.lef \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/lane/rfs_lane_$(corner).lib)

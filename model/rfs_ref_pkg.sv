@@ -26,6 +26,11 @@ package rfs_ref_pkg;
   localparam int          StatusDraining     = 0;
   localparam int          StatusAxiError     = 1;
   localparam int          StatusIdle         = 2;
+  localparam logic [11:0] RegisterJobCount     = 12'h020;
+  localparam logic [11:0] RegisterInvalidCount = 12'h024;
+  localparam logic [11:0] RegisterLookupCount  = 12'h028;
+  localparam logic [11:0] RegisterMissCount    = 12'h02C;
+  localparam int          CounterDelay         = 2;     // clk cycles from an event to its count
 
   // TOP JOB
   typedef struct packed {
@@ -361,11 +366,15 @@ package rfs_ref_pkg;
 
   function automatic sample_position_t sample_position(lane_job_t job, int row, int column,
                                                         int window_row, int window_column);
+    return projected_position(job, project(job, row, column), window_row, window_column);
+  endfunction
+
+  // The same from the window's projection, which callers that visit every sample work out once
+  function automatic sample_position_t projected_position(lane_job_t job, projection_t projection,
+                                                           int window_row, int window_column);
     sample_position_t position;
-    projection_t projection;
     int sample_x;
     int sample_y;
-    projection = project(job, row, column);
     sample_x = int'(clip3(0, longint'(job.lastx), projection.ix4 - 7 + window_column));
     sample_y = int'(clip3(0, longint'(job.lasty), projection.iy4 - 7 + window_row));
     position.tile = tile_address(job, sample_x >> 3, sample_y >> 2);
@@ -432,26 +441,21 @@ package rfs_ref_pkg;
     return header;
   endfunction
 
-  function automatic logic [159:0] window_row_beat(lane_job_t job, int row, int column,
-                                                   int window_row, int generation);
-    logic [159:0] beat;
-    sample_position_t position;
-    beat = '0;
-    for (int k = 0; k < 15; k++) begin
-      position = sample_position(job, row, column, window_row, k);
-      beat[10 * k +: 10] = sample_value(generation, position.tile, position.x, position.y);
-    end
-    return beat;
-  endfunction
-
   // Beat 0 is the header, beats 1 to 15 the rows; an invalid job has its header alone.
+  // The samples are one loop of 225 rather than rows and columns, because the simulator
+  // unrolls short loops of fixed length, which made a copy of the sample code for each sample.
   function automatic window_t expected_window(lane_job_t job, int row, int column, int generation);
     window_t window;
+    projection_t projection;
+    sample_position_t position;
     window = '0;
     window[0] = window_header(job, row, column);
     if (job.invalid) return window;
-    for (int window_row = 0; window_row < 15; window_row++) begin
-      window[window_row + 1] = window_row_beat(job, row, column, window_row, generation);
+    projection = project(job, row, column);
+    for (int sample = 0; sample < 225; sample++) begin
+      position = projected_position(job, projection, sample / 15, sample % 15);
+      window[1 + sample / 15][10 * (sample % 15) +: 10] = sample_value(generation, position.tile, position.x,
+                                                                         position.y);
     end
     return window;
   endfunction
@@ -498,6 +502,33 @@ package rfs_ref_pkg;
     return tile[33:4];
   endfunction
 
+  // EVENT COUNTERS
+  // Events up to cycle last, from a list in cycle order
+  function automatic int events_up_to(longint event_cycles[$], longint last);
+    int low;
+    int high;
+    low = 0;
+    high = event_cycles.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (event_cycles[middle] <= last) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  // Value that a read performed in read_cycle returns from a counter loaded with loaded in
+  // load_cycle, by a write performed in that cycle or by the core reset. The write drops the
+  // event of load_cycle - 1, since that event is added in the write's own cycle.
+  function automatic logic [31:0] counter_read(logic [31:0] loaded, longint load_cycle,
+                                               longint event_cycles[$], longint read_cycle);
+    int added;
+    added = events_up_to(event_cycles, read_cycle - CounterDelay) - events_up_to(event_cycles, load_cycle - 1);
+    if (added < 0) added = 0;
+    return 32'(longint'(loaded) + longint'(added));
+  endfunction
+
   // SELF-TEST
   function automatic int check_value(string name, longint actual, longint expected);
     if (actual != expected) begin
@@ -542,28 +573,35 @@ package rfs_ref_pkg;
     return job;
   endfunction
 
+  // A window of the self-test and its top left sample before clamping
+  typedef struct {
+    string     name;
+    lane_job_t job;
+    int        row;
+    int        column;
+    int        x0;
+    int        y0;
+  } window_case_t;
+
   // Compares the window against samples fetched straight from the clamped coordinates.
-  function automatic int check_window_samples(string name, lane_job_t job, int row, int column,
-                                              int expected_x0, int expected_y0);
+  function automatic int check_window_samples(window_case_t check);
     window_t window;
     int errors;
     int sample_x;
     int sample_y;
     logic [33:0] tile;
     errors = 0;
-    window = expected_window(job, row, column, 3);
-    for (int r = 0; r < 15; r++) begin
-      for (int k = 0; k < 15; k++) begin
-        sample_x = int'(clip3(0, longint'(job.lastx), expected_x0 + k));
-        sample_y = int'(clip3(0, longint'(job.lasty), expected_y0 + r));
-        tile = job.base + 34'((sample_y >> 2) * int'(job.stride) + (sample_x >> 3));
-        if (window[r + 1][10 * k +: 10] != sample_value(3, tile, sample_x & 7, sample_y & 3)) begin
-          errors++;
-        end
+    window = expected_window(check.job, check.row, check.column, 3);
+    for (int sample = 0; sample < 225; sample++) begin
+      sample_x = int'(clip3(0, longint'(check.job.lastx), check.x0 + sample % 15));
+      sample_y = int'(clip3(0, longint'(check.job.lasty), check.y0 + sample / 15));
+      tile = check.job.base + 34'((sample_y >> 2) * int'(check.job.stride) + (sample_x >> 3));
+      if (window[1 + sample / 15][10 * (sample % 15) +: 10] != sample_value(3, tile, sample_x & 7, sample_y & 3)) begin
+        errors++;
       end
     end
     if (window[15][159:150] != 0) errors++;
-    if (errors != 0) $display("MODEL FAIL %s: %0d samples differ", name, errors);
+    if (errors != 0) $display("MODEL FAIL %s: %0d samples differ", check.name, errors);
     return errors == 0 ? 0 : 1;
   endfunction
 
@@ -638,52 +676,78 @@ package rfs_ref_pkg;
     return most;
   endfunction
 
+  // A plane of the index test
+  typedef struct {
+    string       name;
+    logic [33:0] base;
+    int          stride;
+    int          width;
+    int          height;
+  } index_plane_t;
+
   // Luma and 4:2:0 chroma planes of four frame widths, each at a stride of its width in tiles
   // and at the next power of two above it. With fold set, the L2 index folds address bits
   // 7:4 onto 3:0, and the check must find 16x16 areas that do not spread.
+  // Planes, areas and bank counts stand in queues so that each check is compiled once, because
+  // the sign-off command's simulator inlines every call and unrolls short loops of fixed length.
   function automatic int index_test(bit fold);
-    int frame_width [4] = '{1280, 1920, 2048, 3840};
-    int frame_height [4] = '{720, 1080, 1152, 2160};
-    int errors, width, height, stride, padded, banks, failures, area_most, block_most;
-    logic [33:0] base;
-    string name;
+    int frame_width [$] = '{1280, 1920, 2048, 3840};
+    int frame_height [$] = '{720, 1080, 1152, 2160};
+    string area_name [$] = '{"16x16 area", "10x19 footprint"};
+    int area_width [$] = '{16, 10};
+    int area_height [$] = '{16, 19};
+    int area_limit [$] = '{1, 2};
+    int bank_counts [$] = '{4, 2};
+    index_plane_t planes [$];
+    index_plane_t plane;
+    int most [$];
+    int errors, padded, failures;
     errors = 0;
+
+    // Planes
     foreach (frame_width[frame]) begin
-      for (int plane = 0; plane < 2; plane++) begin
-        width = (((frame_width[frame] >> plane) + 7) >> 3);
-        height = (((frame_height[frame] >> plane) + 3) >> 2);
+      for (int chroma = 0; chroma < 2; chroma++) begin
+        plane.width = (((frame_width[frame] >> chroma) + 7) >> 3);
+        plane.height = (((frame_height[frame] >> chroma) + 3) >> 2);
         padded = 1;
-        while (padded <= width) padded = padded * 2;
+        while (padded <= plane.width) padded = padded * 2;
         for (int pad = 0; pad < 2; pad++) begin
-          stride = pad ? padded : width;
+          plane.stride = pad ? padded : plane.width;
           // The chroma plane starts off any alignment, as a packed frame's U plane can
-          base = plane == 0 ? 34'h0_0010_0000 : 34'h0_0010_0000 + 34'(stride * 4 * height + 77);
-          name = $sformatf("%0dx%0d %s stride %0d", frame_width[frame], frame_height[frame],
-                           plane == 0 ? "luma" : "chroma", stride);
-          area_most = area_spread(base, stride, width, height, 16, 16, fold);
-          block_most = area_spread(base, stride, width, height, 10, 19, fold);
-          if (!fold) begin
-            $display("MODEL %s: a 16x16 area puts at most %0d tile in an L2 set, a 10x19 footprint %0d",
-                     name, area_most, block_most);
-            for (int bank_choice = 0; bank_choice < 2; bank_choice++) begin
-              banks = bank_choice == 0 ? 4 : 2;
-              failures = window_spread(base, stride, width, height, banks);
-              if (failures != 0) begin
-                errors++;
-                $display("MODEL FAIL %s: %0d windows share an L1 line or crowd a group at %0d banks", name, failures, banks);
-              end
-            end
-          end
-          if (area_most > 1) begin
+          plane.base = chroma == 0 ? 34'h0_0010_0000
+                                   : 34'h0_0010_0000 + 34'(plane.stride * 4 * plane.height + 77);
+          plane.name = $sformatf("%0dx%0d %s stride %0d", frame_width[frame], frame_height[frame],
+                                 chroma == 0 ? "luma" : "chroma", plane.stride);
+          planes.push_back(plane);
+        end
+      end
+    end
+
+    // Checks
+    foreach (planes[index]) begin
+      plane = planes[index];
+      most.delete();
+      foreach (area_width[area]) begin
+        most.push_back(area_spread(plane.base, plane.stride, plane.width, plane.height,
+                                   area_width[area], area_height[area], fold));
+      end
+      if (!fold) begin
+        $display("MODEL %s: a 16x16 area puts at most %0d tile in an L2 set, a 10x19 footprint %0d",
+                 plane.name, most[0], most[1]);
+        foreach (bank_counts[choice]) begin
+          failures = window_spread(plane.base, plane.stride, plane.width, plane.height, bank_counts[choice]);
+          if (failures != 0) begin
             errors++;
-            $display("MODEL %s %s: a 16x16 area puts %0d tiles in one L2 set", fold ? "folded index," : "FAIL",
-                     name, area_most);
+            $display("MODEL FAIL %s: %0d windows share an L1 line or crowd a group at %0d banks", plane.name,
+                     failures, bank_counts[choice]);
           end
-          if (block_most > 2) begin
-            errors++;
-            $display("MODEL %s %s: a 10x19 footprint puts %0d tiles in one L2 set", fold ? "folded index," : "FAIL",
-                     name, block_most);
-          end
+        end
+      end
+      foreach (most[area]) begin
+        if (most[area] > area_limit[area]) begin
+          errors++;
+          $display("MODEL %s %s: a %s puts %0d tiles in one L2 set", fold ? "folded index," : "FAIL",
+                   plane.name, area_name[area], most[area]);
         end
       end
     end
@@ -702,6 +766,8 @@ package rfs_ref_pkg;
     tile_rectangle_t rectangle;
     tile_list_t list;
     window_t window;
+    longint counter_events[$];
+    window_case_t window_cases [$];
     errors = 0;
 
     // Published Div_Lut entries
@@ -796,7 +862,7 @@ package rfs_ref_pkg;
     errors += check_value("header row", window[0][13:11], 1);
     errors += check_value("header last", window[0][16], 1);
     errors += check_value("header ref", window[0][21:19], 2);
-    errors += check_window_samples("interior window", lane_job, 1, 1, 74, 34);
+    window_cases.push_back('{"interior window", lane_job, 1, 1, 74, 34});
     rectangle = tile_rectangle(lane_job, 0, 0);
     errors += check_value("tx0", rectangle.tx0, 8);
     errors += check_value("tx1", rectangle.tx1, 10);
@@ -837,28 +903,28 @@ package rfs_ref_pkg;
     lane_job = to_lane_job(job, reference);
     list = window_tiles(lane_job, 0, 0);
     errors += check_value("far top left tiles", list.count, 1);
-    errors += check_window_samples("far top left", lane_job, 0, 0, -1000 + 4 - 7, -1000 + 4 - 7);
+    window_cases.push_back('{"far top left", lane_job, 0, 0, -1000 + 4 - 7, -1000 + 4 - 7});
     job = test_job(0, 0, 0, 0, 0, 5000 <<< 16, 5000 <<< 16, 65536, 0, 0, 65536);
     lane_job = to_lane_job(job, reference);
     list = window_tiles(lane_job, 0, 0);
     errors += check_value("far bottom right tiles", list.count, 1);
     errors += check_value("far bottom right tile", list.tile[0],
                           34'h0_0010_0000 + (1077 >> 2) * 240 + (1916 >> 3));
-    errors += check_window_samples("far bottom right", lane_job, 0, 0, 5004 - 7, 5004 - 7);
+    window_cases.push_back('{"far bottom right", lane_job, 0, 0, 5004 - 7, 5004 - 7});
     job = test_job(0, 0, 0, 0, 0, -(4 <<< 16), 0, 65536, 0, 0, 65536);
     lane_job = to_lane_job(job, reference);
-    errors += check_window_samples("left edge", lane_job, 0, 0, -7, -3);
+    window_cases.push_back('{"left edge", lane_job, 0, 0, -7, -3});
     job = test_job(0, 1912, 0, 0, 0, 0, -(4 <<< 16), 65536, 0, 0, 65536);
     lane_job = to_lane_job(job, reference);
     rectangle = tile_rectangle(lane_job, 0, 0);
     errors += check_value("right edge tx1", rectangle.tx1, 239);
     errors += check_value("top edge ty0", rectangle.ty0, 0);
-    errors += check_window_samples("right and top edges", lane_job, 0, 0, 1909, -7);
+    window_cases.push_back('{"right and top edges", lane_job, 0, 0, 1909, -7});
     job = test_job(0, 0, 1072, 0, 0, 0, 2 <<< 16, 65536, 0, 0, 65536);
     lane_job = to_lane_job(job, reference);
     rectangle = tile_rectangle(lane_job, 0, 0);
     errors += check_value("bottom edge ty1", rectangle.ty1, 269);
-    errors += check_window_samples("bottom edge", lane_job, 0, 0, -3, 1071);
+    window_cases.push_back('{"bottom edge", lane_job, 0, 0, -3, 1071});
 
     // Invalid job answer
     job.ref_index = 3'd7;
@@ -867,6 +933,18 @@ package rfs_ref_pkg;
     errors += check_value("invalid header", longint'(window[0][63:0]), 64'h1_4000 | (64'd7 << 19) | 64'h5A);
     errors += check_value("invalid header upper", longint'(window[0][159:64] != 0), 0);
     errors += check_value("invalid windows", window_count(lane_job), 1);
+
+    // Event counters: wrap, the delay, and a write meeting an event
+    counter_events = '{10, 11, 12, 20};
+    errors += check_value("counter wrap", counter_read(32'hFFFF_FFFF, 0, counter_events, 13), 1);
+    errors += check_value("counter delay", counter_read(32'd0, 0, counter_events, 12), 1);
+    errors += check_value("write after an event", counter_read(32'd5, 12, counter_events, 30), 7);
+    errors += check_value("write with an event", counter_read(32'd5, 11, counter_events, 30), 8);
+    errors += check_value("write and read", counter_read(32'd5, 12, counter_events, 21), 6);
+
+    // Window samples
+    // Collected above and checked in one loop, so that the simulator compiles the check once.
+    foreach (window_cases[index]) errors += check_window_samples(window_cases[index]);
 
     return errors;
   endfunction

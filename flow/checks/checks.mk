@@ -6,7 +6,7 @@ CHECK_PIN ?= taskset -c $(CHECK_CPUS)
 CHECK_BUILD ?= $(BUILD)/checks
 
 # The latest DEF, or else the netlist, in a level's folder. The top's folder is the one that
-# the own checks read (TOP_CHECK_BUILD of flow/eco/eco.mk), the lane's is release 1.0's.
+# the own checks read (TOP_CHECK_BUILD of the Makefile), the lane's is its build folder.
 latest_layout = $(or $(firstword $(wildcard $(addprefix $(1)/,eco.def route.def cts.def place.def synth.v))),$(1)/synth.v)
 
 .PHONY: vt-share lane-utilization clock-tree

@@ -46,7 +46,11 @@ module rfs_job_queue
   output lane_job_t          head_job,
   output logic               head_ready,
   input  logic               pop,
-  output logic               empty
+  output logic               empty,
+
+  // EVENTS
+  output logic               job_event,
+  output logic               invalid_event
 );
 
   // CREDITS
@@ -287,5 +291,17 @@ module rfs_job_queue
   end
 
   assign head_ready = done[head];
+
+  // EVENTS
+  // The setup gives one result a job, so a rejected job is counted once.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_event     <= 1'b0;
+      invalid_event <= 1'b0;
+    end else begin
+      job_event     <= job_accept;
+      invalid_event <= result_valid & result_invalid;
+    end
+  end
 
 endmodule

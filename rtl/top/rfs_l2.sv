@@ -40,7 +40,10 @@ module rfs_l2
   output logic             idle,
   output logic             error_valid,
   output logic [33:0]      error_addr,
-  input  logic             scan_en
+  input  logic             scan_en,
+
+  // EVENTS
+  output logic             lookup_event
 );
 
   localparam int Entries = 64;
@@ -258,6 +261,15 @@ module rfs_l2
   assign lookups_ahead = 2'(r1_valid & !r1.fill) + 2'(r2_valid & !r2.fill) + 2'(r3_alloc);
   assign admit = free_count > 7'(lookups_ahead);
   assign lane_grant = !beat_valid & admit & (|port_valid);
+
+  // LOOKUP EVENT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_event <= 1'b0;
+    end else begin
+      lookup_event <= lane_grant;
+    end
+  end
 
   // R1 REQUEST REGISTER
   operation_t r1_next;

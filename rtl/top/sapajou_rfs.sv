@@ -130,6 +130,10 @@ module sapajou_rfs
   logic             invalidate;
   logic             error_valid;
   logic [33:0]      error_tile;
+  logic             job_event;
+  logic             invalid_event;
+  logic             lookup_event;
+  logic             miss_event;
 
   rfs_apb_bridge u_bridge (
     .pclk              (pclk),
@@ -175,7 +179,11 @@ module sapajou_rfs
     .draining           (draining),
     .unit_idle          (idle),
     .error_valid        (error_valid),
-    .error_tile         (error_tile)
+    .error_tile         (error_tile),
+    .job_event          (job_event),
+    .invalid_event      (invalid_event),
+    .lookup_event       (lookup_event),
+    .miss_event         (miss_event)
   );
 
   // JOB QUEUE AND WARP SETUP
@@ -237,7 +245,9 @@ module sapajou_rfs
     .head_job          (head_job),
     .head_ready        (head_ready),
     .pop               (pop),
-    .empty             (queue_empty)
+    .empty             (queue_empty),
+    .job_event         (job_event),
+    .invalid_event     (invalid_event)
   );
 
   rfs_warp_shear u_shear (
@@ -448,8 +458,20 @@ module sapajou_rfs
     .idle          (l2_idle),
     .error_valid   (error_valid),
     .error_addr    (error_tile),
-    .scan_en       (scan_en)
+    .scan_en       (scan_en),
+    .lookup_event  (lookup_event)
   );
+
+  // AR EVENT
+  // The handshake is taken at the ports, after the reset gating, and registered beside the
+  // AR register on the L2's reset.
+  always_ff @(posedge clk) begin
+    if (!l2_reset_n) begin
+      miss_event <= 1'b0;
+    end else begin
+      miss_event <= m_axi_arvalid & m_axi_arready;
+    end
+  end
 
   // SCAN
   // Chains 16 to 20 belong to the top and are stitched after synthesis.

@@ -252,6 +252,158 @@ package rfs_top_tb_pkg;
   // TILES OF ACCEPTED JOBS
   bit          job_tile[longint];      // every tile that an accepted job's windows use
 
+  // EVENT COUNTER MONITORS
+  // Cycles of the events that the ports show, each list in cycle order, and the value and
+  // cycle of each counter's last load. The bench loads a counter only at idle, where the
+  // exact cycle of the write does not matter, or in the aimed cases, which set it themselves.
+  localparam int CounterJobs = 0;
+  localparam int CounterInvalid = 1;
+  localparam int CounterLookups = 2;
+  localparam int CounterMisses = 3;
+
+  longint      job_event_cycles[$];         // job handshakes
+  longint      miss_event_cycles[$];        // AR handshakes
+  longint      invalid_header_cycles[$];    // INVALID headers
+  longint      invalid_candidate_cycles[$]; // acceptance of jobs that either register value rejects
+  longint      invalid_verdict_cycles[$];   // acceptance of completed jobs that the model rejects
+  longint      lookup_job_cycles[$];        // acceptance of valid jobs
+  longint      lookup_job_tiles[$];         // window tiles of those jobs, summed from the first
+  logic [31:0] counter_loaded[4] = '{0, 0, 0, 0};
+  longint      counter_load_cycle[4] = '{0, 0, 0, 0};
+  int          counter_loads[4] = '{0, 0, 0, 0};     // loads so far, so a read knows its load
+
+  // Every lane's L1 is empty at the start of a cache epoch (core reset or invalidate), so a
+  // lane makes at least one request for each tile that its windows use in the epoch.
+  int          cache_epoch = 0;
+  int          lookup_cold_epoch = 0;       // first epoch that started after the lookup counter's load
+  int          job_epoch[int];              // by job order
+  int          cold_tiles[int];             // by epoch, tiles new to their lane
+  bit          lane_tile_seen[longint];
+
+  function automatic int window_tile_total(lane_job_t job);
+    int total;
+    if (job.invalid) return 0;
+    total = 0;
+    for (int index = 0; index < window_count(job); index++) begin
+      tile_list_t list;
+      list = window_tiles(job, subblock_row(job, index), subblock_column(job, index));
+      total += list.count;
+    end
+    return total;
+  endfunction
+
+  function automatic void note_accepted_events(job_record_t record);
+    int tiles;
+    if (record.expected.invalid || (record.has_alternative && record.alternative.invalid))
+      invalid_candidate_cycles.push_back(cycle);
+    tiles = window_tile_total(record.expected);
+    if (record.has_alternative && window_tile_total(record.alternative) > tiles) tiles = window_tile_total(record.alternative);
+    if (tiles != 0) begin
+      lookup_job_cycles.push_back(cycle);
+      if (lookup_job_tiles.size() == 0) lookup_job_tiles.push_back(longint'(tiles));
+      else lookup_job_tiles.push_back(lookup_job_tiles[lookup_job_tiles.size() - 1] + longint'(tiles));
+    end
+    job_epoch[record.order] = cache_epoch;
+  endfunction
+
+  function automatic void note_completed_events(job_record_t record, int lane);
+    int epoch;
+    if (record.expected.invalid) begin
+      invalid_verdict_cycles.push_back(record.accept_cycle);
+      return;
+    end
+    epoch = job_epoch.exists(record.order) ? job_epoch[record.order] : -1;
+    if (epoch < 0) return;
+    for (int index = 0; index < window_count(record.expected); index++) begin
+      tile_list_t list;
+      list = window_tiles(record.expected, subblock_row(record.expected, index), subblock_column(record.expected, index));
+      for (int tile = 0; tile < list.count; tile++) begin
+        longint key;
+        key = (longint'(epoch) << 40) | (longint'(lane) << 36) | longint'(list.tile[tile]);
+        if (!lane_tile_seen.exists(key)) begin
+          lane_tile_seen[key] = 1'b1;
+          if (cold_tiles.exists(epoch)) cold_tiles[epoch]++;
+          else cold_tiles[epoch] = 1;
+        end
+      end
+    end
+  endfunction
+
+  // Lists of event cycles, searched in place since they grow long
+  localparam int ListJobs = 0;
+  localparam int ListMisses = 1;
+  localparam int ListHeaders = 2;
+  localparam int ListCandidates = 3;
+  localparam int ListLookupJobs = 4;
+
+  function automatic int list_size(int list);
+    case (list)
+      ListJobs:       return job_event_cycles.size();
+      ListMisses:     return miss_event_cycles.size();
+      ListHeaders:    return invalid_header_cycles.size();
+      ListCandidates: return invalid_candidate_cycles.size();
+      default:        return lookup_job_cycles.size();
+    endcase
+  endfunction
+
+  function automatic longint list_entry(int list, int index);
+    case (list)
+      ListJobs:       return job_event_cycles[index];
+      ListMisses:     return miss_event_cycles[index];
+      ListHeaders:    return invalid_header_cycles[index];
+      ListCandidates: return invalid_candidate_cycles[index];
+      default:        return lookup_job_cycles[index];
+    endcase
+  endfunction
+
+  function automatic int list_up_to(int list, longint last);
+    int low;
+    int high;
+    low = 0;
+    high = list_size(list);
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (list_entry(list, middle) <= last) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic int events_between(int list, longint first, longint last);
+    int count;
+    count = list_up_to(list, last) - list_up_to(list, first - 1);
+    return count < 0 ? 0 : count;
+  endfunction
+
+  // Valid jobs accepted in cycles first to last, and their window tiles
+  function automatic longint lookup_tiles_between(longint first, longint last);
+    int low;
+    int high;
+    low = list_up_to(ListLookupJobs, first - 1);
+    high = list_up_to(ListLookupJobs, last);
+    if (high <= low) return 0;
+    return lookup_job_tiles[high - 1] - (low == 0 ? 0 : lookup_job_tiles[low - 1]);
+  endfunction
+
+  // The core reset clears every counter and both caches.
+  function automatic void counters_cleared();
+    job_event_cycles.delete();
+    miss_event_cycles.delete();
+    invalid_header_cycles.delete();
+    invalid_candidate_cycles.delete();
+    invalid_verdict_cycles.delete();
+    lookup_job_cycles.delete();
+    lookup_job_tiles.delete();
+    for (int counter = 0; counter < 4; counter++) begin
+      counter_loaded[counter] = '0;
+      counter_load_cycle[counter] = 0;
+      counter_loads[counter]++;
+    end
+    cache_epoch++;
+    lookup_cold_epoch = cache_epoch;
+  endfunction
+
   function automatic int allocate_tag();
     for (int attempt = 0; attempt < 256; attempt++) begin
       int tag;
@@ -291,6 +443,7 @@ package rfs_top_tb_pkg;
     previous_order = order_counter;
     note_tiles(record.expected);
     if (record.has_alternative) note_tiles(record.alternative);
+    note_accepted_events(record);
     order_counter++;
     jobs_accepted++;
     outstanding[int'(job.tag)] = record;
@@ -349,6 +502,7 @@ package rfs_top_tb_pkg;
     int wrong;
     int zero_tiles;
     string first_wrong;
+    projection_t projection;
     header = beats[0];
     if (job.invalid) begin
       row = 0;
@@ -372,6 +526,7 @@ package rfs_top_tb_pkg;
 
     wrong = 0;
     first_wrong = "";
+    projection = project(job, row, column);
     for (int r = 0; r < 15; r++) begin
       if (beats[r + 1][159:150] != 0) begin
         wrong++;
@@ -381,7 +536,7 @@ package rfs_top_tb_pkg;
         sample_position_t position;
         logic [9:0] expected;
         logic [9:0] actual;
-        position = sample_position(job, row, column, r, k);
+        position = projected_position(job, projection, r, k);
         expected = sample_value(generation(position.tile), position.tile, position.x, position.y);
         actual = beats[r + 1][10 * k +: 10];
         if (actual == expected) begin
@@ -458,7 +613,10 @@ package rfs_top_tb_pkg;
       fail($sformatf("lane %0d job %0d window %0d: %s", lane, tag, record.received, mismatch));
     end
     if (beats[0][15]) windows_flagged++;
-    if (beats[0][14]) invalid_headers++;
+    if (beats[0][14]) begin
+      invalid_headers++;
+      invalid_header_cycles.push_back(cycle);
+    end
 
     record.received++;
     lane_windows[lane]++;
@@ -468,6 +626,7 @@ package rfs_top_tb_pkg;
         fail($sformatf("job %0d ends after %0d of %0d windows", tag, record.received,
                        window_count(record.expected)));
       end
+      note_completed_events(record, lane);
       outstanding.delete(tag);
       lane_of_tag[tag] = lane;
       tag_busy[tag] = 1'b0;

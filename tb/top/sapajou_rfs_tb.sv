@@ -212,6 +212,12 @@ module sapajou_rfs_tb;
     end
   end
 
+  // COUNTED EVENTS
+  always @(posedge clk) begin
+    if (rst_n && job_valid && job_ready) job_event_cycles.push_back(cycle);
+    if (rst_n && m_axi_arvalid && m_axi_arready) miss_event_cycles.push_back(cycle);
+  end
+
   // APB MASTER
   int apb_timeout_cycles = 40;
 
@@ -298,6 +304,7 @@ module sapajou_rfs_tb;
     clocks.core_reset(1'b0);
     drop_jobs();
     clear_shadow();
+    counters_cleared();
   endtask
 
   task automatic core_reset(int cycles);
@@ -610,6 +617,10 @@ module sapajou_rfs_tb;
   endfunction
 
   // TESTS
+  // Counter reads alongside a test's own traffic
+  bit counter_reader_running = 1'b0;
+  bit counter_reader_done = 1'b1;
+
   // WORKLOAD
   // Rows of neighbouring blocks (16, 32 or 64 samples a side, 35/45/20 percent each way)
   // over seven references, Y on 70% of the rows, local models on half the blocks.
@@ -622,8 +633,14 @@ module sapajou_rfs_tb;
     axi_latency_max = 200;
     standard_references();
     clear_window_times();
+    counter_reader_running = 1'b1;
+    fork
+      counter_reader(40);
+    join_none
     feed_workload(jobs, 50, 1200, 8);
     wait_jobs_done(200000, "workload");
+    counter_reader_running = 1'b0;
+    wait (counter_reader_done);
     worst = worst_cycles_per_window(1'b1);
     distinct = reads_per_tile.num();
     $display("workload: %0d windows, %0d AXI reads of %0d distinct tiles, %.2f new tiles per window",
@@ -2078,6 +2095,7 @@ module sapajou_rfs_tb;
     longint start;
     logic [31:0] status;
     apb_write(RegisterControl, 32'd1);
+    cache_epoch++;
     @(posedge clk);
     handshakes = job_handshakes;
     if (expect_draining && job_ready) fail("job_ready open at the PREADY of CTRL.INVALIDATE");
@@ -2456,6 +2474,844 @@ module sapajou_rfs_tb;
     if (index_test(1'b1) == 0) fail("a folded L2 index passes the spread check");
   endtask
 
+  // EVENT COUNTERS
+  function automatic int counter_address(int counter);
+    return int'(RegisterJobCount) + 4 * counter;
+  endfunction
+
+  function automatic string counter_name(int counter);
+    case (counter)
+      CounterJobs:    return "JOB_COUNT";
+      CounterInvalid: return "INVALID_COUNT";
+      CounterLookups: return "L2_LOOKUP_COUNT";
+      default:        return "L2_MISS_COUNT";
+    endcase
+  endfunction
+
+  // No job held, no read open, STATUS.IDLE set and every counted event added
+  task automatic wait_unit_idle(string what);
+    logic [31:0] status;
+    longint start;
+    wait_jobs_done(40000, what);
+    start = cycle;
+    while (reads_in_flight != 0 && cycle - start < 20000) @(posedge clk);
+    if (reads_in_flight != 0) fail($sformatf("%s: %0d AXI reads still open", what, reads_in_flight));
+    status = '0;
+    for (int poll = 0; poll < 200 && (!status[StatusIdle] || status[StatusDraining]); poll++) apb_read(RegisterStatus, status);
+    if (!status[StatusIdle] || status[StatusDraining]) fail($sformatf("%s: STATUS %h, the unit does not go idle", what, status));
+    wait_cycles(CounterDelay + 2);
+  endtask
+
+  // A write at idle, where no event is near
+  task automatic counter_load(int counter, logic [31:0] value);
+    wait_unit_idle("counter write");
+    apb_write(counter_address(counter), value);
+    counter_loaded[counter] = value;
+    counter_load_cycle[counter] = cycle;
+    counter_loads[counter]++;
+    if (counter == CounterLookups) lookup_cold_epoch = cache_epoch + 1;
+  endtask
+
+  // Each counter at idle against the monitors since its last load: job handshakes, INVALID
+  // headers and the model's verdicts, AR handshakes, and for L2_LOOKUP_COUNT the bounds
+  // below. Every AR serves at least one lane request taken before it, and a lane requests
+  // each tile that its windows use at least once in a cache epoch. A lane request follows a
+  // miss of a window's demand lookup or of its one look-ahead lookup, and a window's tile
+  // takes an entry at most once for each, so no more than two requests a window tile.
+  task automatic counter_check_idle(string what);
+    logic [31:0] value[4];
+    logic [31:0] expected;
+    longint read_cycle;
+    longint lookups;
+    longint lower;
+    longint upper;
+    longint cold;
+    int verdicts;
+    wait_unit_idle(what);
+    for (int counter = 0; counter < 4; counter++) apb_read(counter_address(counter), value[counter]);
+    read_cycle = cycle;
+
+    expected = counter_read(counter_loaded[CounterJobs], counter_load_cycle[CounterJobs], job_event_cycles, read_cycle);
+    if (value[CounterJobs] !== expected)
+      fail($sformatf("%s: JOB_COUNT reads %h, expected %h from the job handshakes", what, value[CounterJobs], expected));
+    expected = counter_read(counter_loaded[CounterMisses], counter_load_cycle[CounterMisses], miss_event_cycles, read_cycle);
+    if (value[CounterMisses] !== expected)
+      fail($sformatf("%s: L2_MISS_COUNT reads %h, expected %h from the AR handshakes", what, value[CounterMisses], expected));
+    expected = counter_read(counter_loaded[CounterInvalid], counter_load_cycle[CounterInvalid], invalid_header_cycles, read_cycle);
+    if (value[CounterInvalid] !== expected)
+      fail($sformatf("%s: INVALID_COUNT reads %h, expected %h from the INVALID headers", what, value[CounterInvalid], expected));
+    verdicts = 0;
+    foreach (invalid_verdict_cycles[index]) if (invalid_verdict_cycles[index] >= counter_load_cycle[CounterInvalid]) verdicts++;
+    expected = 32'(longint'(counter_loaded[CounterInvalid]) + longint'(verdicts));
+    if (value[CounterInvalid] !== expected)
+      fail($sformatf("%s: INVALID_COUNT reads %h, expected %h from the model's verdicts", what, value[CounterInvalid], expected));
+
+    lookups = longint'(32'(value[CounterLookups] - counter_loaded[CounterLookups]));
+    lower = events_between(ListMisses, counter_load_cycle[CounterLookups], read_cycle);
+    cold = 0;
+    foreach (cold_tiles[epoch]) if (epoch >= lookup_cold_epoch) cold += cold_tiles[epoch];
+    if (cold > lower) lower = cold;
+    upper = 2 * lookup_tiles_between(counter_load_cycle[CounterLookups], read_cycle);
+    if (lookups < lower || lookups > upper)
+      fail($sformatf("%s: L2_LOOKUP_COUNT added %0d, outside %0d to %0d", what, lookups, lower, upper));
+    $display("counters, %s: JOB_COUNT %0d, INVALID_COUNT %0d, L2_LOOKUP_COUNT %0d (%0d added, bounds %0d to %0d), L2_MISS_COUNT %0d",
+             what, value[CounterJobs], value[CounterInvalid], value[CounterLookups], lookups, lower, upper,
+             value[CounterMisses]);
+  endtask
+
+  // READS DURING TRAFFIC
+  // The core performs a read in a cycle c after PSEL rises and before PREADY is sampled, and
+  // returns the events up to c - 2. Each value must lie between what the monitors allow at
+  // the two ends of that window, and no counter may go down between two reads of one load.
+  logic [31:0] traffic_previous[4];
+  int          traffic_previous_load[4] = '{-1, -1, -1, -1};
+  int          counter_traffic_reads = 0;
+
+  task automatic counter_read_in_traffic(int counter, output logic [31:0] value);
+    bit slverr;
+    bit completed;
+    bit finished;
+    longint first;
+    longint last;
+    longint added;
+    longint low;
+    longint high;
+    logic [31:0] loaded;
+    longint load_cycle;
+    finished = 1'b0;
+    first = -1;
+    loaded = counter_loaded[counter];
+    load_cycle = counter_load_cycle[counter];
+    fork
+      begin
+        apb_access(1'b0, counter_address(counter), '0, value, slverr, completed);
+        finished = 1'b1;
+      end
+      begin
+        wait (apb_psel === 1'b1 || finished);
+        first = cycle;
+      end
+    join
+    last = cycle;
+    if (!completed || slverr) begin
+      fail($sformatf("%s read during traffic: completed %0d PSLVERR %0d", counter_name(counter), completed, slverr));
+      return;
+    end
+    added = longint'(32'(value - loaded));
+    case (counter)
+      CounterJobs: begin
+        low = events_between(ListJobs, load_cycle, first - CounterDelay);
+        high = events_between(ListJobs, load_cycle, last - CounterDelay);
+      end
+      CounterMisses: begin
+        low = events_between(ListMisses, load_cycle, first - CounterDelay);
+        high = events_between(ListMisses, load_cycle, last - CounterDelay);
+      end
+      CounterInvalid: begin
+        // a verdict reaches the job queue after its job's acceptance and before its header
+        low = events_between(ListHeaders, load_cycle, first - CounterDelay + 1);
+        high = events_between(ListCandidates, load_cycle, last - CounterDelay);
+      end
+      default: begin
+        // a request is taken after its job's acceptance and before the AR that it causes
+        low = events_between(ListMisses, load_cycle, first - CounterDelay + 1);
+        high = 2 * lookup_tiles_between(load_cycle, last - CounterDelay);
+      end
+    endcase
+    if (added < low || added > high) begin
+      fail($sformatf("%s read in cycles %0d to %0d gives %0d since its load, outside %0d to %0d", counter_name(counter),
+                     first, last, added, low, high));
+    end
+    if (traffic_previous_load[counter] == counter_loads[counter] && added < longint'(32'(traffic_previous[counter] - loaded))) begin
+      fail($sformatf("%s went down from %h to %h with no write", counter_name(counter), traffic_previous[counter], value));
+    end
+    traffic_previous[counter] = value;
+    traffic_previous_load[counter] = counter_loads[counter];
+    counter_traffic_reads++;
+  endtask
+
+  task automatic counter_reader(int gap);
+    counter_reader_done = 1'b0;
+    while (counter_reader_running) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        logic [31:0] value;
+        counter_read_in_traffic(counter, value);
+      end
+      wait_cycles(gap);
+    end
+    counter_reader_done = 1'b1;
+  endtask
+
+  // EXACT STEPS
+  // Counter values at idle, and the exact steps that a directed case must add to them
+  logic [31:0] counter_snapshot[4];
+
+  task automatic counter_take_snapshot(string what);
+    counter_check_idle(what);
+    for (int counter = 0; counter < 4; counter++) apb_read(counter_address(counter), counter_snapshot[counter]);
+  endtask
+
+  task automatic counter_expect_steps(string what, int jobs, int invalid, int lookups, int misses);
+    int step[4];
+    logic [31:0] value;
+    string text;
+    step[CounterJobs] = jobs;
+    step[CounterInvalid] = invalid;
+    step[CounterLookups] = lookups;
+    step[CounterMisses] = misses;
+    wait_unit_idle(what);
+    text = "";
+    for (int counter = 0; counter < 4; counter++) begin
+      apb_read(counter_address(counter), value);
+      if (value !== 32'(counter_snapshot[counter] + 32'(step[counter]))) begin
+        fail($sformatf("%s: %s added %0d, expected %0d", what, counter_name(counter),
+                       longint'(32'(value - counter_snapshot[counter])), step[counter]));
+      end
+      text = {text, $sformatf(" %0d", longint'(32'(value - counter_snapshot[counter])))};
+      counter_snapshot[counter] = value;
+    end
+    $display("counters, %s: added%s", what, text);
+  endtask
+
+  // Register access, reset values and neighbouring unmapped addresses
+  task automatic counter_register_access();
+    logic [31:0] value[4];
+    for (int counter = 0; counter < 4; counter++) apb_expect(counter_address(counter), 32'd0, {counter_name(counter), " after reset"});
+    for (int counter = 0; counter < 4; counter++) begin
+      counter_load(counter, 32'hFFFF_FFFF);
+      apb_expect(counter_address(counter), 32'hFFFF_FFFF, {counter_name(counter), " written all ones"});
+      counter_load(counter, 32'h0000_0000);
+      apb_expect(counter_address(counter), 32'h0000_0000, {counter_name(counter), " written 0"});
+    end
+    for (int counter = 0; counter < 4; counter++) begin
+      value[counter] = random32();
+      counter_load(counter, value[counter]);
+    end
+    for (int counter = 0; counter < 4; counter++) apb_expect(counter_address(counter), value[counter], {counter_name(counter), " written"});
+    apb_write(RegisterControl, 32'd0);
+    apb_write(RegisterStatus, 32'hFFFF_FFFF);
+    for (int counter = 0; counter < 4; counter++) apb_expect(counter_address(counter), value[counter], {counter_name(counter), " after writes elsewhere"});
+    expect_slverr(1'b0, 'h01C);
+    expect_slverr(1'b1, 'h01C);
+    expect_slverr(1'b0, 'h030);
+    expect_slverr(1'b1, 'h030);
+    for (int counter = 0; counter < 4; counter++) counter_load(counter, 32'd0);
+  endtask
+
+  // Job stream on every reference with reads of the counters throughout, a presetn alone
+  // with a counter read open, the first access after it, and an invalidate under the stream
+  task automatic counter_traffic();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    window_stall_percent = '{20, 20, 20, 20};
+    arready_stall_percent = 20;
+    rvalid_stall_percent = 20;
+    stream_running = 1'b1;
+    fork
+      job_stream(6);
+    join_none
+    for (int round = 0; round < 36; round++) begin
+      logic [5:0][31:0] mat;
+      for (int counter = 0; counter < 4; counter++) counter_read_in_traffic(counter, value);
+      // invalid jobs among the stream: reference 7, plane 3, shear limits
+      mat = identity_model(0, 0);
+      mat[2] = 32'(65536 + 20000);
+      if (round % 3 == 0) push_job(make_job(7, 0, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+      if (round % 3 == 1) push_job(make_job(round % 7, 3, 64, 64, 16, 8, 1'b1, identity_model(0, 0)));
+      if (round % 3 == 2) push_job(make_job(round % 7, 0, 128, 64, 8, 16, 1'b1, mat));
+      if (round == 12 || round == 13) begin
+        // presetn cuts a counter read, then a read in the first pclk cycle after it
+        fork
+          apb_access(1'b0, counter_address(round - 12 + 2), '0, data, slverr, completed);
+          begin
+            @(posedge apb_psel);
+            repeat (round - 11) @(posedge pclk);
+            random_phase(clocks.pclk_period_ns);
+            apb_reset(ApbResetCycles);
+          end
+        join
+        if (!presetn) wait (presetn);
+        counter_read_in_traffic(round - 12, value);
+      end
+      if (round == 24) invalidate(1'b1);
+      wait_cycles(random_range(0, 60));
+    end
+    stream_running = 1'b0;
+    wait_jobs_done(60000, "counters under traffic");
+    window_stall_percent = '{0, 0, 0, 0};
+    arready_stall_percent = 0;
+    rvalid_stall_percent = 0;
+    counter_check_idle("after traffic with presetn and an invalidate");
+  endtask
+
+  // A write cut by presetn at idle is carried out once or not at all
+  task automatic counter_cut_writes();
+    int carried = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic [31:0] readback;
+      logic [31:0] data;
+      bit slverr;
+      bit completed;
+      int counter;
+      counter = trial;
+      previous = random32();
+      value = random32();
+      counter_load(counter, previous);
+      fork
+        apb_access(1'b1, counter_address(counter), value, data, slverr, completed);
+        begin
+          @(posedge apb_psel);
+          repeat (trial % 3) @(posedge pclk);
+          random_phase(clocks.pclk_period_ns);
+          apb_reset(ApbResetCycles);
+        end
+      join
+      if (!presetn) wait (presetn);
+      apb_read(counter_address(counter), readback);
+      if (readback == value) carried++;
+      else if (readback != previous) fail($sformatf("%s reads %h after a write cut by presetn, neither %h nor %h",
+                                                    counter_name(counter), readback, previous, value));
+      counter_load(counter, readback);
+    end
+    $display("counters: %0d of 4 writes cut by presetn carried out", carried);
+  endtask
+
+  // CTRL.INVALIDATE at idle leaves every counter as it was
+  task automatic counter_invalidate();
+    logic [31:0] kept[4];
+    for (int counter = 0; counter < 4; counter++) counter_load(counter, random32());
+    for (int counter = 0; counter < 4; counter++) apb_read(counter_address(counter), kept[counter]);
+    invalidate(1'b0);
+    invalidate(1'b0);
+    for (int counter = 0; counter < 4; counter++) apb_expect(counter_address(counter), kept[counter], {counter_name(counter), " after CTRL.INVALIDATE"});
+    counter_check_idle("after two invalidates");
+  endtask
+
+  // rst_n alone under traffic, after a counter write acknowledged just before it. A read and
+  // a write of a counter inside the reset end with PSLVERR, and every counter reads 0 after it.
+  task automatic counter_core_reset();
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    int received;
+    window_stall_percent = '{30, 30, 30, 30};
+    arready_stall_percent = 30;
+    stream_running = 1'b1;
+    fork
+      job_stream(6);
+    join_none
+    received = windows_received;
+    while (windows_received < received + 20) @(posedge clk);
+    stream_running = 1'b0;
+    drop_queued_jobs();
+    while (job_valid) @(posedge clk);
+    apb_write(RegisterInvalidCount, 32'h0BAD_0001);
+    if (outstanding.num() == 0) fail("core reset case: no job in flight");
+    random_phase(clocks.period_ns);
+    fork
+      core_reset(120);
+      begin
+        wait_cycles(12);
+        apb_access(1'b0, RegisterJobCount, '0, data, slverr, completed);
+        if (!completed || !slverr || data !== 32'd0)
+          fail($sformatf("JOB_COUNT read in reset: completed %0d PSLVERR %0d data %h", completed, slverr, data));
+        apb_access(1'b1, RegisterMissCount, 32'h1234_5678, data, slverr, completed);
+        if (!completed || !slverr) fail($sformatf("L2_MISS_COUNT write in reset: completed %0d PSLVERR %0d", completed, slverr));
+        if (rst_n) fail("core reset case: the accesses outlasted the reset");
+      end
+    join
+    apb_access(1'b0, RegisterLookupCount, '0, data, slverr, completed);
+    if (!completed || data !== 32'd0)
+      fail($sformatf("first access after the core reset: completed %0d PSLVERR %0d data %h", completed, slverr, data));
+    window_stall_percent = '{0, 0, 0, 0};
+    arready_stall_percent = 0;
+    wait_cycles(8);
+    for (int counter = 0; counter < 4; counter++) apb_expect(counter_address(counter), 32'd0, {counter_name(counter), " after the core reset"});
+    counter_check_idle("after the core reset");
+    standard_references();
+    for (int index = 0; index < 3; index++) push_block_row(index, 0, 4, 16, 16, 50, 800, 4);
+    counter_check_idle("jobs after the core reset");
+  endtask
+
+  // One window of a 2048-wide plane covers 3x5 tiles, no two of them in one L1 line or L2
+  // set. On empty caches its first job reads each tile once, a copy on each other lane
+  // requests each tile from the L2 and reads nothing, and a copy on a lane that holds them
+  // requests nothing. An invalid job adds to the job and invalid counts alone.
+  task automatic counter_exact_steps();
+    top_job_t job;
+    longint tiles[$];
+    longint tile;
+    longint accepted;
+    int tag;
+    int tags[4];
+    int lanes;
+    bit lane_used[4];
+    bit done;
+
+    invalidate(1'b0);
+    counter_take_snapshot("before the exact cases");
+    job = make_job(4, 0, 8 * 60 + 5, 4 * 60 + 1, 8, 8, 1'b1, identity_model(0, 0));
+    job_tiles(job, tiles);
+    if (tiles.size() != 15) fail($sformatf("exact case window covers %0d tiles, not 15", tiles.size()));
+    lane_used = '{0, 0, 0, 0};
+    for (int copy = 0; copy < 5; copy++) begin
+      int lane;
+      accept_one(job, accepted, tag);
+      wait_job_done(tag, 3000, done);
+      lane = lane_of_tag[tag];
+      counter_expect_steps($sformatf("copy %0d of one window on lane %0d", copy, lane), 1, 0, lane_used[lane] ? 0 : tiles.size(),
+                           copy == 0 ? tiles.size() : 0);
+      lane_used[lane] = 1'b1;
+    end
+    foreach (lane_used[lane]) if (!lane_used[lane]) fail($sformatf("no copy of the exact case on lane %0d", lane));
+    push_job(make_job(7, 0, 64, 64, 16, 16, 1'b1, identity_model(0, 0)));
+    counter_expect_steps("invalid job", 1, 1, 0, 0);
+
+    // Four lanes miss the same tiles while their reads are held
+    invalidate(1'b0);
+    job = make_job(4, 0, 8 * 90 + 5, 4 * 90 + 1, 8, 8, 1'b1, identity_model(0, 0));
+    job_tiles(job, tiles);
+    hold_tiles(tiles);
+    for (int copy = 0; copy < 4; copy++) begin
+      push_job(job);
+      tags[copy] = int'(job_queue[job_queue.size() - 1].tag);
+    end
+    wait_reads(tiles, 2000);
+    wait_cycles(150);
+    release_tiles(tiles, cycle + 2);
+    wait_jobs_done(5000, "four lanes on one window");
+    forget_holds(tiles);
+    lane_used = '{0, 0, 0, 0};
+    foreach (tags[copy]) lane_used[lane_of_tag[tags[copy]]] = 1'b1;
+    lanes = 0;
+    foreach (lane_used[lane]) lanes += int'(lane_used[lane]);
+    if (lanes != 4) fail($sformatf("four copies ran on %0d lanes", lanes));
+    counter_expect_steps("four lanes missing one window's tiles", 4, 0, lanes * tiles.size(), tiles.size());
+
+    // One tile, on two lanes, then with an error beat, which is read again by the next lane
+    place_case_tile(0, job, tile);
+    push_job(job);
+    counter_expect_steps("one tile", 1, 0, 1, 1);
+    push_job(job);
+    counter_expect_steps("one tile on the next lane", 1, 0, 1, 0);
+    place_case_tile(1, job, tile);
+    error_responses[tile] = 1;
+    push_job(job);
+    counter_expect_steps("one tile with an error beat", 1, 0, 1, 1);
+    push_job(job);
+    counter_expect_steps("the tile again after its error beat", 1, 0, 1, 1);
+    error_responses.delete(tile);
+    clear_axi_error();
+
+    counter_waiting_requests();
+  endtask
+
+  // Every L2 entry in use: lane requests wait at the arbiter while the reads are held, and
+  // each is counted once, when the arbiter takes it. Six 16x16 jobs on three planes go to
+  // the lanes round robin, and no two tiles of one lane share an L1 line, so each lane asks
+  // once for each of its tiles and each tile is read once.
+  task automatic counter_waiting_requests();
+    top_job_t job;
+    longint tiles[$];
+    longint other[$];
+    int tags[6];
+    bit lane_tile[4][longint];
+    bit lane_line[4][int];
+    bit all_tiles[longint];
+    int lookups;
+    int last_total;
+    int quiet;
+    invalidate(1'b0);
+    for (int index = 0; index < 6; index++) begin
+      job = make_job(4 + index % 3, 0, 40 + 48 * index, 900, 16, 16, 1'b1, identity_model(0, 0));
+      job_tiles(job, other);
+      foreach (other[tile]) tiles.push_back(other[tile]);
+      hold_tiles(other);
+      push_job(job);
+      tags[index] = int'(job_queue[job_queue.size() - 1].tag);
+    end
+    last_total = -1;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(posedge clk);
+      if (reads_total == last_total) quiet++;
+      else quiet = 0;
+      last_total = reads_total;
+    end
+    if (reads_in_flight != 64) fail($sformatf("waiting requests: %0d reads open, not 64", reads_in_flight));
+    foreach (tiles[index]) release_cycle[tiles[index]] = cycle + index / 4;
+    wait_jobs_done(20000, "waiting requests");
+    forget_holds(tiles);
+
+    lookups = 0;
+    foreach (tags[index]) begin
+      lane_job_t lane_job;
+      int lane;
+      lane = lane_of_tag[tags[index]];
+      lane_job = top_lane_job(make_job(4 + index % 3, 0, 40 + 48 * index, 900, 16, 16, 1'b1, identity_model(0, 0)),
+                              shadow_reference(4 + index % 3, 1'b0));
+      for (int window = 0; window < window_count(lane_job); window++) begin
+        tile_rectangle_t rectangle;
+        rectangle = tile_rectangle(lane_job, subblock_row(lane_job, window), subblock_column(lane_job, window));
+        for (int ty = rectangle.ty0; ty <= rectangle.ty1; ty++) begin
+          for (int tx = rectangle.tx0; tx <= rectangle.tx1; tx++) begin
+            longint address;
+            int line;
+            address = longint'(tile_address(lane_job, tx, ty));
+            line = l1_line(34'(address), tx, ty, 4);
+            all_tiles[address] = 1'b1;
+            if (lane_tile[lane].exists(address)) continue;
+            if (lane_line[lane].exists(line)) fail($sformatf("waiting requests: two tiles of lane %0d share L1 line %0d", lane, line));
+            lane_tile[lane][address] = 1'b1;
+            lane_line[lane][line] = 1'b1;
+            lookups++;
+          end
+        end
+      end
+    end
+    counter_expect_steps("every L2 entry in use, requests waiting", 6, 0, lookups, all_tiles.num());
+  endtask
+
+  // Preloads near the top wrap to 0 and go on; no status bit records it
+  task automatic counter_wrap();
+    top_job_t job;
+    longint tiles[$];
+    invalidate(1'b0);
+    counter_load(CounterJobs, 32'hFFFF_FFFE);
+    counter_load(CounterInvalid, 32'hFFFF_FFFF);
+    counter_load(CounterLookups, 32'hFFFF_FFF8);
+    counter_load(CounterMisses, 32'hFFFF_FFFF);
+    counter_take_snapshot("preloaded");
+    job = make_job(4, 0, 8 * 120 + 5, 4 * 120 + 1, 8, 8, 1'b1, identity_model(0, 0));
+    job_tiles(job, tiles);
+    for (int index = 0; index < 3; index++) push_job(make_job(7, 0, 64, 64, 8, 8, 1'b1, identity_model(0, 0)));
+    push_job(job);
+    counter_expect_steps("over the wrap", 4, 3, tiles.size(), tiles.size());
+    apb_expect(RegisterJobCount, 32'd2, "JOB_COUNT after the wrap");
+    apb_expect(RegisterInvalidCount, 32'd2, "INVALID_COUNT after the wrap");
+    apb_expect(RegisterLookupCount, 32'(tiles.size() - 8), "L2_LOOKUP_COUNT after the wrap");
+    apb_expect(RegisterMissCount, 32'(tiles.size() - 1), "L2_MISS_COUNT after the wrap");
+    apb_expect(RegisterStatus, 32'd1 << StatusIdle, "STATUS after the counters wrapped");
+    counter_check_idle("after the wrap");
+  endtask
+
+  // AIMED ACCESSES
+  // In simulation the bridge takes a fixed number of clk cycles from the pclk edge that
+  // starts an access to the cycle in which the core performs it, for each phase of clk at
+  // that edge. The phase repeats after a whole number of both periods (119 pclk and 625 clk
+  // cycles at 5 ns and 952 ps), so an access started on such an edge is performed as many
+  // cycles after it as a CTRL.INVALIDATE write started on an edge of the same phase. The
+  // core closes job_ready in the cycle that performs that write, and the port shows
+  // job_ready low from the next cycle on.
+  realtime aim_edge = 0.0;             // pclk edge that started the calibrating write
+  longint  aim_setup_cycle = 0;        // cycle at which PSEL rose after that edge
+  int      aim_delay = -1;             // cycles from there to the performing cycle
+  real     aim_period_ns = 0.0;
+  int      aim_period_cycles = 0;
+
+  function automatic bit find_aim_period();
+    for (int pclk_cycles = 1; pclk_cycles <= 2000; pclk_cycles++) begin
+      real length;
+      real cycles;
+      longint nearest;
+      length = real'(pclk_cycles) * clocks.pclk_period_ns;
+      cycles = length / clocks.period_ns;
+      nearest = longint'(cycles);
+      if ((cycles - real'(nearest)) * clocks.period_ns < 0.0005 && (real'(nearest) - cycles) * clocks.period_ns < 0.0005) begin
+        aim_period_ns = length;
+        aim_period_cycles = int'(nearest);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // An access that starts on pclk_edge; setup is the cycle at which PSEL rose
+  task automatic aimed_access(bit write, int address, logic [31:0] value, realtime pclk_edge,
+                              output logic [31:0] data, output longint setup);
+    bit slverr;
+    bit completed;
+    if (pclk_edge - 1.0 < $realtime) fail("aimed access: its edge has passed");
+    else #(pclk_edge - 1.0 - $realtime);
+    fork
+      apb_access(write, address, value, data, slverr, completed);
+      begin
+        @(posedge apb_psel);
+        setup = cycle;
+      end
+    join
+    if (!completed || slverr) fail($sformatf("aimed access %h: completed %0d PSLVERR %0d", address, completed, slverr));
+  endtask
+
+  // The first edge of the calibrated phase after a time, and the cycle at which its PSEL rises
+  function automatic realtime aim_edge_after(realtime after, output longint setup);
+    longint periods;
+    periods = longint'((after - aim_edge) / aim_period_ns + 0.5);
+    if (aim_edge + real'(periods) * aim_period_ns < after) periods++;
+    setup = aim_setup_cycle + periods * aim_period_cycles;
+    return aim_edge + real'(periods) * aim_period_ns;
+  endfunction
+
+  task automatic calibrate_aim();
+    realtime pclk_edge;
+    longint setup;
+    longint predicted;
+    longint closed;
+    logic [31:0] data;
+    bit was_open;
+    if (!find_aim_period()) begin
+      fail($sformatf("no pclk edge repeats the phase of clk at %.3f ns and %.3f ns", clocks.period_ns, clocks.pclk_period_ns));
+      return;
+    end
+    for (int round = 0; round < 2; round++) begin
+      wait_unit_idle("aim calibration");
+      if (round == 0) begin
+        pclk_edge = clocks.pclk_phase_ns + clocks.pclk_period_ns * real'(longint'(($realtime + 20.0 - clocks.pclk_phase_ns) / clocks.pclk_period_ns + 0.5));
+        predicted = -1;
+      end
+      else pclk_edge = aim_edge_after($realtime + 20.0, predicted);
+      closed = -1;
+      was_open = 1'b0;
+      fork
+        aimed_access(1'b1, RegisterControl, 32'd1, pclk_edge, data, setup);
+        begin
+          @(posedge apb_psel);
+          was_open = job_ready;
+          repeat (120) begin
+            @(posedge clk);
+            if (closed < 0 && !job_ready) closed = cycle;
+          end
+        end
+      join
+      cache_epoch++;
+      if (!was_open || closed < 0) begin
+        fail("aim calibration: job_ready not open before CTRL.INVALIDATE or not closed by it");
+        return;
+      end
+      if (round == 0) begin
+        aim_edge = pclk_edge;
+        aim_setup_cycle = setup;
+        aim_delay = int'(closed - 1 - setup);
+      end
+      else if (setup != predicted || closed - 1 - setup != aim_delay) begin
+        fail($sformatf("aim calibration: a second CTRL.INVALIDATE %0d pclk cycles later closes job_ready %0d cycles after PSEL, not %0d",
+                       int'(aim_period_ns / clocks.pclk_period_ns), closed - setup, aim_delay + 1));
+      end
+    end
+    $display("aimed accesses: job_ready reads 0 from %0d cycles after PSEL of CTRL.INVALIDATE, again %0d pclk cycles later",
+             aim_delay + 1, int'(aim_period_ns / clocks.pclk_period_ns));
+  endtask
+
+  task automatic drive_job_at(top_job_t job, longint target);
+    if (cycle >= target - 1) begin
+      fail("aimed job: its cycle has passed");
+      return;
+    end
+    do @(posedge clk); while (cycle < target - 1);
+    #0.01;
+    if (job_valid) fail("aimed job: job_valid already high");
+    job.tag = 8'(allocate_tag());
+    job_data = job;
+    job_valid = 1'b1;
+    @(posedge clk);
+  endtask
+
+  // ARREADY rises for the one cycle target, for the AR that waits
+  task automatic release_address_at(longint target);
+    if (cycle >= target - 2) begin
+      fail("aimed AR: its cycle has passed");
+      return;
+    end
+    do @(posedge clk); while (cycle < target - 2);
+    #0.01;
+    arready_stall_percent = 0;
+    @(posedge clk);
+    #0.01;
+    arready_stall_percent = 100;
+  endtask
+
+  // One access to a counter, performed in cycle c, with one event of that counter aimed
+  // offset cycles from c: a job at its acceptance or an AR at its handshake. A write loads
+  // value, a read returns its value in result and gives the value at idle before it in
+  // value. A write's result is read at idle. marker is the cycle, from c, of the INVALID
+  // header or the AR that follows the event.
+  task automatic aimed_trial(int counter, int offset, bit write, inout logic [31:0] value, output logic [31:0] result,
+                             output longint marker);
+    top_job_t job;
+    longint tile;
+    realtime pclk_edge;
+    longint predicted;
+    longint setup;
+    longint perform;
+    longint target;
+    longint start;
+    int headers;
+    wait_unit_idle("aimed trial");
+    if (counter == CounterJobs || counter == CounterInvalid) job = make_job(7, 0, 64, 64, 8, 8, 1'b1, identity_model(0, 0));
+    else place_case_tile(counter == CounterLookups ? 2 : 3, job, tile);
+    if (!write) apb_read(counter_address(counter), value);
+    if (counter == CounterMisses) begin
+      arready_stall_percent = 100;
+      wait_cycles(2);
+      push_job(job);
+      start = cycle;
+      while (!m_axi_arvalid && cycle - start < 2000) @(posedge clk);
+      if (!m_axi_arvalid) fail("aimed AR: ARVALID does not rise");
+    end
+    headers = invalid_header_cycles.size();
+    pclk_edge = aim_edge_after($realtime + 2.0, predicted);
+    while (predicted + aim_delay + offset < cycle + 12) pclk_edge = aim_edge_after(pclk_edge + 1.0, predicted);
+    perform = predicted + aim_delay;
+    target = perform + offset;
+    fork
+      aimed_access(write, counter_address(counter), value, pclk_edge, result, setup);
+      if (counter == CounterMisses) release_address_at(target);
+      else drive_job_at(job, target);
+    join
+    if (setup != predicted) fail($sformatf("aimed trial: PSEL rose in cycle %0d, not %0d", setup, predicted));
+    if (counter == CounterMisses) begin
+      arready_stall_percent = 0;
+      if (!address_cycles.exists(tile) || address_cycles[tile].size() != 1 || address_cycles[tile][0] != target)
+        fail($sformatf("aimed AR not in cycle %0d", target));
+    end
+    else if (last_job_cycle != target) fail($sformatf("aimed job accepted in cycle %0d, not %0d", last_job_cycle, target));
+    wait_unit_idle("aimed trial");
+    marker = -1;
+    if (counter == CounterInvalid && invalid_header_cycles.size() > headers) marker = invalid_header_cycles[headers];
+    if (counter == CounterLookups && address_cycles.exists(tile)) marker = address_cycles[tile][0];
+    marker = marker - perform;
+    if (write) begin
+      apb_read(counter_address(counter), result);
+      counter_loaded[counter] = result;
+      counter_load_cycle[counter] = cycle;
+      counter_loads[counter]++;
+      if (counter == CounterLookups) lookup_cold_epoch = cache_epoch + 1;
+    end
+  endtask
+
+  // A write performed in cycle c loads its value, the event of cycle c - 1 is dropped and
+  // the events from cycle c on are added; a read performed in cycle c returns the events up
+  // to cycle c - 2. Job handshakes and ARs are aimed exactly, in writes and in reads. A job's
+  // verdict and lane request come a fixed number of cycles after its acceptance, which the
+  // ports do not show, so for those two counters the acceptance is swept back from the
+  // write's cycle until the INVALID header or the AR comes before it: the result must step
+  // once from the written value plus one to the written value, and must be the written value
+  // once that marker is before the write's cycle.
+  task automatic counter_write_meets_event();
+    logic [31:0] value;
+    logic [31:0] result;
+    longint marker;
+    calibrate_aim();
+    if (aim_delay < 0) return;
+
+    // Reads
+    for (int counter = 0; counter < 4; counter += 3) begin
+      string text;
+      text = "";
+      for (int offset = 1; offset >= -4; offset--) begin
+        bit counted;
+        aimed_trial(counter, offset, 1'b0, value, result, marker);
+        counted = result == value + 32'd1;
+        text = {text, $sformatf(" %0d:%0d", offset, counted)};
+        if (result != value && !counted) fail($sformatf("%s read with an event %0d cycles from the read gives %h, %h before",
+                                                        counter_name(counter), offset, result, value));
+        else if (counted != (offset <= -CounterDelay))
+          fail($sformatf("%s: read %s the event %0d cycles from it", counter_name(counter), counted ? "includes" : "misses", offset));
+      end
+      $display("read meeting an event, %s, handshake offset:counted%s", counter_name(counter), text);
+    end
+
+    // Writes
+    for (int counter = 0; counter < 4; counter++) begin
+      string text;
+      int step_at;
+      int quiet;
+      bit stepped;
+      bit marker_seen;
+      text = "";
+      step_at = 999;
+      quiet = 0;
+      stepped = 1'b0;
+      marker_seen = 1'b0;
+      for (int offset = 3; offset >= -48; offset--) begin
+        bit counted;
+        value = random32();
+        if (value == 32'hFFFF_FFFF) value = 32'd0;
+        if ((counter == CounterJobs || counter == CounterMisses) && offset < -3) break;
+        aimed_trial(counter, offset, 1'b1, value, result, marker);
+        counted = result == value + 32'd1;
+        text = {text, $sformatf(" %0d:%0d", offset, counted)};
+        if (result != value && !counted) fail($sformatf("%s written %h with an event %0d cycles from the write reads %h",
+                                                        counter_name(counter), value, offset, result));
+        else if (counter == CounterJobs || counter == CounterMisses) begin
+          if (counted != (offset >= 0))
+            fail($sformatf("%s: event %0d cycles from the write %s", counter_name(counter), offset,
+                           counted ? "counted on top of the written value" : "lost"));
+        end
+        else begin
+          if (offset >= 0 && !counted) fail($sformatf("%s: event of a job accepted %0d cycles after the write lost", counter_name(counter), offset));
+          if (marker < 0 && counted) fail($sformatf("%s: counted on top of the written value, with the %s %0d cycles before the write",
+                                                    counter_name(counter), counter == CounterInvalid ? "INVALID header" : "AR", -marker));
+          if (counted && stepped) fail($sformatf("%s: counted again at acceptance %0d cycles from the write, after a drop",
+                                                 counter_name(counter), offset));
+          if (!counted && !stepped) begin
+            stepped = 1'b1;
+            step_at = offset;
+          end
+          if (!counted) quiet++;
+          if (marker < 0) marker_seen = 1'b1;
+          if (stepped && marker_seen && quiet >= 3) break;
+        end
+      end
+      if ((counter == CounterInvalid || counter == CounterLookups) && (!stepped || !marker_seen))
+        fail($sformatf("%s: the sweep did not reach an event before the write", counter_name(counter)));
+      $display("write meeting an event, %s, acceptance or handshake offset:counted%s", counter_name(counter), text);
+      if (counter == CounterInvalid || counter == CounterLookups)
+        $display("  %s: a job's event comes %0d cycles after its acceptance", counter_name(counter), -(step_at + 1));
+    end
+  endtask
+
+  task automatic test_counters();
+    axi_latency_min = 20;
+    axi_latency_max = 80;
+    counter_register_access();
+    standard_references();
+    counter_traffic();
+    counter_cut_writes();
+    counter_invalidate();
+    counter_core_reset();
+
+    // References 0 to 3 one tile column wide, as for the model cases, and 4 to 6 2048 wide
+    for (int index = 0; index < 7; index++) begin
+      bit column;
+      column = index < 4;
+      program_reference(index, column ? 8 : 2048, 1080, 1, 1, 34'(longint'(index + 1) <<< 20),
+                        34'((longint'(index + 1) <<< 20) + (longint'(1) <<< 18)),
+                        34'((longint'(index + 1) <<< 20) + (longint'(2) <<< 18)), column ? 1 : 256,
+                        column ? 1 : 128, identity_model(0, 0));
+    end
+    counter_exact_steps();
+    counter_wrap();
+    counter_write_meets_event();
+  endtask
+
+  // MODEL AND COUNTERS
+  // The model's checks take no simulated time, so the counters run after them in the same
+  // simulation, which keeps the bench within twelve runs. Each part prints its own errors.
+  task automatic test_model_counters();
+    int previous_errors;
+    previous_errors = errors;
+    test_model();
+    $display("model: %s, %0d errors", errors == previous_errors ? "pass" : "fail", errors - previous_errors);
+    previous_errors = errors;
+    test_counters();
+    $display("counters: %s, %0d errors", errors == previous_errors ? "pass" : "fail", errors - previous_errors);
+  endtask
+
   // RUN
   string  test = "workload";
   real    watchdog_us = 400.0;
@@ -2486,6 +3342,7 @@ module sapajou_rfs_tb;
       "reset_both":  test_reset_both();
       "stalls":      test_stalls();
       "model":       test_model();
+      "model_counters": test_model_counters();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 
@@ -2527,6 +3384,8 @@ module sapajou_rfs_tb;
       if (lane_open_tag[lane] >= 0) fail($sformatf("lane %0d ends inside job %0d", lane, lane_open_tag[lane]));
     end
     check_round_robin();
+    counter_check_idle("end of test");
+    if (counter_traffic_reads != 0) $display("counters: %0d reads during traffic checked", counter_traffic_reads);
   endtask
 
 endmodule

@@ -11,7 +11,7 @@ SCAN_OPENROAD ?= taskset -c $(SCAN_CPUS) openroad -exit -no_init
 
 # DATABASES
 # The latest stage of each level that has been written as DEF. The top's is in the folder that
-# the own checks read (TOP_CHECK_BUILD of flow/eco/eco.mk).
+# the own checks read (TOP_CHECK_BUILD of the Makefile).
 scan_def = $(or $(lastword $(wildcard $(addprefix $(1)/,place.def cts.def route.def eco.def))),$(1)/place.def)
 LANE_SCAN_DEF ?= $(call scan_def,$(LANE_BUILD))
 TOP_SCAN_DEF ?= $(call scan_def,$(TOP_CHECK_BUILD))
