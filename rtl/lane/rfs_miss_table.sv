@@ -262,8 +262,18 @@ module rfs_miss_table #(
   assign empty = used == '0;
 
   // PROTOCOL CHECK
-  // The L2 answers only requests, so every fill finds its entry, already sent.
-  fill_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  // The L2 answers only requests, so every fill finds its entry, already sent. The lane's reset
+  // is a register of the top that starts at any value, so the check waits until the reset has
+  // been applied once.
+`ifndef SYNTHESIS
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_applied <= 1'b1;
+  end
+
+  fill_has_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     release_entry |-> |(live_match & sent));
+`endif
 
 endmodule

@@ -14,7 +14,6 @@ module rfs_apb_bridge (
 
   // CORE HALF
   input  logic        clk,
-  input  logic        core_reset_sync_n,
   input  logic        top_reset_n,
   output logic        reg_write_enable,
   output logic [11:2] reg_address,
@@ -45,7 +44,10 @@ module rfs_apb_bridge (
     .q   (acknowledge_sync)
   );
 
-  // A new request waits until the acknowledge of the previous one has fallen.
+  // A new request waits until the acknowledge of the previous one has fallen. The capture
+  // below has no reset and only the rise of the request sees the synchronizer, so a setup
+  // phase cut by presetn raises no request, and a request never carries another access's
+  // address, data or direction.
   assign start = apb_psel & ~request & ~awaiting_release & ~acknowledge_sync;
 
   // access capture, held while the handshake is open
@@ -68,7 +70,7 @@ module rfs_apb_bridge (
     end else begin
       ready <= 1'b0;
       if (start) begin
-        request <= 1'b1;
+        request <= apb_reset_sync_n;
       end else if (request && acknowledge_sync) begin
         request          <= 1'b0;
         awaiting_release <= 1'b1;
@@ -114,8 +116,10 @@ module rfs_apb_bridge (
     end
   end
 
-  // The synchronizer output covers the first edge of a core reset, before top_reset_n falls.
-  assign no_effect        = ~core_reset_sync_n | ~top_reset_n;
+  // Only the registered reset selects, so the 33 response flops and the write enable share one
+  // decision. An access performed on the first edge after rst_n falls completes normally, and
+  // the reset clears what it wrote.
+  assign no_effect        = ~top_reset_n;
   assign reg_write_enable = perform & core_write & ~no_effect;
 
   // response, held until the next rising acknowledge

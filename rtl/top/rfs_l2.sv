@@ -816,9 +816,19 @@ module rfs_l2
   assign idle = (free_count == 7'(Entries)) & (hold_valid == 4'd0) & !pipeline_busy & (fill_valid == 4'd0);
 
   // PROTOCOL CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> entry_live[beat_id] & !entry_unsent[beat_id]);
-  assert property (@(posedge clk) disable iff (!rst_n) m_axi_rvalid |-> m_axi_rlast);
-  assert property (@(posedge clk) disable iff (!rst_n) r3_alloc |-> free_count != 7'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) invalidate |-> idle);
+  // The reset is a register that starts at any value, so the checks wait until it has been
+  // applied once.
+`ifndef SYNTHESIS
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_applied <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) beat_valid |-> entry_live[beat_id] & !entry_unsent[beat_id]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) m_axi_rvalid |-> m_axi_rlast);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) r3_alloc |-> free_count != 7'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) invalidate |-> idle);
+`endif
 
 endmodule

@@ -83,7 +83,9 @@ module sapajou_rfs
 
   // PORT GATING
   // The synchronizer output closes every handshake at the port as soon as rst_n
-  // falls, before the synchronous resets behind it have been clocked.
+  // falls, before the synchronous resets behind it have been clocked. The logic inside
+  // keeps the ungated handshakes, so that no register takes the asynchronous fall as
+  // data, and what it takes in that first cycle is cleared on the next edge.
   logic       job_open;
   logic       job_accept;
   logic [3:0] lane_win_valid;
@@ -91,7 +93,7 @@ module sapajou_rfs
   logic       l2_rready;
 
   assign job_ready     = job_open & core_reset_sync_n;
-  assign job_accept    = job_valid & job_ready;
+  assign job_accept    = job_valid & job_open;
   assign win0_valid    = lane_win_valid[0] & core_reset_sync_n;
   assign win1_valid    = lane_win_valid[1] & core_reset_sync_n;
   assign win2_valid    = lane_win_valid[2] & core_reset_sync_n;
@@ -147,7 +149,6 @@ module sapajou_rfs
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .clk               (clk),
-    .core_reset_sync_n (core_reset_sync_n),
     .top_reset_n       (top_reset_n),
     .reg_write_enable  (reg_write_enable),
     .reg_address       (reg_address),
