@@ -244,12 +244,14 @@ Job source and window consumers
 * Blocks larger than 64x64 are sent as several jobs of at most 64x64.
 * Finish programming a reference before sending the first job that uses the new values. A
   job keeps the values it was accepted with.
-* Before reusing a reference buffer for a new frame, write CTRL.INVALIDATE and wait for
-  STATUS.DRAINING to read 0 before the memory under the old frame changes. The unit closes
-  ``job_ready`` while it drains.
+* Before reusing a reference buffer for a new frame, stop sending jobs that read it, write
+  CTRL.INVALIDATE, wait for STATUS.DRAINING to read 0, change the memory, and only then send
+  jobs on the new frame. The unit closes ``job_ready`` while it drains.
 * Window output N leaves at the east edge beside lane N. Each window is 16 beats, header
-  first. A consumer that holds ``winN_ready`` low stalls only lane N. Windows of one output
-  arrive in job order and subblock order. Bits 159 to 150 of every beat are 0.
+  first. A consumer that holds ``winN_ready`` low stalls only lane N outside a drain. A drain
+  waits for every lane's windows, so while an output is held after a write of
+  CTRL.INVALIDATE, ``job_ready`` stays low and DRAINING reads 1. Windows of one output arrive
+  in job order and subblock order. Bits 159 to 150 of every beat are 0.
 
 AXI slave
 ---------
@@ -267,7 +269,11 @@ APB
 ---
 
 * APB3 slave on ``pclk``, 12 address bits, 32 data bits. An access takes three or four wait
-  states. An unmapped address reads 0 and completes with PSLVERR.
+  states when its setup phase ends at least seven ``pclk`` edges after the previous one's
+  (eight after an access with four), so one that starts as soon as the previous access
+  completes takes five or six. The first access after ``presetn`` takes up to six, or seven
+  if the reset synchronizer resolves late. An unmapped address reads 0 and completes with
+  PSLVERR.
 * An access whose acknowledge rises while the core is in reset completes with PSLVERR and
   no effect, and PREADY is never held for the length of a reset.
 * The bridge crosses to ``clk`` through two-flop synchronizers, with address and data held

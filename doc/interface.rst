@@ -87,7 +87,8 @@ Top-level ports
      - ``job_valid``, ``job_ready``, ``job_data``
      - in, out, in
      - 1, 1, 256
-     - valid/ready, format below
+     - valid/ready, format below. ``job_data`` is taken in the cycle in which ``job_valid``
+       and ``job_ready`` are both 1, and an offer may change or be withdrawn before that.
    * - windows
      - ``winN_valid``, ``winN_ready``, ``winN_data`` (N = 0 to 3)
      - out, in, out
@@ -284,8 +285,13 @@ APB registers
 Addresses are byte offsets on ``apb_paddr[11:0]``, bits [1:0] are ignored, and every
 register is 32 bits. Every register resets to 0 with ``rst_n``. An unmapped address reads 0
 and completes with PSLVERR, and a write to it has no effect. Writes to read-only fields are
-ignored. An access that completes with PSLVERR because of a core reset reads 0. An access
-takes three or four ``pclk`` wait states.
+ignored. An access that completes with PSLVERR because of a core reset reads 0.
+
+An access takes three or four ``pclk`` wait states when its setup phase ends at or after the
+seventh ``pclk`` edge after the previous access's setup phase ended (the eighth after an
+access with four wait states) and at or after the fifth ``pclk`` edge after ``presetn`` rises
+(the sixth if its synchronizer resolves late). An access whose setup phase ends earlier takes
+one more wait state for each ``pclk`` cycle by which it is early.
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +366,10 @@ takes three or four ``pclk`` wait states.
      - [11:0] luma stride in tiles, [27:16] chroma stride in tiles (U and V)
 
 AXI_ERROR is set by an error beat and stays set until written with 1. ERR_ADDR holds the
-first failing address since AXI_ERROR was last clear. An error beat in the cycle of the
-clearing write is kept, so AXI_ERROR reads 1 afterwards with that beat's address. IDLE reads 1
-when no job is held anywhere in the unit and the L2 has no read open; it follows the unit one
-cycle late.
+first failing address since AXI_ERROR was last clear. Clearing AXI_ERROR leaves ERR_ADDR as
+it is until the next error beat. An error beat in the cycle of the clearing write is kept, so
+AXI_ERROR reads 1 afterwards with that beat's address. IDLE reads 1 when no job is held
+anywhere in the unit and the L2 has no read open; it follows the unit one cycle late.
 
 Event counters
 --------------
@@ -403,10 +409,13 @@ event up to and including cycle c - 2.
 - CTRL.INVALIDATE does not change the counters. Jobs held back while the unit drains are not
   accepted, so they are not counted.
 - Each invalid job returns exactly one header beat with INVALID set on one window output, so
-  at idle INVALID_COUNT equals the number of such headers since the counter was last written.
-- At idle L2_MISS_COUNT equals the number of AR handshakes, and L2_LOOKUP_COUNT is at least
-  L2_MISS_COUNT, since every AXI read serves at least one lane request. A lane request that
-  hits in the L2 or merges into an open miss is counted by L2_LOOKUP_COUNT only.
+  if INVALID_COUNT was last written while the unit was idle, at idle it has counted every
+  such header since.
+- At idle L2_MISS_COUNT has counted every AR handshake since it was last written. If both
+  counters were last written while the unit was idle, at idle L2_LOOKUP_COUNT has counted at
+  least as many events since as L2_MISS_COUNT, because every AXI read serves at least one
+  lane request. A lane request that hits in the L2 or merges into an open miss is counted by
+  L2_LOOKUP_COUNT only.
 
 Invalidate
 ----------
@@ -416,8 +425,9 @@ which the core performs the write. The unit then finishes every job it holds, wi
 contents it has, and DRAINING reads 1.
 When every lane and the L2 are idle, every valid bit of every L1 and of the L2 is cleared in
 one cycle and ``job_ready`` reopens in the next. Every job accepted after the write's PREADY
-therefore sees empty caches. Memory that jobs in flight read must not change until DRAINING
-reads 0.
+therefore sees no line that was cached before the drain ended. Memory that jobs in flight read
+must not change until DRAINING reads 0. Send no job that reads a buffer from the write until
+its memory has changed, because lines fetched in between stay cached.
 
 Where requests meet
 -------------------
@@ -520,7 +530,8 @@ synchronous and the lane has one clock. The lane's parameter ``L1_BANKS`` is 4 o
    * - ``invalidate``
      - in
      - 1
-     - one-cycle pulse, only while ``idle``: clears every L1 valid bit
+     - one-cycle pulse, only while ``idle``: clears every L1 valid bit, and a job offered in
+       that cycle sees the cleared L1
    * - ``idle``
      - out
      - 1
