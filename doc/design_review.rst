@@ -73,8 +73,9 @@ it was built.
      - A core reset clears the APB acknowledge within three core cycles, under one ``pclk``
        period, so the same access ends two ways.
      - serious
-     - The core half never drops an acknowledge while the request is high; an access open at
-       or during a core reset completes with PSLVERR and no effect.
+     - The core half never drops an acknowledge while the request is high, and the top's
+       registered reset alone decides each access's response and write, so an access performed
+       while it is low completes with PSLVERR and no effect.
      - top bench ``test=reset_core`` (both outcomes checked)
    * - 9
      - Software writes invalidate while the job source keeps the queue full; the unit never

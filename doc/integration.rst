@@ -274,8 +274,10 @@ APB
   completes takes five or six. The first access after ``presetn`` takes up to six, or seven
   if the reset synchronizer resolves late. An unmapped address reads 0 and completes with
   PSLVERR.
-* An access whose acknowledge rises while the core is in reset completes with PSLVERR and
-  no effect, and PREADY is never held for the length of a reset.
+* An access that the core performs while it is in reset completes with PSLVERR and no
+  effect. Around the edges of ``rst_n`` the outcome depends on the ``clk`` edge on which the
+  core performs it (*Sapajou-RFS interface specification*, section Clocks and resets).
+  PREADY is never held for the length of a reset.
 * The bridge crosses to ``clk`` through two-flop synchronizers, with address and data held
   while the handshake is open. The master may take 2.0 ns of the ``pclk`` period in each
   direction.

@@ -45,18 +45,25 @@ until its synchronizer releases, ``job_ready``, every ``winN_valid``, ``m_axi_ar
        every lane (jobs, windows, L1 valid bits, miss tables), the L2 (valid bits, miss
        entries, pipeline) and the AXI master. Jobs and windows in flight are dropped and open
        AXI reads are forgotten, so the AXI slave must be reset with it.
-     - An APB access whose acknowledge rises while the core is in reset completes with
-       PSLVERR and no effect. This covers every access open when ``rst_n`` asserts and not yet
-       acknowledged, and every access arriving during the reset except one whose request
-       reaches the core in the reset's last core cycle, which may complete either way. An
-       access acknowledged before the assertion completes normally (a written value is then
-       cleared by the reset). PREADY is never held for the length of the reset.
+     - The APB half goes on. The core performs an access 3 to 5 ``clk`` cycles after the
+       ``pclk`` edge that ends its setup phase, once the APB half is idle. An access that it
+       performs before ``rst_n`` falls or on the first ``clk`` edge after the fall completes
+       normally, and a value it wrote is then cleared by the reset. One performed on a later
+       edge while ``rst_n`` is low, or on one of the first three ``clk`` edges after ``rst_n``
+       rises, completes with PSLVERR, reads 0 and has no effect. One performed on the fourth
+       edge after the rise may complete either way, and later ones complete normally. If
+       ``rst_n`` falls within a flop's setup window of a ``clk`` edge, that edge may count as
+       the first after the fall or not, so an access performed on the next edge may complete
+       either way. An access never completes with a mix of the two outcomes. PREADY is never
+       held for the length of the reset.
      - 8 ``clk`` cycles
    * - ``presetn`` alone
      - The APB half of the bridge: PREADY, PSLVERR and the captured read data.
      - The core keeps its registers and goes on. A request raised before ``presetn``
        asserted is still carried out by the core once, and the handshake returns to idle
-       without a second access.
+       without a second access. An access whose setup phase ends after ``presetn`` falls
+       raises no request and is not carried out, except that one whose setup phase ends
+       within a flop's setup window of the fall may be carried out.
      - 4 ``pclk`` cycles
    * - Both together (power-up)
      - All of the above.
@@ -475,12 +482,11 @@ Where requests meet
        cycle c - 2. The four counters are read one at a time, so two reads can differ by the
        events between them.
    * - A core reset during an access to an event counter
-     - As for every register (see Clocks and resets): an access whose acknowledge rises while
-       the core is in reset completes with PSLVERR, reads 0 and writes nothing, and the reset
-       clears every counter. A write acknowledged before ``rst_n`` asserts is cleared with it.
+     - As for every register (see Clocks and resets). The reset clears every counter, and with
+       it a value written by an access that completed normally at the assertion.
    * - ``presetn`` alone during traffic
-     - The counters go on counting. An access open in the APB half is completed by the core
-       once, as for every register.
+     - The counters go on counting. An access whose request was raised before ``presetn``
+       asserted is carried out by the core once, as for every register.
    * - Order of AXI reads and of R beats
      - Free.
    * - Order of windows on different outputs

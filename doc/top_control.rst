@@ -34,20 +34,22 @@ Resets
 
 Each reset pin goes through its own synchronizer, two DFFASRHQNx1 flops that assert at once and
 release on the second edge of their clock. These four flops are the only ones off the scan
-chains. The core synchronizer output drives three kinds of load:
+chains. The core synchronizer output drives two kinds of load:
 
 * the AND gates right before ``job_ready``, every ``winN_valid``, ``m_axi_arvalid`` and
   ``m_axi_rready``, so no transfer is offered or accepted from the instant ``rst_n`` falls;
 * one register for the top logic, one for the L2 and one for each lane, from which every
   other core flop resets synchronously, so the lanes see ``rst_n`` as a synchronous input
-  and the fan-out of the reset is timed from a clock edge;
-* the access half of the bridge, which treats an access in the first edge of a reset, before
-  the registered reset has fallen, as one in reset.
+  and the fan-out of the reset is timed from a clock edge.
 
-The APB synchronizer output closes PREADY at once, and passes two more ``pclk`` flops before
-it resets the registers of the APB half. The APB address and write-data capture registers
-have no reset, and neither have the two handshake synchronizers, ``request_seen`` and
-``acknowledge``.
+The access half of the bridge selects its response and write enable on the top's registered
+reset alone, one flop, so the 33 response flops and the write enable always take one
+decision.
+
+The APB synchronizer output closes PREADY at once, gates the rise of ``request``, and passes
+two more ``pclk`` flops before it resets the registers of the APB half. The APB address and
+write-data capture registers have no reset, and neither have the two handshake
+synchronizers, ``request_seen`` and ``acknowledge``.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -58,15 +60,19 @@ have no reset, and neither have the two handshake synchronizers, ``request_seen`
    * - ``rst_n``
      - job input, setup, queue, offers, invalidate state, every register of the map, STATUS
        and ERR_ADDR, and through their registered resets the lanes and the L2
-     - The APB half goes on. An access whose acknowledge rises while the core is in reset
-       completes with PSLVERR, reads 0 and has no effect. One acknowledged before the reset
-       completes normally, and a value it wrote is then cleared. PREADY comes within the
-       normal handshake time, however long the reset.
+     - The APB half goes on. The top's registered reset falls on the first ``clk`` edge after
+       ``rst_n`` falls and rises on the third after ``rst_n`` rises, or the fourth if the
+       synchronizer resolves late. An access performed on that first edge or before completes
+       normally, and a value it wrote is then cleared. One performed on a later edge, up to
+       and including the one on which the registered reset rises, completes with PSLVERR,
+       reads 0 and has no effect. PREADY comes within the normal handshake time, however long
+       the reset.
    * - ``presetn``
      - request, response and handshake state of the APB half, PRDATA, PSLVERR, PREADY
      - The core half goes on. A request that was already raised is carried out once, its
        response is dropped, and the handshake returns to idle before the APB half starts
-       another. Jobs, windows and AXI traffic are not touched.
+       another. A setup phase that ends after the synchronizer output has fallen raises no
+       request. Jobs, windows and AXI traffic are not touched.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -123,13 +129,16 @@ cycles at power-up, which keeps this order.
 APB bridge
 ----------
 
-The APB half captures PADDR[11:2], PWDATA and PWRITE and raises ``request`` when PSEL is high,
-no request is open and the synchronized acknowledge is low. It drops ``request`` when the
-acknowledge arrives, and waits for the acknowledge to fall before it takes the next access.
-The core half passes ``request`` through ``rfs_sync`` and two more flops, ``request_seen`` and
-``acknowledge``, none with a reset, so the acknowledge follows the request in every reset
-state. PENABLE and PADDR[1:0] are not read, since the request starts on PSEL and completes
-in the access phase, and a byte address inside a word selects that word.
+The APB half captures PADDR[11:2], PWDATA and PWRITE on a ``pclk`` edge at which PSEL is high,
+no request is open and the synchronized acknowledge is low, and on the same edge raises
+``request`` unless the APB reset synchronizer output is low. The capture has no reset, so a
+request never carries the address, data or direction of another access. The APB half drops
+``request`` when the acknowledge arrives, and waits for the acknowledge to fall before it
+takes the next access. The core half passes ``request`` through ``rfs_sync`` and two more
+flops, ``request_seen`` and ``acknowledge``, none with a reset, so the acknowledge follows the
+request in every reset state. PENABLE and PADDR[1:0] are not read, since the request starts
+on PSEL and completes in the access phase, and a byte address inside a word selects that
+word.
 
 .. list-table:: One access, with the first ``clk`` edge C1 after the request rises
    :header-rows: 1
@@ -160,10 +169,12 @@ in the access phase, and a byte address inside a word selects that word.
 
 C4 comes 3 to 5 ``clk`` cycles after P0. When it misses the sampling window of P1, every later
 step moves by one ``pclk`` cycle, so an access has three or four wait states and accesses
-follow each other every 7 or 8 ``pclk`` cycles. The response registers are written only at a
-rising acknowledge and have no reset, so PRDATA and PSLVERR are stable from C4 until the APB
-half has loaded them. A read that completes with PSLVERR returns 0, at an unmapped address as
-in reset. Every crossing runs from a flop to a flop.
+follow each other every 7 or 8 ``pclk`` cycles. After ``presetn`` the registers of the APB
+half leave reset on the fifth ``pclk`` edge after the pin rises, or the sixth if the
+synchronizer resolves late, and the first ``request`` can rise on that edge. The response
+registers are written only at a rising acknowledge and have no reset, so PRDATA and PSLVERR
+are stable from C4 until the APB half has loaded them. A read that completes with PSLVERR
+returns 0, at an unmapped address as in reset. Every crossing runs from a flop to a flop.
 
 An AXI error beat in the same cycle as the write that clears AXI_ERROR sets AXI_ERROR again and
 loads ERR_ADDR, so no error is lost between the two.
