@@ -7,17 +7,14 @@ integration, the L2 hit latency, the SLVT share, the routed lane's utilization, 
 insertion delay and skew across both levels, and flat timing across both levels. Each runs from make, prints a ``FIGURE`` line
 and exits 1 on a miss. A check that finds nothing to read fails as well.
 
-From release 1.1 the checks read the ECO'd top: three variables of ``flow/eco/eco.mk`` name
-the top's build folder (``TOP_CHECK_BUILD``, the ECO's), the root of the sources whose file
-lists the simulator checks read (``TOP_CHECK_SOURCE``, the patched copy) and the top's
-sign-off folder (``TOP_CHECK_SIGNOFF``). Set to ``build/sapajou_rfs``, ``.`` and
-``build/signoff/sapajou_rfs`` they give release 1.0's checks, with the same figures for flat
-timing at SS ``func`` and the top's scan check. Each check prints a ``reads`` line for every
-file it reads and fails on a missing one, and the simulator checks also fail on a file of the
-checkout's ``rtl/``, ``tb/`` or ``model/`` while they read the copy. Each of the seven own
-checks and the clock-tree target was seen to fail with an empty folder named in place of its
-input. ``make eco-equiv`` proves the ECO'd top's routed DEF equal to the patched RTL through
-the netlist that the ECO spliced.
+Three variables of the Makefile name what the checks read of the top: its build folder
+(``TOP_CHECK_BUILD``, ``build/sapajou_rfs``), the root of the sources whose file lists the
+simulator checks read (``TOP_CHECK_SOURCE``, ``.``) and its sign-off folder
+(``TOP_CHECK_SIGNOFF``, ``build/signoff/sapajou_rfs``). Each check prints a ``reads`` line for
+every file it reads and fails on a missing one, and with a copy of the sources named as the
+root the simulator checks also fail on a file of the checkout's ``rtl/``, ``tb/`` or
+``model/``. Each own check and the clock-tree target was seen to fail with an empty folder
+named in place of its input.
 
 In ``make check``, a miss of an own check that ``signoff/pending`` lists under the check's
 name (the first word of its row) prints ``LISTED MISS`` with the row and does not fail the

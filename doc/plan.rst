@@ -299,28 +299,23 @@ across the lanes' boundaries keep +48.1 ps of setup at SS and +17.8 ps of hold a
 routed unit (run 016). From freeze on, an RTL change needs a reason from a report, a review or
 a failing test, and coverage runs in continuous integration.
 
-Release 1.1: event counters
----------------------------
+Event counters
+--------------
 
-Release 1.1 adds four 32-bit event counters to the register file (JOB_COUNT, INVALID_COUNT,
-L2_LOOKUP_COUNT and L2_MISS_COUNT at 0x020 to 0x02C) so that software can profile the unit's
-job rate and the L2's hit rate. The lane does not change, and the top changes after freeze, so
-the counters are made as an ECO on release 1.0's routed top.
+Four 32-bit event counters in the register file (JOB_COUNT, INVALID_COUNT, L2_LOOKUP_COUNT and
+L2_MISS_COUNT at 0x020 to 0x02C) let software profile the unit's job rate and the L2's hit
+rate. They change only the top, and the top is laid out again from its sources with them.
 
 - Each event is registered by one flop in the unit that decides it: the job handshake and the
   shear verdict in the job queue, the arbiter's grant in the L2, and the AR handshake at the
   top's AXI port logic. The counter adds the flop in the next cycle, so a count trails its
-  event by two cycles. The AR event flop stands about 200 um north of the register file and
-  its bit reaches the counter within one period.
+  event by two cycles.
 - Each counter carries a flag per nibble that the nibble holds 0xF, so the carry into a
   nibble is the event and the flags below it and no carry ripples across 32 bits. A write is a
-  plain load in every cycle, with no enable for a clock gate to take, since the tree is frozen.
+  plain load in every cycle.
 - The counters join the read data behind the register multiplexer, which reads 0 and an
   address error at their offsets, and the APB response registers take the result.
-- The ECO copies the cones of the 160 new registers and the 33 response registers from the
-  patched copy's synthesis into release 1.0's routed top, sharing only registers, ports,
-  macros and lanes with it. New flops take the nearest existing clock leaf (an event flop at a
-  port register takes that register's leaf) and join the top's own scan chains 16 to 19 after
-  their nearest chain flop. Release 1.0's cells stay where they are, fixed and held through
-  every repair. The review of this change is findings 33 to 42 of the design review, and run
-  034 records how the ECO was brought to close.
+
+The counters were first made as an ECO on release 1.0's routed top (release 1.1, runs 034 and
+035). The patches and scripts of that ECO stay in ``eco/`` and ``flow/eco/``, outside the build,
+and run at commit 237300f.
