@@ -3,8 +3,9 @@ Own checks
 
 The sign-off command measures most of the specification's targets. The checks below cover
 what it leaves out: equivalence of the last netlist of each level's flow in continuous
-integration, the L2 hit latency, the SLVT share, the routed lane's utilization, the
-insertion delay and skew across both levels, and flat timing across both levels. Each runs from make, prints a ``FIGURE`` line
+integration, the L2 hit latency, the top's use of its reset synchronizers as data, the SLVT
+share, the routed lane's utilization, the insertion delay and skew across both levels, and flat
+timing across both levels. Each runs from make, prints a ``FIGURE`` line
 and exits 1 on a miss. A check that finds nothing to read fails as well.
 
 From release 1.1 the checks read the ECO'd top: three variables of ``flow/eco/eco.mk`` name
@@ -45,6 +46,10 @@ printing both steps' logs.
      - ``tests/l2_latency/l2_latency_tb.sv``
      - the top's RTL in the simulator
      - at most 9 cycles
+   * - ``reset-data``
+     - ``flow/checks/reset_data.py``
+     - the top's RTL files of ``designs/sapajou_rfs.json``
+     - at most one register bit other than plain copies per synchronizer
    * - ``vt-share``
      - ``flow/checks/vt_share.tcl``
      - the latest DEF or netlist of the top and of the lane, counted four times
@@ -121,6 +126,75 @@ a request gets no fill, since the figure would then not be a hit without content
 
 To see it fail, we ran the bench on a copy of the top with three more registers on the fill
 bus between the L2 and the lanes. It measured 10 cycles and failed.
+
+Resets as data
+--------------
+
+The top has two reset synchronizers, instances of ``rfs_reset_sync``: ``core_reset_sync_n``
+from ``rst_n`` on ``clk`` and ``apb_reset_sync_n`` from ``presetn`` on ``pclk``. Their outputs
+fall with the reset pin at any time and rise on a clock edge. A register that takes such an
+output as data can see it change inside its setup window. One flop resolves to one value, but
+several flops that take the same fall can resolve differently, and a multi-bit value is then
+left as a mix of old and new bits.
+
+The script reads the top's RTL files as ``designs/sapajou_rfs.json`` lists them, from the tree
+that ``RESET_DATA_SOURCE`` names (``TOP_CHECK_SOURCE`` unless set), and elaborates them in full
+with yosys, lanes included, with assertions left out. Every instance of ``rfs_reset_sync`` keeps
+its boundary, and from its ``rst_sync_n`` the script walks forward through combinational logic
+to every register input other than the clock and the asynchronous set and reset:
+
+- D, enable and synchronous reset all count as data.
+- Bitwise gates and multiplexer data inputs are followed bit by bit, and other operators from
+  any input bit to every output bit, so the count can only be too high.
+- Kit cells and SRAM macros are black boxes whose pins are taken from their Liberty. A clock
+  pin or a pin of the cell's clear or preset ends the walk. Any other input of a flop, latch or
+  clock gate counts as one bit, and each input bit of an SRAM counts as one bit. A
+  combinational cell passes every input to every output.
+- A memory write counts every word of each column it reaches.
+- The lane inputs that the walk crosses are listed.
+
+Each synchronizer may reach at most one register bit that is not a plain copy. A plain copy
+is a register whose D is the synchronizer output through buffers and inverters alone, with no
+enable or synchronous reset (``top_reset_n``, ``l2_reset_n``, ``lane_reset_n[3:0]``,
+``bridge_reset_stage``). We exempt these because a copy carries nothing but the reset and is
+itself the synchronous reset of its own group of registers. A copy that resolves a cycle late
+moves that group's reset by a cycle, and no value is built from bits of two cycles. The output
+ports gated by a synchronizer output (``job_ready``, ``win0_valid`` to ``win3_valid``,
+``m_axi_arvalid``, ``m_axi_rready``, ``apb_pready``) hold no state and are only listed.
+
+For each reset the check prints the registers it reaches, then one line such as ``FIGURE
+reset_data_bits apb_reset_sync_n 1 core_reset_sync_n 1``, and exits 1 with ``RESET DATA FAIL``
+when a reset reaches more than one bit. It also fails on a missing file, a yosys error, a
+design without a synchronizer, and when no register is reached at all. It takes about 25 s of
+one core and writes the netlist and yosys's log to ``build/checks/reset_data/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``core_reset_sync_n``
+     - ``apb_reset_sync_n``
+     - Outcome
+   * - commit f5d1165
+     - 6 copy bits, 1 other (``miss_event``)
+     - 1 copy bit, 1 other (``u_bridge.request``)
+     - pass
+   * - commit 9f780e8
+     - 6 copy bits, 2,656 other
+     - 1 copy bit, 0 other
+     - fail
+
+On the current RTL, ``miss_event`` registers the AR handshake after the port's gating and
+``u_bridge.request`` takes the APB synchronizer on its rise, one flop each. On the RTL of
+commit 9f780e8, exported with ``git archive`` and named by ``RESET_DATA_SOURCE``, the check
+failed. There the core synchronizer reached the bridge's ``response_data[31:0]`` and
+``response_error``, all ten register arrays of ``u_regs`` (2,422 bits) with its four event
+counters and error registers through the write enable, and ``u_queue.count``,
+``input_valid``, ``job_open`` and ``job_event`` through the job queue's accept. In a copy of
+the current RTL with ``lane_reset_n`` taken straight from the synchronizer, it failed with
+3,417 bits behind the ``rst_n`` inputs of all four lanes. With an empty folder named as the
+source it failed on the first missing file, and with the synchronizer module renamed it failed
+with ``no instance of rfs_reset_sync``.
 
 SLVT share
 ----------

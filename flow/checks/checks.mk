@@ -26,6 +26,19 @@ lane-utilization:
 	@PLATFORM_DIR=$(PLATFORM_DIR) UTIL_DEF=$(UTIL_DEF) $(CHECK_PIN) openroad -exit -no_init -threads 4 \
 	  flow/checks/utilization.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
 
+# Registers of the top that take a reset synchronizer's output as data, from the top's RTL
+# files (designs/sapajou_rfs.json) under RESET_DATA_SOURCE, which may name an exported older tree.
+RESET_DATA_SOURCE ?= $(TOP_CHECK_SOURCE)
+reset_data_files = $(patsubst ./%,%,$(addprefix $(RESET_DATA_SOURCE)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("designs/sapajou_rfs.json"))["files"]))')))
+.PHONY: reset-data
+reset-data:
+	@mkdir -p $(CHECK_BUILD)/reset_data
+	@$(call check_inputs,RESET DATA,designs/sapajou_rfs.json $(reset_data_files))
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PIN) python3 flow/checks/reset_data.py designs/sapajou_rfs.json \
+	  $(RESET_DATA_SOURCE) $(CHECK_BUILD)/reset_data | tee $(CHECK_BUILD)/reset_data/report.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # Flat insertion delay and skew from the sign-off's final netlists and slow parasitics of both
 # levels. A level without a final netlist is written from the latest DEF in its folder, and
 # without parasitics the check fails. The top's come from the sign-off folder and the build
