@@ -9,8 +9,9 @@ specification, and each has the bench case, model check or run that shows it. Fi
 to 32 come from two reviews of the change to per-bank lookups and row-and-column indexes
 after the first full pass (see Change after the first full pass in the plan), which reopened
 the RTL freeze. Findings 33 to 37 come from the review of release 1.1's event counters, made
-as an ECO on release 1.0's routed top, and 38 to 43 from our own review of that change while
-it was built.
+as an ECO on release 1.0's routed top (commit 237300f), and 38 to 43 from our own review of that
+change while it was built. Findings 44 to 46 come from a review of the resets and of flat
+timing after release 1.1, which laid the top out again from its sources with the counters.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +337,30 @@ it was built.
        of 12 on release 1.0's synthesized netlist). The assertion's ``disable iff`` reads the
        lane's reset pin, which a register of the top drives and which starts random.
      - minor
-     - None in release 1.1, since the lane is frozen with release 1.0: the assertion should
-       wait until the lane's reset has been seen. The miss stands in ``signoff/pending``.
-     - sign-off gatesim of run 035; the starts tried by hand in that run's record
+     - Every assertion whose reset a register drives (the lane's miss table and the L2) waits
+       until that reset has been applied once.
+     - bench run from a random start (doc/verification.rst); sign-off gatesim (run 036)
+   * - 44
+     - A write whose setup phase ``presetn`` cuts is still performed: the bridge's handshake
+       leaves reset two ``pclk`` edges after the APB synchronizer, so the edge that ends the
+       setup phase raises the request inside the reset.
+     - moderate
+     - Only the rise of the request sees the synchronizer output, and the capture of address,
+       data and direction has no reset, so a request never carries another access's fields.
+     - bench ``presetn`` cut cases (doc/verification.rst); run 036
+   * - 45
+     - A read performed as ``rst_n`` falls can return a mix of register bits with PSLVERR low:
+       33 response flops, the write enable and the job queue's accept took the core reset
+       synchronizer's asynchronous fall as data.
+     - moderate
+     - The bridge selects on the registered top reset alone, and the queue accepts on
+       ``job_open``, so no register but plain reset copies and one flop takes a synchronizer
+       output as data.
+     - own check ``reset-data`` (fails on the earlier RTL with 2,656 register bits); run 036
+   * - 46
+     - Flat timing derated the lanes' 48 SRAMs by 5%, not the 10% of a typical-only view,
+       since the top's constraints name only the top's SRAMs.
+     - minor
+     - The flat check derates every typical-only macro of both levels by 10% and fails if a
+       linked macro lacks it.
+     - own check ``flat-timing`` (seen to fail without the lanes' derate); run 036

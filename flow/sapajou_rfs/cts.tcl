@@ -207,9 +207,10 @@ set target [register_mean]
 puts [format "registers' mean clock arrival at SS: %.1f ps" $target]
 set chain_master [[ord::get_db] findMaster $clock_buffer]
 
-# The six nearest nets. A leaf net near the registers' mean takes the pin with no chain at all.
+# The six nearest nets, through one buffer at least. A macro's clock pin hung straight on a
+# leaf of 24 registers took that leaf's slew to 62.3 ps at TT, over the 60 ps limit.
 foreach sram $srams {
-  hang_sram $sram $feeds $target $chain_master 6 0
+  hang_sram $sram $feeds $target $chain_master 6 1
 }
 detailed_placement
 
@@ -224,6 +225,7 @@ foreach lane $lanes {
   puts [format "%s clock pin at SS: %.1f ps" $lane $late]
 }
 
+set port_buffers [buffered_inputs]
 repair_design
 repair_timing -setup -setup_margin 10
 run_hook cts_repair
@@ -231,6 +233,7 @@ run_hook cts_repair
 # Hold at both corners. The macros ask 50 ps at their typical view, which the fast corner
 # leaves to buffers on every macro input.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+restore_port_buffers $port_buffers
 detailed_placement
 check_placement
 

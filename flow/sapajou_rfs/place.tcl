@@ -129,10 +129,12 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs
+set port_buffers [buffered_inputs]
 estimate_parasitics -placement
 repair_design
 run_hook place_repair
 repair_timing -setup
+restore_port_buffers $port_buffers
 detailed_placement
 check_placement
 

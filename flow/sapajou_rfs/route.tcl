@@ -64,9 +64,11 @@ set_input_delay {*}[at_mean_arrival pclk] -min -20 [get_ports {scan_in[20]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
 global_route -start_incremental
+set port_buffers [buffered_inputs]
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+restore_port_buffers $port_buffers
 detailed_placement
 global_route -end_incremental
 
@@ -127,9 +129,11 @@ foreach corner $corners {
     [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
 global_route -start_incremental
+set port_buffers [buffered_inputs]
 repair_timing -setup -setup_margin 5
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+restore_port_buffers $port_buffers
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1

@@ -40,6 +40,42 @@ source $platform/setRC.tcl
 # LVT and SLVT as in synthesis. Scan flops may change size, never kind.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG* DFFASRHQN* *_R}
 
+# PORT BUFFERS
+# Setup repair takes a buffer out where that gains time, a port's too (m_axi_rvalid once the
+# event counters were added), and sign-off wants a buffer between every port and its logic.
+# Each repair notes the input ports that have one and puts back those that lost it.
+proc port_buffered {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  return [regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]
+}
+
+proc buffered_inputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [port_buffered $net]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
+proc restore_port_buffers {ports} {
+  set block [ord::get_db_block]
+  set restored {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    if {[port_buffered $net]} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer \
+      -net_name port_net
+    lappend restored $port
+  }
+  puts "port buffers put back: [llength $restored] $restored"
+}
+
 # ROUTING LAYERS
 # Signals and the clock on M2 to M7; M8 and M9 carry only the grid.
 proc set_top_layers {} {
