@@ -182,6 +182,11 @@ Runs and review findings
      - both resets together at random points of traffic, released in random order, memory
        changed meanwhile; both in each ``pclk`` cycle of a write
      - 7
+   * - ``test=reset_apb``, setup phase cut
+     - a write of 0x8d96becd to REF1_WM0 (0x140) whose setup phase ``presetn`` cuts, 1 ps
+       to 4.75 ns after its first edge, with PSEL still high at the edge that ends it;
+       REF1_WM0 must read 0 without PSLVERR 200 ``clk`` cycles after the release
+     - 17
    * - ``test=stalls``
      - random stalls on every port, latency 1 to 200, invalid jobs and far-outside windows
      - 1 to 10

@@ -2295,9 +2295,62 @@ module sapajou_rfs_tb;
   endtask
 
   // APB RESET
+  // A write whose setup phase presetn cuts. The requester resets on pclk, so PSEL is still
+  // high at the edge that ends the setup phase and falls after it. The write must not be
+  // performed, so the shadow keeps the register's old value.
+  int cuts_kept = 0;
+
+  task automatic setup_phase_cut(real offset_ns);
+    int          address;
+    logic [31:0] data;
+    bit          slverr;
+    bit          completed;
+    address = reference_register(1, 0);
+
+    // The bridge takes a setup phase only when idle, three edges after the last PREADY and
+    // four after presetn rises, so the write starts later than that.
+    repeat (5) @(posedge pclk);
+
+    // setup phase from a pclk edge, cut offset_ns later
+    @(posedge pclk);
+    #0.001;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = 12'(address);
+    apb_pwdata = 32'h8d96_becd;
+    #(offset_ns - 0.001);
+    clocks.apb_reset(1'b0);
+
+    // PSEL falls after the edge that ends the setup phase
+    @(posedge pclk);
+    #0.001;
+    apb_psel = 1'b0;
+    apb_pwrite = 1'b0;
+    repeat (ApbResetCycles - 1) @(posedge pclk);
+    random_phase(clocks.pclk_period_ns);
+    clocks.apb_reset(1'b1);
+
+    // readback
+    wait_cycles(200);
+    apb_access(1'b0, address, '0, data, slverr, completed);
+    if (completed && !slverr && data === shadow_value(address)) cuts_kept++;
+    else begin
+      fail($sformatf("write cut by presetn %.3f ns into its setup phase: %h reads %h, PSLVERR %0b, expected %h",
+                     offset_ns, address, data, slverr, shadow_value(address)));
+      apb_write(address, shadow_value(address));
+    end
+  endtask
+
   task automatic test_reset_apb();
     int kept = 0;
     int done = 0;
+    real cut_offsets[13] = '{0.001, 0.01, 0.1, 0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 3.5, 4.0, 4.5, 4.75};
+
+    // presetn in the setup phase of a write, up to 250 ps before the edge that ends it
+    foreach (cut_offsets[index]) setup_phase_cut(cut_offsets[index]);
+    $display("presetn in the setup phase of a write: %0d of %0d not performed", cuts_kept, $size(cut_offsets));
+
     axi_latency_min = 20;
     axi_latency_max = 100;
     standard_references();
