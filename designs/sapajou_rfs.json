@@ -77,9 +77,9 @@
       "+test=cases",
       "+test=errors",
       "+test=invalidate",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3",
       "+test=stalls",
       "+test=model_counters"
     ],

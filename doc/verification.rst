@@ -91,7 +91,8 @@ after its predecessor's, and the first job after a core reset to lane 0. Each me
 (4 MB) has its own generation, so the memory behind one reference can change while jobs on
 others run. A watchdog ends every run.
 
-We used the specification's minimum reset lengths, 8 ``clk`` and 4 ``pclk`` cycles.
+We used the specification's minimum reset lengths, 8 ``clk`` and 4 ``pclk`` cycles. Every run
+starts with both resets low from time 0, as at power-up.
 
 Workload
 --------
@@ -187,6 +188,10 @@ Runs and review findings
        to 4.75 ns after its first edge, with PSEL still high at the edge that ends it;
        REF1_WM0 must read 0 without PSLVERR 200 ``clk`` cycles after the release
      - 17
+   * - random start (``test=reset_core``, ``test=reset_apb``, ``test=reset_both``)
+     - both resets low from time 0 and every register random (``+verilator+rand+reset+2``,
+       seeds 4, 2 and 3); no assertion of the design may fire before a reset has acted
+     - 43
    * - ``test=stalls``
      - random stalls on every port, latency 1 to 200, invalid jobs and far-outside windows
      - 1 to 10

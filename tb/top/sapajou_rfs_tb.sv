@@ -3370,13 +3370,18 @@ module sapajou_rfs_tb;
   real    watchdog_us = 400.0;
 
   initial begin
+    // Both resets are low from time 0, as at power-up, so that a run started with
+    // +verilator+rand+reset+2 shows the design's assertions before any reset has acted.
+    clocks.both_low();
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_random(seed);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     show_jobs = $test$plusargs("show_jobs");
     errors += self_test();
 
+    // Printed only, since nothing has been reset yet; a random start shows here.
     #0.1;
+    $display("start state before the first clock edge: PRDATA %h PSLVERR %b", apb_prdata, apb_pslverr);
     both_resets();
     wait_cycles(2);
     $display("test %s seed %0d, clk %.3f ns, pclk %.3f ns from %.3f ns", test, seed, clocks.period_ns,
