@@ -60,8 +60,8 @@ printing both steps' logs.
    * - ``flat-timing``
      - ``flow/checks/flat_timing.tcl``
      - both levels' final netlists and parasitics, flat, at SS and FF in both modes
-     - setup and hold met, every loaded net annotated, insertion at most 650 ps, skew at most
-       120 ps
+     - setup and hold met, every loaded net annotated, every SRAM derated by 10%, insertion at
+       most 650 ps, skew at most 120 ps
    * - ``views-check``
      - ``flow/checks/views_check.tcl``, ``flow/checks/views_compare.tcl``
      - both levels' hand-off views at SS, TT and FF, and the project's constraints
@@ -179,6 +179,15 @@ SRAM views, because several corners in one session would mix their clock latenci
 sessions (SS and FF, ``func`` and ``shift``) run one after the other on cores 0 to 3 with four
 threads, and each log ends with its wall time.
 
+The SRAMs have a typical view only, so each level's constraints derate its own SRAMs by 10%,
+on both sides of their delays and on the late side of their checks. The top's constraints name
+only the top's 12 SRAMs, because the top's sign-off reads the lanes as timing models. The
+session therefore derates the lanes' 48 SRAMs itself: every master whose Liberty file does
+not name the session's corner takes the same 10%. It then measures every SRAM instance as
+timed, its first clock-to-output arc late and early and the setup time at its worst input,
+each against the library's figure. A ratio more than 0.002 away from 1.10 (late), 0.90
+(early) or 1.10 (setup) fails the check.
+
 For each session, ``build/checks/flat/CORNER_MODE/`` receives:
 
 .. list-table::
@@ -196,6 +205,8 @@ For each session, ``build/checks/flat/CORNER_MODE/`` receives:
      - the tool's annotation report, and the nets that fail the check
    * - ``clock.txt``
      - insertion delay and skew for each clock root, over every register and SRAM clock pin
+   * - ``sram_derate.txt``
+     - the three ratios of every SRAM instance
 
 A driver without a load (the unused bits of the SRAM outputs, spare adder outputs) carries no
 path and is not counted, and neither is the net of a top port. Any other unannotated or partly
@@ -203,8 +214,8 @@ annotated net fails the check. The insertion and skew limits are taken from a ``
 the top's limits file whose figure names the flat insertion or skew, and are otherwise the
 specification's 650 ps and 120 ps. Each session prints one line such as
 ``FIGURE flat SS func setup_wns_ps ... hold_wns_ps ... insertion_ps ... skew_ps ...`` and exits
-1 on negative slack, a limit missed, an unannotated net, or an input that is missing or a
-report that cannot be read.
+1 on negative slack, a limit missed, an unannotated net, an SRAM without its derate, or an
+input that is missing or a report that cannot be read.
 
 The slack that is judged is that of the paths from a register or SRAM to a register or SRAM,
 on either level. Port budgets count from the registers' mean clock arrival, and in one flat
@@ -331,6 +342,63 @@ The misses with ports are ``m_axi_arvalid`` against the flat mean in ``func`` an
 ``scan_in[16]`` into its chain's first flop in ``shift``. A session takes about 22 s and
 1.5 GB. With a 900 ps clock in a copy of the constraints, SS ``func`` reads -36.3 ps between
 registers (TNS -506.0 ps) and fails.
+
+The figures above and in the results below were taken before the session derated the lanes'
+SRAMs. Their delays then took the cells' 5%, about 11 ps less each way on a clock-to-output
+arc of 218 ps, and their setup times no derate at all. ``FLAT_SRAM_DERATE=0`` leaves the
+session's derate out, as the check then was. On the top laid out again with the event
+counters in its sources (routed DEF ``728c1de2``), and the lane of the same build, SS ``func``
+then printed::
+
+   typical-only SRAMs: 60 instances of 4 masters, 48 without the 10% derate
+   FLAT TIMING FAIL SS func: 48 SRAMs without the 10% derate, first u_lane0/g_bank[0].u_bank.g_row[0].u_data_high.u_macro fakeram7_64x256 late 1.050 early 0.950 setup 1.000
+
+and exited 1, with the same slack, insertion and skew as the run with the derate. In that run
+all 60 SRAMs read 1.100, 0.900 and 1.100, and every session passed, each in 86 to 92 s on
+one core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup, between registers (ps)
+     - Hold, between registers (ps)
+     - With ports, setup / hold (ps)
+     - Boundary setup, hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - SS ``func``
+     - 8.0
+     - 28.4
+     - 8.0 / 28.4
+     - 25.0, 49.2
+     - 606.8
+     - 82.9
+   * - SS ``shift``
+     - 710.3
+     - 28.4
+     - 682.8 / 28.4
+     - 8746.2, 49.2
+     - 606.8
+     - 82.9
+   * - FF ``func``
+     - 107.9
+     - 9.5
+     - 107.9 / 9.2
+     - 240.2, 11.7
+     - 412.8
+     - 84.8
+   * - FF ``shift``
+     - 828.9
+     - 9.5
+     - 803.7 / -10.7
+     - 9082.1, 11.7
+     - 412.8
+     - 84.8
+
+The worst setup path lies inside the top's warp setup (``u_shear``), and the worst hold at FF
+between two bits of the L2's fill register. The misses with ports are ``scan_out[17]`` and
+``scan_out[16]`` in ``shift``, which the top's sign-off judges.
 
 Results
 -------

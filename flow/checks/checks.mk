@@ -68,8 +68,8 @@ clock-tree:
 # parasitics are those in TOP_CHECK_BUILD. Its netlist is written from the database when that is
 # newer, and named after the database's folder, so that each release's top has its own.
 # FLAT_DEVELOPMENT=1 lets a run without the top's parasitics go on, and marks its figures.
-# FLAT_SPEF_LANES and FLAT_CONSTRAINTS (a folder with both modes' SDC) are there to see the
-# check fail.
+# FLAT_SPEF_LANES, FLAT_CONSTRAINTS (a folder with both modes' SDC) and FLAT_SRAM_DERATE=0 are
+# there to see the check fail.
 FLAT_BUILD ?= $(CHECK_BUILD)/flat
 FLAT_TOP_DB ?= $(TOP_CHECK_BUILD)/route.odb
 FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/$(notdir $(TOP_CHECK_BUILD)).v
@@ -98,8 +98,9 @@ flat-timing:
 	    FLAT_SDC=$(FLAT_CONSTRAINTS)/sapajou_rfs.$$mode.sdc FLAT_LIMITS=signoff/sapajou_rfs.limits.toml \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) $(if $(FLAT_SPEF_LANES),FLAT_SPEF_LANES="$(FLAT_SPEF_LANES)") \
+	    $(if $(FLAT_SRAM_DERATE),FLAT_SRAM_DERATE=$(FLAT_SRAM_DERATE)) \
 	    $(FLAT_LAYOUT) -threads 4 -no_splash flow/checks/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $$log; \
-	  grep -E '^(reads|limits|annotation|setup|hold|with ports|clock sinks|FIGURE|FLAT TIMING|elapsed|Error)' $$log; \
+	  grep -E '^(reads|limits|annotation|typical-only|setup|hold|with ports|clock sinks|FIGURE|FLAT TIMING|elapsed|Error)' $$log; \
 	done; done; \
 	exit $$status

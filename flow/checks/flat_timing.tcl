@@ -62,7 +62,7 @@ puts [format "limits: insertion %.0f ps, skew %.0f ps (%s)" $max_insertion_ps $m
 
 # VIEWS
 # One corner only. With several in one session a clock's latency mixes them. The SRAMs have
-# a typical view only, which the constraints derate.
+# a typical view only, which is derated below.
 read_kit $platform $corner {L SL R} {fakeram7_64x256 fakeram7_64x28 fakeram7_256x256 fakeram7_256x32}
 
 # DESIGN
@@ -96,6 +96,23 @@ set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
+
+# TYPICAL-ONLY MASTERS
+# A master whose Liberty file does not name the session's corner has a typical view only. Its
+# delays are derated by 10% on both sides and its checks on the late side, as each level's
+# constraints derate its own SRAMs. The top's constraints name only the top's SRAMs, because
+# its sign-off times the lanes as models, so the lanes' SRAMs take their derate here.
+# FLAT_SRAM_DERATE=0 leaves this out, to see the test below fail.
+set typical_masters {}
+foreach library [get_libs *] {
+  if {![string match "*_${corner}_*" [file tail [get_property $library filename]]]} {
+    lappend typical_masters {*}[get_lib_cells [get_name $library]/*]
+  }
+}
+if {![info exists ::env(FLAT_SRAM_DERATE)] || $::env(FLAT_SRAM_DERATE) ne "0"} {
+  set_timing_derate -early 0.90 -cell_delay $typical_masters
+  set_timing_derate -late 1.10 -cell_delay -cell_check $typical_masters
+}
 
 # ANNOTATION
 # A driver without a load (an unused SRAM output bit, a spare adder output) carries no path
@@ -161,6 +178,73 @@ if {[llength $missing]} {
   set out [open $reports/unannotated.txt w]
   puts $out [join $missing "\n"]
   close $out
+}
+
+# SRAM DERATES
+# Each instance of a typical-only master is measured as timed: its first clock-to-output arc,
+# late and early, and the setup time at its worst input, each against the library's figure.
+set derate_report [open $reports/sram_derate.txt w]
+set typical_count 0
+set underated {}
+foreach master $typical_masters {
+  foreach instance [get_cells -quiet -hierarchical -filter "ref_name == [get_name $master]" *] {
+    incr typical_count
+    set output_edge ""
+    set setup_edges [dict create]
+    foreach edge [concat {*}[get_timing_edges -of_objects $instance]] {
+      set role [sta::Edge_role $edge]
+      if {$role eq "Reg Clk to Q" && $output_edge eq ""} {
+        set output_edge $edge
+      } elseif {$role eq "setup"} {
+        dict set setup_edges [get_full_name [get_property $edge to_pin]] $edge
+      }
+    }
+
+    set setup none
+    set path_end [find_timing_paths -path_delay max -to [get_pins -of_objects $instance] -group_path_count 1 -endpoint_path_count 1]
+    if {$path_end ne "" && [dict exists $setup_edges [get_full_name [$path_end pin]]]} {
+      set edge [dict get $setup_edges [get_full_name [$path_end pin]]]
+      set transition [dict get {^ rise v fall} [$path_end end_transition]]
+      set setup [expr {[$path_end margin] * 1e12 / [get_property $edge delay_max_$transition]}]
+    }
+
+    set ratios [dict create late none early none]
+    if {$output_edge ne ""} {
+      set clock_vertex [lindex [[get_property $output_edge from_pin] vertices] 0]
+      set output_vertex [lindex [[get_property $output_edge to_pin] vertices] 0]
+      foreach {side min_max} {late max early min} {
+        set output_path [sta::vertex_worst_arrival_path_rf $output_vertex rise $min_max]
+        set clock_path [sta::vertex_worst_arrival_path_rf $clock_vertex rise $min_max]
+        if {$output_path eq "NULL" || $clock_path eq "NULL" ||
+            [lindex [$output_path pins] 1] ne [get_property $output_edge from_pin]} {
+          continue
+        }
+        dict set ratios $side [expr {([$output_path arrival] - [$clock_path arrival]) * 1e12 /
+          [get_property $output_edge delay_${min_max}_rise]}]
+      }
+    }
+
+    set late [dict get $ratios late]
+    set early [dict get $ratios early]
+    set line "[get_full_name $instance] [get_name $master]"
+    foreach {side ratio} [list late $late early $early setup $setup] {
+      append line " $side " [if {$ratio eq "none"} {set ratio} {format %.3f $ratio}]
+    }
+    puts $derate_report $line
+    if {$late eq "none" || $early eq "none" || $setup eq "none" || abs($late - 1.10) > 0.002 ||
+        abs($early - 0.90) > 0.002 || abs($setup - 1.10) > 0.002} {
+      lappend underated $line
+    }
+  }
+}
+close $derate_report
+puts [format "typical-only SRAMs: %d instances of %d masters, %d without the 10%% derate" \
+  $typical_count [llength $typical_masters] [llength $underated]]
+if {$typical_count == 0} {
+  lappend problems "no typical-only SRAM found"
+}
+if {[llength $underated]} {
+  lappend problems "[llength $underated] SRAMs without the 10% derate, first [lindex $underated 0]"
 }
 
 # SLACK BY CLOCK
