@@ -32,7 +32,8 @@ counters). They were made as an ECO on release 1.0's routed top, so for the chip
   for its header lines.
 - In run 035 flat timing of the ECO'd top with its four lanes met at SS and FF in both modes:
   setup +4.4 ps between registers and +5.0 ps across the lane boundaries at SS, hold +9.6 ps
-  at FF, insertion 617.4 ps and skew 99.6 ps at SS. The top's own sign-off read setup
+  at FF, insertion 617.4 ps and skew 99.6 ps at SS, with the lanes' SRAMs then at the cells'
+  5% derate. The top's own sign-off read setup
   +21.1 ps and hold +8.0 ps, and its gate-level runs of the spliced netlist fail from one
   random start (the README's open items), so release 1.1 is not signed off.
 - The figures in the sections below stay those of release 1.0 where the section says so.
@@ -76,7 +77,8 @@ Signed-off layout and flat timing
 ``make views`` links each level's GDS into the views. Those that run 033 signed off come from
 commit e40f4f0, and a rebuild from that commit gives the same routed DEFs. Flat timing
 of that build, both routed netlists with their extracted parasitics and the lanes at their
-four placements:
+four placements (the lanes' SRAMs then took the 5% derate of the cells, see *Own checks*,
+section Flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +348,14 @@ after reading these on the routed database, written out in full, with two change
   false paths in ``func``, ``scan_en`` held at 0 in ``func``, and the window bits 159 to 150
   held at 0.
 
-Both files keep the same clocks, uncertainties (30 ps setup, 8 ps hold), 5% derates (10% on
-the SRAMs), port drivers (BUFx4) and 5 fF loads. The read-back check below shows that the
+Both files keep the same clocks, uncertainties (30 ps setup, 8 ps hold), 5% derates, port
+drivers (BUFx4) and 5 fF loads. Each level's files derate its own SRAMs by 10% on both sides
+of their delays and by 10% late on their setup times: ``fakeram7_64x256`` and
+``fakeram7_64x28`` in the lane's, ``fakeram7_256x256`` and ``fakeram7_256x32`` in the top's.
+The top's files do not name the lanes' SRAMs, because they time each lane by its model, whose
+arcs already carry the lane's derate. A flat analysis that links the lane's netlist under the
+top must derate the lanes' SRAMs itself, as our flat timing does. The read-back check below
+shows that the
 hand-off SDC gives the routed netlist the same slack as the project's constraints at every
 port, with one known difference: the timer credits an output path with the early and late
 spread of the clock path that it shares with the reference register, a credit that the
