@@ -7,36 +7,37 @@ Ports, formats, registers and the outcome of every collision are specified in th
 *Sapajou-RFS interface specification*; the floorplan and clocking are derived in the
 *Sapajou-RFS implementation plan*.
 
-The figures below are those of release 1.0: both levels signed off from a clean checkout of
-commit e40f4f0 in run 033, with their views read back on that build. Run 026 is the first
-reading of the views, on earlier databases.
+The figures below are those of release 1.0, both levels signed off from a clean checkout of
+commit e40f4f0 in run 033 with their views read back on that build, unless a section names
+release 1.2. Run 026 is the first reading of the views, on earlier databases.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds four event counters to the register file (JOB_COUNT, INVALID_COUNT,
+Release 1.2 adds four event counters to the register file (JOB_COUNT, INVALID_COUNT,
 L2_LOOKUP_COUNT and L2_MISS_COUNT at 0x020 to 0x02C, in the interface specification's Event
-counters). They were made as an ECO on release 1.0's routed top, so for the chip team:
+counters) and repairs the APB bridge's behaviour around both resets. Only the top changes, and
+it is laid out again from its sources, so for the chip team:
 
-- The ports, pin shapes, pin order, outline and abstract (LEF) are those of release 1.0, and
-  the lane and its views are unchanged.
-- The top's netlist, timing models, SPEF and SDC are written again from the ECO's routed
-  database by ``make views``, and the GDS differs only in the top's own cells near the register
-  file, the L2 arbiter and the AXI read port: 160 registers and about 2,600 gates added, 1,853
-  gates removed, none moved (run 034).
+- The ports, pin order, outline and lane placement are those of release 1.0. The floorplan
+  and pin-order tables below, written again from release 1.2's floorplan, are unchanged.
+- The lane's netlist, layout and views are release 1.0's. The top's netlist, GDS, timing
+  models, SPEF and SDC are new, and ``make views`` writes them.
 - Software that wants the counters reads or writes them as any register. A read of 0x020 to
   0x02C completes with PSLVERR on release 1.0, which tells the two apart.
-- ``make views`` writes the ECO'd top's views, and ``make views-check`` read them back at SS,
-  TT and FF with every port within its tolerance, on the build of run 034, whose ECO database
-  run 035 rebuilt byte for byte. The LEF written from the ECO'd top equals release 1.0's but
-  for its header lines.
-- In run 035 flat timing of the ECO'd top with its four lanes met at SS and FF in both modes:
-  setup +4.4 ps between registers and +5.0 ps across the lane boundaries at SS, hold +9.6 ps
-  at FF, insertion 617.4 ps and skew 99.6 ps at SS, with the lanes' SRAMs then at the cells'
-  5% derate. The top's own sign-off read setup
-  +21.1 ps and hold +8.0 ps, and its gate-level runs of the spliced netlist fail from one
-  random start (the README's open items), so release 1.1 is not signed off.
-- The figures in the sections below stay those of release 1.0 where the section says so.
+- An APB access near a reset completes as the interface specification's Reset behaviour
+  table states. An access whose setup phase ends after ``presetn`` falls is not carried out,
+  and one that the core performs on the first ``clk`` edge after ``rst_n`` falls completes
+  normally, its write then cleared by the reset.
+- ``make views-check`` read both levels' views back at SS, TT and FF with every port within
+  its tolerance, on run 036's layout (the same DEFs). At the top the worst port setup under
+  the project's constraints is +8.0 ps at SS and the worst port hold +9.2 ps at FF, and the
+  timing model differs from the netlist by at most 1.6 ps.
+- Flat timing of the top with its four lanes, every SRAM derated by 10%, met at SS and FF in
+  both modes on run 036's layout: setup +8.0 ps between registers and +25.0 ps across the
+  lane boundaries at SS, hold +9.5 ps at FF, insertion 606.8 ps and skew 82.9 ps at SS. The
+  top's own sign-off, which times the lanes by their models, reads setup +4.9 ps (a lane 0
+  miss request into the L2) and hold +1.9 ps (the dispatch's job bits into lane 0 at FF).
 
 Hand-off views
 --------------

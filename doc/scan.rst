@@ -63,17 +63,17 @@ the APB side. No chain mixes clocks.
      - ``clk``
    * - ``sapajou_rfs``
      - 16
-     - 3,446
+     - 3,679
      - 0
-     - 3,446
-     - the input
+     - 3,679
+     - complemented
      - ``clk``
    * - ``sapajou_rfs``
      - 17, 18, 19
-     - 3,447 each
+     - 3,680 each
      - 0
-     - 3,447
-     - complemented
+     - 3,680
+     - the input
      - ``clk``
    * - ``sapajou_rfs``
      - 20
@@ -83,14 +83,8 @@ the APB side. No chain mixes clocks.
      - complemented
      - ``pclk``
 
-Release 1.1's ECO adds 160 scan flops (the event counters and their event flops) to the
-top's own chains, each after the nearest chain flop of chains 16 to 19, with the scan ports
-unchanged. On the ECO'd top (run 034) the chains hold 3,673, 3,761, 3,641 and 3,644 flops (16
-to 19), 81, 74, 2 and 3 of them new, and the top 108,778 scan flops with its lanes. Chain 20
-keeps its 83. ``make top-scan`` traces and shifts every chain of the ECO'd top (5,890 cycles,
-pass).
-
-The lane holds 22,730 scan flops and the top 104,790 with its four lanes (13,870 of its own).
+The lane holds 22,730 scan flops and the top 105,722 with its four lanes (14,802 of its own,
+the event counters' 160 among them).
 In the lane, 32 links pass two inverters in series and 16 pass one buffer, so a chain's output
 is complemented exactly when its length is odd. The two ``rfs_sync`` first stages of
 the APB bridge sit inside chains 17 and 20; no chain ends on one.
