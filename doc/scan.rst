@@ -83,7 +83,7 @@ the APB side. No chain mixes clocks.
      - complemented
      - ``pclk``
 
-The lane holds 22,730 scan flops and the top 105,722 with its four lanes (14,802 of its own,
+The lane holds 23,494 scan flops and the top 108,778 with its four lanes (14,802 of its own,
 the event counters' 160 among them).
 In the lane, 32 links pass two inverters in series and 16 pass one buffer, so a chain's output
 is complemented exactly when its length is odd. The two ``rfs_sync`` first stages of

@@ -416,11 +416,13 @@ with unique X values) and, for the same sources, in the four-state simulator.
    * - ``test=reset_core``
      - pass, 1.1 s
      - pass
-     - reads 10 refused and 22 completed, writes 12 refused and 20 completed (Verilator)
+     - both outcomes seen for reads and writes; the counts of release 1.0's RTL were not read
+       again after the bridge's repair (run 036 passes the run)
    * - ``test=reset_apb``
      - pass, 1.1 s
      - pass
-     - 15 cut writes carried out, 5 not (Verilator)
+     - 13 of 13 writes whose setup phase ``presetn`` cuts not carried out (seeds 1 to 8); the
+       other cut writes' counts were not read again after the bridge's repair
    * - ``test=reset_both``
      - pass, 0.6 s
      - pass

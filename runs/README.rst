@@ -333,3 +333,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 14,263 / 12,800 (lane); 10,913 / 202,626 (top)
+   * - :doc:`036-release-1.2`
+     - both, clean checkout of 5334981
+     - whole sign-off of the lane and of the top (SIGNOFF PASS both), own checks
+     - +50.1 (lane), +4.9 (top), sign-off; flat +8.0
+     - 0
+     - +8.5 (lane, FF), +1.9 (top, FF); flat +9.5
+     - 0
+     - 0
+     - 14,263 / 12,800 (lane); 10,754 / 202,626 (top)

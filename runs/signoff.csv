@@ -13,19 +13,19 @@ rfs_lane,synth_cells,58085
 rfs_lane,timed_endpoints,97768
 rfs_lane,wire_length_um,1.1968e+06
 sapajou_rfs,bench_cycles_per_window,39
-sapajou_rfs,cell_area_um2,10771.9
+sapajou_rfs,cell_area_um2,10754.1
 sapajou_rfs,core_area_um2,286672
 sapajou_rfs,die_area_um2,286850
 sapajou_rfs,excepted_endpoints,370
 sapajou_rfs,exceptions,18
-sapajou_rfs,hold_slack_ns,0.006612
+sapajou_rfs,hold_slack_ns,0.00189
 sapajou_rfs,max_delays_ns,0.952
 sapajou_rfs,period_ns,0.952
-sapajou_rfs,power_mw,428.721
-sapajou_rfs,setup_slack_ns,0.027797
-sapajou_rfs,synth_cells,48383
-sapajou_rfs,timed_endpoints,70692
-sapajou_rfs,wire_length_um,1.45393e+06
+sapajou_rfs,power_mw,428.486
+sapajou_rfs,setup_slack_ns,0.004938
+sapajou_rfs,synth_cells,46921
+sapajou_rfs,timed_endpoints,71332
+sapajou_rfs,wire_length_um,1.44827e+06
 sapajou_rfs_counters,bench_cycles_per_window,39
 sapajou_rfs_counters,cell_area_um2,10913.3
 sapajou_rfs_counters,core_area_um2,286672
