@@ -62,17 +62,17 @@ the APB side. No chain mixes clocks.
      - as lane chain m
      - ``clk``
    * - ``sapajou_rfs``
-     - 16
+     - 16 (routed, run 036)
      - 3,679
-     - 0
-     - 3,679
+     - 20
+     - 3,699
      - complemented
      - ``clk``
    * - ``sapajou_rfs``
-     - 17, 18, 19
+     - 17, 18, 19 (routed, run 036)
      - 3,680 each
-     - 0
-     - 3,680
+     - 12, 10, 8
+     - 3,692, 3,690, 3,688
      - the input
      - ``clk``
    * - ``sapajou_rfs``
