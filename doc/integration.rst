@@ -271,12 +271,10 @@ AXI slave
 APB
 ---
 
-* APB3 slave on ``pclk``, 12 address bits, 32 data bits. An access takes three or four wait
-  states when its setup phase ends at least seven ``pclk`` edges after the previous one's
-  (eight after an access with four), so one that starts as soon as the previous access
-  completes takes five or six. The first access after ``presetn`` takes up to six, or seven
-  if the reset synchronizer resolves late. An unmapped address reads 0 and completes with
-  PSLVERR.
+* APB3 slave on ``pclk``, 12 address bits, 32 data bits, with the wait states that the
+  *Sapajou-RFS interface specification*, section APB registers, gives (five or six for an
+  access that starts as soon as the previous one completes). An unmapped address reads 0 and
+  completes with PSLVERR.
 * An access that the core performs while it is in reset completes with PSLVERR and no
   effect. Around the edges of ``rst_n`` the outcome depends on the ``clk`` edge on which the
   core performs it (*Sapajou-RFS interface specification*, section Clocks and resets).

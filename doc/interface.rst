@@ -295,10 +295,10 @@ and completes with PSLVERR, and a write to it has no effect. Writes to read-only
 ignored. An access that completes with PSLVERR because of a core reset reads 0.
 
 An access takes three or four ``pclk`` wait states when its setup phase ends at or after the
-seventh ``pclk`` edge after the previous access's setup phase ended (the eighth after an
-access with four wait states) and at or after the fifth ``pclk`` edge after ``presetn`` rises
-(the sixth if its synchronizer resolves late). An access whose setup phase ends earlier takes
-one more wait state for each ``pclk`` cycle by which it is early.
+third ``pclk`` edge after the edge at which the previous access completed, and at or after the
+fifth ``pclk`` edge after ``presetn`` rises (the sixth if its synchronizer resolves late). An
+access whose setup phase ends earlier takes one more wait state for each ``pclk`` cycle by
+which it is early.
 
 .. list-table::
    :header-rows: 1
