@@ -342,3 +342,12 @@ placement). Area is the standard cells' (taps and buffers included) over the mac
      - 0
      - 0
      - 14,263 / 12,800 (lane); 10,754 / 202,626 (top)
+   * - :doc:`037-release-bars`
+     - both, run 036's built files on f455bba
+     - the sign-off command's ``--release`` bars on both levels (SIGNOFF PASS both)
+     - +50.1 (lane), +4.9 (top), sign-off
+     - 0
+     - +8.5 (lane, FF), +1.9 (top, FF)
+     - 0
+     - 0
+     - 14,263 / 12,800 (lane); 10,754 / 202,626 (top)
