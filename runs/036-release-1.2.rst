@@ -159,5 +159,6 @@ Not run
 
 The sign-off command's ``--release`` bars were not run: the command refuses them beside
 ``--record``, and a second whole run of both levels did not fit before the end of the session.
+Run 037 ran them later on this run's built files.
 ``.ci/run`` was not run on a clean clone of this commit; its items were run one by one on the
 main build (``top-check``, ``top-early``, ``reset-data``) or inside this run.
