@@ -56,11 +56,14 @@ Top
     figures: bench_cycles_per_window=39 synth_cells=46921 ... power_mw=428.49 period_ns=0.952
       setup_slack_ns=0.004938 hold_slack_ns=0.00189 timed_endpoints=71332 ...
 
-Every figure on the two lines above equals run 036's, on the same layouts. The mutant
-survivors are run 036's, which the verification plan argues change no output.
+Every figure that the two runs printed (the lines above, shortened here) equals run 036's in
+``runs/signoff.csv`` to the digits printed, on the same layouts. The mutant survivors are run
+036's, which the verification plan argues change no output.
 
 Not run
 -------
 
 The own checks were not run again: they read the same built files as in run 036, where each
-passed. No layout was rebuilt, and ``.ci/run`` was not run on f455bba.
+passed. No layout was rebuilt. ``.ci/run`` was not run on f455bba itself; it passed on a
+clean clone of the later commit b7449b2, which adds only this record, its table row and
+the README's and run 036's mentions of it.
